@@ -1,0 +1,112 @@
+Integration notes
+=================
+
+The filter is delivered as one hard block, ``ddf_top``, which contains eight
+placements of the hardened slice ``ddf_slice``. Its outline is about 960 x 240
+um, long and narrow, with the transaction layer to the north and the DRAM
+controllers to the south. The ports and their behaviour are specified in the
+Interface document, and the floorplan in the Specification.
+
+Pins
+----
+
+=========== ===== ===== ==================================================================
+Edge        Pins  Layer Ports
+=========== ===== ===== ==================================================================
+north       609   M7    ``wr_*``, grouped over the middle two columns
+south       573   M7    ``vreq_*``, ``vrsp_*``, and ``core_clk`` exactly at the middle
+east        130   M6    ``dec_*``, ``fp_*``
+west        142   M6    ``ahb_*``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_*``, ``scan_en``, ``test_mode``
+=========== ===== ===== ==================================================================
+
+The block routes signals on M1 to M7 and uses M8 and M9 for power only. Above
+the slices it routes on M6 and M7 only.
+
+============ ========== =========== ==================
+Interface    Clock      Input (ps)  Output (ps)
+============ ========== =========== ==================
+``wr_``      core_clk   410         410
+``vreq_``    core_clk   365         365
+``vrsp_``    core_clk   365         365
+``dec_``     core_clk   455         455
+``fp_``      core_clk   455         455
+``ahb_``     fabric_clk 1250        1250
+other ports  own clock  40% period  40% period
+============ ========== =========== ==================
+
+The delays are the time that the neighbour uses outside the block, with a
+BUFx4_ASAP7_75t_R driver and a 4 fF load at every port. Minimum delays are 0.
+
+Clocks
+------
+
+``core_clk`` (909 ps) must be delivered to the pin at the middle of the south
+edge, which is the root of the block's own H-tree. The insertion delay from
+that pin to any flop is limited to 600 ps and is not yet measured.
+``fabric_clk`` (2.5 ns) enters on the west edge and is asynchronous to
+``core_clk``. In scan shift both clocks run at 10 ns with ``scan_en`` high.
+``test_mode`` must be high during scan test, because it opens every clock gate.
+
+Resets
+------
+
+Both resets are active low, may be asserted asynchronously, and are
+synchronized inside the block. Each must stay low for at least four cycles of
+its clock. ``core_rst_n`` must be asserted together with the resets of the
+transaction layer's write queue, the engine's map and the read path's credit
+counter, because a core reset discards every reference count in the filter.
+``fabric_rst_n`` can be asserted alone at any time, and the filter keeps
+running.
+
+After ``core_rst_n`` rises, the filter initialises its tables for at least 256
+cycles before ``wr_ready`` rises. The neighbours must wait for ``wr_ready``,
+``fp_ready`` and the ``vrsp_credit`` pulses rather than count cycles.
+
+Requirements on the neighbours
+------------------------------
+
+The filter relies on the transaction layer, the translation engine and the DRAM
+read path for the rules listed in the Interface document, section Interface
+requirements. They are not checked by the design and must be checked at chip
+level. In short:
+
+* one write per logical line until its decision is taken, with the current old
+  line and signature
+* reads of a line in flight served from the write queue
+* decisions applied in order, freed lines returned on ``fp_``, and a reserve of
+  at least 66 free lines
+* a verify read ordered after the unique decision of its line, one response
+  per request, credits respected, and reads outstanding at a core reset
+  discarded
+
+Power
+-----
+
+The supply nets are VDD and VSS. The block's grid uses M8 and M9, with M6 and
+M7 straps down to the slices' M5 straps and the spine's rails, and the chip grid
+connects to the M8 and M9 straps. The static drop limit is 3% per rail, of
+which 2.0% is taken by the top and 1.0% by the slice. Drop in the chip grid
+above the block's M9 straps is outside that budget. The 48 SRAM macros are taken at 3 mW each. The block's total power is
+not yet measured.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views of both levels from a clean checkout
+into ``build/ddf_top/views/`` and ``build/ddf_slice/views/``.
+
+========= ============================================ ==============================================
+View      Top level                                    Slice
+========= ============================================ ==============================================
+GDS       ``ddf_top.gds``                              ``ddf_slice.gds``
+LEF       ``ddf_top.lef`` (abstract)                   ``ddf_slice.lef`` (abstract)
+Liberty   ``ddf_top_<corner>.lib``                     ``ddf_slice_<corner>.lib``
+netlist   ``ddf_top.v``                                ``ddf_slice.v``
+SPEF      ``ddf_top.spef``                             ``ddf_slice.spef``
+SDC       ``ddf_top_func.sdc``, ``ddf_top_shift.sdc``  ``ddf_slice_func.sdc``, ``ddf_slice_shift.sdc``
+========= ============================================ ==============================================
+
+Liberty views are written for the slow and fast corners. Timing that rests on
+the SRAM macros uses their typical-only model with a 10% derate, so those
+figures are estimates. The area, power, insertion delay and IR drop of the
+block are not yet measured.

@@ -1,0 +1,528 @@
+Specification
+=============
+
+The filter is built at two levels. The top level ``ddf_top`` holds the shared
+logic in a spine along the long axis of the die. The slice ``ddf_slice`` is
+hardened once and placed eight times, four on each side of the spine, and slice
+k owns every signature whose bits 2:0 equal k. The behaviour at the ports is
+given in the Interface document, and this document describes how it is built.
+
+================ ======================================================
+Item             Value
+================ ======================================================
+clocks           ``core_clk`` 909 ps, ``fabric_clk`` 2.5 ns
+modes            ``func``, ``shift`` (both clocks 10 ns, ``scan_en`` = 1)
+TRACKER_DEPTH    32 (16 to 40 accepted), slice parameter
+OP_CREDITS       8 operation words per slice
+VQ_CREDITS       2 verify requests per slice
+DQ_CREDITS       4 decisions per slice
+FP_DEPTH         8 free lines per slice
+RSP_DEPTH        8 responses in the top's receive buffer
+RSP_WAIT_MAX     4 cycles before a response holds the operation bus
+================ ======================================================
+
+``ddf_top`` instantiates ``ddf_slice`` without a parameter override, so the
+slice default is what is built.
+
+Units
+-----
+
+Top level, in the spine:
+
+================ ==========================================================================================
+Unit             Function
+================ ==========================================================================================
+ingress          ``wr_`` registers and zero detect over 512 bits
+signature        fold of the line into 35 bits, then the mix, in two pipeline stages
+broadcast        one operation word per cycle from the middle of the spine to every slice, operation credits per slice
+verify port      request buffers per slice and arbitration to ``vreq_``, response receive buffer and delivery to the slices
+decision port    column buffers, merge of the west slices, arbitration of the zero path and the slices, ``dq_accept`` pulses
+free lines       ``fp_`` register and distribution to the slice queues, emptiest first
+registers        AHB-Lite slave, ERRINJ crossing, event counters read through a handshake
+reset and clock  reset synchronizers, reset pipeline to the slices, clock-gate and synchronizer wrappers
+================ ==========================================================================================
+
+Slice:
+
+================== ====================================================================================
+Unit               Function
+================== ====================================================================================
+port registers     every slice input and output is registered at the slice edge
+operation queue    OP_CREDITS words in arrival order, without line data
+table pipeline     read of four ways, compare, count update, forwarding, write of one way
+write buffer       64 line slots in two ``ddf_buffer_ram`` (line bits 255:0 and 511:256)
+tracker            TRACKER_DEPTH entries for verifies in flight
+verify compare     512-bit compare of a response with its buffered line, in two halves
+free-line queue    FP_DEPTH lines for allocation
+freed-line queue   freed lines waiting for a decision to carry them
+output queues      decisions, verify requests and event pulses, bypassed when empty
+initialisation     writes all 256 words of each way invalid after every core reset
+================== ====================================================================================
+
+Slice ports
+-----------
+
+Every port of ``ddf_slice`` is on its spine edge and is registered inside the
+slice at that edge.
+
+=============== === ===== ===========================================================================
+Port            Dir Width Description
+=============== === ===== ===========================================================================
+core_clk        in  1
+core_rst_n      in  1     synchronized and pipelined by the top, sampled synchronously
+scan_en         in  1
+test_mode       in  1
+scan_in         in  4     stitched by the flow
+scan_out        out 4     tied low in RTL, stitched by the flow
+op_lookup       in  1     the word carries a lookup for this slice
+op_release      in  1     the word carries a release for this slice
+op_line         in  512   new line, with ``op_lookup``
+op_sig          in  32    new signature bits 34:3 (set ``op_sig[7:0]``, tag ``op_sig[31:8]``)
+op_lpa          in  30    logical line, with ``op_lookup``
+op_old_ppa      in  30    old line, with ``op_release``
+op_old_sig      in  32    old signature bits 34:3, with ``op_release``
+op_credit       out 1     one pulse per word taken from the operation queue
+vs_valid        in  1     verify response, always accepted
+vs_line         in  512
+vs_entry        in  6     tracker entry
+vs_gen          in  1     generation
+vs_status       in  6     bit 0 poison
+vq_valid        out 1     verify request
+vq_ppa          out 30
+vq_entry        out 6
+vq_gen          out 1
+vq_credit       in  1     one pulse per request place granted by the top
+dq_valid        out 1     decision
+dq_lpa          out 30
+dq_ppa          out 30
+dq_kind         out 2     1 duplicate, 2 unique, 3 free-only
+dq_free_valid   out 1
+dq_free_ppa     out 30
+dq_flags        out 3     as ``dec_flags``
+dq_credit       in  1     one pulse per decision place granted by the top
+dq_accept       in  1     one pulse per decision of this slice taken at ``dec_``, in order
+fp_valid        in  1     free line for the slice's queue
+fp_ppa          in  30
+fp_credit       out 1     one pulse per line taken from the free-line queue
+ev_overflow     out 1     one-cycle event pulses
+ev_verify_fail  out 1
+ev_parity       out 1
+ev_stale        out 1
+inj_parity      in  1     invert the parity bit of the next table word written
+init_done       out 1     the table is initialised
+=============== === ===== ===========================================================================
+
+The channels across the slice edge are credit based and insensitive to
+latency. After each core reset the top grants VQ_CREDITS and DQ_CREDITS, and the
+slice, once initialised, grants OP_CREDITS and FP_DEPTH, all as single pulses. A
+word with ``op_lookup`` and ``op_release`` set for one slice is one word and
+uses one credit, and the slice applies its release first.
+
+A lookup writes its line into the write buffer and a response reads a buffered
+line. Both use the single-port buffer macros one cycle after their port
+registers, so the top never presents ``op_lookup`` and ``vs_valid`` to one slice
+in the same cycle. A response waits in the top's receive buffer instead, and
+after RSP_WAIT_MAX cycles the top holds the operation bus for one cycle to let it
+through. Responses for different slices never block each other.
+
+Table pipeline
+--------------
+
+Each way of the table is one ``ddf_table_ram`` (256 x 64), and one word holds
+one entry.
+
+======= ======== ===========================================
+Bits    Field    Use
+======= ======== ===========================================
+63      parity   even parity, the XOR of bits 62:0
+62      valid
+61:54   count    reference count, 255 is sticky
+53:24   pointer  physical line
+23:0    tag      signature bits 34:11
+======= ======== ===========================================
+
+An operation (release, lookup or giveback) takes three cycles. In its issue
+cycle t the set address is presented to all four macros. In cycle t+1 the four
+ways come from the macros or from the forwarding register. They are checked for
+parity and compared with the operation's tag and pointer, a way is selected,
+and the new set is loaded into the forwarding register. In cycle t+2 the one
+changed way is written.
+
+The forwarding register holds the whole set, all four ways as the last
+operation left them, with that set's address. Issue follows these rules:
+
+* An operation whose set equals that of the last issued operation, issued at
+  t-1 or t-2, takes the set from the forwarding register and reads no macro.
+  It can issue while a macro is being written.
+* Any other operation waits while a table macro is being written, then reads
+  all four macros.
+* A lookup or a giveback issues only when the free-line queue holds a line that
+  no earlier operation in the pipeline has reserved, and a release or giveback
+  only when the freed-line queue has a place for its line.
+
+Back-to-back operations on one set therefore issue on consecutive cycles, which
+is the count forward of one cycle. Operations on different sets issue at half
+rate at worst. Three operations on one set followed by one on another set run
+as follows (R read, F forward, C compare, W write, s stall):
+
+==== === === === === === ===
+Op   t   t+1 t+2 t+3 t+4 t+5
+==== === === === === === ===
+A    R   C   W
+B        F   C   W
+C            F   C   W
+D                s   s   R
+==== === === === === === ===
+
+The count forward wraps around the macro read. The incremented, decremented and
+insert words of every way are computed beside the compare, so only the forward
+multiplexer, the compare, the way select and one entry multiplexer are in
+series. At the slow corner that path is about 617 ps (read 240 with its 10%
+derate, forward multiplexer 50, compare 140, hit fan-out 45, select 67, entry
+multiplexer 75), and with setup (40), uncertainty (27) and 5% OCV it needs about
+715 ps of the 909 ps period. The 64-bit parity check runs beside the compare.
+LVT cells may be used on this loop.
+
+A miss takes its line from the free-line queue in the compare cycle, and a
+freed line goes to the freed-line queue in the same cycle. After a core reset
+the pipeline writes all 256 words of the four ways invalid, one address per
+cycle in all four macros, and then raises ``init_done``.
+
+Tracker, write buffer and verify compare
+----------------------------------------
+
+A match with an idle tracker entry allocates the lowest-numbered idle entry and
+toggles its generation.
+
+================= ===== =====================================================
+Field             Bits  Use
+================= ===== =====================================================
+state             2     idle, waiting for order, requested, resolved
+generation        1     toggles on allocation, returned in the verify tag
+pointer           30    matched line
+tag               24    matched tag, for the giveback
+set               8     set of the match
+lpa               30    logical line of the write
+slot              6     write-buffer slot of the line
+sequence          8     number of the slice's last decision before the match
+================= ===== =====================================================
+
+The slice numbers its decisions and counts ``dq_accept`` pulses. An entry's
+verify request is queued once the accepted count has passed the recorded
+sequence, which keeps a read of a just-allocated line behind the decision that
+allocated it. The slice's decision queue and the top's buffers hold far fewer
+than 128 decisions of one slice, so the 8-bit sequence compares without
+ambiguity.
+
+Every lookup takes a write-buffer slot when it arrives, and its line is written
+one cycle after the port register. A miss or an overflow returns the slot when
+it is decided, and a match keeps it until its verify completes. At most 40
+slots are held by verifies, 8 by queued lookups and 2 by the pipeline, so 64
+slots never run out.
+
+A response is compared in four cycles. The port register holds the response.
+In the next cycle the tracker entry gives the slot and the generation, the
+buffer macros are read and the response line moves to a compare register. Each
+half of the line is then compared beside its macro and reduced to one bit,
+and in the last cycle the two halves and the poison bit give the outcome. An
+equal line queues a duplicate decision and frees the entry. Any other outcome
+queues a giveback in the entry's own place, which joins the operation order
+when it issues. A response for an idle entry or with the wrong generation is
+dropped and pulses ``ev_stale``.
+
+Decisions and free lines
+------------------------
+
+A decision leaves the slice with its oldest waiting freed line attached. When a
+freed line waits and no decision is ready, a free-only decision is sent. The
+freed-line queue holds 16 lines, which covers the release rate of the normal
+workload.
+
+At the top, each east slice (4 to 7) sends its decisions over its row to a
+buffer of DQ_CREDITS entries at the east end. Each west slice (0 to 3) sends
+them to a buffer beside its own column, and a merge register at the middle of
+the spine takes one decision a cycle from the four west buffers, round robin.
+The east-end arbiter serves the zero path and the eight slices round robin, and
+the merged lane takes each west slice's turn. The winner is loaded into the
+``dec_`` output register, which holds it while ``dec_ready`` is low.
+
+Free lines enter the ``fp_`` register at the east end and go to the slice whose
+queue is emptiest, by the top's count of ``fp_credit`` pulses. Lines for the
+west slices pass through one more register at the middle of the spine, so the
+top holds at most two free lines.
+
+No slice pin is more than about 470 um of wire from the top register that
+drives or receives it. Signals whose unit sits at the far end of the spine
+(``fp_``, ``dq_accept``, ``ev_``, ``init_done``, ``inj_parity`` and the reset
+pipeline) are registered once more at the middle. Each of these channels counts
+pulses or is credit based, so the added cycle changes no outcome. A delayed
+``dq_accept`` only holds a verify request longer.
+
+Floorplan
+---------
+
+The die is about 960 x 240 um (4:1). Two rows of four slices lie north and
+south of a spine 70 um high, and the south row is the same block mirrored about
+the x axis (MX), so every slice faces the spine with its pins. Column c (0 at
+the west end) holds slice 2c in the north row and slice 2c+1 in the south row.
+Plain channels 8 um wide separate the slices of a row. They hold no cells and
+carry routing only.
+
+=============== ==================== =====================================
+Region          Size (um)            Position
+=============== ==================== =====================================
+die             960 x 240
+south row       4 x 230 x 80         y 5 to 85, MX
+spine           944 x 70             y 85 to 155
+north row       4 x 230 x 80         y 155 to 235
+columns         230 wide             x from 8, 246, 484 and 722
+plain channels  8 wide               x 238, 476 and 714
+=============== ==================== =====================================
+
+The spine holds every top-level cell. Ingress, signature, broadcast and the
+verify port stand at the middle, the decision port and free-line distribution
+at the east end, and the AHB registers, counters and crossings at the west
+end. The top routes over the slices on M6 and M7 only.
+
+============ ================================================ =========
+Edge         Pins                                              Layer
+============ ================================================ =========
+north        ``wr_`` over the middle two columns               M7
+south        ``vreq_``, ``vrsp_``, ``core_clk`` at the middle  M7
+east         ``dec_``, ``fp_``                                 M6
+west         ``ahb_``, ``fabric_clk``, resets, scan, test      M6
+============ ================================================ =========
+
+The slice is about 230 x 80 um. At 53% utilization of cells and macros it holds
+about 9,750 um2, of which the six macros take 5,921 um2 (four table macros of
+16.72 x 42.0 um and two buffer macros of 33.25 x 46.8 um), which leaves about
+3,830 um2 for standard cells. The outline is resized at the first synthesis and
+fixed at RTL freeze.
+
+The six macros lie along the outer edge with their pin edges (left edge, M4)
+facing logic channels at least 14 um wide. The buffer macros stand at the two
+ends, the west one mirrored (MY) so that both face inward, each with its half
+of the verify compare and with line bits 0 to 255 or 256 to 511 on the pins
+below it. The four table macros stand between them in two pairs, each pair
+facing across its own channel, with the table pipeline in the logic band below.
+Along the edge the macros take 133.4 um and the four channels 56 um, which
+leaves about 40 um for the pipeline's logic beside the pairs.
+
+The slice has 1,353 signal pins on its spine edge, alternating on M3 and M5 in
+bit order and grouped by port, with ``core_clk`` at the middle of the edge.
+They need an average pitch of 0.17 um, so each layer carries a pin about every
+seventh M5 track or ninth M3 track.
+
+Wiring budget
+-------------
+
+The busiest cross-section of the spine lies just east of its middle, where the
+operation and response buses to the east half meet the merged west decision
+lane and the free lines for the west half. The decision and verify-request
+lanes of each slice run over its own row on M6 and are not counted here.
+
+====== ===================================================================
+Count  Wires at the cross-section
+====== ===================================================================
+636    operation bus (``op_line``, ``op_sig``, ``op_lpa``, old pointer and signature)
+8      ``op_lookup`` and ``op_release`` of slices 4 to 7
+525    response bus (``vs_line``, ``vs_entry``, ``vs_gen``, ``vs_status``)
+4      ``vs_valid`` of slices 4 to 7
+97     merged west decision lane to the east end
+31     zero-path decision lane to the east end
+34     free lines for the west half (``fp_ppa`` and four valids)
+17     credits and accepts (``op_credit``, ``vq_credit``, ``fp_credit``, ``dq_accept``, merge)
+20     events and ``init_done`` of slices 4 to 7
+8      ``inj_parity`` and reset pipeline of slices 4 to 7
+10     scan of slices 4 to 7, ``scan_en`` and ``test_mode``
+1,390  total
+====== ===================================================================
+
+Across 70 um, M4 (0.048 um pitch) gives 1,458 tracks and M6 (0.064 um pitch)
+gives 1,093, 2,551 in all. After 25% for power straps and router efficiency
+about 1,910 remain, so the cross-section uses about 73%. Each row offers 1,250
+M6 tracks, and its busiest point, just west of the middle, carries the decision
+and request lanes of two slices (about 274 wires). Global route of the first
+top placement confirms the budget before the outline is frozen.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge. The project's H-tree
+rises on M7 through the plain channel at the middle of the south row to the
+centre of the spine, splits on M6 to the two quarter points (x 242 and 718),
+splits again to the four column centres, and drops on M7 to one tap at each
+slice's clock pin in the middle of its spine edge. Every tap is reached over
+the same 512 um (120 up, 238, 119, and 35 to the pin), and buffers stand only in
+the spine. The top's registers in each column segment are clocked by a tree
+rooted at that column's H-tree node and built to the slice's internal insertion
+delay, so a path across the slice edge shares its clock from the root to the
+column node. ``fabric_clk`` has its own tree at the west end.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by ``ddf_sync`` at the west end,
+and every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Only control state is reset. The core reset reaches each
+slice through a registered pipeline. A core reset alone discards the tables,
+the trackers, the queues and the counters, and the slices then initialise their
+tables. The top grants the slices VQ_CREDITS and DQ_CREDITS, waits for all eight
+``init_done``, and then raises ``wr_ready`` and ``fp_ready`` and grants
+RSP_DEPTH response credits. A fabric reset alone resets the AHB slave and
+ERRINJ. A core-register read in progress is abandoned, and the core side
+discards its late reply, because each request carries a toggle that the reply
+must match. ``core_rst_n`` must be asserted together with the resets of the
+transaction layer's write queue, the engine's map and the read path's credit
+counter (see the Interface document, Interface requirements).
+
+Power
+-----
+
+The slice grid uses M1 rails and straps up to M5, with its supply pins on M5.
+The top grid uses M8 and M9, with M6 and M7 straps that land on the slices' M5
+straps and on the spine's rails. The static drop limit of 3% per rail is shared,
+2.0% to the top and 1.0% to the slice, because the drops add. Each SRAM macro is
+taken at 3 mW, 18 mW per slice and 144 mW for the 48 macros.
+
+Test
+----
+
+Every flop is a scan flop (SDFH), swapped in by script before placement.
+Chains are stitched by location, one clock domain to a chain. The slice has
+four chains, and the top links them in series, so top chain j (0 to 7) enters
+slice j at its chain 0 and leaves from its chain 3. Top chains 8 to 10 hold the
+top's core flops and chain 11 its fabric flops. Clock gates are
+``ddf_clock_gate`` wrappers of the ICG cell, with the test enable driven by
+``test_mode``.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+The registers of the zero and miss paths are listed in the Interface document,
+section Latency. A miss takes 9 cycles through an east slice and 10 through a
+west one, and a zero write 4, against the specification's limit of 12. Every
+queue on those paths is bypassed when empty. Column stages on the buses were
+left out, because each one would add a cycle and about 5,800 flops. The long
+hops fit one cycle each. The operation bus runs about 470 um from the middle to
+the farthest slice pin, the merged lane about 470 um from the middle to the
+east end, and a west column buffer about 360 um to the merge register.
+
+Throughput
+~~~~~~~~~~
+
+Each write makes at most one lookup and one release. With 80% nonzero lines
+and the old line valid for most writes, a slice sees about 0.23 table operations
+a cycle. Its pipeline takes one a cycle on one set and at least one every two
+cycles on different sets, so it runs below half its capacity.
+
+A duplicate holds a tracker entry and a buffer slot for about 205 cycles (180
+read latency and about 25 in the pipeline, arbitration and compare). With 30%
+duplicates spread over eight slices, each slice has 205 x 0.3 / 8 = 7.7 verifies
+in flight on average, so depth 16 is twice that and 32 four times. A match that
+finds the tracker full is decided unique with the overflow flag instead of
+stalling, so repeated content in one set lowers the share of duplicates found
+but not the rate. One slice completes at most TRACKER_DEPTH / 205 verifies a
+cycle, 0.16 at depth 32.
+
+The decision port carries one decision per write, so it has no spare capacity
+at full rate, and its buffers absorb the variation in decision timing. Each
+slice makes about 0.1 decisions a cycle and frees about 0.06 lines a cycle in
+the normal workload, so freed lines ride on decisions and free-only decisions
+are rare. The verify port carries 0.3 requests and 0.3 responses a cycle. The
+``test=workload`` run measures the rate, and a depth script repeats it at 16
+and 40.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+One set of budgets holds at all eight placements. Every slice signal port is
+timed against ``core_clk`` at the mean clock arrival of the slice's registers.
+
+========== ======== ======== ================================================
+Direction  Max (ps) Min (ps) Meaning
+========== ======== ======== ================================================
+inputs     545      20       data arrives 60% of the period after the clock
+outputs    545      0        the top needs 545 ps after the slice pin
+========== ======== ======== ================================================
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The slice
+keeps 364 ps from an input pin to its port register and from its output
+register to the pin. The top keeps 545 ps for the long run, which the estimate
+below fills to about 450 ps at the slow corner.
+
+=========================================================== ========
+Top register to slice pin, slow corner                      ps
+=========================================================== ========
+clock to output of the top register (SDFH)                  95
+fan-out buffer at the register                              40
+repeated wire, 470 um on M4 and M6, about 55 ps per 100 um  260
+drop to the M5 pin                                          10
+5% late derate                                              20
+setup uncertainty                                           27
+total                                                       452
+=========================================================== ========
+
+Inside the slice the input side needs about 110 ps (buffer and wire to the port
+register, setup of 40 ps, uncertainty and derate), and the output side about
+145 ps. The return direction is easier for the top, which needs about 330 ps
+from the slice pin to its register. The minimum input delay of 20 ps is met by
+the top's clock to output alone. The clock paths of the two sides share the
+tree from the root to the column node, so the remaining skew falls within the
+uncertainty.
+
+Cells
+~~~~~
+
+The estimates count synthesised cells. About 6,000 to 8,000 repeaters of the
+long buses come on top of them at placement.
+
+======================================= ========= ==========
+Part                                    Flops     Cells
+======================================= ========= ==========
+slice port registers                    1,350
+slice tracker (depth 32)                3,500
+slice operation, free and freed queues  1,800
+slice table pipeline and forwarding     400
+slice compare register, output queues   1,050
+slice total                             8,100     22,000
+top ingress and signature               1,850
+top response buffer and delivery        4,750
+top decision and request buffers        4,000
+top registers, counters, free lines     500
+top total                               11,100    16,000
+filter, eight slices and the top                  192,000
+======================================= ========= ==========
+
+The top's flop count leaves little room under its estimate, because the
+response receive buffer holds 8 x 525 bits. At about 0.36 um2 for a scan flop
+and 0.1 um2 for other cells, the slice needs about 4,300 um2 of cells, more
+than the 3,830 um2 that the 230 x 80 um outline gives at 53%. An outline of
+about 242 x 80 um would be needed, and the die would grow to about 1,000 um, so
+the first synthesis must confirm the slice area before the outline is frozen. The counts of the first synthesis
+and of the placed top are not yet measured and will be recorded with the runs.
+
+Limits
+------
+
+The specification's limits come from the customer's targets.
+
+================================================ ==========================
+Limit                                            Value
+================================================ ==========================
+setup and hold, both modes, SS 0.63 V 100 C      met at 1.1 GHz, 5% OCV
+hold at FF                                       met
+arrival spread across the eight taps             15 ps or less
+core skew                                        100 ps or less
+insertion delay, root to any flop                600 ps or less
+hold buffers                                     under 10% of cell area
+SLVT cells                                       28% of cells or less
+plain channels between slices                    12 um or less
+static IR drop per rail                          3% (top 2.0%, slice 1.0%)
+zero and miss latency, uncontended               12 cycles or less
+count forward on one set                         one cycle
+throughput, normal workload                      1000 writes per 1000 cycles
+================================================ ==========================
