@@ -1,0 +1,377 @@
+module ddf_slice_issue
+  import ddf_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 32,
+  parameter int DECISION_DEPTH = 8,
+  parameter int FREED_DEPTH = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic word_lookup,
+  input  logic word_release,
+  input  logic [31:0] word_sig,
+  input  logic [LPA_BITS-1:0] word_lpa,
+  input  logic [PPA_BITS-1:0] word_old_ppa,
+  input  logic [31:0] word_old_sig,
+  input  logic [5:0] word_slot,
+  output logic word_taken,
+
+  input  logic outcome_valid,
+  input  logic [ENTRY_BITS-1:0] outcome_entry,
+  input  logic outcome_equal,
+  output logic [ENTRY_BITS-1:0] stage_entry,
+  output logic stage_load,
+  input  logic [SET_BITS-1:0] stage_set_in,
+  input  logic [TAG_BITS-1:0] stage_tag_in,
+  input  logic [PPA_BITS-1:0] stage_pointer_in,
+  input  logic [LPA_BITS-1:0] stage_lpa_in,
+
+  input  logic [$clog2(FP_DEPTH+1)-1:0] pointer_count,
+  input  logic [$clog2(DECISION_DEPTH+1)-1:0] decision_count,
+  input  logic [$clog2(FREED_DEPTH+1)-1:0] freed_count,
+  input  logic freed_waiting,
+  input  logic compare_valid,
+  input  logic [1:0] compare_kind,
+  input  logic [SET_BITS-1:0] compare_set,
+  input  logic forward_valid,
+  input  logic [SET_BITS-1:0] forward_set,
+
+  output logic read_enable,
+  output logic [SET_BITS-1:0] read_set,
+  output logic op_valid,
+  output logic [1:0] op_kind,
+  output logic op_forward,
+  output logic [SET_BITS-1:0] op_set,
+  output logic [TAG_BITS-1:0] op_tag,
+  output logic [PPA_BITS-1:0] op_pointer,
+  output logic [LPA_BITS-1:0] op_lpa,
+  output logic [5:0] op_slot
+);
+
+  localparam logic [1:0] OP_LOOKUP = 2'd0;
+  localparam logic [1:0] OP_RELEASE = 2'd1;
+  localparam logic [1:0] OP_ALLOCATE = 2'd2;
+  localparam logic [1:0] OP_DUPLICATE = 2'd3;
+  localparam int WORD_WIDTH = 2 + 32 + LPA_BITS + PPA_BITS + 32 + 6;
+  localparam int OUTCOME_WIDTH = 4 + 1 + ENTRY_BITS;
+  localparam int DECISION_COUNT_BITS = $clog2(DECISION_DEPTH + 1);
+  localparam int FREED_COUNT_BITS = $clog2(FREED_DEPTH + 1);
+  localparam int POINTER_COUNT_BITS = $clog2(FP_DEPTH + 1);
+
+  // operation queue
+  logic word_valid;
+  logic word_push;
+  logic word_pop;
+  logic [WORD_WIDTH-1:0] queue_head;
+  logic [$clog2(OP_CREDITS+1)-1:0] queue_count;
+  logic queue_empty;
+  logic head_release_done;
+  logic queue_lookup;
+  logic queue_release;
+  logic [31:0] queue_sig;
+  logic [LPA_BITS-1:0] queue_lpa;
+  logic [PPA_BITS-1:0] queue_old_ppa;
+  logic [31:0] queue_old_sig;
+  logic [5:0] queue_slot;
+
+  assign word_valid = word_lookup | word_release;
+
+  ddf_slice_fifo #(
+    .WIDTH(WORD_WIDTH),
+    .DEPTH(OP_CREDITS),
+    .GATED(1'b1)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(word_push),
+    .push_data({word_lookup, word_release, word_sig, word_lpa, word_old_ppa, word_old_sig, word_slot}),
+    .pop(word_pop),
+    .head(queue_head),
+    .count(queue_count)
+  );
+
+  assign {queue_lookup, queue_release, queue_sig, queue_lpa, queue_old_ppa, queue_old_sig, queue_slot} = queue_head;
+
+  assign queue_empty = (queue_count == '0);
+
+  // an outcome carries the number of words received before it and issues once that many
+  // words have finished, and a word arriving in the same cycle counts as earlier
+  logic [3:0] words_received;
+  logic [3:0] words_finished;
+  logic [3:0] outcome_stamp;
+  logic word_finished;
+
+  assign outcome_stamp = words_received + {3'd0, word_valid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      words_received <= '0;
+      words_finished <= '0;
+    end else begin
+      words_received <= outcome_stamp;
+      words_finished <= words_finished + {3'd0, word_finished};
+    end
+  end
+
+  // verify outcomes in response order
+  logic [OUTCOME_WIDTH-1:0] outcome_head;
+  logic [$clog2(TRACKER_DEPTH+1)-1:0] outcome_count;
+
+  ddf_slice_fifo #(
+    .WIDTH(OUTCOME_WIDTH),
+    .DEPTH(TRACKER_DEPTH)
+  ) u_outcomes (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(outcome_valid),
+    .push_data({outcome_stamp, outcome_equal, outcome_entry}),
+    .pop(stage_load),
+    .head(outcome_head),
+    .count(outcome_count)
+  );
+
+  // staging register for the oldest outcome, filled from the tracker
+  logic stage_valid;
+  logic [3:0] stage_stamp;
+  logic stage_equal;
+  logic stage_release_done;
+  logic stage_clk;
+  logic [SET_BITS-1:0] stage_set;
+  logic [TAG_BITS-1:0] stage_tag;
+  logic [PPA_BITS-1:0] stage_pointer;
+  logic [LPA_BITS-1:0] stage_lpa;
+  logic stage_finished;
+  logic stage_part;
+
+  assign stage_entry = outcome_head[ENTRY_BITS-1:0];
+  assign stage_load = (outcome_count != '0) & (~stage_valid | stage_finished);
+
+  ddf_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .test_mode(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_stamp <= outcome_head[ENTRY_BITS+1 +: 4];
+    stage_equal <= outcome_head[ENTRY_BITS];
+    stage_set <= stage_set_in;
+    stage_tag <= stage_tag_in;
+    stage_pointer <= stage_pointer_in;
+    stage_lpa <= stage_lpa_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_release_done <= 1'b0;
+    end else begin
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+        stage_release_done <= 1'b0;
+      end else begin
+        if (stage_finished) begin
+          stage_valid <= 1'b0;
+        end
+        if (stage_part) begin
+          stage_release_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // candidate at the head of the operation order
+  logic stage_due;
+  logic outcome_due;
+  logic from_word;
+  logic from_queue;
+  logic from_stage;
+  logic candidate_valid;
+  logic next_lookup;
+  logic next_release;
+  logic [31:0] next_sig;
+  logic [LPA_BITS-1:0] next_lpa;
+  logic [PPA_BITS-1:0] next_old_ppa;
+  logic [31:0] next_old_sig;
+  logic [5:0] next_slot;
+  logic release_part;
+  logic word_last;
+  logic stage_last;
+  logic [1:0] candidate_kind;
+  logic [SET_BITS-1:0] candidate_set;
+  logic [TAG_BITS-1:0] candidate_tag;
+  logic [PPA_BITS-1:0] candidate_pointer;
+  logic [LPA_BITS-1:0] candidate_lpa;
+
+  // an outcome not yet staged also holds back the words behind it
+  assign stage_due = stage_valid & (stage_stamp == words_finished);
+  assign outcome_due = stage_due
+                     | (~stage_valid & (outcome_count != '0) & (outcome_head[ENTRY_BITS+1 +: 4] == words_finished));
+  assign from_stage = stage_due;
+  assign from_queue = ~outcome_due & ~queue_empty;
+  assign from_word = ~outcome_due & queue_empty & word_valid;
+  assign candidate_valid = from_word | from_queue | from_stage;
+
+  assign next_lookup = queue_empty ? word_lookup : queue_lookup;
+  assign next_release = queue_empty ? word_release : queue_release;
+  assign next_sig = queue_empty ? word_sig : queue_sig;
+  assign next_lpa = queue_empty ? word_lpa : queue_lpa;
+  assign next_old_ppa = queue_empty ? word_old_ppa : queue_old_ppa;
+  assign next_old_sig = queue_empty ? word_old_sig : queue_old_sig;
+  assign next_slot = queue_empty ? word_slot : queue_slot;
+
+  // a word with both parts issues its release first
+  assign release_part = next_release & ~(head_release_done & ~queue_empty);
+  assign word_last = ~(release_part & next_lookup);
+  assign stage_last = stage_equal | stage_release_done;
+
+  always_comb begin
+    if (from_stage) begin
+      candidate_kind = stage_equal ? OP_DUPLICATE : (stage_release_done ? OP_ALLOCATE : OP_RELEASE);
+      candidate_set = stage_set;
+      candidate_tag = stage_tag;
+      candidate_pointer = stage_pointer;
+      candidate_lpa = stage_lpa;
+    end else begin
+      candidate_kind = release_part ? OP_RELEASE : OP_LOOKUP;
+      candidate_set = release_part ? next_old_sig[7:0] : next_sig[7:0];
+      candidate_tag = release_part ? next_old_sig[31:8] : next_sig[31:8];
+      candidate_pointer = next_old_ppa;
+      candidate_lpa = next_lpa;
+    end
+  end
+
+  // resources and the table hazard
+  logic candidate_table;
+  logic candidate_pointer_use;
+  logic candidate_decision;
+  logic candidate_free;
+  logic read_table;
+  logic compare_table;
+  logic [1:0] pointer_uses;
+  logic [1:0] decisions_in_flight;
+  logic [1:0] frees_in_flight;
+  logic pointer_ok;
+  logic decision_ok;
+  logic freed_ok;
+  logic forward;
+  logic hazard_ok;
+  logic issue;
+
+  function automatic logic uses_table(input logic [1:0] kind);
+    return (kind == OP_LOOKUP) | (kind == OP_RELEASE);
+  endfunction
+
+  function automatic logic uses_pointer(input logic [1:0] kind);
+    return (kind == OP_LOOKUP) | (kind == OP_ALLOCATE);
+  endfunction
+
+  assign candidate_table = uses_table(candidate_kind);
+  assign candidate_pointer_use = uses_pointer(candidate_kind);
+  assign candidate_decision = (candidate_kind != OP_RELEASE);
+  assign candidate_free = (candidate_kind == OP_RELEASE);
+  assign read_table = op_valid & uses_table(op_kind);
+  assign compare_table = compare_valid & uses_table(compare_kind);
+  assign pointer_uses = {1'b0, op_valid & uses_pointer(op_kind)} + {1'b0, compare_valid & uses_pointer(compare_kind)};
+  assign decisions_in_flight = {1'b0, op_valid & (op_kind != OP_RELEASE)} + {1'b0, compare_valid & (compare_kind != OP_RELEASE)};
+  assign frees_in_flight = {1'b0, op_valid & (op_kind == OP_RELEASE)} + {1'b0, compare_valid & (compare_kind == OP_RELEASE)}
+                         + {1'b0, freed_waiting};
+
+  // a lookup may need a pointer, known only after its compare, so every lookup waits for one
+  assign pointer_ok = ~candidate_pointer_use | (pointer_count > POINTER_COUNT_BITS'(pointer_uses));
+  assign decision_ok = ~candidate_decision
+                     | ((decision_count + DECISION_COUNT_BITS'(decisions_in_flight)) < DECISION_COUNT_BITS'(DECISION_DEPTH));
+  assign freed_ok = ~candidate_free
+                  | ((freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH));
+
+  // the forwarding register will hold the set as the newest table operation ahead leaves it,
+  // so an operation on that set reads no macro, and any other read waits while the compare
+  // stage holds a table operation because that stage may write
+  function automatic logic forwards(input logic [SET_BITS-1:0] set, input logic read_table_op,
+                                    input logic compare_table_op, input logic [SET_BITS-1:0] read_stage_set,
+                                    input logic [SET_BITS-1:0] compare_stage_set, input logic forward_ready,
+                                    input logic [SET_BITS-1:0] forward_stage_set);
+    if (read_table_op) begin
+      return read_stage_set == set;
+    end else if (compare_table_op) begin
+      return compare_stage_set == set;
+    end else begin
+      return forward_ready & (forward_stage_set == set);
+    end
+  endfunction
+
+  // each possible candidate is checked at once, then the result is selected
+  logic forward_word_release;
+  logic forward_word_lookup;
+  logic forward_queue_release;
+  logic forward_queue_lookup;
+  logic forward_stage;
+
+  assign forward_word_release = forwards(word_old_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+  assign forward_word_lookup = forwards(word_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+  assign forward_queue_release = forwards(queue_old_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+  assign forward_queue_lookup = forwards(queue_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+  assign forward_stage = forwards(stage_set, read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+
+  always_comb begin
+    if (from_stage) begin
+      forward = forward_stage;
+    end else if (queue_empty) begin
+      forward = release_part ? forward_word_release : forward_word_lookup;
+    end else begin
+      forward = release_part ? forward_queue_release : forward_queue_lookup;
+    end
+  end
+
+  assign hazard_ok = ~candidate_table | forward | ~compare_table;
+  assign issue = candidate_valid & pointer_ok & decision_ok & freed_ok & hazard_ok;
+
+  assign read_enable = issue & candidate_table & ~forward;
+  assign read_set = candidate_set;
+
+  // queue bookkeeping
+  logic word_part;
+
+  assign word_part = issue & ~from_stage;
+  assign word_finished = word_part & word_last;
+  assign stage_part = issue & from_stage;
+  assign stage_finished = stage_part & stage_last;
+  assign word_push = word_valid & ~(from_word & word_finished);
+  assign word_pop = from_queue & word_finished;
+  assign word_taken = word_finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_release_done <= 1'b0;
+    end else if (word_pop) begin
+      head_release_done <= 1'b0;
+    end else if (word_part & ~word_last) begin
+      head_release_done <= 1'b1;
+    end
+  end
+
+  // read stage operation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_kind <= candidate_kind;
+    op_forward <= forward;
+    op_set <= candidate_set;
+    op_tag <= candidate_tag;
+    op_pointer <= candidate_pointer;
+    op_lpa <= candidate_lpa;
+    op_slot <= next_slot;
+  end
+
+endmodule

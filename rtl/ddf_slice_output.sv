@@ -1,0 +1,167 @@
+module ddf_slice_output
+  import ddf_pkg::*;
+#(
+  parameter int DECISION_DEPTH = 8,
+  parameter int FREED_DEPTH = 8,
+  localparam int DECISION_COUNT_BITS = $clog2(DECISION_DEPTH + 1),
+  localparam int FREED_COUNT_BITS = $clog2(FREED_DEPTH + 1)
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+
+  input  logic decide_possible,
+  input  logic decide_valid,
+  input  logic [1:0] decide_kind,
+  input  logic [2:0] decide_flags,
+  input  logic [LPA_BITS-1:0] decide_lpa,
+  input  logic [PPA_BITS-1:0] decide_ppa,
+  input  logic freed_valid,
+  input  logic [PPA_BITS-1:0] freed_pointer,
+  output logic [DECISION_COUNT_BITS-1:0] decision_count,
+  output logic [FREED_COUNT_BITS-1:0] freed_count,
+
+  input  logic decision_credit,
+  input  logic decision_accept,
+  output logic [7:0] made_count,
+  output logic [7:0] accepted_count,
+
+  output logic dq_valid,
+  output logic [LPA_BITS-1:0] dq_lpa,
+  output logic [PPA_BITS-1:0] dq_ppa,
+  output logic [1:0] dq_kind,
+  output logic dq_free_valid,
+  output logic [PPA_BITS-1:0] dq_free_ppa,
+  output logic [2:0] dq_flags
+);
+
+  localparam int DECISION_WIDTH = 2 + 3 + LPA_BITS + PPA_BITS;
+
+  // freed pointers normally ride on decisions, and a free-only decision is sent only when the
+  // freed queue is half full or its oldest pointer has waited FREE_WAIT cycles, because at one
+  // write a cycle the decision port has no slot to spare
+  localparam int FREE_WAIT = 63;
+
+  logic [DECISION_WIDTH-1:0] decision_head;
+  logic [PPA_BITS-1:0] freed_head;
+  logic decision_push;
+  logic decision_pop;
+  logic freed_push;
+  logic freed_pop;
+
+  ddf_slice_fifo #(
+    .WIDTH(DECISION_WIDTH),
+    .DEPTH(DECISION_DEPTH),
+    .GATED(1'b1)
+  ) u_decisions (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(decision_push),
+    .push_data({decide_kind, decide_flags, decide_lpa, decide_ppa}),
+    .pop(decision_pop),
+    .head(decision_head),
+    .count(decision_count)
+  );
+
+  ddf_slice_fifo #(
+    .WIDTH(PPA_BITS),
+    .DEPTH(FREED_DEPTH)
+  ) u_freed (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(freed_push),
+    .push_data(freed_pointer),
+    .pop(freed_pop),
+    .head(freed_head),
+    .count(freed_count)
+  );
+
+  // selection, each queue bypassed when empty
+  logic decision_queued;
+  logic freed_queued;
+  logic have_decision;
+  logic have_free;
+  logic [5:0] free_wait;
+  logic free_only_allowed;
+  logic [3:0] credits;
+  logic send;
+  logic send_decision;
+  logic attach;
+
+  assign decision_queued = (decision_count != '0);
+  assign freed_queued = (freed_count != '0);
+  assign have_decision = decision_queued | decide_valid;
+  assign have_free = freed_queued | freed_valid;
+  assign free_only_allowed = ~decide_possible
+                           & ((freed_count >= FREED_COUNT_BITS'(FREED_DEPTH / 2)) | (free_wait == 6'(FREE_WAIT)));
+
+  assign send = (credits != 4'd0) & (have_decision | (have_free & free_only_allowed));
+  assign send_decision = send & have_decision;
+  assign attach = send & have_free;
+
+  assign decision_push = decide_valid & ~(send_decision & ~decision_queued);
+  assign decision_pop = send_decision & decision_queued;
+  assign freed_push = freed_valid & ~(attach & ~freed_queued);
+  assign freed_pop = attach & freed_queued;
+
+  // decisions made and accepted, which order the verify requests
+  // a match is never a decision itself, so the count before its cycle covers every decision ahead of it
+  logic made;
+
+  assign made = decide_valid | (send & ~have_decision);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= '0;
+      free_wait <= '0;
+      made_count <= '0;
+      accepted_count <= '0;
+    end else begin
+      if (send) begin
+        credits <= credits + 4'(decision_credit) - 4'd1;
+      end else begin
+        credits <= credits + 4'(decision_credit);
+      end
+      if (attach | ~have_free) begin
+        free_wait <= '0;
+      end else if (free_wait != 6'(FREE_WAIT)) begin
+        free_wait <= free_wait + 1'b1;
+      end
+      if (made) begin
+        made_count <= made_count + 8'd1;
+      end
+      accepted_count <= accepted_count + 8'(decision_accept);
+    end
+  end
+
+  // decision port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_valid <= 1'b0;
+      dq_free_valid <= 1'b0;
+    end else begin
+      dq_valid <= send;
+      dq_free_valid <= attach;
+    end
+  end
+
+  // the fields are chosen by registered selects only and read as zero where no decision can
+  // be, so a free-only decision waits while the compare stage holds an operation that can decide
+  always_ff @(posedge clk) begin
+    if (decision_queued) begin
+      {dq_kind, dq_flags, dq_lpa, dq_ppa} <= decision_head;
+    end else if (decide_possible) begin
+      {dq_kind, dq_flags, dq_lpa, dq_ppa} <= {decide_kind, decide_flags, decide_lpa, decide_ppa};
+    end else begin
+      {dq_kind, dq_flags, dq_lpa, dq_ppa} <= {KIND_FREE_ONLY, 3'd0, {LPA_BITS{1'b0}}, {PPA_BITS{1'b0}}};
+    end
+    if (freed_queued) begin
+      dq_free_ppa <= freed_head;
+    end else begin
+      dq_free_ppa <= {PPA_BITS{freed_valid}} & freed_pointer;
+    end
+  end
+
+endmodule

@@ -1,0 +1,293 @@
+module ddf_slice_table
+  import ddf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic init_done,
+
+  input  logic read_enable,
+  input  logic [SET_BITS-1:0] read_set,
+
+  input  logic op_valid,
+  input  logic [1:0] op_kind,
+  input  logic op_forward,
+  input  logic [SET_BITS-1:0] op_set,
+  input  logic [TAG_BITS-1:0] op_tag,
+  input  logic [PPA_BITS-1:0] op_pointer,
+  input  logic [LPA_BITS-1:0] op_lpa,
+  input  logic [5:0] op_slot,
+
+  input  logic [PPA_BITS-1:0] free_head,
+  input  logic free_head_parity,
+  input  logic tracker_available,
+  input  logic inject_parity,
+  output logic pointer_pop,
+
+  output logic forward_valid,
+  output logic [SET_BITS-1:0] forward_set,
+  output logic compare_valid,
+  output logic [1:0] compare_kind,
+  output logic decide_possible,
+  output logic freed_possible,
+  output logic [SET_BITS-1:0] compare_set,
+
+  output logic decide_valid,
+  output logic [1:0] decide_kind,
+  output logic [2:0] decide_flags,
+  output logic [PPA_BITS-1:0] decide_ppa,
+  output logic [LPA_BITS-1:0] decide_lpa,
+  output logic freed_valid,
+  output logic [PPA_BITS-1:0] freed_pointer,
+  output logic match_valid,
+  output logic [TAG_BITS-1:0] match_tag,
+  output logic [SET_BITS-1:0] match_set,
+  output logic slot_return_valid,
+  output logic [5:0] slot_return,
+  output logic overflow_event,
+  output logic parity_event
+);
+
+  localparam logic [1:0] OP_LOOKUP = 2'd0;
+  localparam logic [1:0] OP_RELEASE = 2'd1;
+  localparam logic [1:0] OP_ALLOCATE = 2'd2;
+  localparam logic [1:0] OP_DUPLICATE = 2'd3;
+
+  logic init_active;
+  logic [SET_BITS-1:0] init_address;
+
+  logic [ENTRY_WIDTH-1:0] read_data [4];
+  logic [ENTRY_WIDTH-1:0] read_way [4];
+  logic [3:0] read_bad;
+  logic read_clk;
+  logic [ENTRY_WIDTH-1:0] forward_way [4];
+  logic [3:0] forward_bad;
+  logic forward_clk;
+  logic inject_pending;
+
+  logic [3:0] compare_forward;
+  logic [TAG_BITS-1:0] compare_tag;
+  logic [PPA_BITS-1:0] compare_pointer;
+  logic [LPA_BITS-1:0] compare_lpa;
+  logic [5:0] compare_slot;
+
+  logic [ENTRY_WIDTH-1:0] way [4];
+  logic [3:0] bad;
+  logic [3:0] lookup_hit;
+  logic [3:0] release_hit;
+  logic [3:0] count_one;
+  logic [3:0] sticky;
+  logic [3:0] insert_free;
+  logic [3:0] evictable;
+  logic [3:0] near;
+  logic [ENTRY_WIDTH-1:0] incremented [4];
+  logic [ENTRY_WIDTH-1:0] decremented [4];
+  logic [ENTRY_WIDTH-1:0] insert_entry;
+  logic [ENTRY_WIDTH-1:0] new_way [4];
+
+  logic is_lookup;
+  logic is_release;
+  logic is_allocate;
+  logic is_duplicate;
+  logic table_op;
+  logic compare_table;
+  logic any_lookup_hit;
+  logic any_release_hit;
+  logic [3:0] insert_select;
+  logic insert_any;
+  logic [3:0] increment_way;
+  logic [3:0] decrement_way;
+  logic [3:0] insert_way;
+  logic [3:0] write_way;
+  logic miss;
+  logic overflow;
+  logic match;
+  logic release_frees;
+  logic [PPA_BITS-1:0] matched_pointer;
+
+  function automatic logic [3:0] lowest_way(input logic [3:0] bits);
+    return {bits[3] & ~|bits[2:0], bits[2] & ~|bits[1:0], bits[1] & ~bits[0], bits[0]};
+  endfunction
+
+  // initialisation of every set after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_address <= '0;
+      init_done <= 1'b0;
+    end else if (init_active) begin
+      init_address <= init_address + 1'b1;
+      if (&init_address) begin
+        init_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // the compare stage writes its way straight from the update multiplexer, two cycles after
+  // the read, so a table operation in that stage blocks new reads
+  generate
+    for (genvar i = 0; i < 4; i++) begin : ram
+      ddf_table_ram u_ram (
+        .clk(clk),
+        .enable(init_active | write_way[i] | read_enable),
+        .write(init_active | write_way[i]),
+        .address(init_active ? init_address : (compare_table ? compare_set : read_set)),
+        .write_data(init_active ? '0 : new_way[i]),
+        .read_data(read_data[i])
+      );
+    end
+  endgenerate
+
+  // read data register, parity checked before the compare
+  assign table_op = op_valid & ((op_kind == OP_LOOKUP) | (op_kind == OP_RELEASE));
+
+  ddf_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(table_op & ~op_forward),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      read_way[i] <= read_data[i];
+      read_bad[i] <= ^read_data[i];
+    end
+  end
+
+  // compare stage operation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_kind <= op_kind;
+    compare_forward <= {4{op_forward}};
+    compare_set <= op_set;
+    compare_tag <= op_tag;
+    compare_pointer <= op_pointer;
+    compare_lpa <= op_lpa;
+    compare_slot <= op_slot;
+  end
+
+  // the forward select is held once per way to split its fanout on the forwarding loop
+  generate
+    for (genvar i = 0; i < 4; i++) begin : select
+      assign way[i] = compare_forward[i] ? forward_way[i] : read_way[i];
+      assign bad[i] = compare_forward[i] ? forward_bad[i] : read_bad[i];
+
+      ddf_slice_way u_way (
+        .entry(way[i]),
+        .bad(bad[i]),
+        .tag(compare_tag),
+        .pointer(compare_pointer),
+        .inject(inject_pending),
+        .lookup_hit(lookup_hit[i]),
+        .release_hit(release_hit[i]),
+        .count_one(count_one[i]),
+        .sticky(sticky[i]),
+        .insert_free(insert_free[i]),
+        .near(near[i]),
+        .incremented(incremented[i]),
+        .decremented(decremented[i])
+      );
+    end
+  endgenerate
+
+  // operation
+  assign is_lookup = compare_valid & (compare_kind == OP_LOOKUP);
+  assign is_release = compare_valid & (compare_kind == OP_RELEASE);
+  assign is_allocate = compare_valid & (compare_kind == OP_ALLOCATE);
+  assign is_duplicate = compare_valid & (compare_kind == OP_DUPLICATE);
+  assign compare_table = is_lookup | is_release;
+
+  // way choice
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      evictable[i] = way[i][E_VALID] & ~bad[i] & count_one[i];
+    end
+  end
+
+  assign any_lookup_hit = |lookup_hit;
+  assign any_release_hit = |release_hit;
+  assign insert_any = |insert_free | |evictable;
+  assign insert_select = |insert_free ? lowest_way(insert_free) : lowest_way(evictable);
+  assign increment_way = lookup_hit & ~sticky & {4{is_lookup & tracker_available}};
+  assign decrement_way = release_hit & ~sticky & {4{is_release}};
+  assign insert_way = insert_select & {4{is_lookup & ~any_lookup_hit}};
+  assign write_way = increment_way | decrement_way | insert_way;
+  assign insert_entry = {free_head_parity ^ (^compare_tag) ^ inject_pending, 1'b1, 8'd1, free_head, compare_tag};
+
+  // new set, one multiplexer after the way choice
+  generate
+    for (genvar i = 0; i < 4; i++) begin : update
+      assign new_way[i] = ({ENTRY_WIDTH{increment_way[i]}} & incremented[i])
+                        | ({ENTRY_WIDTH{decrement_way[i]}} & decremented[i])
+                        | ({ENTRY_WIDTH{insert_way[i]}} & insert_entry)
+                        | ({ENTRY_WIDTH{~write_way[i]}} & way[i]);
+    end
+  endgenerate
+
+  // forwarding register, the whole set as the last operation left it
+  ddf_clock_gate u_forward_gate (
+    .clk(clk),
+    .enable(compare_table),
+    .test_mode(test_mode),
+    .gated_clk(forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward_set <= compare_set;
+    for (int i = 0; i < 4; i++) begin
+      forward_way[i] <= new_way[i];
+      forward_bad[i] <= write_way[i] ? inject_pending : bad[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forward_valid <= 1'b0;
+      inject_pending <= 1'b0;
+    end else begin
+      forward_valid <= forward_valid | compare_table;
+      inject_pending <= inject_parity | (inject_pending & ~|write_way);
+    end
+  end
+
+  // outcome
+  assign miss = is_lookup & ~any_lookup_hit;
+  assign overflow = is_lookup & any_lookup_hit & ~tracker_available;
+  assign match = is_lookup & any_lookup_hit & tracker_available;
+  assign release_frees = any_release_hit ? |(release_hit & count_one) : ~|near;
+  assign pointer_pop = miss | overflow | is_allocate;
+
+  always_comb begin
+    matched_pointer = '0;
+    for (int i = 0; i < 4; i++) begin
+      matched_pointer = matched_pointer | ({PPA_BITS{lookup_hit[i]}} & way[i][E_PTR_LSB +: PPA_BITS]);
+    end
+  end
+
+  assign decide_possible = compare_valid & (compare_kind != OP_RELEASE);
+  assign freed_possible = is_release;
+  assign decide_valid = miss | overflow | is_allocate | is_duplicate;
+  assign decide_kind = is_duplicate ? KIND_DUPLICATE : KIND_UNIQUE;
+  assign decide_flags = {overflow, is_allocate, miss & insert_any};
+  assign decide_ppa = is_duplicate ? compare_pointer : (match ? matched_pointer : free_head);
+  assign decide_lpa = compare_lpa;
+  assign freed_valid = is_release & release_frees;
+  assign freed_pointer = compare_pointer;
+  assign match_valid = match;
+  assign match_tag = compare_tag;
+  assign match_set = compare_set;
+  assign slot_return_valid = miss | overflow;
+  assign slot_return = compare_slot;
+  assign overflow_event = overflow;
+  assign parity_event = compare_table & |bad;
+
+endmodule
