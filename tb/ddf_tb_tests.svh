@@ -1,0 +1,732 @@
+  task automatic set_key_parity(line_t line);
+    parity_set[int'(signature_of(line) & 35'h7FF)] = 1;
+  endtask
+
+  function automatic line_t line_tagged(int slice, int set, int tag);
+    return line_with_signature(make_signature(slice, set, 24'(tag)));
+  endfunction
+
+  task automatic expect_at_once(logic [31:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    int waits;
+    ahb_read(address, data, waits);
+    if (data !== value || waits != 0) begin
+      `TB_ERROR(("ERROR %0d ns: %s read %h after %0d wait states, expected %h at once", $time, name, data, waits, value))
+    end
+  endtask
+
+  task automatic arm_injection(int slice);
+    logic [31:0] data;
+    int waits;
+    ahb_write(REG_ERRINJ, 32'(slice << 4) | 32'h1);
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(REG_ERRINJ, data, waits);
+      if (data[6:4] != 3'(slice)) begin
+        `TB_ERROR(("ERROR %0d ns: ERRINJ reads slice %0d, written %0d", $time, data[6:4], slice))
+      end
+      if (!data[0]) return;
+    end
+    `TB_ERROR(("ERROR %0d ns: ERRINJ request for slice %0d still pending after 40 reads", $time, slice))
+  endtask
+
+  // sustained mix at one write per cycle
+  task automatic test_workload();
+    longint first;
+    longint last;
+    longint figure;
+    int waited = 0;
+    int lpas = 2048;
+    cycle_limit = 40000;
+    void'($value$plusargs("lpas=%d", lpas));
+    traffic(11000, 30'h1000, lpas, 50, 30);
+    while (count_writes < 11000 && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (count_writes < 11000) begin
+      `TB_ERROR(("ERROR cycle %0d: only %0d of 11000 writes taken", cycle, count_writes))
+      return;
+    end
+    first = accept_history[1000];
+    last = accept_history[10999];
+    figure = 1000 * 10000 / (last - first + 1);
+    $display("FIGURE writes_per_kcycle %0d", figure);
+    if (figure < 1000) begin
+      `TB_ERROR(("ERROR: 10000 writes after warm-up took %0d cycles, the limit is 1000 writes per 1000 cycles", last - first + 1))
+    end
+    wait_idle();
+  endtask
+
+  // one write at a time through every slice
+  task automatic test_latency();
+    ppa_t lpa;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    for (int slice = 0; slice < 8; slice++) begin
+      lpa = new_lpa();
+      write_and_wait(lpa, line_in_slice(slice), KIND_UNIQUE, FLAG_INSERTED);
+      wait_idle();
+      write_and_wait(new_lpa(), '0, KIND_ZERO, 0, 0);
+      wait_idle();
+      write_and_wait(lpa, '0, KIND_ZERO, 0, 0);
+      wait_idle();
+    end
+    $display("FIGURE zero_latency_cycles %0d", max_zero_latency);
+    $display("FIGURE miss_latency_cycles %0d", max_miss_latency);
+    if (max_zero_latency > LATENCY_LIMIT || max_miss_latency > LATENCY_LIMIT) begin
+      `TB_ERROR(("ERROR: latency zero %0d miss %0d cycles, the limit is %0d", max_zero_latency, max_miss_latency, LATENCY_LIMIT))
+    end
+    if (max_miss_latency == 0 || max_zero_latency == 0) begin
+      `TB_ERROR(("ERROR: latency was not measured"))
+    end
+  endtask
+
+  // set model for the same-set run, content 0 marks an invalid way
+  int way_content[4];
+  int way_count[4];
+  longint way_ppa[4];
+
+  task automatic model_lookup(int content, output int kind, output int flags, output longint ppa);
+    for (int way = 0; way < 4; way++) begin
+      if (way_content[way] == content) begin
+        if (way_count[way] != 255) way_count[way]++;
+        kind = KIND_DUPLICATE;
+        flags = 0;
+        ppa = way_ppa[way];
+        return;
+      end
+    end
+    kind = KIND_UNIQUE;
+    flags = 0;
+    ppa = ANY;
+    for (int way = 0; way < 4; way++) begin
+      if (way_content[way] == 0) begin
+        way_content[way] = content;
+        way_count[way] = 1;
+        way_ppa[way] = ANY;
+        flags = FLAG_INSERTED;
+        return;
+      end
+    end
+    for (int way = 0; way < 4; way++) begin
+      if (way_count[way] == 1) begin
+        way_content[way] = content;
+        way_ppa[way] = ANY;
+        flags = FLAG_INSERTED;
+        return;
+      end
+    end
+  endtask
+
+  task automatic model_release(int content, longint ppa);
+    for (int way = 0; way < 4; way++) begin
+      if (way_content[way] == content && way_ppa[way] == ppa) begin
+        if (way_count[way] != 255) way_count[way]--;
+        if (way_count[way] == 0) way_content[way] = 0;
+        return;
+      end
+    end
+  endtask
+
+  // back-to-back lookups, releases and givebacks on one set
+  localparam int LOOKUP_A = 0;
+  localparam int LOOKUP_B = 1;
+  localparam int LOOKUP_NEW = 2;
+  localparam int RELEASE_A = 3;
+  localparam int RELEASE_B = 4;
+  localparam int RELEASE_A_LOOKUP_B = 5;
+  localparam int REWRITE_A = 6;
+  localparam int REWRITE_B = 7;
+
+  task automatic test_same_set();
+    line_t content[10];
+    ppa_t holder_a[3];
+    ppa_t holder_b;
+    ppa_t giveback_lpa;
+    longint ppa_a;
+    longint ppa_b;
+    int operations[$];
+    int kind;
+    int flags;
+    longint ppa;
+    int operation;
+    int released_a;
+    int released_b;
+    int fresh;
+    int offset;
+    bit giveback;
+    int mode;
+    int slice;
+    int set;
+    int tag;
+    cycle_limit = 30000;
+    read_latency_min = 12;
+    read_latency_max = 12;
+
+    for (int round = 0; round < 24; round++) begin
+      slice = round % 8;
+      set = 32 + round;
+      tag = $urandom_range(32'hFF_FF00, 0);
+      for (int index = 0; index < 10; index++) content[index] = line_tagged(slice, set, tag + index);
+      giveback = (round % 4) != 3;
+      mode = (round % 2) ? POISON : CORRUPT;
+
+      // a at count 3 in way 0, b at count 1 in way 1
+      foreach (holder_a[index]) holder_a[index] = new_lpa();
+      holder_b = new_lpa();
+      write_and_wait(holder_a[0], content[0], KIND_UNIQUE, FLAG_INSERTED);
+      ppa_a = map_ppa[holder_a[0]];
+      write_and_wait(holder_b, content[1], KIND_UNIQUE, FLAG_INSERTED);
+      ppa_b = map_ppa[holder_b];
+      push_write(holder_a[1], content[0], KIND_DUPLICATE, 0, ppa_a);
+      push_write(holder_a[2], content[0], KIND_DUPLICATE, 0, ppa_a);
+      wait_decided(holder_a[1]);
+      wait_decided(holder_a[2]);
+
+      // one more match whose read is held back for the giveback
+      hold_next_verify = 1;
+      giveback_lpa = new_lpa();
+      if (giveback) push_write(giveback_lpa, content[0], KIND_UNIQUE, FLAG_VERIFY_FAILED);
+      else push_write(giveback_lpa, content[0], KIND_DUPLICATE, 0, ppa_a);
+      wait_held(1);
+
+      way_content = '{1, 2, 0, 0};
+      way_count = '{4, 1, 0, 0};
+      way_ppa = '{ppa_a, ppa_b, 0, 0};
+
+      // three or four operations, at most one release of each line, so that
+      // the giveback's place in the order cannot change an outcome
+      operations.delete();
+      released_a = 0;
+      released_b = 0;
+      while (operations.size() < 3 + (round / 8) % 2) begin
+        operation = $urandom_range(7, 0);
+        if (operation inside {RELEASE_A, RELEASE_A_LOOKUP_B, REWRITE_A}) begin
+          if (released_a) continue;
+          released_a = 1;
+        end
+        if (operation inside {RELEASE_B, REWRITE_B}) begin
+          if (released_b) continue;
+          released_b = 1;
+        end
+        operations.push_back(operation);
+      end
+
+      offset = $urandom_range(11, 0) - 8;
+      if (giveback && offset < 0) begin
+        release_held(mode);
+        core_cycles(-offset);
+      end
+
+      fresh = 2;
+      foreach (operations[index]) begin
+        case (operations[index])
+          LOOKUP_A: begin
+            model_lookup(1, kind, flags, ppa);
+            push_write(new_lpa(), content[0], kind, flags, ppa);
+          end
+          LOOKUP_B: begin
+            model_lookup(2, kind, flags, ppa);
+            push_write(new_lpa(), content[1], kind, flags, ppa);
+          end
+          LOOKUP_NEW: begin
+            fresh++;
+            model_lookup(fresh, kind, flags, ppa);
+            push_write(new_lpa(), content[fresh - 1], kind, flags, ppa);
+          end
+          RELEASE_A: begin
+            model_release(1, ppa_a);
+            push_write(holder_a[0], '0, KIND_ZERO, 0, 0);
+          end
+          RELEASE_B: begin
+            model_release(2, ppa_b);
+            push_write(holder_b, '0, KIND_ZERO, 0, 0);
+          end
+          RELEASE_A_LOOKUP_B: begin
+            model_release(1, ppa_a);
+            model_lookup(2, kind, flags, ppa);
+            push_write(holder_a[0], content[1], kind, flags, ppa);
+          end
+          REWRITE_A: begin
+            model_release(1, ppa_a);
+            model_lookup(1, kind, flags, ppa);
+            push_write(holder_a[0], content[0], kind, flags, ppa);
+          end
+          REWRITE_B: begin
+            model_release(2, ppa_b);
+            model_lookup(2, kind, flags, ppa);
+            push_write(holder_b, content[1], kind, flags, ppa);
+          end
+          default: ;
+        endcase
+      end
+
+      if (giveback && offset >= 0) begin
+        core_cycles(offset);
+        release_held(mode);
+      end
+      if (!giveback) begin
+        core_cycles(4);
+        release_held(GOOD);
+      end
+      wait_decided(giveback_lpa);
+      wait_idle();
+    end
+  endtask
+
+  // copies of one line in one set, beyond the tracker depth
+  task automatic test_repeated();
+    ppa_t lpas[$];
+    line_t line;
+    int start;
+    int duplicates;
+    int overflows;
+    int failed;
+    longint span;
+    cycle_limit = 20000;
+    read_latency_min = 180;
+    read_latency_max = 180;
+
+    // a page of equal lines: duplicates up to the tracker depth, then overflow
+    line = line_tagged(3, 77, 24'h5A5A5A);
+    start = accept_history.size();
+    for (int index = 0; index < 64; index++) begin
+      lpas.push_back(new_lpa());
+      if (index == 0) push_write(lpas[index], line, KIND_UNIQUE, FLAG_INSERTED);
+      else push_write(lpas[index], line);
+    end
+    wait_idle();
+    span = accept_history[start + 63] - accept_history[start] + 1;
+    if (span != 64) begin
+      `TB_ERROR(("ERROR: 64 equal writes took %0d cycles to be taken, expected 64", span))
+    end
+    duplicates = 0;
+    overflows = 0;
+    for (int index = 1; index < 64; index++) begin
+      if (decided_kind[lpas[index]] == KIND_DUPLICATE && overflows == 0) begin
+        duplicates++;
+      end else if (decided_kind[lpas[index]] == KIND_UNIQUE && decided_flags[lpas[index]] == FLAG_OVERFLOW) begin
+        overflows++;
+      end else begin
+        `TB_ERROR(("ERROR: copy %0d of the page decided kind %0d flags %0d after %0d duplicates and %0d overflows", index, decided_kind[lpas[index]], decided_flags[lpas[index]], duplicates, overflows))
+      end
+    end
+    if (duplicates < TRACKER_MIN || duplicates > TRACKER_MAX) begin
+      `TB_ERROR(("ERROR: %0d copies decided duplicate before the first overflow, the tracker holds %0d to %0d", duplicates, TRACKER_MIN, TRACKER_MAX))
+    end
+    $display("repeated page: %0d duplicates, %0d overflows", duplicates, overflows);
+
+    // every read poisoned while the tracker is full
+    bad_percent = 100;
+    bad_mode = POISON;
+    line = line_tagged(3, 77, 24'hA5A5A5);
+    lpas.delete();
+    start = accept_history.size();
+    for (int index = 0; index < 256; index++) begin
+      lpas.push_back(new_lpa());
+      if (index == 0) push_write(lpas[index], line, KIND_UNIQUE, FLAG_INSERTED);
+      else push_write(lpas[index], line, KIND_UNIQUE);
+    end
+    wait_idle();
+    bad_percent = 0;
+    span = accept_history[start + 255] - accept_history[start] + 1;
+    if (span != 256) begin
+      `TB_ERROR(("ERROR: 256 equal writes with poisoned reads took %0d cycles to be taken, expected 256", span))
+    end
+    failed = 0;
+    for (int index = 1; index < 256; index++) begin
+      if (decided_flags[lpas[index]] == FLAG_VERIFY_FAILED) failed++;
+      else if (decided_flags[lpas[index]] != FLAG_OVERFLOW) begin
+        `TB_ERROR(("ERROR: poisoned copy %0d decided flags %0d", index, decided_flags[lpas[index]]))
+      end
+    end
+    if (failed < TRACKER_MIN) begin
+      `TB_ERROR(("ERROR: only %0d copies were verified with poisoned data", failed))
+    end
+  endtask
+
+  // copies right behind a miss while the engine holds dec_ready low
+  task automatic test_verify_order();
+    ppa_t first;
+    ppa_t second;
+    ppa_t third;
+    line_t line;
+    read_latency_min = 30;
+    read_latency_max = 30;
+    for (int trial = 0; trial < 8; trial++) begin
+      line = line_in_slice(trial);
+      first = new_lpa();
+      second = new_lpa();
+      third = new_lpa();
+      dec_hold_low = 1;
+      push_write(first, line, KIND_UNIQUE, FLAG_INSERTED);
+      core_cycles(trial % 4);
+      push_write(second, line, KIND_DUPLICATE, 0);
+      core_cycles((trial / 2) % 3);
+      push_write(third, line, KIND_DUPLICATE, 0);
+      push_write(new_lpa(), line_in_slice((trial + 1) % 8), KIND_UNIQUE, FLAG_INSERTED);
+      push_write(new_lpa(), '0, KIND_ZERO, 0, 0);
+      core_cycles(12 + 3 * trial);
+      dec_hold_low = 0;
+      wait_idle();
+      if (map_ppa[second] != map_ppa[first] || map_ppa[third] != map_ppa[first]) begin
+        `TB_ERROR(("ERROR: copies of the line at %h were decided %h and %h", map_ppa[first], map_ppa[second], map_ppa[third]))
+      end
+    end
+  endtask
+
+  // a way evicted while a verify against it is pending
+  task automatic test_eviction();
+    ppa_t lpas[8];
+    ppa_t waiting;
+    ppa_t replacing;
+    line_t content[5];
+    longint ppa[5];
+    int modes[3] = '{CORRUPT, POISON, GOOD};
+    read_latency_min = 16;
+    read_latency_max = 16;
+
+    foreach (modes[round]) begin
+      for (int index = 0; index < 5; index++) content[index] = line_tagged(round + 1, 100 + round, 24'h100 * (index + 1) + round);
+      foreach (lpas[index]) lpas[index] = new_lpa();
+
+      // ways 0 to 3 hold a, b, p and c, and all but p get a second holder
+      for (int index = 0; index < 4; index++) begin
+        write_and_wait(lpas[index], content[index], KIND_UNIQUE, FLAG_INSERTED);
+        ppa[index] = map_ppa[lpas[index]];
+      end
+      write_and_wait(lpas[4], content[0], KIND_DUPLICATE, 0, ppa[0]);
+      write_and_wait(lpas[5], content[1], KIND_DUPLICATE, 0, ppa[1]);
+      write_and_wait(lpas[6], content[3], KIND_DUPLICATE, 0, ppa[3]);
+
+      // a match of p waits for its read
+      hold_next_verify = 1;
+      waiting = new_lpa();
+      if (modes[round] == GOOD) push_write(waiting, content[2], KIND_DUPLICATE, 0, ppa[2]);
+      else push_write(waiting, content[2], KIND_UNIQUE, FLAG_VERIFY_FAILED);
+      wait_held(1);
+
+      // p drops to count 1 and is evicted by r
+      write_and_wait(lpas[2], '0, KIND_ZERO, 0, 0);
+      replacing = new_lpa();
+      write_and_wait(replacing, content[4], KIND_UNIQUE, FLAG_INSERTED);
+      ppa[4] = map_ppa[replacing];
+
+      release_held(modes[round]);
+      wait_decided(waiting);
+      wait_idle();
+      if (modes[round] != GOOD) expect_freed(ppa[2], "giveback that found no way");
+      write_and_wait(new_lpa(), content[4], KIND_DUPLICATE, 0, ppa[4]);
+      wait_idle();
+    end
+  endtask
+
+  // core reset alone in mid-traffic
+  task automatic test_core_reset();
+    ppa_t lpa;
+    traffic(500, 30'h2000, 512, 50, 30, 256);
+    core_cycles(20);
+    if (outstanding.size() == 0 && responses.size() == 0) begin
+      `TB_ERROR(("ERROR: no traffic in flight at the core reset"))
+    end
+
+    start_core_reset();
+    core_cycles(30);
+    expect_at_once(REG_CNT_WRITES, 0, "CNT_WRITES during core reset");
+    expect_at_once(REG_STATUS, 0, "STATUS during core reset");
+    expect_register(REG_ID, ID_VALUE, "ID during core reset");
+    core_cycles(10);
+
+    // offered in the first cycle after the reset ends
+    lpa = new_lpa();
+    push_write(lpa, line_in_slice(6), KIND_UNIQUE, FLAG_INSERTED);
+    core_rst_n = 1'b1;
+    core_cycles(30);
+    expect_at_once(REG_CNT_UNIQUE, 0, "CNT_UNIQUE during initialisation");
+    wait_decided(lpa);
+    wait_idle();
+
+    // a response naming an idle tracker entry
+    inject_stale({3'd2, 6'd3, 1'b0});
+    wait_idle();
+    traffic(300, 30'h2000, 512, 50, 30, 256);
+    wait_idle();
+  endtask
+
+  // register map, counters and a fabric reset alone
+  task automatic test_registers();
+    logic [31:0] unmapped[7] = '{32'h0C, 32'h34, 32'h38, 32'h3C, 32'h40, 32'h80, 32'hFC};
+    logic [31:0] data;
+    logic [31:0] results[3];
+    int ids[3];
+    int waits;
+    bit aborted;
+    int abandoned;
+    int fabric_waited;
+    longint writes_before;
+    ppa_t first;
+    line_t line;
+    cycle_limit = 30000;
+    read_latency_min = 40;
+    read_latency_max = 40;
+
+    expect_register(REG_ID, ID_VALUE, "ID");
+    expect_register(32'hABCD_EF00, ID_VALUE, "ID with upper address bits");
+    expect_register(32'h0000_0003, ID_VALUE, "ID with low address bits");
+    expect_register(REG_STATUS, 32'h1, "STATUS");
+    expect_register(REG_ERRINJ, 32'h0, "ERRINJ");
+    foreach (unmapped[index]) expect_register(unmapped[index], 32'h0, "unmapped offset");
+
+    // zero wait states for fabric registers
+    ahb_read(REG_ID, data, waits);
+    if (waits != 0) `TB_ERROR(("ERROR %0d ns: ID read took %0d wait states", $time, waits))
+    ahb_read(REG_ERRINJ, data, waits);
+    if (waits != 0) `TB_ERROR(("ERROR %0d ns: ERRINJ read took %0d wait states", $time, waits))
+
+    // writes to read-only and unmapped offsets are ignored
+    ahb_write(REG_ID, 32'hFFFF_FFFF);
+    ahb_write(REG_CNT_WRITES, 32'h1234_5678);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(32'h40, 32'hFFFF_FFFF);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    expect_register(32'h40, 32'h0, "unmapped offset after a write");
+    expect_register(REG_CNT_WRITES, 32'(count_writes), "CNT_WRITES after a write");
+
+    // a write with bit 0 clear updates the slice only
+    ahb_write(REG_ERRINJ, 32'h60);
+    expect_register(REG_ERRINJ, 32'h60, "ERRINJ slice field");
+
+    // pipelined reads
+    ids[0] = ahb_start(0, REG_ID, 0);
+    ids[1] = ahb_start(0, REG_STATUS, 0);
+    ids[2] = ahb_start(0, REG_ERRINJ, 0);
+    foreach (ids[index]) ahb_wait(ids[index], results[index], waits, aborted);
+    if (results[0] != ID_VALUE || results[1] != 32'h1 || results[2] != 32'h60) begin
+      `TB_ERROR(("ERROR %0d ns: pipelined reads gave %h %h %h", $time, results[0], results[1], results[2]))
+    end
+
+    // traffic with overflows, failed verifies and a stale response
+    bad_percent = 10;
+    bad_mode = CORRUPT;
+    traffic(600, 30'h3000, 512, 50, 30, 64);
+    line = line_in_slice(4);
+    for (int index = 0; index < 48; index++) push_write(new_lpa(), line);
+    wait_idle();
+    bad_percent = 0;
+    inject_stale({3'd5, 6'd9, 1'b1});
+    wait_idle();
+    if (count_overflow == 0 || count_verify_fail == 0) begin
+      `TB_ERROR(("ERROR: traffic made %0d overflows and %0d failed verifies, both must be counted", count_overflow, count_verify_fail))
+    end
+
+    // parity error aimed at one entry of slice 6
+    arm_injection(6);
+    line = line_tagged(6, 12, 24'h0F0F0F);
+    first = new_lpa();
+    write_and_wait(first, line, KIND_UNIQUE, FLAG_INSERTED);
+    wait_idle();
+    line_keep[map_ppa[first]] = 1;
+    set_key_parity(line);
+    write_and_wait(new_lpa(), line, KIND_UNIQUE, FLAG_INSERTED);
+    check_counters();
+
+    // fabric reset alone while writes continue
+    fork
+      traffic(900, 30'h4000, 1024, 50, 30);
+      begin
+        core_cycles(200);
+        abandoned = ahb_start(0, REG_CNT_WRITES, 0);
+        fabric_waited = 0;
+        while (!(data_active && data_command.id == abandoned && !ahb_hreadyout) && fabric_waited < 50) begin
+          @(negedge fabric_clk);
+          fabric_waited++;
+        end
+        writes_before = count_writes;
+        fabric_rst_n = 1'b0;
+        repeat (6) @(negedge fabric_clk);
+        ids[0] = ahb_start(0, REG_ID, 0);
+        fabric_rst_n = 1'b1;
+        ahb_wait(ids[0], data, waits, aborted);
+        if (aborted || data != ID_VALUE) begin
+          `TB_ERROR(("ERROR %0d ns: ID read in the first cycle after a fabric reset gave %h (abandoned %0d)", $time, data, aborted))
+        end
+        if (count_writes - writes_before < 10) begin
+          `TB_ERROR(("ERROR: only %0d writes were taken during the fabric reset", count_writes - writes_before))
+        end
+        expect_register(REG_ERRINJ, 32'h0, "ERRINJ after a fabric reset");
+        expect_register(REG_CNT_STALE, 32'(count_stale), "CNT_STALE after an abandoned read");
+      end
+    join
+    wait_idle();
+  endtask
+
+  // output handshakes throttled on every port
+  task automatic test_backpressure();
+    cycle_limit = 30000;
+    dec_ready_percent = 40;
+    vreq_ready_percent = 50;
+    vrsp_percent = 50;
+    fp_percent = 60;
+    write_offer_percent = 70;
+    read_latency_min = 20;
+    read_latency_max = 200;
+    bad_percent = 10;
+    bad_mode = POISON;
+    fork
+      traffic(1400, 30'h5000, 256, 40, 40, 24);
+      begin
+        core_cycles(600);
+        dec_hold_low = 1;
+        core_cycles(80);
+        dec_hold_low = 0;
+      end
+    join
+    wait_idle();
+    bad_percent = 0;
+    dec_ready_percent = 100;
+    vreq_ready_percent = 100;
+    vrsp_percent = 100;
+    fp_percent = 100;
+    write_offer_percent = 100;
+  endtask
+
+  // free-line stream empty apart from the reserve
+  task automatic test_fp_empty();
+    ppa_t lpas[48];
+    int targets[6] = '{4, 4, 0, 7, 4, 2};
+    cycle_limit = 20000;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    fresh_budget = LINE_RESERVE + 48 - int'(next_fresh - fresh_base);
+    foreach (lpas[index]) begin
+      lpas[index] = new_lpa();
+      push_write(lpas[index], line_in_slice(index % 8), KIND_UNIQUE);
+    end
+    wait_idle();
+
+    // every rewrite frees one line in its old slice and needs one in the new
+    foreach (targets[round]) begin
+      foreach (lpas[index]) push_write(lpas[index], line_in_slice(targets[round]), KIND_UNIQUE);
+      wait_idle();
+    end
+    fresh_budget = -1;
+  endtask
+
+  // parity error in a shared entry
+  task automatic test_parity();
+    ppa_t lpas[9];
+    line_t content[5];
+    ppa_t shared;
+    ppa_t unrelated;
+    logic [31:0] data;
+    int waits;
+    read_latency_min = 20;
+    read_latency_max = 20;
+    for (int index = 0; index < 5; index++) content[index] = line_tagged(2, 40, 24'h3000 + 24'h111 * index);
+    foreach (lpas[index]) lpas[index] = new_lpa();
+
+    write_and_wait(lpas[0], content[0], KIND_UNIQUE, FLAG_INSERTED);
+    shared = map_ppa[lpas[0]];
+    write_and_wait(lpas[1], content[0], KIND_DUPLICATE, 0, shared);
+    wait_idle();
+    arm_injection(2);
+    write_and_wait(lpas[2], content[0], KIND_DUPLICATE, 0, shared);
+    wait_idle();
+    line_keep[shared] = 1;
+    set_key_parity(content[0]);
+
+    // every holder releases, and the line leaks
+    for (int index = 0; index < 3; index++) write_and_wait(lpas[index], '0, KIND_ZERO, 0, 0);
+    wait_idle();
+    if (line_state[shared] != LIVE) begin
+      `TB_ERROR(("ERROR: line %h with a parity error was freed", shared))
+    end
+
+    // fill the other ways, and the fourth new tag evicts way 1
+    for (int index = 1; index < 5; index++) write_and_wait(lpas[index + 2], content[index], KIND_UNIQUE, FLAG_INSERTED);
+    unrelated = map_ppa[lpas[3]];
+
+    // a release miss unrelated to the failed way still frees
+    write_and_wait(lpas[3], '0, KIND_ZERO, 0, 0);
+    expect_freed(unrelated, "release miss unrelated to the failed way");
+
+    // the failed way is never matched
+    write_and_wait(lpas[7], content[0], KIND_UNIQUE, FLAG_INSERTED);
+    release_all();
+    check_counters();
+
+    // sticky until core reset
+    start_core_reset();
+    core_cycles(8);
+    end_core_reset();
+    wait_ready();
+    core_cycles(20);
+    expect_register(REG_STATUS, 32'h1, "STATUS after core reset");
+    expect_register(REG_CNT_PARITY, 32'h0, "CNT_PARITY after core reset");
+    write_and_wait(lpas[8], content[0], KIND_UNIQUE, FLAG_INSERTED);
+  endtask
+
+  // full set and saturated count
+  task automatic test_saturation();
+    ppa_t lpas[12];
+    ppa_t copies[$];
+    line_t content[7];
+    longint ppa[7];
+    ppa_t lpa;
+    ppa_t saturated;
+    int paced;
+    cycle_limit = 30000;
+    read_latency_min = 8;
+    read_latency_max = 8;
+    for (int index = 0; index < 7; index++) content[index] = line_tagged(5, 200, 24'h77000 + 24'h1001 * index);
+    foreach (lpas[index]) lpas[index] = new_lpa();
+
+    // four ways at count 2
+    for (int index = 0; index < 4; index++) begin
+      write_and_wait(lpas[2 * index], content[index], KIND_UNIQUE, FLAG_INSERTED);
+      ppa[index] = map_ppa[lpas[2 * index]];
+      write_and_wait(lpas[2 * index + 1], content[index], KIND_DUPLICATE, 0, ppa[index]);
+    end
+    write_and_wait(lpas[8], content[4], KIND_UNIQUE, 0);
+    write_and_wait(lpas[9], content[4], KIND_UNIQUE, 0);
+
+    // way 0 back at count 1 is the one evicted
+    write_and_wait(lpas[1], '0, KIND_ZERO, 0, 0);
+    write_and_wait(lpas[10], content[5], KIND_UNIQUE, FLAG_INSERTED);
+    write_and_wait(lpas[11], content[0], KIND_UNIQUE, FLAG_INSERTED);
+
+    // rewrites with the same data
+    write_and_wait(lpas[2], content[1], KIND_DUPLICATE, 0, ppa[1]);
+    ppa[0] = map_ppa[lpas[11]];
+    write_and_wait(lpas[11], content[0], KIND_UNIQUE, FLAG_INSERTED);
+    expect_freed(ppa[0], "rewrite with the same data at count 1");
+
+    // drive one count to 255 and beyond
+    content[6] = line_in_set(1, 9);
+    lpa = new_lpa();
+    write_and_wait(lpa, content[6], KIND_UNIQUE, FLAG_INSERTED);
+    saturated = map_ppa[lpa];
+    copies.push_back(lpa);
+    paced = 0;
+    while (line_holders[saturated] < 262 && paced < 600) begin
+      lpa = new_lpa();
+      copies.push_back(lpa);
+      push_write(lpa, content[6]);
+      core_cycles(2);
+      paced++;
+      if (paced % 100 == 0) wait_idle();
+    end
+    wait_idle();
+    if (line_holders[saturated] < 262) begin
+      `TB_ERROR(("ERROR: only %0d duplicates of %h after %0d copies", line_holders[saturated], saturated, paced))
+    end
+    line_keep[saturated] = 1;
+
+    // releases leave the count at 255 and the entry in place
+    foreach (copies[index]) begin
+      while (write_queue.size() >= 8) @(negedge core_clk);
+      push_write(copies[index], '0, KIND_ZERO, 0, 0);
+    end
+    wait_idle();
+    write_and_wait(new_lpa(), content[6], KIND_DUPLICATE, 0, saturated);
+  endtask
