@@ -1,0 +1,118 @@
+SLICE_BUILD ?= build/ddf_slice
+SLICE_THREADS ?= 6
+SLICE_PERIOD_PS ?= 909
+# empty: the width follows the cell area; a number (um) holds a frozen outline
+SLICE_DIE_WIDTH ?=
+SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LIB_DIR := $(SLICE_PLATFORM)/lib/NLDM
+
+SLICE_RTL ?= rtl/ddf_pkg.sv rtl/ddf_sync.sv rtl/ddf_clock_gate.sv rtl/ddf_table_ram.sv rtl/ddf_buffer_ram.sv \
+	$(sort $(wildcard rtl/ddf_slice_*.sv)) rtl/ddf_slice.sv
+SLICE_SDC_FUNC := constraints/ddf_slice_func.sdc
+SLICE_SDC_SHIFT := constraints/ddf_slice_shift.sdc
+SLICE_SDC_IO := constraints/ddf_slice_io.sdc
+
+# kit views
+SLICE_VTS := L R SL
+SLICE_TECH_LEF := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef
+SLICE_MACROS := fakeram_256x64 fakeram7_64x256
+SLICE_LEFS := $(foreach vt,$(SLICE_VTS),$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(SLICE_MACROS),$(SLICE_PLATFORM)/lef/$(macro).lef)
+SLICE_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(SLICE_LIB_DIR)/$(macro).lib)
+slice_corner_libs = $(foreach vt,$(SLICE_VTS),\
+	$(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(SLICE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(SLICE_MACRO_LIBS)
+SLICE_LIBS_SLOW := $(call slice_corner_libs,SS)
+SLICE_LIBS_FAST := $(call slice_corner_libs,FF)
+SLICE_LIBS_TYPICAL := $(call slice_corner_libs,TT)
+
+# synthesis maps onto LVT and RVT; flops take LVT
+SLICE_SYNTH_VTS := LVT RVT
+SLICE_SYNTH_LIBS := $(foreach vt,$(SLICE_SYNTH_VTS),$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 \
+	OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,$(SLICE_BUILD)/lib/asap7sc7p5t_$(group).lib))
+SLICE_DFF_LIB := $(SLICE_BUILD)/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# DFFHQx4 has no scan equivalent
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+export SLICE_BUILD SLICE_THREADS SLICE_PERIOD_PS SLICE_RTL SLICE_TECH_LEF SLICE_LEFS SLICE_MACRO_LIBS \
+	SLICE_LIBS_SLOW SLICE_LIBS_FAST SLICE_LIBS_TYPICAL SLICE_SYNTH_LIBS SLICE_DFF_LIB SLICE_DONT_USE \
+	SLICE_SDC_FUNC SLICE_SDC_SHIFT SLICE_DIE_WIDTH
+
+# each recipe line stops the recipe on failure, also under .ONESHELL
+SLICE_OPENROAD := openroad -no_init -threads $(SLICE_THREADS) -exit
+SLICE_PYTHON := openroad -no_init -threads $(SLICE_THREADS) -python -exit
+SLICE_STAMP := sh flow/stamp.sh
+SLICE_LOG = $(SLICE_BUILD)/logs
+
+.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-clean FORCE
+FORCE:
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+slice-floorplan: $(SLICE_BUILD)/3_pins.odb
+slice-pdn: $(SLICE_BUILD)/4_pdn.odb
+slice-gpl: $(SLICE_BUILD)/5_1_gpl.odb
+slice-place: $(SLICE_BUILD)/5_place.odb
+slice-views: $(SLICE_BUILD)/views/ddf_slice.lef
+
+# unpacked Liberty for yosys and abc
+$(SLICE_BUILD)/lib/%.lib:
+	@mkdir -p $(@D)
+	if [ -f $(SLICE_LIB_DIR)/$*.lib.gz ]; then zcat $(SLICE_LIB_DIR)/$*.lib.gz > $@; else cp $(SLICE_LIB_DIR)/$*.lib $@; fi || { rm -f $@; exit 1; }
+
+# synthesis
+$(SLICE_BUILD)/stamps/synth: FORCE
+	@$(SLICE_STAMP) $@ $(SLICE_RTL) flow/slice/synth.tcl flow/slice.mk
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/stamps/synth $(SLICE_SYNTH_LIBS)
+	@mkdir -p $(SLICE_BUILD)/synth $(SLICE_BUILD)/reports $(SLICE_LOG) || exit 1
+	yosys -q -l $(SLICE_LOG)/1_synth.log -c flow/slice/synth.tcl
+
+# scan swap
+$(SLICE_BUILD)/stamps/scan: $(SLICE_BUILD)/1_synth.v FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/scan.py
+$(SLICE_BUILD)/2_scan.odb: $(SLICE_BUILD)/stamps/scan
+	$(SLICE_PYTHON) -log $(SLICE_LOG)/2_scan.log flow/slice/scan.py
+
+# floorplan, macros and pins
+$(SLICE_BUILD)/stamps/floorplan: $(SLICE_BUILD)/2_scan.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/floorplan.py flow/slice.mk
+$(SLICE_BUILD)/3_floorplan.odb: $(SLICE_BUILD)/stamps/floorplan
+	$(SLICE_PYTHON) -log $(SLICE_LOG)/3_floorplan.log flow/slice/floorplan.py
+$(SLICE_BUILD)/stamps/pins: $(SLICE_BUILD)/3_floorplan.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/pins.py
+$(SLICE_BUILD)/3_pins.odb: $(SLICE_BUILD)/stamps/pins
+	$(SLICE_PYTHON) -log $(SLICE_LOG)/3_pins.log flow/slice/pins.py
+
+# power grid
+$(SLICE_BUILD)/stamps/pdn: $(SLICE_BUILD)/3_pins.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/pdn.tcl
+$(SLICE_BUILD)/4_pdn.odb: $(SLICE_BUILD)/stamps/pdn
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/4_pdn.log flow/slice/pdn.tcl
+
+# placement
+SLICE_SDC_ALL := $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(SLICE_SDC_IO) flow/slice/read_sdc.tcl
+$(SLICE_BUILD)/stamps/gpl: $(SLICE_BUILD)/4_pdn.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice.mk flow/slice/global_place.tcl flow/slice/check_sdc.tcl flow/slice/read_libs.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/5_1_gpl.odb: $(SLICE_BUILD)/stamps/gpl
+	SLICE_MODE=shift $(SLICE_OPENROAD) -log $(SLICE_LOG)/5_0_shift_sdc.log flow/slice/check_sdc.tcl || exit 1
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_1_gpl.log flow/slice/global_place.tcl
+$(SLICE_BUILD)/stamps/place: $(SLICE_BUILD)/5_1_gpl.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice.mk flow/slice/read_libs.tcl flow/slice/place.tcl flow/slice/report.tcl flow/slice/image.py $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/stamps/place
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_place.log flow/slice/place.tcl || exit 1
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_report.log flow/slice/report.tcl || { rm -f $@; exit 1; }
+	klayout -b -r flow/slice/image.py > $(SLICE_LOG)/5_image.log 2>&1 || { rm -f $@; exit 1; }
+
+# abstract views, one corner a session
+$(SLICE_BUILD)/stamps/views: $(SLICE_BUILD)/5_place.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice.mk flow/slice/read_libs.tcl flow/slice/views.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/views/ddf_slice.lef: $(SLICE_BUILD)/stamps/views
+	@mkdir -p $(@D) || exit 1
+	for corner in slow fast typical; do \
+	  SLICE_CORNER=$$corner $(SLICE_OPENROAD) -log $(SLICE_LOG)/6_views_$$corner.log flow/slice/views.tcl || { rm -f $@; exit 1; }; \
+	done
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)
