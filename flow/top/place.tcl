@@ -1,0 +1,44 @@
+set input 3_pdn.odb
+source [file dirname [info script]]/load.tcl
+
+read_checked_sdc $::env(TOP_SDC)
+
+# cells the optimizer may not use; DFFHQx4 has no scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global placement, timing driven; the spine is sized for wiring, so cells are kept spread
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+
+# scan chains, then the checks that need them
+source [file dirname [info script]]/scan_stitch.tcl
+if {![check_setup -verbose]} {
+  error "unconstrained endpoints, unclocked registers or loops"
+}
+
+# electrical repair; the broadcast, response and decision buses get repeaters at the
+# wire length where the resizer finds the delay lowest
+estimate_parasitics -placement
+repair_design -max_wire_length 180 -slew_margin 10 -cap_margin 10
+report_design_area
+
+# setup repair against the slow corner
+repair_timing -setup -setup_margin 0
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at the slow corner with ideal clocks
+estimate_parasitics -placement
+report_design_area > $reports/place_area.rpt
+report_worst_slack -max > $reports/place_timing.rpt
+report_tns >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format summary >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout input_pin net} -digits 1 >> $reports/place_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_worst_slack -max
+report_tns
+
+write_db $build/4_place.odb

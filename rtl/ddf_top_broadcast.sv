@@ -1,0 +1,107 @@
+module ddf_top_broadcast
+  import ddf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic stage_valid,
+  input  logic stage_zero,
+  input  logic [SLICES-1:0] stage_lookup,
+  input  logic [SLICES-1:0] stage_release,
+  input  logic [SIG_WIDTH-1:0] stage_fold,
+  input  logic [LINE_BITS-1:0] stage_line,
+  input  logic [LPA_BITS-1:0] stage_lpa,
+  input  logic [PPA_BITS-1:0] stage_old_ppa,
+  input  logic [SIG_WIDTH-4:0] stage_old_sig,
+  input  logic hold,
+  input  logic zero_full,
+  input  logic [SLICES-1:0] op_credit,
+  output logic send,
+  output logic zero_push,
+  output logic [SLICES-1:0] op_lookup,
+  output logic [SLICES-1:0] op_release,
+  output logic [LINE_BITS-1:0] op_line,
+  output logic [SIG_WIDTH-4:0] op_sig,
+  output logic [LPA_BITS-1:0] op_lpa,
+  output logic [PPA_BITS-1:0] op_old_ppa,
+  output logic [SIG_WIDTH-4:0] op_old_sig
+);
+
+  logic [SLICES-1:0] credit_stage;
+  logic [SLICES-1:0][3:0] credit_count;
+  logic [SLICES-1:0] available;
+  logic [SLICES-1:0] named;
+  logic [SIG_WIDTH-1:3] signature;
+  logic lookup_clk;
+  logic release_clk;
+
+  // operation credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage <= '0;
+    end else begin
+      credit_stage <= op_credit;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_credit
+    assign available[slice] = (credit_count[slice] != 4'd0) | credit_stage[slice];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count[slice] <= 4'd0;
+      end else begin
+        credit_count[slice] <= credit_count[slice] + 4'(credit_stage[slice]) - 4'(send & named[slice]);
+      end
+    end
+  end
+
+  // send decision
+  assign named = (stage_lookup | stage_release) & {SLICES{stage_valid}};
+  assign send = stage_valid & ((available | ~named) == '1) & !(stage_zero & zero_full) & !hold;
+  assign zero_push = send & stage_zero;
+
+  // signature stage 2, mix with rotations by 7 and 19
+  always_comb begin
+    for (int position = 3; position < SIG_WIDTH; position++) begin
+      signature[position] = stage_fold[position] ^ stage_fold[(position + 28) % SIG_WIDTH] ^ stage_fold[(position + 16) % SIG_WIDTH];
+    end
+  end
+
+  // operation word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_lookup <= '0;
+      op_release <= '0;
+    end else begin
+      op_lookup <= send ? stage_lookup : '0;
+      op_release <= send ? stage_release : '0;
+    end
+  end
+
+  ddf_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(send & (stage_lookup != '0)),
+    .test_mode(test_mode),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    op_line <= stage_line;
+    op_sig <= signature;
+    op_lpa <= stage_lpa;
+  end
+
+  ddf_clock_gate u_release_gate (
+    .clk(clk),
+    .enable(send & (stage_release != '0)),
+    .test_mode(test_mode),
+    .gated_clk(release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    op_old_ppa <= stage_old_ppa;
+    op_old_sig <= stage_old_sig;
+  end
+
+endmodule

@@ -1,0 +1,175 @@
+module ddf_top_counters
+  import ddf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic ready,
+  input  logic write_accepted,
+  input  logic accepted_zero,
+  input  logic accepted_duplicate,
+  input  logic accepted_unique,
+  input  logic accepted_freed,
+  input  logic [SLICES-1:0] ev_overflow,
+  input  logic [SLICES-1:0] ev_verify_fail,
+  input  logic [SLICES-1:0] ev_parity,
+  input  logic [SLICES-1:0] ev_stale,
+  input  logic read_request,
+  input  logic [5:0] read_address,
+  output logic read_acknowledge,
+  output logic [31:0] read_data,
+  input  logic inj_request,
+  input  logic [SLICE_BITS-1:0] inj_slice,
+  output logic inj_acknowledge,
+  output logic [SLICES-1:0] inj_parity
+);
+
+  localparam int EVENT_BITS = 4 * SLICES + 5;
+
+  logic [EVENT_BITS-1:0] event_near;
+  logic [EVENT_BITS-1:0] event_far;
+  logic [3:0][SLICES-1:0] slice_events;
+  logic [3:0][3:0] slice_event_sum;
+  logic [8:0][3:0] increment;
+  logic [8:0][31:0] counter;
+  logic parity_seen;
+  logic read_request_sync;
+  logic inj_request_sync;
+  logic [31:0] selected;
+  logic read_fire;
+  logic inj_fire;
+  logic [SLICES-1:0] inj_select;
+  logic read_clk;
+
+  // event pipeline
+  // events come from every column of the spine, so they take two registers before the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_near <= '0;
+      event_far <= '0;
+    end else begin
+      event_near <= {ev_stale, ev_parity, ev_verify_fail, ev_overflow, accepted_freed, accepted_unique, accepted_duplicate, accepted_zero, write_accepted};
+      event_far <= event_near;
+    end
+  end
+
+  assign slice_events = event_far[EVENT_BITS-1:5];
+
+  for (genvar kind = 0; kind < 4; kind++) begin : gen_sum
+    logic [SLICES-1:0] pulses;
+    logic [3:0] sum;
+
+    assign pulses = slice_events[kind];
+
+    always_comb begin
+      sum = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        sum = sum + 4'(pulses[slice]);
+      end
+    end
+
+    assign slice_event_sum[kind] = sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      for (int index = 0; index < 5; index++) begin
+        increment[index] <= 4'(event_far[index]);
+      end
+      for (int kind = 0; kind < 4; kind++) begin
+        increment[kind + 5] <= slice_event_sum[kind];
+      end
+    end
+  end
+
+  // counters and status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter <= '0;
+      parity_seen <= 1'b0;
+    end else begin
+      for (int index = 0; index < 9; index++) begin
+        counter[index] <= counter[index] + 32'(increment[index]);
+      end
+      parity_seen <= parity_seen | (increment[7] != 4'd0);
+    end
+  end
+
+  // register read, four-phase handshake with the fabric side
+  // read_address is held by the fabric side from before read_request rises until the acknowledge
+  // has been seen, so it is sampled here without a synchronizer
+  ddf_sync u_read_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .async_in(read_request),
+    .sync_out(read_request_sync)
+  );
+
+  always_comb begin
+    case (read_address)
+      REG_STATUS[7:2]: selected = {30'd0, parity_seen, ready};
+      REG_CNT_WRITES[7:2]: selected = counter[0];
+      REG_CNT_ZERO[7:2]: selected = counter[1];
+      REG_CNT_DUPLICATE[7:2]: selected = counter[2];
+      REG_CNT_UNIQUE[7:2]: selected = counter[3];
+      REG_CNT_FREED[7:2]: selected = counter[4];
+      REG_CNT_OVERFLOW[7:2]: selected = counter[5];
+      REG_CNT_VERIFY_FAIL[7:2]: selected = counter[6];
+      REG_CNT_PARITY[7:2]: selected = counter[7];
+      REG_CNT_STALE[7:2]: selected = counter[8];
+      default: selected = '0;
+    endcase
+  end
+
+  assign read_fire = read_request_sync & ready & !read_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_acknowledge <= 1'b0;
+    end else if (!read_request_sync) begin
+      read_acknowledge <= 1'b0;
+    end else if (read_fire) begin
+      read_acknowledge <= 1'b1;
+    end
+  end
+
+  ddf_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_fire),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= selected;
+  end
+
+  // parity injection, same handshake
+  ddf_sync u_inj_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .async_in(inj_request),
+    .sync_out(inj_request_sync)
+  );
+
+  assign inj_fire = inj_request_sync & ready & !inj_acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inj_acknowledge <= 1'b0;
+      inj_select <= '0;
+      inj_parity <= '0;
+    end else begin
+      if (!inj_request_sync) begin
+        inj_acknowledge <= 1'b0;
+      end else if (inj_fire) begin
+        inj_acknowledge <= 1'b1;
+      end
+      inj_select <= inj_fire ? SLICES'(1) << inj_slice : '0;
+      inj_parity <= inj_select;
+    end
+  end
+
+endmodule

@@ -1,0 +1,158 @@
+module ddf_top_free
+  import ddf_pkg::*;
+#(
+  parameter int POOL_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic ready,
+  input  logic fp_valid,
+  input  logic [PPA_BITS-1:0] fp_ppa,
+  output logic fp_ready,
+  input  logic [SLICES-1:0] fp_credit,
+  output logic [SLICES-1:0] slice_fp_valid,
+  output logic [PPA_BITS-1:0] slice_fp_ppa
+);
+
+  logic accept;
+  logic input_valid;
+  logic [PPA_BITS-1:0] input_ppa;
+  logic [3:0] space;
+  logic [3:0] space_next;
+  logic space_return;
+  logic pool_valid;
+  logic [PPA_BITS-1:0] pool_ppa;
+  logic send;
+  logic [SLICES-1:0] sent;
+  logic [SLICES-1:0] credit_stage;
+  logic [SLICES-1:0][3:0] count;
+  logic [SLICES-1:0][3:0] count_next;
+  logic [3:0][3:0] quarter_count;
+  logic [3:0][SLICE_BITS-1:0] quarter_index;
+  logic [1:0][3:0] half_count;
+  logic [1:0][SLICE_BITS-1:0] half_index;
+  logic [3:0] best_count;
+  logic [SLICE_BITS-1:0] best_index;
+  logic [SLICES-1:0] target;
+  logic target_nonzero;
+
+  // input register at the east end
+  // it forwards every pointer to the pool at the middle of the spine, and fp_ready counts the
+  // free pool entries so that it can be a flop
+  assign accept = fp_valid & fp_ready;
+  assign space_next = space - 4'(accept) + 4'(space_return);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      space <= 4'(POOL_DEPTH);
+      fp_ready <= 1'b0;
+    end else begin
+      input_valid <= accept;
+      space <= space_next;
+      fp_ready <= ready & (space_next != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_ppa <= fp_ppa;
+    end
+  end
+
+  // pool
+  /* verilator lint_off PINCONNECTEMPTY */
+  ddf_top_fifo #(
+    .WIDTH(PPA_BITS),
+    .DEPTH(POOL_DEPTH)
+  ) u_pool (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(input_valid),
+    .push_data(input_ppa),
+    .pop(send),
+    .head_valid(pool_valid),
+    .head_data(pool_ppa),
+    .full()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // pointer credits per slice queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_stage <= '0;
+      count <= '0;
+    end else begin
+      credit_stage <= fp_credit;
+      count <= count_next;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_count
+    assign count_next[slice] = count[slice] + 4'(credit_stage[slice]) - 4'(sent[slice]);
+  end
+
+  // emptiest queue first, lowest slice on a tie
+  // the choice is made from the next counts and registered, so that the send decision starts
+  // from flops
+  always_comb begin
+    for (int node = 0; node < 4; node++) begin
+      if (count_next[2*node+1] > count_next[2*node]) begin
+        quarter_count[node] = count_next[2*node+1];
+        quarter_index[node] = SLICE_BITS'(2*node+1);
+      end else begin
+        quarter_count[node] = count_next[2*node];
+        quarter_index[node] = SLICE_BITS'(2*node);
+      end
+    end
+    for (int node = 0; node < 2; node++) begin
+      if (quarter_count[2*node+1] > quarter_count[2*node]) begin
+        half_count[node] = quarter_count[2*node+1];
+        half_index[node] = quarter_index[2*node+1];
+      end else begin
+        half_count[node] = quarter_count[2*node];
+        half_index[node] = quarter_index[2*node];
+      end
+    end
+    if (half_count[1] > half_count[0]) begin
+      best_count = half_count[1];
+      best_index = half_index[1];
+    end else begin
+      best_count = half_count[0];
+      best_index = half_index[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target <= '0;
+      target_nonzero <= 1'b0;
+    end else begin
+      target <= SLICES'(1) << best_index;
+      target_nonzero <= (best_count != 4'd0);
+    end
+  end
+
+  // distribution register, drives the pointer bus to every slice
+  assign send = pool_valid & target_nonzero;
+  assign sent = send ? target : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_fp_valid <= '0;
+      space_return <= 1'b0;
+    end else begin
+      slice_fp_valid <= sent;
+      space_return <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      slice_fp_ppa <= pool_ppa;
+    end
+  end
+
+endmodule

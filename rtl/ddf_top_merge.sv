@@ -1,0 +1,135 @@
+module ddf_top_merge
+  import ddf_pkg::*;
+#(
+  parameter int WIDTH = 96,
+  parameter int LANE_DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic ready,
+  input  logic [3:0] dq_valid,
+  input  logic [3:0][WIDTH-1:0] dq_decision,
+  output logic [3:0] dq_credit,
+  input  logic [3:0] accept_east,
+  output logic [3:0] dq_accept,
+  output logic lane_valid,
+  output logic [1:0] lane_slice,
+  output logic [WIDTH-1:0] lane_decision,
+  input  logic lane_credit
+);
+
+  logic [3:0] pending;
+  logic [3:0] crowded;
+  logic [3:0] request;
+  logic [3:0] grant;
+  logic [3:0] pop;
+  logic [3:0][WIDTH-1:0] head;
+  logic [3:0][WIDTH-1:0] granted_head;
+  logic [WIDTH-1:0] chosen;
+  logic [1:0] chosen_slice;
+  logic lane_credit_stage;
+  logic [3:0] lane_count;
+  logic lane_available;
+  logic send;
+  logic lane_clk;
+
+  // receive buffer per west slice
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+    ddf_top_fifo #(
+      .WIDTH(WIDTH),
+      .DEPTH(DQ_CREDITS)
+    ) u_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(dq_valid[slice]),
+      .push_data(dq_decision[slice]),
+      .pop(pop[slice]),
+      .head_valid(pending[slice]),
+      .head_data(head[slice]),
+      .full(crowded[slice])
+    );
+
+    ddf_top_credit #(
+      .COUNT(DQ_CREDITS)
+    ) u_credit (
+      .clk(clk),
+      .rst_n(rst_n),
+      .ready(ready),
+      .release_entry(pop[slice]),
+      .credit(dq_credit[slice])
+    );
+
+    assign granted_head[slice] = grant[slice] ? head[slice] : '0;
+  end
+
+  // lane credits, one per entry of the lane buffer at the east end
+  assign lane_available = (lane_count != 4'd0) | lane_credit_stage;
+  assign send = (pending != '0) & lane_available;
+  assign pop = send ? grant : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_credit_stage <= 1'b0;
+      lane_count <= 4'(LANE_DEPTH);
+    end else begin
+      lane_credit_stage <= lane_credit;
+      lane_count <= lane_count + 4'(lane_credit_stage) - 4'(send);
+    end
+  end
+
+  // a full buffer goes first, because its slice is then holding decisions of its own
+  assign request = ((pending & crowded) != '0) ? (pending & crowded) : pending;
+
+  // round robin over the west slices
+  ddf_top_arbiter #(
+    .N(4)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(request),
+    .advance(send),
+    .grant(grant)
+  );
+
+  always_comb begin
+    chosen = '0;
+    chosen_slice = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      chosen = chosen | granted_head[slice];
+      chosen_slice = chosen_slice | (grant[slice] ? 2'(slice) : 2'd0);
+    end
+  end
+
+  // lane register, one word per cycle to the east end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= send;
+    end
+  end
+
+  ddf_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(send),
+    .test_mode(test_mode),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_slice <= chosen_slice;
+    lane_decision <= chosen;
+  end
+
+  // accept pulses to the west slices take a second register on the way back from the east end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_accept <= '0;
+    end else begin
+      dq_accept <= accept_east;
+    end
+  end
+
+endmodule
