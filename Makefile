@@ -1,0 +1,27 @@
+SHELL := /bin/bash
+.ONESHELL:
+.DELETE_ON_ERROR:
+
+export ROOT := $(CURDIR)
+export BUILD := $(CURDIR)/build
+export THREADS ?= 8
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all ci test bench model slice top views signoff clean FORCE
+all: views
+
+-include flow/slice.mk
+-include flow/top.mk
+-include formal/model.mk
+
+# checks that CI runs on every landing
+ci: test
+
+test:
+	bash scripts/ci_checks.sh
+
+bench:
+	signoff run signoff/ddf_top.toml --only lock,design,bench
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,48 @@
+#!/bin/bash
+# the checks that run on every landing; each one's verdict is counted
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# reference model
+check model python3 -m pytest -q model
+
+# function at both levels
+check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_slice
+check top-function signoff run signoff/ddf_top.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_top
+
+# slice flow through global placement, then its constraints and taps
+check slice-gpl make slice-gpl SLICE_THREADS="$threads"
+check slice-early signoff run signoff/ddf_slice.toml --early build/ddf_slice/5_1_gpl.odb -j "$threads"
+
+# top synthesis, then its constraints
+check top-synth make top-synth
+check top-early signoff run signoff/ddf_top.toml --early build/ddf_top/1_synth.v -j "$threads"
+
+# floorplan and scan targets of the placed slice and the flow settings
+check targets python3 scripts/check_targets.py
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,36 @@
+include = "signoff/ddf_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ddf_top/1_synth.v"
+odb = "build/ddf_top/6_final.odb"
+gds = "build/ddf_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddf_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddf_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ddf_slice"
+lef = "build/ddf_slice/views/ddf_slice.lef"
+gds = "build/ddf_slice/6_final.gds"
+lib = { slow = "build/ddf_slice/views/ddf_slice_SS.lib", typical = "build/ddf_slice/views/ddf_slice_TT.lib", fast = "build/ddf_slice/views/ddf_slice_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
