@@ -54,10 +54,11 @@ to S5 from a second review of the revised plan.
        accepted writes, takes stale responses during initialisation, and an
        AHB read of a counter hangs for the whole reset.
      - high
-     - The neighbours are reset with the core. Ports stay closed until the
-       tables are initialised, response credits start at zero, a core-register
-       read during the reset completes at once with 0, and a stale response
-       is dropped and counted.
+     - The neighbours are reset with the core. Ports close by the 6th edge
+       after the reset falls and stay closed until the tables are
+       initialised, response credits start at zero, a core-register read
+       during the reset completes at once with 0, and a stale response is
+       dropped and counted.
      - test=core_reset, test=registers
    * - R6
      - A poisoned response with the tracker full cannot queue its giveback,
@@ -89,9 +90,10 @@ to S5 from a second review of the revised plan.
      - A 50 um spine has about 1,820 tracks of M4 and M6 for about 1,940 wires,
        and far fewer after power straps and router efficiency.
      - high
-     - A 70 um spine, decision and request lanes over the rows on M6, the
-       freed line inside the decision word, and no column stages. The wiring
-       budget is derived in the Specification.
+     - A spine of at least 70 um, decision and request lanes over the rows on
+       M6, the freed line inside the decision word, and no column stages. The
+       measured slice outline and the 4:1 die give a spine of about 90 um. The
+       wiring budget is derived in the Specification.
      - top global route (runs table)
    * - R10
      - The latency chain left out stages that the plan placed, and with a
@@ -112,9 +114,10 @@ to S5 from a second review of the revised plan.
      - The count-forward loop around the macro read needs about 890 to 915 ps
        if built in series.
      - medium
-     - Incremented, decremented and insert words are computed beside the
-       compare, LVT cells may be used on the loop, and the table macros face
-       each other above the pipeline.
+     - A read-data register between the macros and the compare takes the
+       macro read out of the loop. Incremented, decremented and insert words
+       are computed beside the compare, LVT cells may be used on the loop, and
+       the table macros face each other above the pipeline.
      - slice placement at the slow corner (runs table)
    * - S1
      - A freed line is reused by the engine while the logical line that held

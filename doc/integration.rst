@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The filter is delivered as one hard block, ``ddf_top``, which contains eight
-placements of the hardened slice ``ddf_slice``. Its outline is about 960 x 240
+placements of the hardened slice ``ddf_slice``. Its outline is about 1,020 x 255
 um, long and narrow, with the transaction layer to the north and the DRAM
 controllers to the south. The ports and their behaviour are specified in the
 Interface document, and the floorplan in the Specification.
@@ -51,8 +51,11 @@ Resets
 ------
 
 Both resets are active low, may be asserted asynchronously, and are
-synchronized inside the block. Each must stay low for at least four cycles of
-its clock. ``core_rst_n`` must be asserted together with the resets of the
+synchronized inside the block. ``core_rst_n`` must stay low for at least 8
+``core_clk`` cycles and ``fabric_rst_n`` for at least 4 ``fabric_clk`` cycles.
+The core outputs are closed from the 6th ``core_clk`` edge after
+``core_rst_n`` falls, and ``ahb_hreadyout`` is low from the 3rd ``fabric_clk``
+edge after ``fabric_rst_n`` falls until the 3rd edge after it rises. ``core_rst_n`` must be asserted together with the resets of the
 transaction layer's write queue, the engine's map and the read path's credit
 counter, because a core reset discards every reference count in the filter.
 ``fabric_rst_n`` can be asserted alone at any time, and the filter keeps

@@ -29,7 +29,7 @@ fabric_rst_n   active low asserted asynchronously at the pin, synchronized to ``
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` high. Every output
 is driven from a register, so no output depends combinationally on an input.
-Each reset must be held low for at least four cycles of its own clock.
+The minimum reset pulse widths are given in section Resets.
 
 Ports
 -----
@@ -184,10 +184,12 @@ Bit  Flag           Set when
 ==== ============== ==========================================================================
 
 Flags are 0 for kinds 0, 1 and 3. At most one flag is set. A unique decision
-with no flag set is a miss in a full set. A zero decision never carries a freed
-line. Any decision of kind 1, 2 or 3 can carry one freed line
-(``dec_free_valid`` high), and that freed line need not be related to the
-decision's own write.
+with no flag set is a miss in a full set.
+
+A decision of any kind can carry one freed line (``dec_free_valid`` high).
+``dec_free_valid`` and ``dec_free_ppa`` are independent of ``dec_kind``, and the
+freed line need not come from the decision's own write or from the slice that
+made the decision. A free-only decision always has ``dec_free_valid`` high.
 
 Verify tag
 ----------
@@ -210,8 +212,9 @@ The outcomes below depend on the filter's reference-count table, which the
 testbench must model to predict exact decisions. Signature bits 2:0 select one
 of eight slices. Each slice holds 256 sets of four ways, and each way holds a
 tag, a physical line, an 8-bit reference count, a valid bit and a parity bit.
-Each slice also has TRACKER_DEPTH (32) tracker entries for verifies in flight
-and a queue of FP_DEPTH (8) free lines.
+Each slice also has TRACKER_DEPTH (22) tracker entries for verifies in flight
+and a queue of FP_DEPTH (8) free lines. At this depth the entry field of the
+verify tag is below 22, so ``vreq_tag[6]`` is always 0.
 
 Each write sends at most one operation word to the slices. A nonzero line makes
 a lookup in slice ``sig[2:0]``. A write with ``wr_old_valid`` high makes a
@@ -258,9 +261,14 @@ Parity
   line is then leaked and nothing else changes.
 
 Freed lines
-  A freed line leaves on the next decision of its slice, or on a free-only
-  decision when the slice has no other decision ready. A decision carries at
-  most one freed line.
+  A freed line leaves on a later decision of any kind that carries no other
+  freed line. A slice holds its freed lines back and asks for a free-only
+  decision only when its freed-line queue is at least half full or its oldest
+  freed line has waited 63 cycles. A free-only decision is sent only when no
+  other decision is pending at the port. While it waits, it hands its freed
+  line to the decision sent in that cycle if that decision carries none. With
+  ``dec_ready`` high, a freed line leaves within 400 cycles of the release that
+  freed it, and in the normal workload within about 200.
 
 Collisions and order
 --------------------
@@ -285,7 +293,7 @@ poisoned response                      Handled as unequal data. The verify faile
 response with an idle or stale tag     Dropped. CNT_STALE counts it and no decision follows.
 empty free-line stream                 A miss or overflow waits at the head of its slice until a free line arrives. Releases in the same word are applied first. Other slices continue.
 decisions of different writes          The order is free. Decisions of different slices and of the zero path can leave in any order.
-placement of a freed line              Free. A freed line rides on any later decision of its slice or on a free-only decision, after the release that freed it.
+placement of a freed line              Free. A freed line rides on any later decision, of any kind and from any source, or on a free-only decision, after the release that freed it.
 events in one cycle                    Every counter adds all events of the cycle, from any number of slices.
 ====================================== ==============================================================================================================================
 
@@ -317,9 +325,9 @@ Offset Name            Access Reset  Content
 ====== =============== ====== ====== ===========================================================================================
 
 Other offsets read 0 and ignore writes. Writes to read-only registers are
-ignored. Counters are 32 bits, wrap, and are cleared by a core reset only. The
-reset column names the reset that clears a register. ``ahb_hresp`` is always
-OKAY.
+ignored. Counters are 32 bits, wrap, and are cleared by a core reset only. A
+counter can lag its events by up to 8 ``core_clk`` cycles. The reset column
+names the reset that clears a register. ``ahb_hresp`` is always OKAY.
 
 ID and ERRINJ are answered with zero wait states. A read of a core register
 holds ``ahb_hreadyout`` low while the value is fetched through a handshake
@@ -347,11 +355,22 @@ fabric reset alone      Resets the AHB slave and ERRINJ. The core keeps filterin
 both resets             Each domain behaves as it does alone.
 ======================= ====================================================================================================================
 
+Edges are counted on the reset's own clock, starting with the first rising edge
+after the pin changes.
+
+============== ============ ============================================ ================================================
+Reset          Minimum low  Outputs closed                               Outputs open again
+============== ============ ============================================ ================================================
+core_rst_n     8 cycles     from the 6th rising edge after the pin falls after initialisation, at least 256 cycles after the pin rises
+fabric_rst_n   4 cycles     from the 3rd rising edge after the pin falls from the 3rd rising edge after the pin rises
+============== ============ ============================================ ================================================
+
 Core reset
-  Within four ``core_clk`` edges of ``core_rst_n`` falling, ``wr_ready``,
-  ``fp_ready``, ``dec_valid`` and ``vreq_valid`` are low and ``vrsp_credit``
-  stops. They stay so until every slice has written all 256 words of its four
-  table ways, which takes at least 256 cycles after the synchronized release.
+  From the 6th rising ``core_clk`` edge after ``core_rst_n`` falls,
+  ``wr_ready``, ``fp_ready``, ``dec_valid`` and ``vreq_valid`` are low and
+  ``vrsp_credit`` does not pulse. The same bound holds at power-up, from any
+  register state, when ``core_rst_n`` is low from time zero. The outputs stay
+  closed until every slice has written all 256 words of its four table ways.
   Then ``wr_ready`` and ``fp_ready`` rise, STATUS bit 0 reads 1, and the eight
   response credits are granted. Transfers in the cycles before the synchronized
   assertion are lost on both sides, because the neighbours are reset together
@@ -362,17 +381,19 @@ AHB access during a core reset
   From the synchronized assertion of the core reset until every slice is
   initialised, a read of a core register (STATUS and every counter) completes
   at once with OKAY and data 0. A read that is in progress when the core reset
-  is asserted completes with OKAY and either the value from before the reset
-  or 0. An ERRINJ request pending at a core reset may be lost, so software
-  repeats it after the core is initialised.
+  is asserted also completes during the reset, with OKAY and either the value
+  from before the reset or 0. An ERRINJ request pending at a core reset may be
+  lost, so software repeats it after the core is initialised.
 
 Fabric reset
-  ``ahb_hreadyout`` is low from the synchronized assertion of
-  ``fabric_rst_n`` until the slave leaves reset, two ``fabric_clk`` edges after
-  the pin rises. A transfer started in the first cycle after the reset ends is
-  therefore held in its address phase until the slave can take it. The reply of
-  an abandoned core-register read is discarded and never answers a later read.
-  An ERRINJ request pending at a fabric reset is delivered at most once.
+  ``ahb_hreadyout`` is low from the 3rd rising ``fabric_clk`` edge after
+  ``fabric_rst_n`` falls until the slave leaves reset at the 3rd rising edge
+  after the pin rises, and also from power-up when ``fabric_rst_n`` is low from
+  time zero. A transfer started in the first cycle after the reset ends is
+  therefore held in its address phase until the slave can take it, and then
+  completes normally. The reply of an abandoned core-register read is
+  discarded and never answers a later read. An ERRINJ request pending at a
+  fabric reset is delivered at most once.
 
 Interface requirements
 ----------------------
@@ -425,23 +446,25 @@ cycle.
 
 Miss (unique, no match):
 
-===== ============================================= ==================
-Cycle Register                                      Place
-===== ============================================= ==================
-1     ingress register                              spine middle
-2     signature stage 1 (fold)                      spine middle
-3     signature stage 2, drives the operation bus   spine middle
-4     operation port register                       slice edge
-5     table read (macro output)                     slice
-6     compare and allocate register                 slice
-7     decision port register (``dq_``)              slice edge
-8     east-end input register, or column register   spine
-9     merge register (west slices only)             spine middle
-9, 10 decision output register (``dec_``)           spine east end
-===== ============================================= ==================
+===== ====================================================================== ==============
+Cycle Register                                                               Place
+===== ====================================================================== ==============
+1     ingress register                                                       spine middle
+2     signature stage 1 (fold)                                               spine middle
+3     signature stage 2, drives the operation bus                            spine middle
+4     operation port register, set address to the table macros               slice edge
+5     table macro output (read)                                              slice
+6     table read-data register (four ways and their parity)                  slice
+7     decision port register (``dq_``), loaded by compare and allocate       slice edge
+8     east-end input register (east slices) or column register (west slices) spine
+9     merge register (west slices only)                                      spine middle
+9, 10 decision output register (``dec_``)                                    spine east end
+===== ====================================================================== ==============
 
 A miss takes 9 cycles in an east slice (4 to 7) and 10 in a west slice (0 to
-3), against the specification's limit of 12.
+3), against the specification's limit of 12. The compare of cycle 6 reads the
+ways from the read-data register, and the changed way is written to its macro
+in cycle 7.
 
 Zero:
 
@@ -454,9 +477,10 @@ Cycle Register                                      Place
 4     decision output register (``dec_``)           spine east end
 ===== ============================================= ==================
 
-A zero write takes 4 cycles, against the same limit. The latency of a duplicate
-and of a unique decision after a failed verify includes the verify read and is
-not bounded by the filter.
+A zero write takes 4 cycles, against the same limit. Zero decisions have
+strict priority at the decision port. The latency of a duplicate and of a
+unique decision after a failed verify includes the verify read and is not
+bounded by the filter.
 
 Throughput
 ----------

@@ -12,7 +12,7 @@ Item             Value
 ================ ======================================================
 clocks           ``core_clk`` 909 ps, ``fabric_clk`` 2.5 ns
 modes            ``func``, ``shift`` (both clocks 10 ns, ``scan_en`` = 1)
-TRACKER_DEPTH    32 (16 to 40 accepted), slice parameter
+TRACKER_DEPTH    22 (16 to 40 accepted), slice parameter
 OP_CREDITS       8 operation words per slice
 VQ_CREDITS       2 verify requests per slice
 DQ_CREDITS       4 decisions per slice
@@ -100,7 +100,7 @@ dq_free_valid   out 1
 dq_free_ppa     out 30
 dq_flags        out 3     as ``dec_flags``
 dq_credit       in  1     one pulse per decision place granted by the top
-dq_accept       in  1     one pulse per decision of this slice taken at ``dec_``, in order
+dq_accept       in  1     one pulse per decision of this slice taken at ``dec_``, in order (see Decisions and free lines)
 fp_valid        in  1     free line for the slice's queue
 fp_ppa          in  30
 fp_credit       out 1     one pulse per line taken from the free-line queue
@@ -141,19 +141,21 @@ Bits    Field    Use
 23:0    tag      signature bits 34:11
 ======= ======== ===========================================
 
-An operation (release, lookup or giveback) takes three cycles. In its issue
-cycle t the set address is presented to all four macros. In cycle t+1 the four
-ways come from the macros or from the forwarding register. They are checked for
-parity and compared with the operation's tag and pointer, a way is selected,
-and the new set is loaded into the forwarding register. In cycle t+2 the one
+An operation (release, lookup or giveback) takes four cycles. In its issue
+cycle t the set address is presented to all four macros. In cycle t+1 the
+macros deliver the four ways, which are loaded with their parity bits into the
+read-data register. In cycle t+2 the ways come from the read-data register or
+from the forwarding register. They are checked for parity and compared with
+the operation's tag and pointer, a way is selected, and the new set is loaded
+into the forwarding register. In cycle t+3, two cycles after the read, the one
 changed way is written.
 
 The forwarding register holds the whole set, all four ways as the last
 operation left them, with that set's address. Issue follows these rules:
 
 * An operation whose set equals that of the last issued operation, issued at
-  t-1 or t-2, takes the set from the forwarding register and reads no macro.
-  It can issue while a macro is being written.
+  t-1, t-2 or t-3, takes the set from the forwarding register in its compare
+  cycle and reads no macro. It can issue while a macro is being written.
 * Any other operation waits while a table macro is being written, then reads
   all four macros.
 * A lookup or a giveback issues only when the free-line queue holds a line that
@@ -163,25 +165,30 @@ operation left them, with that set's address. Issue follows these rules:
 Back-to-back operations on one set therefore issue on consecutive cycles, which
 is the count forward of one cycle. Operations on different sets issue at half
 rate at worst. Three operations on one set followed by one on another set run
-as follows (R read, F forward, C compare, W write, s stall):
+as follows (R issue and read, I issue without a read, D read-data register,
+C compare, W write, s stall):
 
-==== === === === === === ===
-Op   t   t+1 t+2 t+3 t+4 t+5
-==== === === === === === ===
-A    R   C   W
-B        F   C   W
-C            F   C   W
-D                s   s   R
-==== === === === === === ===
+==== === === === === === === ===
+Op   t   t+1 t+2 t+3 t+4 t+5 t+6
+==== === === === === === === ===
+A    R   D   C   W
+B        I   D   C   W
+C            I   D   C   W
+D                s   s   s   R
+==== === === === === === === ===
 
-The count forward wraps around the macro read. The incremented, decremented and
-insert words of every way are computed beside the compare, so only the forward
-multiplexer, the compare, the way select and one entry multiplexer are in
-series. At the slow corner that path is about 617 ps (read 240 with its 10%
-derate, forward multiplexer 50, compare 140, hit fan-out 45, select 67, entry
-multiplexer 75), and with setup (40), uncertainty (27) and 5% OCV it needs about
-715 ps of the 909 ps period. The 64-bit parity check runs beside the compare.
-LVT cells may be used on this loop.
+The read-data register takes the macro read out of the count-forward loop. The
+macro read and its wire to the register form a stage of their own, about 240 ps
+with the 10% derate of the macro's typical view. The loop runs from the
+read-data and forwarding registers through the compare to the forwarding
+register. The incremented, decremented and insert words of every way are
+computed beside the compare, so only the forward multiplexer, the compare, the
+way select and one entry multiplexer are in series. At the slow corner that
+path is estimated at about 472 ps (clock to output 95, forward multiplexer 50,
+compare 140, hit fan-out 45, select 67, entry multiplexer 75), and with setup
+(40), uncertainty (27) and 5% OCV it needs about 565 ps of the 909 ps period.
+The 64-bit parity check runs beside the compare. LVT cells may be used on this
+loop.
 
 A miss takes its line from the free-line queue in the compare cycle, and a
 freed line goes to the freed-line queue in the same cycle. After a core reset
@@ -233,25 +240,52 @@ dropped and pulses ``ev_stale``.
 Decisions and free lines
 ------------------------
 
-A decision leaves the slice with its oldest waiting freed line attached. When a
-freed line waits and no decision is ready, a free-only decision is sent. The
+A decision leaves the slice with its oldest waiting freed line attached. The
 freed-line queue holds 16 lines, which covers the release rate of the normal
-workload.
+workload. A slice holds freed lines back while it has no decision to carry
+them, and makes a free-only decision only when its freed-line queue holds at
+least 8 lines or its oldest freed line has waited 63 cycles. Free-only
+decisions are therefore rare, and the decision port keeps its capacity for the
+decisions of writes.
 
 At the top, each east slice (4 to 7) sends its decisions over its row to a
 buffer of DQ_CREDITS entries at the east end. Each west slice (0 to 3) sends
 them to a buffer beside its own column, and a merge register at the middle of
 the spine takes one decision a cycle from the four west buffers, round robin.
-The east-end arbiter serves the zero path and the eight slices round robin, and
-the merged lane takes each west slice's turn. The winner is loaded into the
-``dec_`` output register, which holds it while ``dec_ready`` is low.
+The east-end arbiter loads the winner into the ``dec_`` output register, which
+holds it while ``dec_ready`` is low.
+
+===== ====================================================================
+Order Rule at the east-end arbiter
+===== ====================================================================
+1     A zero decision is always served first.
+2     A source whose buffer is full is served before any other source.
+3     Otherwise the merged west lane and the four east slices share a
+      weighted round robin, 4 turns for the west lane and 1 for each east
+      slice.
+4     A free-only decision is served only when no other decision is
+      pending at the port.
+===== ====================================================================
+
+The west lane carries the decisions of four slices, so it gets four turns. A
+decision of one slice is never reordered with another decision of the same
+slice.
+
+A freed line may ride on any decision, of any kind and from any source, that
+carries no other freed line, so zero decisions also return freed lines. A
+free-only decision that waits at the head of its buffer gives its freed line to
+the decision sent in that cycle if that decision carries none, and is then
+removed. The slice that owns it receives its ``dq_accept`` pulse in that cycle,
+so two slices can receive a pulse in the same cycle. With ``dec_ready`` high, a
+freed line leaves the filter at most about 200 cycles after the release that
+freed it.
 
 Free lines enter the ``fp_`` register at the east end and go to the slice whose
 queue is emptiest, by the top's count of ``fp_credit`` pulses. Lines for the
 west slices pass through one more register at the middle of the spine, so the
 top holds at most two free lines.
 
-No slice pin is more than about 470 um of wire from the top register that
+No slice pin is more than about 510 um of wire from the top register that
 drives or receives it. Signals whose unit sits at the far end of the spine
 (``fp_``, ``dq_accept``, ``ev_``, ``init_done``, ``inj_parity`` and the reset
 pipeline) are registered once more at the middle. Each of these channels counts
@@ -261,23 +295,25 @@ pulses or is credit based, so the added cycle changes no outcome. A delayed
 Floorplan
 ---------
 
-The die is about 960 x 240 um (4:1). Two rows of four slices lie north and
-south of a spine 70 um high, and the south row is the same block mirrored about
-the x axis (MX), so every slice faces the spine with its pins. Column c (0 at
-the west end) holds slice 2c in the north row and slice 2c+1 in the south row.
-Plain channels 8 um wide separate the slices of a row. They hold no cells and
-carry routing only.
+The die has an aspect ratio of 4:1. Its width is that of four slices and three
+plain channels of 8.064 um, plus a small margin at each end, about 1,020 um, and
+its height is a quarter of that, about 255 um. Two rows of four slices lie north
+and south of the spine, which takes the height that the rows leave, about 90
+um. The south row is the same block mirrored about the x axis (MX), so every
+slice faces the spine with its pins. Column c (0 at the west end) holds slice 2c
+in the north row and slice 2c+1 in the south row. The plain channels hold no
+cells and carry routing only.
 
-=============== ==================== =====================================
-Region          Size (um)            Position
-=============== ==================== =====================================
-die             960 x 240
-south row       4 x 230 x 80         y 5 to 85, MX
-spine           944 x 70             y 85 to 155
-north row       4 x 230 x 80         y 155 to 235
-columns         230 wide             x from 8, 246, 484 and 722
-plain channels  8 wide               x 238, 476 and 714
-=============== ==================== =====================================
+=============== ========================= ==========================================
+Region          Size (um)                 Position
+=============== ========================= ==========================================
+die             about 1,020 x 255         width from the slices, height width / 4
+south row       4 x 247.968 x 79.920      along the south edge, MX
+spine           about 1,016 x 90          between the rows
+north row       4 x 247.968 x 79.920      along the north edge
+columns         247.968 wide              pitch 256.032 from the west end of the rows
+plain channels  8.064 wide                between the columns of each row
+=============== ========================= ==========================================
 
 The spine holds every top-level cell. Ingress, signature, broadcast and the
 verify port stand at the middle, the decision port and free-line distribution
@@ -293,11 +329,11 @@ east         ``dec_``, ``fp_``                                 M6
 west         ``ahb_``, ``fabric_clk``, resets, scan, test      M6
 ============ ================================================ =========
 
-The slice is about 230 x 80 um. At 53% utilization of cells and macros it holds
-about 9,750 um2, of which the six macros take 5,921 um2 (four table macros of
-16.72 x 42.0 um and two buffer macros of 33.25 x 46.8 um), which leaves about
-3,830 um2 for standard cells. The outline is resized at the first synthesis and
-fixed at RTL freeze.
+The slice outline is 247.968 x 79.920 um (19,818 um2), set from the synthesised
+netlist at depth 22 to give the specification's 53% utilization of cells and
+macros, which was measured at placement. The six macros take 5,921 um2 (four
+table macros of 16.72 x 42.0 um and two buffer macros of 33.25 x 46.8 um). The
+outline is fixed at RTL freeze.
 
 The six macros lie along the outer edge with their pin edges (left edge, M4)
 facing logic channels at least 14 um wide. The buffer macros stand at the two
@@ -306,7 +342,7 @@ of the verify compare and with line bits 0 to 255 or 256 to 511 on the pins
 below it. The four table macros stand between them in two pairs, each pair
 facing across its own channel, with the table pipeline in the logic band below.
 Along the edge the macros take 133.4 um and the four channels 56 um, which
-leaves about 40 um for the pipeline's logic beside the pairs.
+leaves about 58 um for the pipeline's logic beside the pairs.
 
 The slice has 1,353 signal pins on its spine edge, alternating on M3 and M5 in
 bit order and grouped by port, with ``core_clk`` at the middle of the edge.
@@ -338,23 +374,25 @@ Count  Wires at the cross-section
 1,390  total
 ====== ===================================================================
 
-Across 70 um, M4 (0.048 um pitch) gives 1,458 tracks and M6 (0.064 um pitch)
-gives 1,093, 2,551 in all. After 25% for power straps and router efficiency
-about 1,910 remain, so the cross-section uses about 73%. Each row offers 1,250
-M6 tracks, and its busiest point, just west of the middle, carries the decision
-and request lanes of two slices (about 274 wires). Global route of the first
-top placement confirms the budget before the outline is frozen.
+Across 90 um, M4 (0.048 um pitch) gives 1,875 tracks and M6 (0.064 um pitch)
+gives 1,406, 3,281 in all. After 25% for power straps and router efficiency
+about 2,460 remain, so the cross-section uses about 57%. A spine of 70 um would
+already carry the buses at about 73%, and the 4:1 die with the measured slice
+outline gives the rest. Each row offers about 1,250 M6 tracks, and its busiest
+point, just west of the middle, carries the decision and request lanes of two
+slices (about 274 wires). Global route of the first top placement confirms the
+budget before the outline is frozen.
 
 Clocking
 --------
 
 ``core_clk`` enters at the middle of the south edge. The project's H-tree
 rises on M7 through the plain channel at the middle of the south row to the
-centre of the spine, splits on M6 to the two quarter points (x 242 and 718),
-splits again to the four column centres, and drops on M7 to one tap at each
-slice's clock pin in the middle of its spine edge. Every tap is reached over
-the same 512 um (120 up, 238, 119, and 35 to the pin), and buffers stand only in
-the spine. The top's registers in each column segment are clocked by a tree
+centre of the spine, splits on M6 to the two quarter points (256 um either
+side of the middle), splits again to the four column centres, and drops on M7
+to one tap at each slice's clock pin in the middle of its spine edge. Every tap
+is reached over the same length of about 557 um (128 up, 256, 128, and 45 to
+the pin), and buffers stand only in the spine. The top's registers in each column segment are clocked by a tree
 rooted at that column's H-tree node and built to the slice's internal insertion
 delay, so a path across the slice edge shares its clock from the root to the
 column node. ``fabric_clk`` has its own tree at the west end.
@@ -372,7 +410,23 @@ tables. The top grants the slices VQ_CREDITS and DQ_CREDITS, waits for all eight
 RSP_DEPTH response credits. A fabric reset alone resets the AHB slave and
 ERRINJ. A core-register read in progress is abandoned, and the core side
 discards its late reply, because each request carries a toggle that the reply
-must match. ``core_rst_n`` must be asserted together with the resets of the
+must match.
+
+============ ===================================================================== =========
+Reset        Path from the pin to the closed outputs                               Closed by
+============ ===================================================================== =========
+core_rst_n   two synchronizer stages, reset distribution register, output register 6th edge
+fabric_rst_n two synchronizer stages, ``ahb_hreadyout`` register                   3rd edge
+============ ===================================================================== =========
+
+The core bound of 6 edges leaves margin over these four registers for a fall
+that arrives close to an edge. It also holds at power-up, from any register
+state, with ``core_rst_n`` low from time zero. ``core_rst_n`` must stay low for
+at least 8 ``core_clk`` cycles and ``fabric_rst_n`` for at least 4
+``fabric_clk`` cycles. After ``fabric_rst_n``
+rises, the slave leaves reset at the 3rd edge, and ``ahb_hreadyout`` stays low
+until then, so a transfer started in the first cycle after the reset waits in
+its address phase and then completes normally. ``core_rst_n`` must be asserted together with the resets of the
 transaction layer's write queue, the engine's map and the read path's credit
 counter (see the Interface document, Interface requirements).
 
@@ -407,9 +461,9 @@ section Latency. A miss takes 9 cycles through an east slice and 10 through a
 west one, and a zero write 4, against the specification's limit of 12. Every
 queue on those paths is bypassed when empty. Column stages on the buses were
 left out, because each one would add a cycle and about 5,800 flops. The long
-hops fit one cycle each. The operation bus runs about 470 um from the middle to
-the farthest slice pin, the merged lane about 470 um from the middle to the
-east end, and a west column buffer about 360 um to the merge register.
+hops fit one cycle each. The operation bus runs about 510 um from the middle to
+the farthest slice pin, the merged lane about 510 um from the middle to the
+east end, and a west column buffer about 385 um to the merge register.
 
 Throughput
 ~~~~~~~~~~
@@ -422,17 +476,17 @@ cycles on different sets, so it runs below half its capacity.
 A duplicate holds a tracker entry and a buffer slot for about 205 cycles (180
 read latency and about 25 in the pipeline, arbitration and compare). With 30%
 duplicates spread over eight slices, each slice has 205 x 0.3 / 8 = 7.7 verifies
-in flight on average, so depth 16 is twice that and 32 four times. A match that
-finds the tracker full is decided unique with the overflow flag instead of
-stalling, so repeated content in one set lowers the share of duplicates found
-but not the rate. One slice completes at most TRACKER_DEPTH / 205 verifies a
-cycle, 0.16 at depth 32.
+in flight on average, so depth 16 is twice that and the built depth of 22 about
+three times. A match that finds the tracker full is decided unique with the
+overflow flag instead of stalling, so repeated content in one set lowers the
+share of duplicates found but not the rate. One slice completes at most
+TRACKER_DEPTH / 205 verifies a cycle, 0.11 at depth 22.
 
 The decision port carries one decision per write, so it has no spare capacity
 at full rate, and its buffers absorb the variation in decision timing. Each
 slice makes about 0.1 decisions a cycle and frees about 0.06 lines a cycle in
-the normal workload, so freed lines ride on decisions and free-only decisions
-are rare. The verify port carries 0.3 requests and 0.3 responses a cycle. The
+the normal workload. Freed lines ride on decisions of every kind, so free-only
+decisions are rare and only take the port when no other decision is pending. The verify port carries 0.3 requests and 0.3 responses a cycle. The
 ``test=workload`` run measures the rate, and a depth script repeats it at 16
 and 40.
 
@@ -452,18 +506,18 @@ outputs    545      0        the top needs 545 ps after the slice pin
 Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The slice
 keeps 364 ps from an input pin to its port register and from its output
 register to the pin. The top keeps 545 ps for the long run, which the estimate
-below fills to about 450 ps at the slow corner.
+below fills to about 475 ps at the slow corner.
 
 =========================================================== ========
 Top register to slice pin, slow corner                      ps
 =========================================================== ========
 clock to output of the top register (SDFH)                  95
 fan-out buffer at the register                              40
-repeated wire, 470 um on M4 and M6, about 55 ps per 100 um  260
+repeated wire, 510 um on M4 and M6, about 55 ps per 100 um  280
 drop to the M5 pin                                          10
-5% late derate                                              20
+5% late derate                                              21
 setup uncertainty                                           27
-total                                                       452
+total                                                       473
 =========================================================== ========
 
 Inside the slice the input side needs about 110 ps (buffer and wire to the port
@@ -473,6 +527,28 @@ from the slice pin to its register. The minimum input delay of 20 ps is met by
 the top's clock to output alone. The clock paths of the two sides share the
 tree from the root to the column node, so the remaining skew falls within the
 uncertainty.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+TRACKER_DEPTH is the slice's size parameter. Every depth from 16 to 40 keeps the
+throughput, because the overflow rule decides the excess matches unique, so the
+depth was chosen by area. The first synthesis of the slice by the project's
+flow gave these cell counts.
+
+============= ==========
+TRACKER_DEPTH Cells
+============= ==========
+16            19,954
+20            21,272
+22            21,972
+24            22,474
+32            24,975
+============= ==========
+
+Depth 22 is the one nearest the slice estimate of 22,000 cells and is the
+default of ``ddf_slice``. The throughput at depths 16 and 40 is measured by the
+project's depth script.
 
 Cells
 ~~~~~
@@ -484,11 +560,11 @@ long buses come on top of them at placement.
 Part                                    Flops     Cells
 ======================================= ========= ==========
 slice port registers                    1,350
-slice tracker (depth 32)                3,500
+slice tracker (depth 22)                2,400
 slice operation, free and freed queues  1,800
-slice table pipeline and forwarding     400
+slice table pipeline and forwarding     660
 slice compare register, output queues   1,050
-slice total                             8,100     22,000
+slice total                             7,260     22,000
 top ingress and signature               1,850
 top response buffer and delivery        4,750
 top decision and request buffers        4,000
@@ -498,12 +574,9 @@ filter, eight slices and the top                  192,000
 ======================================= ========= ==========
 
 The top's flop count leaves little room under its estimate, because the
-response receive buffer holds 8 x 525 bits. At about 0.36 um2 for a scan flop
-and 0.1 um2 for other cells, the slice needs about 4,300 um2 of cells, more
-than the 3,830 um2 that the 230 x 80 um outline gives at 53%. An outline of
-about 242 x 80 um would be needed, and the die would grow to about 1,000 um, so
-the first synthesis must confirm the slice area before the outline is frozen. The counts of the first synthesis
-and of the placed top are not yet measured and will be recorded with the runs.
+response receive buffer holds 8 x 525 bits. The slice at depth 22 synthesised
+to 21,972 cells, and its outline was set from that netlist (see Floorplan). The
+cell count of the placed top is not yet measured.
 
 Limits
 ------

@@ -213,6 +213,7 @@ module ddf_tb;
   longint since_release = 0;
   bit quiet_reported = 0;
   int fabric_reset_edges = 0;
+  int fabric_release_edges = 0;
   bit fabric_reset_acted = 0;
 
   // port stability
@@ -328,8 +329,8 @@ module ddf_tb;
           if (write.line != '0) begin
             `TB_ERROR(("ERROR cycle %0d: lpa %h decided zero for a nonzero line", cycle, lpa))
           end
-          if (ppa != 0 || flags != 0 || dec_free_valid) begin
-            `TB_ERROR(("ERROR cycle %0d: zero decision for lpa %h with ppa %h flags %0d free_valid %0d", cycle, lpa, ppa, flags, dec_free_valid))
+          if (ppa != 0 || flags != 0) begin
+            `TB_ERROR(("ERROR cycle %0d: zero decision for lpa %h with ppa %h flags %0d", cycle, lpa, ppa, flags))
           end
           if (latency > max_zero_latency) max_zero_latency = latency;
           count_zero++;
@@ -387,7 +388,8 @@ module ddf_tb;
       end
     end
 
-    if (dec_free_valid && kind != KIND_ZERO) free_line(dec_free_ppa);
+    // a freed line may ride on a decision of any kind
+    if (dec_free_valid) free_line(dec_free_ppa);
   endtask
 
   task automatic accept_verify();
@@ -608,7 +610,11 @@ module ddf_tb;
     if (trace) $display("%0d ns fabric: rst_n %0d hsel %0d htrans %0d haddr %h hready %0d hrdata %h address %0d data %0d", $time, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hreadyout, ahb_hrdata, address_active, data_active);
     if (!fabric_rst_n) begin
       fabric_reset_edges++;
+      fabric_release_edges = 0;
       if (fabric_reset_edges > 2) fabric_reset_acted = 1;
+      if (fabric_reset_edges > FABRIC_CLOSE_EDGES && ahb_hreadyout !== 1'b0) begin
+        `TB_ERROR(("ERROR %0d ns: ahb_hreadyout is %b at fabric reset edge %0d, it must be low", $time, ahb_hreadyout, fabric_reset_edges))
+      end
       if (address_active) ahb_result_aborted[address_command.id] = 1;
       if (data_active) ahb_result_aborted[data_command.id] = 1;
       address_active = 0;
@@ -618,6 +624,10 @@ module ddf_tb;
       ahb_hwrite <= 1'b0;
     end else if (fabric_reset_acted) begin
       fabric_reset_edges = 0;
+      fabric_release_edges++;
+      if (fabric_release_edges <= FABRIC_OPEN_EDGES && ahb_hreadyout !== 1'b0) begin
+        `TB_ERROR(("ERROR %0d ns: ahb_hreadyout is %b at edge %0d after the fabric reset ends, it must stay low until edge %0d", $time, ahb_hreadyout, fabric_release_edges, FABRIC_OPEN_EDGES))
+      end
       if (ahb_hresp !== 1'b0) begin
         `TB_ERROR(("ERROR %0d ns: ahb_hresp is not OKAY", $time))
       end

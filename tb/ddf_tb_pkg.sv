@@ -19,12 +19,18 @@ package ddf_tb_pkg;
   // limits and sizes
   localparam int RSP_DEPTH = 8;
   localparam int LATENCY_LIMIT = 12;
+  localparam int ZERO_CYCLES = 4;
+  localparam int MISS_EAST_CYCLES = 9;
+  localparam int MISS_WEST_CYCLES = 10;
   localparam int LINE_RESERVE = 66;
   localparam int TRACKER_MIN = 16;
   localparam int TRACKER_MAX = 40;
-  localparam int RESET_GRACE_EDGES = 4;
+  localparam int RESET_GRACE_EDGES = 6;
+  localparam int FABRIC_CLOSE_EDGES = 3;
+  localparam int FABRIC_OPEN_EDGES = 3;
   localparam int INIT_MIN_CYCLES = 256;
   localparam int CORE_READ_WAIT_MAX = 16;
+  localparam int COUNTER_LAG_MAX = 8;
   localparam int FREE_WAIT_MAX = 400;
 
   // register map

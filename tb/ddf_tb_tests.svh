@@ -60,9 +60,14 @@
   // one write at a time through every slice
   task automatic test_latency();
     ppa_t lpa;
+    longint miss_limit;
+    longint zero_most = 0;
+    longint miss_most = 0;
     read_latency_min = 20;
     read_latency_max = 20;
     for (int slice = 0; slice < 8; slice++) begin
+      max_zero_latency = 0;
+      max_miss_latency = 0;
       lpa = new_lpa();
       write_and_wait(lpa, line_in_slice(slice), KIND_UNIQUE, FLAG_INSERTED);
       wait_idle();
@@ -70,7 +75,17 @@
       wait_idle();
       write_and_wait(lpa, '0, KIND_ZERO, 0, 0);
       wait_idle();
+
+      // west slices pass the merge register at the middle of the spine
+      miss_limit = (slice < 4) ? MISS_WEST_CYCLES : MISS_EAST_CYCLES;
+      if (max_miss_latency > miss_limit || max_zero_latency > ZERO_CYCLES) begin
+        `TB_ERROR(("ERROR: slice %0d miss took %0d cycles (specified %0d), zero %0d (specified %0d)", slice, max_miss_latency, miss_limit, max_zero_latency, ZERO_CYCLES))
+      end
+      if (max_miss_latency > miss_most) miss_most = max_miss_latency;
+      if (max_zero_latency > zero_most) zero_most = max_zero_latency;
     end
+    max_zero_latency = zero_most;
+    max_miss_latency = miss_most;
     $display("FIGURE zero_latency_cycles %0d", max_zero_latency);
     $display("FIGURE miss_latency_cycles %0d", max_miss_latency);
     if (max_zero_latency > LATENCY_LIMIT || max_miss_latency > LATENCY_LIMIT) begin
@@ -421,16 +436,50 @@
     end
   endtask
 
+  // writes taken up to a cycle
+  function automatic longint writes_before(longint limit);
+    longint count = 0;
+    foreach (accept_history[index]) begin
+      if (accept_history[index] <= limit) count++;
+    end
+    return count;
+  endfunction
+
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     ppa_t lpa;
+    int id;
+    int waits;
+    int fabric_waited;
+    bit aborted;
+    logic [31:0] data;
+    longint lowest;
+    longint highest;
     traffic(500, 30'h2000, 512, 50, 30, 256);
     core_cycles(20);
     if (outstanding.size() == 0 && responses.size() == 0) begin
       `TB_ERROR(("ERROR: no traffic in flight at the core reset"))
     end
 
+    // a counter read waits in its handshake when the reset starts
+    lowest = writes_before(cycle - COUNTER_LAG_MAX);
+    id = ahb_start(0, REG_CNT_WRITES, 0);
+    fabric_waited = 0;
+    while (!(data_active && data_command.id == id && !ahb_hreadyout) && fabric_waited < 50) begin
+      @(negedge fabric_clk);
+      fabric_waited++;
+    end
+    if (fabric_waited >= 50) begin
+      `TB_ERROR(("ERROR %0d ns: the CNT_WRITES read never waited in its data phase", $time))
+    end
     start_core_reset();
+
+    // the write offered at the first reset edge may still be taken and counted
+    highest = count_writes + 1;
+    ahb_wait(id, data, waits, aborted);
+    if (aborted || (data != 0 && (data < lowest || data > highest))) begin
+      `TB_ERROR(("ERROR %0d ns: CNT_WRITES read across a core reset gave %0d (abandoned %0d), expected 0 or %0d to %0d", $time, data, aborted, lowest, highest))
+    end
     core_cycles(30);
     expect_at_once(REG_CNT_WRITES, 0, "CNT_WRITES during core reset");
     expect_at_once(REG_STATUS, 0, "STATUS during core reset");
