@@ -16,6 +16,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set slice_inputs [all_inputs -no_clocks]
 set slice_outputs [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $slice_inputs
+# The timing views are written without a driver on the clock, because the model
+# would add its delay to every arc.
+if {![info exists ::slice_views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 set_load 4 $slice_outputs
 
 # spine interface, from the mean clock arrival of the slice registers

@@ -1,8 +1,9 @@
 SLICE_BUILD ?= build/ddf_slice
 SLICE_THREADS ?= 6
 SLICE_PERIOD_PS ?= 909
-# empty: the width follows the cell area; a number (um) holds a frozen outline
-SLICE_DIE_WIDTH ?=
+# frozen outline width (um), which the top floorplan places
+# an empty value derives the width from the cell area
+SLICE_DIE_WIDTH ?= 247.968
 SLICE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_LIB_DIR := $(SLICE_PLATFORM)/lib/NLDM
 

@@ -1,7 +1,7 @@
 module ddf_slice
   import ddf_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 22
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -289,6 +289,7 @@ module ddf_slice
     .stage_pointer_in(stage_pointer),
     .stage_lpa_in(stage_lpa),
     .pointer_count(pointer_count),
+    .pointer_arriving(free_valid_q),
     .decision_count(decision_count),
     .freed_count(freed_count),
     .freed_waiting(freed_valid_q),
@@ -465,11 +466,17 @@ module ddf_slice
   );
 
   // credits, initialisation and events
+  // a credit leaves in the cycle after its word or pointer, because the op_ and fp_ credit
+  // loops must carry one word and one pointer a cycle, and only the initial grant waits
   logic [3:0] op_credit_pending;
   logic [3:0] fp_credit_pending;
+  logic op_credit_next;
+  logic fp_credit_next;
   logic grant;
 
   assign grant = table_init_done & ~init_done;
+  assign op_credit_next = word_taken | (op_credit_pending != '0);
+  assign fp_credit_next = pointer_pop | (fp_credit_pending != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -484,10 +491,10 @@ module ddf_slice
       ev_stale <= 1'b0;
     end else begin
       init_done <= table_init_done;
-      op_credit <= (op_credit_pending != '0);
-      fp_credit <= (fp_credit_pending != '0);
-      op_credit_pending <= op_credit_pending + (grant ? 4'(OP_CREDITS) : 4'd0) + 4'(word_taken) - 4'(op_credit_pending != '0);
-      fp_credit_pending <= fp_credit_pending + (grant ? 4'(FP_DEPTH) : 4'd0) + 4'(pointer_pop) - 4'(fp_credit_pending != '0);
+      op_credit <= op_credit_next;
+      fp_credit <= fp_credit_next;
+      op_credit_pending <= op_credit_pending + (grant ? 4'(OP_CREDITS) : 4'd0) + 4'(word_taken) - 4'(op_credit_next);
+      fp_credit_pending <= fp_credit_pending + (grant ? 4'(FP_DEPTH) : 4'd0) + 4'(pointer_pop) - 4'(fp_credit_next);
       ev_overflow <= overflow_event;
       ev_verify_fail <= fail_event;
       ev_parity <= parity_event;

@@ -29,6 +29,7 @@ module ddf_slice_issue
   input  logic [LPA_BITS-1:0] stage_lpa_in,
 
   input  logic [$clog2(FP_DEPTH+1)-1:0] pointer_count,
+  input  logic pointer_arriving,
   input  logic [$clog2(DECISION_DEPTH+1)-1:0] decision_count,
   input  logic [$clog2(FREED_DEPTH+1)-1:0] freed_count,
   input  logic freed_waiting,
@@ -52,7 +53,7 @@ module ddf_slice_issue
 
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
-  localparam logic [1:0] OP_ALLOCATE = 2'd2;
+  localparam logic [1:0] OP_GIVEBACK = 2'd2;
   localparam logic [1:0] OP_DUPLICATE = 2'd3;
   localparam int WORD_WIDTH = 2 + 32 + LPA_BITS + PPA_BITS + 32 + 6;
   localparam int OUTCOME_WIDTH = 4 + 1 + ENTRY_BITS;
@@ -138,14 +139,12 @@ module ddf_slice_issue
   logic stage_valid;
   logic [3:0] stage_stamp;
   logic stage_equal;
-  logic stage_release_done;
   logic stage_clk;
   logic [SET_BITS-1:0] stage_set;
   logic [TAG_BITS-1:0] stage_tag;
   logic [PPA_BITS-1:0] stage_pointer;
   logic [LPA_BITS-1:0] stage_lpa;
   logic stage_finished;
-  logic stage_part;
 
   assign stage_entry = outcome_head[ENTRY_BITS-1:0];
   assign stage_load = (outcome_count != '0) & (~stage_valid | stage_finished);
@@ -169,19 +168,10 @@ module ddf_slice_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      stage_release_done <= 1'b0;
-    end else begin
-      if (stage_load) begin
-        stage_valid <= 1'b1;
-        stage_release_done <= 1'b0;
-      end else begin
-        if (stage_finished) begin
-          stage_valid <= 1'b0;
-        end
-        if (stage_part) begin
-          stage_release_done <= 1'b1;
-        end
-      end
+    end else if (stage_load) begin
+      stage_valid <= 1'b1;
+    end else if (stage_finished) begin
+      stage_valid <= 1'b0;
     end
   end
 
@@ -201,7 +191,6 @@ module ddf_slice_issue
   logic [5:0] next_slot;
   logic release_part;
   logic word_last;
-  logic stage_last;
   logic [1:0] candidate_kind;
   logic [SET_BITS-1:0] candidate_set;
   logic [TAG_BITS-1:0] candidate_tag;
@@ -228,11 +217,10 @@ module ddf_slice_issue
   // a word with both parts issues its release first
   assign release_part = next_release & ~(head_release_done & ~queue_empty);
   assign word_last = ~(release_part & next_lookup);
-  assign stage_last = stage_equal | stage_release_done;
 
   always_comb begin
     if (from_stage) begin
-      candidate_kind = stage_equal ? OP_DUPLICATE : (stage_release_done ? OP_ALLOCATE : OP_RELEASE);
+      candidate_kind = stage_equal ? OP_DUPLICATE : OP_GIVEBACK;
       candidate_set = stage_set;
       candidate_tag = stage_tag;
       candidate_pointer = stage_pointer;
@@ -264,26 +252,32 @@ module ddf_slice_issue
   logic issue;
 
   function automatic logic uses_table(input logic [1:0] kind);
-    return (kind == OP_LOOKUP) | (kind == OP_RELEASE);
+    return kind != OP_DUPLICATE;
   endfunction
 
   function automatic logic uses_pointer(input logic [1:0] kind);
-    return (kind == OP_LOOKUP) | (kind == OP_ALLOCATE);
+    return (kind == OP_LOOKUP) | (kind == OP_GIVEBACK);
+  endfunction
+
+  function automatic logic may_free(input logic [1:0] kind);
+    return (kind == OP_RELEASE) | (kind == OP_GIVEBACK);
   endfunction
 
   assign candidate_table = uses_table(candidate_kind);
   assign candidate_pointer_use = uses_pointer(candidate_kind);
   assign candidate_decision = (candidate_kind != OP_RELEASE);
-  assign candidate_free = (candidate_kind == OP_RELEASE);
+  assign candidate_free = may_free(candidate_kind);
   assign read_table = op_valid & uses_table(op_kind);
   assign compare_table = compare_valid & uses_table(compare_kind);
   assign pointer_uses = {1'b0, op_valid & uses_pointer(op_kind)} + {1'b0, compare_valid & uses_pointer(compare_kind)};
   assign decisions_in_flight = {1'b0, op_valid & (op_kind != OP_RELEASE)} + {1'b0, compare_valid & (compare_kind != OP_RELEASE)};
-  assign frees_in_flight = {1'b0, op_valid & (op_kind == OP_RELEASE)} + {1'b0, compare_valid & (compare_kind == OP_RELEASE)}
+  assign frees_in_flight = {1'b0, op_valid & may_free(op_kind)} + {1'b0, compare_valid & may_free(compare_kind)}
                          + {1'b0, freed_waiting};
 
   // a lookup may need a pointer, known only after its compare, so every lookup waits for one
-  assign pointer_ok = ~candidate_pointer_use | (pointer_count > POINTER_COUNT_BITS'(pointer_uses));
+  // a pointer still in the port register counts, because it is queued before the compare
+  assign pointer_ok = ~candidate_pointer_use
+                    | ((pointer_count + POINTER_COUNT_BITS'(pointer_arriving)) > POINTER_COUNT_BITS'(pointer_uses));
   assign decision_ok = ~candidate_decision
                      | ((decision_count + DECISION_COUNT_BITS'(decisions_in_flight)) < DECISION_COUNT_BITS'(DECISION_DEPTH));
   assign freed_ok = ~candidate_free
@@ -339,8 +333,7 @@ module ddf_slice_issue
 
   assign word_part = issue & ~from_stage;
   assign word_finished = word_part & word_last;
-  assign stage_part = issue & from_stage;
-  assign stage_finished = stage_part & stage_last;
+  assign stage_finished = issue & from_stage;
   assign word_push = word_valid & ~(from_word & word_finished);
   assign word_pop = from_queue & word_finished;
   assign word_taken = word_finished;

@@ -97,7 +97,9 @@ module ddf_slice_output
   assign free_only_allowed = ~decide_possible
                            & ((freed_count >= FREED_COUNT_BITS'(FREED_DEPTH / 2)) | (free_wait == 6'(FREE_WAIT)));
 
-  assign send = (credits != 4'd0) & (have_decision | (have_free & free_only_allowed));
+  // a credit is used in the cycle it arrives, so that DQ_CREDITS cover the credit loop at one
+  // decision a cycle
+  assign send = ((credits != 4'd0) | decision_credit) & (have_decision | (have_free & free_only_allowed));
   assign send_decision = send & have_decision;
   assign attach = send & have_free;
 
@@ -119,11 +121,7 @@ module ddf_slice_output
       made_count <= '0;
       accepted_count <= '0;
     end else begin
-      if (send) begin
-        credits <= credits + 4'(decision_credit) - 4'd1;
-      end else begin
-        credits <= credits + 4'(decision_credit);
-      end
+      credits <= credits + 4'(decision_credit) - 4'(send);
       if (attach | ~have_free) begin
         free_wait <= '0;
       end else if (free_wait != 6'(FREE_WAIT)) begin

@@ -50,7 +50,7 @@ module ddf_slice_table
 
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
-  localparam logic [1:0] OP_ALLOCATE = 2'd2;
+  localparam logic [1:0] OP_GIVEBACK = 2'd2;
   localparam logic [1:0] OP_DUPLICATE = 2'd3;
 
   logic init_active;
@@ -87,7 +87,8 @@ module ddf_slice_table
 
   logic is_lookup;
   logic is_release;
-  logic is_allocate;
+  logic is_giveback;
+  logic releases;
   logic is_duplicate;
   logic table_op;
   logic compare_table;
@@ -140,7 +141,7 @@ module ddf_slice_table
   endgenerate
 
   // read data register, parity checked before the compare
-  assign table_op = op_valid & ((op_kind == OP_LOOKUP) | (op_kind == OP_RELEASE));
+  assign table_op = op_valid & (op_kind != OP_DUPLICATE);
 
   ddf_clock_gate u_read_gate (
     .clk(clk),
@@ -202,9 +203,12 @@ module ddf_slice_table
   // operation
   assign is_lookup = compare_valid & (compare_kind == OP_LOOKUP);
   assign is_release = compare_valid & (compare_kind == OP_RELEASE);
-  assign is_allocate = compare_valid & (compare_kind == OP_ALLOCATE);
+  assign is_giveback = compare_valid & (compare_kind == OP_GIVEBACK);
   assign is_duplicate = compare_valid & (compare_kind == OP_DUPLICATE);
-  assign compare_table = is_lookup | is_release;
+  assign compare_table = is_lookup | is_release | is_giveback;
+
+  // a giveback releases the matched pointer and decides unique with a new pointer in one pass
+  assign releases = is_release | is_giveback;
 
   // way choice
   always_comb begin
@@ -218,7 +222,7 @@ module ddf_slice_table
   assign insert_any = |insert_free | |evictable;
   assign insert_select = |insert_free ? lowest_way(insert_free) : lowest_way(evictable);
   assign increment_way = lookup_hit & ~sticky & {4{is_lookup & tracker_available}};
-  assign decrement_way = release_hit & ~sticky & {4{is_release}};
+  assign decrement_way = release_hit & ~sticky & {4{releases}};
   assign insert_way = insert_select & {4{is_lookup & ~any_lookup_hit}};
   assign write_way = increment_way | decrement_way | insert_way;
   assign insert_entry = {free_head_parity ^ (^compare_tag) ^ inject_pending, 1'b1, 8'd1, free_head, compare_tag};
@@ -264,7 +268,7 @@ module ddf_slice_table
   assign overflow = is_lookup & any_lookup_hit & ~tracker_available;
   assign match = is_lookup & any_lookup_hit & tracker_available;
   assign release_frees = any_release_hit ? |(release_hit & count_one) : ~|near;
-  assign pointer_pop = miss | overflow | is_allocate;
+  assign pointer_pop = miss | overflow | is_giveback;
 
   always_comb begin
     matched_pointer = '0;
@@ -274,13 +278,13 @@ module ddf_slice_table
   end
 
   assign decide_possible = compare_valid & (compare_kind != OP_RELEASE);
-  assign freed_possible = is_release;
-  assign decide_valid = miss | overflow | is_allocate | is_duplicate;
+  assign freed_possible = releases;
+  assign decide_valid = miss | overflow | is_giveback | is_duplicate;
   assign decide_kind = is_duplicate ? KIND_DUPLICATE : KIND_UNIQUE;
-  assign decide_flags = {overflow, is_allocate, miss & insert_any};
+  assign decide_flags = {overflow, is_giveback, miss & insert_any};
   assign decide_ppa = is_duplicate ? compare_pointer : (match ? matched_pointer : free_head);
   assign decide_lpa = compare_lpa;
-  assign freed_valid = is_release & release_frees;
+  assign freed_valid = releases & release_frees;
   assign freed_pointer = compare_pointer;
   assign match_valid = match;
   assign match_tag = compare_tag;

@@ -1,5 +1,6 @@
 source flow/slice/read_libs.tcl
 read_db $::env(SLICE_BUILD)/5_place.odb
+set ::slice_views_without_clock_driver 1
 source flow/slice/read_sdc.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
