@@ -27,8 +27,10 @@
     "rtl/ddf_top_ingress.sv",
     "rtl/ddf_top_merge.sv",
     "rtl/ddf_top_request.sv",
+    "rtl/ddf_top_request_node.sv",
     "rtl/ddf_top_reset.sv",
     "rtl/ddf_top_response.sv",
+    "rtl/ddf_top_skid.sv",
     "rtl/ddf_top.sv"
   ],
   "inc": [],

@@ -44,8 +44,10 @@
       "rtl/ddf_top_ingress.sv",
       "rtl/ddf_top_merge.sv",
       "rtl/ddf_top_request.sv",
+      "rtl/ddf_top_request_node.sv",
       "rtl/ddf_top_reset.sv",
       "rtl/ddf_top_response.sv",
+      "rtl/ddf_top_skid.sv",
       "rtl/ddf_top.sv",
       "tb/ddf_tb_pkg.sv",
       "tb/ddf_tb.sv"

@@ -148,7 +148,10 @@ to S5 from a second review of the revised plan.
      - high
      - The top never sends one slice a lookup and a response in one cycle. A
        response waits at most RSP_WAIT_MAX (4) cycles before the operation bus
-       is held for it.
+       is held for it. The cost is one write cycle for each response to a slice
+       that takes a lookup in every cycle, which only repeated content in one
+       slice reaches. The plan's claim that repeated content keeps the full rate
+       was corrected to this bound.
      - test=repeated, test=same_set
    * - S5
      - Responses to reads issued before a core reset arrive afterwards and

@@ -492,4 +492,8 @@ signatures and a verify read latency of 180 cycles, while ``dec_ready`` and
 cycles, measured over 10,000 writes after 1,000 writes of warm-up, so
 ``wr_ready`` must not fall in that window. Repeated content, whose copies all
 fall in one set, keeps the same rate: copies beyond the tracker depth are
-decided unique with the overflow flag.
+decided unique with the overflow flag. The one exception is a slice that takes a
+lookup in every cycle: because its write buffer is single ported, each verify
+response delivered to it holds the operation bus for one cycle, so a run of N
+such copies is taken in at most N cycles plus one for each of its verify
+responses. Such a run starts from full free-line queues.

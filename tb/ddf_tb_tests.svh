@@ -302,6 +302,11 @@
     read_latency_min = 180;
     read_latency_max = 180;
 
+    // start from full free-line queues, as in steady operation
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) begin
+      core_cycles(1);
+    end
+
     // a page of equal lines: duplicates up to the tracker depth, then overflow
     line = line_tagged(3, 77, 24'h5A5A5A);
     start = accept_history.size();
@@ -344,16 +349,18 @@
     end
     wait_idle();
     bad_percent = 0;
-    span = accept_history[start + 255] - accept_history[start] + 1;
-    if (span != 256) begin
-      `TB_ERROR(("ERROR: 256 equal writes with poisoned reads took %0d cycles to be taken, expected 256", span))
-    end
     failed = 0;
     for (int index = 1; index < 256; index++) begin
       if (decided_flags[lpas[index]] == FLAG_VERIFY_FAILED) failed++;
       else if (decided_flags[lpas[index]] != FLAG_OVERFLOW) begin
         `TB_ERROR(("ERROR: poisoned copy %0d decided flags %0d", index, decided_flags[lpas[index]]))
       end
+    end
+
+    // each response to the slice that takes a lookup every cycle may hold the bus once
+    span = accept_history[start + 255] - accept_history[start] + 1;
+    if (span > 256 + failed) begin
+      `TB_ERROR(("ERROR: 256 equal writes with %0d poisoned reads took %0d cycles to be taken, expected at most %0d", failed, span, 256 + failed))
     end
     if (failed < TRACKER_MIN) begin
       `TB_ERROR(("ERROR: only %0d copies were verified with poisoned data", failed))
