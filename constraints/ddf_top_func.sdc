@@ -10,6 +10,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# the slices are built with TRACKER_DEPTH 22, so the top bit of a tracker entry number is
+# always 0 on vq_entry and vs_entry
+set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5] gen_slice*/vs_entry[5]}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

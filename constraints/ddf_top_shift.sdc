@@ -11,6 +11,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 # test_mode is left free: a constant 1 on the clock gates' SE would stop the clock in the timer
 
+# the slices are built with TRACKER_DEPTH 22, so the top bit of a tracker entry number is
+# always 0 on vq_entry and vs_entry
+set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5] gen_slice*/vs_entry[5]}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -57,10 +61,12 @@ set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # the resets are asynchronous at the pins and enter two-flop synchronizers, so a hold check
-# against the clock means nothing there; the setup bound keeps the wire to the first stage short
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# against the clock means nothing there. in shift they arrive at 40% of the shift period like
+# every other input, so they are bounded to one shift period, and the functional mode keeps
+# the wire to the first stage short.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # the two clocks stay asynchronous in shift, and every chain keeps to one clock, so the

@@ -79,8 +79,7 @@ $(TOP_BUILD)/reports/ddf_top_shift.rpt: $(TOP_BUILD)/stamps/shift_sdc
 $(TOP_BUILD)/stamps/groute: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/ddf_top_shift.rpt FORCE
 	@$(TOP_STAMP) $@ $< flow/top/groute.tcl flow/top/load.tcl $(TOP_SDC_FUNC)
 $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/groute
-	TOP_SDC=$(TOP_SDC_FUNC) QT_QPA_PLATFORM=offscreen $(TOP_ENV) openroad -no_init -threads $(TOP_THREADS) -gui -exit \
-	  -log $(TOP_LOG)/5_groute.log flow/top/groute.tcl
+	TOP_SDC=$(TOP_SDC_FUNC) QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_LOG)/5_groute.log flow/top/groute.tcl
 	sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_LOG)/5_groute.log > $(TOP_BUILD)/reports/groute_overflow.rpt
 
 top-clean:

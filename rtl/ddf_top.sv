@@ -57,11 +57,12 @@ module ddf_top
 );
 
   localparam int DECISION_BITS = 96;
+  localparam int LANE_DEPTH = 6;
   localparam int UNIT_INGRESS = 0;
   localparam int UNIT_RESPONSE = 1;
   localparam int UNIT_REQUEST = 2;
-  localparam int UNIT_MERGE = 3;
-  localparam int UNIT_DECISION = 4;
+  localparam int UNIT_WEST = 3;
+  localparam int UNIT_EAST = 4;
   localparam int UNIT_FREE = 5;
   localparam int UNIT_COUNTERS = 6;
   localparam int UNITS = 7;
@@ -118,10 +119,10 @@ module ddf_top
   logic [SLICES-1:0] dq_credit;
   logic [SLICES-1:0] dq_accept;
   logic [SLICES-1:0] accept;
-  logic lane_valid;
-  logic [1:0] lane_slice;
-  logic [DECISION_BITS-1:0] lane_decision;
-  logic lane_credit;
+  logic [1:0] lane_valid;
+  logic [1:0][3:0] lane_source;
+  logic [1:0][DECISION_BITS-1:0] lane_decision;
+  logic [1:0] lane_credit;
   logic [DECISION_BITS-1:0] dec_decision;
   logic accepted_zero;
   logic accepted_duplicate;
@@ -129,7 +130,7 @@ module ddf_top
   logic accepted_freed;
 
   logic [SLICES-1:0] slice_fp_valid;
-  logic [PPA_BITS-1:0] slice_fp_ppa;
+  logic [SLICES/2-1:0][PPA_BITS-1:0] slice_fp_ppa;
   logic [SLICES-1:0] fp_credit;
 
   logic [SLICES-1:0] ev_overflow;
@@ -256,41 +257,42 @@ module ddf_top
     .vreq_ready(vreq_ready)
   );
 
-  // decisions, slices 0 to 3 in the west columns and 4 to 7 in the east columns
+  // decisions, slices 0 to 3 in the west columns and 4 to 7 in the east columns, each half merged
+  // into one lane near its columns
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_decision
     assign dq_decision[slice] = {dq_lpa[slice], dq_ppa[slice], dq_kind[slice], dq_free_valid[slice], dq_free_ppa[slice], dq_flags[slice]};
   end
 
-  ddf_top_merge #(
-    .WIDTH(DECISION_BITS)
-  ) u_merge (
-    .clk(core_clk),
-    .rst_n(unit_reset_n[UNIT_MERGE]),
-    .test_mode(test_mode),
-    .ready(unit_ready[UNIT_MERGE]),
-    .dq_valid(dq_valid[3:0]),
-    .dq_decision(dq_decision[3:0]),
-    .dq_credit(dq_credit[3:0]),
-    .accept_east(accept[3:0]),
-    .dq_accept(dq_accept[3:0]),
-    .lane_valid(lane_valid),
-    .lane_slice(lane_slice),
-    .lane_decision(lane_decision),
-    .lane_credit(lane_credit)
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
+    ddf_top_merge #(
+      .WIDTH(DECISION_BITS),
+      .LANE_DEPTH(LANE_DEPTH)
+    ) u_merge (
+      .clk(core_clk),
+      .rst_n(unit_reset_n[UNIT_WEST + lane]),
+      .test_mode(test_mode),
+      .ready(unit_ready[UNIT_WEST + lane]),
+      .dq_valid(dq_valid[4*lane +: 4]),
+      .dq_decision(dq_decision[4*lane +: 4]),
+      .dq_credit(dq_credit[4*lane +: 4]),
+      .accept_east(accept[4*lane +: 4]),
+      .dq_accept(dq_accept[4*lane +: 4]),
+      .lane_valid(lane_valid[lane]),
+      .lane_source(lane_source[lane]),
+      .lane_decision(lane_decision[lane]),
+      .lane_credit(lane_credit[lane])
+    );
+  end
 
   ddf_top_decision #(
-    .WIDTH(DECISION_BITS)
+    .WIDTH(DECISION_BITS),
+    .LANE_DEPTH(LANE_DEPTH)
   ) u_decision (
     .clk(core_clk),
-    .rst_n(unit_reset_n[UNIT_DECISION]),
+    .rst_n(unit_reset_n[UNIT_EAST]),
     .test_mode(test_mode),
-    .ready(unit_ready[UNIT_DECISION]),
-    .dq_valid(dq_valid[7:4]),
-    .dq_decision(dq_decision[7:4]),
-    .dq_credit(dq_credit[7:4]),
     .lane_valid(lane_valid),
-    .lane_slice(lane_slice),
+    .lane_source(lane_source),
     .lane_decision(lane_decision),
     .lane_credit(lane_credit),
     .zero_push(zero_push),
@@ -306,7 +308,6 @@ module ddf_top
     .accepted_freed(accepted_freed)
   );
 
-  assign dq_accept[7:4] = accept[7:4];
   assign {dec_lpa, dec_ppa, dec_kind, dec_free_valid, dec_free_ppa, dec_flags} = dec_decision;
 
   // free pointers
@@ -410,7 +411,7 @@ module ddf_top
       .dq_credit(dq_credit[slice]),
       .dq_accept(dq_accept[slice]),
       .fp_valid(slice_fp_valid[slice]),
-      .fp_ppa(slice_fp_ppa),
+      .fp_ppa(slice_fp_ppa[slice/2]),
       .fp_credit(fp_credit[slice]),
       .ev_overflow(ev_overflow[slice]),
       .ev_verify_fail(ev_verify_fail[slice]),

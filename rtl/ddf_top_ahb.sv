@@ -78,10 +78,10 @@ module ddf_top_ahb
   end
 
   // errinj, written in the data phase
-  // a request is taken only while none is pending, because inj_slice must stay stable until the
+  // a write is ignored while a request is pending, because inj_slice must stay stable until the
   // core side has sent the pulse
-  assign errinj_write = write_pending & (write_word == REG_ERRINJ[7:2]) & ahb_inj_bit & !inj_pending;
-  assign inj_pending_next = errinj_write | (inj_pending & !(inj_request & inj_acknowledge_sync));
+  assign errinj_write = write_pending & (write_word == REG_ERRINJ[7:2]) & !inj_pending;
+  assign inj_pending_next = (errinj_write & ahb_inj_bit) | (inj_pending & !(inj_request & inj_acknowledge_sync));
   assign inj_slice_next = errinj_write ? ahb_inj_slice : inj_slice;
 
   always_ff @(posedge clk) begin
@@ -118,9 +118,11 @@ module ddf_top_ahb
   // reads
   // a core register read waits for the handshake with hreadyout low. while the core is in reset or
   // initialising it completes at once with data 0, and a read already waiting is ended the same way.
+  // hreadyout is low during the slave's own reset and rises on its first edge out of reset, so an
+  // address phase offered at once waits for that edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hrdata <= '0;
       read_waiting <= 1'b0;
       read_request <= 1'b0;
@@ -145,8 +147,11 @@ module ddf_top_ahb
         read_waiting <= 1'b1;
         read_address <= ahb_word;
       end else begin
+        ahb_hreadyout <= 1'b1;
         ahb_hrdata <= local_data;
       end
+    end else begin
+      ahb_hreadyout <= 1'b1;
     end
   end
 

@@ -32,6 +32,8 @@ module ddf_top_counters
   logic [3:0][3:0] slice_event_sum;
   logic [8:0][3:0] increment;
   logic [8:0][31:0] counter;
+  logic [8:0] settled;
+  logic complete;
   logic parity_seen;
   logic read_request_sync;
   logic inj_request_sync;
@@ -85,14 +87,38 @@ module ddf_top_counters
   end
 
   // counters and status
+  // a counter adds in bytes and registers the carry into each next byte, so it is complete a few
+  // cycles after its events. a read waits while the addressed counter has a carry in flight.
+  for (genvar index = 0; index < 9; index++) begin : gen_counter
+    logic [31:0] value;
+    logic [8:0] low_sum;
+    logic [3:1] carry;
+
+    assign low_sum = {1'b0, value[7:0]} + 9'(increment[index]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        value <= '0;
+        carry <= '0;
+      end else begin
+        value[7:0] <= low_sum[7:0];
+        for (int part = 1; part < 4; part++) begin
+          value[8*part +: 8] <= value[8*part +: 8] + 8'(carry[part]);
+        end
+        carry[1] <= low_sum[8];
+        carry[2] <= carry[1] & (value[15:8] == 8'hFF);
+        carry[3] <= carry[2] & (value[23:16] == 8'hFF);
+      end
+    end
+
+    assign counter[index] = value;
+    assign settled[index] = (carry == '0);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter <= '0;
       parity_seen <= 1'b0;
     end else begin
-      for (int index = 0; index < 9; index++) begin
-        counter[index] <= counter[index] + 32'(increment[index]);
-      end
       parity_seen <= parity_seen | (increment[7] != 4'd0);
     end
   end
@@ -108,22 +134,50 @@ module ddf_top_counters
   );
 
   always_comb begin
+    complete = 1'b1;
     case (read_address)
       REG_STATUS[7:2]: selected = {30'd0, parity_seen, ready};
-      REG_CNT_WRITES[7:2]: selected = counter[0];
-      REG_CNT_ZERO[7:2]: selected = counter[1];
-      REG_CNT_DUPLICATE[7:2]: selected = counter[2];
-      REG_CNT_UNIQUE[7:2]: selected = counter[3];
-      REG_CNT_FREED[7:2]: selected = counter[4];
-      REG_CNT_OVERFLOW[7:2]: selected = counter[5];
-      REG_CNT_VERIFY_FAIL[7:2]: selected = counter[6];
-      REG_CNT_PARITY[7:2]: selected = counter[7];
-      REG_CNT_STALE[7:2]: selected = counter[8];
+      REG_CNT_WRITES[7:2]: begin
+        selected = counter[0];
+        complete = settled[0];
+      end
+      REG_CNT_ZERO[7:2]: begin
+        selected = counter[1];
+        complete = settled[1];
+      end
+      REG_CNT_DUPLICATE[7:2]: begin
+        selected = counter[2];
+        complete = settled[2];
+      end
+      REG_CNT_UNIQUE[7:2]: begin
+        selected = counter[3];
+        complete = settled[3];
+      end
+      REG_CNT_FREED[7:2]: begin
+        selected = counter[4];
+        complete = settled[4];
+      end
+      REG_CNT_OVERFLOW[7:2]: begin
+        selected = counter[5];
+        complete = settled[5];
+      end
+      REG_CNT_VERIFY_FAIL[7:2]: begin
+        selected = counter[6];
+        complete = settled[6];
+      end
+      REG_CNT_PARITY[7:2]: begin
+        selected = counter[7];
+        complete = settled[7];
+      end
+      REG_CNT_STALE[7:2]: begin
+        selected = counter[8];
+        complete = settled[8];
+      end
       default: selected = '0;
     endcase
   end
 
-  assign read_fire = read_request_sync & ready & !read_acknowledge;
+  assign read_fire = read_request_sync & ready & !read_acknowledge & complete;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +214,6 @@ module ddf_top_counters
     if (!rst_n) begin
       inj_acknowledge <= 1'b0;
       inj_select <= '0;
-      inj_parity <= '0;
     end else begin
       if (!inj_request_sync) begin
         inj_acknowledge <= 1'b0;
@@ -168,8 +221,13 @@ module ddf_top_counters
         inj_acknowledge <= 1'b1;
       end
       inj_select <= inj_fire ? SLICES'(1) << inj_slice : '0;
-      inj_parity <= inj_select;
     end
+  end
+
+  // the pulse register of each slice has no reset of its own, so it can be placed at its slice.
+  // it follows inj_select, which is reset, one cycle later.
+  always_ff @(posedge clk) begin
+    inj_parity <= inj_select;
   end
 
 endmodule

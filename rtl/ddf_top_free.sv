@@ -12,7 +12,7 @@ module ddf_top_free
   output logic fp_ready,
   input  logic [SLICES-1:0] fp_credit,
   output logic [SLICES-1:0] slice_fp_valid,
-  output logic [PPA_BITS-1:0] slice_fp_ppa
+  output logic [SLICES/2-1:0][PPA_BITS-1:0] slice_fp_ppa
 );
 
   logic accept;
@@ -28,14 +28,15 @@ module ddf_top_free
   logic [SLICES-1:0] credit_stage;
   logic [SLICES-1:0][3:0] count;
   logic [SLICES-1:0][3:0] count_next;
+  logic [SLICES-1:0] has_credit;
   logic [3:0][3:0] quarter_count;
   logic [3:0][SLICE_BITS-1:0] quarter_index;
   logic [1:0][3:0] half_count;
   logic [1:0][SLICE_BITS-1:0] half_index;
-  logic [3:0] best_count;
   logic [SLICE_BITS-1:0] best_index;
   logic [SLICES-1:0] target;
-  logic target_nonzero;
+  logic [SLICES-1:0] spread_valid;
+  logic [PPA_BITS-1:0] spread_ppa;
 
   // input register at the east end
   // it forwards every pointer to the pool at the middle of the spine, and fp_ready counts the
@@ -95,15 +96,15 @@ module ddf_top_free
   end
 
   // emptiest queue first, lowest slice on a tie
-  // the choice is made from the next counts and registered, so that the send decision starts
-  // from flops
+  // the choice is made a cycle ahead from the registered counts and can lag a pointer just sent.
+  // the send checks the chosen slice's count, so a stale choice costs at most a cycle.
   always_comb begin
     for (int node = 0; node < 4; node++) begin
-      if (count_next[2*node+1] > count_next[2*node]) begin
-        quarter_count[node] = count_next[2*node+1];
+      if (count[2*node+1] > count[2*node]) begin
+        quarter_count[node] = count[2*node+1];
         quarter_index[node] = SLICE_BITS'(2*node+1);
       end else begin
-        quarter_count[node] = count_next[2*node];
+        quarter_count[node] = count[2*node];
         quarter_index[node] = SLICE_BITS'(2*node);
       end
     end
@@ -117,10 +118,8 @@ module ddf_top_free
       end
     end
     if (half_count[1] > half_count[0]) begin
-      best_count = half_count[1];
       best_index = half_index[1];
     end else begin
-      best_count = half_count[0];
       best_index = half_index[0];
     end
   end
@@ -128,30 +127,55 @@ module ddf_top_free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target <= '0;
-      target_nonzero <= 1'b0;
     end else begin
       target <= SLICES'(1) << best_index;
-      target_nonzero <= (best_count != 4'd0);
     end
   end
 
-  // distribution register, drives the pointer bus to every slice
-  assign send = pool_valid & target_nonzero;
-  assign sent = send ? target : '0;
-
+  // a flag per slice that its count is nonzero, registered beside the send logic
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_fp_valid <= '0;
-      space_return <= 1'b0;
+      has_credit <= '0;
     end else begin
-      slice_fp_valid <= sent;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        has_credit[slice] <= (count_next[slice] != 4'd0);
+      end
+    end
+  end
+
+  assign send = pool_valid & ((target & has_credit) != '0);
+  assign sent = send ? target : '0;
+
+  // distribution register at the pool, then one register per column of two slices
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_return <= 1'b0;
+      spread_valid <= '0;
+    end else begin
       space_return <= send;
+      spread_valid <= sent;
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      slice_fp_ppa <= pool_ppa;
+      spread_ppa <= pool_ppa;
+    end
+  end
+
+  for (genvar column = 0; column < SLICES / 2; column++) begin : gen_column
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_fp_valid[2*column +: 2] <= '0;
+      end else begin
+        slice_fp_valid[2*column +: 2] <= spread_valid[2*column +: 2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spread_valid[2*column +: 2] != '0) begin
+        slice_fp_ppa[column] <= spread_ppa;
+      end
     end
   end
 

@@ -14,27 +14,33 @@ module ddf_top_merge
   input  logic [3:0] accept_east,
   output logic [3:0] dq_accept,
   output logic lane_valid,
-  output logic [1:0] lane_slice,
+  output logic [3:0] lane_source,
   output logic [WIDTH-1:0] lane_decision,
   input  logic lane_credit
 );
 
   logic [3:0] pending;
   logic [3:0] crowded;
+  logic [3:0] free_only;
+  logic [3:0] has_free;
+  logic [3:0] real_pending;
+  logic [3:0] urgent;
   logic [3:0] request;
   logic [3:0] grant;
+  logic [3:0] donor_request;
+  logic [3:0] donor;
   logic [3:0] pop;
   logic [3:0][WIDTH-1:0] head;
   logic [3:0][WIDTH-1:0] granted_head;
+  logic [3:0][PPA_BITS-1:0] donor_free;
   logic [WIDTH-1:0] chosen;
-  logic [1:0] chosen_slice;
   logic lane_credit_stage;
   logic [3:0] lane_count;
   logic lane_available;
   logic send;
   logic lane_clk;
 
-  // receive buffer per west slice
+  // receive buffer per slice
   for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
     ddf_top_fifo #(
       .WIDTH(WIDTH),
@@ -61,13 +67,16 @@ module ddf_top_merge
       .credit(dq_credit[slice])
     );
 
+    assign free_only[slice] = pending[slice] & (head[slice][35:34] == KIND_FREE_ONLY);
+    assign has_free[slice] = head[slice][33];
     assign granted_head[slice] = grant[slice] ? head[slice] : '0;
+    assign donor_free[slice] = donor[slice] ? head[slice][32:3] : '0;
   end
 
   // lane credits, one per entry of the lane buffer at the east end
   assign lane_available = (lane_count != 4'd0) | lane_credit_stage;
   assign send = (pending != '0) & lane_available;
-  assign pop = send ? grant : '0;
+  assign pop = send ? (grant | donor) : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -79,10 +88,22 @@ module ddf_top_merge
     end
   end
 
-  // a full buffer goes first, because its slice is then holding decisions of its own
-  assign request = ((pending & crowded) != '0) ? (pending & crowded) : pending;
+  // real decisions go before free-only ones, and a full buffer goes first, because its slice is
+  // then holding decisions of its own
+  assign real_pending = pending & ~free_only;
+  assign urgent = real_pending & crowded;
 
-  // round robin over the west slices
+  always_comb begin
+    if (urgent != '0) begin
+      request = urgent;
+    end else if (real_pending != '0) begin
+      request = real_pending;
+    end else begin
+      request = free_only;
+    end
+  end
+
+  // round robin over the slices
   ddf_top_arbiter #(
     .N(4)
   ) u_arbiter (
@@ -93,12 +114,18 @@ module ddf_top_merge
     .grant(grant)
   );
 
+  // a free-only decision waiting beside the chosen one gives it its freed pointer if it has none,
+  // so that free-only decisions do not hold up the other slices of the lane
+  assign donor_request = ((real_pending != '0) && ((grant & has_free) == '0)) ? free_only : '0;
+  assign donor = donor_request & (~donor_request + 4'd1);
+
   always_comb begin
     chosen = '0;
-    chosen_slice = '0;
     for (int slice = 0; slice < 4; slice++) begin
       chosen = chosen | granted_head[slice];
-      chosen_slice = chosen_slice | (grant[slice] ? 2'(slice) : 2'd0);
+    end
+    if (donor != '0) begin
+      chosen[33:3] = {1'b1, donor_free[0] | donor_free[1] | donor_free[2] | donor_free[3]};
     end
   end
 
@@ -119,11 +146,11 @@ module ddf_top_merge
   );
 
   always_ff @(posedge lane_clk) begin
-    lane_slice <= chosen_slice;
+    lane_source <= grant | donor;
     lane_decision <= chosen;
   end
 
-  // accept pulses to the west slices take a second register on the way back from the east end
+  // accept pulses take a second register on the way back from the east end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dq_accept <= '0;

@@ -17,32 +17,35 @@ module ddf_top_request
 );
 
   localparam int REQUEST_BITS = PPA_BITS + ENTRY_BITS + 1;
+  localparam int TAGGED_BITS = REQUEST_BITS + SLICE_BITS;
+  localparam int COLUMNS = SLICES / 2;
 
-  logic take;
   logic [SLICES-1:0] pending;
-  logic [SLICES-1:0] grant;
   logic [SLICES-1:0] pop;
-  logic [SLICES-1:0][REQUEST_BITS-1:0] head;
-  logic [SLICES-1:0][REQUEST_BITS-1:0] granted_head;
-  logic [REQUEST_BITS-1:0] chosen;
-  logic [SLICE_BITS-1:0] chosen_slice;
-  logic output_clk;
-
-  assign take = !vreq_valid | vreq_ready;
-  assign pop = take ? grant : '0;
+  logic [SLICES-1:0][TAGGED_BITS-1:0] head;
+  logic [COLUMNS-1:0] column_valid;
+  logic [COLUMNS-1:0] column_pop;
+  logic [COLUMNS-1:0][TAGGED_BITS-1:0] column_head;
+  logic [1:0] half_valid;
+  logic [1:0] half_pop;
+  logic [1:0][TAGGED_BITS-1:0] half_head;
+  logic [1:0] root_grant;
+  logic root_valid;
+  logic root_ready;
+  logic [TAGGED_BITS-1:0] root_request;
 
   // receive buffer per slice, sized to its credits
   for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
     /* verilator lint_off PINCONNECTEMPTY */
     ddf_top_fifo #(
-      .WIDTH(REQUEST_BITS),
+      .WIDTH(TAGGED_BITS),
       .DEPTH(VQ_CREDITS)
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .push(vq_valid[slice]),
-      .push_data({vq_ppa[slice], vq_entry[slice], vq_gen[slice]}),
+      .push_data({SLICE_BITS'(slice), vq_ppa[slice], vq_entry[slice], vq_gen[slice]}),
       .pop(pop[slice]),
       .head_valid(pending[slice]),
       .head_data(head[slice]),
@@ -59,54 +62,70 @@ module ddf_top_request
       .release_entry(pop[slice]),
       .credit(vq_credit[slice])
     );
-
-    assign granted_head[slice] = grant[slice] ? head[slice] : '0;
   end
 
-  // round robin over the slices
+  // arbitration tree, one registered node per column and per half of the spine
+  // the latency of a verify request does not matter, so every level is a small buffer that takes
+  // a request only while it has room
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    ddf_top_request_node #(
+      .WIDTH(TAGGED_BITS)
+    ) u_node (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .child_valid(pending[2*column +: 2]),
+      .child_data(head[2*column +: 2]),
+      .child_pop(pop[2*column +: 2]),
+      .head_valid(column_valid[column]),
+      .head_data(column_head[column]),
+      .pop(column_pop[column])
+    );
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    ddf_top_request_node #(
+      .WIDTH(TAGGED_BITS)
+    ) u_node (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .child_valid(column_valid[2*half +: 2]),
+      .child_data(column_head[2*half +: 2]),
+      .child_pop(column_pop[2*half +: 2]),
+      .head_valid(half_valid[half]),
+      .head_data(half_head[half]),
+      .pop(half_pop[half])
+    );
+  end
+
+  // root choice and the port register with its skid register
   ddf_top_arbiter #(
-    .N(SLICES)
+    .N(2)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(pending),
-    .advance(take),
-    .grant(grant)
+    .request(half_valid),
+    .advance(root_ready),
+    .grant(root_grant)
   );
 
-  always_comb begin
-    chosen = '0;
-    chosen_slice = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      chosen = chosen | granted_head[slice];
-      chosen_slice = chosen_slice | (grant[slice] ? SLICE_BITS'(slice) : '0);
-    end
-  end
+  assign root_valid = (half_valid != '0);
+  assign half_pop = root_ready ? root_grant : '0;
+  assign root_request = root_grant[1] ? half_head[1] : half_head[0];
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      vreq_valid <= 1'b0;
-    end else if (take) begin
-      vreq_valid <= (pending != '0);
-    end
-  end
-
-  ddf_clock_gate u_output_gate (
+  ddf_top_skid #(
+    .WIDTH(TAGGED_BITS)
+  ) u_port (
     .clk(clk),
-    .enable((take & (pending != '0)) | !rst_n),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(output_clk)
+    .in_valid(root_valid),
+    .in_data(root_request),
+    .in_ready(root_ready),
+    .out_valid(vreq_valid),
+    .out_data({vreq_tag[VTAG_BITS-1:ENTRY_BITS+1], vreq_ppa, vreq_tag[ENTRY_BITS:0]}),
+    .out_ready(vreq_ready)
   );
-
-  always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
-      vreq_ppa <= '0;
-      vreq_tag <= '0;
-    end else begin
-      vreq_ppa <= chosen[REQUEST_BITS-1:ENTRY_BITS+1];
-      vreq_tag <= {chosen_slice, chosen[ENTRY_BITS:0]};
-    end
-  end
 
 endmodule

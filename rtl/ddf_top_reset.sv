@@ -15,7 +15,7 @@ module ddf_top_reset
 );
 
   logic core_sync_n;
-  logic core_stage_n;
+  logic core_reset_n;
   logic fabric_sync_n;
   logic [SLICES-1:0] init_stage;
   logic armed;
@@ -36,16 +36,36 @@ module ddf_top_reset
     .sync_out(fabric_sync_n)
   );
 
-  // core reset pipeline, one register per unit and per slice
+  // core reset distribution, one register per unit and per slice placed near its loads
+  // the units take the synchronizer output through this one register, so every core output is
+  // closed after the fourth core_clk edge with core_rst_n low
   always_ff @(posedge core_clk) begin
-    core_stage_n <= core_sync_n;
-    unit_reset_n <= {UNITS{core_stage_n}};
-    slice_reset_n <= {SLICES{core_stage_n}};
+    core_reset_n <= core_sync_n;
   end
 
-  always_ff @(posedge fabric_clk) begin
-    fabric_reset_n <= fabric_sync_n;
+  for (genvar unit = 0; unit < UNITS; unit++) begin : gen_unit
+    logic copy_n;
+
+    always_ff @(posedge core_clk) begin
+      copy_n <= core_sync_n;
+    end
+
+    assign unit_reset_n[unit] = copy_n;
   end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    logic copy_n;
+
+    always_ff @(posedge core_clk) begin
+      copy_n <= core_sync_n;
+    end
+
+    assign slice_reset_n[slice] = copy_n;
+  end
+
+  // the bus slave is reset straight from its synchronizer, so hreadyout is low from the third
+  // fabric_clk edge after fabric_rst_n falls
+  assign fabric_reset_n = fabric_sync_n;
 
   // slice initialisation
   always_ff @(posedge core_clk) begin
@@ -55,15 +75,28 @@ module ddf_top_reset
   // armed is set only once every slice has reported init_done low, so a value left over from
   // before the reset is never taken as the end of initialisation
   always_ff @(posedge core_clk) begin
-    if (!core_stage_n) begin
+    if (!core_reset_n) begin
       armed <= 1'b0;
       all_ready <= 1'b0;
-      unit_ready <= '0;
     end else begin
       armed <= armed | (init_stage == '0);
       all_ready <= armed & (&init_stage);
-      unit_ready <= {UNITS{all_ready}};
     end
+  end
+
+  // one ready register per unit, placed near its loads
+  for (genvar unit = 0; unit < UNITS; unit++) begin : gen_ready
+    logic copy;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        copy <= 1'b0;
+      end else begin
+        copy <= all_ready;
+      end
+    end
+
+    assign unit_ready[unit] = copy;
   end
 
 endmodule

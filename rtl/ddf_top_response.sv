@@ -28,16 +28,22 @@ module ddf_top_response
   logic [DEPTH-1:0] free_first;
   logic [DEPTH-1:0] write_enable;
   logic [DEPTH-1:0] urgent;
-  logic [DEPTH-1:0] blocked;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] same_age;
   logic [DEPTH-1:0] candidates;
   logic [DEPTH-1:0] select;
+  logic [DEPTH-1:0][SLICE_BITS-1:0] entry_slice;
+  logic [SLICE_BITS-1:0] select_slice;
+  logic pick_valid;
+  logic [DEPTH-1:0] pick;
+  logic [SLICE_BITS-1:0] pick_slice;
+  logic pick_urgent;
+  logic conflict;
   logic deliver;
-  logic [DEPTH-1:0][PAYLOAD_BITS-1:0] selected_payload;
-  logic [PAYLOAD_BITS-1:0] delivered_payload;
+  logic [DEPTH-1:0] delivered;
+  logic [DEPTH-1:0][PAYLOAD_BITS-1:0] picked_payload;
+  logic [PAYLOAD_BITS-1:0] payload_out;
   logic [LINE_BITS-1:0] delivered_line;
-  logic [SLICE_BITS-1:0] delivered_slice;
   logic [ENTRY_BITS-1:0] delivered_entry;
   logic delivered_gen;
   logic delivered_poison;
@@ -64,17 +70,14 @@ module ddf_top_response
     end
 
     assign urgent[entry] = (age[entry] == 3'(RSP_WAIT_MAX));
-    assign blocked[entry] = lookup_busy[payload[VTAG_BITS:VTAG_BITS-2]];
-    assign selected_payload[entry] = select[entry] ? payload : '0;
+    assign entry_slice[entry] = payload[VTAG_BITS:VTAG_BITS-2];
+    assign picked_payload[entry] = pick[entry] ? payload : '0;
   end
 
-  // delivery choice
-  // a response never goes to a slice in the cycle in which that slice is sent a lookup, because
-  // both use the slice's single-ported write buffer. once a response has waited RSP_WAIT_MAX cycles
-  // it goes anyway and the operation bus is held for one cycle.
-  assign eligible = occupied & (~blocked | urgent);
+  // pick, oldest first and lowest entry on a tie
+  // an entry whose delivery is refused can be picked again in the same cycle
+  assign eligible = occupied & ~delivered;
 
-  // oldest first, lowest entry on a tie
   always_comb begin
     candidates = '0;
     for (int wait_cycles = 0; wait_cycles <= RSP_WAIT_MAX; wait_cycles++) begin
@@ -88,15 +91,44 @@ module ddf_top_response
   end
 
   assign select = candidates & (~candidates + DEPTH'(1));
-  assign deliver = (eligible != '0);
-  assign hold = ((select & urgent & blocked) != '0);
+
+  always_comb begin
+    select_slice = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      select_slice = select_slice | (select[entry] ? entry_slice[entry] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= (eligible != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick <= select;
+    pick_slice <= select_slice;
+    pick_urgent <= ((select & urgent) != '0);
+  end
+
+  // delivery
+  // a response never goes to a slice in the cycle in which that slice is sent a lookup, because
+  // both use the slice's single-ported write buffer. a picked response that meets a lookup for its
+  // slice is refused. once it has waited RSP_WAIT_MAX cycles it goes anyway and the operation bus
+  // is held for one cycle.
+  assign conflict = lookup_busy[pick_slice];
+  assign deliver = pick_valid & (!conflict | pick_urgent);
+  assign hold = pick_valid & pick_urgent & conflict;
+  assign delivered = deliver ? pick : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
       age <= '0;
     end else begin
-      occupied <= (occupied & ~select) | write_enable;
+      occupied <= (occupied & ~delivered) | write_enable;
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (write_enable[entry]) begin
           age[entry] <= 3'd0;
@@ -108,26 +140,30 @@ module ddf_top_response
   end
 
   // delivery register, drives the response bus to every slice
+  // the data is loaded for every pick from registered selects, and vs_valid says whether it goes
   always_comb begin
-    delivered_payload = '0;
+    payload_out = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      delivered_payload = delivered_payload | selected_payload[entry];
+      payload_out = payload_out | picked_payload[entry];
     end
   end
 
-  assign {delivered_line, delivered_slice, delivered_entry, delivered_gen, delivered_poison} = delivered_payload;
+  assign delivered_line = payload_out[PAYLOAD_BITS-1:VTAG_BITS+1];
+  assign delivered_entry = payload_out[ENTRY_BITS+1:2];
+  assign delivered_gen = payload_out[1];
+  assign delivered_poison = payload_out[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vs_valid <= '0;
     end else begin
-      vs_valid <= deliver ? SLICES'(1) << delivered_slice : '0;
+      vs_valid <= deliver ? SLICES'(1) << pick_slice : '0;
     end
   end
 
   ddf_clock_gate u_deliver_gate (
     .clk(clk),
-    .enable(deliver),
+    .enable(pick_valid),
     .test_mode(test_mode),
     .gated_clk(deliver_clk)
   );

@@ -27,7 +27,7 @@ model = ["models/fakeram7_64x256.sv"]
 name = "ddf_slice"
 lef = "build/ddf_slice/views/ddf_slice.lef"
 gds = "build/ddf_slice/6_final.gds"
-lib = { slow = "build/ddf_slice/views/ddf_slice_SS.lib", typical = "build/ddf_slice/views/ddf_slice_TT.lib", fast = "build/ddf_slice/views/ddf_slice_FF.lib" }
+lib = { slow = "build/ddf_slice/views/ddf_slice_slow.lib", typical = "build/ddf_slice/views/ddf_slice_typical.lib", fast = "build/ddf_slice/views/ddf_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

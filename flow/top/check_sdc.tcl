@@ -2,9 +2,7 @@ set input 4_place.odb
 source [file dirname [info script]]/load.tcl
 
 read_checked_sdc $::env(TOP_SDC)
-if {![check_setup -verbose]} {
-  error "$::env(TOP_SDC): unconstrained endpoints, unclocked registers or loops"
-}
+check_endpoints
 
 estimate_parasitics -placement
 set report $reports/[file rootname [file tail $::env(TOP_SDC)]].rpt

@@ -12,10 +12,10 @@ import scan_swap
 platform = os.environ["PLATFORM_DIR"]
 build = os.environ["TOP_BUILD"]
 
-DIE_HEIGHT = 240.0
-SPINE_HEIGHT = 70.0
-CHANNEL = 8.0
+CHANNEL = 8.064
 END_MARGIN = 8.0
+EDGE_MARGIN = 5.0
+ASPECT = 4
 ROW_GAP = 1.0
 COLUMNS = 4
 
@@ -65,25 +65,31 @@ slice_width = master.getWidth()
 slice_height = master.getHeight()
 channel = to_dbu(CHANNEL)
 
-# die: the slice rows with a margin at each end, its middle on an M7 track so that core_clk
-# sits exactly at the middle
+# slice origins on a common multiple of the M3 and M5 pitches keep the slice pins on the top's tracks
+pin_grid = math.lcm(db.getTech().findLayer("M3").getPitchX(), db.getTech().findLayer("M5").getPitchX())
+if channel % (2 * pin_grid):
+    raise RuntimeError(f"channel {CHANNEL} um is not an even number of slice pin grids")
+
+# die: four slices and three channels with a margin at each end, and a quarter as high as wide.
+# the middle sits on an M7 track, so that core_clk is exactly at the middle, and on the pin
+# grid, so that every channel keeps its exact width
 m7 = db.getTech().findLayer("M7")
 m7_pitch = m7.getPitchX()
 m7_offset = to_dbu(0.016)
 half_span = (COLUMNS * slice_width + (COLUMNS - 1) * channel) // 2 + to_dbu(END_MARGIN)
 middle = m7_offset + -(-(half_span - m7_offset) // m7_pitch) * m7_pitch
+while middle % pin_grid:
+    middle += m7_pitch
 die_width = 2 * middle
-die_height = to_dbu(DIE_HEIGHT)
+site_height = db.findMaster("TAPCELL_ASAP7_75t_R").getSite().getHeight()
+die_height = die_width // ASPECT // grid * grid
 block.setDieArea(odb.Rect(0, 0, die_width, die_height))
 block.setCoreArea(odb.Rect(0, 0, die_width, die_height))
 design.evalTclString(f"source {platform}/openRoad/make_tracks.tcl")
 
-margin_y = (die_height - 2 * slice_height - to_dbu(SPINE_HEIGHT)) // 2
-if margin_y < 0:
+margin_y = to_dbu(EDGE_MARGIN)
+if die_height - 2 * (slice_height + margin_y) < 20 * site_height:
     raise RuntimeError("slices and spine do not fit the die height")
-
-# slice origins on a common multiple of the M3 and M5 pitches keep the slice pins on the top's tracks
-pin_grid = math.lcm(db.getTech().findLayer("M3").getPitchX(), db.getTech().findLayer("M5").getPitchX())
 east_half = [-(-(middle + channel // 2) // pin_grid) * pin_grid]
 west_half = [(middle - channel // 2 - slice_width) // pin_grid * pin_grid]
 for column in range(1, COLUMNS // 2):
@@ -125,6 +131,10 @@ for index, inst in sorted(slices.items()):
             problems.append("overlaps another slice")
     if origin[0] % pin_grid:
         problems.append("pins off the routing tracks")
+    for other in boxes:
+        gap = max(box.xMin() - other.xMax(), other.xMin() - box.xMax())
+        if box.yMin() == other.yMin() and 0 < gap < channel + slice_width and gap != channel:
+            problems.append(f"channel of {gap / dbu:.3f} um to a neighbour, expected {CHANNEL}")
     if problems:
         raise RuntimeError(f"illegal macro {inst.getName()}: {', '.join(problems)}")
     boxes.append(box)
@@ -211,5 +221,6 @@ for name, layer, x, y in placements:
     design.evalTclString(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x / dbu} {y / dbu}}} "
                          f"-pin_size {{{size}}} -force_to_die_boundary -placed_status")
 
-print(f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um, {len(placements)} pins")
+print(f"die {die_width / dbu:.3f} x {die_height / dbu:.3f} um, slices {slice_width / dbu:.3f} x {slice_height / dbu:.3f} um, "
+      f"{len(placements)} pins")
 design.writeDb(f"{build}/2_floorplan.odb")

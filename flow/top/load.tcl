@@ -38,3 +38,64 @@ proc read_checked_sdc {file} {
     error "$file: $::sdc_warnings constraints match nothing"
   }
 }
+
+# every endpoint constrained, except the ports driven from a slice's scan_out, directly or
+# through buffers that placement has added; the slice views have no arcs to scan_out until the
+# slice's own chains are stitched
+proc slice_scan_driven {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "ddf_slice"} {
+      return [string match {scan_out*} [[$driver getMTerm] getName]]
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc check_endpoints {} {
+  set expected {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [slice_scan_driven [$bterm getNet]]} {
+      lappend expected [$bterm getName]
+    }
+  }
+
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set lines [split [utl::redirectStringEnd] \n]
+  set unexpected {}
+  set seen 0
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} {
+      continue
+    }
+    if {$name in $expected} {
+      incr seen
+    } else {
+      lappend unexpected $name
+    }
+  }
+  utl::info FLW 3 "unconstrained endpoints: $seen slice scan outputs, [llength $unexpected] others"
+  if {[llength $unexpected]} {
+    puts [join [lrange $unexpected 0 49] \n]
+    error "[llength $unexpected] unconstrained endpoints"
+  }
+  if {![check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks]} {
+    error "unclocked registers, clock conflicts or loops"
+  }
+}

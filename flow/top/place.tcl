@@ -12,14 +12,17 @@ global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -p
 
 # scan chains, then the checks that need them
 source [file dirname [info script]]/scan_stitch.tcl
-if {![check_setup -verbose]} {
-  error "unconstrained endpoints, unclocked registers or loops"
-}
+check_endpoints
 
 # electrical repair; the broadcast, response and decision buses get repeaters at the
-# wire length where the resizer finds the delay lowest
+# wire length where the resizer finds the delay lowest. the functional case analysis holds
+# scan_en and test_mode constant, which would leave them without buffer trees, so it is
+# lifted while the nets are repaired
 estimate_parasitics -placement
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
 repair_design -max_wire_length 180 -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_inputs
 report_design_area
 
 # setup repair against the slow corner

@@ -22,6 +22,11 @@ read_slang --threads 4 --no-implicit-memories -D SYNTHESIS --compat=vcs --ignore
 setattr -unset init
 hierarchy -check -top ddf_top
 
+# the reset and ready distribution registers are equal copies, one for each unit and slice, and
+# are kept apart so that each one is placed near its own loads
+yosys proc
+setattr -set keep 1 {t:$dff} w:u_reset.gen_*.copy* %ci1 %i
+
 # generic synthesis
 synth -flatten -top ddf_top -run :fine
 synth -top ddf_top -run fine:check
