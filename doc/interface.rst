@@ -456,15 +456,15 @@ Cycle Register                                                               Pla
 5     table macro output (read)                                              slice
 6     table read-data register (four ways and their parity)                  slice
 7     decision port register (``dq_``), loaded by compare and allocate       slice edge
-8     east-end input register (east slices) or column register (west slices) spine
-9     merge register (west slices only)                                      spine middle
-9, 10 decision output register (``dec_``)                                    spine east end
+8     receive buffer beside the slice's column                               spine
+9     lane register of the west or east merge                                spine
+10    lane buffer                                                            spine east end
+11    decision port register (``dec_``)                                      spine east end
 ===== ====================================================================== ==============
 
-A miss takes 9 cycles in an east slice (4 to 7) and 10 in a west slice (0 to
-3), against the specification's limit of 12. The compare of cycle 6 reads the
-ways from the read-data register, and the changed way is written to its macro
-in cycle 7.
+A miss takes 11 cycles in every slice, against the specification's limit of
+12. The compare of cycle 6 reads the ways from the read-data register, and the
+changed way is written to its macro in cycle 7.
 
 Zero:
 

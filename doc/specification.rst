@@ -248,28 +248,28 @@ least 8 lines or its oldest freed line has waited 63 cycles. Free-only
 decisions are therefore rare, and the decision port keeps its capacity for the
 decisions of writes.
 
-At the top, each east slice (4 to 7) sends its decisions over its row to a
-buffer of DQ_CREDITS entries at the east end. Each west slice (0 to 3) sends
-them to a buffer beside its own column, and a merge register at the middle of
-the spine takes one decision a cycle from the four west buffers, round robin.
-The east-end arbiter loads the winner into the ``dec_`` output register, which
-holds it while ``dec_ready`` is low.
+At the top, each slice sends its decisions to a receive buffer of DQ_CREDITS
+entries beside its own column. The four west slices (0 to 3) are merged at the
+middle of the spine and the four east slices (4 to 7) near the east end, each
+merge taking one decision a cycle round robin into a lane register. Each lane
+feeds a lane buffer at the east end, so the east-end arbiter chooses only among
+local registers. The winner is loaded into the ``dec_`` port register, whose
+skid register holds it while ``dec_ready`` is low, so ``dec_ready`` reaches a
+single register.
 
 ===== ====================================================================
 Order Rule at the east-end arbiter
 ===== ====================================================================
 1     A zero decision is always served first.
-2     A source whose buffer is full is served before any other source.
-3     Otherwise the merged west lane and the four east slices share a
-      weighted round robin, 4 turns for the west lane and 1 for each east
-      slice.
+2     A lane whose buffer is full is served before the other lane.
+3     Otherwise the west and the east lane take turns.
 4     A free-only decision is served only when no other decision is
       pending at the port.
 ===== ====================================================================
 
-The west lane carries the decisions of four slices, so it gets four turns. A
-decision of one slice is never reordered with another decision of the same
-slice.
+Within a merge, real decisions go before free-only ones and a full receive
+buffer goes first. A decision of one slice is never reordered with another
+decision of the same slice.
 
 A freed line may ride on any decision, of any kind and from any source, that
 carries no other freed line, so zero decisions also return freed lines. A
@@ -457,9 +457,11 @@ Latency
 ~~~~~~~
 
 The registers of the zero and miss paths are listed in the Interface document,
-section Latency. A miss takes 9 cycles through an east slice and 10 through a
-west one, and a zero write 4, against the specification's limit of 12. Every
-queue on those paths is bypassed when empty. Column stages on the buses were
+section Latency. A miss takes 11 cycles through any slice, and a zero write 4,
+against the specification's limit of 12. The plan's chain of 9 grew by the
+slice's read-data register and by the lane buffer at the east end, which lets
+the east-end arbiter choose among local registers only. Every other queue on
+those paths is bypassed when empty. Column stages on the buses were
 left out, because each one would add a cycle and about 5,800 flops. The long
 hops fit one cycle each. The operation bus runs about 510 um from the middle to
 the farthest slice pin, the merged lane about 510 um from the middle to the
