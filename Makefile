@@ -7,8 +7,10 @@ export BUILD := $(CURDIR)/build
 export THREADS ?= 8
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all ci test bench model slice top views signoff clean FORCE
+.PHONY: all ci test bench views clean FORCE
 all: views
+
+views: slice-views
 
 -include flow/slice.mk
 -include flow/top.mk

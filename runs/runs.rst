@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Setup and hold are the worst slack at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the typical-only
+SRAM views, and the customer's uncertainty. Before the clock tree the clocks
+are ideal, so hold is not judged there. Area is the placed standard-cell area
+without taps, fill and macros. Every figure rests on the typical-only fakeram
+views and is an estimate until a routed sign-off run.
+
+============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
+run                            level  stage reached  WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC   area (um2)   record
+============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
+synth-depth                    slice  synthesis      n/a       n/a        n/a        n/a      n/a   9,530 (d22)  2026-12-21-synthesis-depth.rst
+slice-place-d32                slice  placement      -2.6      -52.1      ideal      0 (1)    n/a   11,298 (2)   2026-12-21-slice-place.rst
+slice-place-d22                slice  placement      -2.6      -5.8       ideal      n/a      n/a   10,564 (2)   2026-12-21-slice-place.rst
+slice-place-d22-credits        slice  placement      -4.5      -4.5       ideal      n/a      n/a   10,574 (2)   2026-12-21-slice-place.rst
+top-groute-1                   top    global route   -341.5    -104,900   not run    0        n/a   n/a          2026-12-21-top-groute.rst
+top-place-2                    top    placement      -0.58     -0.58      ideal      n/a      n/a   n/a          2026-12-21-top-groute-2.rst
+top-groute-2                   top    global route   -104.1    -4,244     not run    0        n/a   n/a          2026-12-21-top-groute-2.rst
+============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
+
+(1) A global route made by hand on that placement, outside the flow.
+(2) OpenROAD's design area, which counts the standard cells only.
+
+The function runs are recorded by the sign-off command's own reports under
+``build/signoff``; their verdicts are in the README's targets table.
