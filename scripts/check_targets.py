@@ -1,6 +1,6 @@
 """Floorplan and scan targets of a placed slice database and the slice flow's settings.
 
-usage: openroad -python -exit scripts/check_targets.py   (DB and FLOW in the environment)
+usage: openroad -no_init -python -exit scripts/check_targets.py (TARGETS_DB and TARGETS_FLOW may name another database and flow folder)
 """
 import os
 import re

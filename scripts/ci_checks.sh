@@ -39,7 +39,7 @@ check top-synth make top-synth
 check top-early signoff run signoff/ddf_top.toml --early build/ddf_top/1_synth.v -j "$threads"
 
 # floorplan and scan targets of the placed slice and the flow settings
-check targets python3 scripts/check_targets.py
+check targets openroad -no_init -python -exit scripts/check_targets.py
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
