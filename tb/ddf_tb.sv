@@ -154,6 +154,7 @@ module ddf_tb;
   bit line_keep[ppa_t];
   bit parity_set[int];
   ppa_t free_pool[$];
+  ppa_t fp_preferred[$];
   ppa_t next_fresh = 30'h0001_0000;
   ppa_t fresh_base = 30'h0001_0000;
   int fresh_budget = -1;
@@ -260,6 +261,7 @@ module ddf_tb;
     line_keep.delete();
     parity_set.delete();
     free_pool.delete();
+    fp_preferred.delete();
     fresh_base = next_fresh;
     fp_offered = 0;
     responses.delete();
@@ -491,15 +493,32 @@ module ddf_tb;
     wr_valid <= write_offered;
   endtask
 
+  // a line the engine has never handed out and does not hold for an offer
+  function automatic bit line_unused(ppa_t ppa);
+    return ppa != 0 && !line_state.exists(ppa) && !(ppa inside {fp_preferred}) && !(fp_offered && ppa == fp_ppa);
+  endfunction
+
+  // fresh lines are spread over every address bit, so that each pointer bit is seen as 0 and 1
+  function automatic ppa_t fresh_line();
+    ppa_t ppa;
+    do begin
+      ppa = 30'(64'(next_fresh) * 64'h2F0F_1A63);
+      next_fresh++;
+    end while (!line_unused(ppa));
+    return ppa;
+  endfunction
+
   task automatic offer_free_line();
     ppa_t ppa;
     if (!fp_offered && chance(fp_percent)) begin
-      if (free_pool.size() > 0) begin
+      if (fp_preferred.size() > 0) begin
+        ppa = fp_preferred.pop_front();
+        fp_offered = 1;
+      end else if (free_pool.size() > 0) begin
         ppa = free_pool.pop_front();
         fp_offered = 1;
       end else if (fresh_budget != 0) begin
-        ppa = next_fresh;
-        next_fresh++;
+        ppa = fresh_line();
         if (fresh_budget > 0) fresh_budget--;
         fp_offered = 1;
       end

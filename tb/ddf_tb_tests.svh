@@ -293,6 +293,7 @@
   task automatic test_repeated();
     ppa_t lpas[$];
     line_t line;
+    line_t page[8];
     int start;
     int duplicates;
     int overflows;
@@ -364,6 +365,34 @@
     end
     if (failed < TRACKER_MIN) begin
       `TB_ERROR(("ERROR: only %0d copies were verified with poisoned data", failed))
+    end
+
+    // a page in every slice at once, with reads slow enough that every tracker fills
+    read_latency_min = 400;
+    read_latency_max = 400;
+    foreach (page[slice]) page[slice] = line_tagged(slice, 150 + slice, 24'h3C3C00 + slice);
+    lpas.delete();
+    for (int index = 0; index < 8 * 45; index++) begin
+      lpas.push_back(new_lpa());
+      if (index < 8) push_write(lpas[index], page[index], KIND_UNIQUE, FLAG_INSERTED);
+      else push_write(lpas[index], page[index % 8]);
+    end
+    wait_idle();
+    foreach (page[slice]) begin
+      duplicates = 0;
+      overflows = 0;
+      for (int index = 8 + slice; index < 8 * 45; index += 8) begin
+        if (decided_kind[lpas[index]] == KIND_DUPLICATE && overflows == 0) begin
+          duplicates++;
+        end else if (decided_kind[lpas[index]] == KIND_UNIQUE && decided_flags[lpas[index]] == FLAG_OVERFLOW) begin
+          overflows++;
+        end else begin
+          `TB_ERROR(("ERROR: copy %0d in slice %0d decided kind %0d flags %0d after %0d duplicates and %0d overflows", index / 8, slice, decided_kind[lpas[index]], decided_flags[lpas[index]], duplicates, overflows))
+        end
+      end
+      if (duplicates < TRACKER_MIN || duplicates > TRACKER_MAX || overflows == 0) begin
+        `TB_ERROR(("ERROR: slice %0d decided %0d copies duplicate and %0d overflow, the tracker holds %0d to %0d", slice, duplicates, overflows, TRACKER_MIN, TRACKER_MAX))
+      end
     end
   endtask
 
@@ -668,6 +697,84 @@
     fresh_budget = -1;
   endtask
 
+  // releases that miss in a set whose four ways all failed parity
+  task automatic parity_near(int slice);
+    int set = 60 + slice;
+    logic [23:0] tags[4];
+    line_t content[4];
+    ppa_t holders[4];
+    ppa_t stored[4];
+    ppa_t copies[$];
+    ppa_t lpa;
+    ppa_t ppa;
+    ppa_t candidate;
+    int low;
+    int high;
+    bit near;
+    int withheld = 0;
+    int two_bits = 0;
+
+    tags[0] = 24'($urandom);
+    for (int way = 1; way < 4; way++) tags[way] = tags[0] ^ (24'h111111 * way);
+    foreach (content[way]) begin
+      content[way] = line_tagged(slice, set, int'(tags[way]));
+      lpa = new_lpa();
+      write_and_wait(lpa, content[way], KIND_UNIQUE, FLAG_INSERTED);
+      stored[way] = map_ppa[lpa];
+    end
+
+    // a second holder of each way, each update written with bad parity
+    foreach (content[way]) begin
+      wait_idle();
+      arm_injection(slice);
+      holders[way] = new_lpa();
+      write_and_wait(holders[way], content[way], KIND_DUPLICATE, 0, stored[way]);
+      wait_idle();
+      line_keep[stored[way]] = 1;
+      set_key_parity(content[way]);
+    end
+
+    foreach (content[way]) begin
+      // the engine's next lines lie one or two bits away from the failed way's line
+      for (int index = 0; index < 10; index++) begin
+        low = $urandom_range(5, 0);
+        high = $urandom_range(29, 6);
+        case (index % 3)
+          0: candidate = stored[way] ^ (30'd1 << high);
+          1: candidate = stored[way] ^ (30'd1 << high) ^ (30'd1 << low);
+          default: candidate = stored[way] ^ (30'd1 << ((index % 2) ? low : high));
+        endcase
+        if (line_unused(candidate)) fp_preferred.push_back(candidate);
+      end
+
+      // other lines with the same signature miss, and the full set takes none of them
+      copies.delete();
+      for (int index = 0; index < 20; index++) begin
+        copies.push_back(new_lpa());
+        push_write(copies[index], line_tagged(slice, set, int'(tags[way])), KIND_UNIQUE, 0);
+      end
+      wait_idle();
+
+      // a release within one bit of a failed way is withheld, any other is freed
+      foreach (copies[index]) begin
+        ppa = map_ppa[copies[index]];
+        near = 0;
+        foreach (stored[failed]) begin
+          if ($countones({tags[failed], stored[failed]} ^ {tags[way], ppa}) <= 1) near = 1;
+        end
+        if (near) line_keep[ppa] = 1;
+        withheld += near;
+        if ($countones(ppa ^ stored[way]) == 2) two_bits++;
+        push_write(copies[index], '0, KIND_ZERO, 0, 0);
+      end
+      wait_idle();
+    end
+    fp_preferred.delete();
+    if (withheld == 0 || two_bits == 0) begin
+      `TB_ERROR(("ERROR: slice %0d released %0d lines one bit and %0d lines two bits from a failed way, both must occur", slice, withheld, two_bits))
+    end
+  endtask
+
   // parity error in a shared entry
   task automatic test_parity();
     ppa_t lpas[9];
@@ -720,6 +827,10 @@
     expect_register(REG_STATUS, 32'h1, "STATUS after core reset");
     expect_register(REG_CNT_PARITY, 32'h0, "CNT_PARITY after core reset");
     write_and_wait(lpas[8], content[0], KIND_UNIQUE, FLAG_INSERTED);
+
+    // start from full free-line queues, so that the slice under test takes the engine's next lines
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+    for (int slice = 0; slice < 8; slice++) parity_near(slice);
   endtask
 
   // full set and saturated count

@@ -56,7 +56,7 @@ from `signoff run signoff/ddf_top.toml --only lock,design,bench`.
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
-| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | DEPTH_SWEEP | `scripts/depth_sweep.py` |
+| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 999 at depth 16 (one stall), 1000 at depth 40 | `scripts/depth_sweep.py` |
 | slice utilization | 53% | 52.9% at floorplan | slice-place-d22-credits |
 | outline | 4:1 | 1032.48 x 258.12 um | top-groute-2 |
 | spine wiring at the busiest cut | fits M4 and M6 | 1,945 nets, no overflow | top-groute-2 |
