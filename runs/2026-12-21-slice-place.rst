@@ -39,3 +39,10 @@ to the count forward, which still takes one cycle on one set.
 A global route run by hand on the depth-32 placement (not part of the flow)
 reported no overflow at 32% usage on M2 to M5. Hold is not repaired yet and no
 clock tree exists, so hold and skew are not judged here.
+
+The placed slice at depth 22 (``make slice-place``, scaled by
+``scripts/doc_pictures.py``): the two line-buffer macros at the ends, the four
+table macros in two facing pairs, and the logic band along the south edge,
+where the pins are.
+
+.. image:: ../doc/images/slice_placed.png

@@ -59,3 +59,14 @@ each column, so that no register drives a bus along the whole spine, and a
 Neither was run yet. Hold, the fast corner and IR drop were not analysed, and
 the flow's checks for an unmatched constraint, an illegal macro and an
 unconnected supply were not triggered on purpose in this run.
+
+The layout after global route and the congestion map (``make top-groute``,
+scaled by ``scripts/doc_pictures.py``):
+
+.. image:: ../doc/images/top_groute.png
+
+.. image:: ../doc/images/top_congestion.png
+
+The slices show as fully used because their area is blocked on M1 to M5. In
+the spine the densest areas are the ingress and response buffers at the middle
+and the decision lanes near the east end.

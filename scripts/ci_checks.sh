@@ -27,8 +27,8 @@ check() {
 check model python3 -m pytest -q model
 
 # function at both levels
-check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_slice
-check top-function signoff run signoff/ddf_top.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_top
+check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_slice
+check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top
 
 # slice flow through global placement, then its constraints and taps
 check slice-gpl make slice-gpl SLICE_THREADS="$threads"

@@ -73,7 +73,8 @@ from `signoff run signoff/ddf_top.toml --only lock,design,bench`.
 | `python3 scripts/depth_sweep.py` | the workload at `TRACKER_DEPTH` 16 and 40 |
 
 Every stage saves its database under `build/LEVEL/` and reruns only when the
-content of its inputs changes. Tools: the installed `signoff` command (the
+content of its inputs changes. The pictures in `doc/images/` are written from
+the flow's reports by `klayout -zz -r scripts/doc_pictures.py`. Tools: the installed `signoff` command (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, yosys with
 read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, as installed on the
@@ -84,7 +85,7 @@ machine, plus pytest from PyPI, which `.ci/run` installs.
 The test command is `make test`, which runs `scripts/ci_checks.sh`:
 
 - the reference model's tests (`python3 -m pytest model`);
-- `signoff run --only lock,design,bench` on `ddf_slice` and `ddf_top` (the
+- `signoff run --only lock,design,bench,mutants` on `ddf_slice` and `ddf_top` (the
   slice is tested where it stands, through the top's testbench);
 - the slice flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
