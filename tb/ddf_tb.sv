@@ -181,6 +181,7 @@ module ddf_tb;
 
   response_t responses[$];
   bit tag_busy[logic [9:0]];
+  logic entry_generation[logic [8:0]];
   int rsp_credits = 0;
   int read_latency_min = 180;
   int read_latency_max = 180;
@@ -266,6 +267,7 @@ module ddf_tb;
     fp_offered = 0;
     responses.delete();
     tag_busy.delete();
+    entry_generation.delete();
     rsp_credits = 0;
     hold_next_verify = 0;
     held_count = 0;
@@ -426,6 +428,12 @@ module ddf_tb;
       `TB_ERROR(("ERROR cycle %0d: verify tag %h issued again while its read is outstanding", cycle, vreq_tag))
     end
     tag_busy[vreq_tag] = 1;
+
+    // an entry's generation starts at 0 after a core reset and toggles at every allocation
+    if (vreq_tag[0] != (entry_generation.exists(vreq_tag[9:1]) ? !entry_generation[vreq_tag[9:1]] : 1'b1)) begin
+      `TB_ERROR(("ERROR cycle %0d: verify tag %h carries generation %0d, the entry's allocation after reset calls for %0d", cycle, vreq_tag, vreq_tag[0], !vreq_tag[0]))
+    end
+    entry_generation[vreq_tag[9:1]] = vreq_tag[0];
 
     if (hold_next_verify > 0) begin
       hold_next_verify--;

@@ -25,6 +25,7 @@ package ddf_tb_pkg;
   localparam int LINE_RESERVE = 66;
   localparam int TRACKER_MIN = 16;
   localparam int TRACKER_MAX = 40;
+  localparam int TRACKER_BUILT = 22;
   localparam int RESET_GRACE_EDGES = 6;
   localparam int FABRIC_CLOSE_EDGES = 3;
   localparam int FABRIC_OPEN_EDGES = 3;

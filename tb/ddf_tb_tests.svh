@@ -531,8 +531,10 @@
     wait_decided(lpa);
     wait_idle();
 
-    // a response naming an idle tracker entry
-    inject_stale({3'd2, 6'd3, 1'b0});
+    // responses naming each idle tracker entry of the built depth
+    for (int entry = 0; entry < TRACKER_BUILT; entry++) begin
+      inject_stale({3'd2, 6'(entry), 1'(entry % 2)});
+    end
     wait_idle();
     traffic(300, 30'h2000, 512, 50, 30, 256);
     wait_idle();
