@@ -49,3 +49,30 @@ oldest waiting response is picked alone, and when its slice takes a lookup in
 each of RSP_WAIT_MAX (4) cycles the operation bus is held for it. A pick that
 passes over a response whose slice is busy, or a longer wait, would remove it.
 Neither was run yet, so the miss stays listed.
+
+Mutants
+-------
+
+``signoff run ... --only mutants`` draws 30 mutants over all modules and 20 in
+control logic, and needs 26 and 14 of them caught.
+
+========= ================ ================= ============================================
+level     first run        after new tests   tests added for survivors
+========= ================ ================= ============================================
+ddf_top   24/30, 18/20     26/30, 19/20      pointers over all 30 address bits (a verify
+                                             of a line that is not live), the one-bit rule
+                                             in every slice, full trackers in every slice
+ddf_slice 25/30, passing   26/30, passing    entry generations since reset, stale
+                                             responses to every idle entry
+========= ================ ================= ============================================
+
+Survivors left, with the reason found by reading the RTL (none is proved):
+the top's counter adder on bits 31:24 (no simulation reaches a count of 2^24
+in a byte above bit 23), the reset value of a response's age (overwritten at
+every write of the entry), write-buffer slots above 40 (never used at depth
+22), the verify-request arbitration order between two slices (the
+specification sets no order there), a table way's address bit 2 at the slice
+level (needs two sets four ways full that differ only in that bit), the
+tracker's waiting flag of entry 17 and write-buffer slot 25 always free (both
+need more than 25 slots or 17 entries busy with distinct contents). Each
+remains a case for a better test.
