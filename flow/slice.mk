@@ -20,6 +20,9 @@ SLICE_MACROS := fakeram_256x64 fakeram7_64x256
 SLICE_LEFS := $(foreach vt,$(SLICE_VTS),$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(SLICE_MACROS),$(SLICE_PLATFORM)/lef/$(macro).lef)
 SLICE_MACRO_LIBS := $(foreach macro,$(SLICE_MACROS),$(SLICE_LIB_DIR)/$(macro).lib)
+SLICE_GDS := $(foreach vt,$(SLICE_VTS),$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LAYER_TECH := $(SLICE_PLATFORM)/KLayout/asap7.lyt
+SLICE_RC_RULES := $(SLICE_PLATFORM)/rcx_patterns.rules
 slice_corner_libs = $(foreach vt,$(SLICE_VTS),\
 	$(SLICE_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(SLICE_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -40,7 +43,7 @@ SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 export SLICE_BUILD SLICE_THREADS SLICE_PERIOD_PS SLICE_RTL SLICE_TECH_LEF SLICE_LEFS SLICE_MACRO_LIBS \
 	SLICE_LIBS_SLOW SLICE_LIBS_FAST SLICE_LIBS_TYPICAL SLICE_SYNTH_LIBS SLICE_DFF_LIB SLICE_DONT_USE \
-	SLICE_SDC_FUNC SLICE_SDC_SHIFT SLICE_DIE_WIDTH
+	SLICE_SDC_FUNC SLICE_SDC_SHIFT SLICE_DIE_WIDTH SLICE_MACROS SLICE_GDS SLICE_LAYER_TECH SLICE_RC_RULES
 
 # each recipe line stops the recipe on failure, also under .ONESHELL
 SLICE_OPENROAD := openroad -no_init -threads $(SLICE_THREADS) -exit
@@ -48,7 +51,8 @@ SLICE_PYTHON := openroad -no_init -threads $(SLICE_THREADS) -python -exit
 SLICE_STAMP := sh flow/stamp.sh
 SLICE_LOG = $(SLICE_BUILD)/logs
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-views slice-clean FORCE
+.PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-place-views slice-chains slice-cts \
+	slice-groute slice-route slice-final slice-views slice-clean FORCE
 FORCE:
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -56,6 +60,12 @@ slice-floorplan: $(SLICE_BUILD)/3_pins.odb
 slice-pdn: $(SLICE_BUILD)/4_pdn.odb
 slice-gpl: $(SLICE_BUILD)/5_1_gpl.odb
 slice-place: $(SLICE_BUILD)/5_place.odb
+slice-place-views: $(SLICE_BUILD)/place_views/ddf_slice.lef
+slice-chains: $(SLICE_BUILD)/5_2_chains.odb
+slice-cts: $(SLICE_BUILD)/6_1_cts.odb
+slice-groute: $(SLICE_BUILD)/6_2_groute.odb
+slice-route: $(SLICE_BUILD)/6_3_route.odb
+slice-final: $(SLICE_BUILD)/6_final.gds
 slice-views: $(SLICE_BUILD)/views/ddf_slice.lef
 
 # unpacked Liberty for yosys and abc
@@ -106,13 +116,60 @@ $(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/stamps/place
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_report.log flow/slice/report.tcl || { rm -f $@; exit 1; }
 	klayout -b -r flow/slice/image.py > $(SLICE_LOG)/5_image.log 2>&1 || { rm -f $@; exit 1; }
 
-# abstract views, one corner a session
-$(SLICE_BUILD)/stamps/views: $(SLICE_BUILD)/5_place.odb FORCE
+# placed views, one corner a session, for a top that starts before the slice is routed
+$(SLICE_BUILD)/stamps/place_views: $(SLICE_BUILD)/5_place.odb FORCE
 	@$(SLICE_STAMP) $@ $< flow/slice.mk flow/slice/read_libs.tcl flow/slice/views.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/place_views/ddf_slice.lef: $(SLICE_BUILD)/stamps/place_views
+	@mkdir -p $(@D) || exit 1
+	for corner in slow fast typical; do \
+	  SLICE_CORNER=$$corner SLICE_VIEW_DB=5_place.odb SLICE_VIEW_DIR=$(@D) \
+	    $(SLICE_OPENROAD) -log $(SLICE_LOG)/5_views_$$corner.log flow/slice/views.tcl || { rm -f $@; exit 1; }; \
+	done
+
+# scan chains by location, then every endpoint constrained in both modes
+$(SLICE_BUILD)/stamps/chains: $(SLICE_BUILD)/5_place.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/scan_chains.tcl flow/slice/check_sdc.tcl flow/slice/read_libs.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/5_2_chains.odb: $(SLICE_BUILD)/stamps/chains
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_2_chains.log flow/slice/scan_chains.tcl || exit 1
+	for mode in func shift; do \
+	  SLICE_MODE=$$mode SLICE_CHECK_DB=5_2_chains.odb \
+	    $(SLICE_OPENROAD) -log $(SLICE_LOG)/5_2_chains_$$mode.log flow/slice/check_sdc.tcl || { rm -f $@; exit 1; }; \
+	done
+
+# clock tree and timing repair at the slow and fast corners
+SLICE_ROUTE_COMMON := flow/slice.mk flow/slice/read_corners.tcl flow/slice/read_sdc.tcl flow/slice/report_slack.tcl $(SLICE_SDC_ALL)
+$(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/5_2_chains.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/stamps/cts
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_1_cts.log flow/slice/cts.tcl
+
+# global route on M2 to M5, with repair against its parasitics
+$(SLICE_BUILD)/stamps/groute: $(SLICE_BUILD)/6_1_cts.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/global_route.tcl $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_2_groute.odb: $(SLICE_BUILD)/stamps/groute
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_2_groute.log flow/slice/global_route.tcl
+
+# detailed route
+$(SLICE_BUILD)/stamps/route: $(SLICE_BUILD)/6_2_groute.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/detail_route.tcl flow/slice.mk
+$(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/stamps/route
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_route.log flow/slice/detail_route.tcl
+
+# filler, final database and DEF, extracted timing, then the merged GDS
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_route.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/final.tcl flow/slice/gds.py $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/stamps/final
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_4_final.log flow/slice/final.tcl || exit 1
+	klayout -b -r flow/slice/gds.py > $(SLICE_LOG)/6_5_gds.log 2>&1 || { tail -20 $(SLICE_LOG)/6_5_gds.log; rm -f $@; exit 1; }
+
+# routed views for the top, one corner a session
+$(SLICE_BUILD)/stamps/views: $(SLICE_BUILD)/6_final.gds FORCE
+	@$(SLICE_STAMP) $@ $(SLICE_BUILD)/6_final.odb flow/slice.mk flow/slice/read_libs.tcl flow/slice/views.tcl $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/views/ddf_slice.lef: $(SLICE_BUILD)/stamps/views
 	@mkdir -p $(@D) || exit 1
 	for corner in slow fast typical; do \
-	  SLICE_CORNER=$$corner $(SLICE_OPENROAD) -log $(SLICE_LOG)/6_views_$$corner.log flow/slice/views.tcl || { rm -f $@; exit 1; }; \
+	  SLICE_CORNER=$$corner SLICE_VIEW_DB=6_final.odb SLICE_VIEW_DIR=$(@D) \
+	    $(SLICE_OPENROAD) -log $(SLICE_LOG)/7_views_$$corner.log flow/slice/views.tcl || { rm -f $@; exit 1; }; \
 	done
 
 slice-clean:

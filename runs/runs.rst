@@ -15,6 +15,7 @@ synth-depth                    slice  synthesis      n/a       n/a        n/a   
 slice-place-d32                slice  placement      -2.6      -52.1      ideal      0 (1)    n/a   11,298 (2)   2026-12-21-slice-place.rst
 slice-place-d22                slice  placement      -2.6      -5.8       ideal      n/a      n/a   10,564 (2)   2026-12-21-slice-place.rst
 slice-place-d22-credits        slice  placement      -4.5      -4.5       ideal      n/a      n/a   10,574 (2)   2026-12-21-slice-place.rst
+slice-route-1                  slice  detailed route -286.4    -320,712   -90.1 FF   0        0 (3) 5,544 (4)    2026-12-21-slice-route-1.rst
 top-groute-1                   top    global route   -341.5    -104,900   not run    0        n/a   n/a          2026-12-21-top-groute.rst
 top-place-2                    top    placement      -0.58     -0.58      ideal      n/a      n/a   n/a          2026-12-21-top-groute-2.rst
 top-groute-2                   top    global route   -104.1    -4,244     not run    0        n/a   n/a          2026-12-21-top-groute-2.rst
@@ -22,6 +23,8 @@ top-groute-2                   top    global route   -104.1    -4,244     not ru
 
 (1) A global route made by hand on that placement, outside the flow.
 (2) OpenROAD's design area, which counts the standard cells only.
+(3) The router's own check after detailed route; the kit's DRC deck was not run.
+(4) Standard cells without taps, fill and macros.
 
 The function runs are recorded by the sign-off command's own reports under
 ``build/signoff``; their verdicts are in the README's targets table.

@@ -1,0 +1,133 @@
+source flow/slice/read_corners.tcl
+read_db $::env(SLICE_BUILD)/5_2_chains.odb
+source flow/slice/read_sdc.tcl
+source flow/slice/report_slack.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_dont_use $::env(SLICE_DONT_USE)
+set block [ord::get_db_block]
+
+# clock wires are estimated as M5, where the tree's trunks run
+# The platform's clock value (51 ohm/um) is well above M5's 19, and would
+# make the builder pile up buffers.
+set_wire_rc -clock -layer M5
+
+# memory clock pins off the tree
+# The builder would give the six macros a tree of their own, balanced apart
+# from the registers. Their pins join the register tree once it stands.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock [$inst findITerm clk]
+    if {[[$clock getNet] getName] ne "core_clk"} {
+      error "[$inst getName] is not clocked by core_clk"
+    }
+    $clock disconnect
+    lappend memory_clocks $clock
+  }
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# a buffer of its own at each memory clock pin, on the register tree
+# The pin loads 25 fF, which on a leaf net would clock the memory 40 to 80 ps
+# late. The buffer stands outside the macro's pin edge and is driven from the
+# net that feeds the leaf buffer nearest to it, so it is one more leaf. Only
+# leaves that reach core_clk through buffers alone are taken, since a leaf
+# below a clock gate would stop the memory with that gate.
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "core_clk"}]
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] findITerm SI] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$registers && [ungated $net]} {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y [[$inst findITerm A] getNet]]
+  }
+}
+if {![llength $leaves]} {
+  error "the clock tree has no ungated leaf"
+}
+
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set clearance [ord::microns_to_dbu 3.0]
+set memory_buffers {}
+foreach clock $memory_clocks {
+  set memory [$clock getInst]
+  set pin [$clock getBBox]
+  set outline [$memory getBBox]
+  if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+    set x [expr {[$outline xMin] - $clearance - [$memory_buffer getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + $clearance}]
+  }
+  set y [$pin yMin]
+
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer "clkbuf_memory_[llength $memory_buffers]"]
+  lappend memory_buffers $buffer
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $best 1]
+  $clock connect [odb::dbNet_create $block "[$buffer getName]_clk"]
+  [$clock getNet] setSigType CLOCK
+  [$buffer findITerm Y] connect [$clock getNet]
+  utl::info FLW 3 "[$memory getName]/clk driven by [$buffer getName] from [[lindex $best 1] getName],\
+    [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um from the nearest leaf buffer"
+}
+global_connect
+detailed_placement
+
+# constraints again, now against the built tree
+set ::clock_tree_built 1
+source flow/slice/read_sdc.tcl
+estimate_parasitics -placement
+report_stage cts_unrepaired
+
+# setup, then hold with room for flat timing at the top
+# The delay cells (HB*xp67) are barred from synthesis and setup repair, and
+# are freed for hold repair alone, where they take far fewer cells.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+set_dont_use $::env(SLICE_DONT_USE)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_stage cts
+
+write_db $::env(SLICE_BUILD)/6_1_cts.odb

@@ -23,9 +23,11 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 The design is not signed off. Both levels are placed at 909 ps within the
 trial target at the slow corner, and the top is globally routed without
-overflow. The clock trees (the slice's own tree and the top's H-tree), scan
-stitching, detailed routing, GDS and a full `signoff run` are not done yet, so
-timing after routing, hold, skew, the tap spread, IR drop, DRC and LVS are not
+overflow. The slice has been taken once through its clock tree, scan
+stitching, detailed route and GDS, and misses timing there (setup -286 ps at
+SS, hold -90 ps at FF; [runs/2026-12-21-slice-route-1.rst](runs/2026-12-21-slice-route-1.rst)).
+The top's H-tree, its routing and a full `signoff run` at either level are not
+done yet, so the tap spread, flat timing, IR drop, DRC and LVS are not
 measured. Every timing figure rests on the typical-only fakeram views with a
 10% derate and is an estimate. What is open stands in `signoff/pending`.
 
@@ -43,13 +45,13 @@ from `signoff run signoff/ddf_top.toml --only lock,design,bench`.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice -4.5 ps placed; top -0.58 ps placed, -104.1 ps after global route (ideal clocks) | slice-place-d22-credits, top-groute-2 |
+| setup, `func`, SS | met at 909 ps | slice -4.5 ps placed, -286.4 ps after detailed route (extracted); top -0.58 ps placed, -104.1 ps after global route (ideal clocks) | slice-place-d22-credits, slice-route-1, top-groute-2 |
 | setup, `shift`, SS | met at 10 ns | top +4860 ps placed; slice not reported | top-groute-2 |
-| hold, SS and FF | met | not measured: no clock tree yet | none |
+| hold, SS and FF | met | slice -54.3 ps SS, -90.1 ps FF after detailed route; top not measured | slice-route-1 |
 | arrival spread across the eight taps | 15 ps | not measured: no H-tree yet | none |
-| core skew | 100 ps | not measured | none |
-| insertion delay, root to any flop | 600 ps | not measured | none |
-| hold buffers | under 10% of cell area | not measured | none |
+| core skew | 100 ps | not measured from the top's root; slice alone 145 ps at SS | slice-route-1 |
+| insertion delay, root to any flop | 600 ps | not measured from the top's root; slice alone 286 to 431 ps at SS | slice-route-1 |
+| hold buffers | under 10% of cell area | slice 11.8% | slice-route-1 |
 | SLVT cells | at most 28% | slice 1.7% placed; top 0% synthesized | slice-place-d22-credits, top-groute-2 |
 | plain channels between slices | 12 um | 8.064 um | top-groute-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | not measured | none |
@@ -66,7 +68,8 @@ from `signoff run signoff/ddf_top.toml --only lock,design,bench`.
 | command | what it does |
 | --- | --- |
 | `make test` | the checks that CI runs (see below) |
-| `make slice-place` / `make slice-views` | slice: synthesis, scan swap, floorplan, grid, placement; abstract LEF and Liberty |
+| `make slice-place` | slice: synthesis, scan swap, floorplan, grid, placement |
+| `make slice-final` / `make slice-views` | slice: scan chains, clock tree, global and detailed route, fill, GDS; routed LEF and Liberty |
 | `make top-place` / `make top-groute` | top: synthesis with the slice as a hardened block, floorplan, grid, placement, global route |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make model-test` | the reference model's tests |
