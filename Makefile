@@ -10,7 +10,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 .PHONY: all ci test bench views clean FORCE
 all: views
 
-views: slice-views
+views: slice-final slice-views
 
 -include flow/slice.mk
 -include flow/top.mk

@@ -95,21 +95,21 @@ not yet measured.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-into ``build/ddf_top/views/`` and ``build/ddf_slice/views/``.
+``make views`` builds the slice's hand-off views from a clean checkout. The
+top's views are not built yet, because the top is not routed.
 
-========= ============================================ ==============================================
-View      Top level                                    Slice
-========= ============================================ ==============================================
-GDS       ``ddf_top.gds``                              ``ddf_slice.gds``
-LEF       ``ddf_top.lef`` (abstract)                   ``ddf_slice.lef`` (abstract)
-Liberty   ``ddf_top_<corner>.lib``                     ``ddf_slice_<corner>.lib``
-netlist   ``ddf_top.v``                                ``ddf_slice.v``
-SPEF      ``ddf_top.spef``                             ``ddf_slice.spef``
-SDC       ``ddf_top_func.sdc``, ``ddf_top_shift.sdc``  ``ddf_slice_func.sdc``, ``ddf_slice_shift.sdc``
-========= ============================================ ==============================================
+========= ================================================================
+View      Slice
+========= ================================================================
+GDS       ``build/ddf_slice/6_final.gds``
+LEF       ``build/ddf_slice/views/ddf_slice.lef`` (abstract)
+Liberty   ``build/ddf_slice/views/ddf_slice_<corner>.lib`` (slow, typical, fast)
+netlist   ``build/ddf_slice/6_final.v``
+SPEF      ``build/ddf_slice/6_final.spef``
+SDC       ``constraints/ddf_slice_func.sdc``, ``constraints/ddf_slice_shift.sdc``
+========= ================================================================
 
-Liberty views are written for the slow and fast corners. Timing that rests on
+Each Liberty view is written in an OpenROAD session of its own. Timing that rests on
 the SRAM macros uses their typical-only model with a 10% derate, so those
 figures are estimates. The area, power, insertion delay and IR drop of the
 block are not yet measured.

@@ -39,9 +39,10 @@ utilization and the die 1032.480 x 258.120 um (4:1). The RTL is not frozen.
 
 ## Targets
 
-Measured figures come from the runs named, all of commit `LANDING_COMMIT`
-or earlier runs recorded in [runs/runs.rst](runs/runs.rst). Bench figures are
-from `signoff run signoff/ddf_top.toml --only lock,design,bench`.
+Every figure below was measured on the RTL of commit `eaf6a6c`, which later
+commits leave unchanged. Flow runs are named as in [runs/runs.rst](runs/runs.rst);
+bench figures are from `signoff run signoff/ddf_top.toml --only lock,design,bench`
+with the bench of commit `9f8ef9b`.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
