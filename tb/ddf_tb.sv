@@ -704,7 +704,7 @@ module ddf_tb;
     end
   end
 
-  // test helpers
+  // test tasks
   task automatic core_cycles(int count);
     repeat (count) @(negedge core_clk);
   endtask
