@@ -57,6 +57,7 @@ module ddf_top
 );
 
   localparam int DECISION_BITS = 96;
+  localparam int COLUMNS = SLICES / 2;
   localparam int LANE_DEPTH = 6;
   localparam int UNIT_INGRESS = 0;
   localparam int UNIT_RESPONSE = 1;
@@ -82,6 +83,7 @@ module ddf_top
   logic [PPA_BITS-1:0] stage_old_ppa;
   logic [SIG_WIDTH-4:0] stage_old_sig;
   logic send;
+  logic [SLICES-1:0] lookup_ready;
   logic hold;
   logic zero_push;
   logic zero_full;
@@ -89,18 +91,18 @@ module ddf_top
 
   logic [SLICES-1:0] op_lookup;
   logic [SLICES-1:0] op_release;
-  logic [LINE_BITS-1:0] op_line;
-  logic [SIG_WIDTH-4:0] op_sig;
-  logic [LPA_BITS-1:0] op_lpa;
-  logic [PPA_BITS-1:0] op_old_ppa;
-  logic [SIG_WIDTH-4:0] op_old_sig;
+  logic [COLUMNS-1:0][LINE_BITS-1:0] op_line;
+  logic [COLUMNS-1:0][SIG_WIDTH-4:0] op_sig;
+  logic [COLUMNS-1:0][LPA_BITS-1:0] op_lpa;
+  logic [COLUMNS-1:0][PPA_BITS-1:0] op_old_ppa;
+  logic [COLUMNS-1:0][SIG_WIDTH-4:0] op_old_sig;
   logic [SLICES-1:0] op_credit;
 
   logic [SLICES-1:0] vs_valid;
-  logic [LINE_BITS-1:0] vs_line;
-  logic [ENTRY_BITS-1:0] vs_entry;
-  logic vs_gen;
-  logic vs_poison;
+  logic [COLUMNS-1:0][LINE_BITS-1:0] vs_line;
+  logic [COLUMNS-1:0][ENTRY_BITS-1:0] vs_entry;
+  logic [COLUMNS-1:0] vs_gen;
+  logic [COLUMNS-1:0] vs_poison;
 
   logic [SLICES-1:0] vq_valid;
   logic [SLICES-1:0][PPA_BITS-1:0] vq_ppa;
@@ -210,6 +212,7 @@ module ddf_top
     .zero_full(zero_full),
     .op_credit(op_credit),
     .send(send),
+    .lookup_ready(lookup_ready),
     .zero_push(zero_push),
     .op_lookup(op_lookup),
     .op_release(op_release),
@@ -232,6 +235,7 @@ module ddf_top
     .vrsp_poison(vrsp_status[0]),
     .vrsp_credit(vrsp_credit),
     .lookup_busy(stage_valid ? stage_lookup : '0),
+    .lookup_ready(lookup_ready),
     .hold(hold),
     .vs_valid(vs_valid),
     .vs_line(vs_line),
@@ -385,17 +389,17 @@ module ddf_top
       .scan_out(slice_scan_out[slice]),
       .op_lookup(op_lookup[slice]),
       .op_release(op_release[slice]),
-      .op_line(op_line),
-      .op_sig(op_sig),
-      .op_lpa(op_lpa),
-      .op_old_ppa(op_old_ppa),
-      .op_old_sig(op_old_sig),
+      .op_line(op_line[slice/2]),
+      .op_sig(op_sig[slice/2]),
+      .op_lpa(op_lpa[slice/2]),
+      .op_old_ppa(op_old_ppa[slice/2]),
+      .op_old_sig(op_old_sig[slice/2]),
       .op_credit(op_credit[slice]),
       .vs_valid(vs_valid[slice]),
-      .vs_line(vs_line),
-      .vs_entry(vs_entry),
-      .vs_gen(vs_gen),
-      .vs_status({5'd0, vs_poison}),
+      .vs_line(vs_line[slice/2]),
+      .vs_entry(vs_entry[slice/2]),
+      .vs_gen(vs_gen[slice/2]),
+      .vs_status({5'd0, vs_poison[slice/2]}),
       .vq_valid(vq_valid[slice]),
       .vq_ppa(vq_ppa[slice]),
       .vq_entry(vq_entry[slice]),

@@ -1,6 +1,8 @@
 module ddf_top_broadcast
   import ddf_pkg::*;
-(
+#(
+  parameter int COLUMNS = SLICES / 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -17,23 +19,23 @@ module ddf_top_broadcast
   input  logic zero_full,
   input  logic [SLICES-1:0] op_credit,
   output logic send,
+  output logic [SLICES-1:0] lookup_ready,
   output logic zero_push,
   output logic [SLICES-1:0] op_lookup,
   output logic [SLICES-1:0] op_release,
-  output logic [LINE_BITS-1:0] op_line,
-  output logic [SIG_WIDTH-4:0] op_sig,
-  output logic [LPA_BITS-1:0] op_lpa,
-  output logic [PPA_BITS-1:0] op_old_ppa,
-  output logic [SIG_WIDTH-4:0] op_old_sig
+  output logic [COLUMNS-1:0][LINE_BITS-1:0] op_line,
+  output logic [COLUMNS-1:0][SIG_WIDTH-4:0] op_sig,
+  output logic [COLUMNS-1:0][LPA_BITS-1:0] op_lpa,
+  output logic [COLUMNS-1:0][PPA_BITS-1:0] op_old_ppa,
+  output logic [COLUMNS-1:0][SIG_WIDTH-4:0] op_old_sig
 );
 
   logic [SLICES-1:0] credit_stage;
   logic [SLICES-1:0][3:0] credit_count;
   logic [SLICES-1:0] available;
   logic [SLICES-1:0] named;
+  logic stage_ready;
   logic [SIG_WIDTH-1:3] signature;
-  logic lookup_clk;
-  logic release_clk;
 
   // operation credits
   always_ff @(posedge clk) begin
@@ -58,7 +60,9 @@ module ddf_top_broadcast
 
   // send decision
   assign named = (stage_lookup | stage_release) & {SLICES{stage_valid}};
-  assign send = stage_valid & ((available | ~named) == '1) & !(stage_zero & zero_full) & !hold;
+  assign stage_ready = ((available | ~named) == '1) & !(stage_zero & zero_full);
+  assign send = stage_valid & stage_ready & !hold;
+  assign lookup_ready = (stage_valid & stage_ready) ? stage_lookup : '0;
   assign zero_push = send & stage_zero;
 
   // signature stage 2, mix with rotations by 7 and 19
@@ -79,29 +83,48 @@ module ddf_top_broadcast
     end
   end
 
-  ddf_clock_gate u_lookup_gate (
-    .clk(clk),
-    .enable(send & (stage_lookup != '0)),
-    .test_mode(test_mode),
-    .gated_clk(lookup_clk)
-  );
+  // operation word fields, one copy for each column of two slices
+  // a copy loads whenever the signature stage holds a word for its column, sent or not, so its
+  // clock enable comes from registers only. op_lookup and op_release mark the cycle that counts.
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    logic lookup_clk;
+    logic release_clk;
+    logic [LINE_BITS-1:0] line_copy;
+    logic [SIG_WIDTH-4:0] sig_copy;
+    logic [LPA_BITS-1:0] lpa_copy;
+    logic [PPA_BITS-1:0] old_ppa_copy;
+    logic [SIG_WIDTH-4:0] old_sig_copy;
 
-  always_ff @(posedge lookup_clk) begin
-    op_line <= stage_line;
-    op_sig <= signature;
-    op_lpa <= stage_lpa;
-  end
+    ddf_clock_gate u_lookup_gate (
+      .clk(clk),
+      .enable(stage_valid & (stage_lookup[2*column +: 2] != '0)),
+      .test_mode(test_mode),
+      .gated_clk(lookup_clk)
+    );
 
-  ddf_clock_gate u_release_gate (
-    .clk(clk),
-    .enable(send & (stage_release != '0)),
-    .test_mode(test_mode),
-    .gated_clk(release_clk)
-  );
+    always_ff @(posedge lookup_clk) begin
+      line_copy <= stage_line;
+      sig_copy <= signature;
+      lpa_copy <= stage_lpa;
+    end
 
-  always_ff @(posedge release_clk) begin
-    op_old_ppa <= stage_old_ppa;
-    op_old_sig <= stage_old_sig;
+    ddf_clock_gate u_release_gate (
+      .clk(clk),
+      .enable(stage_valid & (stage_release[2*column +: 2] != '0)),
+      .test_mode(test_mode),
+      .gated_clk(release_clk)
+    );
+
+    always_ff @(posedge release_clk) begin
+      old_ppa_copy <= stage_old_ppa;
+      old_sig_copy <= stage_old_sig;
+    end
+
+    assign op_line[column] = line_copy;
+    assign op_sig[column] = sig_copy;
+    assign op_lpa[column] = lpa_copy;
+    assign op_old_ppa[column] = old_ppa_copy;
+    assign op_old_sig[column] = old_sig_copy;
   end
 
 endmodule

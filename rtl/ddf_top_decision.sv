@@ -50,6 +50,8 @@ module ddf_top_decision
   logic chosen_valid;
   logic chosen_has_free;
   logic [WIDTH-1:0] zero_word;
+  logic [1:0][WIDTH-1:0] lane_offer;
+  logic [1:0][SLICES-1:0] lane_offer_source;
   logic [WIDTH-1:0] chosen;
   logic [SLICES-1:0] chosen_source;
   logic [SLICES-1:0] dec_source;
@@ -76,8 +78,9 @@ module ddf_top_decision
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // zero_full is a register that is set one entry early, so the broadcast stage, far from this
-  // buffer, sees it without a path through the buffer's state
+  // zero_full comes from the registered count alone, so neither the push from the broadcast stage
+  // nor the pop at the port reaches it in one cycle. it is set two entries early because it lags
+  // the count by one cycle.
   assign zero_pop = take & zero_pending;
   assign zero_count_next = zero_count + 4'(zero_push) - 4'(zero_pop);
 
@@ -87,7 +90,7 @@ module ddf_top_decision
       zero_full <= 1'b0;
     end else begin
       zero_count <= zero_count_next;
-      zero_full <= (zero_count_next >= 4'(ZERO_DEPTH - 1));
+      zero_full <= (zero_count >= 4'(ZERO_DEPTH - 2));
     end
   end
 
@@ -165,13 +168,17 @@ module ddf_top_decision
 
   assign zero_word = {zero_head, PPA_BITS'(0), KIND_ZERO, 1'b0, PPA_BITS'(0), 3'd0};
 
+  // lane words are selected outside the always_comb block because Icarus cannot elaborate a part
+  // select of an array word indexed by a procedural loop variable
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_offer
+    assign lane_offer[lane] = lane_grant[lane] ? lane_head[lane][WIDTH-1:0] : '0;
+    assign lane_offer_source[lane] = (lane_grant[lane] | lane_donor[lane]) ? head_source[lane] : '0;
+  end
+
   always_comb begin
     chosen = zero_pending ? zero_word : '0;
-    chosen_source = '0;
-    for (int lane = 0; lane < 2; lane++) begin
-      chosen = chosen | (lane_grant[lane] ? lane_head[lane][WIDTH-1:0] : '0);
-      chosen_source = chosen_source | ((lane_grant[lane] | lane_donor[lane]) ? head_source[lane] : '0);
-    end
+    chosen = chosen | lane_offer[0] | lane_offer[1];
+    chosen_source = lane_offer_source[0] | lane_offer_source[1];
     if (lane_donor != '0) begin
       chosen[33:3] = {1'b1, lane_donor[0] ? lane_free_ppa[0] : lane_free_ppa[1]};
     end

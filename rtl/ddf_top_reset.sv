@@ -36,9 +36,10 @@ module ddf_top_reset
     .sync_out(fabric_sync_n)
   );
 
-  // core reset distribution, one register per unit and per slice placed near its loads
-  // the units take the synchronizer output through this one register, so every core output is
-  // closed after the fourth core_clk edge with core_rst_n low
+  // core reset distribution, a register at the middle of the spine and then one register per
+  // unit and per slice placed near its loads. the synchronizer sits at the west edge, and a
+  // single hop from it to the east slices does not fit in one cycle. every core output is closed
+  // after the fifth core_clk edge with core_rst_n low.
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_sync_n;
   end
@@ -47,7 +48,7 @@ module ddf_top_reset
     logic copy_n;
 
     always_ff @(posedge core_clk) begin
-      copy_n <= core_sync_n;
+      copy_n <= core_reset_n;
     end
 
     assign unit_reset_n[unit] = copy_n;
@@ -57,7 +58,7 @@ module ddf_top_reset
     logic copy_n;
 
     always_ff @(posedge core_clk) begin
-      copy_n <= core_sync_n;
+      copy_n <= core_reset_n;
     end
 
     assign slice_reset_n[slice] = copy_n;

@@ -1,7 +1,8 @@
 module ddf_top_response
   import ddf_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int COLUMNS = SLICES / 2
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,12 +14,13 @@ module ddf_top_response
   input  logic vrsp_poison,
   output logic vrsp_credit,
   input  logic [SLICES-1:0] lookup_busy,
+  input  logic [SLICES-1:0] lookup_ready,
   output logic hold,
   output logic [SLICES-1:0] vs_valid,
-  output logic [LINE_BITS-1:0] vs_line,
-  output logic [ENTRY_BITS-1:0] vs_entry,
-  output logic vs_gen,
-  output logic vs_poison
+  output logic [COLUMNS-1:0][LINE_BITS-1:0] vs_line,
+  output logic [COLUMNS-1:0][ENTRY_BITS-1:0] vs_entry,
+  output logic [COLUMNS-1:0] vs_gen,
+  output logic [COLUMNS-1:0] vs_poison
 );
 
   localparam int PAYLOAD_BITS = LINE_BITS + VTAG_BITS + 1;
@@ -28,7 +30,7 @@ module ddf_top_response
   logic [DEPTH-1:0] free_first;
   logic [DEPTH-1:0] write_enable;
   logic [DEPTH-1:0] urgent;
-  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] pool;
   logic [DEPTH-1:0] same_age;
   logic [DEPTH-1:0] candidates;
   logic [DEPTH-1:0] select;
@@ -38,16 +40,23 @@ module ddf_top_response
   logic [DEPTH-1:0] pick;
   logic [SLICE_BITS-1:0] pick_slice;
   logic pick_urgent;
+  logic [DEPTH-1:0][PAYLOAD_BITS-1:0] picked_payload;
+  logic [PAYLOAD_BITS-1:0] payload_out;
+  logic offer_valid;
+  logic [DEPTH-1:0] offer;
+  logic [SLICE_BITS-1:0] offer_slice;
+  logic offer_urgent;
+  logic [COLUMNS-1:0] offer_column;
+  logic [LINE_BITS-1:0] offer_line;
+  logic [ENTRY_BITS-1:0] offer_entry;
+  logic offer_gen;
+  logic offer_poison;
+  logic offer_clk;
+  logic crowded;
+  logic forced;
   logic conflict;
   logic deliver;
   logic [DEPTH-1:0] delivered;
-  logic [DEPTH-1:0][PAYLOAD_BITS-1:0] picked_payload;
-  logic [PAYLOAD_BITS-1:0] payload_out;
-  logic [LINE_BITS-1:0] delivered_line;
-  logic [ENTRY_BITS-1:0] delivered_entry;
-  logic delivered_gen;
-  logic delivered_poison;
-  logic deliver_clk;
 
   // receive buffer, any free entry
   // the read path sends only against a credit, so a free entry always exists when vrsp_valid is high
@@ -75,14 +84,15 @@ module ddf_top_response
   end
 
   // pick, oldest first and lowest entry on a tie
-  // an entry whose delivery is refused can be picked again in the same cycle
-  assign eligible = occupied & ~delivered;
+  // the entries in the pick and offer registers are passed over, so a response that is refused
+  // at the offer register lets the responses behind it move, and the pick starts from registers
+  assign pool = occupied & ~pick & ~offer;
 
   always_comb begin
     candidates = '0;
     for (int wait_cycles = 0; wait_cycles <= RSP_WAIT_MAX; wait_cycles++) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
-        same_age[entry] = eligible[entry] & (age[entry] == 3'(wait_cycles));
+        same_age[entry] = pool[entry] & (age[entry] == 3'(wait_cycles));
       end
       if (same_age != '0) begin
         candidates = same_age;
@@ -102,26 +112,76 @@ module ddf_top_response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
+      pick <= '0;
     end else begin
-      pick_valid <= (eligible != '0);
+      pick_valid <= (pool != '0);
+      pick <= select;
     end
   end
 
   always_ff @(posedge clk) begin
-    pick <= select;
     pick_slice <= select_slice;
     pick_urgent <= ((select & urgent) != '0);
   end
 
+  // offer register, loaded from registered selects next to the receive buffer
+  always_comb begin
+    payload_out = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      payload_out = payload_out | picked_payload[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= 1'b0;
+      offer_column <= '0;
+    end else begin
+      offer_valid <= pick_valid;
+      offer_column <= pick_valid ? COLUMNS'(1) << pick_slice[SLICE_BITS-1:1] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= '0;
+    end else begin
+      offer <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_slice <= pick_slice;
+    offer_urgent <= pick_urgent;
+  end
+
+  ddf_clock_gate u_offer_gate (
+    .clk(clk),
+    .enable(pick_valid),
+    .test_mode(test_mode),
+    .gated_clk(offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    offer_line <= payload_out[PAYLOAD_BITS-1:VTAG_BITS+1];
+    offer_entry <= payload_out[ENTRY_BITS+1:2];
+    offer_gen <= payload_out[1];
+    offer_poison <= payload_out[0];
+  end
+
   // delivery
   // a response never goes to a slice in the cycle in which that slice is sent a lookup, because
-  // both use the slice's single-ported write buffer. a picked response that meets a lookup for its
-  // slice is refused. once it has waited RSP_WAIT_MAX cycles it goes anyway and the operation bus
-  // is held for one cycle.
-  assign conflict = lookup_busy[pick_slice];
-  assign deliver = pick_valid & (!conflict | pick_urgent);
-  assign hold = pick_valid & pick_urgent & conflict;
-  assign delivered = deliver ? pick : '0;
+  // both use the slice's single-ported write buffer. an offer that meets a lookup for its slice is
+  // refused, and it waits without cost while the buffer has room. once it has waited RSP_WAIT_MAX
+  // cycles and the buffer is full it goes anyway and the operation bus is held for one cycle.
+  // hold is taken from the stage registers alone to keep it off the credit path. it can also fall
+  // in a cycle in which the stage is stalled for credits, where it costs nothing.
+  assign crowded = (occupied == '1);
+  assign forced = offer_urgent & crowded;
+  assign conflict = lookup_ready[offer_slice];
+  assign deliver = offer_valid & (!conflict | forced);
+  assign hold = offer_valid & forced & lookup_busy[offer_slice];
+  assign delivered = deliver ? offer : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,40 +199,42 @@ module ddf_top_response
     end
   end
 
-  // delivery register, drives the response bus to every slice
-  // the data is loaded for every pick from registered selects, and vs_valid says whether it goes
-  always_comb begin
-    payload_out = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      payload_out = payload_out | picked_payload[entry];
-    end
-  end
-
-  assign delivered_line = payload_out[PAYLOAD_BITS-1:VTAG_BITS+1];
-  assign delivered_entry = payload_out[ENTRY_BITS+1:2];
-  assign delivered_gen = payload_out[1];
-  assign delivered_poison = payload_out[0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vs_valid <= '0;
     end else begin
-      vs_valid <= deliver ? SLICES'(1) << pick_slice : '0;
+      vs_valid <= deliver ? SLICES'(1) << offer_slice : '0;
     end
   end
 
-  ddf_clock_gate u_deliver_gate (
-    .clk(clk),
-    .enable(pick_valid),
-    .test_mode(test_mode),
-    .gated_clk(deliver_clk)
-  );
+  // response bus, one copy for each column of two slices
+  // a copy loads for every offer to its column, delivered or not, so its clock enable comes from a
+  // register. vs_valid marks the cycle that counts.
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    logic column_clk;
+    logic [LINE_BITS-1:0] line_copy;
+    logic [ENTRY_BITS-1:0] entry_copy;
+    logic gen_copy;
+    logic poison_copy;
 
-  always_ff @(posedge deliver_clk) begin
-    vs_line <= delivered_line;
-    vs_entry <= delivered_entry;
-    vs_gen <= delivered_gen;
-    vs_poison <= delivered_poison;
+    ddf_clock_gate u_gate (
+      .clk(clk),
+      .enable(offer_column[column]),
+      .test_mode(test_mode),
+      .gated_clk(column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
+      line_copy <= offer_line;
+      entry_copy <= offer_entry;
+      gen_copy <= offer_gen;
+      poison_copy <= offer_poison;
+    end
+
+    assign vs_line[column] = line_copy;
+    assign vs_entry[column] = entry_copy;
+    assign vs_gen[column] = gen_copy;
+    assign vs_poison[column] = poison_copy;
   end
 
   // response credits

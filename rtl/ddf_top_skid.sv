@@ -37,9 +37,11 @@ module ddf_top_skid #(
   end
 
   // output register
+  // it also loads while in reset, when the source offers zeros, so that the data outputs and
+  // dec_free_valid are known once the reset has acted
   ddf_clock_gate u_out_gate (
     .clk(clk),
-    .enable(move & (skid_valid | take)),
+    .enable(!rst_n | (move & (skid_valid | take))),
     .test_mode(test_mode),
     .gated_clk(out_clk)
   );

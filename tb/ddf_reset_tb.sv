@@ -80,13 +80,19 @@ module ddf_reset_tb;
   );
 
   // control outputs, judged once each reset has acted
+  // Icarus 13 reads $isunknown of a concatenation inside an if as true whatever the bits are,
+  // so the outputs are gathered into variables first
   task automatic check(input string phase);
-    if ($isunknown({wr_ready, vreq_valid, vrsp_credit, dec_valid, dec_free_valid, fp_ready})) begin
+    logic [5:0] core_control;
+    logic [1:0] ahb_control;
+    core_control = {wr_ready, vreq_valid, vrsp_credit, dec_valid, dec_free_valid, fp_ready};
+    ahb_control = {ahb_hreadyout, ahb_hresp};
+    if ($isunknown(core_control)) begin
       $display("unknown core control output %s: wr_ready %b vreq_valid %b vrsp_credit %b dec_valid %b dec_free_valid %b fp_ready %b",
                phase, wr_ready, vreq_valid, vrsp_credit, dec_valid, dec_free_valid, fp_ready);
       unknown = unknown + 1;
     end
-    if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+    if ($isunknown(ahb_control)) begin
       $display("unknown AHB control output %s: hreadyout %b hresp %b", phase, ahb_hreadyout, ahb_hresp);
       unknown = unknown + 1;
     end
