@@ -147,8 +147,9 @@ to S5 from a second review of the revised plan.
        buffer in the same cycle.
      - high
      - The top never sends one slice a lookup and a response in one cycle. A
-       response waits at most RSP_WAIT_MAX (4) cycles before the operation bus
-       is held for it. The cost is one write cycle for each response to a slice
+       response is held back only while its slice takes a lookup, and the
+       operation bus is held for it once it has waited RSP_WAIT_MAX (4) cycles
+       with the receive buffer full. The cost is one write cycle for each response to a slice
        that takes a lookup in every cycle, which only repeated content in one
        slice reaches. The plan's claim that repeated content keeps the full rate
        was corrected to this bound.

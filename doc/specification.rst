@@ -121,9 +121,19 @@ uses one credit, and the slice applies its release first.
 A lookup writes its line into the write buffer and a response reads a buffered
 line. Both use the single-port buffer macros one cycle after their port
 registers, so the top never presents ``op_lookup`` and ``vs_valid`` to one slice
-in the same cycle. A response waits in the top's receive buffer instead, and
-after RSP_WAIT_MAX cycles the top holds the operation bus for one cycle to let it
-through. Responses for different slices never block each other.
+in the same cycle. A response waits in the top's receive buffer instead. The
+pick passes over responses that are already offered, so a response whose slice
+takes a lookup does not block the responses behind it. Only when a response has
+waited RSP_WAIT_MAX cycles and the receive buffer is full does the top hold the
+operation bus for one cycle to let it through. Responses for different slices
+never block each other.
+
+The operation word and the response line reach each column from registers of
+their own in that column's segment of the spine. The operation copy loads from
+the stage registers whenever the stage holds a word for that column, and
+``op_lookup`` and ``op_release`` mark the cycle that counts. A response passes
+an offer register beside the receive buffer before its column copy, one cycle
+that the miss latency of 11 cycles already includes.
 
 Table pipeline
 --------------
