@@ -1,0 +1,209 @@
+"""Setup and hold of the whole filter read flat, at both modes and the slow and fast corners.
+
+usage: python3 scripts/flat_timing.py [--jobs 2] [--fresh]
+"""
+import argparse
+import json
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+root = Path(__file__).resolve().parent.parent
+session_script = "scripts/flat_timing.tcl"
+modes = ("func", "shift")
+corners = ("slow", "fast")
+slices_expected = 8
+
+# limits of the specification
+setup_slack_min = 0.0
+hold_slack_min = 0.0
+
+
+def arguments(description):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--top-netlist", default="build/ddf_top/6_final.v")
+    parser.add_argument("--slice-netlist", default="build/ddf_slice/6_final.v")
+    parser.add_argument("--top-spef", default="build/ddf_top/6_final_{corner}.spef",
+                        help="{corner} stands for slow or fast")
+    parser.add_argument("--slice-spef", default="build/ddf_slice/6_final.spef",
+                        help="{corner} stands for slow or fast; the kit has one set of RC rules")
+    parser.add_argument("--corners", nargs="+", choices=corners, default=list(corners))
+    parser.add_argument("--out", default="build/checks/flat")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
+    parser.add_argument("--fresh", action="store_true", help="run every session again even if its inputs are unchanged")
+    return parser.parse_args()
+
+
+def session_inputs(options, mode, corner):
+    return {
+        "FLAT_TOP_NETLIST": options.top_netlist,
+        "FLAT_SLICE_NETLIST": options.slice_netlist,
+        "FLAT_TOP_SPEF": options.top_spef.format(corner=corner),
+        "FLAT_SLICE_SPEF": options.slice_spef.format(corner=corner),
+        "FLAT_SDC": f"constraints/ddf_top_{mode}.sdc",
+    }
+
+
+# size and time of every file a session reads, so that a later check can tell whether
+# the session's figures still describe the files on disk
+def stamp(paths):
+    stamps = {}
+    for path in paths:
+        info = (root / path).stat()
+        stamps[path] = [info.st_size, info.st_mtime_ns]
+    return stamps
+
+
+def read_figures(path):
+    figures = {}
+    for line in path.read_text().splitlines():
+        name, _, value = line.partition(" ")
+        if name in figures:
+            figures[name] = figures[name] if isinstance(figures[name], list) else [figures[name]]
+            figures[name].append(value)
+        else:
+            figures[name] = value
+    return figures
+
+
+def complete(figures):
+    return figures.get("session") == "complete"
+
+
+# Returns the session's figures, or a string that says why there are none.
+def run_session(options, mode, corner):
+    inputs = session_inputs(options, mode, corner)
+    missing = [path for path in inputs.values() if not (root / path).is_file()]
+    if missing:
+        return f"missing {', '.join(missing)}"
+    read = list(inputs.values()) + [session_script, "/opt/signoff/sdc.tcl"]
+    stamps = stamp(read)
+    folder = root / options.out / f"{mode}_{corner}"
+    figures_file = folder / "figures.txt"
+    stamp_file = folder / "inputs.json"
+    if not options.fresh and figures_file.is_file() and stamp_file.is_file():
+        figures = read_figures(figures_file)
+        if complete(figures) and json.loads(stamp_file.read_text()) == stamps:
+            figures["reused"] = "yes"
+            return figures
+
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), **inputs)
+    command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", session_script]
+    with open(folder / "session.log", "w") as log:
+        try:
+            result = subprocess.run(command, cwd=root, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=options.timeout)
+        except subprocess.TimeoutExpired:
+            return f"timed out after {options.timeout} s (log {folder / 'session.log'})"
+    if not figures_file.is_file():
+        return f"sta exited {result.returncode} and wrote no figures (log {folder / 'session.log'})"
+    figures = read_figures(figures_file)
+    if result.returncode != 0 or not complete(figures):
+        errors = [line for line in (folder / "session.log").read_text().splitlines() if line.startswith("Error")]
+        return f"sta exited {result.returncode} before the end: {errors[-1] if errors else 'no error line'}"
+    if stamp(read) != stamps:
+        return "an input changed while the session ran"
+    stamp_file.write_text(json.dumps(stamps, indent=1))
+    return figures
+
+
+def run_sessions(options, pairs):
+    with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        futures = {pair: pool.submit(run_session, options, *pair) for pair in pairs}
+    return {pair: future.result() for pair, future in futures.items()}
+
+
+class Verdict:
+    def __init__(self):
+        self.failures = 0
+
+    def fail(self, message):
+        self.failures += 1
+        print(f"FAIL {message}")
+
+    def ok(self, message):
+        print(f"ok   {message}")
+
+    def judge(self, passed, message):
+        if passed:
+            self.ok(message)
+        else:
+            self.fail(message)
+
+
+# A figure that is missing or unreadable fails the item that needs it.
+def number(figures, name, verdict, label):
+    try:
+        value = float(figures[name])
+    except (KeyError, TypeError, ValueError):
+        verdict.fail(f"{label}: no readable {name} in the session's figures")
+        return None
+    return value
+
+
+# the design as linked: eight slices, each with the same cells
+def check_link(figures, verdict, label):
+    count = number(figures, "slice_instances", verdict, label)
+    if count is None:
+        return False
+    cells = {name: value for name, value in figures.items() if name.startswith("slice_cells(")}
+    sizes = {int(value) for value in cells.values()}
+    if count != slices_expected or len(cells) != slices_expected or len(sizes) != 1 or 0 in sizes:
+        verdict.fail(f"{label}: {int(count)} slice instances linked with {sorted(sizes)} cells each, "
+                     f"{slices_expected} identical ones expected")
+        return False
+    return True
+
+
+def check_annotation(figures, verdict, label):
+    count = number(figures, "unannotated_drivers", verdict, label)
+    if count is None:
+        return
+    examples = figures.get("unannotated_example", [])
+    examples = examples if isinstance(examples, list) else [examples]
+    verdict.judge(count == 0, f"{label}: {int(count)} loaded drivers without parasitics"
+                  + (f", e.g. {examples[:5]}" if count else ""))
+
+
+def main():
+    options = arguments("flat setup and hold")
+    pairs = [(mode, corner) for mode in modes for corner in options.corners]
+    results = run_sessions(options, pairs)
+    verdict = Verdict()
+    for (mode, corner), figures in results.items():
+        label = f"{mode} {corner}"
+        if isinstance(figures, str):
+            verdict.fail(f"{label}: {figures}")
+            continue
+        if not check_link(figures, verdict, label):
+            continue
+        check_annotation(figures, verdict, label)
+        for check, limit in (("setup", setup_slack_min), ("hold", hold_slack_min)):
+            worst = number(figures, f"{check}_wns_ps", verdict, label)
+            total = number(figures, f"{check}_tns_ps", verdict, label)
+            if worst is None or total is None:
+                continue
+            # OpenSTA reports a huge slack when no path is constrained
+            if abs(worst) > 1e6:
+                verdict.fail(f"{label} {check}: no constrained path")
+                continue
+            verdict.judge(worst >= limit, f"{label} {check}: worst {worst:+.1f} ps, total {total:.1f} ps "
+                          f"(limit {limit:+.1f} ps)")
+        for name, value in figures.items():
+            if name.startswith("reference_pin("):
+                print(f"     {label}: {name[len('reference_pin('):-1]} port budgets count from {value}")
+        seconds = figures.get("session_seconds", "?")
+        print(f"     {label}: {seconds} s" + (", unchanged inputs, figures reused" if "reused" in figures else "")
+              + f", paths in {options.out}/{mode}_{corner}")
+    print(f"flat timing: {verdict.failures} failed")
+    return 1 if verdict.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
