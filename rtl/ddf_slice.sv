@@ -405,6 +405,7 @@ module ddf_slice
     .lookup_write(lookup_q),
     .lookup_slot(slot_next),
     .lookup_line(line_q),
+    .response_valid(response_q),
     .response_read(response_accept),
     .response_slot(response_slot),
     .response_entry(response_entry_q),

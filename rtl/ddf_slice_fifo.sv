@@ -48,12 +48,16 @@ module ddf_slice_fifo #(
   // storage
   generate
     if (GATED) begin : gated
+      // The entry at the write pointer loads every cycle unless the queue is full, so
+      // that the gate enable comes from registers and not from the late push. That
+      // entry is never read, because the head is used only while the count is nonzero
+      // and a push never meets a full queue.
       for (genvar k = 0; k < DEPTH; k++) begin : entry
         logic entry_clk;
 
         ddf_clock_gate u_gate (
           .clk(clk),
-          .enable(push && (write_pointer == POINTER_BITS'(k))),
+          .enable((write_pointer == POINTER_BITS'(k)) && (count != COUNT_BITS'(DEPTH))),
           .test_mode(test_mode),
           .gated_clk(entry_clk)
         );

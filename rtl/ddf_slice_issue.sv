@@ -149,20 +149,25 @@ module ddf_slice_issue
   assign stage_entry = outcome_head[ENTRY_BITS-1:0];
   assign stage_load = (outcome_count != '0) & (~stage_valid | stage_finished);
 
+  // The gate opens from registers alone, whenever the stage is empty or its outcome
+  // is due, and the load itself selects the data. The load depends on the issue
+  // decision, which arrives too late for the gate, whose clock is early.
   ddf_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(stage_load),
+    .enable((outcome_count != '0) & (~stage_valid | (stage_stamp == words_finished))),
     .test_mode(test_mode),
     .gated_clk(stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_stamp <= outcome_head[ENTRY_BITS+1 +: 4];
-    stage_equal <= outcome_head[ENTRY_BITS];
-    stage_set <= stage_set_in;
-    stage_tag <= stage_tag_in;
-    stage_pointer <= stage_pointer_in;
-    stage_lpa <= stage_lpa_in;
+    if (stage_load) begin
+      stage_stamp <= outcome_head[ENTRY_BITS+1 +: 4];
+      stage_equal <= outcome_head[ENTRY_BITS];
+      stage_set <= stage_set_in;
+      stage_tag <= stage_tag_in;
+      stage_pointer <= stage_pointer_in;
+      stage_lpa <= stage_lpa_in;
+    end
   end
 
   always_ff @(posedge clk) begin

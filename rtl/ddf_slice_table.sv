@@ -59,10 +59,10 @@ module ddf_slice_table
   logic [ENTRY_WIDTH-1:0] read_data [4];
   logic [ENTRY_WIDTH-1:0] read_way [4];
   logic [3:0] read_bad;
-  logic read_clk;
+  logic [3:0] read_clk;
   logic [ENTRY_WIDTH-1:0] forward_way [4];
   logic [3:0] forward_bad;
-  logic forward_clk;
+  logic [3:0] forward_clk;
   logic inject_pending;
 
   logic [3:0] compare_forward;
@@ -143,19 +143,30 @@ module ddf_slice_table
   // read data register, parity checked before the compare
   assign table_op = op_valid & (op_kind != OP_DUPLICATE);
 
-  ddf_clock_gate u_read_gate (
-    .clk(clk),
-    .enable(table_op & ~op_forward),
-    .test_mode(test_mode),
-    .gated_clk(read_clk)
-  );
+  // One gate a way, because each way's registers sit beside its own macro and a
+  // single gated tree over all four would run around the macros, which the
+  // clock tree builder does not see.
+  generate
+    for (genvar i = 0; i < 4; i++) begin : read_gate
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(table_op & ~op_forward),
+        .test_mode(test_mode),
+        .gated_clk(read_clk[i])
+      );
 
-  always_ff @(posedge read_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      read_way[i] <= read_data[i];
-      read_bad[i] <= ^read_data[i];
+      logic [ENTRY_WIDTH-1:0] value;
+      logic parity_bad;
+
+      always_ff @(posedge read_clk[i]) begin
+        value <= read_data[i];
+        parity_bad <= ^read_data[i];
+      end
+
+      assign read_way[i] = value;
+      assign read_bad[i] = parity_bad;
     end
-  end
+  endgenerate
 
   // compare stage operation
   always_ff @(posedge clk) begin
@@ -237,19 +248,33 @@ module ddf_slice_table
     end
   endgenerate
 
-  // forwarding register, the whole set as the last operation left it
-  ddf_clock_gate u_forward_gate (
-    .clk(clk),
-    .enable(compare_table),
-    .test_mode(test_mode),
-    .gated_clk(forward_clk)
-  );
+  // forwarding register, the whole set as the last operation left it, gated a way
+  // at a time like the read register
+  generate
+    for (genvar i = 0; i < 4; i++) begin : forward_gate
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(compare_table),
+        .test_mode(test_mode),
+        .gated_clk(forward_clk[i])
+      );
 
-  always_ff @(posedge forward_clk) begin
-    forward_set <= compare_set;
-    for (int i = 0; i < 4; i++) begin
-      forward_way[i] <= new_way[i];
-      forward_bad[i] <= write_way[i] ? inject_pending : bad[i];
+      logic [ENTRY_WIDTH-1:0] value;
+      logic parity_bad;
+
+      always_ff @(posedge forward_clk[i]) begin
+        value <= new_way[i];
+        parity_bad <= write_way[i] ? inject_pending : bad[i];
+      end
+
+      assign forward_way[i] = value;
+      assign forward_bad[i] = parity_bad;
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (compare_table) begin
+      forward_set <= compare_set;
     end
   end
 

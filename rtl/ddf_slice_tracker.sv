@@ -71,13 +71,16 @@ module ddf_slice_tracker
 
   assign available = (free_count != '0);
 
+  // The lowest free entry loads every cycle, whether or not it is allocated, so
+  // that its gate enable comes from the busy bits alone and not from the table
+  // compare. Every read of an entry's fields is qualified by its busy bit.
   generate
     for (genvar k = 0; k < TRACKER_DEPTH; k++) begin : entry
       logic entry_clk;
 
       ddf_clock_gate u_gate (
         .clk(clk),
-        .enable(allocate && (free_entry == 6'(k))),
+        .enable(free_found && (free_entry == 6'(k))),
         .test_mode(test_mode),
         .gated_clk(entry_clk)
       );

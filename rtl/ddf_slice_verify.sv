@@ -9,6 +9,7 @@ module ddf_slice_verify
   input  logic [5:0] lookup_slot,
   input  logic [LINE_BITS-1:0] lookup_line,
 
+  input  logic response_valid,
   input  logic response_read,
   input  logic [5:0] response_slot,
   input  logic [ENTRY_BITS-1:0] response_entry,
@@ -60,9 +61,11 @@ module ddf_slice_verify
   logic [5:0] held_slot;
   logic held_poison;
 
+  // every response loads the line, stale ones too, so that the enable comes from the
+  // port register, and the line is compared only in the cycle after an accepted one
   ddf_clock_gate u_line_gate (
     .clk(clk),
-    .enable(response_read),
+    .enable(response_valid),
     .test_mode(test_mode),
     .gated_clk(line_clk)
   );
