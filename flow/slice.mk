@@ -139,7 +139,7 @@ $(SLICE_BUILD)/5_2_chains.odb: $(SLICE_BUILD)/stamps/chains
 # clock tree and timing repair at the slow and fast corners
 SLICE_ROUTE_COMMON := flow/slice.mk flow/slice/read_corners.tcl flow/slice/read_sdc.tcl flow/slice/report_slack.tcl $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/5_2_chains.odb FORCE
-	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl $(SLICE_ROUTE_COMMON)
+	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl flow/slice/restitch.tcl $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/stamps/cts
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_1_cts.log flow/slice/cts.tcl
 
@@ -170,6 +170,20 @@ $(SLICE_BUILD)/views/ddf_slice.lef: $(SLICE_BUILD)/stamps/views
 	for corner in slow fast typical; do \
 	  SLICE_CORNER=$$corner SLICE_VIEW_DB=6_final.odb SLICE_VIEW_DIR=$(@D) \
 	    $(SLICE_OPENROAD) -log $(SLICE_LOG)/7_views_$$corner.log flow/slice/views.tcl || { rm -f $@; exit 1; }; \
+	done
+
+# hand-off views for the top
+# The layout, netlist and extracted wires come from the final stage, the
+# abstract and the timing models from the views stage. One extraction serves
+# both corners, because the kit has one set of RC rules.
+.PHONY: slice-handoff slice-gds slice-lef slice-lib slice-netlist slice-spef slice-sdc
+slice-gds: $(SLICE_BUILD)/6_final.gds
+slice-netlist slice-spef: $(SLICE_BUILD)/6_final.gds
+slice-lef slice-lib slice-sdc: $(SLICE_BUILD)/views/ddf_slice.lef
+slice-handoff: slice-gds slice-netlist slice-spef slice-lef slice-lib slice-sdc
+	@for file in 6_final.gds 6_final.v 6_final.spef views/ddf_slice.lef views/ddf_slice.sdc \
+	  views/ddf_slice_slow.lib views/ddf_slice_fast.lib views/ddf_slice_typical.lib; do \
+	  test -s $(SLICE_BUILD)/$$file || { echo "missing $(SLICE_BUILD)/$$file"; exit 1; }; \
 	done
 
 slice-clean:

@@ -107,6 +107,10 @@ foreach clock $memory_clocks {
   utl::info FLW 3 "[$memory getName]/clk driven by [$buffer getName] from [[lindex $best 1] getName],\
     [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um from the nearest leaf buffer"
 }
+
+# scan chains again, now along the clock leaves
+source flow/slice/restitch.tcl
+
 global_connect
 detailed_placement
 
@@ -121,7 +125,7 @@ report_stage cts_unrepaired
 # are freed for hold repair alone, where they take far fewer cells.
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $::env(SLICE_DONT_USE)
 
 detailed_placement

@@ -43,23 +43,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
 report_stage final
-
-# hold buffer share of the cell area
-set hold_area 0
-set logic_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set logic_area [expr {$logic_area + $area}]
-  if {[string match hold* [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
-set summary [open $build/reports/final_summary.txt a]
-puts $summary [format "hold buffer area %.1f um2, %.1f %% of %.1f um2 of cells" \
-  [expr {$hold_area / pow([$block getDbUnitsPerMicron], 2)}] [expr {100 * $hold_area / $logic_area}] \
-  [expr {$logic_area / pow([$block getDbUnitsPerMicron], 2)}]]
-close $summary

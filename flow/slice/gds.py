@@ -41,6 +41,20 @@ for cell in merged.each_cell():
         errors.append(f"cell {cell.name} has no layout")
     if cell.name != top_name and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is not placed")
+# the routed vias came through, which a DEF read with relative LEF paths loses
+top_cell = merged.cell(top_name)
+for name, number in (("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45)):
+    layer = merged.find_layer(number, 0)
+    count = 0
+    if layer is not None:
+        shapes = top_cell.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            count += 1
+            shapes.next()
+    print(f"{name} shapes {count}")
+    if count == 0:
+        errors.append(f"no {name} shapes, the routed vias are missing")
+
 empty = sorted(cell.name for cell in merged.each_cell() if cell.is_empty())
 print(f"cells {merged.cells()}, black boxes without layout: {', '.join(empty) or 'none'}")
 if errors:

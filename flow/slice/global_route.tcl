@@ -16,9 +16,22 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/groute_c
 estimate_parasitics -global_routing
 report_stage groute_unrepaired
 
-# hold against the routed estimate, then the moved cells' nets again
+# electrical repair, then setup and hold, each against the routed estimate and
+# each followed by legal placement and the moved cells' nets
+# Repair inside an open incremental route stopped with GRT-0229 in an earlier
+# run, so each repair runs before the incremental route starts.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_inputs
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $::env(SLICE_DONT_USE)
 global_route -start_incremental
 detailed_placement

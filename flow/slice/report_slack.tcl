@@ -52,15 +52,33 @@ proc report_stage {stage} {
       continue
     }
     dict incr counts cells
+    set area [expr {wide([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    dict incr counts area $area
+    if {[string match *_SL $master]} {
+      dict incr counts slvt
+    }
     if {[string match hold* [$inst getName]]} {
       dict incr counts hold
+      dict incr counts hold_area $area
+    }
+    if {[string match scan_isolate* [$inst getName]]} {
+      dict incr counts isolation
     }
     if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
       dict incr counts clock
     }
   }
   puts $summary "cells [dict get $counts cells] (taps, filler and macros left out)"
-  puts $summary "hold buffers [expr {[dict exists $counts hold] ? [dict get $counts hold] : 0}]"
+  dict for {key value} {slvt 0 hold 0 hold_area 0 isolation 0} {
+    if {![dict exists $counts $key]} {
+      dict set counts $key $value
+    }
+  }
+  puts $summary [format "SLVT cells %d, %.1f %% of the cells" [dict get $counts slvt] \
+    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+  puts $summary [format "hold buffers %d, %.1f %% of the cell area" [dict get $counts hold] \
+    [expr {100.0 * [dict get $counts hold_area] / [dict get $counts area]}]]
+  puts $summary "scan steps buffered apart from logic [dict get $counts isolation]"
   puts $summary "clock tree cells [expr {[dict exists $counts clock] ? [dict get $counts clock] : 0}]"
   close $summary
   puts [read [open $reports/${stage}_summary.txt]]

@@ -24,4 +24,5 @@ set views $::env(SLICE_VIEW_DIR)
 write_timing_model -library_name ddf_slice_$corner -cell_name ddf_slice $views/ddf_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ddf_slice.lef
+  write_sdc -no_timestamp $views/ddf_slice.sdc
 }
