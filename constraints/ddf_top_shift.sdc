@@ -15,8 +15,12 @@ set_case_analysis 1 [get_ports scan_en]
 # always 0 on vq_entry and vs_entry
 set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5] gen_slice*/vs_entry[5]}]
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads; a timing view is written without the clock ports' driver, which the
+# view would otherwise count into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::top_views_without_clock_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+}
 set_load 4 [all_outputs]
 
 # on-chip variation

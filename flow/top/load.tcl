@@ -2,12 +2,23 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_BUILD)
 set reports $build/reports
 file mkdir $reports
-set_thread_count 4
+set_thread_count $::env(TOP_THREADS)
 
+# one corner, or several in one session, standard cells first so that times stay in ps
 # the kit's Liberty has timing groups on output pins that the reader skips
 suppress_message STA 1212
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corners]_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $build/$input
 

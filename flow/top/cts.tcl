@@ -1,0 +1,67 @@
+set input 4_place.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/htree.tcl
+source [file dirname [info script]]/report.tcl
+read_checked_sdc $::env(TOP_SDC)
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# the register trees run on M4 and M5; the platform's clock estimate (51 ohm/um) would make
+# the builder pile up buffers
+set_wire_rc -clock -layer M5
+
+# H-tree from the core_clk port to the slice taps and the column roots
+htree::build
+check_supplies
+set_dont_touch [get_nets [htree::trunk_names]]
+set_dont_touch [get_cells [htree::trunk_cells]]
+
+# register trees below the column roots, the clock gates and fabric_clk
+clock_tree_synthesis -clk_nets [htree::tree_nets] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
+
+# propagated clocks from here on, and the trees balanced against the slices' own registers in
+# up to three rounds, with the delay of one pad buffer taken as 25 ps at the slow corner
+set ::clock_tree_built 1
+read_checked_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+unset_dont_touch [get_nets [htree::trunk_names]]
+unset_dont_touch [get_cells [htree::trunk_cells]]
+foreach round {1 2 3} {
+  if {![htree::balance [lindex $::env(SLOW_LIBS) end] slow 25.0]} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set_dont_touch [get_nets [htree::trunk_names]]
+set_dont_touch [get_cells [htree::trunk_cells]]
+detailed_placement
+check_supplies
+
+# constraints again, now against the balanced tree
+read_checked_sdc $::env(TOP_SDC)
+check_endpoints
+estimate_parasitics -placement
+report_stage cts_unrepaired
+
+# setup, then hold with a margin of 5 ps at both corners; the delay cells (HB*xp67) are freed
+# for hold repair alone, where they take far fewer cells than buffers
+repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# the hold buffers are capped at a fifth of the cells; a run that reaches the cap goes on with
+# what it has and the misses show in the stage report
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+  utl::warn FLW 12 "hold repair stopped: $message"
+}
+set_dont_use $dont_use
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+report_stage cts
+
+write_db $build/6_1_cts.odb
