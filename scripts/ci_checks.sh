@@ -27,8 +27,12 @@ check() {
 check model python3 -m pytest -q model
 
 # function at both levels
-check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_slice
-check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top
+check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
+check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top
+
+# four-state reset, and the same check on a register without reset
+check reset-xcheck bash scripts/reset_xcheck.sh
+check reset-xcheck-fault python3 tests/faults/unreset_register.py
 
 # slice flow through global placement, then its constraints and taps
 check slice-gpl make slice-gpl SLICE_THREADS="$threads"
