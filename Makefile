@@ -7,10 +7,15 @@ export BUILD := $(CURDIR)/build
 export THREADS ?= 8
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all ci test bench views clean FORCE
+.PHONY: all ci test bench views signoff clean FORCE
 all: views
 
-views: slice-final slice-views
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+views: slice-handoff top-views
+
+# both levels through the sign-off command and the project's own checks
+signoff: views
+	bash scripts/signoff_all.sh
 
 -include flow/slice.mk
 -include flow/top.mk

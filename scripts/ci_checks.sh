@@ -4,24 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-check() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name FAILED in $((SECONDS - start)) s"
-  fi
-}
+source scripts/check_lib.sh
 
 # reference model
 check model python3 -m pytest -q model
@@ -45,8 +28,4 @@ check top-early signoff run signoff/ddf_top.toml --early build/ddf_top/1_synth.v
 # floorplan and scan targets of the placed slice and the flow settings
 check targets openroad -no_init -python -exit scripts/check_targets.py
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
-done
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary ci
