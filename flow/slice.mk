@@ -52,7 +52,7 @@ SLICE_STAMP := sh flow/stamp.sh
 SLICE_LOG = $(SLICE_BUILD)/logs
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-place-views slice-chains slice-cts \
-	slice-groute slice-route slice-final slice-views slice-clean FORCE
+	slice-groute slice-route slice-eco slice-final slice-views slice-clean FORCE
 FORCE:
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -65,6 +65,7 @@ slice-chains: $(SLICE_BUILD)/5_2_chains.odb
 slice-cts: $(SLICE_BUILD)/6_1_cts.odb
 slice-groute: $(SLICE_BUILD)/6_2_groute.odb
 slice-route: $(SLICE_BUILD)/6_3_route.odb
+slice-eco: $(SLICE_BUILD)/6_3_eco.odb
 slice-final: $(SLICE_BUILD)/6_final.gds
 slice-views: $(SLICE_BUILD)/views/ddf_slice.lef
 
@@ -155,8 +156,14 @@ $(SLICE_BUILD)/stamps/route: $(SLICE_BUILD)/6_2_groute.odb FORCE
 $(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/stamps/route
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_route.log flow/slice/detail_route.tcl
 
+# repair on the extracted wires, the changed cells placed and their nets routed again
+$(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/6_3_route.odb FORCE
+	@$(SLICE_STAMP) $@ $< flow/slice/eco.tcl $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_3_eco.odb: $(SLICE_BUILD)/stamps/eco
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_eco.log flow/slice/eco.tcl
+
 # filler, final database and DEF, extracted timing, then the merged GDS
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_route.odb FORCE
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_eco.odb FORCE
 	@$(SLICE_STAMP) $@ $< flow/slice/final.tcl flow/slice/gds.py $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/stamps/final
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_4_final.log flow/slice/final.tcl || exit 1
