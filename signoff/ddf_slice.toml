@@ -35,3 +35,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["vq_entry[5]"]
+reason = "the entry field is six bits wide for TRACKER_DEPTH up to 40; at the built depth of 22 its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["vs_status[1]", "vs_status[2]", "vs_status[3]", "vs_status[4]", "vs_status[5]"]
+reason = "status bits 5:1 of a verify response are reserved and ignored by the filter (Interface, section Ports)"
