@@ -21,76 +21,99 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. Both levels are placed at 909 ps within the
-trial target at the slow corner, and the top is globally routed without
-overflow. The slice has been taken once through its clock tree, scan
-stitching, detailed route and GDS, and misses timing there (setup -286 ps at
-SS, hold -90 ps at FF; [runs/2026-12-21-slice-route-1.rst](runs/2026-12-21-slice-route-1.rst)).
-The top's H-tree, its routing and a full `signoff run` at either level are not
-done yet, so the tap spread, flat timing, IR drop, DRC and LVS are not
-measured. Every timing figure rests on the typical-only fakeram views with a
-10% derate and is an estimate. What is open stands in `signoff/pending`.
+The design is not signed off, and the RTL is not frozen. Both levels have been
+carried past placement with scan, clock trees and routing, and the slice has
+had its first full `signoff run` (slice-signoff-1): it passed 20 checks,
+among them the bench, coverage, mutants, gate simulation, equivalence, the RTL
+proof, power and IR drop, and missed setup by 5.5 ps at SS, slew on 11 pins,
+port skew on one register, and the routing rules and DRC deck after its ECO
+stage's full reroute. The top has its own H-tree and column trees and was in
+detailed route when this was written; it has not been through a `signoff run`.
+Its tree stage misses setup at SS and its insertion delay exceeds 600 ps
+([runs/2026-12-21-top-cts.rst](runs/2026-12-21-top-cts.rst)).
+Every timing figure rests on the typical-only fakeram views with a 10% derate
+and is an estimate. What is open stands in `signoff/pending`, each row with
+its figure and run.
+
+One more RTL change is called for by the top's tree stage before the freeze:
+input ports (`wr_valid`, `vrsp_valid`, `dec_ready`) reach clock-gate enables,
+whose gates are clocked a tree level before their registers, and the gated
+trees of the ingress and response entries arrive 100 to 250 ps after the
+other register groups. The slice had the same fault and was mended in commit
+`90f8c53`.
 
 The tracker depth is 22, the depth that comes nearest the plan's 22,000 cells
 per slice at the first synthesis (21,972 cells; see
 [runs/2026-12-21-synthesis-depth.rst](runs/2026-12-21-synthesis-depth.rst)).
-The outlines follow from it: the slice is 247.968 x 79.920 um at 53%
-utilization and the die 1032.480 x 258.120 um (4:1). The RTL is not frozen.
+The outlines follow from it: the slice is 247.968 x 79.920 um and the die
+1032.480 x 258.120 um (4:1), with plain channels of 8.064 um between slices.
+The top synthesizes to 39,604 cells, over the plan's 16,000 and the locked
+planned size of 32,000 but within the 1.5 times that the size check allows;
+the per-column register copies that the long buses needed account for most of
+the growth.
 
 ## Targets
 
-Every figure below was measured on the RTL of commit `eaf6a6c`, which later
-commits leave unchanged. Flow runs are named as in [runs/runs.rst](runs/runs.rst);
-bench figures are from `signoff run signoff/ddf_top.toml --only lock,design,bench`
-with the bench of commit `9f8ef9b`.
+Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
+are from its full sign-off run slice-signoff-1 (RTL of commit `90f8c53`, flow
+of `4068c5c`), the top's from its tree stage top-cts-2 (top RTL of `ec1b6b8`)
+on estimated wiring, before repair. Function figures are from the sign-off
+command's bench on the same RTL.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice -4.5 ps placed, -286.4 ps after detailed route (extracted); top -0.58 ps placed, -104.1 ps after global route (ideal clocks) | slice-place-d22-credits, slice-route-1, top-groute-2 |
-| setup, `shift`, SS | met at 10 ns | top +4860 ps placed; slice not reported | top-groute-2 |
-| hold, SS and FF | met | slice -54.3 ps SS, -90.1 ps FF after detailed route; top not measured | slice-route-1 |
-| arrival spread across the eight taps | 15 ps | not measured: no H-tree yet | none |
-| core skew | 100 ps | not measured from the top's root; slice alone 145 ps at SS | slice-route-1 |
-| insertion delay, root to any flop | 600 ps | not measured from the top's root; slice alone 286 to 431 ps at SS | slice-route-1 |
-| hold buffers | under 10% of cell area | slice 11.8% | slice-route-1 |
-| SLVT cells | at most 28% | slice 1.7% placed; top 0% synthesized | slice-place-d22-credits, top-groute-2 |
-| plain channels between slices | 12 um | 8.064 um | top-groute-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | not measured | none |
+| setup, `func`, SS | met at 909 ps | slice -5.46 ps (one endpoint); top -581.8 ps after the tree, before repair | slice-signoff-1, top-cts-2 |
+| setup, `shift`, SS | met at 10 ns | slice met; top +4,903 ps placed | slice-signoff-1, top-cts-2 |
+| hold, SS and FF | met | slice met (+0.87 ps worst); top -114.0 ps SS, -94.8 ps FF after the tree, before repair | slice-signoff-1, top-cts-2 |
+| arrival spread across the eight taps | 15 ps | 8.5 ps SS, 4.6 ps FF after the tree (estimated wiring) | top-cts-2 |
+| core skew | 100 ps | 108 ps SS, 76 ps FF flat after the tree (estimated wiring); slice alone 46.4 ps SS | top-cts-2, slice-route-2 |
+| insertion delay, root to any flop | 600 ps | 713 to 818 ps SS after the tree (estimated wiring) | top-cts-2 |
+| hold buffers | under 10% of cell area | slice 5.1%; top 9.5% in its first pass, at the repair's cap | slice ECO stage, top-cts (pass 1) |
+| SLVT cells | at most 28% | slice 7.4%; top 0% | slice ECO stage, top-cts-2 |
+| plain channels between slices | 12 um | 8.064 um | top-cts-2 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40% VDD, 0.38% VSS; top not measured | slice-signoff-1 |
+| power on the workload, TT | none | slice 44.7 mW | slice-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
-| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 999 at depth 16 (one stall), 1000 at depth 40 | `scripts/depth_sweep.py` |
-| slice utilization | 53% | 52.9% at floorplan | slice-place-d22-credits |
-| outline | 4:1 | 1032.48 x 258.12 um | top-groute-2 |
+| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on RTL `90f8c53` |
+| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage`, slice-signoff-1 |
+| scan shift | every chain shifts | slice: four chains of 1,943 to 1,958 flops pass; top not simulated | `scripts/scan_shift.py slice` on slice-route-2 |
+| slice utilization | 53% | 53.7% at placement | `scripts/layout_check.py utilization` |
+| outline | 4:1 | 1032.48 x 258.12 um | top-cts-2 |
 | spine wiring at the busiest cut | fits M4 and M6 | 1,945 nets, no overflow | top-groute-2 |
 
 ## Building
 
 | command | what it does |
 | --- | --- |
-| `make test` | the checks that CI runs (see below) |
-| `make slice-place` | slice: synthesis, scan swap, floorplan, grid, placement |
-| `make slice-final` / `make slice-views` | slice: scan chains, clock tree, global and detailed route, fill, GDS; routed LEF and Liberty |
-| `make top-place` / `make top-groute` | top: synthesis with the slice as a hardened block, floorplan, grid, placement, global route |
+| `make` or `make views` | both levels from RTL to GDS, and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | `make views`, then `scripts/signoff_all.sh`: `signoff run` on the slice and then the top, and the project's own checks below |
+| `make test` | the checks that CI runs (see Tests) |
+| `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, GDS; views |
+| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, GDS; views |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
-| `make model-test` | the reference model's tests |
-| `python3 scripts/depth_sweep.py` | the workload at `TRACKER_DEPTH` 16 and 40 |
 
 Every stage saves its database under `build/LEVEL/` and reruns only when the
-content of its inputs changes. The pictures in `doc/images/` are written from
-the flow's reports by `klayout -zz -r scripts/doc_pictures.py`. Tools: the installed `signoff` command (the
-project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, yosys with
-read_slang, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, as installed on the
-machine, plus pytest from PyPI, which `.ci/run` installs.
+content of its inputs changes. The top's layout stages read the slice's routed
+views, so the slice is built first. The pictures in `doc/images/` are written
+from the flow's reports by `klayout -zz -r scripts/doc_pictures.py`. Tools: the
+installed `signoff` command (the project's sign-off; only SIGNOFF PASS is
+signed off), OpenROAD, yosys with read_slang, Verilator, Icarus Verilog,
+KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
+`$FLOW_HOME/platforms/asap7`, as installed on the machine, plus pytest from
+PyPI, which `.ci/run` installs.
 
 ## Tests
 
 The test command is `make test`, which runs `scripts/ci_checks.sh`:
 
 - the reference model's tests (`python3 -m pytest model`);
-- `signoff run --only lock,design,bench,mutants` on `ddf_slice` and `ddf_top` (the
-  slice is tested where it stands, through the top's testbench);
+- `signoff run --only lock,design,bench,coverage,mutants` on `ddf_slice` and
+  `ddf_top` (the slice is tested where it stands, through the top's testbench);
+- the four-state reset check (`scripts/reset_xcheck.sh`, Icarus), and the same
+  check on a copy of the RTL with one control register left without reset,
+  which must fail (`tests/faults/unreset_register.py`);
 - the slice flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
@@ -99,6 +122,27 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
   settings to the floorplan and scan targets.
 
 It prints one line per check and closes with `ci: N passed, N failed`.
+
+The project's own checks for what the sign-off command does not judge run in
+`make signoff` on the routed results. Each was seen to fail on the bad input
+that its script in `tests/faults/` makes.
+
+| check | script | fault script |
+| --- | --- | --- |
+| scan shift through every chain, position and polarity of every flop | `scripts/scan_shift.py slice`, `top` | `bad_scan_chain.py swap`, `inversion` |
+| flat setup and hold, both modes, SS and FF, eight slice instances with their SPEF | `scripts/flat_timing.py` | `flat_missing_spef.py` |
+| arrival spread at the eight taps, core skew and insertion delay, flat | `scripts/clock_check.py` | `clock_tap_delay.py` |
+| hold-buffer area, SLVT share, plain channels, slice utilization | `scripts/layout_check.py` | `layout_hold_cells.py`, `layout_slvt_cells.py`, `layout_wide_channel.py`, `layout_sparse_slice.py` |
+| no control output unknown after reset | `scripts/reset_xcheck.sh` | `unreset_register.py` |
+| throughput at `TRACKER_DEPTH` 16 and 40 | `scripts/depth_sweep.py` | none |
+| floorplan and scan targets of the placed slice | `scripts/check_targets.py` | `bad_floorplan.py` |
+
+The four-state reset check drives no traffic and releases both resets
+together, so a control register whose unknown value shows only under traffic
+(for example `zero_count` in the decision port) or after one reset alone is
+not caught. The top's scan shift simulates each slice as a separate block and
+checks only the ends of its chains there, since every flop inside is checked by
+the slice's own run on the same netlist.
 
 ## Layout of the repository
 
@@ -110,8 +154,9 @@ It prints one line per check and closes with `ci: N passed, N failed`.
 | `model/` | the reference model of decisions and reference counts, and its tests |
 | `formal/` | Murphi models of the reference-count protocol and the table pipeline |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, scan, floorplan, pins, power grid and placement stages of both levels |
+| `flow/` | the stages of both levels from synthesis to GDS and views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | project checks that `signoff` does not make |
+| `tests/faults/` | scripts that plant a fault and expect a project check to fail |
+| `scripts/` | CI and sign-off drivers, and the project checks that `signoff` does not make |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
