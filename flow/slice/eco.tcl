@@ -160,6 +160,11 @@ if {$violations > 0} {
   error "$violations routing violations are left (reports/eco_drc.rpt, 6_3_eco_violations.odb)"
 }
 
+# the database is written ahead of extraction
+# extract_parasitics reorders every wire and drops the router's patches
+# (min-area, via enclosure), which the saved layout must keep.
+write_db $build/6_3_eco.odb
+
 # timing on the new wires
 extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
 write_spef $build/6_3_eco.spef
@@ -167,4 +172,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/6_3_eco.spef
 }
 report_stage eco
-write_db $build/6_3_eco.odb
