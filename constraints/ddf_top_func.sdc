@@ -93,10 +93,12 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # the resets are asynchronous at the pins and enter two-flop synchronizers, so a hold check
-# against the clock means nothing there; the setup bound keeps the wire to the first stage short
-set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
+# against the clock means nothing there; the setup bound keeps the wire to the first stage short.
+# the bound keeps the clock latency: the input delay above already starts at the registers' mean
+# clock arrival, so ignoring latency would drop it at the synchronizer but keep it at the port
+set_max_delay 909 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 2500 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay 2500 -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # core_clk to fabric_clk: counter values and acknowledges cross through a handshake whose

@@ -67,10 +67,11 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # the resets are asynchronous at the pins and enter two-flop synchronizers, so a hold check
 # against the clock means nothing there. in shift they arrive at 40% of the shift period like
 # every other input, so they are bounded to one shift period, and the functional mode keeps
-# the wire to the first stage short.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+# the wire to the first stage short. the bound keeps the clock latency, because the input delay
+# already starts at the registers' mean clock arrival.
+set_max_delay 10000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay 10000 -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # the two clocks stay asynchronous in shift, and every chain keeps to one clock, so the

@@ -51,7 +51,7 @@ TOP_LOG = $(TOP_BUILD)/logs
 TOP_COMMON := flow/top.mk flow/top/load.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-scan top-place top-groute top-cts top-global-route \
-	top-route top-final top-views top-clean FORCE
+	top-route top-final top-gds top-views top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -64,7 +64,8 @@ top-groute: $(TOP_BUILD)/5_groute.odb
 top-cts: $(TOP_BUILD)/6_1_cts.odb
 top-global-route: $(TOP_BUILD)/6_2_groute.odb
 top-route: $(TOP_BUILD)/6_3_route.odb
-top-final: $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.odb
+top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_BUILD)/views/ddf_top.lef
 
 # provisional slice abstract
@@ -144,16 +145,22 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/6_2_groute.odb FORCE
 $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_OPENROAD) -log $(TOP_LOG)/6_3_route.log flow/top/detail_route.tcl
 
-# filler, final database, netlist and DEF, extracted timing per corner, merged GDS
+# filler, final database, netlist and DEF, extracted timing per corner
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/6_3_route.odb FORCE
+	@$(TOP_STAMP) $@ $< flow/top/final.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
+	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_4_final.log flow/top/final.tcl
+
+# GDS merged with the kit's cells and the slice's own GDS, which can be redone alone when
+# only the slice's GDS has changed
+$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_slice_check,$(TOP_SLICE_GDS))
-	@$(TOP_STAMP) $@ $< $(TOP_SLICE_GDS) flow/top/final.tcl flow/top/gds.py $(TOP_ROUTE_COMMON)
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/final
-	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_4_final.log flow/top/final.tcl || exit 1
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/top/gds.py
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	$(TOP_ENV) klayout -b -r flow/top/gds.py > $(TOP_LOG)/6_5_gds.log 2>&1 || { tail -20 $(TOP_LOG)/6_5_gds.log; rm -f $@; exit 1; }
 
 # hand-off views: abstract, Liberty one corner a session, netlist, SPEF and SDC
-$(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.gds FORCE
+$(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.odb FORCE
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_SLICE_VIEW_FILES)
 $(TOP_BUILD)/views/ddf_top.lef: $(TOP_BUILD)/stamps/views
 	@mkdir -p $(@D) || exit 1

@@ -2,6 +2,11 @@ include = "signoff/ddf_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the hardened slice's views and layout, as the slice flow writes them
+[vars]
+slice_views = "build/ddf_slice/views"
+slice_gds = "build/ddf_slice/6_final.gds"
+
 [files]
 synth = "build/ddf_top/1_synth.v"
 odb = "build/ddf_top/6_final.odb"
@@ -25,9 +30,9 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "ddf_slice"
-lef = "build/ddf_slice/views/ddf_slice.lef"
-gds = "build/ddf_slice/6_final.gds"
-lib = { slow = "build/ddf_slice/views/ddf_slice_slow.lib", typical = "build/ddf_slice/views/ddf_slice_typical.lib", fast = "build/ddf_slice/views/ddf_slice_fast.lib" }
+lef = "$slice_views/ddf_slice.lef"
+gds = "$slice_gds"
+lib = { slow = "$slice_views/ddf_slice_slow.lib", typical = "$slice_views/ddf_slice_typical.lib", fast = "$slice_views/ddf_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -48,7 +48,9 @@ report_stage cts_unrepaired
 
 # setup, then hold with a margin of 5 ps at both corners; the delay cells (HB*xp67) are freed
 # for hold repair alone, where they take far fewer cells than buffers
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# setup repair is capped in iterations to bound the stage's run time; what is left shows in the
+# stage report
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations 1000
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # the hold buffers are capped at a fifth of the cells; a run that reaches the cap goes on with
 # what it has and the misses show in the stage report
