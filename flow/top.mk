@@ -155,9 +155,10 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 # only the slice's GDS has changed
 $(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/6_final.odb FORCE
 	$(call top_slice_check,$(TOP_SLICE_GDS))
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/top/gds.py
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/top/gds.py flow/top/image.py
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	$(TOP_ENV) klayout -b -r flow/top/gds.py > $(TOP_LOG)/6_5_gds.log 2>&1 || { tail -20 $(TOP_LOG)/6_5_gds.log; rm -f $@; exit 1; }
+	$(TOP_ENV) klayout -b -r flow/top/image.py > $(TOP_LOG)/6_6_image.log 2>&1 || { rm -f $@; exit 1; }
 
 # hand-off views: abstract, Liberty one corner a session, netlist, SPEF and SDC
 $(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.odb FORCE

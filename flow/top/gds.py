@@ -15,7 +15,7 @@ technology = pya.Technology()
 technology.load(os.environ["TOP_LAYER_TECH"])
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.environ["TOP_TECH_LEF"], *os.environ["TOP_CELL_LEFS"].split(), os.environ["SLICE_LEF"]]
+lefdef.lef_files = [os.path.abspath(path) for path in [os.environ["TOP_TECH_LEF"], *os.environ["TOP_CELL_LEFS"].split(), os.environ["SLICE_LEF"]]]
 options.lefdef_config = lefdef
 
 layout = pya.Layout()
@@ -43,7 +43,41 @@ merged.dbu = layout.dbu
 merged.create_cell(top_name).copy_tree(layout.cell(top_name))
 merged_top = merged.cell(top_name)
 
+# every slice takes its transformation from the DEF's placement. Without the slice's LEF
+# the DEF reader put each flipped slice one row height below its row (seen in the first
+# merged picture), so the placement is set here and checked against its row
+with open(f"{build}/6_final.def") as file:
+    text = file.read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+with open(os.environ["SLICE_LEF"]) as file:
+    width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", file.read()).groups())
+placements = {}
+for x, y, orient in re.findall(r"^\s*- \S+ ddf_slice \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.MULTILINE):
+    placements[(int(x), int(y))] = orient
+orientations = {
+    "N": (pya.DTrans.R0, 0, 0), "FS": (pya.DTrans.M0, 0, height),
+    "FN": (pya.DTrans.M90, width, 0), "S": (pya.DTrans.R180, width, height),
+}
+
 errors = []
+if len(placements) != 8:
+    errors.append(f"{len(placements)} slice placements in the DEF, expected 8")
+for inst in list(merged_top.each_inst()):
+    if inst.cell.name != "ddf_slice":
+        continue
+    position = (inst.dcplx_trans * pya.DBox(0, 0, width, height)).p1
+    key = (round(position.x * units), round(position.y * units))
+    orient = placements.pop(key, None)
+    if orient not in orientations:
+        errors.append(f"slice at {position} has no placement in the DEF, or orientation {orient}")
+        continue
+    rotation, dx, dy = orientations[orient]
+    x, y = key[0] / units, key[1] / units
+    inst.dcplx_trans = pya.DCplxTrans(pya.DTrans(rotation, pya.DVector(x + dx, y + dy)))
+    box = inst.dbbox()
+    if box.bottom < y - 0.01 or box.top > y + height + 0.01:
+        errors.append(f"slice at {x} {y} lies at {box}, outside its row")
+
 for cell in merged.each_cell():
     if cell.is_empty() and cell.name not in black_boxes:
         errors.append(f"cell {cell.name} has no layout")
@@ -54,8 +88,6 @@ if len(slices) != 8 or slices[0].cell.is_empty():
     errors.append(f"{len(slices)} slice placements with layout, expected 8")
 
 # every signal via of the DEF is in the GDS
-with open(f"{build}/6_final.def") as file:
-    text = file.read()
 nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
 signal_vias = len(re.findall(r"\)\s+([A-Za-z]\w*)\s*;?\s*$", nets, re.MULTILINE))
 placed_vias = sum(inst.na * inst.nb if inst.is_regular_array() else 1
