@@ -42,7 +42,8 @@ Clocks
 
 ``core_clk`` (909 ps) must be delivered to the pin at the middle of the south
 edge, which is the root of the block's own H-tree. The insertion delay from
-that pin to any flop is limited to 600 ps and is not yet measured.
+that pin to any flop is limited to 600 ps; the first routed top measured
+780 ps at the slow corner, flat (runs table, top-route-1).
 ``fabric_clk`` (2.5 ns) enters on the west edge and is asynchronous to
 ``core_clk``. In scan shift both clocks run at 10 ns with ``scan_en`` high.
 ``test_mode`` must be high during scan test, because it opens every clock gate.
@@ -95,21 +96,22 @@ not yet measured.
 Hand-off views
 --------------
 
-``make views`` builds the slice's hand-off views from a clean checkout. The
-top's views are not built yet, because the top is not routed.
+``make views`` builds the hand-off views of both levels from a clean checkout,
+the slice first, since the top's layout reads the slice's routed views.
 
-========= ================================================================
-View      Slice
-========= ================================================================
-GDS       ``build/ddf_slice/6_final.gds``
-LEF       ``build/ddf_slice/views/ddf_slice.lef`` (abstract)
-Liberty   ``build/ddf_slice/views/ddf_slice_<corner>.lib`` (slow, typical, fast)
-netlist   ``build/ddf_slice/6_final.v``
-SPEF      ``build/ddf_slice/6_final.spef``
-SDC       ``constraints/ddf_slice_func.sdc``, ``constraints/ddf_slice_shift.sdc``
-========= ================================================================
+========= ================================================================ ====================================================
+View      Slice                                                            Top
+========= ================================================================ ====================================================
+GDS       ``build/ddf_slice/6_final.gds``                                  ``build/ddf_top/6_final.gds`` (slices and kit cells merged)
+LEF       ``build/ddf_slice/views/ddf_slice.lef`` (abstract)                ``build/ddf_top/views/ddf_top.lef`` (abstract)
+Liberty   ``build/ddf_slice/views/ddf_slice_<corner>.lib``                 ``build/ddf_top/views/ddf_top_<corner>.lib``
+netlist   ``build/ddf_slice/6_final.v``                                    ``build/ddf_top/6_final.v``
+SPEF      ``build/ddf_slice/6_final.spef``                                 ``build/ddf_top/6_final_<corner>.spef``
+SDC       ``build/ddf_slice/views/ddf_slice.sdc``                          ``build/ddf_top/views/ddf_top_func.sdc``, ``ddf_top_shift.sdc``  
+========= ================================================================ ====================================================
 
-Each Liberty view is written in an OpenROAD session of its own. Timing that rests on
-the SRAM macros uses their typical-only model with a 10% derate, so those
-figures are estimates. The area, power, insertion delay and IR drop of the
-block are not yet measured.
+The corners are slow, typical and fast. Each Liberty view is written in an
+OpenROAD session of its own, from the SDC without a driving cell on the clock.
+The kit has one set of extraction rules, so the SPEF files of the corners are
+equal. Timing that rests on the SRAM macros uses their typical-only model with
+a 10% derate, so those figures are estimates.

@@ -21,7 +21,9 @@ top-place-2                    top    placement      -0.58     -0.58      ideal 
 top-groute-2                   top    global route   -104.1    -4,244     not run    0        n/a   n/a          2026-12-21-top-groute-2.rst
 slice-route-2                  slice  detailed route -3.0      -6.9       -1.7 FF    0        1 (3) 5,313 (4)    2026-12-21-slice-route-2.rst
 slice-signoff-1                slice  ECO, sign-off  -5.5      -5.5       +0.9       0        fail  5,318 (4)    2026-12-21-slice-signoff-1.rst
+slice-signoff-2                slice  ECO, sign-off  -5.5      -5.5       +0.9       0        0     5,318 (4)    2026-12-21-slice-signoff-2.rst
 top-cts-2                      top    clock tree     -581.8    -34,500    -114.0 SS  n/a      n/a   n/a          2026-12-21-top-cts.rst
+top-route-1                    top    detailed route -302.9    -8,858     -67.5 FF   0        2,382 12,768 (4)   2026-12-21-top-route-1.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

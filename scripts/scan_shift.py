@@ -321,6 +321,23 @@ def main():
         chains = read_chains(report)
         text, ports, cells = read_module(netlist, level["module"])
         sources = [netlist]
+
+        # Verilator refuses an instance named like a net, which the clock tree builder
+        # leaves behind, so such instances are renamed in a copy of the netlist
+        wires = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?([A-Za-z_][\w$]*)\s*;", text, re.M))
+        clashes = {name for name in cells if name in wires}
+        if clashes:
+            if any(name in {member for members in chains.values() for member, _, _ in members} for name in clashes):
+                raise CheckError("a scan flop is named like a net")
+            renamed = re.sub(r"^(\s*[A-Za-z_]\w*\s+)([A-Za-z_][\w$]*)(\s*\()",
+                             lambda m: f"{m.group(1)}{m.group(2)}_instance{m.group(3)}" if m.group(2) in clashes else m.group(0),
+                             text, flags=re.M)
+            netlist_copy = folder / f"{netlist.stem}_renamed.v"
+            netlist_copy.write_text(renamed)
+            sources = [netlist_copy]
+            for name in clashes:
+                cells[f"{name}_instance"] = cells.pop(name)
+            print(f"{len(clashes)} instances named like nets renamed in {netlist_copy.name}")
         cell_names = set(cells.values())
         if args.level == "top":
             slice_netlist = ROOT / args.slice_netlist

@@ -22,25 +22,25 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 ## Status
 
 The design is not signed off, and the RTL is not frozen. Both levels have been
-carried past placement with scan, clock trees and routing, and the slice has
-had its first full `signoff run` (slice-signoff-1): it passed 20 checks,
-among them the bench, coverage, mutants, gate simulation, equivalence, the RTL
-proof, power and IR drop, and missed setup by 5.5 ps at SS, slew on 11 pins,
-port skew on one register, and the routing rules and DRC deck after its ECO
-stage's full reroute. The top has its own H-tree and column trees and was in
-detailed route when this was written; it has not been through a `signoff run`.
-Its tree stage misses setup at SS and its insertion delay exceeds 600 ps
-([runs/2026-12-21-top-cts.rst](runs/2026-12-21-top-cts.rst)).
-Every timing figure rests on the typical-only fakeram views with a 10% derate
-and is an estimate. What is open stands in `signoff/pending`, each row with
-its figure and run.
+carried to a routed database and GDS with scan, clock trees and routing. The
+slice has had two full `signoff run`s; in the second (slice-signoff-2) every
+check passed or was open except the stale pending rows of routing, DRC and LVS,
+whose checks found nothing. It misses setup by 5.5 ps at SS on one endpoint,
+slew on 11 pins and port skew on one register. The top is routed with its own
+H-tree (top-route-1) but detailed route was stopped with 2,382 violations, and
+it has had only a partial `signoff run`, which fails slack, electrical,
+parasitics and macros. Flat across both levels it misses setup by 388.7 ps at
+SS, hold by 67.5 ps at FF, core skew (242.8 ps) and insertion delay (780 ps),
+with 1,062 drivers left without parasitics. Every timing figure rests on the
+typical-only fakeram views with a 10% derate and is an estimate. What is open
+stands in `signoff/pending`, each row with its figure and run.
 
-One more RTL change is called for by the top's tree stage before the freeze:
-input ports (`wr_valid`, `vrsp_valid`, `dec_ready`) reach clock-gate enables,
-whose gates are clocked a tree level before their registers, and the gated
-trees of the ingress and response entries arrive 100 to 250 ps after the
-other register groups. The slice had the same fault and was mended in commit
-`90f8c53`.
+One more RTL change is called for by the top's layout before the freeze: input
+ports (`wr_valid`, `vrsp_valid`, `dec_ready`) reach clock-gate enables, whose
+gates are clocked a tree level before their registers (the worst setup path,
+-275.2 ps at SS from `wr_valid`), and the gated trees of the ingress and
+response entries arrive 100 to 250 ps after the other register groups. The
+slice had the same fault and was mended in commit `90f8c53`.
 
 The tracker depth is 22, the depth that comes nearest the plan's 22,000 cells
 per slice at the first synthesis (21,972 cells; see
@@ -55,32 +55,33 @@ the growth.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-1 (RTL of commit `90f8c53`, flow
-of `4068c5c`), the top's from its tree stage top-cts-2 (top RTL of `ec1b6b8`)
-on estimated wiring, before repair. Function figures are from the sign-off
-command's bench on the same RTL.
+are from its full sign-off run slice-signoff-2 (RTL of commit `90f8c53`, flow
+of `e56dc10`); the top's from top-route-1 (top RTL of `ec1b6b8`), flat figures
+from `scripts/flat_timing.py` and `scripts/clock_check.py` on top-route-1 with
+the slice of slice-signoff-2, with 1,062 drivers left without parasitics.
+Function figures are from the sign-off command's bench on the same RTL.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice -5.46 ps (one endpoint); top -581.8 ps after the tree, before repair | slice-signoff-1, top-cts-2 |
-| setup, `shift`, SS | met at 10 ns | slice met; top +4,903 ps placed | slice-signoff-1, top-cts-2 |
-| hold, SS and FF | met | slice met (+0.87 ps worst); top -114.0 ps SS, -94.8 ps FF after the tree, before repair | slice-signoff-1, top-cts-2 |
-| arrival spread across the eight taps | 15 ps | 8.5 ps SS, 4.6 ps FF after the tree (estimated wiring) | top-cts-2 |
-| core skew | 100 ps | 108 ps SS, 76 ps FF flat after the tree (estimated wiring); slice alone 46.4 ps SS | top-cts-2, slice-route-2 |
-| insertion delay, root to any flop | 600 ps | 713 to 818 ps SS after the tree (estimated wiring) | top-cts-2 |
-| hold buffers | under 10% of cell area | slice 5.1%; top 9.5% in its first pass, at the repair's cap | slice ECO stage, top-cts (pass 1) |
-| SLVT cells | at most 28% | slice 7.4%; top 0% | slice ECO stage, top-cts-2 |
-| plain channels between slices | 12 um | 8.064 um | top-cts-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40% VDD, 0.38% VSS; top not measured | slice-signoff-1 |
-| power on the workload, TT | none | slice 44.7 mW | slice-signoff-1 |
+| setup, `func`, SS | met at 909 ps | slice -5.46 ps (one endpoint); top -302.9 ps in its flow, -275.2 ps in the partial sign-off; flat -388.7 ps | slice-signoff-2, top-route-1 |
+| setup, `shift`, SS | met at 10 ns | slice met; flat +4,009 ps | slice-signoff-2, top-route-1 |
+| hold, SS and FF | met | slice met (+0.87 ps worst); flat -51.0 ps SS, -67.5 ps FF | slice-signoff-2, top-route-1 |
+| arrival spread across the eight taps | 15 ps | 4.6 ps SS, 2.4 ps FF flat | top-route-1 |
+| core skew | 100 ps | 242.8 ps SS, 130.0 ps FF flat; slice alone 46.4 ps SS | top-route-1, slice-route-2 |
+| insertion delay, root to any flop | 600 ps | 780.0 ps SS, 452.4 ps FF flat | top-route-1 |
+| hold buffers | under 10% of cell area | slice 5.9%, top 9.5%, both levels 6.8% | `scripts/layout_check.py` on slice-signoff-2, top-route-1 |
+| SLVT cells | at most 28% | slice 7.4%, top 0%, both levels 5.8% | `scripts/layout_check.py` |
+| plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40% VDD, 0.38% VSS; top not measured | slice-signoff-2 |
+| power on the workload, TT | none | slice 44.7 mW | slice-signoff-2 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on RTL `90f8c53` |
-| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage`, slice-signoff-1 |
-| scan shift | every chain shifts | slice: four chains of 1,943 to 1,958 flops pass; top not simulated | `scripts/scan_shift.py slice` on slice-route-2 |
+| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage`, slice-signoff-2 |
+| scan shift | every chain shifts | slice: four chains of 1,943 to 1,958 flops pass; top not yet passed | `scripts/scan_shift.py` |
 | slice utilization | 53% | 53.7% at placement | `scripts/layout_check.py utilization` |
-| outline | 4:1 | 1032.48 x 258.12 um | top-cts-2 |
+| outline | 4:1 | 1032.48 x 258.12 um | top-route-1 |
 | spine wiring at the busiest cut | fits M4 and M6 | 1,945 nets, no overflow | top-groute-2 |
 
 ## Building
