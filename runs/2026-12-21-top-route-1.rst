@@ -38,8 +38,16 @@ database passed placement, grid and corners and failed these::
     parasitics   SS             530 of 66695 loaded nets have no or partial parasitics: clock_gates_3, clock_registers_3, ...
     macros       lef/ddf_slice  11 differences from the LEF that the layout was made with (obstructions)
 
-The nets without parasitics are the column trees' roots and others left open
-by the stopped detailed route. The LEF difference is between the frozen 13:45
+The nets without parasitics have names equal to instance names, which
+``flow/top/htree.tcl`` gives them (``clock_<kind>_N`` in its build step and
+``clock_delay_N`` in its padding step, 537 in all). In the SPEF a node such as
+``clock_delay_321:8`` is then read as a cell pin (over 1,000 STA-1652
+warnings), so those clock nets' parasitics are partial in the flow, in the
+sign-off and in the flat checks, and the slew and clock figures above are
+affected. Distinct net names in ``htree.tcl`` and a rerun from the tree stage
+are needed. Detailed route ran with ``TOP_ROUTE_ITERATIONS=1``, which gave two
+iterations (63 minutes); the default of 12 would take well over an hour at 5
+threads. The LEF difference is between the frozen 13:45
 slice abstract that the layout read and the slice's current abstract, whose
 obstructions moved with the ECO. The worst setup path is the input port into
 a clock-gate enable, the RTL fault read from top-cts-2. The full ``signoff
