@@ -14,6 +14,8 @@ namespace eval htree {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
+  # a net must not share an instance's name, since a SPEF reader takes NAME:N for a pin of that
+  # instance and drops the net's parasitics
   proc new_net {name} {
     set net [odb::dbNet_create [block] $name]
     $net setSigType CLOCK
@@ -123,7 +125,7 @@ namespace eval htree {
 
     # quarter points to column nodes
     foreach quarter $quarters pair {{0 1} {2 3}} side {west east} {
-      set net [new_net htree_$side]
+      set net [new_net htree_${side}_branch]
       [$quarter findITerm Y] connect $net
       foreach index $pair {
         [[lindex $column_buffers $index] findITerm A] connect $net
@@ -148,7 +150,7 @@ namespace eval htree {
       set gate_root [place_buffer clock_gates_$index $root_master [expr {$x - $width - $gap}] $row]
       foreach root_buffer [list $register_root $gate_root] kind {registers gates} {
         [$root_buffer findITerm A] connect $net
-        [$root_buffer findITerm Y] connect [new_net clock_${kind}_$index]
+        [$root_buffer findITerm Y] connect [new_net clock_${kind}_${index}_out]
       }
       lappend register_roots $register_root
       lappend gate_roots $gate_root
@@ -323,7 +325,7 @@ namespace eval htree {
       set buffer [odb::dbInst_create [block] $master clock_delay_$pads]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
       $buffer setPlacementStatus PLACED
-      set name clock_delay_$pads
+      set name clock_delay_${pads}_out
       if {$index == $count - 1 && $last_net ne ""} {
         set name $last_net
         set earlier [[block] findNet $name]
