@@ -2,15 +2,16 @@ include = "signoff/ddf_top.limits.toml"
 design = "design.json"
 patience = 4
 
-# the hardened slice's views and layout, as the slice flow writes them
+# the top's layout and the hardened slice's views and layout, as the flows write them
 [vars]
+top_build = "build/ddf_top"
 slice_views = "build/ddf_slice/views"
 slice_gds = "build/ddf_slice/6_final.gds"
 
 [files]
-synth = "build/ddf_top/1_synth.v"
-odb = "build/ddf_top/6_final.odb"
-gds = "build/ddf_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
