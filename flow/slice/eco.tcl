@@ -32,64 +32,103 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+proc cell_state {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  return $cells
+}
+proc net_state {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return $nets
+}
+set cells_before [cell_state $block]
+set nets_before [net_state $block]
+
+# leaf buffers of each gated clock
+proc clock_source {inst} {
+  while {[string match clkbuf* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+  }
+  return [$inst getName]
+}
+set leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+    dict set leaves [[$driver getInst] getName] 1
+  }
+}
+set leaves_by_source {}
+foreach name [lsort [dict keys $leaves]] {
+  set inst [$block findInst $name]
+  dict lappend leaves_by_source [clock_source $inst] $inst
 }
 
 # register clock pins over the clock slew limit
-# A leaf buffer can drive a flop far from its cluster over a long wire. Such
-# flops get a buffer of their own, halfway along the wire, and 64 ps at the
-# slow corner keeps them under 60 ps at the typical one.
-set slow_clock_pins {}
+# A leaf buffer can drive a flop far from its cluster over a long wire. Such a
+# flop moves to the nearest leaf buffer of the same gated clock. A buffer of its
+# own on the clock pin would delay its clock by some 50 ps, which breaks the port
+# skew limit on port registers. 64 ps at the slow corner keeps them under 60 ps at
+# the typical one.
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew > 64} {
-    lappend slow_clock_pins [list $pin $slew]
+  if {$slew <= 64} {
+    continue
   }
-}
-set slow_clock_pins [lrange [lsort -real -decreasing -index 1 $slow_clock_pins] 0 7]
-set micron [$block getDbUnitsPerMicron]
-set leaf_count 0
-foreach entry $slow_clock_pins {
-  lassign $entry pin slew
   set term [sta::sta_to_db_pin $pin]
-  set driver [[[$term getNet] getFirstOutput] getInst]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [[$term getInst] getLocation] load_x load_y
-  set x [expr {($driver_x + $load_x) / 2.0 / $micron}]
-  set y [expr {($driver_y + $load_y) / 2.0 / $micron}]
-  puts [format "eco: %s clock slew %.1f ps, buffered at %.2f %.2f um" [get_full_name $pin] $slew $x $y]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
-    -buffer_name clkbuf_eco_$leaf_count -net_name clknet_eco_$leaf_count
-  incr leaf_count
+  set flop [$term getInst]
+  set leaf [[[$term getNet] getFirstOutput] getInst]
+  lassign [$flop getLocation] x y
+  set nearest {}
+  foreach candidate [dict get $leaves_by_source [clock_source $leaf]] {
+    set net [[$candidate findITerm Y] getNet]
+    if {$candidate eq $leaf || [llength [$net getITerms]] > 20} {
+      continue
+    }
+    lassign [$candidate getLocation] leaf_x leaf_y
+    lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  }
+  if {![llength $nearest]} {
+    error "no other leaf buffer for [get_full_name $pin]"
+  }
+  set net [lindex [lsort -integer -index 0 $nearest] 0 1]
+  puts [format "eco: %s clock slew %.1f ps, moved from %s to %s" [get_full_name $pin] $slew \
+    [[$term getNet] getName] [$net getName]]
+  $term disconnect
+  $term connect $net
 }
 
 # slew and capacitance, shift paths included
+# The margin covers the change in wires from the fresh route below.
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $test_inputs
 
 # setup, then hold with the delay cells freed
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The fresh route moves single paths by up to 13 ps either way, hence the margins.
+repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 set_dont_use $::env(SLICE_DONT_USE)
 
 # legal placement of the added and resized cells only
 proc changed_cells {block cells_before} {
   set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+  dict for {name state} [cell_state $block] {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
       dict set changed $name 1
     }
   }
@@ -160,15 +199,106 @@ if {$violations > 0} {
   error "$violations routing violations are left (reports/eco_drc.rpt, 6_3_eco_violations.odb)"
 }
 
-# the database is written ahead of extraction
+# new wires extracted in a session of their own
 # extract_parasitics reorders every wire and drops the router's patches
-# (min-area, via enclosure), which the saved layout must keep.
-write_db $build/6_3_eco.odb
-
-# timing on the new wires
-extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
-write_spef $build/6_3_eco.spef
+# (min-area, via enclosure), which the saved layout must keep. This session
+# reads the other one's SPEF, so its own wires stay as routed.
+write_db $build/6_3_eco_routed.odb
+exec openroad -no_init -threads [ord::thread_count] -exit -log $build/logs/6_3_eco_extract.log << "
+  read_db $build/6_3_eco_routed.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
+  write_spef $build/6_3_eco_routed.spef
+" > /dev/null 2>@1
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.spef
+  read_spef -corner $corner $build/6_3_eco_routed.spef
 }
+report_stage eco_routed
+set cells_routed [cell_state $block]
+set nets_routed [net_state $block]
+
+# threshold voltage swaps on the routed wires
+# A cell's flavours share one layout apart from the implant, so a swap needs no
+# new route. Flops, clock gates and the tree keep their flavour.
+set flavours {R L SL}
+proc swap_flavour {cell step} {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {[$inst isBlock] || [[$inst getMaster] isSequential] || [string match clk* [$inst getName]] ||
+      [string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+    return 0
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return 0
+  }
+  set lib_cell [get_lib_cells -quiet */$base[lindex $::flavours $index]]
+  if {![llength $lib_cell]} {
+    return 0
+  }
+  replace_cell $cell [lindex $lib_cell 0]
+  return 1
+}
+
+# setup at the slow corner, cells with room for hold made faster
+# repair_timing offers no flavour-only move: its swap also trades a delay cell
+# for a buffer of another layout. The cells are gathered before any swap,
+# because a swap invalidates the paths.
+proc swap_on_paths {delay slack_limit room step} {
+  set cells {}
+  set corners [expr {$delay eq "max" ? "slow" : "slow fast"}]
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000 -slack_max $slack_limit] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+          dict set cells [get_cells -of_objects $pin] $pin
+        }
+      }
+    }
+  }
+  set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
+  set swapped 0
+  dict for {cell pin} $cells {
+    if {[get_property $pin $other] > $room} {
+      incr swapped [swap_flavour $cell $step]
+    }
+  }
+  puts "eco: [dict size $cells] cells on $delay paths under $slack_limit ps, $swapped swapped"
+  return $swapped
+}
+for {set round 1} {$round <= 4} {incr round} {
+  if {![swap_on_paths max 10 15 1]} {
+    break
+  }
+}
+
+# hold at both corners, cells with room for setup made slower
+for {set round 1} {$round <= 4} {incr round} {
+  if {![swap_on_paths min 6 40 -1]} {
+    break
+  }
+}
+
+# only flavours may have changed
+proc flavour_free {master} {
+  regsub {_(R|L|SL)$} $master {} master
+  return $master
+}
+dict for {name state} [cell_state $block] {
+  if {![dict exists $cells_routed $name]} {
+    error "$name was added after routing"
+  }
+  lassign [dict get $cells_routed $name] master location orient
+  if {[flavour_free [lindex $state 0]] ne [flavour_free $master] || [lrange $state 1 2] ne [list $location $orient]} {
+    error "$name changed in more than its flavour after routing"
+  }
+}
+if {[dict size $cells_routed] != [llength [$block getInsts]] || [net_state $block] ne $nets_routed} {
+  error "cells or connections changed after routing"
+}
+
+write_db $build/6_3_eco.odb
+file rename -force $build/6_3_eco_routed.spef $build/6_3_eco.spef
+file delete $build/6_3_eco_routed.odb
 report_stage eco

@@ -24,5 +24,21 @@ set views $::env(SLICE_VIEW_DIR)
 write_timing_model -library_name ddf_slice_$corner -cell_name ddf_slice $views/ddf_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ddf_slice.lef
+
+  # every obstruction is widened to the outline, so that an ECO inside the slice leaves the
+  # abstract that the top was built with unchanged
+  set die [[ord::get_db_block] getDieArea]
+  set outline [format "RECT  0 0 %g %g ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  set file [open $views/ddf_slice.lef]
+  set text [read $file]
+  close $file
+  set split [string first "  OBS" $text]
+  if {$split < 0} {
+    error "ddf_slice.lef has no obstructions"
+  }
+  set obstructions [regsub -all {RECT\s+[-0-9.]+ [-0-9.]+ [-0-9.]+ [-0-9.]+ ;} [string range $text $split end] $outline]
+  set file [open $views/ddf_slice.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
+  close $file
   write_sdc -no_timestamp $views/ddf_slice.sdc
 }
