@@ -30,12 +30,18 @@ module ddf_top_broadcast
   output logic [COLUMNS-1:0][SIG_WIDTH-4:0] op_old_sig
 );
 
+  localparam int LOOKUP_BITS = LINE_BITS + SIG_WIDTH - 3 + LPA_BITS;
+  localparam int FIELD_BITS = LOOKUP_BITS - LINE_BITS;
+  // wide registers are gated in groups of at most 128 flops, so that no gated clock subtree is deep
+  localparam int LINE_GROUPS = LINE_BITS / 128;
+
   logic [SLICES-1:0] credit_stage;
   logic [SLICES-1:0][3:0] credit_count;
   logic [SLICES-1:0] available;
   logic [SLICES-1:0] named;
   logic stage_ready;
   logic [SIG_WIDTH-1:3] signature;
+  logic [LOOKUP_BITS-1:0] lookup_next;
 
   // operation credits
   always_ff @(posedge clk) begin
@@ -86,26 +92,37 @@ module ddf_top_broadcast
   // operation word fields, one copy for each column of two slices
   // a copy loads whenever the signature stage holds a word for its column, sent or not, so its
   // clock enable comes from registers only. op_lookup and op_release mark the cycle that counts.
+  assign lookup_next = {stage_line, signature, stage_lpa};
+
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
-    logic lookup_clk;
+    logic lookup_enable;
+    logic [LOOKUP_BITS-1:0] lookup_copy;
     logic release_clk;
-    logic [LINE_BITS-1:0] line_copy;
-    logic [SIG_WIDTH-4:0] sig_copy;
-    logic [LPA_BITS-1:0] lpa_copy;
     logic [PPA_BITS-1:0] old_ppa_copy;
     logic [SIG_WIDTH-4:0] old_sig_copy;
 
-    ddf_clock_gate u_lookup_gate (
-      .clk(clk),
-      .enable(stage_valid & (stage_lookup[2*column +: 2] != '0)),
-      .test_mode(test_mode),
-      .gated_clk(lookup_clk)
-    );
+    assign lookup_enable = stage_valid & (stage_lookup[2*column +: 2] != '0);
 
-    always_ff @(posedge lookup_clk) begin
-      line_copy <= stage_line;
-      sig_copy <= signature;
-      lpa_copy <= stage_lpa;
+    // one group for the signature and lpa and four for the line, which the columns place apart
+    for (genvar group = 0; group <= LINE_GROUPS; group++) begin : gen_group
+      localparam int LOW = (group == 0) ? 0 : FIELD_BITS + (group - 1) * (LINE_BITS / LINE_GROUPS);
+      localparam int BITS = (group == 0) ? FIELD_BITS : LINE_BITS / LINE_GROUPS;
+
+      logic group_clk;
+      logic [BITS-1:0] value;
+
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(lookup_enable),
+        .test_mode(test_mode),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        value <= lookup_next[LOW +: BITS];
+      end
+
+      assign lookup_copy[LOW +: BITS] = value;
     end
 
     ddf_clock_gate u_release_gate (
@@ -120,9 +137,7 @@ module ddf_top_broadcast
       old_sig_copy <= stage_old_sig;
     end
 
-    assign op_line[column] = line_copy;
-    assign op_sig[column] = sig_copy;
-    assign op_lpa[column] = lpa_copy;
+    assign {op_line[column], op_sig[column], op_lpa[column]} = lookup_copy;
     assign op_old_ppa[column] = old_ppa_copy;
     assign op_old_sig[column] = old_sig_copy;
   end

@@ -189,15 +189,19 @@ module ddf_top_counters
     end
   end
 
+  // the gate opens while a request waits and read_fire selects the load inside it, so that the
+  // address decode and the carry check stay off the gate enable
   ddf_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_fire),
+    .enable(read_request_sync & ready & !read_acknowledge),
     .test_mode(test_mode),
     .gated_clk(read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= selected;
+    if (read_fire) begin
+      read_data <= selected;
+    end
   end
 
   // parity injection, same handshake

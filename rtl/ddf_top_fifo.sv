@@ -39,13 +39,16 @@ module ddf_top_fifo #(
   end
 
   // storage
+  // the free entry at the write pointer loads every cycle, so that its gate enable comes from
+  // the pointer and occupancy flops and not from the late push. that entry is never read, because
+  // every user of head_data qualifies it by head_valid, and a push never meets a full queue.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic entry_clk;
     logic [WIDTH-1:0] data;
 
     ddf_clock_gate u_gate (
       .clk(clk),
-      .enable(push & write_pointer[entry]),
+      .enable(write_pointer[entry] & !occupied[entry]),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
     );

@@ -25,21 +25,24 @@ module ddf_top_ingress
 );
 
   localparam int WRITE_BITS = LINE_BITS + LPA_BITS + PPA_BITS + SIG_WIDTH + 1;
+  localparam int FIELD_BITS = WRITE_BITS - LINE_BITS;
+  // wide registers are gated in groups of at most 128 flops, so that no gated clock subtree is deep
+  localparam int LINE_GROUPS = LINE_BITS / 128;
   localparam int STAGE_BITS = 2 * SLICES + 1 + SIG_WIDTH + LINE_BITS + LPA_BITS + PPA_BITS + SIG_WIDTH - 3;
+  localparam int STAGE_GROUPS = (STAGE_BITS + 127) / 128;
+  localparam int STAGE_GROUP_BITS = (STAGE_BITS + STAGE_GROUPS - 1) / STAGE_GROUPS;
 
   logic accept;
   logic stage_free;
   logic ingress_valid;
-  logic ingress_load;
-  logic ingress_enable;
-  logic ingress_clk;
-  logic [WRITE_BITS-1:0] ingress_write;
-  logic skid_valid;
-  logic skid_load;
-  logic skid_valid_next;
-  logic skid_clk;
-  logic [WRITE_BITS-1:0] skid_write;
+  logic pop;
+  logic [1:0] occupied;
+  logic [1:0] occupied_next;
+  logic write_pointer;
+  logic read_pointer;
   logic [WRITE_BITS-1:0] port_write;
+  logic [1:0][WRITE_BITS-1:0] entry_write;
+  logic [WRITE_BITS-1:0] ingress_write;
   logic [LINE_BITS-1:0] line;
   logic [LPA_BITS-1:0] lpa;
   logic [PPA_BITS-1:0] old_ppa;
@@ -50,57 +53,67 @@ module ddf_top_ingress
   logic zero;
   logic [SLICES-1:0] lookup;
   logic [SLICES-1:0] release_slices;
-  logic stage_enable;
-  logic stage_clk;
   logic [STAGE_BITS-1:0] stage_next;
+  logic [STAGE_BITS-1:0] stage_data;
 
   assign accept = wr_valid & wr_ready;
   assign port_write = {wr_line, wr_lpa, wr_old_ppa, wr_old_sig, wr_old_valid};
 
-  // ingress register with a skid register behind it
+  // ingress queue of two entries
   // wr_ready is a flop, so a write can arrive in the cycle in which the signature stage stalls.
-  // the skid register takes it and wr_ready falls until the skid register has drained.
+  // the second entry takes it and wr_ready falls until an entry has drained.
   assign stage_free = !stage_valid | send;
-  assign ingress_load = !ingress_valid | stage_free;
-  assign ingress_enable = ingress_load & (skid_valid | accept);
-  assign skid_load = accept & !(ingress_load & !skid_valid);
-  assign skid_valid_next = (skid_valid & !ingress_load) | skid_load;
+  assign ingress_valid = (occupied != '0);
+  assign pop = ingress_valid & stage_free;
+  assign occupied_next = (occupied & ~({1'b0, pop} << read_pointer)) | ({1'b0, accept} << write_pointer);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ingress_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      occupied <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       wr_ready <= 1'b0;
     end else begin
-      if (ingress_load) begin
-        ingress_valid <= skid_valid | accept;
-      end
-      skid_valid <= skid_valid_next;
-      wr_ready <= ready & !skid_valid_next;
+      occupied <= occupied_next;
+      write_pointer <= write_pointer ^ accept;
+      read_pointer <= read_pointer ^ pop;
+      wr_ready <= ready & (occupied_next != 2'b11);
     end
   end
 
-  ddf_clock_gate u_ingress_gate (
-    .clk(clk),
-    .enable(ingress_enable),
-    .test_mode(test_mode),
-    .gated_clk(ingress_clk)
-  );
+  // the free entry at the write pointer loads the port every cycle, so that its gate enable comes
+  // from flops and not from wr_valid. only the entry at the read pointer is read, and only while
+  // it is occupied.
+  // the flops sit beside their pins, so the groups follow the fields: one for the fields below
+  // the line and four for the line, which keeps each gated tree within its own stretch of the edge
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    logic load;
 
-  always_ff @(posedge ingress_clk) begin
-    ingress_write <= skid_valid ? skid_write : port_write;
+    assign load = (write_pointer == 1'(entry)) & !occupied[entry];
+
+    for (genvar group = 0; group <= LINE_GROUPS; group++) begin : gen_group
+      localparam int LOW = (group == 0) ? 0 : FIELD_BITS + (group - 1) * (LINE_BITS / LINE_GROUPS);
+      localparam int BITS = (group == 0) ? FIELD_BITS : LINE_BITS / LINE_GROUPS;
+
+      logic group_clk;
+      logic [BITS-1:0] value;
+
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_mode(test_mode),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        value <= port_write[LOW +: BITS];
+      end
+
+      assign entry_write[entry][LOW +: BITS] = value;
+    end
   end
 
-  ddf_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(skid_load),
-    .test_mode(test_mode),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_write <= port_write;
-  end
+  assign ingress_write = read_pointer ? entry_write[1] : entry_write[0];
 
   // fold and zero detect
   assign {line, lpa, old_ppa, old_sig, old_valid} = ingress_write;
@@ -132,8 +145,6 @@ module ddf_top_ingress
   };
 
   // signature stage 1
-  assign stage_enable = stage_free & ingress_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -142,15 +153,31 @@ module ddf_top_ingress
     end
   end
 
-  ddf_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(stage_enable),
-    .test_mode(test_mode),
-    .gated_clk(stage_clk)
-  );
+  // the gate opens on a queued write and pop selects the load inside it, because send comes
+  // through the credit check and arrives too late for a gate clocked ahead of its flops
+  for (genvar group = 0; group < STAGE_GROUPS; group++) begin : gen_stage_group
+    localparam int LOW = group * STAGE_GROUP_BITS;
+    localparam int BITS = (STAGE_BITS - LOW < STAGE_GROUP_BITS) ? STAGE_BITS - LOW : STAGE_GROUP_BITS;
 
-  always_ff @(posedge stage_clk) begin
-    {stage_lookup, stage_release, stage_zero, stage_fold, stage_line, stage_lpa, stage_old_ppa, stage_old_sig} <= stage_next;
+    logic group_clk;
+    logic [BITS-1:0] value;
+
+    ddf_clock_gate u_gate (
+      .clk(clk),
+      .enable(ingress_valid),
+      .test_mode(test_mode),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (pop) begin
+        value <= stage_next[LOW +: BITS];
+      end
+    end
+
+    assign stage_data[LOW +: BITS] = value;
   end
+
+  assign {stage_lookup, stage_release, stage_zero, stage_fold, stage_line, stage_lpa, stage_old_ppa, stage_old_sig} = stage_data;
 
 endmodule

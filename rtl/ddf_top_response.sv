@@ -24,6 +24,12 @@ module ddf_top_response
 );
 
   localparam int PAYLOAD_BITS = LINE_BITS + VTAG_BITS + 1;
+  // wide registers are gated in groups of at most 128 flops, so that no gated clock subtree is deep
+  localparam int PAYLOAD_GROUPS = (PAYLOAD_BITS + 127) / 128;
+  localparam int PAYLOAD_GROUP_BITS = (PAYLOAD_BITS + PAYLOAD_GROUPS - 1) / PAYLOAD_GROUPS;
+  localparam int OFFER_BITS = LINE_BITS + ENTRY_BITS + 2;
+  localparam int OFFER_GROUPS = (OFFER_BITS + 127) / 128;
+  localparam int OFFER_GROUP_BITS = (OFFER_BITS + OFFER_GROUPS - 1) / OFFER_GROUPS;
 
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0][2:0] age;
@@ -41,17 +47,15 @@ module ddf_top_response
   logic [SLICE_BITS-1:0] pick_slice;
   logic pick_urgent;
   logic [DEPTH-1:0][PAYLOAD_BITS-1:0] picked_payload;
+  logic [PAYLOAD_BITS-1:0] payload_in;
   logic [PAYLOAD_BITS-1:0] payload_out;
   logic offer_valid;
   logic [DEPTH-1:0] offer;
   logic [SLICE_BITS-1:0] offer_slice;
   logic offer_urgent;
   logic [COLUMNS-1:0] offer_column;
-  logic [LINE_BITS-1:0] offer_line;
-  logic [ENTRY_BITS-1:0] offer_entry;
-  logic offer_gen;
-  logic offer_poison;
-  logic offer_clk;
+  logic [OFFER_BITS-1:0] offer_next;
+  logic [OFFER_BITS-1:0] offer_data;
   logic crowded;
   logic forced;
   logic conflict;
@@ -62,20 +66,33 @@ module ddf_top_response
   // the read path sends only against a credit, so a free entry always exists when vrsp_valid is high
   assign free_first = ~occupied & (occupied + DEPTH'(1));
   assign write_enable = vrsp_valid ? free_first : '0;
+  assign payload_in = {vrsp_line, vrsp_tag, vrsp_poison};
 
+  // the lowest free entry loads every cycle, so that its gate enable comes from the occupancy flops
+  // and not from vrsp_valid. a payload is read only through the select and the pick, which take
+  // occupied entries alone, and an occupied entry does not load again until it has been delivered.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
-    logic entry_clk;
     logic [PAYLOAD_BITS-1:0] payload;
 
-    ddf_clock_gate u_gate (
-      .clk(clk),
-      .enable(write_enable[entry]),
-      .test_mode(test_mode),
-      .gated_clk(entry_clk)
-    );
+    for (genvar group = 0; group < PAYLOAD_GROUPS; group++) begin : gen_group
+      localparam int LOW = group * PAYLOAD_GROUP_BITS;
+      localparam int BITS = (PAYLOAD_BITS - LOW < PAYLOAD_GROUP_BITS) ? PAYLOAD_BITS - LOW : PAYLOAD_GROUP_BITS;
 
-    always_ff @(posedge entry_clk) begin
-      payload <= {vrsp_line, vrsp_tag, vrsp_poison};
+      logic group_clk;
+      logic [BITS-1:0] value;
+
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(free_first[entry]),
+        .test_mode(test_mode),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        value <= payload_in[LOW +: BITS];
+      end
+
+      assign payload[LOW +: BITS] = value;
     end
 
     assign urgent[entry] = (age[entry] == 3'(RSP_WAIT_MAX));
@@ -155,18 +172,27 @@ module ddf_top_response
     offer_urgent <= pick_urgent;
   end
 
-  ddf_clock_gate u_offer_gate (
-    .clk(clk),
-    .enable(pick_valid),
-    .test_mode(test_mode),
-    .gated_clk(offer_clk)
-  );
+  assign offer_next = {payload_out[PAYLOAD_BITS-1:VTAG_BITS+1], payload_out[ENTRY_BITS+1:0]};
 
-  always_ff @(posedge offer_clk) begin
-    offer_line <= payload_out[PAYLOAD_BITS-1:VTAG_BITS+1];
-    offer_entry <= payload_out[ENTRY_BITS+1:2];
-    offer_gen <= payload_out[1];
-    offer_poison <= payload_out[0];
+  for (genvar group = 0; group < OFFER_GROUPS; group++) begin : gen_offer_group
+    localparam int LOW = group * OFFER_GROUP_BITS;
+    localparam int BITS = (OFFER_BITS - LOW < OFFER_GROUP_BITS) ? OFFER_BITS - LOW : OFFER_GROUP_BITS;
+
+    logic group_clk;
+    logic [BITS-1:0] value;
+
+    ddf_clock_gate u_gate (
+      .clk(clk),
+      .enable(pick_valid),
+      .test_mode(test_mode),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      value <= offer_next[LOW +: BITS];
+    end
+
+    assign offer_data[LOW +: BITS] = value;
   end
 
   // delivery
@@ -211,30 +237,30 @@ module ddf_top_response
   // a copy loads for every offer to its column, delivered or not, so its clock enable comes from a
   // register. vs_valid marks the cycle that counts.
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
-    logic column_clk;
-    logic [LINE_BITS-1:0] line_copy;
-    logic [ENTRY_BITS-1:0] entry_copy;
-    logic gen_copy;
-    logic poison_copy;
+    logic [OFFER_BITS-1:0] copy;
 
-    ddf_clock_gate u_gate (
-      .clk(clk),
-      .enable(offer_column[column]),
-      .test_mode(test_mode),
-      .gated_clk(column_clk)
-    );
+    for (genvar group = 0; group < OFFER_GROUPS; group++) begin : gen_group
+      localparam int LOW = group * OFFER_GROUP_BITS;
+      localparam int BITS = (OFFER_BITS - LOW < OFFER_GROUP_BITS) ? OFFER_BITS - LOW : OFFER_GROUP_BITS;
 
-    always_ff @(posedge column_clk) begin
-      line_copy <= offer_line;
-      entry_copy <= offer_entry;
-      gen_copy <= offer_gen;
-      poison_copy <= offer_poison;
+      logic group_clk;
+      logic [BITS-1:0] value;
+
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(offer_column[column]),
+        .test_mode(test_mode),
+        .gated_clk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        value <= offer_data[LOW +: BITS];
+      end
+
+      assign copy[LOW +: BITS] = value;
     end
 
-    assign vs_line[column] = line_copy;
-    assign vs_entry[column] = entry_copy;
-    assign vs_gen[column] = gen_copy;
-    assign vs_poison[column] = poison_copy;
+    assign {vs_line[column], vs_entry[column], vs_gen[column], vs_poison[column]} = copy;
   end
 
   // response credits

@@ -19,7 +19,8 @@ module ddf_top_skid #(
   logic out_clk;
   logic skid_clk;
 
-  // in_ready is a flop, so out_ready reaches only the load enables and the two valid flops
+  // in_ready is a flop, so out_ready reaches only the output register's load select and the two
+  // valid flops
   assign in_ready = !skid_valid;
   assign take = in_valid & !skid_valid;
   assign move = !out_valid | out_ready;
@@ -38,23 +39,28 @@ module ddf_top_skid #(
 
   // output register
   // it also loads while in reset, when the source offers zeros, so that the data outputs and
-  // dec_free_valid are known once the reset has acted
+  // dec_free_valid are known once the reset has acted.
+  // the gate opens whenever a word is offered or waiting and the load condition selects inside
+  // it, because out_ready is a port and arrives too late for a gate clocked ahead of its flops
   ddf_clock_gate u_out_gate (
     .clk(clk),
-    .enable(!rst_n | (move & (skid_valid | take))),
+    .enable(!rst_n | skid_valid | in_valid),
     .test_mode(test_mode),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+    if (!rst_n | (move & (skid_valid | take))) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
-  // skid register, loaded with every word taken while the output register holds one; out_ready
-  // is left out of this enable because the skid register is only used when it was low
+  // skid register
+  // it loads every cycle while it is empty, so that its enable is a flop. its contents are used
+  // only while skid_valid is set, and it holds from the cycle that sets skid_valid.
   ddf_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(out_valid & take),
+    .enable(!skid_valid),
     .test_mode(test_mode),
     .gated_clk(skid_clk)
   );
