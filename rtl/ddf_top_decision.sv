@@ -184,7 +184,7 @@ module ddf_top_decision
     end
   end
 
-  // port register with its skid register, so dec_ready reaches only the skid control
+  // port queue of two entries, so dec_ready reaches only its valid, full and read pointer flops
   ddf_top_skid #(
     .WIDTH(WIDTH + SLICES)
   ) u_port (

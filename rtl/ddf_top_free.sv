@@ -56,10 +56,10 @@ module ddf_top_free
     end
   end
 
+  // the pointer register loads every cycle, so that fp_valid reaches only the valid and space
+  // flops. input_valid marks the cycle that counts.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_ppa <= fp_ppa;
-    end
+    input_ppa <= fp_ppa;
   end
 
   // pool

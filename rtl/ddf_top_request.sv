@@ -99,7 +99,7 @@ module ddf_top_request
     );
   end
 
-  // root choice and the port register with its skid register
+  // root choice and the port queue
   ddf_top_arbiter #(
     .N(2)
   ) u_arbiter (

@@ -209,6 +209,9 @@ module ddf_top_response
   assign hold = offer_valid & forced & lookup_busy[offer_slice];
   assign delivered = deliver ? offer : '0;
 
+  // occupancy and waiting time
+  // the age of a free entry is held at zero, so a response starts at zero without vrsp_valid
+  // reaching the age flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied <= '0;
@@ -216,9 +219,9 @@ module ddf_top_response
     end else begin
       occupied <= (occupied & ~delivered) | write_enable;
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (write_enable[entry]) begin
+        if (!occupied[entry]) begin
           age[entry] <= 3'd0;
-        end else if (occupied[entry] && (age[entry] != 3'(RSP_WAIT_MAX))) begin
+        end else if (age[entry] != 3'(RSP_WAIT_MAX)) begin
           age[entry] <= age[entry] + 3'd1;
         end
       end

@@ -12,61 +12,56 @@ module ddf_top_skid #(
   input  logic out_ready
 );
 
-  logic skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic take;
-  logic move;
-  logic out_clk;
-  logic skid_clk;
+  logic full;
+  logic write_pointer;
+  logic read_pointer;
+  logic push;
+  logic pop;
+  logic [1:0][WIDTH-1:0] entry_data;
 
-  // in_ready is a flop, so out_ready reaches only the output register's load select and the two
-  // valid flops
-  assign in_ready = !skid_valid;
-  assign take = in_valid & !skid_valid;
-  assign move = !out_valid | out_ready;
+  // two-entry queue with registered pointers
+  // out_ready reaches only out_valid, full and the read pointer. the entries load from registered
+  // state alone, and out_data is selected by the read pointer, so no data flop depends on the port.
+  assign in_ready = !full;
+  assign push = in_valid & !full;
+  assign pop = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (move) begin
-      out_valid <= skid_valid | take;
-      skid_valid <= 1'b0;
+      full <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      skid_valid <= skid_valid | take;
+      out_valid <= full | push | (out_valid & !pop);
+      full <= full ? !pop : (out_valid & push & !pop);
+      write_pointer <= write_pointer ^ push;
+      read_pointer <= read_pointer ^ pop;
     end
   end
 
-  // output register
-  // it also loads while in reset, when the source offers zeros, so that the data outputs and
-  // dec_free_valid are known once the reset has acted.
-  // the gate opens whenever a word is offered or waiting and the load condition selects inside
-  // it, because out_ready is a port and arrives too late for a gate clocked ahead of its flops
-  ddf_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(!rst_n | skid_valid | in_valid),
-    .test_mode(test_mode),
-    .gated_clk(out_clk)
-  );
+  // entries
+  // the free entry at the write pointer loads every cycle, and both entries load while in reset,
+  // when the source offers zeros, so that the data outputs and dec_free_valid are known once the
+  // reset has acted. an entry is read only while it is occupied.
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] data;
 
-  always_ff @(posedge out_clk) begin
-    if (!rst_n | (move & (skid_valid | take))) begin
-      out_data <= skid_valid ? skid_data : in_data;
+    ddf_clock_gate u_gate (
+      .clk(clk),
+      .enable(!rst_n | ((write_pointer == 1'(entry)) & !full)),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
     end
+
+    assign entry_data[entry] = data;
   end
 
-  // skid register
-  // it loads every cycle while it is empty, so that its enable is a flop. its contents are used
-  // only while skid_valid is set, and it holds from the cycle that sets skid_valid.
-  ddf_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(!skid_valid),
-    .test_mode(test_mode),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
-  end
+  assign out_data = read_pointer ? entry_data[1] : entry_data[0];
 
 endmodule
