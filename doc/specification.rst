@@ -263,9 +263,18 @@ entries beside its own column. The four west slices (0 to 3) are merged at the
 middle of the spine and the four east slices (4 to 7) near the east end, each
 merge taking one decision a cycle round robin into a lane register. Each lane
 feeds a lane buffer at the east end, so the east-end arbiter chooses only among
-local registers. The winner is loaded into the ``dec_`` port register, whose
-skid register holds it while ``dec_ready`` is low, so ``dec_ready`` reaches a
-single register.
+local registers. The winner is written into a two-entry port queue, whose
+write and read pointers, full flag and ``dec_valid`` are flops. ``dec_ready``
+reaches only those three control flops, and ``dec_`` data is selected from the
+two entries by the registered read pointer. The ``vreq_`` port uses the same
+queue.
+
+Every clock-gate enable at the top comes from flops, never from a port,
+because a gate is clocked one tree level before its registers. A register
+whose contents are read only while a valid bit is set (an ingress entry, the
+free pointer, a port queue entry) loads on every cycle in which it is free,
+and the valid bit alone takes the port's valid. No gate clocks more than 128
+flops.
 
 ===== ====================================================================
 Order Rule at the east-end arbiter
