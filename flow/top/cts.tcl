@@ -17,20 +17,22 @@ check_supplies
 set_dont_touch [get_nets [htree::trunk_names]]
 set_dont_touch [get_cells [htree::trunk_cells]]
 
-# register trees below the column roots, the clock gates and fabric_clk
+# register trees below the column roots, the clock gates and fabric_clk; the large gates'
+# roots drive their gates' clock pins without a tree
 clock_tree_synthesis -clk_nets [htree::tree_nets] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
 
 # propagated clocks from here on, and the trees balanced against the slices' own registers in
-# up to three rounds, with the delay of one pad buffer taken as 25 ps at the slow corner
+# up to three rounds, with the delay of one pad buffer taken as 27 ps at the slow corner (a
+# chain of eight came out at 27.8 ps each estimated and 26.9 extracted)
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 unset_dont_touch [get_nets [htree::trunk_names]]
 unset_dont_touch [get_cells [htree::trunk_cells]]
 foreach round {1 2 3} {
-  if {![htree::balance [lindex $::env(SLOW_LIBS) end] slow 25.0]} {
+  if {![htree::balance [lindex $::env(SLOW_LIBS) end] slow 27.0]} {
     break
   }
   estimate_parasitics -placement
@@ -45,6 +47,12 @@ read_checked_sdc $::env(TOP_SDC)
 check_endpoints
 estimate_parasitics -placement
 report_stage cts_unrepaired
+
+# the enable and test inputs of the gate copies, with scan_en and test_mode free
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_inputs
 
 # setup, then hold with a margin of 5 ps at both corners; the delay cells (HB*xp67) are freed
 # for hold repair alone, where they take far fewer cells than buffers

@@ -5,6 +5,10 @@ namespace eval htree {
   variable trunk_nets {}
   variable register_roots {}
   variable gate_roots {}
+  variable large_roots {}
+  variable gate_master ICGx2_ASAP7_75t_L
+  variable large_gate_master ICGx4_ASAP7_75t_L
+  variable large_gate_minimum 150
 
   proc block {} {
     return [ord::get_db_block]
@@ -63,6 +67,9 @@ namespace eval htree {
     variable trunk_nets
     variable register_roots
     variable gate_roots
+    variable large_roots
+    variable large_gate_master
+    variable large_gate_minimum
 
     set port [[block] findBTerm core_clk]
     set clock_net [$port getNet]
@@ -98,6 +105,11 @@ namespace eval htree {
         error "columns [expr {$index + 1}] from each end lie [ord::dbu_to_microns $offset] um off the core_clk port's symmetry"
       }
     }
+    # each clock gate split by column and into runs, with a copy of the gate for each part
+    foreach iterm [split_gates $column_x] {
+      lappend sinks [list gate $iterm]
+    }
+
     set quarter_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
       [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 
@@ -170,6 +182,43 @@ namespace eval htree {
       $iterm connect [[[lindex $roots $nearest] findITerm Y] getNet]
     }
 
+    # Gates of large_gate_minimum registers or more are taken off the gate tree and driven
+    # straight from a root of their own beside the column buffer, and upsized, because their
+    # trees are deep. Built by the tree builder, a root with a few distant gates came out about
+    # 150 ps later than through the gate tree.
+    set large_roots {}
+    set large_master [[ord::get_db] findMaster $large_gate_master]
+    foreach gate_root $gate_roots buffer $column_buffers x $column_x index {0 1 2 3} {
+      set large {}
+      foreach iterm [[[$gate_root findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set gate [$iterm getInst]
+        set registers 0
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+          incr registers [$load isInputSignal]
+        }
+        if {$registers >= $large_gate_minimum} {
+          lappend large $iterm
+        }
+      }
+      if {![llength $large]} {
+        continue
+      }
+      set width [[$buffer getMaster] getWidth]
+      set large_root [place_buffer clock_large_gates_$index $root_master [expr {$x - 2 * ($width + $gap)}] $row]
+      [$large_root findITerm A] connect [[$buffer findITerm Y] getNet]
+      set net [new_net clock_large_gates_${index}_out]
+      [$large_root findITerm Y] connect $net
+      foreach iterm $large {
+        [$iterm getInst] swapMaster $large_master
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend large_roots $large_root
+    }
+
     # a gate root without gates is removed
     set kept {}
     foreach gate_root $gate_roots {
@@ -190,8 +239,107 @@ namespace eval htree {
     }
     utl::info FLW 10 "H-tree: root at [ord::dbu_to_microns $middle] um, quarter nodes at\
       [lmap x $quarter_x {ord::dbu_to_microns $x}] um, column nodes at [lmap x $column_x {ord::dbu_to_microns $x}] um,\
-      [llength $sinks] register and gate clock pins on [llength $register_roots] register and\
-      [llength $gate_roots] gate roots"
+      [llength $sinks] register and gate clock pins on [llength $register_roots] register,\
+      [llength $gate_roots] gate and [llength $large_roots] large gate roots"
+  }
+
+  proc nearest {x column_x} {
+    set nearest 0
+    foreach column $column_x index {0 1 2 3} {
+      if {abs($x - $column) < abs($x - [lindex $column_x $nearest])} {
+        set nearest $index
+      }
+    }
+    return $nearest
+  }
+
+  # Every gate is made gate_master, the low-threshold cell of twice the drive, which took
+  # about 13 ps off the latest gates. A gate's registers are split by column, and each
+  # column's share into runs along x of at most split_maximum registers. Every part but the
+  # largest is moved to a copy of the gate (same enable and test inputs) at its centre, and
+  # the gate moves to the centre of the rest. A tree that spans the spine from one gate came
+  # out 250 to 300 ps deep and 70 ps wide below the gate, and one of 300 to 570 registers in
+  # one column 60 to 80 ps wide, against under 10 ps for a gate of about 100. Runs of 192
+  # gave a lower insertion than runs of 128. Small parts get a copy too, since the tree
+  # builder otherwise clones the gate for them itself and leaves the clone's clock pin on a
+  # long wire.
+  variable split_maximum 192
+  proc split_gates {column_x} {
+    variable split_maximum
+    variable gate_master
+    set master [[ord::get_db] findMaster $gate_master]
+    set added {}
+    set count 0
+    foreach inst [[block] getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst swapMaster $master
+      set columns {}
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [centre [[$iterm getInst] getBBox]] x
+          dict lappend columns [nearest $x $column_x] [list $x $iterm]
+        }
+      }
+      set parts {}
+      dict for {column pins} $columns {
+        set pins [lsort -integer -index 0 $pins]
+        set runs [expr {int(ceil([llength $pins] / double($split_maximum)))}]
+        set size [expr {int(ceil([llength $pins] / double($runs)))}]
+        for {set first 0} {$first < [llength $pins]} {incr first $size} {
+          lappend parts [lmap pin [lrange $pins $first [expr {$first + $size - 1}]] {lindex $pin 1}]
+        }
+      }
+      if {[llength $parts] < 2} {
+        continue
+      }
+      set largest 0
+      for {set index 1} {$index < [llength $parts]} {incr index} {
+        if {[llength [lindex $parts $index]] > [llength [lindex $parts $largest]]} {
+          set largest $index
+        }
+      }
+      for {set index 0} {$index < [llength $parts]} {incr index} {
+        if {$index == $largest} {
+          continue
+        }
+        set pins [lindex $parts $index]
+        set copy [odb::dbInst_create [block] [$inst getMaster] clock_gate_split_$count]
+        foreach pin {ENA SE CLK} {
+          [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [new_net clock_gate_split_${count}_out]
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        move_to_centre $copy $net
+        lappend added [$copy findITerm CLK]
+        incr count
+      }
+      move_to_centre $inst [[$inst findITerm GCLK] getNet]
+    }
+    utl::info FLW 16 "clock gates split: $count copies"
+    return $added
+  }
+
+  proc move_to_centre {inst net} {
+    set total_x 0
+    set total_y 0
+    set pins 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        incr total_x $x
+        incr total_y $y
+        incr pins
+      }
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$total_x / $pins - [$master getWidth] / 2}] [expr {$total_y / $pins - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
   }
 
   proc trunk_names {} {
@@ -202,8 +350,9 @@ namespace eval htree {
   proc trunk_cells {} {
     variable register_roots
     variable gate_roots
+    variable large_roots
     set names {htree_root htree_west htree_east htree_column_0 htree_column_1 htree_column_2 htree_column_3}
-    return [concat $names [lmap inst [concat $register_roots $gate_roots] {$inst getName}]]
+    return [concat $names [lmap inst [concat $register_roots $gate_roots $large_roots] {$inst getName}]]
   }
 
   # nets that get a tree from the builder: the register and gate roots, the gated clocks below
@@ -249,8 +398,8 @@ namespace eval htree {
     return $found
   }
 
-  # mean arrival of the registers below a net, through buffers and clock gates
-  proc group_mean {net corner} {
+  # middle of the arrival range of the registers below a net, through buffers and clock gates
+  proc group_middle {net corner} {
     set registers {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -277,11 +426,8 @@ namespace eval htree {
     if {![llength $registers]} {
       return {}
     }
-    set total 0.0
-    foreach pin $registers {
-      set total [expr {$total + [arrival $pin $corner]}]
-    }
-    return [expr {$total / [llength $registers]}]
+    set times [lmap pin $registers {arrival $pin $corner}]
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
   }
 
   # the clock gates below a net, through buffers
@@ -347,12 +493,14 @@ namespace eval htree {
   }
 
   # every register group below a column node is brought to the latest one: the top's ungated
-  # registers, each clock gate's registers, and the slices, whose mean register arrival is the tap
-  # arrival plus the mean of the slice view's own insertion. a pad buffer is taken as step ps, and
-  # counts are rounded down so that no group passes the target; a second round takes the rest
+  # registers, each clock gate's registers, and the slices. a group is placed by the middle of its
+  # arrival range, for the slices the mean tap arrival plus the middle of the slice view's own
+  # insertion. a pad buffer is taken as step ps, and counts are rounded down so that no group
+  # passes the target; a second round takes the rest
   proc balance {slice_library corner step} {
     variable register_roots
     variable gate_roots
+    variable large_roots
 
     lassign [slice_tree $slice_library] tree_min tree_max
     sta::worst_slack_cmd max
@@ -365,10 +513,10 @@ namespace eval htree {
 
     set means {}
     set gate_latest {}
-    foreach gate_root $gate_roots {
+    foreach gate_root [concat $gate_roots $large_roots] {
       set latest 0.0
       foreach gate [gates_below [[$gate_root findITerm Y] getNet]] {
-        set mean [group_mean [[$gate findITerm GCLK] getNet] $corner]
+        set mean [group_middle [[$gate findITerm GCLK] getNet] $corner]
         if {$mean ne ""} {
           dict set means $gate [list $gate_root $mean]
           set latest [expr {max($latest, $mean)}]
@@ -380,7 +528,7 @@ namespace eval htree {
     }
     set register_means {}
     foreach register_root $register_roots {
-      set mean [group_mean [[$register_root findITerm Y] getNet] $corner]
+      set mean [group_middle [[$register_root findITerm Y] getNet] $corner]
       if {$mean ne ""} {
         dict set register_means $register_root $mean
       }

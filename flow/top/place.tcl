@@ -6,6 +6,11 @@ check_endpoints
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# synthesis leaves one tie cell a polarity for the whole design, so each load gets its own
+# beside it before the nets are repaired
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # electrical repair; the broadcast, response and decision buses get repeaters at the
 # wire length where the resizer finds the delay lowest. the functional case analysis holds
 # scan_en and test_mode constant, which would leave them without buffer trees, so it is
