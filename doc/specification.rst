@@ -458,6 +458,23 @@ straps and on the spine's rails. The static drop limit of 3% per rail is shared,
 2.0% to the top and 1.0% to the slice, because the drops add. Each SRAM macro is
 taken at 3 mW, 18 mW per slice and 144 mW for the 48 macros.
 
+====== ========== ======== ========
+Layer  Direction  Width um Pitch um
+====== ========== ======== ========
+M6     horizontal 0.288    5.4
+M7     vertical   0.544    10.8
+M8     horizontal 1.6      20
+M9     vertical   1.6      20
+====== ========== ======== ========
+
+A slice draws its current through its own M5 supply straps, which are 0.12 um
+wide, so most of the top's drop to a slice lies on those straps between the M6
+straps that cross them. With M6 at 10.8 um and M7 to M9 at twice the pitches
+above, each slice's supply fell by 35 mV (5.0%) in the full sign-off run of
+top-route-1; the table's pitches bring it to 12.6 mV (1.8%) in a static
+analysis of the slices' own power on the placed grid with the sign-off's sheet
+resistances.
+
 Test
 ----
 
