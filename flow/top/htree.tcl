@@ -232,8 +232,10 @@ namespace eval htree {
     }
     set gate_roots $kept
 
-    # trunk wires at twice the width and spacing on M6 and M7
-    create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+    # trunk wires at twice the spacing on M6 and M7, at twice the width on M7 and at 0.16 um on
+    # M6, a width of its table: the deck bars an even multiple of the minimum width on M6's jogs
+    # (M6.W.3)
+    create_ndr -name htree -width {M6 0.16 M7 0.064} -spacing {M6 0.064 M7 0.064}
     foreach net $trunk_nets {
       assign_ndr -ndr htree -net [$net getName]
     }

@@ -11,13 +11,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
-# electrical repair; the broadcast, response and decision buses get repeaters at the
+# port buffers and electrical repair; the broadcast, response and decision buses get repeaters at the
 # wire length where the resizer finds the delay lowest. the functional case analysis holds
 # scan_en and test_mode constant, which would leave them without buffer trees, so it is
 # lifted while the nets are repaired
 estimate_parasitics -placement
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
+buffer_ports -inputs -outputs
 repair_design -max_wire_length 180 -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_inputs
 report_design_area
