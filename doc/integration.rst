@@ -90,8 +90,12 @@ The supply nets are VDD and VSS. The block's grid uses M8 and M9, with M6 and
 M7 straps down to the slices' M5 straps and the spine's rails, and the chip grid
 connects to the M8 and M9 straps. The static drop limit is 3% per rail, of
 which 2.0% is taken by the top and 1.0% by the slice. Drop in the chip grid
-above the block's M9 straps is outside that budget. The 48 SRAM macros are taken at 3 mW each. The block's total power is
-not yet measured.
+above the block's M9 straps is outside that budget. The block's M8 and M9
+straps are 1.6 um wide at a 20 um pitch, and the sign-off's drop analysis feeds
+the grid over the whole length of each M9 strap. The 48 SRAM macros are taken at
+3 mW each. The block's total power is 387.1 mW at TT on the bench's workload in
+the top's first full sign-off run (top-signoff-1), of which each slice counts
+with the 44.68 mW of its own run.
 
 Hand-off views
 --------------
