@@ -152,6 +152,14 @@ foreach net $htree_nets rule $htree_rules {
   $net setNonDefaultRule $rule
 }
 
+# the port's net is routed again at the plain width: the trunk's wider M7 wire over the narrow
+# port pin makes a shape that is not a rectangle (Rect Only), which the router cannot mend
+set port_net [$block findNet core_clk]
+$port_net setNonDefaultRule NULL
+if {[$port_net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$port_net getWire]
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
