@@ -160,6 +160,7 @@ module ddf_tb;
   int fresh_budget = -1;
   bit fp_offered = 0;
   int fp_percent = 100;
+  bit fp_stopped = 0;
   int dec_ready_percent = 100;
   bit dec_hold_low = 0;
 
@@ -186,7 +187,9 @@ module ddf_tb;
   int read_latency_min = 180;
   int read_latency_max = 180;
   int vreq_ready_percent = 100;
+  bit vreq_hold_low = 0;
   int vrsp_percent = 100;
+  int repeat_percent = 0;
   int bad_percent = 0;
   int bad_mode = CORRUPT;
   int hold_next_verify = 0;
@@ -205,6 +208,8 @@ module ddf_tb;
   longint count_good_responses;
   longint count_bad_responses;
   longint count_stale;
+  longint stale_at[longint];
+  bit stale_recording = 0;
   longint expect_parity = 0;
   longint max_zero_latency = 0;
   longint max_miss_latency = 0;
@@ -472,7 +477,16 @@ module ddf_tb;
           if (line_verifies.exists(responses[index].ppa)) line_verifies[responses[index].ppa]--;
           tag_busy.delete(responses[index].tag);
         end
-        responses.delete(index);
+
+        // a read answered a second time names an entry that is resolved, so the copy is stale
+        if (!responses[index].stale && chance(repeat_percent) && repeat_percent > 0) begin
+          responses[index].stale = 1;
+          responses[index].due = cycle + $urandom_range(3, 2);
+          responses.push_front(responses[index]);
+          responses.delete(index + 1);
+        end else begin
+          responses.delete(index);
+        end
         return;
       end
     end
@@ -522,6 +536,8 @@ module ddf_tb;
       if (fp_preferred.size() > 0) begin
         ppa = fp_preferred.pop_front();
         fp_offered = 1;
+      end else if (fp_stopped) begin
+        fp_offered = 0;
       end else if (free_pool.size() > 0) begin
         ppa = free_pool.pop_front();
         fp_offered = 1;
@@ -609,8 +625,9 @@ module ddf_tb;
       offer_write();
       offer_free_line();
       dec_ready <= !dec_hold_low && chance(dec_ready_percent);
-      vreq_ready <= chance(vreq_ready_percent);
+      vreq_ready <= !vreq_hold_low && chance(vreq_ready_percent);
       deliver_response();
+      if (stale_recording) stale_at[cycle] = count_stale;
     end
   end
 
@@ -632,6 +649,8 @@ module ddf_tb;
   logic [31:0] ahb_result[int];
   int ahb_result_waits[int];
   bit ahb_result_aborted[int];
+  longint ahb_result_start[int];
+  longint ahb_result_end[int];
 
   always @(posedge fabric_clk) begin
     if (trace) $display("%0d ns fabric: rst_n %0d hsel %0d htrans %0d haddr %h hready %0d hrdata %h address %0d data %0d", $time, fabric_rst_n, ahb_hsel, ahb_htrans, ahb_haddr, ahb_hreadyout, ahb_hrdata, address_active, data_active);
@@ -663,6 +682,7 @@ module ddf_tb;
         if (data_active) begin
           ahb_result[data_command.id] = data_command.write ? 32'h0 : ahb_hrdata;
           ahb_result_waits[data_command.id] = data_waits;
+          ahb_result_end[data_command.id] = cycle;
           ahb_result_aborted[data_command.id] = 0;
         end
         data_active = address_active;
@@ -678,6 +698,7 @@ module ddf_tb;
       if (!address_active && ahb_queue.size() > 0) begin
         address_command = ahb_queue.pop_front();
         address_active = 1;
+        ahb_result_start[address_command.id] = cycle;
         ahb_hsel <= 1'b1;
         ahb_htrans <= 2'b10;
         ahb_haddr <= address_command.address;

@@ -287,6 +287,51 @@
       wait_decided(giveback_lpa);
       wait_idle();
     end
+    giveback_among_sets();
+  endtask
+
+  // a giveback that reaches the table pipeline between misses on other sets of its slice
+  task automatic giveback_among_sets();
+    line_t content;
+    ppa_t holders[2];
+    ppa_t waiting;
+    longint ppa;
+    int slice;
+    int set;
+    int other;
+    for (int round = 0; round < 32; round++) begin
+      slice = round % 8;
+      set = 160 + round;
+      content = line_tagged(slice, set, $urandom_range(32'hFF_FFFF, 0));
+      foreach (holders[index]) holders[index] = new_lpa();
+      write_and_wait(holders[0], content, KIND_UNIQUE, FLAG_INSERTED);
+      ppa = map_ppa[holders[0]];
+      write_and_wait(holders[1], content, KIND_DUPLICATE, 0, ppa);
+      wait_idle();
+
+      hold_next_verify = 1;
+      waiting = new_lpa();
+      push_write(waiting, content, KIND_UNIQUE, FLAG_VERIFY_FAILED);
+      wait_held(1);
+
+      // the failed read returns while the slice works through misses on other sets
+      for (int index = 0; index < 12; index++) begin
+        do other = $urandom_range(255, 0); while (other == set);
+        push_write(new_lpa(), line_in_set(slice, other), KIND_UNIQUE);
+      end
+      core_cycles((round / 8) * 4 + (round % 4));
+      release_held((round % 2) ? POISON : CORRUPT);
+      wait_decided(waiting);
+      wait_idle();
+
+      // the giveback took back its own reference and left the line with its two holders
+      write_and_wait(new_lpa(), content, KIND_DUPLICATE, 0, ppa);
+      write_and_wait(holders[0], '0, KIND_ZERO, 0, 0);
+      write_and_wait(holders[1], '0, KIND_ZERO, 0, 0);
+      if (line_state[ppa] != LIVE) begin
+        `TB_ERROR(("ERROR cycle %0d: line %h freed with one holder left after a giveback", cycle, ppa))
+      end
+    end
   endtask
 
   // copies of one line in one set, beyond the tracker depth
@@ -370,6 +415,7 @@
     // a page in every slice at once, with reads slow enough that every tracker fills
     read_latency_min = 400;
     read_latency_max = 400;
+    repeat_percent = 100;
     foreach (page[slice]) page[slice] = line_tagged(slice, 150 + slice, 24'h3C3C00 + slice);
     lpas.delete();
     for (int index = 0; index < 8 * 45; index++) begin
@@ -393,6 +439,49 @@
       if (duplicates < TRACKER_MIN || duplicates > TRACKER_MAX || overflows == 0) begin
         `TB_ERROR(("ERROR: slice %0d decided %0d copies duplicate and %0d overflow, the tracker holds %0d to %0d", slice, duplicates, overflows, TRACKER_MIN, TRACKER_MAX))
       end
+    end
+    wait_idle();
+    repeat_percent = 0;
+    for (int slice = 0; slice < 8; slice++) crowded_slice(slice);
+  endtask
+
+  // many verifies of different lines in flight in one slice, with each read answered twice
+  task automatic crowded_slice(int slice);
+    line_t lines[30];
+    ppa_t copies[$];
+    ppa_t lpa;
+    int duplicates = 0;
+    read_latency_min = 250;
+    read_latency_max = 350;
+    foreach (lines[index]) begin
+      lines[index] = line_tagged(slice, 8 * index + slice, $urandom_range(32'hFF_FFFF, 0));
+      push_write(new_lpa(), lines[index], KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+
+    // copies interleaved with new lines, back to back, while the read path holds vreq_ready low
+    repeat_percent = 100;
+    vreq_hold_low = 1;
+    foreach (lines[index]) begin
+      lpa = new_lpa();
+      copies.push_back(lpa);
+      push_write(lpa, lines[index]);
+      push_write(new_lpa(), line_in_slice(slice), KIND_UNIQUE);
+    end
+    core_cycles(200);
+    vreq_hold_low = 0;
+    wait_idle();
+    repeat_percent = 0;
+
+    foreach (copies[index]) begin
+      if (decided_kind[copies[index]] == KIND_DUPLICATE) begin
+        duplicates++;
+      end else if (decided_flags[copies[index]] != FLAG_OVERFLOW) begin
+        `TB_ERROR(("ERROR: copy %0d in slice %0d decided kind %0d flags %0d, its read returned equal data", index, slice, decided_kind[copies[index]], decided_flags[copies[index]]))
+      end
+    end
+    if (duplicates < TRACKER_MIN) begin
+      `TB_ERROR(("ERROR: slice %0d decided only %0d of 30 copies duplicate", slice, duplicates))
     end
   endtask
 
@@ -645,6 +734,52 @@
       end
     join
     wait_idle();
+    counting_reads();
+  endtask
+
+  // counter reads while the counters run, with enough events to carry into the upper bytes
+  task automatic counting_reads();
+    logic [31:0] data;
+    int waits;
+    bit aborted;
+    int id;
+    int reads = 0;
+    bit running = 1;
+    longint lowest;
+    longint highest;
+    cycle_limit = cycle + 60000;
+    wait_idle();
+    stale_at.delete();
+    stale_recording = 1;
+    core_cycles(50);
+    fork
+      begin
+        for (int index = 0; index < 34000; index++) begin
+          while (write_queue.size() >= 8) @(negedge core_clk);
+          push_write(30'h7000 + 30'(index % 64), '0, KIND_ZERO, 0, 0);
+          if (responses.size() < 16) inject_stale({3'(index % 8), 6'((index / 8) % TRACKER_BUILT), 1'(index / 176)});
+        end
+        wait_idle();
+        running = 0;
+      end
+      begin
+        while (running) begin
+          id = ahb_start(0, REG_CNT_STALE, 0);
+          ahb_wait(id, data, waits, aborted);
+          reads++;
+
+          // the copy is taken while the read waits, and the counter lags its events by a few cycles
+          lowest = stale_at.exists(ahb_result_start[id] - 40) ? stale_at[ahb_result_start[id] - 40] : 0;
+          highest = stale_at[ahb_result_end[id]];
+          if (aborted || data < lowest || data > highest) begin
+            `TB_ERROR(("ERROR %0d ns: CNT_STALE read between cycles %0d and %0d gave %0d, the count was %0d to %0d", $time, ahb_result_start[id], ahb_result_end[id], data, lowest, highest))
+          end
+        end
+      end
+    join
+    stale_recording = 0;
+    $display("counting reads: %0d reads of CNT_STALE up to %0d", reads, count_stale);
+    check_counters();
   endtask
 
   // output handshakes throttled on every port
@@ -659,6 +794,7 @@
     read_latency_max = 200;
     bad_percent = 10;
     bad_mode = POISON;
+    repeat_percent = 20;
     fork
       traffic(1400, 30'h5000, 256, 40, 40, 24);
       begin
@@ -670,6 +806,7 @@
     join
     wait_idle();
     bad_percent = 0;
+    repeat_percent = 0;
     dec_ready_percent = 100;
     vreq_ready_percent = 100;
     vrsp_percent = 100;
@@ -681,6 +818,7 @@
   task automatic test_fp_empty();
     ppa_t lpas[48];
     int targets[6] = '{4, 4, 0, 7, 4, 2};
+    int slice;
     cycle_limit = 20000;
     read_latency_min = 20;
     read_latency_max = 20;
@@ -697,6 +835,57 @@
       wait_idle();
     end
     fresh_budget = -1;
+
+    // each slice emptiest in turn, against a slice in its own pair, the next pair and the other half
+    for (int round = 0; round < 16; round++) begin
+      slice = round % 8;
+      if (round < 8) distribution_round(slice, 3, slice ^ 2, slice ^ 1, slice ^ 4);
+      else distribution_round(slice, 6, slice ^ 4, slice ^ 1, slice ^ 2);
+    end
+  endtask
+
+  function automatic int lines_in_filter();
+    int count = 0;
+    foreach (line_state[ppa]) begin
+      if (line_state[ppa] == IN_FILTER) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic misses(int slice, int count);
+    for (int index = 0; index < count; index++) push_write(new_lpa(), line_in_slice(slice), KIND_UNIQUE);
+  endtask
+
+  // one free line offered while the slice queues lack different numbers of lines goes to the emptiest
+  task automatic distribution_round(int emptiest, int most, int second, int third, int drain);
+    ppa_t line;
+    int waited;
+
+    // full queues, then the lines held at the top go to the drain slice
+    wait_idle();
+    for (waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+    fp_stopped = 1;
+    core_cycles(4);
+    misses(drain, lines_in_filter() + int'(fp_offered) - 8 * 8);
+    wait_idle();
+
+    misses(emptiest, most);
+    misses(second, most - 1);
+    misses(third, most - 2);
+    wait_idle();
+
+    line = fresh_line();
+    fp_preferred.push_back(line);
+    core_cycles(40);
+
+    // only the emptiest slice can take the line, with the stream stopped
+    misses(emptiest, 8 - most + 1);
+    for (waited = 0; waited < 300 && line_state[line] != LIVE; waited++) core_cycles(1);
+    if (line_state[line] != LIVE) begin
+      `TB_ERROR(("ERROR cycle %0d: free line %h did not reach slice %0d, which lacked %0d lines against %0d, %0d and 0", cycle, line, emptiest, most, most - 1, most - 2))
+    end
+    fp_stopped = 0;
+    wait_idle();
   endtask
 
   // releases that miss in a set whose four ways all failed parity
@@ -835,6 +1024,45 @@
     for (int slice = 0; slice < 8; slice++) parity_near(slice);
   endtask
 
+  // four full ways in each of nine sets of a slice, a base set and the eight sets one address bit away
+  task automatic set_neighbours();
+    line_t lines[$];
+    ppa_t lpas[$];
+    int sets[9];
+    int used_set;
+    bit clash;
+    foreach (sets[index]) sets[index] = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      used_set = (slice == 5) ? 200 : (slice == 1) ? 9 : -1;
+      do begin
+        sets[0] = $urandom_range(255, 0);
+        clash = 0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          sets[bit_index + 1] = sets[0] ^ (1 << bit_index);
+        end
+        foreach (sets[index]) if (sets[index] == used_set) clash = 1;
+      end while (clash);
+
+      foreach (sets[index]) begin
+        for (int way = 0; way < 4; way++) begin
+          lines.push_back(line_tagged(slice, sets[index], {$urandom_range(16383, 0), 8'(sets[index]), 2'(way)}));
+          lpas.push_back(new_lpa());
+          push_write(lpas[lpas.size() - 1], lines[lines.size() - 1], KIND_UNIQUE, FLAG_INSERTED);
+        end
+      end
+    end
+    wait_idle();
+
+    // every line is found in its own set, whatever its neighbours hold
+    for (int position = 0; position < 36; position++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        while (write_queue.size() >= 8) @(negedge core_clk);
+        push_write(new_lpa(), lines[36 * slice + position], KIND_DUPLICATE, 0, map_ppa[lpas[36 * slice + position]]);
+      end
+    end
+    wait_idle();
+  endtask
+
   // full set and saturated count
   task automatic test_saturation();
     ppa_t lpas[12];
@@ -847,6 +1075,7 @@
     cycle_limit = 30000;
     read_latency_min = 8;
     read_latency_max = 8;
+    set_neighbours();
     for (int index = 0; index < 7; index++) content[index] = line_tagged(5, 200, 24'h77000 + 24'h1001 * index);
     foreach (lpas[index]) lpas[index] = new_lpa();
 
