@@ -4,7 +4,7 @@ usage: python3 scripts/clock_check.py [--jobs 2] [--fresh]
 """
 import sys
 
-from flat_timing import Verdict, arguments, check_annotation, check_link, number, run_sessions, slices_expected
+from flat_timing import Verdict, arguments, number, run_sessions, slices_expected, usable_sessions
 
 # limits of the specification
 tap_spread_max = 15.0
@@ -17,14 +17,7 @@ def main():
     # The clock tree is the same in both modes, so the functional sessions serve.
     results = run_sessions(options, [("func", corner) for corner in options.corners])
     verdict = Verdict()
-    for (mode, corner), figures in results.items():
-        label = f"{corner}"
-        if isinstance(figures, str):
-            verdict.fail(f"{label}: {figures}")
-            continue
-        if not check_link(figures, verdict, label):
-            continue
-        check_annotation(figures, verdict, label)
+    for (mode, corner), label, figures in usable_sessions(results, verdict, lambda key: key[1]):
 
         # slice taps
         taps = {name[len("tap_ps("):-1]: value for name, value in figures.items() if name.startswith("tap_ps(")}

@@ -171,19 +171,25 @@ def check_annotation(figures, verdict, label):
                   + (f", e.g. {examples[:5]}" if count else ""))
 
 
-def main():
-    options = arguments("flat setup and hold")
-    pairs = [(mode, corner) for mode in modes for corner in options.corners]
-    results = run_sessions(options, pairs)
-    verdict = Verdict()
-    for (mode, corner), figures in results.items():
-        label = f"{mode} {corner}"
+# sessions that ran and read every netlist and parasitics file; the others fail the verdict
+def usable_sessions(results, verdict, label_of):
+    for key, figures in results.items():
+        label = label_of(key)
         if isinstance(figures, str):
             verdict.fail(f"{label}: {figures}")
             continue
         if not check_link(figures, verdict, label):
             continue
         check_annotation(figures, verdict, label)
+        yield key, label, figures
+
+
+def main():
+    options = arguments("flat setup and hold")
+    pairs = [(mode, corner) for mode in modes for corner in options.corners]
+    results = run_sessions(options, pairs)
+    verdict = Verdict()
+    for (mode, corner), label, figures in usable_sessions(results, verdict, lambda key: f"{key[0]} {key[1]}"):
         for check, limit in (("setup", setup_slack_min), ("hold", hold_slack_min)):
             worst = number(figures, f"{check}_wns_ps", verdict, label)
             total = number(figures, f"{check}_tns_ps", verdict, label)
