@@ -51,3 +51,26 @@ ingress read pointer into a stage group's load select (-131.7 ps) and a reset
 copy into the free-line spread (-130.7 ps). Insertion and core skew now meet
 their limits at both corners in the flow's own extraction; the tap spread
 (16.3 ps) misses its 15 ps by 1.3 ps.
+
+Flat across both levels (``scripts/flat_timing.py`` and
+``scripts/clock_check.py`` on this database with the slice of
+slice-signoff-3, every driver with parasitics)::
+
+    func slow setup   worst -328.6 ps, total -5368.2 ps (gen_slice[6] ev_parity to u_counters.event_near[27])
+    func slow hold    worst -9.1 ps (u_free.u_pool entry data to u_free.spread_ppa)
+    func fast hold    worst -12.9 ps (u_broadcast.op_lookup[4] to gen_slice[4] lookup_q)
+    shift slow setup  worst +4017.8 ps
+    slow tap spread   16.5 ps over 308.6 to 325.0 ps
+    slow top flops    insertion 479.7 to 556.1 ps; slice flops 592.0 to 649.7 ps; core skew 170.0 ps
+    fast core skew    103.0 ps; insertion 399.1 ps at the latest flop
+
+The slices' registers arrive about 90 ps later than the top's tree assumed:
+the balance takes a slice's own insertion from its Liberty view's clock-tree
+path (188 to 252 ps at SS), while its routed tree measures 287 to 328 ps. The
+balance should read the slice's routed insertion instead. The event pulses of
+the east slices cross the die to the counters at the west end in one cycle;
+the specification lets a counter lag its events by up to 8 cycles, so pipeline
+stages on that path are the fix, an RTL change that this flat report gives the
+reason for. The top's scan shift passed on this netlist (12 of 12 chains, 214
+seconds), and ``scripts/layout_check.py`` passed (hold buffers 7.9% at the
+top and 6.8% over both levels, no SLVT at the top, channels 8.064 um).
