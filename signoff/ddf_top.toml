@@ -88,7 +88,7 @@ reason = "asserted asynchronously at the pin and synchronized to fabric_clk (Int
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.read_address"]
-to = ["u_counters.read_acknowledge", "u_counters.read_data", "u_counters.u_read_gate.u_icg.ENA"]
+to = ["u_counters.read_acknowledge", "u_counters.read_data"]
 reason = "the register number is held from the read request until its acknowledge, and the core samples it only behind the synchronized request"
 
 [[crossing]]
