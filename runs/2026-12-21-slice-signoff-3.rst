@@ -50,3 +50,18 @@ with unchanged; the timing views did not change. The LEF's pins and size are
 those of slice-signoff-2. Of 290 clock-to-output arcs, only ``scan_out[3]``
 changed (+24 to +29 ps at SS); 79 inputs gained hold delay cells, which raises
 their setup requirement by up to 104 ps at SS within the 545 ps port budget.
+
+The same database was judged twice more in full at the default folder with
+``--record``, so that the top's levels check reads it. The first (22:41)
+errored in mutants, because the bench was being changed while it ran (the
+unmutated run of ``test=registers`` hit its watchdog); it is not counted. The
+second (00:40, bench of commit ``75561e3``) gave ``SIGNOFF OPEN``: 26 checks
+passed, electrical open on the same 13 slews, and one mutant survivor (write-
+buffer slot 40, never used at depth 22). Its figures are in
+``runs/signoff.csv``.
+
+A third ECO round, repairing slews on the extracted wires of the new route and
+routing the changed nets again, was tried and left 11 slews over 320 ps (worst
+430.1 ps): the resizer judged its new buffers on estimated wires and left the
+worst nets, whose routed wire is nearly twice their span. That script was not
+kept.

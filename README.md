@@ -21,26 +21,30 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. Both levels have been
-carried to a routed database and GDS with scan, clock trees and routing. The
-slice has had two full `signoff run`s; in the second (slice-signoff-2) every
-check passed or was open except the stale pending rows of routing, DRC and LVS,
-whose checks found nothing. It misses setup by 5.5 ps at SS on one endpoint,
-slew on 11 pins and port skew on one register. The top is routed with its own
-H-tree (top-route-1) but detailed route was stopped with 2,382 violations, and
-it has had only a partial `signoff run`, which fails slack, electrical,
-parasitics and macros. Flat across both levels it misses setup by 388.7 ps at
-SS, hold by 67.5 ps at FF, core skew (242.8 ps) and insertion delay (780 ps),
-with 1,062 drivers left without parasitics. Every timing figure rests on the
-typical-only fakeram views with a 10% derate and is an estimate. What is open
-stands in `signoff/pending`, each row with its figure and run.
+The design is not signed off. Both levels have been through a full `signoff
+run` on a routed database with its GDS. The slice's last full run
+(slice-signoff-3) passed every check but slew, which is open on 13 pins (worst
+430.1 ps against 320 ps). The top's full run (top-signoff-1, on the first
+routed top) failed eleven checks, and the RTL and flow changes that it called
+for were carried through a second routed top (top-route-2) on the frozen RTL.
+There, the top's own registers arrive within 479.7 to 556.1 ps at SS, but read
+flat the slices' registers arrive at 592.0 to 649.7 ps, because the top's tree
+was balanced against the slice view's clock-tree path (188 to 252 ps), which is
+shorter than the slice's routed tree (287 to 328 ps). So core skew (170.0 ps)
+and insertion delay (649.7 ps) miss at SS flat. Setup misses by 328.6 ps flat,
+on event pulses from the east slices to the counters at the west end, and by
+156.6 ps in the top's own extraction, because the post-route repair stage
+stopped in its detailed route. Hold misses by 12.9 ps at FF flat. Every timing figure
+rests on the typical-only fakeram views with a 10% derate and is an estimate.
+What is open stands in `signoff/pending`, each row with its figure and run.
 
-One more RTL change is called for by the top's layout before the freeze: input
-ports (`wr_valid`, `vrsp_valid`, `dec_ready`) reach clock-gate enables, whose
-gates are clocked a tree level before their registers (the worst setup path,
--275.2 ps at SS from `wr_valid`), and the gated trees of the ingress and
-response entries arrive 100 to 250 ps after the other register groups. The
-slice had the same fault and was mended in commit `90f8c53`.
+RTL freeze: the RTL is frozen at commit `e1aad85` (top) and `90f8c53`
+(slice), with the outlines below. The last change took every clock-gate enable
+at the top from flops (the top's sign-off on top-route-1 missed setup by
+-280.4 ps at SS from `wr_valid` into a gate enable) and made the decision and
+verify-request ports two-entry queues, so that `dec_ready` reaches four flops
+and `vreq_ready` three. Any later RTL change needs a reason from a
+report, a review or a failing test, given in its commit.
 
 The tracker depth is 22, the depth that comes nearest the plan's 22,000 cells
 per slice at the first synthesis (21,972 cells; see
@@ -55,34 +59,34 @@ the growth.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-2 (RTL of commit `90f8c53`, flow
-of `e56dc10`); the top's from top-route-1 (top RTL of `ec1b6b8`), flat figures
-from `scripts/flat_timing.py` and `scripts/clock_check.py` on top-route-1 with
-the slice of slice-signoff-2, with 1,062 drivers left without parasitics.
-Function figures are from the sign-off command's bench on the same RTL.
+are from its full sign-off run slice-signoff-3 (RTL `90f8c53`, flow `93f1d6a`).
+The top's are from top-route-2 (frozen RTL `e1aad85`, flow `67373a7`) in the
+flow's own extraction, and flat figures from `scripts/flat_timing.py` and
+`scripts/clock_check.py` on top-route-2 with the slice of slice-signoff-3.
+Function figures are from the sign-off command's bench on the frozen RTL.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice -5.46 ps (one endpoint); top -302.9 ps in its flow, -275.2 ps in the partial sign-off; flat -388.7 ps | slice-signoff-2, top-route-1 |
-| setup, `shift`, SS | met at 10 ns | slice met; flat +4,009 ps | slice-signoff-2, top-route-1 |
-| hold, SS and FF | met | slice met (+0.87 ps worst); flat -51.0 ps SS, -67.5 ps FF | slice-signoff-2, top-route-1 |
-| arrival spread across the eight taps | 15 ps | 4.6 ps SS, 2.4 ps FF flat | top-route-1 |
-| core skew | 100 ps | 242.8 ps SS, 130.0 ps FF flat; slice alone 46.4 ps SS | top-route-1, slice-route-2 |
-| insertion delay, root to any flop | 600 ps | 780.0 ps SS, 452.4 ps FF flat | top-route-1 |
-| hold buffers | under 10% of cell area | slice 5.9%, top 9.5%, both levels 6.8% | `scripts/layout_check.py` on slice-signoff-2, top-route-1 |
+| setup, `func`, SS | met at 909 ps | slice +10.8 ps; top -156.6 ps in its flow; flat -328.6 ps (slice 6 event pulses into the west-end counters, 20 endpoints) | slice-signoff-3, top-route-2 |
+| setup, `shift`, SS | met at 10 ns | slice met; flat +4,017.8 ps | slice-signoff-3, top-route-2 |
+| hold, SS and FF | met | slice +4.2 ps at FF; top -2.2 ps SS, -7.9 ps FF in its flow; flat -9.1 ps SS, -12.9 ps FF | slice-signoff-3, top-route-2 |
+| arrival spread across the eight taps | 15 ps | 16.5 ps SS, 12.2 ps FF flat | top-route-2 |
+| core skew | 100 ps | 170.0 ps SS, 103.0 ps FF flat (top flops 479.7 to 556.1 ps, slice flops 592.0 to 649.7 ps at SS); 80.2 ps SS in the top's flow, which takes the slices' insertion from their Liberty view | top-route-2 |
+| insertion delay, root to any flop | 600 ps | 649.7 ps SS, 399.1 ps FF flat | top-route-2 |
+| hold buffers | under 10% of cell area | slice 6.5%, top 7.9%, both levels 6.8% | `scripts/layout_check.py` on slice-signoff-3, top-route-2 |
 | SLVT cells | at most 28% | slice 7.4%, top 0%, both levels 5.8% | `scripts/layout_check.py` |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40% VDD, 0.38% VSS; top not measured | slice-signoff-2 |
-| power on the workload, TT | none | slice 44.7 mW | slice-signoff-2 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40%; top 5.00% on the first grid (top-signoff-1), 1.8% estimated for the grid of top-route-2 | slice-signoff-3, top-signoff-1 |
+| power on the workload, TT | none | slice 44.7 mW, filter 387.1 mW | slice-signoff-3, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
-| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on RTL `90f8c53` |
-| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage`, slice-signoff-2 |
-| scan shift | every chain shifts | slice: four chains of 1,943 to 1,958 flops pass; top not yet passed | `scripts/scan_shift.py` |
+| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
+| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
+| scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
 | slice utilization | 53% | 53.7% at placement | `scripts/layout_check.py utilization` |
-| outline | 4:1 | 1032.48 x 258.12 um | top-route-1 |
-| spine wiring at the busiest cut | fits M4 and M6 | 1,945 nets, no overflow | top-groute-2 |
+| outline | 4:1 | 1032.48 x 258.12 um | top-route-2 |
+| spine wiring at the busiest cut | fits M4 and M6 | no overflow at global route (M4 39.6%, M6 17.6%) | top-route-2 |
 
 ## Building
 
@@ -130,7 +134,7 @@ that its script in `tests/faults/` makes.
 
 | check | script | fault script |
 | --- | --- | --- |
-| scan shift through every chain, position and polarity of every flop | `scripts/scan_shift.py slice`, `top` | `bad_scan_chain.py swap`, `inversion` |
+| scan shift through every chain, position and polarity of every flop | `scripts/scan_shift.py slice`, `top` | `bad_scan_chain.py swap`, `inversion`, and `link` at the top |
 | flat setup and hold, both modes, SS and FF, eight slice instances with their SPEF | `scripts/flat_timing.py` | `flat_missing_spef.py` |
 | arrival spread at the eight taps, core skew and insertion delay, flat | `scripts/clock_check.py` | `clock_tap_delay.py` |
 | hold-buffer area, SLVT share, plain channels, slice utilization | `scripts/layout_check.py` | `layout_hold_cells.py`, `layout_slvt_cells.py`, `layout_wide_channel.py`, `layout_sparse_slice.py` |
@@ -141,9 +145,10 @@ that its script in `tests/faults/` makes.
 The four-state reset check drives no traffic and releases both resets
 together, so a control register whose unknown value shows only under traffic
 (for example `zero_count` in the decision port) or after one reset alone is
-not caught. The top's scan shift simulates each slice as a separate block and
-checks only the ends of its chains there, since every flop inside is checked by
-the slice's own run on the same netlist.
+not caught. The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
+CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
+other net undriven, since a shift deselects the D inputs. At the top the slices
+are simulated flat, so every flop of every chain is checked there.
 
 ## Layout of the repository
 
