@@ -51,10 +51,11 @@ per slice at the first synthesis (21,972 cells; see
 [runs/2026-12-21-synthesis-depth.rst](runs/2026-12-21-synthesis-depth.rst)).
 The outlines follow from it: the slice is 247.968 x 79.920 um and the die
 1032.480 x 258.120 um (4:1), with plain channels of 8.064 um between slices.
-The top synthesizes to 39,604 cells, over the plan's 16,000 and the locked
-planned size of 32,000 but within the 1.5 times that the size check allows;
-the per-column register copies that the long buses needed account for most of
-the growth.
+The top synthesizes to 40,556 cells on the frozen RTL, besides the eight
+slices, over the plan's 16,000 and the locked planned size of 32,000 but within
+the 1.5 times that the size check allows (size passes on top-route-2); the
+per-column register copies that the long buses needed account for most of the
+growth.
 
 ## Targets
 
