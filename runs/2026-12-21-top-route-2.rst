@@ -74,3 +74,22 @@ stages on that path are the fix, an RTL change that this flat report gives the
 reason for. The top's scan shift passed on this netlist (12 of 12 chains, 214
 seconds), and ``scripts/layout_check.py`` passed (hold buffers 7.9% at the
 top and 6.8% over both levels, no SLVT at the top, channels 8.064 um).
+
+A partial ``signoff run`` (top-p2: size, structure, crossings, equiv,
+placement, macros, grid, routing, power, ir, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions; ``-j 6``) on this database
+passed size, structure, equiv (the copied clock gates included), placement,
+grid, macros, power, parasitics and corners. Crossings failed only on an entry
+that named a gate enable which the frozen RTL no longer reaches; with the entry
+mended it passed 9 of 9 (``--only crossings``). Open against the pending rows::
+
+    slack        setup/func/SS -0.15663 ns, gen_slice[6].u_slice/ev_parity to u_counters.event_near[27]; 58 endpoints
+                 output_setup/func/SS -0.080997 ns, u_decision.u_port.read_pointer to dec_lpa[7]; 38 of 174 outputs
+                 hold/func/FF -0.007873 ns, u_decision.u_port.gen_entry[1].data[103] to u_decision.fired_source[7]; 46 endpoints
+    electrical   slew/func/SS 118 pins over; worst u_request.gen_half[0].u_node.u_buffer.gen_entry[1].data[13]/D 0.4673 ns
+
+The ir check's VDD analysis reported a worst drop of 1.11% (against 4.9966%
+on the first grid); routing, clocks, sdc, constrained, exceptions and the VSS
+analysis had not finished when this was written. DRC, LVS, bench, coverage,
+mutants, gate simulation and RTL were not part of this run (the function checks
+ran on the same RTL and bench in CI's commands).

@@ -77,7 +77,7 @@ Function figures are from the sign-off command's bench on the frozen RTL.
 | hold buffers | under 10% of cell area | slice 6.5%, top 7.9%, both levels 6.8% | `scripts/layout_check.py` on slice-signoff-3, top-route-2 |
 | SLVT cells | at most 28% | slice 7.4%, top 0%, both levels 5.8% | `scripts/layout_check.py` |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40%; top 5.00% on the first grid (top-signoff-1), 1.8% estimated for the grid of top-route-2 | slice-signoff-3, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40%; top 5.00% on the first grid (top-signoff-1), 1.11% VDD on the grid of top-route-2 (the sign-off's VDD analysis; VSS not finished at the time of writing) | slice-signoff-3, top-signoff-1, top-p2 |
 | power on the workload, TT | none | slice 44.7 mW, filter 387.1 mW | slice-signoff-3, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
