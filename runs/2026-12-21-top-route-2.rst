@@ -91,5 +91,6 @@ mended it passed 9 of 9 (``--only crossings``). Open against the pending rows::
 The ir check's VDD analysis reported a worst drop of 1.11% (against 4.9966%
 on the first grid); routing, clocks, sdc, constrained, exceptions and the VSS
 analysis had not finished when this was written. DRC, LVS, bench, coverage,
-mutants, gate simulation and RTL were not part of this run (the function checks
-ran on the same RTL and bench in CI's commands).
+mutants, gate simulation and RTL were not part of this run. Bench, coverage and
+mutants ran on the same RTL and bench through CI's commands; gate simulation,
+the RTL check, DRC and LVS were not run on this database.
