@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze, from 53% utilization of the depth-22 netlist and its six macros
+[[goal]]
+figure = "die_area_um2"
+min = 19817
+max = 19818

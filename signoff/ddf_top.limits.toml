@@ -93,3 +93,15 @@ max = 12
 [[goal]]
 figure = "bench_miss_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: four slice columns, three 8 um channels, 4:1
+[[goal]]
+figure = "die_area_um2"
+min = 266503
+max = 266504
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 3.99
+max = 4.01
