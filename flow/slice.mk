@@ -140,7 +140,7 @@ $(SLICE_BUILD)/5_2_chains.odb: $(SLICE_BUILD)/stamps/chains
 # clock tree and timing repair at the slow and fast corners
 SLICE_ROUTE_COMMON := flow/slice.mk flow/slice/read_corners.tcl flow/slice/read_sdc.tcl flow/slice/report_slack.tcl $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/5_2_chains.odb FORCE
-	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl flow/slice/restitch.tcl $(SLICE_ROUTE_COMMON)
+	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl flow/common/clock_gates.tcl flow/slice/restitch.tcl $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/stamps/cts
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_1_cts.log flow/slice/cts.tcl
 

@@ -12,6 +12,26 @@ set block [ord::get_db_block]
 # make the builder pile up buffers.
 set_wire_rc -clock -layer M5
 
+# clock gates at the leaves
+# Each gate drives at most gate_part registers within gate_span um straight, from a copy
+# placed among them, and the gates are the sinks of one tree. Gates of up to 574 registers
+# with a tree of their own below each put the gated registers 120 ps below the gate and up to
+# 350 ps below the port.
+source flow/common/clock_gates.tcl
+set gate_part 24
+set gate_span 40
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+foreach gate $gates {
+  incr gate_copies [llength [clock_gates::split $gate $gate_part $gate_span ICGx4_ASAP7_75t_L CLOCK]]
+}
+utl::info FLW 4 "[llength $gates] clock gates, $gate_copies copies added at the leaves"
+
 # memory clock pins off the tree
 # The builder would give the six macros a tree of their own, balanced apart
 # from the registers. Their pins join the register tree once it stands.
@@ -27,9 +47,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# the gates are clustered as macros, 12 to a leaf buffer; the default of 4 adds a level
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -clk_nets core_clk
 
 # a buffer of its own at each memory clock pin, on the register tree
 # The pin loads 25 fF, which on a leaf net would clock the memory 40 to 80 ps

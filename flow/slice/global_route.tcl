@@ -20,9 +20,11 @@ report_stage groute_unrepaired
 # each followed by legal placement and the moved cells' nets
 # Repair inside an open incremental route stopped with GRT-0229 in an earlier
 # run, so each repair runs before the incremental route starts.
+# The margins are wide because nets that run round the memories were routed up to twice
+# their span, and such nets broke the slew limit by up to 110 ps at sign-off.
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 20
 set_case_analysis 0 $test_inputs
 global_route -start_incremental
 detailed_placement

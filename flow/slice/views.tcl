@@ -10,9 +10,23 @@ if {$routed} {
 }
 source flow/slice/read_sdc.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# The routed views read the final stage's extraction. Extracted in this session, the
+# parasitics were not annotated, and the views' clock-tree path came out 65 ps short of the
+# routed tree's.
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
+  read_spef $::env(SLICE_BUILD)/6_final.spef
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  foreach line [split [utl::redirectStringEnd] \n] {
+    set pin [lindex $line 0]
+    if {[string match */* $pin] && ![string match clkload*/Y $pin]} {
+      lappend unannotated $pin
+    }
+  }
+  if {[llength $unannotated]} {
+    error "[llength $unannotated] drivers without parasitics, such as [lrange $unannotated 0 4]"
+  }
 } else {
   estimate_parasitics -placement
 }
@@ -22,6 +36,27 @@ if {$routed} {
 # which the model would otherwise add to every arc.
 set views $::env(SLICE_VIEW_DIR)
 write_timing_model -library_name ddf_slice_$corner -cell_name ddf_slice $views/ddf_slice_$corner.lib
+
+# the view's clock-tree path against the registers' own arrivals, since the top balances its
+# tree with it
+set arrivals {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_sequential == true && ref_name !~ ICG*"] -filter "name == CLK"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set file [open $views/ddf_slice_$corner.lib]
+set text [read $file]
+close $file
+foreach side {min max} {
+  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $text -> path]} {
+    error "ddf_slice_$corner.lib has no ${side}_clock_tree_path"
+  }
+  set arrival [tcl::mathfunc::$side {*}$arrivals]
+  utl::info FLW 5 "$corner ${side}_clock_tree_path [format %.1f $path] ps, registers' arrival [format %.1f $arrival] ps"
+  if {abs($path - $arrival) > 5.0} {
+    error "the view's ${side}_clock_tree_path differs from the registers' arrival by more than 5 ps"
+  }
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ddf_slice.lef
 
