@@ -127,7 +127,7 @@ $(TOP_BUILD)/5_groute.odb: $(TOP_BUILD)/stamps/groute
 	sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_LOG)/5_groute.log > $(TOP_BUILD)/reports/groute_overflow.rpt
 
 # H-tree, register trees and repair at the slow and fast corners
-TOP_ROUTE_COMMON := $(TOP_COMMON) flow/top/report.tcl flow/top/htree.tcl $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+TOP_ROUTE_COMMON := $(TOP_COMMON) flow/top/report.tcl flow/top/htree.tcl flow/common/clock_gates.tcl $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
 $(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/reports/ddf_top_shift.rpt FORCE
 	@$(TOP_STAMP) $@ $< flow/top/cts.tcl $(TOP_ROUTE_COMMON)
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/stamps/cts

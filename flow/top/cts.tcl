@@ -17,11 +17,14 @@ check_supplies
 set_dont_touch [get_nets [htree::trunk_names]]
 set_dont_touch [get_cells [htree::trunk_cells]]
 
-# register trees below the column roots, the clock gates and fabric_clk; the large gates'
-# roots drive their gates' clock pins without a tree
-clock_tree_synthesis -clk_nets [htree::tree_nets] -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+# register trees below the column roots and fabric_clk, then the gate trees, which end at the
+# gates with 12 gates to a leaf buffer
+clock_tree_synthesis -clk_nets [htree::register_tree_nets] -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
+clock_tree_synthesis -clk_nets [htree::gate_tree_nets] -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 -apply_ndr none
 
 # propagated clocks from here on, and the trees balanced against the slices' own registers in
 # up to three rounds, with the delay of one pad buffer taken as 27 ps at the slow corner (a

@@ -1,3 +1,5 @@
+source [file dirname [info script]]/../common/clock_gates.tcl
+
 namespace eval htree {
   variable trunk_master BUFx16f_ASAP7_75t_L
   variable root_master BUFx12f_ASAP7_75t_L
@@ -5,10 +7,8 @@ namespace eval htree {
   variable trunk_nets {}
   variable register_roots {}
   variable gate_roots {}
-  variable large_roots {}
-  variable gate_master ICGx2_ASAP7_75t_L
-  variable large_gate_master ICGx4_ASAP7_75t_L
-  variable large_gate_minimum 150
+  variable gate_master ICGx4_ASAP7_75t_L
+  variable tap_buffers {}
 
   proc block {} {
     return [ord::get_db_block]
@@ -58,18 +58,53 @@ namespace eval htree {
     error "no row at y [ord::dbu_to_microns $middle] um"
   }
 
-  # root buffer above the core_clk port, quarter buffers halfway to the outer columns, and a
-  # buffer over each column's pair of slice clock pins that drives both taps and the roots of
-  # the column's register and clock gate trees
+  # the spine row nearest a slice clock pin, on the spine's side of it
+  proc tap_row {pin_x pin_y} {
+    set slices {}
+    foreach inst [[block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend slices [$inst getBBox]
+      }
+    }
+    set best {}
+    foreach row [[block] getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} {
+        continue
+      }
+      set covered 0
+      foreach slice $slices {
+        if {[$box yMin] < [$slice yMax] && [$slice yMin] < [$box yMax]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $row]
+      }
+    }
+    if {![llength $best]} {
+      error "no free row beside the slice clock pin at [ord::dbu_to_microns $pin_x] um"
+    }
+    return [lindex $best 1]
+  }
+
+  # Two trunks of the same shape leave the core_clk port: the H-tree to the slices, and the
+  # spine trunk to the roots of the top's register and clock gate trees. Each has a root in
+  # the centre row above the port, a buffer halfway to the outer columns on each side and a
+  # buffer at each column. The H-tree's column buffer drives one tap buffer beside each of
+  # its two slices' clock pins and nothing else, so that every tap driver sees the same wire
+  # and load, and no register tree loads the tap path.
   proc build {} {
     variable trunk_master
     variable root_master
     variable trunk_nets
     variable register_roots
     variable gate_roots
-    variable large_roots
-    variable large_gate_master
-    variable large_gate_minimum
+    variable tap_buffers
 
     set port [[block] findBTerm core_clk]
     set clock_net [$port getNet]
@@ -105,61 +140,82 @@ namespace eval htree {
         error "columns [expr {$index + 1}] from each end lie [ord::dbu_to_microns $offset] um off the core_clk port's symmetry"
       }
     }
-    # each clock gate split by column and into runs, with a copy of the gate for each part
-    foreach iterm [split_gates $column_x] {
+    # each clock gate split into parts by location, with a copy of the gate for each part
+    foreach iterm [split_gates $clock_net] {
       lappend sinks [list gate $iterm]
     }
 
     set quarter_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
       [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 
-    # buffers in the centre row
+    # trunk buffers in the centre row, the spine trunk's one step east of the H-tree's
     set row [centre_row]
-    set root [place_buffer htree_root $trunk_master $middle $row]
-    set quarters [lmap x $quarter_x side {west east} {place_buffer htree_$side $trunk_master $x $row}]
     set gap [ord::microns_to_dbu 1.0]
-    set column_buffers {}
-    foreach x $column_x index {0 1 2 3} {
-      lappend column_buffers [place_buffer htree_column_$index $trunk_master $x $row]
+    set step [expr {[[[ord::get_db] findMaster $trunk_master] getWidth] + $gap}]
+    foreach {prefix shift} [list htree 0 htree_spine $step] {
+      set root [place_buffer ${prefix}_root $trunk_master [expr {$middle + $shift}] $row]
+      set quarters [lmap x $quarter_x side {west east} {place_buffer ${prefix}_$side $trunk_master [expr {$x + $shift}] $row}]
+      set column_buffers {}
+      foreach x $column_x index {0 1 2 3} {
+        lappend column_buffers [place_buffer ${prefix}_column_$index $trunk_master [expr {$x + $shift}] $row]
+      }
+      dict set trunks $prefix [list $root $quarters $column_buffers]
     }
 
-    # root: the port net now drives the root buffer alone
+    # the port net drives the two roots alone, at the plain width: a wide wire over the narrow
+    # port pin is not a rectangle (Rect Only), which the router cannot mend
     foreach iterm [$clock_net getITerms] {
       $iterm disconnect
     }
-    [$root findITerm A] connect $clock_net
-    set trunk [new_net htree_trunk]
-    [$root findITerm Y] connect $trunk
-    foreach quarter $quarters {
-      [$quarter findITerm A] connect $trunk
-    }
-    set trunk_nets [list $clock_net $trunk]
-
-    # quarter points to column nodes
-    foreach quarter $quarters pair {{0 1} {2 3}} side {west east} {
-      set net [new_net htree_${side}_branch]
-      [$quarter findITerm Y] connect $net
-      foreach index $pair {
-        [[lindex $column_buffers $index] findITerm A] connect $net
+    set trunk_nets [list $clock_net]
+    dict for {prefix parts} $trunks {
+      lassign $parts root quarters column_buffers
+      [$root findITerm A] connect $clock_net
+      set trunk [new_net ${prefix}_trunk]
+      [$root findITerm Y] connect $trunk
+      foreach quarter $quarters {
+        [$quarter findITerm A] connect $trunk
       }
-      lappend trunk_nets $net
+      lappend trunk_nets $trunk
+      foreach quarter $quarters pair {{0 1} {2 3}} side {west east} {
+        set net [new_net ${prefix}_${side}_branch]
+        [$quarter findITerm Y] connect $net
+        foreach index $pair {
+          [[lindex $column_buffers $index] findITerm A] connect $net
+        }
+        lappend trunk_nets $net
+      }
+      foreach buffer $column_buffers index {0 1 2 3} {
+        set net [new_net ${prefix}_column_${index}_out]
+        [$buffer findITerm Y] connect $net
+        lappend trunk_nets $net
+      }
     }
 
-    # column nodes: both slice taps, then the roots of the register and clock gate trees
-    # beside the column buffer
+    # a tap buffer in the spine row beside each slice clock pin, on the H-tree's column net
+    set tap_buffers {}
+    foreach x $column_x index {0 1 2 3} {
+      set column_net [[[lindex [dict get $trunks htree] 2 $index] findITerm Y] getNet]
+      foreach tap [dict get $columns $x] {
+        lassign [centre [$tap getBBox]] pin_x pin_y
+        set slice [lindex [regexp -all -inline {\d+} [[$tap getInst] getName]] end]
+        set buffer [place_buffer htree_tap_$slice $trunk_master $pin_x [tap_row $pin_x $pin_y]]
+        [$buffer findITerm A] connect $column_net
+        set drop [new_net clock_tap_$slice]
+        [$buffer findITerm Y] connect $drop
+        $tap connect $drop
+        lappend tap_buffers $buffer
+      }
+    }
+
+    # register and clock gate tree roots beside the spine trunk's column buffers. The gates'
+    # registers sit one gate below their root, so the two kinds of group are balanced apart.
     set register_roots {}
     set gate_roots {}
-    foreach buffer $column_buffers x $column_x index {0 1 2 3} {
-      set net [new_net htree_tap_$index]
-      [$buffer findITerm Y] connect $net
-      foreach tap [dict get $columns $x] {
-        $tap connect $net
-      }
-      lappend trunk_nets $net
-
-      set width [[$buffer getMaster] getWidth]
-      set register_root [place_buffer clock_registers_$index $root_master [expr {$x + $width + $gap}] $row]
-      set gate_root [place_buffer clock_gates_$index $root_master [expr {$x - $width - $gap}] $row]
+    foreach buffer [lindex [dict get $trunks htree_spine] 2] x $column_x index {0 1 2 3} {
+      set net [[$buffer findITerm Y] getNet]
+      set register_root [place_buffer clock_registers_$index $root_master [expr {$x + 2 * $step}] $row]
+      set gate_root [place_buffer clock_gates_$index $root_master [expr {$x - $step}] $row]
       foreach root_buffer [list $register_root $gate_root] kind {registers gates} {
         [$root_buffer findITerm A] connect $net
         [$root_buffer findITerm Y] connect [new_net clock_${kind}_${index}_out]
@@ -182,67 +238,32 @@ namespace eval htree {
       $iterm connect [[[lindex $roots $nearest] findITerm Y] getNet]
     }
 
-    # Gates of large_gate_minimum registers or more are taken off the gate tree and driven
-    # straight from a root of their own beside the column buffer, and upsized, because their
-    # trees are deep. Built by the tree builder, a root with a few distant gates came out about
-    # 150 ps later than through the gate tree.
-    set large_roots {}
-    set large_master [[ord::get_db] findMaster $large_gate_master]
-    foreach gate_root $gate_roots buffer $column_buffers x $column_x index {0 1 2 3} {
-      set large {}
-      foreach iterm [[[$gate_root findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set gate [$iterm getInst]
-        set registers 0
-        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-          incr registers [$load isInputSignal]
-        }
-        if {$registers >= $large_gate_minimum} {
-          lappend large $iterm
+    # a root without sinks is removed
+    foreach kind {register_roots gate_roots} {
+      set kept {}
+      foreach root [set $kind] {
+        set net [[$root findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1} {
+          odb::dbInst_destroy $root
+          odb::dbNet_destroy $net
+        } else {
+          lappend kept $root
         }
       }
-      if {![llength $large]} {
-        continue
-      }
-      set width [[$buffer getMaster] getWidth]
-      set large_root [place_buffer clock_large_gates_$index $root_master [expr {$x - 2 * ($width + $gap)}] $row]
-      [$large_root findITerm A] connect [[$buffer findITerm Y] getNet]
-      set net [new_net clock_large_gates_${index}_out]
-      [$large_root findITerm Y] connect $net
-      foreach iterm $large {
-        [$iterm getInst] swapMaster $large_master
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lappend large_roots $large_root
+      set $kind $kept
     }
-
-    # a gate root without gates is removed
-    set kept {}
-    foreach gate_root $gate_roots {
-      set net [[$gate_root findITerm Y] getNet]
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $gate_root
-        odb::dbNet_destroy $net
-      } else {
-        lappend kept $gate_root
-      }
-    }
-    set gate_roots $kept
 
     # trunk wires at twice the spacing on M6 and M7, at twice the width on M7 and at 0.16 um on
     # M6, a width of its table: the deck bars an even multiple of the minimum width on M6's jogs
     # (M6.W.3)
     create_ndr -name htree -width {M6 0.16 M7 0.064} -spacing {M6 0.064 M7 0.064}
-    foreach net $trunk_nets {
+    foreach net [lrange $trunk_nets 1 end] {
       assign_ndr -ndr htree -net [$net getName]
     }
     utl::info FLW 10 "H-tree: root at [ord::dbu_to_microns $middle] um, quarter nodes at\
       [lmap x $quarter_x {ord::dbu_to_microns $x}] um, column nodes at [lmap x $column_x {ord::dbu_to_microns $x}] um,\
-      [llength $sinks] register and gate clock pins on [llength $register_roots] register,\
-      [llength $gate_roots] gate and [llength $large_roots] large gate roots"
+      [llength $tap_buffers] tap buffers, [llength $sinks] register and gate clock pins on [llength $register_roots]\
+      register and [llength $gate_roots] gate roots"
   }
 
   proc nearest {x column_x} {
@@ -255,93 +276,24 @@ namespace eval htree {
     return $nearest
   }
 
-  # Every gate is made gate_master, the low-threshold cell of twice the drive, which took
-  # about 13 ps off the latest gates. A gate's registers are split by column, and each
-  # column's share into runs along x of at most split_maximum registers. Every part but the
-  # largest is moved to a copy of the gate (same enable and test inputs) at its centre, and
-  # the gate moves to the centre of the rest. A tree that spans the spine from one gate came
-  # out 250 to 300 ps deep and 70 ps wide below the gate, and one of 300 to 570 registers in
-  # one column 60 to 80 ps wide, against under 10 ps for a gate of about 100. Runs of 192
-  # gave a lower insertion than runs of 128. Small parts get a copy too, since the tree
-  # builder otherwise clones the gate for them itself and leaves the clone's clock pin on a
-  # long wire.
-  variable split_maximum 192
-  proc split_gates {column_x} {
+  # Every gate is copied so that each copy drives at most split_maximum registers within
+  # split_span um straight, and the copies are the sinks of their column's gate tree. Gates
+  # split into runs of up to 192 registers along a column, each with a tree below it, put the
+  # gated registers 100 ps later than the ungated ones, and the gates were the latest group.
+  variable split_maximum 24
+  variable split_span 40
+  proc split_gates {clock_net} {
     variable split_maximum
+    variable split_span
     variable gate_master
-    set master [[ord::get_db] findMaster $gate_master]
     set added {}
-    set count 0
     foreach inst [[block] getInsts] {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
+      if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend added {*}[clock_gates::split $inst $split_maximum $split_span $gate_master CLOCK]
       }
-      $inst swapMaster $master
-      set columns {}
-      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [centre [[$iterm getInst] getBBox]] x
-          dict lappend columns [nearest $x $column_x] [list $x $iterm]
-        }
-      }
-      set parts {}
-      dict for {column pins} $columns {
-        set pins [lsort -integer -index 0 $pins]
-        set runs [expr {int(ceil([llength $pins] / double($split_maximum)))}]
-        set size [expr {int(ceil([llength $pins] / double($runs)))}]
-        for {set first 0} {$first < [llength $pins]} {incr first $size} {
-          lappend parts [lmap pin [lrange $pins $first [expr {$first + $size - 1}]] {lindex $pin 1}]
-        }
-      }
-      if {[llength $parts] < 2} {
-        continue
-      }
-      set largest 0
-      for {set index 1} {$index < [llength $parts]} {incr index} {
-        if {[llength [lindex $parts $index]] > [llength [lindex $parts $largest]]} {
-          set largest $index
-        }
-      }
-      for {set index 0} {$index < [llength $parts]} {incr index} {
-        if {$index == $largest} {
-          continue
-        }
-        set pins [lindex $parts $index]
-        set copy [odb::dbInst_create [block] [$inst getMaster] clock_gate_split_$count]
-        foreach pin {ENA SE CLK} {
-          [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set net [new_net clock_gate_split_${count}_out]
-        [$copy findITerm GCLK] connect $net
-        foreach iterm $pins {
-          $iterm disconnect
-          $iterm connect $net
-        }
-        move_to_centre $copy $net
-        lappend added [$copy findITerm CLK]
-        incr count
-      }
-      move_to_centre $inst [[$inst findITerm GCLK] getNet]
     }
-    utl::info FLW 16 "clock gates split: $count copies"
+    utl::info FLW 16 "clock gates split: [llength $added] copies"
     return $added
-  }
-
-  proc move_to_centre {inst net} {
-    set total_x 0
-    set total_y 0
-    set pins 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [centre [[$iterm getInst] getBBox]] x y
-        incr total_x $x
-        incr total_y $y
-        incr pins
-      }
-    }
-    set master [$inst getMaster]
-    $inst setLocation [expr {$total_x / $pins - [$master getWidth] / 2}] [expr {$total_y / $pins - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
   }
 
   proc trunk_names {} {
@@ -352,27 +304,41 @@ namespace eval htree {
   proc trunk_cells {} {
     variable register_roots
     variable gate_roots
-    variable large_roots
-    set names {htree_root htree_west htree_east htree_column_0 htree_column_1 htree_column_2 htree_column_3}
-    return [concat $names [lmap inst [concat $register_roots $gate_roots $large_roots] {$inst getName}]]
+    variable tap_buffers
+    set names {}
+    foreach prefix {htree htree_spine} {
+      lappend names ${prefix}_root ${prefix}_west ${prefix}_east
+      foreach index {0 1 2 3} {
+        lappend names ${prefix}_column_$index
+      }
+    }
+    return [concat $names [lmap inst [concat $tap_buffers $register_roots $gate_roots] {$inst getName}]]
   }
 
-  # nets that get a tree from the builder: the register and gate roots, the gated clocks below
-  # every clock gate, and fabric_clk with its own gated clocks
-  proc tree_nets {} {
+  # nets that get a tree from the builder: the register roots, and fabric_clk with its own
+  # gated clocks
+  proc register_tree_nets {} {
     variable register_roots
-    variable gate_roots
     set nets {}
-    foreach root [concat $register_roots $gate_roots] {
+    foreach root $register_roots {
       lappend nets [[$root findITerm Y] getNet]
     }
-    lappend nets [[[block] findBTerm fabric_clk] getNet]
-    foreach inst [[block] getInsts] {
+    set fabric [[[block] findBTerm fabric_clk] getNet]
+    lappend nets $fabric
+    foreach iterm [$fabric getITerms] {
+      set inst [$iterm getInst]
       if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm GCLK] getNet]
       }
     }
     return [join [lsort -unique [lmap net $nets {$net getName}]] " "]
+  }
+
+  # the gate roots, whose trees end at the clock gates; the gates drive their registers
+  # without a tree
+  proc gate_tree_nets {} {
+    variable gate_roots
+    return [join [lmap root $gate_roots {[[$root findITerm Y] getNet] getName}] " "]
   }
 
   # clock arrival of a pin at one corner in ps, midway between early and late
@@ -402,6 +368,7 @@ namespace eval htree {
 
   # middle of the arrival range of the registers below a net, through buffers and clock gates
   proc group_middle {net corner} {
+    set name [$net getName]
     set registers {}
     set nets [list $net]
     while {[llength $nets]} {
@@ -429,62 +396,26 @@ namespace eval htree {
       return {}
     }
     set times [lmap pin $registers {arrival $pin $corner}]
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    utl::info FLW 17 "$name: [llength $times] registers at $corner,\
+      [format %.1f $low] to [format %.1f $high] ps"
+    return [expr {($low + $high) / 2.0}]
   }
 
-  # the clock gates below a net, through buffers
-  proc gates_below {net} {
-    set gates {}
-    set nets [list $net]
-    while {[llength $nets]} {
-      set net [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-          lappend gates $inst
-        } elseif {[string match BUF* $master]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    return $gates
-  }
-
-  # a chain of delay buffers ahead of one clock pin, each driving a net of its own; by default
-  # the chain stands at the pin's cell
+  # a chain of delay buffers ahead of one clock pin, each driving a net of its own, at the pin's
+  # cell
   variable pads 0
-  proc pad {iterm count {location {}} {last_net {}}} {
+  proc pad {iterm count} {
     variable delay_master
     variable pads
     set master [[ord::get_db] findMaster $delay_master]
-    if {![llength $location]} {
-      set location [centre [[$iterm getInst] getBBox]]
-    }
-    lassign $location x y
+    lassign [centre [[$iterm getInst] getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
       set buffer [odb::dbInst_create [block] $master clock_delay_$pads]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
       $buffer setPlacementStatus PLACED
-      set name clock_delay_${pads}_out
-      if {$index == $count - 1 && $last_net ne ""} {
-        set name $last_net
-        set earlier [[block] findNet $name]
-        if {$earlier ne "NULL"} {
-          $earlier rename clock_delay_${pads}_feed
-        }
-      }
-      set driven [new_net $name]
-      if {$name eq $last_net} {
-        assign_ndr -ndr htree -net $name
-      }
+      set driven [new_net clock_delay_${pads}_out]
       set feed [$iterm getNet]
       $iterm disconnect
       $iterm connect $driven
@@ -494,15 +425,14 @@ namespace eval htree {
     }
   }
 
-  # every register group below a column node is brought to the latest one: the top's ungated
-  # registers, each clock gate's registers, and the slices. a group is placed by the middle of its
-  # arrival range, for the slices the mean tap arrival plus the middle of the slice view's own
-  # insertion. a pad buffer is taken as step ps, and counts are rounded down so that no group
-  # passes the target; a second round takes the rest
+  # every register group of the top, the registers and the gated registers below each column
+  # root, is brought to the latest group or to the slices' registers, whichever is later. a
+  # group is placed by the middle of its arrival range, the slices by the mean tap arrival plus
+  # the middle of the slice view's clock-tree path. a pad buffer is taken as step ps, and counts
+  # are rounded down so that no group passes the target; a later round takes the rest
   proc balance {slice_library corner step} {
     variable register_roots
     variable gate_roots
-    variable large_roots
 
     lassign [slice_tree $slice_library] tree_min tree_max
     sta::worst_slack_cmd max
@@ -513,62 +443,27 @@ namespace eval htree {
     }
     set slice_mean [expr {$tap_total / [llength $taps] + ($tree_min + $tree_max) / 2.0}]
 
-    set means {}
-    set gate_latest {}
-    foreach gate_root [concat $gate_roots $large_roots] {
-      set latest 0.0
-      foreach gate [gates_below [[$gate_root findITerm Y] getNet]] {
-        set mean [group_middle [[$gate findITerm GCLK] getNet] $corner]
-        if {$mean ne ""} {
-          dict set means $gate [list $gate_root $mean]
-          set latest [expr {max($latest, $mean)}]
-        }
-      }
-      if {$latest > 0} {
-        dict set gate_latest $gate_root $latest
-      }
-    }
-    set register_means {}
-    foreach register_root $register_roots {
-      set mean [group_middle [[$register_root findITerm Y] getNet] $corner]
+    set group_means {}
+    foreach root [concat $register_roots $gate_roots] {
+      set mean [group_middle [[$root findITerm Y] getNet] $corner]
       if {$mean ne ""} {
-        dict set register_means $register_root $mean
+        dict set group_means $root $mean
       }
     }
-    set target [tcl::mathfunc::max $slice_mean {*}[dict values $gate_latest] {*}[dict values $register_means]]
+    set target [tcl::mathfunc::max $slice_mean {*}[dict values $group_means]]
 
     set inserted 0
-    dict for {gate entry} $means {
-      lassign $entry gate_root mean
-      set count [expr {int(floor(([dict get $gate_latest $gate_root] - $mean) / $step))}]
-      pad [$gate findITerm CLK] $count
-      incr inserted [expr {max($count, 0)}]
-    }
-    dict for {gate_root latest} $gate_latest {
-      set count [expr {int(floor(($target - $latest) / $step))}]
-      pad [$gate_root findITerm A] $count
-      incr inserted [expr {max($count, 0)}]
-    }
-    dict for {register_root mean} $register_means {
+    dict for {root mean} $group_means {
       set count [expr {int(floor(($target - $mean) / $step))}]
-      pad [$register_root findITerm A] $count
+      pad [$root findITerm A] $count
       incr inserted [expr {max($count, 0)}]
     }
 
-    # the slices' taps, all by the same count, from the spine at their column node
+    # the slices' taps, all by the same count, ahead of their tap buffers
+    variable tap_buffers
     set count [expr {int(floor(($target - $slice_mean) / $step))}]
-    foreach inst [[block] getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set iterm [$inst findITerm core_clk]
-      set node {}
-      foreach term [[$iterm getNet] getITerms] {
-        if {[$term isOutputSignal]} {
-          set node [centre [[$term getInst] getBBox]]
-        }
-      }
-      pad $iterm $count $node htree_drop_[lindex [regexp -all -inline {\d+} [$inst getName]] end]
+    foreach buffer $tap_buffers {
+      pad [$buffer findITerm A] $count
       incr inserted [expr {max($count, 0)}]
     }
     utl::info FLW 11 "clock balance at $corner: target [format %.1f $target] ps, slice registers\
