@@ -306,10 +306,48 @@ top holds at most two free lines.
 
 No slice pin is more than about 510 um of wire from the top register that
 drives or receives it. Signals whose unit sits at the far end of the spine
-(``fp_``, ``dq_accept``, ``ev_``, ``init_done``, ``inj_parity`` and the reset
-pipeline) are registered once more at the middle. Each of these channels counts
-pulses or is credit based, so the added cycle changes no outcome. A delayed
-``dq_accept`` only holds a verify request longer.
+(``fp_``, ``dq_accept``, ``init_done``, ``inj_parity`` and the reset pipeline)
+are registered once more at the middle. Each of these channels counts pulses or
+is credit based, so the added cycle changes no outcome. A delayed
+``dq_accept`` only holds a verify request longer. The ``ev_`` pulses pass a
+register in every column (see Event counters).
+
+Event counters
+--------------
+
+The counters stand at the west end of the spine. The slices' event pulses reach
+them through a chain of one register stage per column, which starts at the east
+end. For each kind of event (overflow, verify fail, parity, stale), a stage
+adds the pulses of its own column's two slices to the count that it receives
+from the stage east of it. Every stage therefore starts at the slice pins of
+its column and is placed there, so that no hop between registers needs to be
+longer than about one column pitch (256 um). The four pulses of a decision taken at
+``dec_`` (zero, duplicate, unique, freed) join the chain at the east end, and
+the write pulse joins it in column 1, beside the ingress. The stage of column 0
+loads the increment register, and each counter adds its increment to its low
+byte and registers the carry into each next byte. A register read waits while
+the addressed counter has a carry in flight, so a copy never holds a counter
+whose upper bytes are incomplete.
+
+The lag is counted from the edge at which the event is registered to the edge
+at which the counter's low byte holds it.
+
+======================== ================================ ====================================== ======
+Event                    Registered at the event's edge   Registers after it                     Cycles
+======================== ================================ ====================================== ======
+slice event, column c    the slice's event register       stages of columns c to 0, increment,   c + 3
+                                                          low byte
+decision taken at dec\_  accept pulse register            stages of columns 3 to 0, increment,   6
+                                                          low byte
+write taken at wr\_      stage of column 1                stage of column 0, increment, low byte 3
+======================== ================================ ====================================== ======
+
+The longest lag is 6 cycles, for the slices of column 3 and for decisions, and
+a read copy taken at an edge holds every event at least 7 cycles older,
+against the 8 cycles that the Interface document allows. The chain registers
+have no reset. The slices, the decision port and the ingress are reset
+together with the counters and flush the chain within 6 cycles, while a core
+reset holds the counters for at least 8 cycles.
 
 Floorplan
 ---------
@@ -387,7 +425,7 @@ Count  Wires at the cross-section
 31     zero-path decision lane to the east end
 34     free lines for the west half (``fp_ppa`` and four valids)
 17     credits and accepts (``op_credit``, ``vq_credit``, ``fp_credit``, ``dq_accept``, merge)
-20     events and ``init_done`` of slices 4 to 7
+20     event counts of slices 4 to 7, decision pulses, ``init_done`` of slices 4 to 7
 8      ``inj_parity`` and reset pipeline of slices 4 to 7
 10     scan of slices 4 to 7, ``scan_en`` and ``test_mode``
 1,390  total

@@ -24,12 +24,18 @@ module ddf_top_counters
   output logic [SLICES-1:0] inj_parity
 );
 
-  localparam int EVENT_BITS = 4 * SLICES + 5;
+  localparam int KINDS = 4;
+  localparam int COLUMNS = SLICES / 2;
+  localparam int MIDDLE_COLUMN = COLUMNS / 2 - 1;
+  localparam int COUNT_BITS = $clog2(SLICES + 1);
 
-  logic [EVENT_BITS-1:0] event_near;
-  logic [EVENT_BITS-1:0] event_far;
-  logic [3:0][SLICES-1:0] slice_events;
-  logic [3:0][3:0] slice_event_sum;
+  logic [KINDS-1:0][SLICES-1:0] slice_events;
+  logic [COLUMNS-1:0][KINDS-1:0][COUNT_BITS-1:0] column_count;
+  logic [COLUMNS-1:0][3:0] column_decision;
+  logic [COLUMNS-1:0] column_write;
+  logic [COLUMNS-1:0][KINDS-1:0][COUNT_BITS-1:0] east_count;
+  logic [COLUMNS-1:0][3:0] east_decision;
+  logic [COLUMNS-1:0] east_write;
   logic [8:0][3:0] increment;
   logic [8:0][31:0] counter;
   logic [8:0] settled;
@@ -43,45 +49,42 @@ module ddf_top_counters
   logic [SLICES-1:0] inj_select;
   logic read_clk;
 
-  // event pipeline
-  // events come from every column of the spine, so they take two registers before the counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      event_near <= '0;
-      event_far <= '0;
-    end else begin
-      event_near <= {ev_stale, ev_parity, ev_verify_fail, ev_overflow, accepted_freed, accepted_unique, accepted_duplicate, accepted_zero, write_accepted};
-      event_far <= event_near;
-    end
-  end
+  // event chain, one stage per column from the east end to the counters at the west end
+  // each stage adds the pulses of its own column's slices to the counts from the east, so it is
+  // placed at those slice pins. the decision pulses join at the east end and the write pulse in
+  // the column west of the middle.
+  // the stages have no reset, so that the unit's reset stays at the west end. the reset slices,
+  // decision port and ingress flush the chain within 6 cycles of the reset copies falling, and the
+  // counters stay in reset for at least 8.
+  assign slice_events = {ev_stale, ev_parity, ev_verify_fail, ev_overflow};
+  assign east_count = {(KINDS * COUNT_BITS)'(0), column_count[COLUMNS-1:1]};
+  assign east_decision = {accepted_freed, accepted_unique, accepted_duplicate, accepted_zero, column_decision[COLUMNS-1:1]};
+  assign east_write = {1'b0, column_write[COLUMNS-1:1]};
 
-  assign slice_events = event_far[EVENT_BITS-1:5];
-
-  for (genvar kind = 0; kind < 4; kind++) begin : gen_sum
-    logic [SLICES-1:0] pulses;
-    logic [3:0] sum;
-
-    assign pulses = slice_events[kind];
-
-    always_comb begin
-      sum = '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        sum = sum + 4'(pulses[slice]);
+  for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
+    for (genvar kind = 0; kind < KINDS; kind++) begin : gen_kind
+      always_ff @(posedge clk) begin
+        column_count[column][kind] <= east_count[column][kind] + COUNT_BITS'(slice_events[kind][2*column])
+          + COUNT_BITS'(slice_events[kind][2*column + 1]);
       end
     end
 
-    assign slice_event_sum[kind] = sum;
+    always_ff @(posedge clk) begin
+      column_decision[column] <= east_decision[column];
+      column_write[column] <= east_write[column] | (write_accepted & (column == MIDDLE_COLUMN));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       increment <= '0;
     end else begin
-      for (int index = 0; index < 5; index++) begin
-        increment[index] <= 4'(event_far[index]);
+      increment[0] <= 4'(column_write[0]);
+      for (int index = 0; index < 4; index++) begin
+        increment[index + 1] <= 4'(column_decision[0][index]);
       end
-      for (int kind = 0; kind < 4; kind++) begin
-        increment[kind + 5] <= slice_event_sum[kind];
+      for (int kind = 0; kind < KINDS; kind++) begin
+        increment[kind + 5] <= 4'(column_count[0][kind]);
       end
     end
   end
