@@ -263,11 +263,16 @@ entries beside its own column. The four west slices (0 to 3) are merged at the
 middle of the spine and the four east slices (4 to 7) near the east end, each
 merge taking one decision a cycle round robin into a lane register. Each lane
 feeds a lane buffer at the east end, so the east-end arbiter chooses only among
-local registers. The winner is written into a two-entry port queue, whose
-write and read pointers, full flag and ``dec_valid`` are flops. ``dec_ready``
-reaches only those three control flops, and ``dec_`` data is selected from the
-two entries by the registered read pointer. The ``vreq_`` port uses the same
-queue.
+local registers. The winner is written into the port register, which drives
+every ``dec_`` output from its own flops, or into a spare entry behind it when
+the port register is held. ``dec_valid`` and the spare's valid flag are flops,
+and the spare loads on every cycle in which it is empty. ``dec_ready`` selects
+between the next word and the held word at the input of the port register, one
+multiplexer in front of each flop, so it reaches 107 flops: the 96 decision
+bits and the 8-bit slice source of the port register, ``dec_valid``, the
+spare's valid flag and the register of the accept pulses. The ``vreq_`` port
+keeps a two-entry queue with registered write and read pointers, whose data is
+selected by the read pointer, so ``vreq_ready`` reaches three flops.
 
 Every clock-gate enable at the top comes from flops, never from a port,
 because a gate is clocked one tree level before its registers. A register

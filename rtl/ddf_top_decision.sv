@@ -55,6 +55,13 @@ module ddf_top_decision
   logic [WIDTH-1:0] chosen;
   logic [SLICES-1:0] chosen_source;
   logic [SLICES-1:0] dec_source;
+  logic push;
+  logic pop;
+  logic spare_valid;
+  logic spare_clk;
+  logic [SLICES+WIDTH-1:0] spare_word;
+  logic [SLICES+WIDTH-1:0] port_next;
+  logic [SLICES+WIDTH-1:0] port_kept;
   logic fired;
   logic [SLICES-1:0] fired_source;
   logic [1:0] fired_kind;
@@ -184,23 +191,43 @@ module ddf_top_decision
     end
   end
 
-  // port queue of two entries, so dec_ready reaches only its valid, full and read pointer flops
-  ddf_top_skid #(
-    .WIDTH(WIDTH + SLICES)
-  ) u_port (
+  // port register and spare entry
+  // every dec_ output is a flop, dec_valid or a bit of the port register. dec_ready is the select
+  // of one multiplexer in front of each port register flop and stays off every gate enable. the
+  // spare loads every cycle while it is empty and keeps the word that arrives while the port
+  // register is held.
+  assign take = !spare_valid;
+  assign push = chosen_valid & !spare_valid;
+  assign pop = dec_valid & dec_ready;
+  assign port_next = spare_valid ? spare_word : {chosen_source, chosen};
+  assign port_kept = dec_valid ? {dec_source, dec_decision} : port_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      dec_valid <= spare_valid | push | (dec_valid & !pop);
+      spare_valid <= spare_valid ? !pop : (dec_valid & push & !pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {dec_source, dec_decision} <= dec_ready ? port_next : port_kept;
+  end
+
+  ddf_clock_gate u_spare_gate (
     .clk(clk),
-    .rst_n(rst_n),
+    .enable(!rst_n | !spare_valid),
     .test_mode(test_mode),
-    .in_valid(chosen_valid),
-    .in_data({chosen_source, chosen}),
-    .in_ready(take),
-    .out_valid(dec_valid),
-    .out_data({dec_source, dec_decision}),
-    .out_ready(dec_ready)
+    .gated_clk(spare_clk)
   );
 
-  // accept pulses and decision events
-  // dec_ready reaches a single register at the port, and the pulses are decoded behind it
+  always_ff @(posedge spare_clk) begin
+    spare_word <= {chosen_source, chosen};
+  end
+
+  // accept pulses and decision events, decoded behind a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fired <= 1'b0;
