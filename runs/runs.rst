@@ -27,6 +27,7 @@ top-route-1                    top    detailed route -302.9    -8,858     -67.5 
 slice-signoff-3                slice  ECO, sign-off  +10.8     0          +4.2 FF    0        0     5,349 (4)    2026-12-21-slice-signoff-3.rst
 top-signoff-1                  top    sign-off       -280.4    -8,904     -69.3 FF   0        1,254 12,768 (4)   2026-12-21-top-signoff-1.rst
 top-route-2                    top    detailed route -156.6    -3,770     -7.9 FF    0        3     13,126 (4)   2026-12-21-top-route-2.rst
+rtl-events-decision            top    synthesis      n/a       n/a        n/a        n/a      n/a   n/a          2026-12-22-rtl-events-decision.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
