@@ -92,15 +92,33 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   set leaf [[[$term getNet] getFirstOutput] getInst]
   lassign [$flop getLocation] x y
   set nearest {}
-  foreach candidate [dict get $leaves_by_source [clock_source $leaf]] {
-    set net [[$candidate findITerm Y] getNet]
-    if {$candidate eq $leaf || [llength [$net getITerms]] > 20} {
+  if {[string match ICG* [[$leaf getMaster] getName]]} {
+    # a flop on a clock gate moves to the nearest copy of the same gate
+    set enable [[$leaf findITerm ENA] getNet]
+    set candidates {}
+    foreach iterm [$enable getITerms] {
+      set gate [$iterm getInst]
+      if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm SE] getNet] eq [[$leaf findITerm SE] getNet]} {
+        lappend candidates $gate
+      }
+    }
+    set output GCLK
+  } else {
+    set candidates [dict get $leaves_by_source [clock_source $leaf]]
+    set output Y
+  }
+  foreach candidate $candidates {
+    set net [[$candidate findITerm $output] getNet]
+    if {$candidate eq $leaf || [llength [$net getITerms]] > 24} {
       continue
     }
     lassign [$candidate getLocation] leaf_x leaf_y
     lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
   }
-  if {![llength $nearest]} {
+  if {![llength $nearest] && $output eq "GCLK"} {
+    utl::warn FLW 6 "[get_full_name $pin] clock slew [format %.1f $slew] ps, no other copy of its clock gate"
+    continue
+  } elseif {![llength $nearest]} {
     error "no other leaf buffer for [get_full_name $pin]"
   }
   set net [lindex [lsort -integer -index 0 $nearest] 0 1]
