@@ -9,10 +9,12 @@ import shutil
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
+from datetime import datetime, timezone
 from pathlib import Path
 
 root = Path(__file__).resolve().parent.parent
 session_script = "scripts/flat_timing.tcl"
+session_helpers = ["scripts/timing_paths.tcl", "/opt/signoff/sdc.tcl"]
 modes = ("func", "shift")
 corners = ("slow", "fast")
 slices_expected = 8
@@ -22,7 +24,7 @@ setup_slack_min = 0.0
 hold_slack_min = 0.0
 
 
-def arguments(description):
+def parser(description):
     parser = argparse.ArgumentParser(description=description)
     parser.add_argument("--top-netlist", default="build/ddf_top/6_final.v")
     parser.add_argument("--slice-netlist", default="build/ddf_slice/6_final.v")
@@ -35,7 +37,11 @@ def arguments(description):
     parser.add_argument("--jobs", type=int, default=2, help="sessions at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     parser.add_argument("--fresh", action="store_true", help="run every session again even if its inputs are unchanged")
-    return parser.parse_args()
+    return parser
+
+
+def arguments(description):
+    return parser(description).parse_args()
 
 
 def session_inputs(options, mode, corner):
@@ -77,12 +83,19 @@ def complete(figures):
 # Returns the session's figures, or a string that says why there are none.
 def run_session(options, mode, corner):
     inputs = session_inputs(options, mode, corner)
-    missing = [path for path in inputs.values() if not (root / path).is_file()]
+    folder = root / options.out / f"{mode}_{corner}"
+    environment = dict(FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), **inputs)
+    command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", session_script]
+    return run_cached(options, folder, command, environment, list(inputs.values()), [session_script] + session_helpers)
+
+
+# A session whose inputs and scripts are unchanged since it last completed is not run again.
+def run_cached(options, folder, command, environment, inputs, scripts):
+    missing = [path for path in inputs if not (root / path).is_file()]
     if missing:
         return f"missing {', '.join(missing)}"
-    read = list(inputs.values()) + [session_script, "/opt/signoff/sdc.tcl"]
+    read = inputs + scripts
     stamps = stamp(read)
-    folder = root / options.out / f"{mode}_{corner}"
     figures_file = folder / "figures.txt"
     stamp_file = folder / "inputs.json"
     if not options.fresh and figures_file.is_file() and stamp_file.is_file():
@@ -93,20 +106,19 @@ def run_session(options, mode, corner):
 
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(folder), **inputs)
-    command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", session_script]
     with open(folder / "session.log", "w") as log:
         try:
-            result = subprocess.run(command, cwd=root, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=options.timeout)
+            result = subprocess.run(command, cwd=root, env=dict(os.environ, **environment), stdout=log,
+                                    stderr=subprocess.STDOUT, timeout=options.timeout)
         except subprocess.TimeoutExpired:
             return f"timed out after {options.timeout} s (log {folder / 'session.log'})"
     if not figures_file.is_file():
-        return f"sta exited {result.returncode} and wrote no figures (log {folder / 'session.log'})"
+        return f"{command[0]} exited {result.returncode} and wrote no figures (log {folder / 'session.log'})"
     figures = read_figures(figures_file)
     if result.returncode != 0 or not complete(figures):
-        errors = [line for line in (folder / "session.log").read_text().splitlines() if line.startswith("Error")]
-        return f"sta exited {result.returncode} before the end: {errors[-1] if errors else 'no error line'}"
+        errors = [line for line in (folder / "session.log").read_text().splitlines()
+                  if line.startswith(("Error", "[ERROR"))]
+        return f"{command[0]} exited {result.returncode} before the end: {errors[-1] if errors else 'no error line'}"
     if stamp(read) != stamps:
         return "an input changed while the session ran"
     stamp_file.write_text(json.dumps(stamps, indent=1))
@@ -117,6 +129,46 @@ def run_sessions(options, pairs):
     with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         futures = {pair: pool.submit(run_session, options, *pair) for pair in pairs}
     return {pair: future.result() for pair, future in futures.items()}
+
+
+# the slice instances' places in the top database, read by OpenROAD
+def read_placements(database):
+    if not (root / database).is_file():
+        raise FileNotFoundError(database)
+    command = ["openroad", "-no_init", "-threads", "1", "-python", "-exit", "scripts/slice_placements.py", database]
+    result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=600)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("{")]
+    if result.returncode != 0 or len(lines) != 1:
+        raise RuntimeError(f"slice_placements.py exited {result.returncode} on {database}: {result.stderr[-500:]}")
+    placements = json.loads(lines[0])["slices"]
+    if len(placements) != slices_expected or not all(place["placed"] for place in placements.values()):
+        raise RuntimeError(f"{database} holds {len(placements)} placed slice instances, {slices_expected} expected")
+    return placements
+
+
+# what a report was made from: the commit and every file read, with its size and time
+def provenance(paths):
+    commit = subprocess.run(["git", "describe", "--always", "--dirty"], cwd=root, capture_output=True,
+                            text=True).stdout.strip() or "unknown"
+    lines = [f"Made at commit ``{commit}`` from these files:", ""]
+    for path in paths:
+        info = (root / path).stat()
+        modified = datetime.fromtimestamp(info.st_mtime, timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+        lines.append(f"* ``{path}``, {info.st_size:,} bytes, {modified}")
+    return "\n".join(lines)
+
+
+def table(header, rows):
+    columns = list(zip(header, *rows))
+    widths = [max(len(str(cell)) for cell in column) for column in columns]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines + [rule])
+
+
+def heading(text, underline):
+    return f"{text}\n{underline * len(text)}"
 
 
 class Verdict:

@@ -106,14 +106,16 @@ if {![dict exists $latencies core_clk]} {
   error "core_clk reaches no register"
 }
 set flops {}
+set under {}
 dict for {pin corners} [dict get $latencies core_clk] {
   set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+  set name [get_full_name $pin]
   if {[string match fakeram* [get_name [[$pin instance] cell]]]} {
     set level memory
-  } elseif {[string match gen_slice* [get_full_name $pin]]} {
-    set level slice
   } else {
-    set level top
+    set level [expr {[string match gen_slice* $name] ? "slice" : "top"}]
+    set group [expr {$level eq "slice" ? [string range $name 0 [expr {[string first / $name] - 1}]] : "top"}]
+    dict lappend under $group [list $time $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
   }
   dict lappend flops $level $time
 }
@@ -125,6 +127,27 @@ foreach level {top slice memory} {
     figure insertion_min_${level}_ps [format %.2f [tcl::mathfunc::min {*}$times]]
     figure insertion_max_${level}_ps [format %.2f [tcl::mathfunc::max {*}$times]]
   }
+}
+
+# earliest, latest and mean flop of the top and of each slice; a slice's means of the early and
+# the late arrival are the references of its port budgets
+dict for {group entries} $under {
+  set entries [lsort -real -index 0 $entries]
+  set totals {0.0 0.0 0.0}
+  foreach entry $entries {
+    set totals [lmap total $totals value [concat [lindex $entry 0] [lrange $entry 2 3]] {expr {$total + $value}}]
+  }
+  set means [lmap total $totals {format %.2f [expr {$total / [llength $entries]}]}]
+  figure flops($group) [llength $entries]
+  figure flop_mean_ps($group) [lindex $means 0]
+  figure flop_early_mean_ps($group) [lindex $means 1]
+  figure flop_late_mean_ps($group) [lindex $means 2]
+  lassign [lindex $entries 0] time name
+  figure flop_earliest_ps($group) [format %.2f $time]
+  figure flop_earliest_pin($group) $name
+  lassign [lindex $entries end] time name
+  figure flop_latest_ps($group) [format %.2f $time]
+  figure flop_latest_pin($group) $name
 }
 
 # slice taps: the earliest load of each slice's core_clk port net, inside the slice
@@ -143,10 +166,13 @@ foreach slice $slices {
     if {[get_property $pin clocks] eq ""} {
       continue
     }
-    set time [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set time [expr {($early + $late) / 2}]
     if {$earliest eq {} || $time < $earliest} {
       set earliest $time
       set earliest_pin $pin_name
+      set tap_sides [list $early $late]
     }
   }
   if {$earliest eq {}} {
@@ -154,7 +180,86 @@ foreach slice $slices {
   }
   figure tap_ps($name) [format %.2f $earliest]
   figure tap_pin($name) $earliest_pin
+  figure tap_early_ps($name) [format %.2f [lindex $tap_sides 0]]
+  figure tap_late_ps($name) [format %.2f [lindex $tap_sides 1]]
+
+  # the top's cell that drives the tap
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_leaf] && [$pin is_driver]} {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $times core_clk]} {
+        figure tap_driver_pin($name) [get_full_name $pin]
+        figure tap_driver_ps($name) [format %.2f [expr {[lindex [dict values [dict get $times core_clk]] 0] * 1e12}]]
+      }
+    }
+  }
+  $pins finish
 }
+figure period_ps(core_clk) [format %.2f [get_property [get_clocks core_clk] period]]
+
+# worst hold paths and where their clock paths split
+source [file join [file dirname [info script]] timing_paths.tcl]
+figure hold_paths [timing_paths::write_hold $out/hold_paths.txt 20]
+
+# Slice ports: arrival and slack at the first cell on the receiving side of each port net,
+# inside the slice for an input and in the top for an output, for both edges. The slack is
+# read again without the credit for the clock path that launch and capture share, which the
+# budget split gives to the top.
+set receivers {}
+foreach slice $slices {
+  set name [get_full_name $slice]
+  set prefix $name/
+  foreach port_pin [get_pins $name/*] {
+    set port [string range [get_full_name $port_pin] [string length $prefix] end]
+    set direction [get_property $port_pin direction]
+    set net [$port_pin net]
+    if {$port eq "core_clk" || $net eq "NULL"} {
+      continue
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf] || ![$pin is_load]} {
+        continue
+      }
+      set inside [expr {[string first $prefix [get_full_name $pin]] == 0}]
+      if {$inside == ($direction eq "input")} {
+        lappend receivers [list $name $port $direction $pin]
+      }
+    }
+    $pins finish
+  }
+}
+set properties {
+  1 {arrival_max_rise slack_max_rise arrival_min_rise slack_min_rise slew_max_rise
+     arrival_max_fall slack_max_fall arrival_min_fall slack_min_fall slew_max_fall}
+  0 {slack_max_rise slack_min_rise slack_max_fall slack_min_fall}
+}
+set readings [lrepeat [llength $receivers] {}]
+foreach {crpr names} $properties {
+  sta::set_crpr_enabled $crpr
+  set index 0
+  foreach receiver $receivers {
+    set pin [lindex $receiver 3]
+    lset readings $index [concat [lindex $readings $index] [lmap property $names {get_property $pin $property}]]
+    incr index
+  }
+}
+set ports [open $out/ports.txt w]
+puts $ports "# instance port direction pin edge arrival_max_ps slack_max_ps arrival_min_ps slack_min_ps slack_max_without_crpr_ps slack_min_without_crpr_ps slew_max_ps"
+set rows 0
+foreach receiver $receivers values $readings {
+  lassign $receiver name port direction pin
+  set pin_name [get_full_name $pin]
+  puts $ports "$name $port $direction $pin_name rise [join [concat [lrange $values 0 3] [lrange $values 10 11] [lindex $values 4]]]"
+  puts $ports "$name $port $direction $pin_name fall [join [concat [lrange $values 5 8] [lrange $values 12 13] [lindex $values 9]]]"
+  incr rows 2
+}
+close $ports
+figure port_rows $rows
+figure ports_seconds [expr {[clock seconds] - $start}]
 
 figure session_seconds [expr {[clock seconds] - $start}]
 figure session complete
