@@ -531,8 +531,10 @@ and 40.
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
-One set of budgets holds at all eight placements. Every slice signal port is
-timed against ``core_clk`` at the mean clock arrival of the slice's registers.
+One set of budgets holds at all eight placements, so the slice is built and
+signed off once. Every slice signal port is timed against ``core_clk`` from the
+mean clock arrival of the slice's registers, which both sides of the edge take
+as their reference.
 
 ========== ======== ======== ================================================
 Direction  Max (ps) Min (ps) Meaning
@@ -541,10 +543,12 @@ inputs     545      20       data arrives 60% of the period after the clock
 outputs    545      0        the top needs 545 ps after the slice pin
 ========== ======== ======== ================================================
 
-Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The slice
-keeps 364 ps from an input pin to its port register and from its output
-register to the pin. The top keeps 545 ps for the long run, which the estimate
-below fills to about 475 ps at the slow corner.
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF. The period
+of 909 ps is split at 545 ps. The top takes 60% because it carries the long
+runs of the spine, and the slice keeps 364 ps from an input pin to its port
+register and from its output register to the pin. The top's longest run, from
+a register at the middle of the spine to the farthest slice pin, fills its
+545 ps to about 475 ps at the slow corner.
 
 =========================================================== ========
 Top register to slice pin, slow corner                      ps
@@ -560,11 +564,57 @@ total                                                       473
 
 Inside the slice the input side needs about 110 ps (buffer and wire to the port
 register, setup of 40 ps, uncertainty and derate), and the output side about
-145 ps. The return direction is easier for the top, which needs about 330 ps
-from the slice pin to its register. The minimum input delay of 20 ps is met by
-the top's clock to output alone. The clock paths of the two sides share the
-tree from the root to the column node, so the remaining skew falls within the
-uncertainty.
+145 ps, which leaves the slice more than 200 ps on either side. The return
+direction is easier for the top, which needs about 330 ps from the slice pin
+to its register.
+
+The minimum delays bound hold. The top may change an input no earlier than
+20 ps after the slice's mean clock arrival, and the slice changes an output no
+earlier than that arrival. Both rest on the clock. A top register that is
+clocked earlier than the slice's registers launches its data earlier by the
+same amount, and one that is clocked later captures later, so the top's
+register trees in each column must be balanced to the clock arrival at the
+slice's registers as routed, not only at its clock pin. With the trees
+balanced, the top register's clock to output adds to the 20 ps of the input.
+The clock paths of the two sides share the tree from the root to the column
+node, so only the part below that node counts.
+
+The budgets are checked at every placement on the routed databases, read flat
+with every level's extracted parasitics. The slack of each path through a
+slice port is split at the edge of its budget. The slice counts its clock from
+its own clock pin, as its sign-off does, and OpenSTA takes a port delay from
+the late clock arrival of its reference at a launch and from the early arrival
+at a capture. With p the clock arrival at the first cell behind the slice's
+clock pin and f the mean arrival at the instance's flops, each early or late,
+the edges are these:
+
+============== ==============================================================
+Check          Edge of the budget
+============== ==============================================================
+input setup    p early + (f late - p late) + 545 ps
+input hold     p late + (f early - p early) + 20 ps
+output setup   one period + p late + (f early - p early) - 545 ps
+output hold    p early + (f late - p late)
+============== ==============================================================
+
+At an input the top's share runs from the top's launch to the edge and the
+slice's share from the edge to its capture. At an output the slice's share
+runs from its launch to the edge and the top's from there. The slice's share
+is read without the flat path's credit for the clock path that both sides
+share, and the top's share is the rest, so the two add up to the flat slack.
+Arrivals are taken at the input pin of
+the first cell that receives the port net, so each side answers for the wire
+that it drives, and the clock uncertainty falls to the side that captures.
+That cell's delay follows the transition that the other side delivers, where
+the slice's sign-off assumed the port's driving cell, so a slow transition
+from the top shows in the slice's share of an input. A
+negative share misses the budget even where the flat path meets timing,
+because each side was signed off against the budget alone. The slice's own
+sign-off takes the register nearest the mean as its reference and models the
+driver at its pins, which the split leaves out. In the shift
+mode the top's own ports are budgeted at 40% of the 10 ns period, which the
+slice's split does not describe, so only hold is split there and setup in
+shift is judged flat.
 
 Tracker depth
 ~~~~~~~~~~~~~
