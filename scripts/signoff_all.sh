@@ -15,9 +15,13 @@ check top-signoff signoff run signoff/ddf_top.toml -j "$threads"
 check scan-slice python3 scripts/scan_shift.py slice --threads 3
 check scan-top python3 scripts/scan_shift.py top --threads 3
 
-# flat timing and clocks across both levels
+# flat timing and clocks across both levels; the clock check writes the tap report
 check flat-timing python3 scripts/flat_timing.py
 check clocks python3 scripts/clock_check.py
+
+# hand-off reports on the same flat sessions: port budgets at every placement, hold
+check budgets python3 scripts/budget_table.py
+check hold-report python3 scripts/hold_report.py
 
 # hold buffers, SLVT share, channels and slice utilization
 check layout openroad -no_init -threads 1 -python -exit scripts/layout_check.py
