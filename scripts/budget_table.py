@@ -87,7 +87,7 @@ def read_ports(path, expected, verdict, label):
         return rows
     lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
     if expected is None or len(lines) != expected:
-        verdict.fail(f"{label}: {len(lines)} lines in {path}, the session wrote {expected}")
+        verdict.fail(f"{label}: {len(lines)} lines in {path}, the session wrote {expected and int(expected)}")
         return rows
     for line in lines:
         fields = line.split()
@@ -198,20 +198,22 @@ def main():
         header += [f"{direction.capitalize()} {check}" for direction, check in checks[mode]] + ["Slew (ps)"]
         sections.append(heading(f"{mode}, {corner_names[corner]}", "-") + "\n\n" + table(header, lines))
 
-    if budget is not None:
-        write_report(options, budget, sections, negative)
+    write_report(options, budget, sections, negative, verdict)
     print(f"slice port budgets: {verdict.failures} failed, table in {options.report}")
     return 1 if verdict.failures else 0
 
 
-def write_report(options, budget, sections, negative):
+def write_report(options, budget, sections, negative, verdict):
     inputs = [options.top_db, options.slice_sdc, options.slice_config]
     for mode in modes:
         for corner in options.corners:
             inputs += [path for path in session_inputs(options, mode, corner).values() if path not in inputs]
-    text = [heading("Slice port budgets", "="), "",
-            f"Budgets: inputs {budget[('input', 'max')]:g} ps max and {budget[('input', 'min')]:g} ps min, "
-            f"outputs {budget[('output', 'max')]:g} ps max and {budget[('output', 'min')]:g} ps min, "
+    if budget is None:
+        limits = "Budgets: unreadable, "
+    else:
+        limits = (f"Budgets: inputs {budget[('input', 'max')]:g} ps max and {budget[('input', 'min')]:g} ps min, "
+                  f"outputs {budget[('output', 'max')]:g} ps max and {budget[('output', 'min')]:g} ps min, ")
+    text = [heading("Slice port budgets", "="), "", limits +
             "counted from the instance's clock pin (early and late arrival under Clock pin) with the mean delay "
             "from there to its flops (mean early and late arrival under Flops). Each cell gives the top's "
             "share and the slice's share of the worst slack through the instance's ports, in ps, as the "
@@ -228,7 +230,7 @@ def write_report(options, budget, sections, negative):
         rows = [[f"{mode} {corner_names[corner]}", instance, f"{key[0]} {key[1]}", side, signed(slack), port, pin]
                 for mode, corner, instance, key, side, slack, port, pin in negative]
         text += [table(["Session", "Instance", "Check", "Share", "Slack (ps)", "Port", "Pin"], rows), ""]
-    text += [provenance([path for path in inputs if (root / path).is_file()]), ""]
+    text += [verdict.section("budget table"), provenance([path for path in inputs if (root / path).is_file()]), ""]
     report = root / options.report
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(text))

@@ -76,7 +76,7 @@ def main():
                   f"(limit {insertion_max} ps)")
         sections.append(tap_section(figures, placements, corner, verdicts, verdict, label))
 
-    write_report(options, sections)
+    write_report(options, sections, verdict)
     print(f"clock checks: {verdict.failures} failed")
     return 1 if verdict.failures else 0
 
@@ -110,7 +110,7 @@ def tap_section(figures, placements, corner, verdicts, verdict, label):
                         table(["Group", "Driver", "Tap", "Earliest flop", "Latest flop"], pins)])
 
 
-def write_report(options, sections):
+def write_report(options, sections, verdict):
     inputs = [options.top_db]
     for corner in options.corners:
         inputs += [path for path in session_inputs(options, "func", corner).values() if path not in inputs]
@@ -120,7 +120,7 @@ def write_report(options, sections):
             "inside the slice, since the pin itself has no arrival of its own. Flops are the scan flops of "
             "each slice and of the top, without the memories.", ""]
     text += [section + "\n" for section in sections]
-    text += [provenance([path for path in inputs if (root / path).is_file()]), ""]
+    text += [verdict.section("clock check"), provenance([path for path in inputs if (root / path).is_file()]), ""]
     report = root / options.report
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(text))

@@ -134,7 +134,7 @@ def run_sessions(options, pairs):
 # the slice instances' places in the top database, read by OpenROAD
 def read_placements(database):
     if not (root / database).is_file():
-        raise FileNotFoundError(database)
+        raise FileNotFoundError(f"no database {database}")
     command = ["openroad", "-no_init", "-threads", "1", "-python", "-exit", "scripts/slice_placements.py", database]
     result = subprocess.run(command, cwd=root, capture_output=True, text=True, timeout=600)
     lines = [line for line in result.stdout.splitlines() if line.startswith("{")]
@@ -174,10 +174,20 @@ def heading(text, underline):
 class Verdict:
     def __init__(self):
         self.failures = 0
+        self.messages = []
 
     def fail(self, message):
         self.failures += 1
+        self.messages.append(message)
         print(f"FAIL {message}")
+
+    # the failures as a report section
+    def section(self, name):
+        lines = [heading("Verdict", "-"), ""]
+        if not self.messages:
+            return "\n".join(lines + [f"The {name} met every check.", ""])
+        lines += [f"The {name} failed {self.failures} checks:", ""]
+        return "\n".join(lines + [f"* {message}" for message in self.messages] + [""])
 
     def ok(self, message):
         print(f"ok   {message}")

@@ -54,7 +54,7 @@ def read_paths(path, expected, verdict, label, count):
         return []
     lines = [line for line in path.read_text().splitlines() if not line.startswith("#")]
     if expected is None or len(lines) != expected:
-        verdict.fail(f"{label}: {len(lines)} paths in {path}, the session wrote {expected}")
+        verdict.fail(f"{label}: {len(lines)} paths in {path}, the session wrote {expected and int(expected)}")
         return []
     paths = []
     for line in lines:
@@ -146,12 +146,12 @@ def main():
                      path["capture_at"]] for path in paths]
             sections.append((level, mode, corner, worst, rows))
 
-    write_report(options, buffers, sections)
+    write_report(options, buffers, sections, verdict)
     print(f"hold report: {verdict.failures} failed, report in {options.report}")
     return 1 if verdict.failures else 0
 
 
-def write_report(options, buffers, sections):
+def write_report(options, buffers, sections, verdict):
     inputs = [options.slice_db, options.top_db]
     for mode in modes:
         for corner in options.corners:
@@ -169,7 +169,7 @@ def write_report(options, buffers, sections):
     for level, mode, corner, worst, rows in sections:
         text += [heading(f"{names[level]}, {mode}, {corner_names[corner]}: worst {worst:+.1f} ps", "~"), ""]
         text += [table(["#", "Slack", "Startpoint", "Endpoint", "Common", "Launch", "Capture"], rows), ""]
-    text += [provenance([path for path in inputs if (root / path).is_file()]), ""]
+    text += [verdict.section("hold report"), provenance([path for path in inputs if (root / path).is_file()]), ""]
     report = root / options.report
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(text))
