@@ -19,6 +19,7 @@ signoff: views
 
 -include flow/slice.mk
 -include flow/top.mk
+-include flow/handoff.mk
 -include formal/model.mk
 
 # checks that CI runs on every landing
