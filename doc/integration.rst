@@ -2,25 +2,30 @@ Integration notes
 =================
 
 The filter is delivered as one hard block, ``ddf_top``, which contains eight
-placements of the hardened slice ``ddf_slice``. Its outline is about 1,020 x 255
-um, long and narrow, with the transaction layer to the north and the DRAM
-controllers to the south. The ports and their behaviour are specified in the
-Interface document, and the floorplan in the Specification.
+placements of the hardened slice ``ddf_slice``. Its outline is 1,032.480 x
+258.120 um, fixed at RTL freeze, with the transaction layer to the north and the
+DRAM controllers to the south. The ports and their behaviour are specified in
+the Interface document, and the floorplan in the Specification.
 
 Pins
 ----
 
-=========== ===== ===== ==================================================================
-Edge        Pins  Layer Ports
-=========== ===== ===== ==================================================================
-north       609   M7    ``wr_*``, grouped over the middle two columns
-south       573   M7    ``vreq_*``, ``vrsp_*``, and ``core_clk`` exactly at the middle
-east        130   M6    ``dec_*``, ``fp_*``
-west        142   M6    ``ahb_*``, ``fabric_clk``, ``core_rst_n``, ``fabric_rst_n``, ``scan_*``, ``scan_en``, ``test_mode``
-=========== ===== ===== ==================================================================
+The pins stand on the die edge as the top's floorplan script places them, in
+the order below from west to east or from south to north. The counts and spans
+are read from the database of top-route-2.
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power only. Above
-the slices it routes on M6 and M7 only.
+===== ===== ==== ================= ==========================================================================
+Edge  Layer Pins Span (um)         Ports in order
+===== ===== ==== ================= ==========================================================================
+north M7    610  x 268.2 to 764.2  ``wr_valid``, ``wr_ready``, ``wr_line``, ``wr_lpa``, ``wr_old_ppa``, ``wr_old_sig``, ``wr_old_valid``
+south M7    573  x 286.2 to 746.3  ``vrsp_valid``, ``vrsp_tag``, ``vrsp_status``, ``vrsp_line``, with ``core_clk`` at x 516.240 between bits 255 and 256, then ``vrsp_credit``, ``vreq_valid``, ``vreq_ready``, ``vreq_ppa``, ``vreq_tag``
+east  M6    130  y 88.1 to 170.0   ``dec_valid``, ``dec_ready``, ``dec_kind``, ``dec_flags``, ``dec_lpa``, ``dec_ppa``, ``dec_free_valid``, ``dec_free_ppa``, ``fp_valid``, ``fp_ready``, ``fp_ppa``
+west  M6    142  y 88.1 to 170.0   ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``fabric_clk``, ``ahb_*``
+===== ===== ==== ================= ==========================================================================
+
+The east and west pins face the spine, between the two rows of slices. The
+block routes signals on M1 to M7 and uses M8 and M9 for power only. Above the
+slices it routes on M6 and M7 only.
 
 ============ ========== =========== ==================
 Interface    Clock      Input (ps)  Output (ps)
@@ -34,19 +39,97 @@ Interface    Clock      Input (ps)  Output (ps)
 other ports  own clock  40% period  40% period
 ============ ========== =========== ==================
 
-The delays are the time that the neighbour uses outside the block, with a
-BUFx4_ASAP7_75t_R driver and a 4 fF load at every port. Minimum delays are 0.
+The delays are the time that the neighbour uses outside the block, counted from
+the mean clock arrival at the block's registers, with a BUFx4_ASAP7_75t_R
+driver and a 4 fF load at every port. Minimum delays are 0.
 
 Clocks
 ------
 
-``core_clk`` (909 ps) must be delivered to the pin at the middle of the south
-edge, which is the root of the block's own H-tree. The insertion delay from
-that pin to any flop is limited to 600 ps; the first routed top measured
-780 ps at the slow corner, flat (runs table, top-route-1).
-``fabric_clk`` (2.5 ns) enters on the west edge and is asynchronous to
-``core_clk``. In scan shift both clocks run at 10 ns with ``scan_en`` high.
-``test_mode`` must be high during scan test, because it opens every clock gate.
+``core_clk`` (909 ps) enters at x 516.240 um on the south edge, on M7, and is
+the root of the block's H-tree. The chip's clock must deliver a rising edge
+there every 909 ps. The block is timed with an ideal edge behind a
+BUFx4_ASAP7_75t_R at the pin, so the chip's driver must give a transition at
+least as fast into the pin's net, which is about 130 um of wire to one
+BUFx16f_ASAP7_75t_L. The block's constraints carry 27 ps of setup and 8 ps of
+hold uncertainty, and jitter or chip skew beyond that must be added at chip
+level.
+
+The insertion delay from the pin to any flop is limited to 600 ps. The port
+budgets above count from the mean clock arrival at the block's registers, so
+the chip's tree must reach the ``core_clk`` pin earlier than the neighbours'
+registers by that mean. The arrivals of each build are in the clock report of
+the hand-off folder (see Hand-off folder). In top-route-2 the flops were
+reached from 479.7 to 649.7 ps at the slow corner, over the limit. The
+Liberty views of the top give a clock tree path of 442 to 537 ps at the slow
+corner in top-route-2, which covers the top's own registers alone, because the
+top is timed there with the slices as timing views. Chip-level timing must
+take the flat figures of the clock report.
+
+``fabric_clk`` (2.5 ns) enters on the west edge, has its own tree at the west
+end, and is asynchronous to ``core_clk``. In scan shift both clocks run at
+10 ns with ``scan_en`` high. ``test_mode`` must be high during scan test,
+because it opens every clock gate.
+
+H-tree
+~~~~~~
+
+``flow/top/htree.tcl`` builds the top of ``core_clk`` in the clock-tree stage
+(``flow/top/cts.tcl``), before the tree builder makes the register trees. It
+reads the ``core_clk`` port's position, the slices' clock pins on the
+``core_clk`` net (a pin of a block master), the row at the middle of the spine,
+and the clock pins of the top's scan flops and clock gates. The slice clock pins
+give the four column positions. The script stops unless it finds eight pins in
+four columns and each pair of columns from either end lies symmetric about the
+port within 0.1 um.
+
+It builds three levels of BUFx16f_ASAP7_75t_L, all in the centre row of the
+spine: a root above the port, two quarter buffers halfway between columns 0
+and 1 and between columns 2 and 3, and one buffer at each column's x. The
+trunk from the root to the quarter buffers and the branches to the column
+buffers run on M6 along the centre row, with a non-default rule of 0.16 um
+width and 0.064 um spacing on M6 and 0.064 um width and spacing on M7. The
+script writes route guides for these nets, M6 along the row and M7 across it
+with a via stack at every pin, which replace the global router's guides before
+detailed routing, and the nets and buffers are held from repair. Each column
+buffer drives its column's two slice clock pins, and beside it a register root,
+a gate root and, where a gate clocks 150 flops or more, a root for such large
+gates (each BUFx12f_ASAP7_75t_L). Every clock gate is made ICGx2_ASAP7_75t_L, or
+ICGx4_ASAP7_75t_L on a large-gate root, and split by column into runs of at most
+192 flops, a copy of the gate for each run. The tree builder then makes the
+trees below the roots and the gates on M4 and M5.
+
+The balance step times the tree at the slow corner and brings every group of
+flops (the registers of a root, the registers of a gate, the slices) to the
+latest group of the whole tree, by chains of BUFx2_ASAP7_75t_R delay buffers
+(taken as 27 ps each) ahead of the gates, the roots and the slice taps, in up
+to three rounds. The slices are placed by the mean of their tap arrivals plus
+the middle of the slice's own insertion, which the script reads from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the slice's slow
+Liberty view. Every slice tap gets the same number of delay
+buffers, the last one driving a net ``htree_drop_N`` with the trunk's rule
+on M7 to the slice pin. In top-route-2 each tap had two.
+
+By construction the branches from the root to the four column buffers are
+equal, and each slice has exactly one tap, on its own drop from its column
+node. The column nets also carry the register and gate roots, whose load
+differs from column to column, and the slices are balanced against their
+Liberty view rather than their routed tree. In top-route-2 this put the taps
+16.5 ps apart and the slices' flops after the top's at the slow corner.
+
+.. note:: Under rework. The taps are to be driven by equal branches that carry
+   no register-tree load, and the slices balanced against the slice's routed
+   insertion. The two paragraphs above describe the script as it stood at
+   top-route-2.
+
+For a slice with another insertion delay or outline, the slice's views are
+built again (``make slice-final slice-views``) and then the top (``make
+top-final top-views``). The top reruns from its floorplan, whose stage reads
+the slice's abstract and slow Liberty view, so the die, the slice positions and
+the pins follow the new outline (``SLICE_DIE_WIDTH`` in ``flow/slice.mk``), and
+the H-tree follows the new clock pins without a change of its own, as long as
+the columns stay symmetric about the ``core_clk`` port. The balance takes the
+new insertion from the slice's slow Liberty view.
 
 Resets
 ------
@@ -56,15 +139,50 @@ synchronized inside the block. ``core_rst_n`` must stay low for at least 8
 ``core_clk`` cycles and ``fabric_rst_n`` for at least 4 ``fabric_clk`` cycles.
 The core outputs are closed from the 6th ``core_clk`` edge after
 ``core_rst_n`` falls, and ``ahb_hreadyout`` is low from the 3rd ``fabric_clk``
-edge after ``fabric_rst_n`` falls until the 3rd edge after it rises. ``core_rst_n`` must be asserted together with the resets of the
-transaction layer's write queue, the engine's map and the read path's credit
-counter, because a core reset discards every reference count in the filter.
-``fabric_rst_n`` can be asserted alone at any time, and the filter keeps
-running.
+edge after ``fabric_rst_n`` falls until the 3rd edge after it rises.
 
-After ``core_rst_n`` rises, the filter initialises its tables for at least 256
-cycles before ``wr_ready`` rises. The neighbours must wait for ``wr_ready``,
-``fp_ready`` and the ``vrsp_credit`` pulses rather than count cycles.
+``core_rst_n`` must be asserted together with the resets of the transaction
+layer's write queue, the engine's map and the read path's credit counter,
+because a core reset discards every reference count in the filter.
+``fabric_rst_n`` can be asserted alone at any time, and the filter keeps
+running. After ``core_rst_n`` rises, the slices initialise their tables for at
+least 256 cycles before ``wr_ready`` rises. The neighbours must wait for
+``wr_ready``, ``fp_ready`` and the ``vrsp_credit`` pulses rather than count
+cycles.
+
+Scan
+----
+
+Every flop is a scan flop and belongs to one of twelve chains, from
+``scan_in[k]`` to ``scan_out[k]`` on the west edge. A shift runs with
+``scan_en`` and ``test_mode`` high and both clocks at 10 ns. The lengths below
+are from the scan reports of slice-signoff-3 and top-route-2.
+
+=======  ==========  =====  =====================================================================
+Chain j  Clock       Flops  Contents
+=======  ==========  =====  =====================================================================
+0 to 7   core_clk    7,812  slice j's four chains in series (1,953, 1,952, 1,955 and 1,952 flops)
+8 to 10  core_clk    6,232  the top's core flops
+11       fabric_clk  61     the top's fabric flops
+=======  ==========  =====  =====================================================================
+
+The scan flop (SDFH) has only an inverted output, so a flop at an odd position
+holds the complement of the bit shifted in. The reports list each flop's chain,
+position and polarity.
+
+Power
+-----
+
+The supply nets are VDD and VSS. Their pins are the block's M9 straps, 1.6 um
+wide at a 20 um pitch over the whole die, and the chip grid connects to them.
+Below them the M8, M7 and M6 straps, whose widths and pitches the
+Specification gives under Power, reach down to the slices' M5 straps and the
+spine's rails. The static drop limit is 3% per
+rail, of which 2.0% is taken by the top and 1.0% by the slice. Drop in the chip
+grid above the block's M9 straps is outside that budget. The 48 SRAM macros are
+taken at 3 mW each. The block's total power is 387.1 mW at TT on the bench's
+workload in the top's first full sign-off run (top-signoff-1), of which each
+slice counts with the 44.68 mW of its own run (slice-signoff-3).
 
 Requirements on the neighbours
 ------------------------------
@@ -83,39 +201,92 @@ level. In short:
   per request, credits respected, and reads outstanding at a core reset
   discarded
 
-Power
------
+Hand-off folder
+---------------
 
-The supply nets are VDD and VSS. The block's grid uses M8 and M9, with M6 and
-M7 straps down to the slices' M5 straps and the spine's rails, and the chip grid
-connects to the M8 and M9 straps. The static drop limit is 3% per rail, of
-which 2.0% is taken by the top and 1.0% by the slice. Drop in the chip grid
-above the block's M9 straps is outside that budget. The block's M8 and M9
-straps are 1.6 um wide at a 20 um pitch, and the sign-off's drop analysis feeds
-the grid over the whole length of each M9 strap. The 48 SRAM macros are taken at
-3 mW each. The block's total power is 387.1 mW at TT on the bench's workload in
-the top's first full sign-off run (top-signoff-1), of which each slice counts
-with the 44.68 mW of its own run.
+``make handoff`` collects the hand-off files of both levels into
+``build/handoff``. It depends on the targets that build the views
+(``slice-handoff``, ``top-views``, ``top-gds``), takes the three reports that
+``make signoff`` writes, and fails, leaving the folder as it was, when a file
+is missing or a report is older than either routed database. It writes
+``MANIFEST`` with the SHA-256 of every file and the build file it came from.
 
-Hand-off views
---------------
+================================  ================================================================  ========
+File                              Made by                                                           Estimate
+================================  ================================================================  ========
+``ddf_slice/ddf_slice.odb``       slice final stage (``flow/slice/final.tcl``)
+``ddf_slice/ddf_slice.gds``       slice final stage (``flow/slice/gds.py``)
+``ddf_slice/ddf_slice.lef``       slice views stage (``flow/slice/views.tcl``)
+``ddf_slice/ddf_slice_<c>.lib``   slice views stage, one session per corner                         yes
+``ddf_slice/ddf_slice.v``         slice final stage
+``ddf_slice/ddf_slice_<c>.spef``  slice final stage as ``6_final_<c>.spef`` (open item)
+``ddf_slice/ddf_slice_<m>.sdc``   slice views stage as ``views/ddf_slice_<m>.sdc`` (open item)
+``ddf_top/ddf_top.odb``           top final stage (``flow/top/final.tcl``)
+``ddf_top/ddf_top.gds``           top GDS stage (``flow/top/gds.py``), slices and kit cells merged
+``ddf_top/ddf_top.lef``           top views stage (``flow/top/views.tcl``)
+``ddf_top/ddf_top_<c>.lib``       top views stage, one session per corner                           yes
+``ddf_top/ddf_top.v``             top final stage, copied by the views stage
+``ddf_top/ddf_top_<c>.spef``      top final stage, copied by the views stage
+``ddf_top/ddf_top_<m>.sdc``       ``constraints/ddf_top_<m>.sdc``, copied by the views stage
+``ddf_top/htree.tcl``             ``flow/top/htree.tcl`` as committed
+``reports/budgets.rst``           ``scripts/budget_table.py`` in ``make signoff``                   yes
+``reports/clock.rst``             ``scripts/clock_check.py`` in ``make signoff``                    yes
+``reports/hold.rst``              ``scripts/hold_report.py`` in ``make signoff``                    yes
+``MANIFEST``                      ``make handoff``
+================================  ================================================================  ========
 
-``make views`` builds the hand-off views of both levels from a clean checkout,
-the slice first, since the top's layout reads the slice's routed views.
+The corners ``<c>`` are slow, typical and fast, and the modes ``<m>`` func and
+shift. The kit has one set of extraction rules, so the SPEF files of the
+corners carry the same parasitics. The SRAM macros have a typical view only,
+which the timing takes with a 10% derate, so every view and report that times
+through them is an estimate. The top's SDC files read the sign-off command's
+clock-arrival procedures to find the reference register of the port budgets,
+so they do not stand alone outside the project.
 
-========= ================================================================ ====================================================
-View      Slice                                                            Top
-========= ================================================================ ====================================================
-GDS       ``build/ddf_slice/6_final.gds``                                  ``build/ddf_top/6_final.gds`` (slices and kit cells merged)
-LEF       ``build/ddf_slice/views/ddf_slice.lef`` (abstract)                ``build/ddf_top/views/ddf_top.lef`` (abstract)
-Liberty   ``build/ddf_slice/views/ddf_slice_<corner>.lib``                 ``build/ddf_top/views/ddf_top_<corner>.lib``
-netlist   ``build/ddf_slice/6_final.v``                                    ``build/ddf_top/6_final.v``
-SPEF      ``build/ddf_slice/6_final.spef``                                 ``build/ddf_top/6_final_<corner>.spef``
-SDC       ``build/ddf_slice/views/ddf_slice.sdc``                          ``build/ddf_top/views/ddf_top_func.sdc``, ``ddf_top_shift.sdc``  
-========= ================================================================ ====================================================
+The budgets table has one table for each mode and corner (SS and FF), with one
+row per slice instance and these columns. The shares are derived in the
+Specification, section Budgets, Slice port budgets, and in the shift mode only
+the hold columns are given.
 
-The corners are slow, typical and fast. Each Liberty view is written in an
-OpenROAD session of its own, from the SDC without a driving cell on the clock.
-The kit has one set of extraction rules, so the SPEF files of the corners are
-equal. Timing that rests on the SRAM macros uses their typical-only model with
-a 10% derate, so those figures are estimates.
+==============  ===============================================================================
+Column          Content
+==============  ===============================================================================
+Instance        ``gen_slice[0].u_slice`` to ``gen_slice[7].u_slice``
+Column, Row     placement from the top database, column 0 at the west end, north or south row
+Orientation     R0 in the north row, MX in the south row
+Clock pin (ps)  early and late clock arrival at the first cell behind the slice's clock pin
+Flops (ps)      mean early and late clock arrival at the instance's flops
+Input setup     top's share and slice's share of the worst setup slack through an input
+Input hold      the same for hold
+Output setup    the same for setup through an output
+Output hold     the same for hold through an output
+Slew (ps)       slowest transition at the first receiving cell of the inputs and of the outputs
+==============  ===============================================================================
+
+Below the tables it lists every share under the budget with its port and
+receiving pin. The clock report gives, at each corner, the arrival at the
+top's driver of each slice clock pin, at the slice's first clock cell, and at
+the earliest, mean and latest flop of each slice and of the top, with the tap
+spread, the core skew and the insertion delay against their limits. The hold
+report gives the hold-buffer area of each level and of the whole filter, and
+the worst hold paths of each level alone and flat, in both modes at both
+corners, with the last pin that the launch and capture clock paths share and
+the launch's early and the capture's late arrival there. Every report ends
+with its failures and the files, with their sizes and dates, that it was made
+from.
+
+Open items
+----------
+
+* The flow writes the slice's parasitics once (``6_final.spef``) and its SDC for
+  the functional mode alone (``views/ddf_slice.sdc``), so ``make handoff`` lacks
+  the slice's SPEF per corner and SDC per mode.
+* The top's SDC files need the sign-off command's clock-arrival procedures (see
+  Hand-off folder). A written SDC of each mode would stand alone.
+* The top's Liberty views leave the slices' own registers out of their clock
+  tree path (see Clocks).
+* In top-route-2 the tap spread, core skew and insertion delay missed their
+  limits at the slow corner, and flat setup and hold missed. The H-tree is
+  being reworked, and the reports of the hand-off folder give the figures of
+  the final build.
+* Every timing figure rests on the typical-only SRAM views.
