@@ -39,6 +39,10 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
 write_spef $build/6_final.spef
+# one copy a corner for the hand-off; the kit has one set of extraction rules
+foreach corner {slow typical fast} {
+  file copy -force $build/6_final.spef $build/6_final_$corner.spef
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
