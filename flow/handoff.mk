@@ -2,6 +2,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_REPORTS ?= build/checks
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_SDC := build/handoff_sdc
 
 # every hand-off file as SOURCE=NAME, NAME under $(HANDOFF_DIR)
 # The slice's SPEF per corner and SDC per mode are named as the top's are.
@@ -12,14 +13,14 @@ HANDOFF_FILES := \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/views/ddf_slice_$(corner).lib=ddf_slice/ddf_slice_$(corner).lib) \
 	$(SLICE_BUILD)/6_final.v=ddf_slice/ddf_slice.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_BUILD)/6_final_$(corner).spef=ddf_slice/ddf_slice_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(SLICE_BUILD)/views/ddf_slice_$(mode).sdc=ddf_slice/ddf_slice_$(mode).sdc) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/ddf_slice_$(mode).sdc=ddf_slice/ddf_slice_$(mode).sdc) \
 	$(TOP_BUILD)/6_final.odb=ddf_top/ddf_top.odb \
 	$(TOP_BUILD)/6_final.gds=ddf_top/ddf_top.gds \
 	$(TOP_BUILD)/views/ddf_top.lef=ddf_top/ddf_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/views/ddf_top_$(corner).lib=ddf_top/ddf_top_$(corner).lib) \
 	$(TOP_BUILD)/views/ddf_top.v=ddf_top/ddf_top.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/views/ddf_top_$(corner).spef=ddf_top/ddf_top_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(TOP_BUILD)/views/ddf_top_$(mode).sdc=ddf_top/ddf_top_$(mode).sdc) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC)/ddf_top_$(mode).sdc=ddf_top/ddf_top_$(mode).sdc) \
 	flow/top/htree.tcl=ddf_top/htree.tcl \
 	$(HANDOFF_REPORTS)/budgets.rst=reports/budgets.rst \
 	$(HANDOFF_REPORTS)/clock.rst=reports/clock.rst \
@@ -28,8 +29,18 @@ HANDOFF_FILES := \
 # reports of make signoff, which must be newer than both routed databases
 HANDOFF_REPORT_FILES := $(foreach report,budgets clock hold,$(HANDOFF_REPORTS)/$(report).rst)
 
-.PHONY: handoff
-handoff: slice-handoff top-views top-gds
+.PHONY: handoff handoff-sdc
+# constraints per mode, written from each routed database with the budgets resolved
+handoff-sdc: slice-handoff top-views
+	@mkdir -p $(HANDOFF_SDC)
+	for mode in $(HANDOFF_MODES); do
+	  SLICE_MODE=$$mode SLICE_SDC_OUT=$(HANDOFF_SDC)/ddf_slice_$$mode.sdc \
+	    $(SLICE_OPENROAD) -log $(HANDOFF_SDC)/ddf_slice_$$mode.log flow/slice/sdc.tcl || exit 1
+	  TOP_SDC=constraints/ddf_top_$$mode.sdc TOP_CORNERS=slow TOP_SDC_OUT=$(HANDOFF_SDC)/ddf_top_$$mode.sdc \
+	    $(TOP_OPENROAD) -log $(HANDOFF_SDC)/ddf_top_$$mode.log flow/top/sdc.tcl || exit 1
+	done
+
+handoff: slice-handoff top-views top-gds handoff-sdc
 	@missing=0
 	for pair in $(HANDOFF_FILES); do
 	  source=$${pair%%=*}
