@@ -83,44 +83,44 @@ give the four column positions. The script stops unless it finds eight pins in
 four columns and each pair of columns from either end lies symmetric about the
 port within 0.1 um.
 
-It builds three levels of BUFx16f_ASAP7_75t_L, all in the centre row of the
-spine: a root above the port, two quarter buffers halfway between columns 0
-and 1 and between columns 2 and 3, and one buffer at each column's x. The
-trunk from the root to the quarter buffers and the branches to the column
-buffers run on M6 along the centre row, with a non-default rule of 0.16 um
-width and 0.064 um spacing on M6 and 0.064 um width and spacing on M7. The
-script writes route guides for these nets, M6 along the row and M7 across it
-with a via stack at every pin, which replace the global router's guides before
-detailed routing, and the nets and buffers are held from repair. Each column
-buffer drives its column's two slice clock pins, and beside it a register root,
-a gate root and, where a gate clocks 150 flops or more, a root for such large
-gates (each BUFx12f_ASAP7_75t_L). Every clock gate is made ICGx2_ASAP7_75t_L, or
-ICGx4_ASAP7_75t_L on a large-gate root, and split by column into runs of at most
-192 flops, a copy of the gate for each run. The tree builder then makes the
-trees below the roots and the gates on M4 and M5.
+Two trunks of the same shape leave the ``core_clk`` port, both of
+BUFx16f_ASAP7_75t_L in the centre row of the spine: a root above the port, two
+quarter buffers halfway between columns 0 and 1 and between columns 2 and 3,
+and one buffer at each column's x. The first trunk is the H-tree to the slices.
+The second, the spine trunk, stands one buffer width east of it and feeds the
+top's own trees. The port net drives the two roots at the plain width. The
+trunk nets run on M6 along the centre row and on M7 across it, with a
+non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.064 um width
+and spacing on M7. The script writes route guides for them, M6 along the row
+and M7 across it with a via stack at every pin, which replace the global
+router's guides before detailed routing, and the nets and buffers are held from
+repair.
 
-The balance step times the tree at the slow corner and brings every group of
-flops (the registers of a root, the registers of a gate, the slices) to the
-latest group of the whole tree, by chains of BUFx2_ASAP7_75t_R delay buffers
-(taken as 27 ps each) ahead of the gates, the roots and the slice taps, in up
-to three rounds. The slices are placed by the mean of their tap arrivals plus
-the middle of the slice's own insertion, which the script reads from the
-``min_clock_tree_path`` and ``max_clock_tree_path`` of the slice's slow
-Liberty view. Every slice tap gets the same number of delay
-buffers, the last one driving a net ``htree_drop_N`` with the trunk's rule
-on M7 to the slice pin. In top-route-2 each tap had two.
+Each H-tree column buffer drives two tap buffers (BUFx16f_ASAP7_75t_L) and
+nothing else, one in the spine row beside each of the column's two slice clock
+pins, and each tap buffer drives its slice's clock pin alone over a net
+``clock_tap_N``. Each spine-trunk column buffer drives a register root and a
+clock gate root (BUFx12f_ASAP7_75t_L). Every clock gate of ``core_clk`` is made
+ICGx4_ASAP7_75t_L and copied so that each copy drives at most 24 flops within
+40 um straight, placed at their centre. The tree builder then makes the trees
+below the register roots with up to 30 flops to a leaf buffer, and below the
+gate roots with up to 12 gate copies to a leaf buffer, on M4 and M5.
 
-By construction the branches from the root to the four column buffers are
-equal, and each slice has exactly one tap, on its own drop from its column
-node. The column nets also carry the register and gate roots, whose load
-differs from column to column, and the slices are balanced against their
-Liberty view rather than their routed tree. In top-route-2 this put the taps
-16.5 ps apart and the slices' flops after the top's at the slow corner.
+The balance step times the tree at the slow corner and brings every root's
+group of flops to the slices' flops or to the latest group, whichever is
+later, by chains of BUFx2_ASAP7_75t_R delay buffers (taken as 27 ps each)
+ahead of the roots, in up to three rounds. The slices are placed by the mean of
+their tap arrivals plus the middle of the slice's own insertion, which the
+script reads from the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+the slice's slow Liberty view. That view is written from the routed slice with
+its final SPEF, and its views stage fails when the clock-tree path differs from
+the flops' own arrival by more than 5 ps. Where the top's groups are later than
+the slices, every tap buffer gets the same chain ahead of it.
 
-.. note:: Under rework. The taps are to be driven by equal branches that carry
-   no register-tree load, and the slices balanced against the slice's routed
-   insertion. The two paragraphs above describe the script as it stood at
-   top-route-2.
+By construction the eight paths from the port to the taps have the same
+buffers, wire lengths and layers, and every tap driver has the same load: one
+slice clock pin over a short net. No register tree loads a buffer of the tap
+path, since the top's trees branch off at the port into the spine trunk.
 
 For a slice with another insertion delay or outline, the slice's views are
 built again (``make slice-final slice-views``) and then the top (``make

@@ -448,16 +448,38 @@ budget before the outline is frozen.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge. The project's H-tree
-rises on M7 through the plain channel at the middle of the south row to the
-centre of the spine, splits on M6 to the two quarter points (256 um either
-side of the middle), splits again to the four column centres, and drops on M7
-to one tap at each slice's clock pin in the middle of its spine edge. Every tap
-is reached over the same length of about 557 um (128 up, 256, 128, and 45 to
-the pin), and buffers stand only in the spine. The top's registers in each column segment are clocked by a tree
-rooted at that column's H-tree node and built to the slice's internal insertion
-delay, so a path across the slice edge shares its clock from the root to the
-column node. ``fabric_clk`` has its own tree at the west end.
+``core_clk`` enters at the middle of the south edge. Two trunks of equal shape
+rise on M7 through the plain channel at the middle of the south row to the
+centre of the spine, split on M6 to the two quarter points (256 um either side
+of the middle), and split again to the four column centres. The first, the
+H-tree, drops on M7 from each column buffer to a tap buffer beside each of the
+column's two slice clock pins, so that every slice has one tap, reached over
+the same buffers and the same length of about 557 um (128 up, 256, 128, and 49
+to the tap buffer). The second, the spine trunk, ends at a register root and a
+clock-gate root per column, from which the tree builder makes the top's trees
+in that column. Every clock gate is copied so that each copy drives at most 24
+flops straight, and the copies are the sinks of the gate trees. Buffers stand
+only in the spine. ``fabric_clk`` has its own tree at the west end.
+
+The insertion delay from the ``core_clk`` pin to any flop is split as follows
+at the slow corner. The top's trees are balanced to the slices' flops, so the
+slice path sets the insertion.
+
+=========================================================== ========
+Part of the 600 ps insertion limit, slow corner             ps
+=========================================================== ========
+port to tap: root, quarter, column and tap buffers, wire    300
+slice pin to flop: slice tree and clock-gate copies         260
+5% late derate on the two                                   28
+spare                                                       12
+total                                                       600
+=========================================================== ========
+
+The slice's tree is built to the same rule as the top's: its clock gates are
+copied to at most 24 flops within 40 um and are sinks of the one tree, so a
+gated flop is one gate below a leaf buffer. The slice's timing views are
+written from the routed slice with its final SPEF, and their clock-tree path is
+what the top's balance reads.
 
 Resets
 ------
