@@ -1,5 +1,5 @@
 TOP_BUILD ?= build/ddf_top
-TOP_THREADS ?= 5
+TOP_THREADS ?= 8
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR := $(TOP_PLATFORM)/lib/NLDM
 
