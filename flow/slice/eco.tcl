@@ -82,6 +82,7 @@ foreach name [lsort [dict keys $leaves]] {
 # own on the clock pin would delay its clock by some 50 ps, which breaks the port
 # skew limit on port registers. 64 ps at the slow corner keeps them under 60 ps at
 # the typical one.
+set gate_upsize ICGx5_ASAP7_75t_L
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew <= 64} {
@@ -93,32 +94,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lassign [$flop getLocation] x y
   set nearest {}
   if {[string match ICG* [[$leaf getMaster] getName]]} {
-    # a flop on a clock gate moves to the nearest copy of the same gate
-    set enable [[$leaf findITerm ENA] getNet]
-    set candidates {}
-    foreach iterm [$enable getITerms] {
-      set gate [$iterm getInst]
-      if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm SE] getNet] eq [[$leaf findITerm SE] getNet]} {
-        lappend candidates $gate
-      }
+    # a clock gate drives its flops straight, so all of them see its slew: the gate is upsized
+    # instead, once
+    if {[[$leaf getMaster] getName] ne $gate_upsize} {
+      puts [format "eco: %s clock slew %.1f ps, %s made %s" [get_full_name $pin] $slew [$leaf getName] $gate_upsize]
+      $leaf swapMaster [[ord::get_db] findMaster $gate_upsize]
     }
-    set output GCLK
-  } else {
-    set candidates [dict get $leaves_by_source [clock_source $leaf]]
-    set output Y
+    continue
   }
+  set candidates [dict get $leaves_by_source [clock_source $leaf]]
   foreach candidate $candidates {
-    set net [[$candidate findITerm $output] getNet]
-    if {$candidate eq $leaf || [llength [$net getITerms]] > 24} {
+    set net [[$candidate findITerm Y] getNet]
+    if {$candidate eq $leaf || [llength [$net getITerms]] > 20} {
       continue
     }
     lassign [$candidate getLocation] leaf_x leaf_y
     lappend nearest [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
   }
-  if {![llength $nearest] && $output eq "GCLK"} {
-    utl::warn FLW 6 "[get_full_name $pin] clock slew [format %.1f $slew] ps, no other copy of its clock gate"
-    continue
-  } elseif {![llength $nearest]} {
+  if {![llength $nearest]} {
     error "no other leaf buffer for [get_full_name $pin]"
   }
   set net [lindex [lsort -integer -index 0 $nearest] 0 1]
