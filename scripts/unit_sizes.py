@@ -14,6 +14,7 @@ from pathlib import Path
 root = Path(__file__).resolve().parent.parent
 flop_cell = "DFFHQNx1_ASAP7_75t_L"
 clock_gate_cell = "ICGx1_ASAP7_75t_R"
+group_floor = 100
 # as in the top flow's synthesis, which keeps its list to itself
 top_dont_use = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
@@ -221,6 +222,7 @@ def flat_counts(netlist, units):
     text = netlist.read_text()
     cells = Counter()
     flops = Counter()
+    groups = Counter()
     flop_outputs = set()
     inverter_inputs = []
     instance = re.compile(r"^[ \t]+(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);", re.M | re.S)
@@ -231,20 +233,22 @@ def flat_counts(netlist, units):
             name = name.lstrip("\\")
             owner = next((unit for unit in units if name.startswith(unit + ".")), None)
             flops[owner] += 1
+            register = re.sub(r"\[\d+\]$", "", name.split("$")[0])
+            groups[re.sub(r"\[\d+\]", "[*]", register)] += 1
             flop_outputs.add(pins["QN"])
         elif kind.startswith("INVx"):
             inverter_inputs.append(pins["A"])
     if not cells[flop_cell]:
         raise RuntimeError(f"{netlist}: no {flop_cell} found")
     on_flops = sum(net in flop_outputs for net in inverter_inputs)
-    return cells, flops, (on_flops, len(inverter_inputs))
+    return cells, flops, groups, (on_flops, len(inverter_inputs))
 
 
 def number(value):
     return f"{value:,}"
 
 
-def write_table(path, title, rows, kept, black_box, flat_path, flat_cells, flat_flops, inverters):
+def write_table(path, title, rows, kept, black_box, flat_path, flat_cells, flat_flops, groups, inverters):
     units = [row["unit"] for row in rows[:-1]]
     lines = [title, "", f"{'unit':28} {'module':24} {'cells':>8} {'flops':>8} {'gates':>6} {'flat flops':>11}"]
     for row in rows:
@@ -261,7 +265,11 @@ def write_table(path, title, rows, kept, black_box, flat_path, flat_cells, flat_
         lines.append(f"{black_box} instances, not counted: {kept} here, {flat_kept} in the flat netlist")
     lines.append(f"inverters on a flop's QN in the flat netlist: {number(inverters[0])} of {number(inverters[1])}")
     lines += ["flat flops: flops of the flat netlist whose names begin with the unit's path", "",
-              f"flat netlist: {flat_path}", ""]
+              f"register groups of {group_floor} flops or more in the flat netlist"]
+    for group, count in groups.most_common():
+        if count >= group_floor:
+            lines.append(f"{number(count):>8} {group}")
+    lines += ["", f"flat netlist: {flat_path}", ""]
     path.write_text("\n".join(lines))
     return "\n".join(lines)
 
@@ -287,10 +295,10 @@ def main():
             rows, kept = unit_rows(stat, "ddf_slice", set())
             name, black_box = "ddf_slice", None
         flat_path = out / level / "1_synth.v"
-        flat_cells, flat_flops, inverters = flat_counts(flat_path, [row["unit"] for row in rows[:-1]])
+        flat_cells, flat_flops, groups, inverters = flat_counts(flat_path, [row["unit"] for row in rows[:-1]])
         title = f"{name} by first-level unit, RTL at {commit}, cells as synthesized, gates are clock gates"
         print(write_table(out / f"{name}_units.txt", title, rows, kept, black_box, flat_path, flat_cells, flat_flops,
-                          inverters))
+                          groups, inverters))
 
 
 if __name__ == "__main__":
