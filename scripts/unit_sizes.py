@@ -181,6 +181,10 @@ def synthesize_slice(out, threads):
     return read_stat(out / "ddf_slice_stat.json")
 
 
+def inverter_count(module):
+    return sum(count for kind, count in module["num_cells_by_type"].items() if kind.startswith("INVx"))
+
+
 # read_slang names every module after its instance path (ddf_top_merge$ddf_top.gen_lane[0].u_merge)
 def unit_rows(stat, top, black_boxes):
     modules = {name.lstrip("\\"): value for name, value in stat["modules"].items()}
@@ -202,7 +206,8 @@ def unit_rows(stat, top, black_boxes):
                 raise RuntimeError(f"{kind} still holds {inner} after flattening")
         rows.append({"unit": path[len(top) + 1:], "module": module, "cells": body["num_cells"],
                      "flops": body["num_cells_by_type"].get(flop_cell, 0),
-                     "gates": body["num_cells_by_type"].get(clock_gate_cell, 0)})
+                     "gates": body["num_cells_by_type"].get(clock_gate_cell, 0),
+                     "inverters": inverter_count(body)})
         instances += 1
     kept = sum(count for kind, count in own["num_cells_by_type"].items() if kind.lstrip("\\") in black_boxes)
     if own["num_submodules"] != instances:
@@ -212,7 +217,7 @@ def unit_rows(stat, top, black_boxes):
     rows.sort(key=lambda row: -row["cells"])
     rows.append({"unit": f"{top} own logic", "module": top, "cells": own_cells,
                  "flops": own["num_cells_by_type"].get(flop_cell, 0),
-                 "gates": own["num_cells_by_type"].get(clock_gate_cell, 0)})
+                 "gates": own["num_cells_by_type"].get(clock_gate_cell, 0), "inverters": inverter_count(own)})
     return rows, kept
 
 
@@ -250,11 +255,12 @@ def number(value):
 
 def write_table(path, title, rows, kept, black_box, flat_path, flat_cells, flat_flops, groups, inverters):
     units = [row["unit"] for row in rows[:-1]]
-    lines = [title, "", f"{'unit':28} {'module':24} {'cells':>8} {'flops':>8} {'gates':>6} {'flat flops':>11}"]
+    lines = [title, "", f"{'unit':28} {'module':24} {'cells':>8} {'flops':>8} {'gates':>6} {'inverters':>10} "
+             f"{'flat flops':>11}"]
     for row in rows:
         flat = flat_flops[row["unit"] if row["unit"] in units else None]
         lines.append(f"{row['unit']:28} {row['module']:24} {number(row['cells']):>8} {number(row['flops']):>8} "
-                     f"{row['gates']:>6} {number(flat):>11}")
+                     f"{row['gates']:>6} {number(row['inverters']):>10} {number(flat):>11}")
     cells = sum(row["cells"] for row in rows)
     flops = sum(row["flops"] for row in rows)
     flat_kept = flat_cells[black_box] if black_box else 0
