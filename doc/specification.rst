@@ -706,30 +706,87 @@ project's depth script.
 Cells
 ~~~~~
 
-The estimates count synthesised cells. About 6,000 to 8,000 repeaters of the
-long buses come on top of them at placement.
+The counts are those of ``stat`` on the synthesised netlist, before the scan
+swap, taps and repair, and include the clock gates and the slice's six macros.
+About 6,000 to 8,000 repeaters of the long buses come on top of them at
+placement.
 
-======================================= ========= ==========
-Part                                    Flops     Cells
-======================================= ========= ==========
-slice port registers                    1,350
-slice tracker (depth 22)                2,400
-slice operation, free and freed queues  1,800
-slice table pipeline and forwarding     660
-slice compare register, output queues   1,050
-slice total                             7,260     22,000
-top ingress and signature               1,850
-top response buffer and delivery        4,750
-top decision and request buffers        4,000
-top registers, counters, free lines     500
-top total                               11,100    16,000
-filter, eight slices and the top                  192,000
-======================================= ========= ==========
+The plan's estimates are kept below as the plan made them. The measured sizes
+beside them come from commit 8f9dbc5, whose RTL is that of d3b562a, and were
+made by ``scripts/unit_sizes.py``. The script builds the flat netlist of each
+level with the flow's own synthesis target, then synthesises the level again
+with the same settings but with every first-level unit kept as a module of its
+own. The totals are those of the flat netlist and the split by unit comes from
+the second run. Logic cannot be shared or removed across a unit boundary there,
+so the units add up to 358 cells more than the flat slice and 355 more than the
+flat top. The flop counts agree.
 
-The top's flop count leaves little room under its estimate, because the
-response receive buffer holds 8 x 525 bits. The slice at depth 22 synthesised
-to 21,972 cells, and its outline was set from that netlist (see Floorplan). The
-cell count of the placed top is not yet measured.
+=========================== ====== ====== ================================ ========== ==========
+Slice unit                  Flops  Cells  Plan part                        Plan flops Plan cells
+=========================== ====== ====== ================================ ========== ==========
+``ddf_slice`` itself        1,311  3,158  port registers                   1,350
+``u_tracker``               2,587  5,880  tracker (depth 22)               2,400
+``u_issue``                 1,554  4,237  operation, free and freed queues 1,800
+``u_pointers``              263    1,066
+``u_table``                 642    3,872  table pipeline and forwarding    660
+``u_verify``                542    1,304  compare register, output queues  1,050
+``u_output``                913    2,537
+``u_slot``, clock gates     0      173
+sum of the units            7,812  22,227
+flat netlist                7,812  21,869 slice total                      7,260      22,000
+=========================== ====== ====== ================================ ========== ==========
+
+The registers of ``ddf_slice`` itself are mostly its port registers, with the 70
+flops of the write buffer's slot map. The freed-line queue lies in ``u_output``.
+The slice comes within 1% of its cell estimate, with 552 flops more than
+planned. Its outline was set from the first synthesis at depth 22, 21,972 cells
+(see Floorplan).
+
+=========================== ====== ====== ================================ ========== ==========
+Top unit                    Flops  Cells  Plan part                        Plan flops Plan cells
+=========================== ====== ====== ================================ ========== ==========
+``u_ingress``               1,878  5,935  ingress and signature            1,850
+``u_broadcast``             2,600  5,544  none
+``u_response``              6,860  13,001 response buffer and delivery     4,750
+``u_request``               1,290  3,313  decision and request buffers     4,000
+``gen_lane[0].u_merge``     1,722  3,555
+``gen_lane[1].u_merge``     1,722  3,575
+``u_decision``              1,731  3,706
+``u_counters``              461    1,850  registers, counters, free lines  500
+``u_free``                  391    1,369
+``u_ahb``                   59     306
+``u_reset``                 37     95
+``ddf_top`` itself          0      15
+sum of the units            18,751 42,264
+flat netlist                18,751 41,909 top total                        11,100     16,000
+=========================== ====== ====== ================================ ========== ==========
+
+The top holds 7,651 flops more than the plan, and the register names of the flat
+netlist show where they are. The broadcast, for which the plan has no part,
+holds the operation word once for each column (4 x 636 bits, 2,544 flops). The
+verify port holds the response once for each column in the same way (4 x 520
+bits, 2,080 flops), besides its receive buffer (8 x 523 bits, 4,184 flops) and
+its offer register (520 flops), so the column copies make up its excess over the
+plan. On the decision side each merge buffers DQ_CREDITS decisions of 96 bits
+for each of its four slices (3,072 flops in the two merges), and the two lane
+buffers of ``u_decision`` hold six words of 100 bits each (1,200 flops). The
+registers, counters and free lines take 948 flops where 500 were planned, and
+the ingress is on its estimate.
+
+The top's cells grew further than its flops, from 1.4 cells a flop in the plan
+to 2.2. Every flop is a DFFHQN, the kit's flop with a scan twin, whose only
+output is inverted, so a register that drives a port or another register without
+logic between them needs an inverter on each bit. In the flat netlist 6,651 of
+the top's 7,236 inverters stand on a flop output, and in the broadcast 2,600
+flops and 2,598 inverters make up nearly all of its 5,544 cells.
+
+================================ ========== ========== ====== =======
+Part                             Plan flops Plan cells Flops  Cells
+================================ ========== ========== ====== =======
+slice                            7,260      22,000     7,812  21,869
+top, besides the slices          11,100     16,000     18,751 41,909
+filter, eight slices and the top            192,000    81,247 216,861
+================================ ========== ========== ====== =======
 
 Limits
 ------
