@@ -37,26 +37,6 @@ if {$routed} {
 set views $::env(SLICE_VIEW_DIR)
 write_timing_model -library_name ddf_slice_$corner -cell_name ddf_slice $views/ddf_slice_$corner.lib
 
-# the view's clock-tree path against the registers' own arrivals, since the top balances its
-# tree with it
-set arrivals {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "is_sequential == true && ref_name !~ ICG*"] -filter "name == CLK"] {
-  lappend arrivals [get_property $pin arrival_max_rise]
-}
-set file [open $views/ddf_slice_$corner.lib]
-set text [read $file]
-close $file
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-  if {![regexp $pattern $text -> path]} {
-    error "ddf_slice_$corner.lib has no ${side}_clock_tree_path"
-  }
-  set arrival [tcl::mathfunc::$side {*}$arrivals]
-  utl::info FLW 5 "$corner ${side}_clock_tree_path [format %.1f $path] ps, registers' arrival [format %.1f $arrival] ps"
-  if {abs($path - $arrival) > 5.0} {
-    error "the view's ${side}_clock_tree_path differs from the registers' arrival by more than 5 ps"
-  }
-}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ddf_slice.lef
 
@@ -76,4 +56,32 @@ if {$corner eq "slow"} {
   puts -nonewline $file "[string range $text 0 [expr {$split - 1}]]$obstructions"
   close $file
   write_sdc -no_timestamp $views/ddf_slice.sdc
+}
+
+# the view's clock-tree path against the registers' own arrivals, since the top balances its
+# tree with it; the model takes the paths without the on-chip variation derates
+foreach {side factor} {-early 1.0 -late 1.0} {
+  set_timing_derate $side $factor -cell_delay
+  set_timing_derate $side $factor -net_delay
+}
+set arrivals {min {} max {}}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+    dict lappend arrivals min [get_property $pin arrival_min_rise]
+    dict lappend arrivals max [get_property $pin arrival_max_rise]
+  }
+}
+set file [open $views/ddf_slice_$corner.lib]
+set text [read $file]
+close $file
+foreach side {min max} {
+  set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+  if {![regexp $pattern $text -> path]} {
+    error "ddf_slice_$corner.lib has no ${side}_clock_tree_path"
+  }
+  set arrival [tcl::mathfunc::$side {*}[dict get $arrivals $side]]
+  utl::info FLW 5 "$corner ${side}_clock_tree_path [format %.1f $path] ps, registers' arrival [format %.1f $arrival] ps"
+  if {abs($path - $arrival) > 5.0} {
+    error "the view's ${side}_clock_tree_path differs from the registers' arrival by more than 5 ps"
+  }
 }
