@@ -69,3 +69,9 @@ handoff: slice-handoff top-views top-gds handoff-sdc
 	rm -f $(HANDOFF_DIR).new/sources.txt
 	rm -rf $(HANDOFF_DIR) && mv $(HANDOFF_DIR).new $(HANDOFF_DIR) || exit 1
 	echo "handoff: $$(grep -vc '^#' $(HANDOFF_DIR)/MANIFEST) files in $(HANDOFF_DIR)"
+
+# the README's picture of the routed top: slices, the spine's cells and the clock wires
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/reports/final_overview.png
+$(TOP_BUILD)/reports/final_overview.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -log $(TOP_LOG)/6_7_picture.log flow/top/picture.tcl

@@ -3,7 +3,7 @@
 import pya
 
 pictures = [
-    ("build/ddf_top/reports/final_layout.png", "doc/images/top_final.png"),
+    ("build/ddf_top/reports/final_overview.png", "doc/images/top_final.png"),
     ("build/ddf_top/reports/groute_layout.png", "doc/images/top_groute.png"),
     ("build/ddf_top/reports/groute_congestion.png", "doc/images/top_congestion.png"),
     ("build/ddf_slice/reports/slice_placed.png", "doc/images/slice_placed.png"),
