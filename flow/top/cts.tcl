@@ -17,12 +17,10 @@ check_supplies
 set_dont_touch [get_nets [htree::trunk_names]]
 set_dont_touch [get_cells [htree::trunk_cells]]
 
-# register trees below the column roots and fabric_clk, then the gate trees, which end at the
-# gates with 12 gates to a leaf buffer
-clock_tree_synthesis -clk_nets [htree::register_tree_nets] -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
-clock_tree_synthesis -clk_nets [htree::gate_tree_nets] -root_buf BUFx16f_ASAP7_75t_L \
+# register and gate trees below the column roots, and fabric_clk. the gate trees end at the
+# gates, and a second call with other clustering stopped in the builder's characterization
+# (CTS-0065), so both kinds take 12 sinks to a leaf buffer
+clock_tree_synthesis -clk_nets "[htree::register_tree_nets] [htree::gate_tree_nets]" -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 -apply_ndr none
 
