@@ -28,6 +28,8 @@ slice-signoff-3                slice  ECO, sign-off  +10.8     0          +4.2 F
 top-signoff-1                  top    sign-off       -280.4    -8,904     -69.3 FF   0        1,254 12,768 (4)   2026-12-21-top-signoff-1.rst
 top-route-2                    top    detailed route -156.6    -3,770     -7.9 FF    0        3     13,126 (4)   2026-12-21-top-route-2.rst
 rtl-events-decision            top    synthesis      n/a       n/a        n/a        n/a      n/a   n/a          2026-12-22-rtl-events-decision.rst
+slice-route-3                  slice  ECO            +11.4     0          +0.4 FF    0        0     5,215 (4)    2026-12-22-slice-route-3.rst
+slice-signoff-4                slice  sign-off       +11.4     0          +0.4 FF    0        0     5,215 (4)    2026-12-22-slice-signoff-4.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
