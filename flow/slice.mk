@@ -158,7 +158,7 @@ $(SLICE_BUILD)/6_3_route.odb: $(SLICE_BUILD)/stamps/route
 
 # repair on the extracted wires, the changed cells placed and their nets routed again
 $(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/6_3_route.odb FORCE
-	@$(SLICE_STAMP) $@ $< flow/slice/eco.tcl $(SLICE_ROUTE_COMMON)
+	@$(SLICE_STAMP) $@ $< flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_3_eco.odb: $(SLICE_BUILD)/stamps/eco
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_eco.log flow/slice/eco.tcl
 

@@ -3,6 +3,7 @@ read_db $::env(SLICE_BUILD)/6_3_route.odb
 set ::clock_tree_built 1
 source flow/slice/read_sdc.tcl
 source flow/slice/report_slack.tcl
+source flow/common/eco.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $::env(SLICE_DONT_USE)
 set build $::env(SLICE_BUILD)
@@ -12,44 +13,11 @@ if {![grt::have_routes]} {
   error "6_3_route.odb has no global routes"
 }
 
-# extracted wires, each corner with its own annotation
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
-write_spef $build/6_3_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_route.spef
-}
+eco::extract_apart $build/6_3_route.odb $::env(SLICE_RC_RULES) $build/6_3_route.spef \
+  $build/logs/6_3_eco_extract_route.log
 report_stage eco_before
 
-# cells and connections before the changes
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
-  }
-  foreach term [$net getBTerms] {
-    lappend pins [$term getName]
-  }
-  return [lsort $pins]
-}
-proc cell_state {block} {
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-proc net_state {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set nets [$net getName] [net_pins $net]
-    }
-  }
-  return $nets
-}
-set cells_before [cell_state $block]
-set nets_before [net_state $block]
+eco::record $block
 
 # leaf buffers of each gated clock
 proc clock_source {inst} {
@@ -124,98 +92,31 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 set_dont_use $::env(SLICE_DONT_USE)
 
-# legal placement of the added and resized cells only
-proc changed_cells {block cells_before} {
-  set changed {}
-  dict for {name state} [cell_state $block] {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-      dict set changed $name 1
-    }
-  }
-  return $changed
-}
-set changed [changed_cells $block $cells_before]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco::legalize $block
 check_placement -verbose
-
-# nets whose pins changed or moved
-set changed [changed_cells $block $cells_before]
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    incr rerouted
-    continue
-  }
-  foreach term [$net getITerms] {
-    if {[dict exists $changed [[$term getInst] getName]]} {
-      incr rerouted
-      break
-    }
-  }
-}
-puts "eco: [dict size $changed] cells added, resized or moved, $rerouted nets changed"
+puts "eco: [dict size [eco::changed_cells $block]] cells added, resized or moved,\
+  [llength [eco::changed_nets $block]] nets changed"
 
 # every signal net routed again, as in the route stage
 # An incremental detailed route read the existing wires back with over 6,000
 # nets open and stopped in its first pass (checkConnectivity), so every signal
 # wire is removed and the block is routed afresh.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco::destroy_wires [lmap net [$block getNets] {if {[$net isSpecial]} continue; set net}]
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
-# violations left by the router
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set report [open $reports/eco_drc.rpt]
-  set violations [regexp -all {violation type:} [read $report]]
-  close $report
-}
-if {![design_is_routed]} {
-  error "unrouted nets are left"
-}
-if {$violations > 0} {
-  write_db $build/6_3_eco_violations.odb
-  error "$violations routing violations are left (reports/eco_drc.rpt, 6_3_eco_violations.odb)"
-}
+eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
 
 # new wires extracted in a session of their own
-# extract_parasitics reorders every wire and drops the router's patches
-# (min-area, via enclosure), which the saved layout must keep. This session
-# reads the other one's SPEF, so its own wires stay as routed.
 write_db $build/6_3_eco_routed.odb
-exec openroad -no_init -threads [ord::thread_count] -exit -log $build/logs/6_3_eco_extract.log << "
-  read_db $build/6_3_eco_routed.odb
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(SLICE_RC_RULES)
-  write_spef $build/6_3_eco_routed.spef
-" > /dev/null 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco_routed.spef
-}
+eco::extract_apart $build/6_3_eco_routed.odb $::env(SLICE_RC_RULES) $build/6_3_eco_routed.spef \
+  $build/logs/6_3_eco_extract.log
 report_stage eco_routed
-set cells_routed [cell_state $block]
-set nets_routed [net_state $block]
+set cells_routed [eco::cell_states $block]
+set nets_routed [eco::net_states $block]
 
 # threshold voltage swaps on the routed wires
 # A cell's flavours share one layout apart from the implant, so a swap needs no
@@ -285,7 +186,7 @@ proc flavour_free {master} {
   regsub {_(R|L|SL)$} $master {} master
   return $master
 }
-dict for {name state} [cell_state $block] {
+dict for {name state} [eco::cell_states $block] {
   if {![dict exists $cells_routed $name]} {
     error "$name was added after routing"
   }
@@ -294,7 +195,7 @@ dict for {name state} [cell_state $block] {
     error "$name changed in more than its flavour after routing"
   }
 }
-if {[dict size $cells_routed] != [llength [$block getInsts]] || [net_state $block] ne $nets_routed} {
+if {[dict size $cells_routed] != [llength [$block getInsts]] || [eco::net_states $block] ne $nets_routed} {
   error "cells or connections changed after routing"
 }
 
