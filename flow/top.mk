@@ -148,7 +148,7 @@ $(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/stamps/route
 
 # slew, setup and hold repair on the extracted routed database, routed again where it changed
 $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/6_3_route.odb FORCE
-	@$(TOP_STAMP) $@ $< flow/top/eco.tcl $(TOP_ROUTE_COMMON)
+	@$(TOP_STAMP) $@ $< flow/top/eco.tcl flow/common/eco.tcl $(TOP_ROUTE_COMMON)
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_eco.log flow/top/eco.tcl
 

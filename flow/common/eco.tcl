@@ -96,18 +96,26 @@ namespace eval eco {
     }
   }
 
+  # commands in an OpenROAD session of its own, which stops at the first error, with all it
+  # prints in the log
+  proc run_apart {log script} {
+    set body [format {if {[catch {%s} message]} {puts "session stopped: $message"; exit 1}} $script]
+    exec openroad -no_init -threads [ord::thread_count] -exit << $body >& $log
+  }
+
   # extracted wires, each corner with its own annotation
   # extract_parasitics rewrites every wire of the database it runs on: it reorders the paths and
   # drops the router's patches, which the detailed router then reads back as shorts and open
   # pins. A routed database is therefore extracted in a session of its own, and only its SPEF is
   # read here.
   proc extract_apart {db rules spef log} {
-    exec openroad -no_init -threads [ord::thread_count] -exit -log $log << "
+    file delete $spef
+    run_apart $log "
       read_db $db
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $rules
       write_spef $spef
-    " > /dev/null 2>@1
+    "
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
     }

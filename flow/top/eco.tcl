@@ -2,6 +2,7 @@ set input 6_3_route.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/htree.tcl
 source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../common/eco.tcl
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 check_endpoints
@@ -12,101 +13,7 @@ if {![grt::have_routes]} {
   error "$input has no global routes"
 }
 
-# changed cells and nets of a repair on a routed database
-namespace eval eco {
-  variable cells {}
-  variable nets {}
-
-  proc net_pins {net} {
-    set pins {}
-    foreach term [$net getITerms] {
-      lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
-    }
-    foreach term [$net getBTerms] {
-      lappend pins [$term getName]
-    }
-    return [lsort $pins]
-  }
-
-  proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-
-  proc record {block} {
-    variable cells
-    variable nets
-    set cells {}
-    set nets {}
-    foreach inst [$block getInsts] {
-      dict set cells [$inst getName] [cell_state $inst]
-    }
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] [net_pins $net]
-      }
-    }
-  }
-
-  proc changed_cells {block} {
-    variable cells
-    set changed {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} {
-        dict set changed $name 1
-      }
-    }
-    return $changed
-  }
-
-  # only the added and resized cells move in legalization
-  proc legalize {block} {
-    set changed [changed_cells $block]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # signal nets whose pins changed, or whose cells were added, resized or moved
-  proc changed_nets {block} {
-    variable nets
-    set changed [changed_cells $block]
-    set found {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set name [$net getName]
-      if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-        lappend found $net
-        continue
-      }
-      foreach term [$net getITerms] {
-        if {[dict exists $changed [[$term getInst] getName]]} {
-          lappend found $net
-          break
-        }
-      }
-    }
-    return $found
-  }
-}
-
-# extracted wires, each corner with its own annotation
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
-write_spef $build/6_3_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_route.spef
-}
+eco::extract_apart $build/$input $::env(TOP_RC_RULES) $build/6_3_route.spef $build/logs/6_3_eco_extract_route.log
 report_stage eco_before
 eco::record $block
 
@@ -122,9 +29,8 @@ set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_* clock_large_g
 
 # slew and capacitance with scan_en and test_mode free, then setup and hold with the delay
 # cells freed. the unchanged nets keep their extracted parasitics and the changed ones are
-# estimated from placement. Setup repair removes no buffers, because merging two nets inside
-# an open incremental route stopped the global router (GRT-0013).
-global_route -start_incremental
+# estimated from placement. Setup repair removes no buffers, so that no two routed nets are
+# merged into one that has to be routed again whole.
 est::set_parasitics_src placement
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
@@ -139,51 +45,94 @@ set_dont_use $dont_use
 eco::legalize $block
 check_placement -verbose
 
+# changed nets routed again
+# On a database with detailed wires the global router routes only the nets without wires and
+# leaves the others' guides as they are. The incremental global route (-start_incremental,
+# -end_incremental) kept the old guides of port nets whose hold buffer had moved a row, and
+# gave new guides to thousands of nets that kept their wires.
 set changed [eco::changed_nets $block]
-foreach net $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+eco::destroy_wires $changed
 utl::info FLW 15 "ECO: [dict size [eco::changed_cells $block]] cells added, resized or moved,\
   [llength $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
 foreach net $htree_nets rule $htree_rules {
   $net setNonDefaultRule $rule
 }
 
-# the port's net is routed again at the plain width: the trunk's wider M7 wire over the narrow
-# port pin makes a shape that is not a rectangle (Rect Only), which the router cannot mend
+# the port's net is routed again at the plain width, inside the trunk's own guides: the trunk's
+# wider M7 wire over the narrow port pin makes a shape that is not a rectangle (Rect Only),
+# which the router cannot mend
 set port_net [$block findNet core_clk]
 $port_net setNonDefaultRule NULL
-if {[$port_net getWire] ne "NULL"} {
-  odb::dbWire_destroy [$port_net getWire]
+eco::destroy_wires [list $port_net]
+
+# guides reach every pin of each net to route. The global router puts a pin that crosses a
+# gcell edge by a few nm into the neighbouring gcell, so a pin within one M2 track of a guide
+# counts as reached.
+proc check_guides {block} {
+  set reach [[[ord::get_db_tech] findLayer M2] getPitch]
+  set unreached {}
+  foreach net [$block getNets] {
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $terms] < 2} {
+      continue
+    }
+    set guides [lmap guide [$net getGuides] {$guide getBox}]
+    foreach term $terms {
+      set pin [$term getBBox]
+      set reached 0
+      foreach guide $guides {
+        if {[$guide xMin] - $reach <= [$pin xMax] && [$pin xMin] <= [$guide xMax] + $reach &&
+            [$guide yMin] - $reach <= [$pin yMax] && [$pin yMin] <= [$guide yMax] + $reach} {
+          set reached 1
+          break
+        }
+      }
+      if {!$reached} {
+        lappend unreached [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $unreached]} {
+    error "[llength $unreached] nets to route have pins outside their guides: [lrange $unreached 0 19]"
+  }
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+# detailed route in sessions of their own
+# The router can stop with DRT-1231 on a pin of a net that kept its wire. That net's wire is
+# removed too, and the route starts again from the saved database in a new session, because a
+# router that has stopped keeps its partial routes in memory.
+set route_script "
+  source [file dirname [info script]]/../common/eco.tcl
+  read_db $build/6_3_eco_unrouted.odb
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
+  write_db $build/6_3_eco.odb
+"
+set stopped_pins {}
+while {1} {
+  check_guides $block
+  write_db $build/6_3_eco_unrouted.odb
+  set log $build/logs/6_3_eco_route_[expr {[llength $stopped_pins] + 1}].log
+  if {![catch {eco::run_apart $log $route_script}]} {
+    break
+  }
+  set file [open $log]
+  set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
+  close $file
+  if {!$found || $pin in $stopped_pins || [llength $stopped_pins] == 10} {
+    error "detailed route stopped, see $log"
+  }
+  lappend stopped_pins $pin
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+  utl::warn FLW 16 "DRT-1231 on $pin: [$net getName] routed again"
+  eco::destroy_wires [list $net]
+}
+file delete $build/6_3_eco_unrouted.odb
 
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set report [open $reports/eco_drc.rpt]
-  set violations [regexp -all {violation type:} [read $report]]
-  close $report
-}
-if {![design_is_routed]} {
-  error "unrouted nets are left"
-}
-if {$violations > 0} {
-  write_db $build/6_3_eco_violations.odb
-  error "$violations routing violations are left (reports/eco_drc.rpt, 6_3_eco_violations.odb)"
-}
-
-# the database is written ahead of extraction, which reorders the wires and drops the
-# router's patches
-write_db $build/6_3_eco.odb
-
-extract_parasitics -ext_model_file $::env(TOP_RC_RULES)
-write_spef $build/6_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.spef
-}
+eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef $build/logs/6_3_eco_extract.log
 report_stage eco
