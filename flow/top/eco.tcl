@@ -13,7 +13,8 @@ if {![grt::have_routes]} {
   error "$input has no global routes"
 }
 
-eco::extract_apart $build/$input $::env(TOP_RC_RULES) $build/6_3_route.spef $build/logs/6_3_eco_extract_route.log
+eco::extract_apart $build/$input $::env(TOP_RC_RULES) $build/6_3_route.spef \
+  $build/logs/6_3_eco_extract_route.log
 report_stage eco_before
 eco::record $block
 
@@ -46,10 +47,9 @@ eco::legalize $block
 check_placement -verbose
 
 # changed nets routed again
-# On a database with detailed wires the global router routes only the nets without wires and
-# leaves the others' guides as they are. The incremental global route (-start_incremental,
-# -end_incremental) kept the old guides of port nets whose hold buffer had moved a row, and
-# gave new guides to thousands of nets that kept their wires.
+# On a database with detailed wires, global_route routes only the nets without wires and leaves
+# the other nets' guides alone. The incremental global route kept the old guides of port nets
+# whose hold buffer had moved a row.
 set changed [eco::changed_nets $block]
 eco::destroy_wires $changed
 utl::info FLW 15 "ECO: [dict size [eco::changed_cells $block]] cells added, resized or moved,\
@@ -134,5 +134,6 @@ while {1} {
 }
 file delete $build/6_3_eco_unrouted.odb
 
-eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef $build/logs/6_3_eco_extract.log
+eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef \
+  $build/logs/6_3_eco_extract.log
 report_stage eco
