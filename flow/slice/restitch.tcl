@@ -1,11 +1,12 @@
+source flow/common/scan_chains.tcl
 set block [ord::get_db_block]
 set chain_count 4
-set um [$block getDbUnitsPerMicron]
 
 # chains from placement taken apart
-foreach inst [$block getInsts] {
+set scan_flops [scan_chains::scan_flops $block]
+foreach inst $scan_flops {
   set scan_input [$inst findITerm SI]
-  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+  if {[$scan_input getNet] ne "NULL"} {
     $scan_input disconnect
   }
 }
@@ -19,12 +20,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # scan flops grouped by the clock net at their pins
 set flops {}
 set clusters {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+foreach inst $scan_flops {
+  set centre [scan_chains::centre [$inst getBBox]]
   set clock [[[$inst findITerm CLK] getNet] getName]
   dict set flops $inst [list {*}$centre $clock]
   dict lappend clusters $clock [list {*}$centre $inst]
@@ -45,30 +42,9 @@ dict for {clock members} $clusters {
   lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $clock $count]
 }
 
-proc pin_centre {bterm} {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc serpentine {entries origin direction width} {
-  set keyed {}
-  foreach entry $entries {
-    set column [expr {([lindex $entry 0] - $origin) * $direction / $width}]
-    set y [lindex $entry 1]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $entry]
-  }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-}
-
 # one band of clusters a chain, west to east, with about equal flop counts
 # A chain runs through whole clusters, so that most of its steps join flops on
-# one leaf of the clock tree and need no hold delay. Each chain starts at the
-# band edge nearer the scan ports, leaves through the lower half of its band
-# and comes back through the upper half.
+# one leaf of the clock tree and need no hold delay.
 set total [dict size $flops]
 set bands {}
 set running 0
@@ -79,30 +55,18 @@ foreach centre [lsort -integer -index 0 $centres] {
   incr running $count
 }
 
-set column_width [expr {10 * $um}]
-set port_x [lindex [pin_centre [$block findBTerm "scan_in\[0\]"]] 0]
+set column_width [expr {10 * [$block getDbUnitsPerMicron]}]
+set port_x [lindex [scan_chains::pin_centre [$block findBTerm "scan_in\[0\]"]] 0]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {![dict exists $bands $chain]} {
     error "scan chain $chain has no flops"
   }
   set band [lsort -integer -index 0 [dict get $bands $chain]]
-  set west [lindex $band 0 0]
-  set east [lindex $band end 0]
-  if {abs($port_x - $west) <= abs($port_x - $east)} {
-    set origin $west
-    set direction 1
-  } else {
-    set origin $east
-    set direction -1
-  }
-  set by_height [lsort -integer -index 1 $band]
-  set half [expr {[llength $by_height] / 2}]
-  set order [concat [serpentine [lrange $by_height 0 [expr {$half - 1}]] $origin $direction $column_width] \
-    [lreverse [serpentine [lrange $by_height $half end] $origin $direction $column_width]]]
+  set order [scan_chains::loop_order $band $port_x $column_width]
 
   # nearest neighbour inside each cluster
-  set position [pin_centre [$block findBTerm "scan_in\[$chain\]"]]
+  set position [scan_chains::pin_centre [$block findBTerm "scan_in\[$chain\]"]]
   set members {}
   foreach centre $order {
     set left [dict get $clusters [lindex $centre 2]]
@@ -111,7 +75,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set best_distance -1
       set index 0
       foreach entry $left {
-        set d [distance $position $entry]
+        set d [scan_chains::distance $position $entry]
         if {$best_distance < 0 || $d < $best_distance} {
           set best $index
           set best_distance $d
@@ -124,12 +88,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set position $entry
     }
   }
-
-  # a chain must not end on the first stage of a synchronizer
-  if {[string match {*stage1*} [[lindex $members end] getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
-  }
-  dict set chains $chain $members
+  dict set chains $chain [scan_chains::synchronizer_safe $chain $members]
 }
 
 # a flop output that also feeds logic
@@ -142,13 +101,15 @@ proc feeds_logic {net} {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
-proc add_buffer {master name input location} {
+proc add_buffer {master name input location {output NULL}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block "${name}_net"]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_net"]
+  }
   [$buffer findITerm Y] connect $output
   return $output
 }
@@ -156,68 +117,42 @@ proc add_buffer {master name input location} {
 # stitching
 # A step between two clusters that leaves a flop output shared with logic
 # goes through a buffer of its own. Hold repair then delays only the scan
-# branch, and the functional path keeps its timing. SDFH has only QN, so every
-# flop inverts the shifted data once.
+# branch, and the functional path keeps its timing.
 set isolation_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set isolated 0
-set report [open $::env(SLICE_BUILD)/reports/scan_chains.txt w]
-puts $report "# chain position instance inverted"
-puts $report "# inverted: the flop's QN after a shift holds the scan_in bit complemented (odd position)"
 dict for {chain members} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
 
   # port buffers, at the pins
-  set previous [add_buffer $port_master "scan_in_buffer_$chain" [$scan_in getNet] [pin_centre $scan_in]]
+  set previous [add_buffer $port_master "scan_in_buffer_$chain" [$scan_in getNet] [scan_chains::pin_centre $scan_in]]
   set previous_clock ""
-  set previous_centre [pin_centre $scan_in]
-  set length 0
-  set position 0
+  set points [list [scan_chains::pin_centre $scan_in]]
   foreach inst $members {
-    incr position
     lassign [dict get $flops $inst] x y clock
     if {$previous_clock ne "" && $clock ne $previous_clock && [feeds_logic $previous]} {
       set previous [add_buffer $isolation_master "scan_isolate_$isolated" $previous [list $x $y]]
       incr isolated
     }
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "[$inst getName]_scan"]
-    }
-    set previous [$output getNet]
+    set previous [scan_chains::link $block $inst $previous]
     set previous_clock $clock
-    set length [expr {$length + [distance $previous_centre [list $x $y]]}]
-    set previous_centre [list $x $y]
-    puts $report "$chain $position [$inst getName] [expr {$position % 2 ? "yes" : "no"}]"
+    lappend points [list $x $y]
   }
 
-  set length [expr {$length + [distance $previous_centre [pin_centre $scan_out]]}]
+  lappend points [scan_chains::pin_centre $scan_out]
   set port_net [$block findNet [$scan_out getName]]
   if {$port_net eq "NULL"} {
     set port_net [odb::dbNet_create $block [$scan_out getName]]
   }
   $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
-  $buffer setLocation {*}[pin_centre $scan_out]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
-  set output_inverted [expr {[llength $members] % 2 ? "inverted" : "not inverted"}]
-  utl::info FLW 2 "scan chain $chain: [llength $members] flops, scan_out $output_inverted,\
-    [format %.0f [expr {$length / double($um)}]] um between pins"
+  add_buffer $port_master "scan_out_buffer_$chain" $previous [scan_chains::pin_centre $scan_out] $port_net
+  scan_chains::log_chain $chain [llength $members] $points
 }
-close $report
+scan_chains::write_report $::env(SLICE_BUILD)/reports/scan_chains.txt \
+  [dict map {chain members} $chains {lmap inst $members {$inst getName}}]
 utl::info FLW 4 "$isolated scan steps between clock leaves buffered apart from logic"
-
-# no scan input left floating
-foreach inst [$block getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
-    error "scan input of [$inst getName] is left unconnected"
-  }
-}
+scan_chains::check_connected $block
 
 # nets that only the old chains used
 set unused {}
