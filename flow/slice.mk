@@ -129,7 +129,7 @@ $(SLICE_BUILD)/place_views/ddf_slice.lef: $(SLICE_BUILD)/stamps/place_views
 
 # scan chains by location, then every endpoint constrained in both modes
 $(SLICE_BUILD)/stamps/chains: $(SLICE_BUILD)/5_place.odb FORCE
-	@$(SLICE_STAMP) $@ $< flow/slice/scan_chains.tcl flow/slice/check_sdc.tcl flow/slice/read_libs.tcl $(SLICE_SDC_ALL)
+	@$(SLICE_STAMP) $@ $< flow/slice/scan_chains.tcl flow/common/scan_chains.tcl flow/slice/check_sdc.tcl flow/slice/read_libs.tcl $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/5_2_chains.odb: $(SLICE_BUILD)/stamps/chains
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/5_2_chains.log flow/slice/scan_chains.tcl || exit 1
 	for mode in func shift; do \
@@ -140,7 +140,7 @@ $(SLICE_BUILD)/5_2_chains.odb: $(SLICE_BUILD)/stamps/chains
 # clock tree and timing repair at the slow and fast corners
 SLICE_ROUTE_COMMON := flow/slice.mk flow/slice/read_corners.tcl flow/slice/read_sdc.tcl flow/slice/report_slack.tcl $(SLICE_SDC_ALL)
 $(SLICE_BUILD)/stamps/cts: $(SLICE_BUILD)/5_2_chains.odb FORCE
-	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl flow/common/clock_gates.tcl flow/slice/restitch.tcl $(SLICE_ROUTE_COMMON)
+	@$(SLICE_STAMP) $@ $< flow/slice/cts.tcl flow/common/clock_gates.tcl flow/slice/restitch.tcl flow/common/scan_chains.tcl $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_1_cts.odb: $(SLICE_BUILD)/stamps/cts
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_1_cts.log flow/slice/cts.tcl
 

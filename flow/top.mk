@@ -105,7 +105,7 @@ $(TOP_BUILD)/4_1_gpl.odb: $(TOP_BUILD)/stamps/gpl
 # scan chains by location and their report
 $(TOP_BUILD)/stamps/scan: $(TOP_BUILD)/4_1_gpl.odb FORCE
 	$(call top_slice_check,$(TOP_SLICE_SCAN))
-	@$(TOP_STAMP) $@ $< $(TOP_SLICE_SCAN) flow/top/scan.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
+	@$(TOP_STAMP) $@ $< $(TOP_SLICE_SCAN) flow/top/scan.tcl flow/common/scan_chains.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
 $(TOP_BUILD)/4_2_scan.odb: $(TOP_BUILD)/stamps/scan
 	TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) -log $(TOP_LOG)/4_2_scan.log flow/top/scan.tcl
 
