@@ -47,10 +47,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the gates are clustered as macros, 12 to a leaf buffer; the default of 4 adds a level
+# the gates are clustered as macros, 12 to a leaf buffer, since the default of 4 adds a level.
+# Registers go at most 20 to a leaf buffer: the default let leaves reach 28 against the fanout
+# limit of 24 (slice-signoff-4).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -macro_clustering_size 12 -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -clk_nets core_clk
+  -sink_clustering_enable -sink_clustering_size 20 -macro_clustering_size 12 -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -clk_nets core_clk
 
 # a buffer of its own at each memory clock pin, on the register tree
 # The pin loads 25 fF, which on a leaf net would clock the memory 40 to 80 ps
