@@ -95,8 +95,33 @@ proc check_guides {block} {
       }
     }
   }
-  if {[llength $unreached]} {
+  if {[llength $unreached] > 20} {
     error "[llength $unreached] nets to route have pins outside their guides: [lrange $unreached 0 19]"
+  }
+
+  # A few short nets of moved cells were left with guides a gcell away from a pin
+  # (net26080, _32397_ and _32406_ on top-route-3). Each gets one guide on M1 to M4 over
+  # the gcells of all its pins and their neighbours instead.
+  set grid [$block getGCellGrid]
+  set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+  set die [$block getDieArea]
+  foreach name $unreached {
+    set net [$block findNet $name]
+    set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+    set left [expr {max([$die xMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $step_x - 1) * $step_x)}]
+    set bottom [expr {max([$die yMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $step_y - 1) * $step_y)}]
+    set right [expr {min([$die xMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $step_x + 2) * $step_x)}]
+    set top [expr {min([$die yMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $step_y + 2) * $step_y)}]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach layer_name {M1 M2 M3 M4} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $left $bottom $right $top] 0
+    }
+    utl::warn FLW 18 "$name: pins outside its guides, guided over [ord::dbu_to_microns [expr {$right - $left}]] x\
+      [ord::dbu_to_microns [expr {$top - $bottom}]] um on M1 to M4"
   }
 }
 
