@@ -92,7 +92,10 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   figure reference_pin([string range $key 0 [expr {$comma - 1}]]) [string range $key [expr {$comma + 1}] end]
 }
 
-# slack
+# slack, with common-path pessimism removal on as in the flow and the sign-off, so that a
+# launch and capture pair is not charged the derate on the tree that both share
+sta::set_crpr_enabled 1
+figure crpr_enabled [sta::crpr_enabled]
 foreach {side check} {max setup min hold} {
   figure ${check}_wns_ps [format %.2f [worst_slack -$side]]
   figure ${check}_tns_ps [format %.2f [total_negative_slack -$side]]
@@ -247,6 +250,7 @@ foreach {crpr names} $properties {
     incr index
   }
 }
+sta::set_crpr_enabled 1
 set ports [open $out/ports.txt w]
 puts $ports "# instance port direction pin edge arrival_max_ps slack_max_ps arrival_min_ps slack_min_ps slack_max_without_crpr_ps slack_min_without_crpr_ps slew_max_ps"
 set rows 0

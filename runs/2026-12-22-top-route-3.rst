@@ -1,0 +1,77 @@
+Third routed top
+================
+
+The top was rebuilt from synthesis on the RTL of commit ``fa0c23c`` (the event
+chain and the decision port register of 2026-12-22-rtl-events-decision) with
+the flow of ``e5128f3`` and ``936268c`` (H-tree and tree) and the views of the
+third routed slice (slice-route-3), by ``make top-gds top-views`` at 8 threads.
+The post-route repair stage (flow of ``6d2879b``, its stop mended in
+``3f3bd72``) was run again with ``make -o build/ddf_top/6_3_route.odb``,
+because the stamp lists in ``flow/top.mk`` had changed meanwhile and make
+would otherwise have rerun the top from its power grid.
+
+Clock. Two trunks of the same shape leave the port: the H-tree, whose column
+buffers drive only one tap buffer beside each slice clock pin, and the spine
+trunk to a register root and a gate root per column. The port net has no wide
+rule. Every clock gate of ``core_clk`` was copied to at most 24 flops within
+40 um (1,039 copies), and the copies are the sinks of the gate trees, 12 to a
+leaf buffer. The balance brought every root's group to the slices' flops
+(578.8 ps estimated at SS), with 13 delay buffers.
+
+Three ways of building the gate trees were tried at the tree stage on the
+top-route-2 placement before this run (estimated wires):
+
+=================================================== ================ =================================
+gate trees                                          top flops, SS    outcome
+=================================================== ================ =================================
+gates on roots of their own, 30 sinks to a leaf     537 to 638 ps    gate arrivals spread over 146 ps
+gates on the register roots, macro clusters of 12   none             crash in sink clustering (assert)
+gates on the register roots, macro clusters of 8    539 to 652 ps    113 ps wide
+own roots, 12 sinks to a leaf, one builder call     547 to 634 ps    taken; 87 ps wide
+=================================================== ================ =================================
+
+A second builder call for the gate roots alone stopped with CTS-0065.
+
+======================================== ================ ================ ==================
+figure                                   after the tree   end of groute    routed, extracted
+======================================== ================ ================ ==================
+setup SS, WNS / TNS                      -101.5 / -10.2 ns -188.2 / -22.4 ns -148.0 / -13.7 ns
+hold SS / FF                             -7.5 / -22.1 ps  -13.3 / -31.2 ps -17.8 / -35.4 ps
+tap spread SS / FF                       2.1 / 1.8 ps     not read         11.0 / 9.6 ps
+top flops, SS                            527 to 614 ps    not read         420 to 519 ps
+with the slices' flops, SS               527 to 622 ps    not read         406 to 519 ps
+hold buffers                             4.2%             4.2%             4.2%
+======================================== ================ ================ ==================
+
+The slices' figures here come from their views (clock-tree path without
+derates, 150.5 to 234.4 ps at SS); flat figures are below.
+
+Global route had no overflow (19.2% of M2 to M7 used). Detailed route took
+34 min to 0 violations. Run times: floorplan to placement 13 min, tree 17 min,
+global-route stage 11 min, detailed route 38 min.
+
+Taps. The two taps of a column arrive within 0.1 ps of each other, and columns
+0 to 2 within 2.5 ps, but column 3 (slices 6 and 7) arrives 10 ps early at SS.
+The trunk and branch wires are of equal length to within 3.4 um (htree_trunk
+513.7 um, west and east branches 257.5 and 260.9 um, column nets 84.4 to 84.8
+um, tap nets 2.1 um); the layers of the east branch were not read.
+
+Skew. The top's own flops spread over 98 ps at SS after routing. The worst
+setup paths show it: ``u_free.has_credit[3]`` to ``has_credit[5]`` is launched
+at 485.3 ps and captured at 398.2 ps, and the decision port's register is
+clocked about 100 ps before the mean arrival that its input budget counts
+from.
+
+Setup after routing misses on three groups: the free-line distribution's
+credit compare (``u_free.has_credit`` to ``has_credit`` and ``count``, -148.0
+ps), the ingress stage read (``u_ingress.read_pointer`` to
+``gen_stage_group[5].value``, -136.1 ps) and ``dec_ready`` into the decision
+port register (-101.5 ps at the tree stage). The event pulses, which failed on
+top-route-2, are no longer among them.
+
+The first run of the repair stage stopped at its guide check::
+
+    Error: eco.tcl, 134 3 nets to route have pins outside their guides: net26080 _32397_ _32406_
+
+These are short nets of cells that legalization moved (x 680 to 684 um,
+y 153 to 163 um); the stage now gives such nets one guide over their pins.

@@ -21,41 +21,51 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. Both levels have been through a full `signoff
-run` on a routed database with its GDS. The slice's last full run
-(slice-signoff-3) passed every check but slew, which is open on 13 pins (worst
-430.1 ps against 320 ps). The top's full run (top-signoff-1, on the first
-routed top) failed eleven checks, and the RTL and flow changes that it called
-for were carried through a second routed top (top-route-2) on the frozen RTL.
-There, the top's own registers arrive within 479.7 to 556.1 ps at SS, but read
-flat the slices' registers arrive at 592.0 to 649.7 ps, because the top's tree
-was balanced against the slice view's clock-tree path (188 to 252 ps), which is
-shorter than the slice's routed tree (287 to 328 ps). So core skew (170.0 ps)
-and insertion delay (649.7 ps) miss at SS flat. Setup misses by 328.6 ps flat,
-on event pulses from the east slices to the counters at the west end, and by
-156.6 ps in the top's own extraction, because the post-route repair stage
-stopped in its detailed route. Hold misses by 12.9 ps at FF flat. Every timing figure
-rests on the typical-only fakeram views with a 10% derate and is an estimate.
-What is open stands in `signoff/pending`, each row with its figure and run.
+The design is not signed off. This round rebuilt both levels around a shorter,
+balanced clock and two RTL changes, and judged the slice in full.
 
-RTL freeze: the RTL is frozen at commit `e1aad85` (top) and `90f8c53`
-(slice), with the outlines below. The last change took every clock-gate enable
-at the top from flops (the top's sign-off on top-route-1 missed setup by
--280.4 ps at SS from `wr_valid` into a gate enable) and made the decision and
-verify-request ports two-entry queues, so that `dec_ready` reaches four flops
-and `vreq_ready` three. Any later RTL change needs a reason from a
-report, a review or a failing test, given in its commit.
+The slice (slice-route-3) now copies each clock gate to at most 24 flops, which
+the gate drives without a tree of its own, and its flops are reached at 186 to
+255 ps at SS (287 to 351 ps on slice-signoff-3). Its timing views had been
+written from a session whose extraction annotated nothing, so their clock-tree
+path was 65 ps short of the routed tree's; they now read the final SPEF and
+are checked against the flops' arrivals. Its full run (slice-signoff-4) passed
+26 checks, slews among them, and failed IR drop (1.12% against 1.0%, on one
+rail segment beside a table memory that is fed from one side) with clock-leaf
+fanout open (28 against 24). The fix of the fanout is in the flow and has not
+been built.
+
+The top (top-route-3) has two trunks from the `core_clk` pin, the H-tree with
+one tap buffer per slice and the spine trunk to the top's own trees, and its
+clock gates copied like the slice's. Its post-route repair stage, which
+crashed on top-route-2, ran to the end on the second attempt. The top's own
+flops still spread over about 100 ps at SS, so core skew misses, and setup
+misses at SS on the free-line credit compare, the ingress stage read and the
+decision port's `dec_ready`. The figures are in the table below with the run
+that made each. Every timing figure rests on the typical-only fakeram views
+with a 10% derate and is an estimate. What is open stands in
+`signoff/pending`, each row with its figure and run. `make signoff` has not
+been run whole, and the top had no sign-off run this round.
+
+RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
+(slice), with the outlines below. Two changes to the top followed, each with
+its reason from top-route-2 in its commit: the slices' event pulses pass one
+register stage per column on their way to the counters (flat setup missed by
+328.6 ps; the counters may lag by 8 cycles and now lag by at most 6), and
+every engine-facing decision output leaves from a flop of a port register
+(output setup missed by 81.0 ps), so that `dec_ready` now reaches 107 flops.
+Any later RTL change needs a reason from a report, a review or a failing test,
+given in its commit.
 
 The tracker depth is 22, the depth that comes nearest the plan's 22,000 cells
 per slice at the first synthesis (21,972 cells; see
 [runs/2026-12-21-synthesis-depth.rst](runs/2026-12-21-synthesis-depth.rst)).
 The outlines follow from it: the slice is 247.968 x 79.920 um and the die
 1032.480 x 258.120 um (4:1), with plain channels of 8.064 um between slices.
-The top synthesizes to 40,556 cells on the frozen RTL, besides the eight
-slices, over the plan's 16,000 and the locked planned size of 32,000 but within
-the 1.5 times that the size check allows (size passes on top-route-2); the
-per-column register copies that the long buses needed account for most of the
-growth.
+The top synthesizes to 41,909 cells besides the eight slices (commit
+`fa0c23c`), over the plan's 16,000 and the locked planned size of 32,000 but
+within the 1.5 times that the size check allows; the specification's Cells
+section gives the measured size of every unit and where the growth goes.
 
 ## Targets
 
