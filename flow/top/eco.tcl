@@ -154,7 +154,7 @@ while {1} {
   lappend stopped_pins $pin
   regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
   set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  utl::warn FLW 16 "DRT-1231 on $pin: [$net getName] routed again"
+  utl::warn FLW 19 "DRT-1231 on $pin: [$net getName] routed again"
   eco::destroy_wires [list $net]
 }
 file delete $build/6_3_eco_unrouted.odb
