@@ -70,25 +70,27 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-3 (RTL `90f8c53`, flow `93f1d6a`).
-The top's are from top-route-2 (frozen RTL `e1aad85`, flow `67373a7`) in the
-flow's own extraction, and flat figures from `scripts/flat_timing.py` and
-`scripts/clock_check.py` on top-route-2 with the slice of slice-signoff-3.
-Function figures are from the sign-off command's bench on the frozen RTL.
+are from its full sign-off run slice-signoff-4 (RTL `90f8c53`, flow `0b0cbdd`).
+The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
+own extraction after detailed route and before its repair stage, which was
+running at the time of writing; the top had no sign-off run and no flat
+timing this round, so the flat figures are still those of top-route-2
+(`scripts/flat_timing.py`, `scripts/clock_check.py`). Function figures are from
+the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +10.8 ps; top -156.6 ps in its flow; flat -328.6 ps (slice 6 event pulses into the west-end counters, 20 endpoints) | slice-signoff-3, top-route-2 |
-| setup, `shift`, SS | met at 10 ns | slice met; flat +4,017.8 ps | slice-signoff-3, top-route-2 |
-| hold, SS and FF | met | slice +4.2 ps at FF; top -2.2 ps SS, -7.9 ps FF in its flow; flat -9.1 ps SS, -12.9 ps FF | slice-signoff-3, top-route-2 |
-| arrival spread across the eight taps | 15 ps | 16.5 ps SS, 12.2 ps FF flat | top-route-2 |
-| core skew | 100 ps | 170.0 ps SS, 103.0 ps FF flat (top flops 479.7 to 556.1 ps, slice flops 592.0 to 649.7 ps at SS); 80.2 ps SS in the top's flow, which takes the slices' insertion from their Liberty view | top-route-2 |
-| insertion delay, root to any flop | 600 ps | 649.7 ps SS, 399.1 ps FF flat | top-route-2 |
-| hold buffers | under 10% of cell area | slice 6.5%, top 7.9%, both levels 6.8% | `scripts/layout_check.py` on slice-signoff-3, top-route-2 |
-| SLVT cells | at most 28% | slice 7.4%, top 0%, both levels 5.8% | `scripts/layout_check.py` |
-| plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.40%; top 5.00% on the first grid (top-signoff-1), 1.11% VDD on the grid of top-route-2 (the sign-off's VDD analysis; VSS not finished at the time of writing) | slice-signoff-3, top-signoff-1, top-p2 |
-| power on the workload, TT | none | slice 44.7 mW, filter 387.1 mW | slice-signoff-3, top-signoff-1 |
+| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -148.0 ps in its flow (free-line credit compare, ingress stage read, `dec_ready`); flat -328.6 ps on top-route-2 (event pulses, since pipelined) | slice-signoff-4, top-route-3, top-route-2 |
+| setup, `shift`, SS | met at 10 ns | slice +8,667.6 ps; flat +4,017.8 ps on top-route-2 | slice-signoff-4, top-route-2 |
+| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -17.8 ps SS, -35.4 ps FF in its flow before repair; flat -12.9 ps FF on top-route-2 | slice-signoff-4, top-route-3, top-route-2 |
+| arrival spread across the eight taps | 15 ps | 11.0 ps SS, 9.6 ps FF in the top's flow; 16.5 ps SS flat on top-route-2 | top-route-3, top-route-2 |
+| core skew | 100 ps | 112.6 ps SS in the top's flow with the slices' views (top flops alone 98.3 ps); 170.0 ps SS flat on top-route-2 | top-route-3, top-route-2 |
+| insertion delay, root to any flop | 600 ps | 518.6 ps SS in the top's flow; slice 186 to 255 ps of it; 649.7 ps SS flat on top-route-2 | top-route-3, slice-signoff-4, top-route-2 |
+| hold buffers | under 10% of cell area | slice 4.9%, top 4.2% before its repair stage | slice-route-3, top-route-3 |
+| SLVT cells | at most 28% | slice 5.6%, top 0% | slice-route-3, top-route-3 |
+| plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 1.12% VDD, 1.07% VSS (one rail segment fed from one side); top 1.11% VDD on the grid of top-route-2 | slice-signoff-4, top-p2 |
+| power on the workload, TT | none | slice 44.9 mW; filter 387.1 mW on top-route-1 | slice-signoff-4, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
