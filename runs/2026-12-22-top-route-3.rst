@@ -75,3 +75,30 @@ The first run of the repair stage stopped at its guide check::
 
 These are short nets of cells that legalization moved (x 680 to 684 um,
 y 153 to 163 um); the stage now gives such nets one guide over their pins.
+The second attempt ran to the end in 60 minutes: 1,774 cells added, resized or
+moved, 3,755 nets routed again, one restart on DRT-1231 (a D pin of
+``u_ingress``, whose net was routed again), 0 routing violations.
+
+======================================== ================== ==================
+figure, flow's extraction                before repair      after repair
+======================================== ================== ==================
+setup SS, WNS / TNS                      -148.0 / -13.7 ns  -107.9 / -9.0 ns
+hold SS / FF                             -17.8 / -35.4 ps   -10.9 / -11.2 ps
+setup FF                                 +64.2 ps           +90.6 ps
+tap spread SS / FF                       11.0 / 9.6 ps      8.6 / 8.0 ps
+top flops, SS                            420.4 to 518.6 ps  420.6 to 518.1 ps
+with the slices' flops, SS / FF          112.6 / 89.4 ps    103.2 / 85.4 ps
+hold buffers                             4.2%               5.1%
+pins over a limit (slew, cap, fanout)    not read           266
+======================================== ================== ==================
+
+Most of the 266 are slews of up to 498 ps on the test-enable (SE) pins of the
+clock-gate copies: splitting the gates multiplied the load of ``test_mode`` and
+``scan_en`` by about eight, and the repair left those nets over the limit.
+The worst setup paths after repair are the ingress stage read
+(``u_ingress.read_pointer`` to ``gen_stage_group[5].value[99]``, -107.9 ps)
+and the free-line credit compare (-102.9 ps).
+
+Not run on this database before the stop: the final stage was running, and
+GDS, views, flat timing, the clock checks, scan shift, layout checks and the
+top's sign-off were not reached.
