@@ -30,6 +30,7 @@ top-route-2                    top    detailed route -156.6    -3,770     -7.9 F
 rtl-events-decision            top    synthesis      n/a       n/a        n/a        n/a      n/a   n/a          2026-12-22-rtl-events-decision.rst
 slice-route-3                  slice  ECO            +11.4     0          +0.4 FF    0        0     5,215 (4)    2026-12-22-slice-route-3.rst
 slice-signoff-4                slice  sign-off       +11.4     0          +0.4 FF    0        0     5,215 (4)    2026-12-22-slice-signoff-4.rst
+top-route-3                    top    ECO            -107.9    -9,018     -11.2 FF   0        0     12,608 (4)   2026-12-22-top-route-3.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

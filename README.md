@@ -72,21 +72,20 @@ section gives the measured size of every unit and where the growth goes.
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
 are from its full sign-off run slice-signoff-4 (RTL `90f8c53`, flow `0b0cbdd`).
 The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
-own extraction after detailed route and before its repair stage, which was
-running at the time of writing; the top had no sign-off run and no flat
-timing this round, so the flat figures are still those of top-route-2
+own extraction after its repair stage; the top had no sign-off run and no
+flat timing this round, so the flat figures are still those of top-route-2
 (`scripts/flat_timing.py`, `scripts/clock_check.py`). Function figures are from
 the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -148.0 ps in its flow (free-line credit compare, ingress stage read, `dec_ready`); flat -328.6 ps on top-route-2 (event pulses, since pipelined) | slice-signoff-4, top-route-3, top-route-2 |
+| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -107.9 ps in its flow (ingress stage read, free-line credit compare); flat -328.6 ps on top-route-2 (event pulses, since pipelined) | slice-signoff-4, top-route-3, top-route-2 |
 | setup, `shift`, SS | met at 10 ns | slice +8,667.6 ps; flat +4,017.8 ps on top-route-2 | slice-signoff-4, top-route-2 |
-| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -17.8 ps SS, -35.4 ps FF in its flow before repair; flat -12.9 ps FF on top-route-2 | slice-signoff-4, top-route-3, top-route-2 |
-| arrival spread across the eight taps | 15 ps | 11.0 ps SS, 9.6 ps FF in the top's flow; 16.5 ps SS flat on top-route-2 | top-route-3, top-route-2 |
-| core skew | 100 ps | 112.6 ps SS in the top's flow with the slices' views (top flops alone 98.3 ps); 170.0 ps SS flat on top-route-2 | top-route-3, top-route-2 |
-| insertion delay, root to any flop | 600 ps | 518.6 ps SS in the top's flow; slice 186 to 255 ps of it; 649.7 ps SS flat on top-route-2 | top-route-3, slice-signoff-4, top-route-2 |
-| hold buffers | under 10% of cell area | slice 4.9%, top 4.2% before its repair stage | slice-route-3, top-route-3 |
+| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -12.9 ps FF on top-route-2 | slice-signoff-4, top-route-3, top-route-2 |
+| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF in the top's flow; 16.5 ps SS flat on top-route-2 | top-route-3, top-route-2 |
+| core skew | 100 ps | 103.2 ps SS in the top's flow with the slices' views (top flops alone 97.5 ps); 170.0 ps SS flat on top-route-2 | top-route-3, top-route-2 |
+| insertion delay, root to any flop | 600 ps | 518.1 ps SS in the top's flow; slice 186 to 255 ps of it; 649.7 ps SS flat on top-route-2 | top-route-3, slice-signoff-4, top-route-2 |
+| hold buffers | under 10% of cell area | slice 4.9%, top 5.1% | slice-route-3, top-route-3 |
 | SLVT cells | at most 28% | slice 5.6%, top 0% | slice-route-3, top-route-3 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 1.12% VDD, 1.07% VSS (one rail segment fed from one side); top 1.11% VDD on the grid of top-route-2 | slice-signoff-4, top-p2 |
