@@ -17,7 +17,7 @@ row mirrored. The behaviour at the ports is in
 [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking
 and budgets in [doc/specification.rst](doc/specification.rst).
 
-![top level after detailed route: slice M5 in grey, M6 in blue, M7 in red](doc/images/top_final.png)
+![top-route-3 after its repair stage: the eight slices, the spine's cells and the clock wires, without the power grid and the signal wires (make top-picture)](doc/images/top_final.png)
 
 ## Status
 
