@@ -110,6 +110,8 @@ the sign-off command's bench.
 | `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, GDS; views |
 | `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, GDS; views |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
+| `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, LEF, Liberty, netlists, SPEF, SDC per mode (`make handoff-sdc`), the H-tree script and the budget, tap and hold reports of `make signoff` (not run on this round's databases) |
+| `make top-picture` | the README's picture of the routed top |
 
 Every stage saves its database under `build/LEVEL/` and reruns only when the
 content of its inputs changes. The top's layout stages read the slice's routed
