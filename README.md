@@ -38,10 +38,11 @@ been built.
 The top (top-route-3) has two trunks from the `core_clk` pin, the H-tree with
 one tap buffer per slice and the spine trunk to the top's own trees, and its
 clock gates copied like the slice's. Its post-route repair stage, which
-crashed on top-route-2, ran to the end on the second attempt. The top's own
-flops still spread over about 100 ps at SS, so core skew misses, and setup
-misses at SS on the free-line credit compare, the ingress stage read and the
-decision port's `dec_ready`. The figures are in the table below with the run
+crashed on top-route-2, ran to the end on the second attempt. Read flat with
+the slices, tap spread (8.6 ps), core skew (97.5 ps) and insertion delay
+(518.1 ps) now meet their limits at SS and FF, core skew with little margin.
+Setup misses by 107.9 ps at SS on the ingress stage read and the free-line
+credit compare, and hold by 25.3 ps on `wr_line` inputs. The figures are in the table below with the run
 that made each. Every timing figure rests on the typical-only fakeram views
 with a 10% derate and is an estimate. What is open stands in
 `signoff/pending`, each row with its figure and run. `make signoff` has not
@@ -72,19 +73,19 @@ section gives the measured size of every unit and where the growth goes.
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
 are from its full sign-off run slice-signoff-4 (RTL `90f8c53`, flow `0b0cbdd`).
 The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
-own extraction after its repair stage; the top had no sign-off run and no
-flat timing this round, so the flat figures are still those of top-route-2
-(`scripts/flat_timing.py`, `scripts/clock_check.py`). Function figures are from
+own extraction after its repair stage, and flat from `scripts/flat_timing.py`
+and `scripts/clock_check.py` on top-route-3 with slice-route-3; the top had no
+sign-off run this round. Function figures are from
 the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -107.9 ps in its flow (ingress stage read, free-line credit compare); flat -328.6 ps on top-route-2 (event pulses, since pipelined) | slice-signoff-4, top-route-3, top-route-2 |
-| setup, `shift`, SS | met at 10 ns | slice +8,667.6 ps; flat +4,017.8 ps on top-route-2 | slice-signoff-4, top-route-2 |
-| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -12.9 ps FF on top-route-2 | slice-signoff-4, top-route-3, top-route-2 |
-| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF in the top's flow; 16.5 ps SS flat on top-route-2 | top-route-3, top-route-2 |
-| core skew | 100 ps | 103.2 ps SS in the top's flow with the slices' views (top flops alone 97.5 ps); 170.0 ps SS flat on top-route-2 | top-route-3, top-route-2 |
-| insertion delay, root to any flop | 600 ps | 518.1 ps SS in the top's flow; slice 186 to 255 ps of it; 649.7 ps SS flat on top-route-2 | top-route-3, slice-signoff-4, top-route-2 |
+| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail | slice-signoff-4, top-route-3 |
+| setup, `shift`, SS | met at 10 ns | slice +8,667.6 ps; flat +2,352.7 ps | slice-signoff-4, top-route-3 |
+| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-4, top-route-3 |
+| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat | top-route-3 |
+| core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS) | top-route-3 |
+| insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
 | hold buffers | under 10% of cell area | slice 4.9%, top 5.1% | slice-route-3, top-route-3 |
 | SLVT cells | at most 28% | slice 5.6%, top 0% | slice-route-3, top-route-3 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
