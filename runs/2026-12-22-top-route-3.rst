@@ -99,6 +99,23 @@ The worst setup paths after repair are the ingress stage read
 (``u_ingress.read_pointer`` to ``gen_stage_group[5].value[99]``, -107.9 ps)
 and the free-line credit compare (-102.9 ps).
 
-Not run on this database before the stop: the final stage was running, and
-GDS, views, flat timing, the clock checks, scan shift, layout checks and the
-top's sign-off were not reached.
+Final, GDS and views were made by the same make run. Flat on the final
+database with slice-route-3 (``scripts/flat_timing.py --jobs 3 --fresh``, then
+``scripts/clock_check.py``)::
+
+    ok   slow tap spread: 8.6 ps over 266.4 to 275.0 ps (limit 15.0 ps)
+    ok   slow core skew: 97.5 ps (limit 100.0 ps)
+    ok   slow insertion delay: 518.1 ps at the latest flop (limit 600.0 ps)
+    ok   fast tap spread: 8.0 ps over 179.1 to 187.1 ps (limit 15.0 ps)
+    ok   fast core skew: 85.4 ps (limit 100.0 ps)
+    ok   fast insertion delay: 356.5 ps at the latest flop (limit 600.0 ps)
+    FAIL func slow setup: worst -107.9 ps, total -6990.5 ps (limit +0.0 ps)
+    FAIL func slow hold: worst -25.3 ps, total -74.0 ps (limit +0.0 ps)
+    FAIL func fast hold: worst -25.2 ps, total -1446.2 ps (limit +0.0 ps)
+    ok   shift slow setup: worst +2352.7 ps, total 0.0 ps (limit +0.0 ps)
+
+At SS the top's flops arrive at 420.6 to 518.1 ps and the slices' at 423.6 to
+501.3 ps. The worst hold path is ``wr_line[16]`` into
+``u_ingress.gen_entry[1].gen_group[1].value[16]``. Not run on this database:
+scan shift, the layout checks, the budget and hold reports, and the top's
+sign-off.
