@@ -114,21 +114,35 @@ module ddf_top_ingress
   end
 
   assign ingress_write = read_pointer ? entry_write[1] : entry_write[0];
-
-  // fold and zero detect
   assign {line, lpa, old_ppa, old_sig, old_valid} = ingress_write;
 
-  always_comb begin
-    fold = {13'd0, line[511:490]};
-    for (int word = 0; word < 14; word++) begin
-      fold = fold ^ line[35*word +: 35];
+  // fold and zero detect
+  // each entry folds its own line, and the read pointer selects the results. Folded after the
+  // multiplexer, the read pointer's fan-out to every line bit led the stage's longest path.
+  logic [1:0][SIG_WIDTH-1:0] entry_fold;
+  logic [1:0] entry_zero;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_fold
+    logic [LINE_BITS-1:0] entry_line;
+
+    assign entry_line = entry_write[entry][WRITE_BITS-1 -: LINE_BITS];
+
+    always_comb begin
+      entry_fold[entry] = {13'd0, entry_line[511:490]};
+      for (int word = 0; word < 14; word++) begin
+        entry_fold[entry] = entry_fold[entry] ^ entry_line[35*word +: 35];
+      end
     end
+
+    assign entry_zero[entry] = (entry_line == '0);
   end
+
+  assign fold = read_pointer ? entry_fold[1] : entry_fold[0];
 
   // the slice field of the mixed signature is taken here from the fold, so that the broadcast
   // stage can check credits and response conflicts from registered one-hot slice vectors
   assign slice = fold[2:0] ^ fold[30:28] ^ fold[18:16];
-  assign zero = (line == '0);
+  assign zero = read_pointer ? entry_zero[1] : entry_zero[0];
 
   assign lookup = zero ? SLICES'(0) : SLICES'(1) << slice;
   assign release_slices = old_valid ? SLICES'(1) << old_sig[2:0] : SLICES'(0);
