@@ -517,7 +517,10 @@ counter (see the Interface document, Interface requirements).
 Power
 -----
 
-The slice grid uses M1 rails and straps up to M5, with its supply pins on M5.
+The slice grid uses M1 and M2 rails and M5 straps at a pitch of 2.7 um, which are
+also its supply pins. The rows stop short of each memory, so the rail between a
+memory and the first strap that crosses the rail is fed from one end only. At a
+pitch of 5.4 um such a stub beside a table way dropped 1.12% in slice-signoff-4.
 The top grid uses M8 and M9, with M6 and M7 straps that land on the slices' M5
 straps and on the spine's rails. The static drop limit of 3% per rail is shared,
 2.0% to the top and 1.0% to the slice, because the drops add. Each SRAM macro is

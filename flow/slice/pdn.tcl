@@ -10,7 +10,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+# The rows stop 2.16 um short of each memory, so the rail stub between a memory and the
+# first strap that crosses it is fed from one end. At 5.4 um such a stub beside table
+# way 2 read 1.12% of drop (slice-signoff-4); 2.7 um keeps every stub under 2.7 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
