@@ -26,7 +26,7 @@ foreach net $htree_nets {
   $net setNonDefaultRule NULL
 }
 set_dont_touch [get_nets {core_clk htree_* clock_*}]
-set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_* clock_large_gates_*}]
+set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 
 # slew and capacitance with scan_en and test_mode free, then setup and hold with the delay
 # cells freed. the unchanged nets keep their extracted parasitics and the changed ones are

@@ -25,7 +25,7 @@ foreach net $htree_nets {
   $net setNonDefaultRule NULL
 }
 set_dont_touch [get_nets {core_clk htree_* clock_*}]
-set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_* clock_large_gates_*}]
+set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion.rpt -verbose
 check_supplies
