@@ -21,7 +21,19 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. This round rebuilt both levels around a shorter,
+The design is not signed off. The latest round (2026-12-22, on a new machine
+that kept no earlier results) made two changes and built neither level to the
+end. The slice grid's M5 straps moved to a pitch of 2.7 um, against the IR
+drop of slice-signoff-4, and the slice was rebuilt with them and with leaf
+clustering of 20 (slice-route-4); that run had reached the detailed route of
+its repair stage at landing, so the IR drop and the fanout are not yet judged.
+The ingress stage now folds each entry's line ahead of the read pointer's
+multiplexer (commit `90286e3`, for the 107.9 ps setup miss of top-route-3); the
+top with it was synthesized (42,142 cells), passed its bench, coverage and
+mutant checks, and was placed (top-p4), but not routed. The figures below are
+still those of slice-signoff-4 and top-route-3.
+
+The round before rebuilt both levels around a shorter,
 balanced clock and two RTL changes, and judged the slice in full.
 
 The slice (slice-route-3) now copies each clock gate to at most 24 flops, which
@@ -63,8 +75,8 @@ per slice at the first synthesis (21,972 cells; see
 [runs/2026-12-21-synthesis-depth.rst](runs/2026-12-21-synthesis-depth.rst)).
 The outlines follow from it: the slice is 247.968 x 79.920 um and the die
 1032.480 x 258.120 um (4:1), with plain channels of 8.064 um between slices.
-The top synthesizes to 41,909 cells besides the eight slices (commit
-`fa0c23c`), over the plan's 16,000 and the locked planned size of 32,000 but
+The top synthesizes to 42,142 cells besides the eight slices (commit
+`90286e3`; 41,909 at `fa0c23c`), over the plan's 16,000 and the locked planned size of 32,000 but
 within the 1.5 times that the size check allows; the specification's Cells
 section gives the measured size of every unit and where the growth goes.
 
