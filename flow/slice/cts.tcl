@@ -49,10 +49,11 @@ foreach inst [$block getInsts] {
 
 # the gates are clustered as macros, 12 to a leaf buffer, since the default of 4 adds a level.
 # Registers go at most 20 to a leaf buffer: the default let leaves reach 28 against the fanout
-# limit of 24 (slice-signoff-4).
+# limit of 24 (slice-signoff-4). The builder's dummy loads are left out: an 11 fF inverter on a
+# branch net that drives 11 leaf buffers took it over the 64 fF limit.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -macro_clustering_size 12 -macro_clustering_max_diameter 60 -repair_clock_nets -apply_ndr none -clk_nets core_clk
+  -sink_clustering_enable -sink_clustering_size 20 -macro_clustering_size 12 -macro_clustering_max_diameter 60 -repair_clock_nets -dont_use_dummy_load -apply_ndr none -clk_nets core_clk
 
 # a buffer of its own at each memory clock pin, on the register tree
 # The pin loads 25 fF, which on a leaf net would clock the memory 40 to 80 ps
@@ -142,6 +143,13 @@ set ::clock_tree_built 1
 source flow/slice/read_sdc.tcl
 estimate_parasitics -placement
 report_stage cts_unrepaired
+
+# the gate copies' enable and test inputs, with scan_en and test_mode free
+# The copies load those nets about eight times as much as the gates that synthesis buffered.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_inputs
 
 # setup, then hold with room for flat timing at the top
 # The delay cells (HB*xp67) are barred from synthesis and setup repair, and
