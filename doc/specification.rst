@@ -715,14 +715,16 @@ About 6,000 to 8,000 repeaters of the long buses come on top of them at
 placement.
 
 The plan's estimates are kept below as the plan made them. The measured sizes
-beside them come from commit 8f9dbc5, whose RTL is that of d3b562a, and were
-made by ``scripts/unit_sizes.py``. The script builds the flat netlist of each
+beside them were made by ``scripts/unit_sizes.py``, for the slice at commit
+8f9dbc5 (RTL of d3b562a) and for the top at commit d21741c (RTL of 90286e3). The script builds the flat netlist of each
 level with the flow's own synthesis target, then synthesises the level again
 with the same settings but with every first-level unit kept as a module of its
 own. The totals are those of the flat netlist and the split by unit comes from
 the second run. Logic cannot be shared or removed across a unit boundary there,
-so the units add up to 358 cells more than the flat slice and 355 more than the
-flat top. The flop counts agree.
+so the slice's units add up to 358 cells more than the flat slice. The top's
+units add up to 383 cells fewer than the flat top, since ABC maps the flat
+netlist differently, and that difference was not traced further. The flop
+counts agree.
 
 =========================== ====== ====== ================================ ========== ==========
 Slice unit                  Flops  Cells  Plan part                        Plan flops Plan cells
@@ -748,20 +750,20 @@ planned. Its outline was set from the first synthesis at depth 22, 21,972 cells
 =========================== ====== ====== ================================ ========== ==========
 Top unit                    Flops  Cells  Plan part                        Plan flops Plan cells
 =========================== ====== ====== ================================ ========== ==========
-``u_ingress``               1,878  5,935  ingress and signature            1,850
+``u_ingress``               1,878  5,428  ingress and signature            1,850
 ``u_broadcast``             2,600  5,544  none
 ``u_response``              6,860  13,001 response buffer and delivery     4,750
 ``u_request``               1,290  3,313  decision and request buffers     4,000
 ``gen_lane[0].u_merge``     1,722  3,555
-``gen_lane[1].u_merge``     1,722  3,575
+``gen_lane[1].u_merge``     1,722  3,569
 ``u_decision``              1,731  3,706
 ``u_counters``              461    1,850  registers, counters, free lines  500
 ``u_free``                  391    1,369
 ``u_ahb``                   59     306
 ``u_reset``                 37     95
 ``ddf_top`` itself          0      15
-sum of the units            18,751 42,264
-flat netlist                18,751 41,909 top total                        11,100     16,000
+sum of the units            18,751 41,751
+flat netlist                18,751 42,134 top total                        11,100     16,000
 =========================== ====== ====== ================================ ========== ==========
 
 The top holds 7,651 flops more than the plan, and the register names of the flat
@@ -779,16 +781,16 @@ the ingress is on its estimate.
 The top's cells grew further than its flops, from 1.4 cells a flop in the plan
 to 2.2. Every flop is a DFFHQN, the kit's flop with a scan twin, whose only
 output is inverted, so a register that drives a port or another register without
-logic between them needs an inverter on each bit. In the flat netlist 6,651 of
-the top's 7,236 inverters stand on a flop output, and in the broadcast 2,600
+logic between them needs an inverter on each bit. In the flat netlist 6,693 of
+the top's 7,349 inverters stand on a flop output, and in the broadcast 2,600
 flops and 2,598 inverters make up nearly all of its 5,544 cells.
 
 ================================ ========== ========== ====== =======
 Part                             Plan flops Plan cells Flops  Cells
 ================================ ========== ========== ====== =======
 slice                            7,260      22,000     7,812  21,869
-top, besides the slices          11,100     16,000     18,751 41,909
-filter, eight slices and the top            192,000    81,247 216,861
+top, besides the slices          11,100     16,000     18,751 42,134
+filter, eight slices and the top            192,000    81,247 217,086
 ================================ ========== ========== ====== =======
 
 Limits
