@@ -1,6 +1,6 @@
 #!/bin/bash
-# four-state simulation of ddf_top from power-up: no control output may be
-# unknown once each domain's reset has acted
+# four-state simulation of ddf_top from power-up, with traffic across a core
+# reset and a fabric reset: no control output may be unknown once a reset has acted
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
