@@ -237,6 +237,11 @@ it is decided, and a match keeps it until its verify completes. At most 40
 slots are held by verifies, 8 by queued lookups and 2 by the pipeline, so 64
 slots never run out.
 
+Slots are allocated lowest first. At the built depth no more than 32 slots are
+held, and a returned slot reaches the slot map a cycle late, so the lowest free
+slot is always below 40. Slots 40 to 63 are therefore never allocated at this
+depth, and their part of the slot search changes no outcome.
+
 A response is compared in four cycles. The port register holds the response.
 In the next cycle the tracker entry gives the slot and the generation, the
 buffer macros are read and the response line moves to a compare register. Each
@@ -333,6 +338,11 @@ loads the increment register, and each counter adds its increment to its low
 byte and registers the carry into each next byte. A register read waits while
 the addressed counter has a carry in flight, so a copy never holds a counter
 whose upper bytes are incomplete.
+
+Bits 31:24 of a counter first change after 2^24 events, about 15 ms at one
+event a cycle, and bit 31 only after 2^31 events. No simulation of the design
+reaches either count, so the adder of the top byte is not exercised by the
+testbench.
 
 The lag is counted from the edge at which the event is registered to the edge
 at which the counter's low byte holds it.
