@@ -279,6 +279,15 @@ spare's valid flag and the register of the accept pulses. The ``vreq_`` port
 keeps a two-entry queue with registered write and read pointers, whose data is
 selected by the read pointer, so ``vreq_ready`` reaches three flops.
 
+Verify requests reach that queue through a tree of two-input nodes, one in each
+column and one in each half of the spine, each with a buffer of two requests,
+and a root choice between the halves. Every node and the root take their two
+inputs in turn while both wait. The order of requests from different slices is
+otherwise free, but a slice that holds a request in its receive buffer at the
+top is passed by at most seven requests of the other slice in its column before
+its next request leaves at ``vreq_``. Six of them can already wait in the two
+node buffers and the port queue, and the column node can grant one more first.
+
 Every clock-gate enable at the top comes from flops, never from a port,
 because a gate is clocked one tree level before its registers. A register
 whose contents are read only while a valid bit is set (an ingress entry, the

@@ -223,6 +223,13 @@ module ddf_tb;
   int fabric_release_edges = 0;
   bit fabric_reset_acted = 0;
 
+  // verify-request turns
+  bit turns_watched = 0;
+  longint turns_from[8];
+  int turns_left[8];
+  int turns_passed[8];
+  int turns_most = 0;
+
   // port stability
   bit dec_stalled = 0;
   logic [97:0] dec_held;
@@ -439,6 +446,7 @@ module ddf_tb;
       `TB_ERROR(("ERROR cycle %0d: verify tag %h carries generation %0d, the entry's allocation after reset calls for %0d", cycle, vreq_tag, vreq_tag[0], !vreq_tag[0]))
     end
     entry_generation[vreq_tag[9:1]] = vreq_tag[0];
+    if (turns_watched) count_turn(int'(vreq_tag[9:7]));
 
     if (hold_next_verify > 0) begin
       hold_next_verify--;
@@ -456,6 +464,20 @@ module ddf_tb;
       end
     end
     responses.push_back(response);
+  endtask
+
+  // a slice with requests waiting is passed by a bounded number of requests of the other slice in its column
+  task automatic count_turn(int slice);
+    int other = slice ^ 1;
+    turns_passed[slice] = 0;
+    if (turns_left[slice] > 0) turns_left[slice]--;
+    if (turns_left[other] > 0 && cycle >= turns_from[other]) begin
+      turns_passed[other]++;
+      if (turns_passed[other] > turns_most) turns_most = turns_passed[other];
+      if (turns_passed[other] == REQUEST_PASS_MAX + 1) begin
+        `TB_ERROR(("ERROR cycle %0d: slice %0d has %0d verify requests left and was passed by %0d requests of slice %0d", cycle, other, turns_left[other], REQUEST_PASS_MAX + 1, slice))
+      end
+    end
   endtask
 
   // read path delivery

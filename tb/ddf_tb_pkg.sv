@@ -33,6 +33,7 @@ package ddf_tb_pkg;
   localparam int CORE_READ_WAIT_MAX = 16;
   localparam int COUNTER_LAG_MAX = 8;
   localparam int FREE_WAIT_MAX = 400;
+  localparam int REQUEST_PASS_MAX = 7;
 
   // register map
   localparam logic [31:0] REG_ID = 32'h00;

@@ -513,6 +513,41 @@
         `TB_ERROR(("ERROR: copies of the line at %h were decided %h and %h", map_ppa[first], map_ppa[second], map_ppa[third]))
       end
     end
+    request_turns();
+  endtask
+
+  // verify requests of all eight slices at once, while the read path takes about one in two
+  task automatic request_turns();
+    line_t lines[8][18];
+    read_latency_min = 40;
+    read_latency_max = 40;
+    wait_idle();
+    foreach (lines[slice, index]) begin
+      lines[slice][index] = line_tagged(slice, 10 * index + slice, $urandom_range(32'hFF_FFFF, 0));
+      push_write(new_lpa(), lines[slice][index], KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+
+    vreq_ready_percent = 50;
+    foreach (turns_left[slice]) begin
+      turns_left[slice] = 18;
+      turns_passed[slice] = 0;
+      turns_from[slice] = cycle + 40;
+    end
+    turns_most = 0;
+    turns_watched = 1;
+    for (int index = 0; index < 18; index++) begin
+      for (int slice = 0; slice < 8; slice++) push_write(new_lpa(), lines[slice][index], KIND_DUPLICATE, 0);
+    end
+    wait_idle();
+    turns_watched = 0;
+    vreq_ready_percent = 100;
+    foreach (turns_left[slice]) begin
+      if (turns_left[slice] != 0) begin
+        `TB_ERROR(("ERROR: slice %0d sent %0d verify requests fewer than its 18 matches", slice, turns_left[slice]))
+      end
+    end
+    $display("request turns: a waiting slice was passed by at most %0d requests of its neighbour", turns_most);
   endtask
 
   // a way evicted while a verify against it is pending
