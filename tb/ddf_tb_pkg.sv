@@ -34,6 +34,8 @@ package ddf_tb_pkg;
   localparam int COUNTER_LAG_MAX = 8;
   localparam int FREE_WAIT_MAX = 400;
   localparam int REQUEST_PASS_MAX = 7;
+  localparam int CARRY_FIRST = 0;
+  localparam int CARRY_LAST = 39;
 
   // register map
   localparam logic [31:0] REG_ID = 32'h00;

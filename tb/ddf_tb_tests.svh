@@ -770,6 +770,60 @@
     join
     wait_idle();
     counting_reads();
+    carry_reads();
+  endtask
+
+  // register reads whose copy is due as the counter's low byte carries into the next
+  task automatic carry_reads();
+    cycle_limit = cycle + 60000;
+    carry_read_sweep(REG_CNT_WRITES, "CNT_WRITES");
+    carry_read_sweep(REG_CNT_STALE, "CNT_STALE");
+    check_counters();
+  endtask
+
+  task automatic carry_read_sweep(logic [31:0] address, string name);
+    logic [31:0] data;
+    int waits;
+    bit aborted;
+    int id;
+    longint start_count;
+    real gap;
+    for (int offset = CARRY_FIRST; offset <= CARRY_LAST; offset++) begin
+      wait_idle();
+      if (address == REG_CNT_STALE) begin
+        for (int index = int'(count_stale % 256); index < 255; index++) begin
+          inject_stale({3'(index % 8), 6'((index / 8) % TRACKER_BUILT), 1'(index % 2)});
+        end
+      end else begin
+        for (int index = int'(count_writes % 256); index < 255; index++) begin
+          while (write_queue.size() >= 8) @(negedge core_clk);
+          push_write(30'h7000 + 30'(index % 64), '0, KIND_ZERO, 0, 0);
+        end
+      end
+      wait_idle();
+      start_count = (address == REG_CNT_STALE) ? count_stale : count_writes;
+
+      // one phase of the fabric clock against the core clock for every offset
+      do begin
+        @(negedge core_clk);
+        gap = 2.5 * $ceil($realtime / 2.5) - $realtime;
+      end while (gap < 1.0 || gap >= 1.25);
+      fork
+        begin
+          core_cycles(offset);
+          if (address == REG_CNT_STALE) inject_stale({3'd7, 6'd0, 1'b0});
+          else push_write(30'h7000, '0, KIND_ZERO, 0, 0);
+        end
+        begin
+          repeat (8) @(negedge fabric_clk);
+          id = ahb_start(0, address, 0);
+          ahb_wait(id, data, waits, aborted);
+        end
+      join
+      if (aborted || (data != 32'(start_count) && data != 32'(start_count + 1))) begin
+        `TB_ERROR(("ERROR %0d ns: %s read across its carry at offset %0d gave %0d, expected %0d or %0d", $time, name, offset, data, start_count, start_count + 1))
+      end
+    end
   endtask
 
   // counter reads while the counters run, with enough events to carry into the upper bytes
