@@ -223,6 +223,16 @@ module ddf_tb;
   int fabric_release_edges = 0;
   bit fabric_reset_acted = 0;
 
+  // decision order at the port
+  typedef struct {
+    longint cycle;
+    int kind;
+    int slice;
+  } taken_t;
+
+  taken_t taken_log[$];
+  bit taken_logging = 0;
+
   // verify-request turns
   bit turns_watched = 0;
   longint turns_from[8];
@@ -325,6 +335,11 @@ module ddf_tb;
     ppa_t lpa = dec_lpa;
     write_t write;
     longint latency;
+    int slice = -1;
+
+    if (kind == KIND_FREE_ONLY && line_data.exists(dec_free_ppa)) slice = slice_of(line_data[dec_free_ppa]);
+    else if (kind != KIND_ZERO && kind != KIND_FREE_ONLY && outstanding.exists(lpa)) slice = slice_of(outstanding[lpa].line);
+    if (taken_logging) taken_log.push_back('{cycle, kind, slice});
 
     if (kind == KIND_FREE_ONLY) begin
       if (lpa != 0 || ppa != 0 || flags != 0 || !dec_free_valid) begin

@@ -33,6 +33,8 @@ package ddf_tb_pkg;
   localparam int CORE_READ_WAIT_MAX = 16;
   localparam int COUNTER_LAG_MAX = 8;
   localparam int FREE_WAIT_MAX = 400;
+  localparam int PORT_WORDS = 2;
+  localparam int LANE_WORDS = 6;
   localparam int REQUEST_PASS_MAX = 7;
   localparam int CARRY_FIRST = 0;
   localparam int CARRY_LAST = 39;

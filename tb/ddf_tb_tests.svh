@@ -513,7 +513,98 @@
         `TB_ERROR(("ERROR: copies of the line at %h were decided %h and %h", map_ppa[first], map_ppa[second], map_ppa[third]))
       end
     end
+    zero_first();
+    lane_turns();
+    free_only_held();
     request_turns();
+  endtask
+
+  // decisions queued behind a held port, then taken at full rate
+  task automatic release_port(int settle);
+    core_cycles(settle);
+    taken_log.delete();
+    taken_logging = 1;
+    dec_hold_low = 0;
+    wait_idle();
+    wait_frees();
+    taken_logging = 0;
+  endtask
+
+  task automatic quiet_port();
+    wait_idle();
+    wait_frees();
+    dec_hold_low = 1;
+  endtask
+
+  // zero writes that arrive after misses of both halves still go first
+  task automatic zero_first();
+    int expected;
+    quiet_port();
+    for (int index = 0; index < 6; index++) push_write(new_lpa(), line_in_slice(index + 1), KIND_UNIQUE, FLAG_INSERTED);
+    core_cycles(40);
+    for (int index = 0; index < 4; index++) push_write(new_lpa(), '0, KIND_ZERO, 0, 0);
+    release_port(20);
+
+    // the port register and its spare hold two misses
+    foreach (taken_log[index]) begin
+      expected = (index >= PORT_WORDS && index < PORT_WORDS + 4) ? KIND_ZERO : KIND_UNIQUE;
+      if (taken_log[index].kind != expected) begin
+        `TB_ERROR(("ERROR cycle %0d: decision %0d after the port opened is of kind %0d, expected %0d", taken_log[index].cycle, index, taken_log[index].kind, expected))
+      end
+    end
+  endtask
+
+  // five misses in each half, none of them enough to fill a lane buffer
+  task automatic lane_turns();
+    int left[2] = '{5, 5};
+    int half;
+    quiet_port();
+    for (int index = 0; index < 5; index++) begin
+      push_write(new_lpa(), line_in_slice(index % 4), KIND_UNIQUE, FLAG_INSERTED);
+      push_write(new_lpa(), line_in_slice(4 + (index + 1) % 4), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    release_port(60);
+
+    // from the second word chosen after the port opened, the halves alternate while both wait
+    foreach (taken_log[index]) begin
+      half = taken_log[index].slice / 4;
+      if (index > PORT_WORDS && left[0] > 0 && left[1] > 0 && half == taken_log[index - 1].slice / 4) begin
+        `TB_ERROR(("ERROR cycle %0d: two decisions of the %s half in a row while %0d of the other half waited", taken_log[index].cycle, half ? "east" : "west", left[1 - half]))
+      end
+      if (half inside {0, 1}) left[half]--;
+    end
+    if (left[0] != 0 || left[1] != 0) begin
+      `TB_ERROR(("ERROR: %0d west and %0d east misses were not taken", left[0], left[1]))
+    end
+  endtask
+
+  // freed lines of slice 0 wait behind east misses that fill the east lane buffer
+  task automatic free_only_held();
+    ppa_t holders[PORT_WORDS + LANE_WORDS];
+    int east_left = PORT_WORDS + LANE_WORDS;
+    int free_only = 0;
+    wait_idle();
+    foreach (holders[index]) begin
+      holders[index] = new_lpa();
+      push_write(holders[index], line_in_slice(0), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    quiet_port();
+
+    // each rewrite frees its old line in slice 0 and misses in the east half
+    foreach (holders[index]) push_write(holders[index], line_in_slice(4 + index % 4), KIND_UNIQUE, FLAG_INSERTED);
+    release_port(150);
+
+    foreach (taken_log[index]) begin
+      if (taken_log[index].kind == KIND_FREE_ONLY) begin
+        free_only++;
+        if (index >= PORT_WORDS && east_left > 0) begin
+          `TB_ERROR(("ERROR cycle %0d: free-only decision taken while %0d east decisions waited", taken_log[index].cycle, east_left))
+        end
+      end else begin
+        east_left--;
+      end
+    end
+    $display("free-only held: %0d free-only decisions after %0d misses", free_only, PORT_WORDS + LANE_WORDS);
   endtask
 
   // verify requests of all eight slices at once, while the read path takes about one in two
