@@ -237,6 +237,11 @@ it is decided, and a match keeps it until its verify completes. At most 40
 slots are held by verifies, 8 by queued lookups and 2 by the pipeline, so 64
 slots never run out.
 
+Slots are allocated lowest first. At the built depth no more than 32 slots are
+held, and a returned slot reaches the slot map a cycle late, so the lowest free
+slot is always below 40. Slots 40 to 63 are therefore never allocated at this
+depth, and their part of the slot search changes no outcome.
+
 A response is compared in four cycles. The port register holds the response.
 In the next cycle the tracker entry gives the slot and the generation, the
 buffer macros are read and the response line moves to a compare register. Each
@@ -273,6 +278,15 @@ bits and the 8-bit slice source of the port register, ``dec_valid``, the
 spare's valid flag and the register of the accept pulses. The ``vreq_`` port
 keeps a two-entry queue with registered write and read pointers, whose data is
 selected by the read pointer, so ``vreq_ready`` reaches three flops.
+
+Verify requests reach that queue through a tree of two-input nodes, one in each
+column and one in each half of the spine, each with a buffer of two requests,
+and a root choice between the halves. Every node and the root take their two
+inputs in turn while both wait. The order of requests from different slices is
+otherwise free, but a slice that holds a request in its receive buffer at the
+top is passed by at most seven requests of the other slice in its column before
+its next request leaves at ``vreq_``. Six of them can already wait in the two
+node buffers and the port queue, and the column node can grant one more first.
 
 Every clock-gate enable at the top comes from flops, never from a port,
 because a gate is clocked one tree level before its registers. A register
@@ -333,6 +347,11 @@ loads the increment register, and each counter adds its increment to its low
 byte and registers the carry into each next byte. A register read waits while
 the addressed counter has a carry in flight, so a copy never holds a counter
 whose upper bytes are incomplete.
+
+Bits 31:24 of a counter first change after 2^24 events, about 15 ms at one
+event a cycle, and bit 31 only after 2^31 events. No simulation of the design
+reaches either count, so the adder of the top byte is not exercised by the
+testbench.
 
 The lag is counted from the edge at which the event is registered to the edge
 at which the counter's low byte holds it.

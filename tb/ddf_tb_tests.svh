@@ -513,6 +513,132 @@
         `TB_ERROR(("ERROR: copies of the line at %h were decided %h and %h", map_ppa[first], map_ppa[second], map_ppa[third]))
       end
     end
+    zero_first();
+    lane_turns();
+    free_only_held();
+    request_turns();
+  endtask
+
+  // decisions queued behind a held port, then taken at full rate
+  task automatic release_port(int settle);
+    core_cycles(settle);
+    taken_log.delete();
+    taken_logging = 1;
+    dec_hold_low = 0;
+    wait_idle();
+    wait_frees();
+    taken_logging = 0;
+  endtask
+
+  task automatic quiet_port();
+    wait_idle();
+    wait_frees();
+    dec_hold_low = 1;
+  endtask
+
+  // zero writes that arrive after misses of both halves still go first
+  task automatic zero_first();
+    int expected;
+    quiet_port();
+    for (int index = 0; index < 6; index++) push_write(new_lpa(), line_in_slice(index + 1), KIND_UNIQUE, FLAG_INSERTED);
+    core_cycles(40);
+    for (int index = 0; index < 4; index++) push_write(new_lpa(), '0, KIND_ZERO, 0, 0);
+    release_port(20);
+
+    // the port register and its spare hold two misses
+    foreach (taken_log[index]) begin
+      expected = (index >= PORT_WORDS && index < PORT_WORDS + 4) ? KIND_ZERO : KIND_UNIQUE;
+      if (taken_log[index].kind != expected) begin
+        `TB_ERROR(("ERROR cycle %0d: decision %0d after the port opened is of kind %0d, expected %0d", taken_log[index].cycle, index, taken_log[index].kind, expected))
+      end
+    end
+  endtask
+
+  // five misses in each half, none of them enough to fill a lane buffer
+  task automatic lane_turns();
+    int left[2] = '{5, 5};
+    int half;
+    quiet_port();
+    for (int index = 0; index < 5; index++) begin
+      push_write(new_lpa(), line_in_slice(index % 4), KIND_UNIQUE, FLAG_INSERTED);
+      push_write(new_lpa(), line_in_slice(4 + (index + 1) % 4), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    release_port(60);
+
+    // from the second word chosen after the port opened, the halves alternate while both wait
+    foreach (taken_log[index]) begin
+      half = taken_log[index].slice / 4;
+      if (index > PORT_WORDS && left[0] > 0 && left[1] > 0 && half == taken_log[index - 1].slice / 4) begin
+        `TB_ERROR(("ERROR cycle %0d: two decisions of the %s half in a row while %0d of the other half waited", taken_log[index].cycle, half ? "east" : "west", left[1 - half]))
+      end
+      if (half inside {0, 1}) left[half]--;
+    end
+    if (left[0] != 0 || left[1] != 0) begin
+      `TB_ERROR(("ERROR: %0d west and %0d east misses were not taken", left[0], left[1]))
+    end
+  endtask
+
+  // freed lines of slice 0 wait behind east misses that fill the east lane buffer
+  task automatic free_only_held();
+    ppa_t holders[PORT_WORDS + LANE_WORDS];
+    int east_left = PORT_WORDS + LANE_WORDS;
+    int free_only = 0;
+    wait_idle();
+    foreach (holders[index]) begin
+      holders[index] = new_lpa();
+      push_write(holders[index], line_in_slice(0), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    quiet_port();
+
+    // each rewrite frees its old line in slice 0 and misses in the east half
+    foreach (holders[index]) push_write(holders[index], line_in_slice(4 + index % 4), KIND_UNIQUE, FLAG_INSERTED);
+    release_port(150);
+
+    foreach (taken_log[index]) begin
+      if (taken_log[index].kind == KIND_FREE_ONLY) begin
+        free_only++;
+        if (index >= PORT_WORDS && east_left > 0) begin
+          `TB_ERROR(("ERROR cycle %0d: free-only decision taken while %0d east decisions waited", taken_log[index].cycle, east_left))
+        end
+      end else begin
+        east_left--;
+      end
+    end
+    $display("free-only held: %0d free-only decisions after %0d misses", free_only, PORT_WORDS + LANE_WORDS);
+  endtask
+
+  // verify requests of all eight slices at once, while the read path takes about one in two
+  task automatic request_turns();
+    line_t lines[8][18];
+    read_latency_min = 40;
+    read_latency_max = 40;
+    wait_idle();
+    foreach (lines[slice, index]) begin
+      lines[slice][index] = line_tagged(slice, 10 * index + slice, $urandom_range(32'hFF_FFFF, 0));
+      push_write(new_lpa(), lines[slice][index], KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+
+    vreq_ready_percent = 50;
+    foreach (turns_left[slice]) begin
+      turns_left[slice] = 18;
+      turns_passed[slice] = 0;
+      turns_from[slice] = cycle + 40;
+    end
+    turns_most = 0;
+    turns_watched = 1;
+    for (int index = 0; index < 18; index++) begin
+      for (int slice = 0; slice < 8; slice++) push_write(new_lpa(), lines[slice][index], KIND_DUPLICATE, 0);
+    end
+    wait_idle();
+    turns_watched = 0;
+    vreq_ready_percent = 100;
+    foreach (turns_left[slice]) begin
+      if (turns_left[slice] != 0) begin
+        `TB_ERROR(("ERROR: slice %0d sent %0d verify requests fewer than its 18 matches", slice, turns_left[slice]))
+      end
+    end
+    $display("request turns: a waiting slice was passed by at most %0d requests of its neighbour", turns_most);
   endtask
 
   // a way evicted while a verify against it is pending
@@ -735,6 +861,60 @@
     join
     wait_idle();
     counting_reads();
+    carry_reads();
+  endtask
+
+  // register reads whose copy is due as the counter's low byte carries into the next
+  task automatic carry_reads();
+    cycle_limit = cycle + 60000;
+    carry_read_sweep(REG_CNT_WRITES, "CNT_WRITES");
+    carry_read_sweep(REG_CNT_STALE, "CNT_STALE");
+    check_counters();
+  endtask
+
+  task automatic carry_read_sweep(logic [31:0] address, string name);
+    logic [31:0] data;
+    int waits;
+    bit aborted;
+    int id;
+    longint start_count;
+    real gap;
+    for (int offset = CARRY_FIRST; offset <= CARRY_LAST; offset++) begin
+      wait_idle();
+      if (address == REG_CNT_STALE) begin
+        for (int index = int'(count_stale % 256); index < 255; index++) begin
+          inject_stale({3'(index % 8), 6'((index / 8) % TRACKER_BUILT), 1'(index % 2)});
+        end
+      end else begin
+        for (int index = int'(count_writes % 256); index < 255; index++) begin
+          while (write_queue.size() >= 8) @(negedge core_clk);
+          push_write(30'h7000 + 30'(index % 64), '0, KIND_ZERO, 0, 0);
+        end
+      end
+      wait_idle();
+      start_count = (address == REG_CNT_STALE) ? count_stale : count_writes;
+
+      // one phase of the fabric clock against the core clock for every offset
+      do begin
+        @(negedge core_clk);
+        gap = 2.5 * $ceil($realtime / 2.5) - $realtime;
+      end while (gap < 1.0 || gap >= 1.25);
+      fork
+        begin
+          core_cycles(offset);
+          if (address == REG_CNT_STALE) inject_stale({3'd7, 6'd0, 1'b0});
+          else push_write(30'h7000, '0, KIND_ZERO, 0, 0);
+        end
+        begin
+          repeat (8) @(negedge fabric_clk);
+          id = ahb_start(0, address, 0);
+          ahb_wait(id, data, waits, aborted);
+        end
+      join
+      if (aborted || (data != 32'(start_count) && data != 32'(start_count + 1))) begin
+        `TB_ERROR(("ERROR %0d ns: %s read across its carry at offset %0d gave %0d, expected %0d or %0d", $time, name, offset, data, start_count, start_count + 1))
+      end
+    end
   endtask
 
   // counter reads while the counters run, with enough events to carry into the upper bytes
