@@ -735,10 +735,10 @@ placement.
 
 The plan's estimates are kept below as the plan made them. The measured sizes
 beside them were made by ``scripts/unit_sizes.py``, for the slice at commit
-8f9dbc5 (RTL of d3b562a) and for the top at commit d21741c (RTL of 90286e3). The script builds the flat netlist of each
-level with the flow's own synthesis target, then synthesises the level again
-with the same settings but with every first-level unit kept as a module of its
-own. The totals are those of the flat netlist and the split by unit comes from
+8f9dbc5 (RTL of d3b562a) and for the top at commit d21741c (RTL of 90286e3).
+The script builds the flat netlist of each level with the flow's own synthesis
+target, then synthesises the level again with the same settings but with every
+first-level unit kept as a module of its own. The totals are those of the flat netlist and the split by unit comes from
 the second run. Logic cannot be shared or removed across a unit boundary there,
 so the slice's units add up to 358 cells more than the flat slice. The top's
 units add up to 383 cells fewer than the flat top, since ABC maps the flat
