@@ -90,17 +90,24 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 
 # slew and capacitance, shift paths included
-# The margin covers the change in wires from the fresh route below.
+# The margin covers the change in wires from the fresh route below. At 20% one
+# pin came out at 336 ps against 320 ps (slice-route-5).
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 set_case_analysis 0 $test_inputs
 
 # setup, then hold with the delay cells freed
 # The fresh route moves single paths by up to 13 ps either way, hence the margins.
+# The memories' data inputs get 10 ps more, through a hold uncertainty on their
+# clock pins for the repair alone, because the fresh route took 13.8 ps off one
+# of them and left it at -1.8 ps (slice-route-5).
 repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set memory_clocks [get_pins {u_table.ram*.u_ram.u_ram/clk u_verify.u_buffer_*.u_ram/clk}]
+set_clock_uncertainty -hold 18 $memory_clocks
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+unset_clock_uncertainty -hold $memory_clocks
 set_dont_use $::env(SLICE_DONT_USE)
 
 eco::legalize $block
