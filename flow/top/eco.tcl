@@ -39,7 +39,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
+
+# hold with a margin of 15 ps, since the changed nets are estimated from placement here and a
+# margin of 5 ps read -10.9 ps at SS once they were routed and extracted (top-route-3)
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]} {
   utl::warn FLW 14 "hold repair stopped: $message"
 }
 set_dont_use $dont_use
