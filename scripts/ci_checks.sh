@@ -13,9 +13,12 @@ check model python3 -m pytest -q model
 check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top
 
-# four-state reset, and the same check on a register without reset
+# four-state reset, and the same check on a register without reset, one of which only
+# traffic exposes (the arbiter's pointer)
 check reset-xcheck bash scripts/reset_xcheck.sh
 check reset-xcheck-fault python3 tests/faults/unreset_register.py
+check reset-xcheck-traffic-fault python3 tests/faults/unreset_register.py --file rtl/ddf_top_arbiter.sv \
+  --register priority_pointer --out build/faults/unreset_traffic
 
 # slice flow through global placement, then its constraints and taps
 check slice-gpl make slice-gpl SLICE_THREADS="$threads"

@@ -43,6 +43,7 @@ module ddf_reset_tb;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
   integer unknown = 0;
+  integer idle_phases = 0;
   integer cycle = 0;
   bit checking = 0;
   string phase = "power-up";
@@ -265,7 +266,7 @@ module ddf_reset_tb;
     if (writes == writes_from || decisions == decisions_from || requests == requests_from || responses == responses_from || reads == reads_from) begin
       $display("no traffic in %s: %0d writes, %0d decisions, %0d verify requests, %0d responses, %0d register reads",
                phase, writes - writes_from, decisions - decisions_from, requests - requests_from, responses - responses_from, reads - reads_from);
-      unknown = unknown + 1;
+      idle_phases = idle_phases + 1;
     end
   endtask
 
@@ -313,11 +314,16 @@ module ddf_reset_tb;
     fabric_rst_n = 1'b1;
     run_phase("after fabric reset", 600);
 
-    if (unknown == 0) begin
+    if (unknown == 0 && idle_phases == 0) begin
       $display("reset check: no control output unknown in %0d cycles with traffic across a core and a fabric reset", cycle);
       $display("1 passed, 0 failed");
     end else begin
-      $display("reset check: %0d cycles with an unknown control output or without traffic", unknown);
+      if (unknown != 0) begin
+        $display("reset check: %0d cycles with an unknown control output", unknown);
+      end
+      if (idle_phases != 0) begin
+        $display("reset check: %0d phases without traffic on every channel", idle_phases);
+      end
       $display("0 passed, 1 failed");
     end
     $finish;

@@ -21,17 +21,21 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. The latest round (2026-12-22, on a new machine
-that kept no earlier results) made two changes and built neither level to the
-end. The slice grid's M5 straps moved to a pitch of 2.7 um, against the IR
-drop of slice-signoff-4, and the slice was rebuilt with them and with leaf
-clustering of 20 (slice-route-4); that run had reached the detailed route of
-its repair stage at landing, so the IR drop and the fanout are not yet judged.
-The ingress stage now folds each entry's line ahead of the read pointer's
-multiplexer (commit `90286e3`, for the 107.9 ps setup miss of top-route-3); the
-top with it was synthesized (42,142 cells), passed its bench, coverage and
-mutant checks, and was placed (top-p4), but not routed. The figures below are
-still those of slice-signoff-4 and top-route-3.
+The design is not signed off. The latest round (2026-12-23, again on a new
+machine) rebuilt both levels. The slice's full run (slice-signoff-5) passed
+IR drop (0.27% VDD, 0.24% VSS, against 1.12% before the 2.7 um straps), leaf
+fanout, capacitance, clocks and DRC, and missed by one hold endpoint at FF
+(-1.8 ps on a memory data input) and one slew (336 ps against 320 ps), both
+left by the ECO stage's fresh route. The ECO stage now keeps more margin for
+both, and was being built again (slice-route-6) at landing. The tree stage no
+longer uses dummy loads, which had taken a branch net over 64 fF, and repairs
+the gate copies' test-enable slews. The top was rebuilt on the ingress fold
+(top-route-4, stopped at landing): the ingress stage read no longer fails, and
+what fails at global route are the engine-side inputs `fp_valid` and
+`dec_ready`, whose flops are clocked about 84 ps before the mean arrival that
+their budget counts from, and slews on the gate copies' test-enable nets,
+which global routing puts on resistive layers. The top's figures below are
+still those of top-route-3.
 
 The round before rebuilt both levels around a shorter,
 balanced clock and two RTL changes, and judged the slice in full.
@@ -44,8 +48,7 @@ path was 65 ps short of the routed tree's; they now read the final SPEF and
 are checked against the flops' arrivals. Its full run (slice-signoff-4) passed
 26 checks, slews among them, and failed IR drop (1.12% against 1.0%, on one
 rail segment beside a table memory that is fed from one side) with clock-leaf
-fanout open (28 against 24). The fix of the fanout is in the flow and has not
-been built.
+fanout open (28 against 24). Both are met in slice-signoff-5.
 
 The top (top-route-3) has two trunks from the `core_clk` pin, the H-tree with
 one tap buffer per slice and the spine trunk to the top's own trees, and its
@@ -83,7 +86,7 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-4 (RTL `90f8c53`, flow `0b0cbdd`).
+are from its full sign-off run slice-signoff-5 (RTL `90f8c53`, flow `4089399`).
 The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
 own extraction after its repair stage, and flat from `scripts/flat_timing.py`
 and `scripts/clock_check.py` on top-route-3 with slice-route-3; the top had no
@@ -92,17 +95,17 @@ the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.4 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail | slice-signoff-4, top-route-3 |
-| setup, `shift`, SS | met at 10 ns | slice +8,667.6 ps; flat +2,352.7 ps | slice-signoff-4, top-route-3 |
-| hold, SS and FF | met | slice +14.5 ps SS, +0.4 ps FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-4, top-route-3 |
+| setup, `func`, SS | met at 909 ps | slice +11.8 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail | slice-signoff-5, top-route-3 |
+| setup, `shift`, SS | met at 10 ns | slice +8,372.7 ps; flat +2,352.7 ps | slice-signoff-5, top-route-3 |
+| hold, SS and FF | met | slice +8.1 ps SS, -1.8 ps FF (one memory data input); top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-5, top-route-3 |
 | arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat | top-route-3 |
 | core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS) | top-route-3 |
 | insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.9%, top 5.1% | slice-route-3, top-route-3 |
-| SLVT cells | at most 28% | slice 5.6%, top 0% | slice-route-3, top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.2%, top 5.1% | slice-route-5, top-route-3 |
+| SLVT cells | at most 28% | slice 6.4%, top 0% | slice-route-5, top-route-3 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 1.12% VDD, 1.07% VSS (one rail segment fed from one side); top 1.11% VDD on the grid of top-route-2 | slice-signoff-4, top-p2 |
-| power on the workload, TT | none | slice 44.9 mW; filter 387.1 mW on top-route-1 | slice-signoff-4, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.11% VDD on the grid of top-route-2 | slice-signoff-5, top-p2 |
+| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-5, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
@@ -144,8 +147,10 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
 - `signoff run --only lock,design,bench,coverage,mutants` on `ddf_slice` and
   `ddf_top` (the slice is tested where it stands, through the top's testbench);
 - the four-state reset check (`scripts/reset_xcheck.sh`, Icarus), and the same
-  check on a copy of the RTL with one control register left without reset,
-  which must fail (`tests/faults/unreset_register.py`);
+  check on two copies of the RTL, each with one control register left without
+  reset, which must fail (`tests/faults/unreset_register.py`): the ingress
+  stage's valid flag, and the verify-request arbiter's pointer, which only
+  traffic exposes;
 - the slice flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
@@ -169,10 +174,15 @@ that its script in `tests/faults/` makes.
 | throughput at `TRACKER_DEPTH` 16 and 40 | `scripts/depth_sweep.py` | none |
 | floorplan and scan targets of the placed slice | `scripts/check_targets.py` | `bad_floorplan.py` |
 
-The four-state reset check drives no traffic and releases both resets
-together, so a control register whose unknown value shows only under traffic
-(for example `zero_count` in the decision port) or after one reset alone is
-not caught. The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
+The four-state reset check runs traffic on every port, asserts the core reset
+and then the fabric reset alone in mid-traffic, and checks the control outputs
+after every core clock edge. A phase without traffic on every channel fails
+it. Zero-decision priority at the decision port is checked at the port only in
+the bench's held-port case (`test=verify_order`). A monitor that held every
+zero write to its latency in every run failed under back-pressure, where zero
+writes wait in the ingress behind stalled lookups, and was dropped.
+
+The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
 other net undriven, since a shift deselects the D inputs. At the top the slices
 are simulated flat, so every flop of every chain is checked there.
