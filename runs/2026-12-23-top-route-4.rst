@@ -4,9 +4,10 @@ Fourth routed top, stopped at landing
 The top was rebuilt from synthesis on a new machine by ``make top-views
 top-gds`` at 8 threads, on the RTL of commit ``90286e3`` (the ingress fold)
 and the views of slice-route-5, with a hold margin of 15 ps in its ECO stage
-(commit ``e781310``). The run was started before the slice's second ECO stage
-(slice-route-6), whose views and GDS replace slice-route-5's while the top's
-later stages run, so this run is a diagnosis and not a candidate for sign-off.
+(commit ``e781310``). The slice's second ECO stage (slice-route-6) replaced
+slice-route-5's views and GDS at 03:26, while the top was in detailed route,
+so the top's later stages read other views than its first ones. The run is a
+diagnosis and not a candidate for sign-off.
 
 ======================================== ================= =================
 figure                                   top-route-3       top-route-4

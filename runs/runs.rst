@@ -34,6 +34,8 @@ top-route-3                    top    ECO            -107.9    -9,018     -11.2 
 slice-route-4                  slice  global route   -98.6     -101,106   not read   0        n/a   not read     2026-12-22-slice-route-4.rst
 top-p4                         top    placement      -13.8     -107       n/a        n/a      n/a   not read     2026-12-22-top-p4.rst
 slice-signoff-5                slice  sign-off       +11.8     0          -1.8 FF    0        0     5,143 (4)    2026-12-23-slice-signoff-5.rst
+slice-route-6                  slice  ECO            +11.8     0          +0.2 FF    0        n/a   not read     2026-12-23-slice-route-6.rst
+top-route-4                    top    global route   -110.0    -12,393    -25.9 FF   0        n/a   not read     2026-12-23-top-route-4.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
