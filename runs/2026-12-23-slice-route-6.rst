@@ -27,5 +27,18 @@ wire to three NOR2 inputs up to 57 um away; the third is ``net5166``, a BUFx2
 with 32.4 fF of wire over 52 um. Why the repair leaves these drivers at x2 was
 not traced before landing.
 
-A sign-off run of this database (``--only slack,electrical``, own folder) was
-started at landing; its verdict is not in this record.
+The sign-off command on this database, ``signoff run signoff/ddf_slice.toml
+--only slack,electrical -j 3`` in a folder of its own::
+
+    OPEN  electrical   17 of 19 items passed
+          fail slew/func/SS: 3 pins over; worst _21933_/A 0.3329 ns (at most 0.32), _21704_/A 0.3317 ns
+    FAIL  slack        36 of 37 items passed
+          fail pending/*: nothing fails under the pending row ddf_slice:slack: remove the row
+    figures: period_ns=0.909 setup_slack_ns=0.01181 hold_slack_ns=0.003039
+
+So timing passes (setup +11.8 ps, hold +3.0 ps, both modes and corners) and
+the row ``ddf_slice:slack`` is removed. The slews stay open. The repairs size
+drivers on placement estimates, while the routed wire of ``net4148`` is about
+twice what its span suggests. A repair of load-pin slews on the extracted
+wires, with the touched nets routed again, is the next step. The full sign-off
+run of this database, with ``--record``, was not made before landing.
