@@ -38,7 +38,7 @@ The sign-off command on this database, ``signoff run signoff/ddf_slice.toml
 
 So timing passes (setup +11.8 ps, hold +3.0 ps, both modes and corners) and
 the row ``ddf_slice:slack`` is removed. The slews stay open. The repairs size
-drivers on placement estimates, while the routed wire of ``net4148`` is about
-twice what its span suggests. A repair of load-pin slews on the extracted
+drivers on placement estimates, while the routed wire of ``net4148`` carries
+31.1 fF over a span of 57 um. A repair of load-pin slews on the extracted
 wires, with the touched nets routed again, is the next step. The full sign-off
 run of this database, with ``--record``, was not made before landing.
