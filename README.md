@@ -26,8 +26,10 @@ machine) rebuilt both levels. The slice's full run (slice-signoff-5) passed
 IR drop (0.27% VDD, 0.24% VSS, against 1.12% before the 2.7 um straps), leaf
 fanout, capacitance, clocks and DRC, and missed by one hold endpoint at FF
 (-1.8 ps on a memory data input) and one slew (336 ps against 320 ps), both
-left by the ECO stage's fresh route. The ECO stage now keeps more margin for
-both, and was being built again (slice-route-6) at landing. The tree stage no
+left by the ECO stage's fresh route. With more margin in the ECO stage
+(slice-route-6) the sign-off command's timing check passes (hold +3.0 ps), and
+three slews of up to 333 ps remain, on wires that the repairs size on
+placement estimates; no full run was made of that database. The tree stage no
 longer uses dummy loads, which had taken a branch net over 64 fF, and repairs
 the gate copies' test-enable slews. The top was rebuilt on the ingress fold
 (top-route-4, stopped at landing): the ingress stage read no longer fails, and
@@ -86,7 +88,8 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-5 (RTL `90f8c53`, flow `4089399`).
+are from its full sign-off run slice-signoff-5 (RTL `90f8c53`, flow `4089399`),
+except where slice-route-6 (flow `3b67c0b`) is named.
 The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
 own extraction after its repair stage, and flat from `scripts/flat_timing.py`
 and `scripts/clock_check.py` on top-route-3 with slice-route-3; the top had no
@@ -97,12 +100,12 @@ the sign-off command's bench.
 | --- | --- | --- | --- |
 | setup, `func`, SS | met at 909 ps | slice +11.8 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail | slice-signoff-5, top-route-3 |
 | setup, `shift`, SS | met at 10 ns | slice +8,372.7 ps; flat +2,352.7 ps | slice-signoff-5, top-route-3 |
-| hold, SS and FF | met | slice +8.1 ps SS, -1.8 ps FF (one memory data input); top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-5, top-route-3 |
+| hold, SS and FF | met | slice +3.0 ps (slice-route-6, `signoff run --only slack`; -1.8 ps at FF on slice-signoff-5); top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-route-6, top-route-3 |
 | arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat | top-route-3 |
 | core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS) | top-route-3 |
 | insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.2%, top 5.1% | slice-route-5, top-route-3 |
-| SLVT cells | at most 28% | slice 6.4%, top 0% | slice-route-5, top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 5.1% | slice-route-6, top-route-3 |
+| SLVT cells | at most 28% | slice 6.8%, top 0% | slice-route-6, top-route-3 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.11% VDD on the grid of top-route-2 | slice-signoff-5, top-p2 |
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-5, top-signoff-1 |
