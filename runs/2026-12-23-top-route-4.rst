@@ -1,5 +1,5 @@
-Fourth routed top, stopped at landing
-=====================================
+Fourth routed top, stopped in its repair stage at landing
+=========================================================
 
 The top was rebuilt from synthesis on a new machine by ``make top-views
 top-gds`` at 8 threads, on the RTL of commit ``90286e3`` (the ingress fold)
@@ -51,3 +51,23 @@ the ECO stage repairs on placement estimates too, which explains the 266 pins
 left after top-route-3's repair. A fanout limit on the top, as the slice has
 (24), would split these nets before routing; it is not in the top's
 constraints yet.
+
+Detailed route ended with 0 violations. The repair stage's first report, on
+the routed and extracted top before any repair (``eco_before_summary.txt``,
+the views of slice-route-6)::
+
+    slow  setup worst    -80.4 ps  total    -8162.9 ps
+    slow  hold  worst    -18.5 ps  total    -1083.6 ps
+    fast  hold  worst    -48.0 ps  total   -28171.6 ps
+    slow  core_clk   top registers 18690  insertion min 419.2 mean 474.7 max 534.2 ps  skew 114.9 ps
+    fast  core_clk   top registers 18690  insertion min 275.3 mean 317.2 max 371.8 ps  skew 96.5 ps
+
+The worst setup paths are ``fp_valid`` into ``u_free.fp_ready`` (-80.4 ps),
+``dec_ready`` into ``u_decision.dec_decision`` (-66.1 ps) and a reset copy
+into ``u_request`` (-60.1 ps); the worst hold paths are ``wr_line`` inputs into
+the ingress entries (-48.0 ps at FF), which the repair stage is there to mend.
+The electrical report has 375 slews over the limit. The top's own flops spread
+over 114.9 ps at SS once routed (98 ps on top-route-3), so the top's core skew
+would miss its limit of 100 ps even before the slices' flops are counted. The
+repair stage was running at landing, so no figure after repair, no flat timing
+and no sign-off run of the top come from this run.

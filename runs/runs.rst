@@ -35,7 +35,7 @@ slice-route-4                  slice  global route   -98.6     -101,106   not re
 top-p4                         top    placement      -13.8     -107       n/a        n/a      n/a   not read     2026-12-22-top-p4.rst
 slice-signoff-5                slice  sign-off       +11.8     0          -1.8 FF    0        0     5,143 (4)    2026-12-23-slice-signoff-5.rst
 slice-route-6                  slice  ECO            +11.8     0          +0.2 FF    0        n/a   not read     2026-12-23-slice-route-6.rst
-top-route-4                    top    global route   -110.0    -12,393    -25.9 FF   0        n/a   not read     2026-12-23-top-route-4.rst
+top-route-4                    top    detailed route -80.4     -8,163     -48.0 FF   0        0     12,471 (4)   2026-12-23-top-route-4.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
