@@ -52,7 +52,7 @@ SLICE_STAMP := sh flow/stamp.sh
 SLICE_LOG = $(SLICE_BUILD)/logs
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-place-views slice-chains slice-cts \
-	slice-groute slice-route slice-eco slice-final slice-views slice-clean FORCE
+	slice-groute slice-route slice-eco slice-slew slice-final slice-views slice-clean FORCE
 FORCE:
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -66,6 +66,7 @@ slice-cts: $(SLICE_BUILD)/6_1_cts.odb
 slice-groute: $(SLICE_BUILD)/6_2_groute.odb
 slice-route: $(SLICE_BUILD)/6_3_route.odb
 slice-eco: $(SLICE_BUILD)/6_3_eco.odb
+slice-slew: $(SLICE_BUILD)/6_3_slew.odb
 slice-final: $(SLICE_BUILD)/6_final.gds
 slice-views: $(SLICE_BUILD)/views/ddf_slice.lef
 
@@ -162,8 +163,14 @@ $(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/6_3_route.odb FORCE
 $(SLICE_BUILD)/6_3_eco.odb: $(SLICE_BUILD)/stamps/eco
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_eco.log flow/slice/eco.tcl
 
+# load-pin slews on the routed wires, mended by the drivers' flavour
+$(SLICE_BUILD)/stamps/slew: $(SLICE_BUILD)/6_3_eco.odb FORCE
+	@$(SLICE_STAMP) $@ $< $(SLICE_BUILD)/6_3_eco.spef flow/slice/slew.tcl flow/common/slew.tcl $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_3_slew.odb: $(SLICE_BUILD)/stamps/slew
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_slew.log flow/slice/slew.tcl
+
 # filler, final database and DEF, extracted timing, then the merged GDS
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_eco.odb FORCE
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_slew.odb FORCE
 	@$(SLICE_STAMP) $@ $< flow/slice/final.tcl flow/slice/gds.py $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/stamps/final
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_4_final.log flow/slice/final.tcl || exit 1
