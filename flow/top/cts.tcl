@@ -32,6 +32,11 @@ read_checked_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 unset_dont_touch [get_nets [htree::trunk_names]]
 unset_dont_touch [get_cells [htree::trunk_cells]]
+# first every leaf of the top to the latest one, once: on top-route-4's tree stage this took
+# the top's registers from 525.7..614.7 ps to 576.6..618.9 ps, and a second pass added 539 pads
+# for no gain (584.6..627.5 ps). Then the groups and the slices' taps together.
+htree::balance_leaves slow 27.0
+estimate_parasitics -placement
 foreach round {1 2 3} {
   if {![htree::balance [lindex $::env(SLOW_LIBS) end] slow 27.0]} {
     break
@@ -50,6 +55,11 @@ estimate_parasitics -placement
 report_stage cts_unrepaired
 
 # the enable and test inputs of the gate copies, with scan_en and test_mode free
+# The test-enable nets reach some 62 gate copies each; global routing put them on the low
+# layers, where their wire alone made 423.6 ps of slew at clock_gate_split_510/SE from a
+# driver at 25.6 ps (top-route-4), which the repairs on placement estimates did not see. A
+# fanout limit of 24, as in the slice, splits them before routing.
+set_max_fanout 24 [current_design]
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10

@@ -18,6 +18,18 @@ eco::extract_apart $build/$input $::env(TOP_RC_RULES) $build/6_3_route.spef \
 report_stage eco_before
 eco::record $block
 
+# the top's clock leaves brought together again on the extracted wires, since routing moved
+# whole gate trees apart (top-route-4: the registers below clock_gates_1 at 446.9 to 534.2 ps
+# and those below clock_gates_2 at 419.2 to 500.9 ps at SS, balanced at the tree stage); the
+# pads' own nets are estimated from placement, the others keep their extraction
+if {[htree::balance_leaves slow 27.0]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/6_3_route.spef
+  }
+  report_stage eco_leaves
+}
+
 # the trunk keeps its wires; its rule is off while the global router runs (GRT-0228)
 set htree_nets [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
 set htree_rules {}
@@ -33,6 +45,7 @@ set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 # estimated from placement. Setup repair removes no buffers, so that no two routed nets are
 # merged into one that has to be routed again whole.
 est::set_parasitics_src placement
+set_max_fanout 24 [current_design]
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10

@@ -37,6 +37,7 @@ report_stage groute_unrepaired
 # Rerouting each changed net stopped with GRT-0228 at the trunk and took over 20 minutes in
 # repair_design, and an open incremental route stopped in buffer removal (GRT-0013).
 est::set_parasitics_src placement
+set_max_fanout 24 [current_design]
 set test_inputs [get_ports {scan_en test_mode}]
 unset_case_analysis $test_inputs
 repair_design -slew_margin 10 -cap_margin 10

@@ -412,6 +412,10 @@ namespace eval htree {
     set master [[ord::get_db] findMaster $delay_master]
     lassign [centre [[$iterm getInst] getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
+      # a later stage's session starts counting again, past the pads that are there
+      while {[[block] findInst clock_delay_$pads] ne "NULL" || [[block] findNet clock_delay_${pads}_out] ne "NULL"} {
+        incr pads
+      }
       set buffer [odb::dbInst_create [block] $master clock_delay_$pads]
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
       $buffer setPlacementStatus PLACED
@@ -423,6 +427,99 @@ namespace eval htree {
       [$buffer findITerm Y] connect $driven
       incr pads
     }
+  }
+
+  # Leaves of the top's register and gate trees, each with the latest arrival of its registers at
+  # one corner: every clock gate below a root, padded at its CLK pin, and every net that drives
+  # registers straight, padded at its driver's input. A net that drives registers beside other
+  # clock loads has each of those registers as a leaf of its own.
+  proc leaves {corner} {
+    set found {}
+    foreach root [[block] getInsts] {
+      if {![regexp {^clock_(registers|gates)_[0-9]+$} [$root getName]]} {
+        continue
+      }
+      set nets [list [[$root findITerm Y] getNet]]
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set registers {}
+        set others 0
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master]} {
+            lappend registers [list $iterm [arrival [get_pins [$inst getName]/CLK] $corner]]
+            continue
+          }
+          # the tree builder's dummy loads drive nothing
+          if {[string match clkload* [$inst getName]]} {
+            continue
+          }
+          incr others
+          if {[string match ICG* $master]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            set times {}
+            if {$gated ne "NULL"} {
+              foreach term [$gated getITerms] {
+                set flop [$term getInst]
+                if {[$term isInputSignal] && [string match SDF* [[$flop getMaster] getName]]} {
+                  lappend times [arrival [get_pins [$flop getName]/CLK] $corner]
+                }
+              }
+            }
+            if {[llength $times]} {
+              lappend found [list [$inst findITerm CLK] [tcl::mathfunc::max {*}$times]]
+            }
+          } elseif {[string match BUF* $master]} {
+            lappend nets [[$inst findITerm Y] getNet]
+          } else {
+            error "[$inst getName] ($master) in the top's clock tree below [$root getName]"
+          }
+        }
+        if {![llength $registers]} {
+          continue
+        }
+        if {$others} {
+          lappend found {*}$registers
+        } else {
+          set driver [[$net getFirstOutput] getInst]
+          lappend found [list [$driver findITerm A] [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 1}]]]
+        }
+      }
+    }
+    return $found
+  }
+
+  # Every leaf is brought up to the latest leaf with pad buffers of step ps, rounded down, so
+  # that no register passes the latest one and the top's registers come within one step of
+  # each other. The tree builder balances a gate tree at the gates' CLK pins, not at their
+  # registers, and left the top's registers 89 ps apart at the tree stage of top-route-4 (the
+  # gates alone 22 to 55 ps from CLK to their registers); routing spread them to 114.9 ps.
+  proc balance_leaves {corner step} {
+    sta::worst_slack_cmd max
+    set leaves [leaves $corner]
+    if {![llength $leaves]} {
+      error "no leaves below the top's clock roots"
+    }
+    set times [lmap leaf $leaves {lindex $leaf 1}]
+    set target [tcl::mathfunc::max {*}$times]
+    set inserted 0
+    set padded 0
+    foreach leaf $leaves {
+      lassign $leaf iterm latest
+      set count [expr {int(floor(($target - $latest) / $step))}]
+      if {$count > 0} {
+        pad $iterm $count
+        incr inserted $count
+        incr padded
+      }
+    }
+    utl::info FLW 20 "leaf balance at $corner: [llength $leaves] leaves, latest registers      [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f $target] ps, $padded leaves padded with      $inserted delay buffers"
+    return $inserted
   }
 
   # every register group of the top, the registers and the gated registers below each column
