@@ -106,8 +106,17 @@ ICGx4_ASAP7_75t_L and copied so that each copy drives at most 24 flops within
 below the register roots with up to 30 flops to a leaf buffer, and below the
 gate roots with up to 12 gate copies to a leaf buffer, on M4 and M5.
 
-The balance step times the tree at the slow corner and brings every root's
-group of flops to the slices' flops or to the latest group, whichever is
+The tree builder balances a gate tree at the gates' CLK pins, and the gates
+take different times to their flops (22 to 55 ps at the slow corner on
+top-route-4), so the balance step first pads every leaf of the top's trees,
+each gate copy at its CLK pin and each buffer that drives flops at its input,
+with BUFx2_ASAP7_75t_R delay buffers up to the latest leaf, rounded down, once.
+On top-route-5's tree stage the leaves' latest flops lay at 486.1 to 601.9 ps
+at the slow corner before the pass, and the top's flops at 560.7 to 609.1 ps
+after it (1,583 delay buffers). The repair stage
+runs the same pass again on the routed and extracted top, since routing moves
+whole gate trees apart. The balance step then times the tree at the slow
+corner and brings every root's group of flops to the slices' flops or to the latest group, whichever is
 later, by chains of BUFx2_ASAP7_75t_R delay buffers (taken as 27 ps each)
 ahead of the roots, in up to three rounds. The slices are placed by the mean of
 their tap arrivals plus the middle of the slice's own insertion, which the

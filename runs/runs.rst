@@ -36,6 +36,7 @@ top-p4                         top    placement      -13.8     -107       n/a   
 slice-signoff-5                slice  sign-off       +11.8     0          -1.8 FF    0        0     5,143 (4)    2026-12-23-slice-signoff-5.rst
 slice-route-6                  slice  ECO            +11.8     0          +0.2 FF    0        n/a   not read     2026-12-23-slice-route-6.rst
 top-route-4                    top    detailed route -80.4     -8,163     -48.0 FF   0        0     12,471 (4)   2026-12-23-top-route-4.rst
+slice-signoff-6                slice  sign-off       +11.8     0          +3.0 FF    0        0     5,160 (4)    2026-12-23-slice-signoff-6.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
