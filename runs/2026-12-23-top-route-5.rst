@@ -54,3 +54,53 @@ to 779 um, 250 um west of their pins at the east edge, against the
 specification's floorplan (decision port at the east end). The branch
 ``region`` holds those flops and the other engine-port flops in a region at
 the east end (commit ``aa2cab0``).
+
+Routed, before the repair stage
+-------------------------------
+
+From ``reports/eco_before_summary.txt`` (detailed route of 79 minutes at 8
+threads, 0 violations, extracted in a session of its own)::
+
+    slow  setup worst    -70.9 ps  total    -8484.5 ps
+    fast  hold  worst    -38.9 ps  total   -25851.7 ps
+    slow  tap spread 16.0 ps
+    slow  core_clk   top registers 18690  insertion min 442.2 mean 491.5 max 532.0 ps  skew 89.8 ps
+    slow  core_clk with the slices' registers: insertion 421.0 to 532.0 ps, skew 111.0 ps
+    fast  tap spread 14.5 ps
+    fast  core_clk with the slices' registers: insertion 271.2 to 363.9 ps, skew 92.7 ps
+
+The tree stage's leaf balance did not survive routing: the top's registers
+spread from 46.9 ps in the estimate to 89.8 ps routed. The tap spread comes
+from one column: slices 4 and 5 (column 2) at 277.2 ps, slices 6 and 7 at
+261.4 ps, the others at 263.7 to 265.9 ps, north and south alike. On
+top-route-4's final database the east branch of the H-tree
+(``reports/final_htree_wires.csv``) had 18.3 um of M4 and 65 vias against
+5.5 um and 37 on the west branch; the spine trunk's east branch, which shares
+the centre row, detoured too (26.2 um of M4, 103 vias). Giving the two trunks
+rows of their own, or pre-routing the H-tree, is the next step; neither was
+tried.
+
+Repair stage, clocks
+--------------------
+
+The stage's first run stopped at its first leaf pad (ODB-0372: the tree
+stage's pads feed the leaves over nets held since global route); commit
+``1688fbc`` lifts the hold while a pad goes in. The stamps of the tree,
+global-route and route stages were rewritten by hand after that commit,
+because its change to ``flow/top/htree.tcl`` does not alter what those stages
+write, so that make reran the repair stage alone. From the second run::
+
+    [INFO FLW-0024] repair stage clocks at SS: slices' registers 421.0 to 517.3 ps, top's latest 532.0 ps, 1 pads a tap
+    [INFO FLW-0023] each of the 8 slice clock pins padded with 1 delay buffers
+    [INFO FLW-0020] leaf balance at slow: 1374 leaves at 442.8 to 532.0 ps, target 532.0 ps, 1015 leaves padded with 1320 delay buffers
+
+and ``reports/eco_clocks_summary.txt`` (pad nets estimated from placement,
+the rest extracted)::
+
+    slow  tap spread 16.1 ps
+    slow  core_clk   top registers 18690  insertion min 478.1 mean 518.4 max 535.8 ps  skew 57.6 ps
+    slow  core_clk with the slices' registers: insertion 471.5 to 567.9 ps, skew 96.4 ps
+    fast  core_clk with the slices' registers: insertion 296.4 to 371.8 ps, skew 75.4 ps
+
+The repair stage then changed 12,663 cells (hold buffers most of them) and
+routed 24,917 nets again.

@@ -21,49 +21,39 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. The latest round (2026-12-23, again on a new
-machine) rebuilt both levels. The slice's full run (slice-signoff-5) passed
-IR drop (0.27% VDD, 0.24% VSS, against 1.12% before the 2.7 um straps), leaf
-fanout, capacitance, clocks and DRC, and missed by one hold endpoint at FF
-(-1.8 ps on a memory data input) and one slew (336 ps against 320 ps), both
-left by the ECO stage's fresh route. With more margin in the ECO stage
-(slice-route-6) the sign-off command's timing check passes (hold +3.0 ps), and
-three slews of up to 333 ps remain, on wires that the repairs size on
-placement estimates; no full run was made of that database. The tree stage no
-longer uses dummy loads, which had taken a branch net over 64 fF, and repairs
-the gate copies' test-enable slews. The top was rebuilt on the ingress fold
-(top-route-4, stopped at landing): the ingress stage read no longer fails, and
-what fails at global route are the engine-side inputs `fp_valid` and
-`dec_ready`, whose flops are clocked about 84 ps before the mean arrival that
-their budget counts from, and slews on the gate copies' test-enable nets,
-which global routing puts on resistive layers. The top's figures below are
-still those of top-route-3.
+The design is not signed off: the slice is, the top is not.
 
-The round before rebuilt both levels around a shorter,
-balanced clock and two RTL changes, and judged the slice in full.
+The slice is SIGNOFF PASS (slice-signoff-6, `signoff run --record` at commit
+`5a35a88`): setup +11.8 ps at SS, hold +3.0 ps at FF, worst slew 310.5 ps
+against 320 ps, IR drop 0.27% VDD and 0.24% VSS against 1.0%, with clocks,
+DRC, LVS and the mutants passing. Its last open slews were mended by a stage
+after the ECO that gives a driver whose routed load pins exceed 300 ps a
+faster threshold-voltage flavour of the same layout.
 
-The slice (slice-route-3) now copies each clock gate to at most 24 flops, which
-the gate drives without a tree of its own, and its flops are reached at 186 to
-255 ps at SS (287 to 351 ps on slice-signoff-3). Its timing views had been
-written from a session whose extraction annotated nothing, so their clock-tree
-path was 65 ps short of the routed tree's; they now read the final SPEF and
-are checked against the flops' arrivals. Its full run (slice-signoff-4) passed
-26 checks, slews among them, and failed IR drop (1.12% against 1.0%, on one
-rail segment beside a table memory that is fed from one side) with clock-leaf
-fanout open (28 against 24). Both are met in slice-signoff-5.
+The top (top-route-5, this round) now pads every leaf of its clock trees up
+to the latest one after the tree builder, and again on the routed wires in
+its repair stage, where it also pads the slices' clock pins when the top is
+later than the slices. In the flow's estimate this took core skew over both
+levels to 96.4 ps at SS and 75.4 ps at FF on the routed top (111.0 and 92.7 ps
+before the pads), against 100 ps. What is still open at the top, each in
+`signoff/pending` with its figure and run: the tap spread (16.1 ps at SS
+against 15 ps, from the east H-tree branch, which the router partly put on
+M4); setup on the engine-side inputs `dec_ready` and `fp_valid` (-70.9 ps
+before repair), whose flops lie 250 um west of their pins; hold on `wr_line`
+inputs; 33 ports lying on M6 supply straps at the west and east edges (LVS
+and routing shorts); n-wells that LVS reports without a tap inside the slices,
+cause not found; DRC not yet judged; no full `--record` run. The top's IR drop
+passes (1.25% on both rails against 2.0%, top-route-4-phys).
 
-The top (top-route-3) has two trunks from the `core_clk` pin, the H-tree with
-one tap buffer per slice and the spine trunk to the top's own trees, and its
-clock gates copied like the slice's. Its post-route repair stage, which
-crashed on top-route-2, ran to the end on the second attempt. Read flat with
-the slices, tap spread (8.6 ps), core skew (97.5 ps) and insertion delay
-(518.1 ps) now meet their limits at SS and FF, core skew with little margin.
-Setup misses by 107.9 ps at SS on the ingress stage read and the free-line
-credit compare, and hold by 25.3 ps on `wr_line` inputs. The figures are in the table below with the run
-that made each. Every timing figure rests on the typical-only fakeram views
-with a 10% derate and is an estimate. What is open stands in
-`signoff/pending`, each row with its figure and run. `make signoff` has not
-been run whole, and the top had no sign-off run this round.
+The branch `region` carries the next top run's changes, started from its grid
+at landing and not finished: the engine ports' flops held at the east end of
+the spine (at placement the worst slack moved off those paths, -24.96 ps and a
+total of -97.3 ps against -24.2 and -989.6 ps), the M6 straps stopped 1 um
+short of the die edges, and the placement stamp that missed the slice's
+timing view. The top's figures below are still those of top-route-3 where no
+later run is named. Every timing figure rests on the typical-only fakeram
+views with a 10% derate and is an estimate. `make signoff` has not been run
+whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -88,8 +78,8 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-5 (RTL `90f8c53`, flow `4089399`),
-except where slice-route-6 (flow `3b67c0b`) is named.
+are from its full sign-off run slice-signoff-6 (RTL `90f8c53`, flow `537d92d`),
+the slice's SIGNOFF PASS.
 The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
 own extraction after its repair stage, and flat from `scripts/flat_timing.py`
 and `scripts/clock_check.py` on top-route-3 with slice-route-3; the top had no
@@ -98,17 +88,17 @@ the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.8 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail | slice-signoff-5, top-route-3 |
-| setup, `shift`, SS | met at 10 ns | slice +8,372.7 ps; flat +2,352.7 ps | slice-signoff-5, top-route-3 |
-| hold, SS and FF | met | slice +3.0 ps (slice-route-6, `signoff run --only slack`; -1.8 ps at FF on slice-signoff-5); top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-route-6, top-route-3 |
-| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat | top-route-3 |
-| core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS) | top-route-3 |
+| setup, `func`, SS | met at 909 ps | slice +11.8 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail; top-route-5 -70.9 ps before its repair stage (`fp_valid`, `dec_ready`) | slice-signoff-6, top-route-3, top-route-5 |
+| setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
+| hold, SS and FF | met | slice +3.0 ps at FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-6, top-route-3 |
+| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat; top-route-5 16.1 ps SS, 14.5 ps FF in its repair stage's estimate | top-route-3, top-route-5 |
+| core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS); top-route-5 96.4 ps SS, 75.4 ps FF after its repair stage's clock pads, in the flow's estimate | top-route-3, top-route-5 |
 | insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 5.1% | slice-route-6, top-route-3 |
-| SLVT cells | at most 28% | slice 6.8%, top 0% | slice-route-6, top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 5.1% | slice-signoff-6 (its final stage's report), top-route-3 |
+| SLVT cells | at most 28% | slice 6.8%, top 0% | slice-signoff-6 (its final stage's report), top-route-3 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.11% VDD on the grid of top-route-2 | slice-signoff-5, top-p2 |
-| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-5, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS | slice-signoff-6, top-route-4-phys |
+| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-6, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
