@@ -115,7 +115,11 @@ On top-route-5's tree stage the leaves' latest flops lay at 486.1 to 601.9 ps
 at the slow corner before the pass, and the top's flops at 560.7 to 609.1 ps
 after it (1,583 delay buffers). The repair stage
 runs the same pass again on the routed and extracted top, since routing moves
-whole gate trees apart. The balance step then times the tree at the slow
+whole gate trees apart, with the slices' latest flop as its ceiling, and first
+puts the same number of BUFx4_ASAP7_75t_R pads behind every tap buffer when the
+top's latest flop is later than the slices' latest (one pad on top-route-5,
+which came out at about 50 ps). Those pads stand between the tap buffer and the
+slice's clock pin on the short tap net, so the trunk's wires are not touched. The balance step then times the tree at the slow
 corner and brings every root's group of flops to the slices' flops or to the latest group, whichever is
 later, by chains of BUFx2_ASAP7_75t_R delay buffers (taken as 27 ps each)
 ahead of the roots, in up to three rounds. The slices are placed by the mean of
