@@ -45,6 +45,7 @@ foreach round {1 2 3} {
 }
 set_dont_touch [get_nets [htree::trunk_names]]
 set_dont_touch [get_cells [htree::trunk_cells]]
+join_regions
 detailed_placement
 check_supplies
 
@@ -78,6 +79,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]}
 }
 set_dont_use $dont_use
 
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

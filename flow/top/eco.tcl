@@ -59,6 +59,7 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]
   utl::warn FLW 14 "hold repair stopped: $message"
 }
 set_dont_use $dont_use
+join_regions
 eco::legalize $block
 check_placement -verbose
 

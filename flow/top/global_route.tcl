@@ -46,6 +46,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000
 
 # hold is left to the tree stage and the routed repair, because the trunk's global route
 # without its rule puts the two halves of the die tens of ps apart, which routing removes
+join_regions
 detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
 check_placement -verbose

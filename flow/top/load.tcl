@@ -110,3 +110,41 @@ proc check_endpoints {} {
     error "unclocked registers, clock conflicts or loops"
   }
 }
+
+# The detailed placer keeps cells that belong to no region's group out of every region, and
+# repair buffers join no group: a buffer that repair put inside the engine ports' region could
+# not leave it (DPL-0036 on three of them). Before each legalization, a cell of no group whose
+# centre lies in a region joins that region's group.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {![llength $groups]} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $regions {
+      lassign $region x1 y1 x2 y2 group
+      if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  if {$joined} {
+    utl::info FLW 26 "$joined cells of no group joined the region they lie in"
+  }
+}

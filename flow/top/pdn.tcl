@@ -34,6 +34,94 @@ add_pdn_connect -grid slice -layers {M5 M6}
 
 pdngen
 
+# The M6 straps run to the west and east die edges, where the ports are on M6: 33 of the
+# 1,455 pins lay on a strap (ahb_haddr[14] on VDD, ahb_haddr[23] on VSS and 31 more on
+# top-route-4), which sign-off's LVS reads as shorts. The straps stop 1 um short of both
+# edges, and the supply pins that pdngen put at their ends on M6 go; the supply pins on M9
+# stay.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set margin [ord::microns_to_dbu 1.0]
+set trimmed 0
+set removed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {[$box isVia] || $layer eq "NULL" || [$layer getName] ne "M6"} {
+        continue
+      }
+      if {[$box xMin] > [$die xMin] + $margin && [$box xMax] < [$die xMax] - $margin} {
+        continue
+      }
+      set left [expr {max([$box xMin], [$die xMin] + $margin)}]
+      set right [expr {min([$box xMax], [$die xMax] - $margin)}]
+      if {$right > $left} {
+        odb::dbSBox_create $swire $layer $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+      incr trimmed
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M6"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set dropped [expr {[llength [$bpin getBoxes]] - [llength $kept]}]
+      if {!$dropped} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $kept {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+      incr removed $dropped
+    }
+  }
+}
+utl::info FLW 25 "M6 straps: $trimmed ends stopped 1 um short of the die edge, $removed supply pin shapes on M6 removed"
+
+# no signal pin on a supply shape of its layer; the pins are on M6 and M7
+set shapes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M6 M7}} {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set touching {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      foreach shape $shapes {
+        lassign $shape shape_layer x1 y1 x2 y2
+        if {$shape_layer eq $layer && [$box xMin] <= $x2 && $x1 <= [$box xMax] && [$box yMin] <= $y2 && $y1 <= [$box yMax]} {
+          lappend touching [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+if {[llength $touching]} {
+  error "[llength $touching] signal pins touch a supply shape: [lrange $touching 0 9]"
+}
+
 # every supply pin on its net and every net reached by the grid
 set floating 0
 foreach inst [[ord::get_db_block] getInsts] {

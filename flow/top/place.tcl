@@ -27,6 +27,7 @@ report_design_area
 repair_timing -setup -setup_margin 0
 
 # legal placement
+join_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
