@@ -96,9 +96,11 @@ $(TOP_BUILD)/stamps/pdn: $(TOP_BUILD)/2_floorplan.odb FORCE
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/pdn
 	$(TOP_OPENROAD) -log $(TOP_LOG)/3_pdn.log flow/top/pdn.tcl
 
-# global placement
+# global placement, timing driven, so the slice's slow view is among its inputs: without it,
+# a floorplan that came out the same on new views let placement stand on the old ones
+# (top-route-5 was placed on slice-route-5's views)
 $(TOP_BUILD)/stamps/gpl: $(TOP_BUILD)/3_pdn.odb FORCE
-	@$(TOP_STAMP) $@ $< flow/top/gpl.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
+	@$(TOP_STAMP) $@ $< flow/top/gpl.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SLOW)
 $(TOP_BUILD)/4_1_gpl.odb: $(TOP_BUILD)/stamps/gpl
 	TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) -log $(TOP_LOG)/4_1_gpl.log flow/top/gpl.tcl
 
@@ -111,7 +113,7 @@ $(TOP_BUILD)/4_2_scan.odb: $(TOP_BUILD)/stamps/scan
 
 # electrical and setup repair, legal placement, then the shift constraints on the stitched netlist
 $(TOP_BUILD)/stamps/place: $(TOP_BUILD)/4_2_scan.odb FORCE
-	@$(TOP_STAMP) $@ $< flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC_FUNC)
+	@$(TOP_STAMP) $@ $< flow/top/place.tcl $(TOP_COMMON) $(TOP_SDC_FUNC) $(TOP_SLICE_LIB_SLOW)
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place
 	TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) -log $(TOP_LOG)/4_place.log flow/top/place.tcl
 $(TOP_BUILD)/stamps/shift_sdc: $(TOP_BUILD)/4_place.odb FORCE
