@@ -20,14 +20,37 @@ eco::record $block
 
 # the top's clock leaves brought together again on the extracted wires, since routing moved
 # whole gate trees apart (top-route-4: the registers below clock_gates_1 at 446.9 to 534.2 ps
-# and those below clock_gates_2 at 419.2 to 500.9 ps at SS, balanced at the tree stage); the
-# pads' own nets are estimated from placement, the others keep their extraction
-if {[htree::balance_leaves slow 27.0]} {
+# and those below clock_gates_2 at 419.2 to 500.9 ps at SS, balanced at the tree stage).
+# Where the top's latest registers are later than the slices' latest, the slices' clock pins
+# are padded first, by the nearest whole number of 27 ps. On top-route-4's routed database
+# (top registers up to 534.2 ps, the slices' 419.2 to 511.5 ps at SS) one pad a tap and the
+# leaf pass took the core skew over both levels from 114.9 to 92.4 ps at SS and from 102.5
+# to 77.4 ps at FF, in the flow's estimate; a tap pad came out at 50.6 ps there. The leaves then come up to the slices' latest
+# register at most, so that the pass cannot move the two levels further apart. The pads' own
+# nets are estimated from placement, the others keep their extraction.
+set slice_library [lindex $::env(SLOW_LIBS) end]
+lassign [htree::slice_range $slice_library slow] slice_earliest slice_latest
+set top_latest [tcl::mathfunc::max {*}[lmap leaf [htree::leaves slow] {lindex $leaf 1}]]
+set tap_pads [expr {max(0, int(round(($top_latest - $slice_latest) / 27.0)))}]
+utl::info FLW 24 [format "repair stage clocks at SS: slices' registers %.1f to %.1f ps, top's latest %.1f ps, %d pads a tap" \
+  $slice_earliest $slice_latest $top_latest $tap_pads]
+proc estimate_new_nets {spef} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
-    read_spef -corner $corner $build/6_3_route.spef
+    read_spef -corner $corner $spef
   }
-  report_stage eco_leaves
+}
+set clock_pads [htree::pad_taps $tap_pads]
+if {$clock_pads} {
+  estimate_new_nets $build/6_3_route.spef
+  lassign [htree::slice_range $slice_library slow] slice_earliest slice_latest
+}
+set leaf_pads [htree::balance_leaves slow 27.0 $slice_latest]
+if {$leaf_pads} {
+  estimate_new_nets $build/6_3_route.spef
+}
+if {$clock_pads || $leaf_pads} {
+  report_stage eco_clocks
 }
 
 # the trunk keeps its wires; its rule is off while the global router runs (GRT-0228)

@@ -366,6 +366,58 @@ namespace eval htree {
     return $found
   }
 
+  # Each slice clock pin gets the same chain of count pad buffers between its tap buffer and
+  # the pin, placed at the tap buffer, so that only the short tap nets change. The repair stage
+  # uses this where routing left the top's latest registers later than the slices' latest.
+  # On top-route-4's routed database one BUFx2_ASAP7_75t_R there added 57 ps to the taps at
+  # SS and one BUFx4_ASAP7_75t_R 50.6 ps, far more than the 27 ps of a pad inside the top's
+  # trees; the stronger one keeps the slice's clock pin's slew lower.
+  variable tap_pad_master BUFx4_ASAP7_75t_R
+  proc pad_taps {count} {
+    variable tap_pad_master
+    if {$count <= 0} {
+      return 0
+    }
+    set padded 0
+    foreach inst [[block] getInsts] {
+      if {![regexp {^htree_tap_[0-9]+$} [$inst getName]]} {
+        continue
+      }
+      set sinks {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        error "[$inst getName] drives more than its slice's clock pin"
+      }
+      # the tap nets are held from repair; the hold is lifted for the change and put back
+      set net [$inst findITerm Y]
+      set net [$net getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      pad [lindex $sinks 0] $count $inst $tap_pad_master
+      $net setDoNotTouch $held
+      incr padded
+    }
+    if {$padded != 8} {
+      error "$padded tap buffers found, 8 expected"
+    }
+    utl::info FLW 23 "each of the 8 slice clock pins padded with $count delay buffers"
+    return [expr {8 * $count}]
+  }
+
+  # the slices' registers at one corner, earliest and latest: the taps and the slice view's
+  # clock-tree paths
+  proc slice_range {slice_library corner} {
+    lassign [slice_tree $slice_library] tree_min tree_max
+    sta::worst_slack_cmd max
+    set taps [get_pins -of_objects [get_cells -filter "ref_name == ddf_slice"] -filter "name == core_clk"]
+    set times [lmap tap $taps {arrival $tap $corner}]
+    return [list [expr {[tcl::mathfunc::min {*}$times] + $tree_min}] [expr {[tcl::mathfunc::max {*}$times] + $tree_max}]]
+  }
+
   # middle of the arrival range of the registers below a net, through buffers and clock gates
   proc group_middle {net corner} {
     set name [$net getName]
@@ -406,11 +458,17 @@ namespace eval htree {
   # a chain of delay buffers ahead of one clock pin, each driving a net of its own, at the pin's
   # cell
   variable pads 0
-  proc pad {iterm count} {
+  proc pad {iterm count {beside ""} {master_name ""}} {
     variable delay_master
     variable pads
-    set master [[ord::get_db] findMaster $delay_master]
-    lassign [centre [[$iterm getInst] getBBox]] x y
+    if {$master_name eq ""} {
+      set master_name $delay_master
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$beside eq ""} {
+      set beside [$iterm getInst]
+    }
+    lassign [centre [$beside getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
       # a later stage's session starts counting again, past the pads that are there
       while {[[block] findInst clock_delay_$pads] ne "NULL" || [[block] findNet clock_delay_${pads}_out] ne "NULL"} {
@@ -499,7 +557,11 @@ namespace eval htree {
   # each other. The tree builder balances a gate tree at the gates' CLK pins, not at their
   # registers, and left the top's registers 89 ps apart at the tree stage of top-route-4 (the
   # gates alone 22 to 55 ps from CLK to their registers); routing spread them to 114.9 ps.
-  proc balance_leaves {corner step} {
+  #
+  # With a ceiling, the leaves are brought up to the ceiling at most. The repair stage gives the
+  # slices' latest registers as the ceiling, so that the pass cannot spread the top and the
+  # slices further apart than they are.
+  proc balance_leaves {corner step {ceiling ""}} {
     sta::worst_slack_cmd max
     set leaves [leaves $corner]
     if {![llength $leaves]} {
@@ -507,6 +569,9 @@ namespace eval htree {
     }
     set times [lmap leaf $leaves {lindex $leaf 1}]
     set target [tcl::mathfunc::max {*}$times]
+    if {$ceiling ne "" && $ceiling < $target} {
+      set target $ceiling
+    }
     set inserted 0
     set padded 0
     foreach leaf $leaves {
@@ -518,7 +583,9 @@ namespace eval htree {
         incr padded
       }
     }
-    utl::info FLW 20 "leaf balance at $corner: [llength $leaves] leaves, latest registers      [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f $target] ps, $padded leaves padded with      $inserted delay buffers"
+    set range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set added "$padded leaves padded with $inserted delay buffers"
+    utl::info FLW 20 "leaf balance at $corner: [llength $leaves] leaves at $range, target [format %.1f $target] ps, $added"
     return $inserted
   }
 
