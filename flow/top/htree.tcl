@@ -392,13 +392,7 @@ namespace eval htree {
       if {[llength $sinks] != 1 || ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
         error "[$inst getName] drives more than its slice's clock pin"
       }
-      # the tap nets are held from repair; the hold is lifted for the change and put back
-      set net [$inst findITerm Y]
-      set net [$net getNet]
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
       pad [lindex $sinks 0] $count $inst $tap_pad_master
-      $net setDoNotTouch $held
       incr padded
     }
     if {$padded != 8} {
@@ -479,10 +473,15 @@ namespace eval htree {
       $buffer setPlacementStatus PLACED
       set driven [new_net clock_delay_${pads}_out]
       set feed [$iterm getNet]
+      # the clock nets are held from repair after the tree stage; the hold is lifted for the
+      # change and put back
+      set held [$feed isDoNotTouch]
+      $feed setDoNotTouch 0
       $iterm disconnect
       $iterm connect $driven
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $driven
+      $feed setDoNotTouch $held
       incr pads
     }
   }
