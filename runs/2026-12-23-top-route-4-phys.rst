@@ -52,4 +52,14 @@ has 3,256 merged n-wells in all. The check names 2,624. What makes it count
 n-wells inside the slices, which it notes it does not check inside, was not
 found; the item stays open.
 
-DRC had not reported when this record was written.
+DRC
+---
+
+The DRC check was stopped unfinished after 233 windows (about two and a half
+hours at 3 cores), to free the machine for the repair stage of top-route-5 and
+the CI check; it gave no verdict. Its window reports hold marker kinds that the
+slice's passing run (slice-signoff-6) does not: M7.W.3 (4, at 389.8 um, 128.6
+to 129.0 um, beside column 1's H-tree drop), M8.S.8 (116, along the west
+edge), M9.S.8 (119, along the south edge), M5.S.5 (218, in the spine), M6.S.1
+(2, at a west port) and the AUX kinds of V5, V6 and V7. Which of them the check
+counts is its verdict, which was not reached.
