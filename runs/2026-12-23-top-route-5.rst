@@ -104,3 +104,39 @@ the rest extracted)::
 
 The repair stage then changed 12,663 cells (hold buffers most of them) and
 routed 24,917 nets again.
+
+top-route-6: the branch ``region``, to global route
+---------------------------------------------------
+
+Made by ``make top-views top-gds TOP_THREADS=6`` in a second work tree of the
+branch (build folder of its own, the slice views of slice-signoff-6 named on
+the command line), from the grid stage, on commits ``aa2cab0`` to ``540676a``
+(merged into main as ``60310f1``). The first two attempts stopped in
+placement: DPL-0036 on three repair buffers inside the region, then
+check_placement stopping inside itself on a block with a region; both are
+fixed in the branch (join the region before legalization; remove the region
+once the cells are legal).
+
+::
+
+    [INFO FLW-0025] M6 straps: 96 ends stopped 1 um short of the die edge, 192 supply pin shapes on M6 removed
+    [INFO FLW-0021] engine port region: 143 flops in x 962.48 to 1022.48 um, y 86.94 to 171.18 um
+    [INFO FLW-0026] 162 cells of no group joined the region they lie in
+
+======================================== ================= =================
+figure                                   top-route-5       top-route-6
+======================================== ================= =================
+placement WNS / TNS (ideal clocks)       -24.2 / -989.6    -24.96 / -97.3 ps
+global route setup SS after repair       -113.5 ps         -114.7 ps
+global route TNS SS                      -12,710.5 ps      -9,254.8 ps
+global route hold FF                     -22.3 ps          -19.6 ps
+global route overflow                    none              none
+======================================== ================= =================
+
+At placement the engine-port paths left the worst list (the worst is now
+``u_free.has_credit[6]`` into ``has_credit[3]``, -24.96 ps). At global route
+the worst path is inside the decision unit: ``u_decision.gen_lane[0].u_lane.
+read_pointer[1]`` into ``u_decision.dec_decision[26]`` (-114.7 ps), because the
+lane logic that feeds the port register stayed west of the region. The region
+has to take the decision unit's lanes too, or the lane output needs a register
+stage; neither was tried. The run was in detailed route at landing.

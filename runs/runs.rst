@@ -37,12 +37,16 @@ slice-signoff-5                slice  sign-off       +11.8     0          -1.8 F
 slice-route-6                  slice  ECO            +11.8     0          +0.2 FF    0        n/a   not read     2026-12-23-slice-route-6.rst
 top-route-4                    top    detailed route -80.4     -8,163     -48.0 FF   0        0     12,471 (4)   2026-12-23-top-route-4.rst
 slice-signoff-6                slice  sign-off       +11.8     0          +3.0 FF    0        0     5,160 (4)    2026-12-23-slice-signoff-6.rst
+top-route-4-phys               top    LVS, IR (5)    n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-4-phys.rst
+top-route-5                    top    detailed route -70.9     -8,485     -38.9 FF   0        0     12,771 (4)   2026-12-23-top-route-5.rst
+top-route-6                    top    global route   -114.7    -9,255     -19.6 FF   0        n/a   not read     2026-12-23-top-route-5.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
 (2) OpenROAD's design area, which counts the standard cells only.
 (3) The router's own check after detailed route; the kit's DRC deck was not run.
 (4) Standard cells without taps, fill and macros.
+(5) Checks of a routed database taken through final and GDS by hand, with ``signoff run --only``.
 
 The function runs are recorded by the sign-off command's own reports under
 ``build/signoff``; their verdicts are in the README's targets table.
