@@ -111,11 +111,13 @@ top-route-6: the branch ``region``, to global route
 Made by ``make top-views top-gds TOP_THREADS=6`` in a second work tree of the
 branch (build folder of its own, the slice views of slice-signoff-6 named on
 the command line), from the grid stage, on commits ``aa2cab0`` to ``540676a``
-(merged into main as ``60310f1``). The first two attempts stopped in
-placement: DPL-0036 on three repair buffers inside the region, then
-check_placement stopping inside itself on a block with a region; both are
-fixed in the branch (join the region before legalization; remove the region
-once the cells are legal).
+(merged into main as ``60310f1``). Three earlier attempts stopped: in global
+placement (the session has no ``all_fanout``; the flops are now found by a walk
+of the netlist), then in placement with DPL-0036 on three repair buffers
+inside the region, then in placement with check_placement stopping inside
+itself on a block with a region. The last two are mended in the branch (a cell
+inside the region joins it before legalization; the region is removed once
+the cells are legal).
 
 ::
 
