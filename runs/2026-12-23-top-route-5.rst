@@ -142,3 +142,14 @@ read_pointer[1]`` into ``u_decision.dec_decision[26]`` (-114.7 ps), because the
 lane logic that feeds the port register stayed west of the region. The region
 has to take the decision unit's lanes too, or the lane output needs a register
 stage; neither was tried. The run was in detailed route at landing.
+
+Repair stage, routing (at landing)
+----------------------------------
+
+The stage's detailed route of the 24,917 changed nets went from 9,041
+violations in its first pass to 766 in its third, then stopped with
+``DRT-1231`` (no access point on ``u_response.gen_column[3].gen_group[0].
+value[57]$_DFF_P_/SE``). The stage removed that net's wire and started the route
+again in a new session, as it is written to (``logs/6_3_eco_route_2.log``),
+which was running at landing. No figure after repair, no final database, no
+flat timing and no sign-off run come from top-route-5 yet.
