@@ -81,7 +81,7 @@ middle = m7_offset + -(-(half_span - m7_offset) // m7_pitch) * m7_pitch
 while middle % pin_grid:
     middle += m7_pitch
 die_width = 2 * middle
-site_height = db.findMaster("TAPCELL_ASAP7_75t_R").getSite().getHeight()
+site_height = db.findMaster("TAPCELL_ASAP7_75t_L").getSite().getHeight()
 die_height = die_width // ASPECT // grid * grid
 block.setDieArea(odb.Rect(0, 0, die_width, die_height))
 block.setCoreArea(odb.Rect(0, 0, die_width, die_height))
@@ -143,7 +143,7 @@ south_top = max(inst.getBBox().yMax() for index, inst in slices.items() if SLICE
 north_bottom = min(inst.getBBox().yMin() for index, inst in slices.items() if SLICE_SITES[index][0] == "north")
 
 # rows in the spine only
-site = db.findMaster("TAPCELL_ASAP7_75t_R").getSite()
+site = db.findMaster("TAPCELL_ASAP7_75t_L").getSite()
 site_width = site.getWidth()
 site_height = site.getHeight()
 first_row = -(-(south_top + to_dbu(ROW_GAP)) // site_height)
@@ -164,8 +164,11 @@ for row in ("north", "south"):
         blockage = odb.dbBlockage_create(block, left.xMax(), left.yMin(), right.xMin(), left.yMax())
         blockage.setMaxDensity(0.0)
 
-# taps
-design.evalTclString("tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R")
+# taps, of the slice's master: the sign-off's wells check knows a tap by the masters of the
+# top's own database, so with TAPCELL_ASAP7_75t_R here and TAPCELL_ASAP7_75t_L in the slice it
+# counted the slice's n-wells as tied to nothing (2,624 on top-route-4-phys)
+TAP_MASTER = "TAPCELL_ASAP7_75t_L"
+design.evalTclString(f"tapcell -distance 25 -tapcell_master {TAP_MASTER} -endcap_master {TAP_MASTER}")
 
 
 # pins

@@ -14,6 +14,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.20
+htree::reserve_band
 
 # the H-tree's rule is taken off its nets while the global router and the repairs run,
 # because rerouting a changed net next to the wide wires stops with GRT-0228. the trunk

@@ -253,10 +253,11 @@ namespace eval htree {
       set $kind $kept
     }
 
-    # trunk wires at twice the spacing on M6 and M7, at twice the width on M7 and at 0.16 um on
-    # M6, a width of its table: the deck bars an even multiple of the minimum width on M6's jogs
-    # (M6.W.3)
-    create_ndr -name htree -width {M6 0.16 M7 0.064} -spacing {M6 0.064 M7 0.064}
+    # trunk wires at twice the spacing on M6 and M7, at three times the minimum width on M7
+    # and at 0.16 um on M6: the deck bars a width that is an even multiple of the minimum
+    # (M6.W.3 on M6's jogs, and M7.W.3 at the ends of the M7 drops, which top-route-4-phys's DRC
+    # found at 0.064 um beside column 1)
+    create_ndr -name htree -width {M6 0.16 M7 0.096} -spacing {M6 0.064 M7 0.064}
     foreach net [lrange $trunk_nets 1 end] {
       assign_ndr -ndr htree -net [$net getName]
     }
@@ -634,6 +635,27 @@ namespace eval htree {
     return $inserted
   }
 
+  # The band of M6 along the centre row that the trunks' guides cover, 2 um above and below
+  # the row's centre. With guides one gcell (0.57 um) either side of the row and the band open
+  # to every net, top-route-5 routed the east H-tree branch beside 11 to 15 other nets' M6
+  # wires there, and it left M6 for M4 and M5 over 23 um with 87 vias (the west branch 5.5 um
+  # with 37): the taps of column 2 came 13 to 16 ps after the others at SS.
+  proc trunk_band {} {
+    set row_y [lindex [centre [[centre_row] getBBox]] 1]
+    set half [ord::microns_to_dbu 2.0]
+    return [list [expr {$row_y - $half}] [expr {$row_y + $half}]]
+  }
+
+  # the global router leaves a fifth of M6 in the trunks' band to other nets, so that detailed
+  # routing finds the band nearly empty
+  proc reserve_band {} {
+    lassign [trunk_band] low high
+    set die [[block] getDieArea]
+    set box [lmap value [list [$die xMin] $low [$die xMax] $high] {ord::dbu_to_microns $value}]
+    set_global_routing_region_adjustment $box -layer M6 -adjustment 0.8
+    utl::info FLW 28 "M6 from y [lindex $box 1] to [lindex $box 3] um kept for the clock trunks"
+  }
+
   # route guides of the trunk nets on M6 along the centre row and on M7 across it, with a via
   # stack at every pin; they replace the global router's own guides before detailed routing
   proc write_guides {names} {
@@ -685,7 +707,8 @@ namespace eval htree {
 
       set x_values [lmap pin $pins {lindex $pin 0}]
       set boxes {}
-      lappend boxes [list M6 [cover [tcl::mathfunc::min {*}$x_values] $row_y [tcl::mathfunc::max {*}$x_values] $row_y]]
+      lassign [trunk_band] band_low band_high
+      lappend boxes [list M6 [cover [tcl::mathfunc::min {*}$x_values] $band_low [tcl::mathfunc::max {*}$x_values] $band_high]]
       foreach pin $pins {
         lassign $pin x y level
         if {abs($y - $row_y) > 2 * $step_y} {
