@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # port's 96 register flops lay 250 um west of their pins (x 723 to 779 um, top-route-4), and
 # dec_ready into their multiplexers missed setup by 99.6 ps at the tree stage of top-route-5.
 # The flops that the engine's inputs reach, and those that drive its outputs, are held in a
-# region at the east end of the spine, 80 um wide.
+# region at the east end of the spine.
 # flops reached from the given ports through logic alone, forward from inputs or backward from
 # outputs
 proc port_flops {names direction} {
@@ -61,32 +61,9 @@ set engine_outputs [lsearch -all -inline -regexp $port_names \
 set engine_flops [dict merge [port_flops $engine_inputs forward] [port_flops $engine_outputs backward]]
 utl::info FLW 22 "engine ports: [llength $engine_inputs] inputs, [llength $engine_outputs] outputs"
 set block [ord::get_db_block]
-
-# With the port flops alone in the region (top-route-6), the lane buffers stayed west and the
-# worst path at global route ran from a lane's read pointer through the choice into the port
-# register (-114.7 ps at SS, 239 ps of it in one wire of about 250 um). The specification
-# (Floorplan, and the decision unit's lane buffers) puts the lane buffers and the zero queue
-# at the east end, so the decision unit's flops join the region, except those that only feed
-# units further west: the zero queue's count and full flag (to the ingress), the lane credits
-# (to the merges) and the accept pulses (to the merges and counters).
-set decision_flops 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match u_decision.* $name] && [[$inst getMaster] isSequential]
-      && ![regexp {^u_decision\.(fired|lane_credit|zero_count|zero_full)} $name]} {
-    if {![dict exists $engine_flops $name]} {
-      incr decision_flops
-    }
-    dict set engine_flops $name $inst
-  }
-}
-utl::info FLW 27 "decision unit: $decision_flops flops besides the engine ports' join the region"
-if {$decision_flops < 1000} {
-  error "expected the decision unit's lane buffers in the region, found $decision_flops flops"
-}
 set die [$block getDieArea]
 set east [expr {[$die xMax] - [ord::microns_to_dbu 10]}]
-set west [expr {[$die xMax] - [ord::microns_to_dbu 90]}]
+set west [expr {[$die xMax] - [ord::microns_to_dbu 70]}]
 set low {}
 set high {}
 foreach row [$block getRows] {
