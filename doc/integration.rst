@@ -90,11 +90,19 @@ and one buffer at each column's x. The first trunk is the H-tree to the slices.
 The second, the spine trunk, stands one buffer width east of it and feeds the
 top's own trees. The port net drives the two roots at the plain width. The
 trunk nets run on M6 along the centre row and on M7 across it, with a
-non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.064 um width
-and spacing on M7. The script writes route guides for them, M6 along the row
-and M7 across it with a via stack at every pin, which replace the global
-router's guides before detailed routing, and the nets and buffers are held from
-repair.
+non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.096 um width
+and 0.064 um spacing on M7 (the kit's deck bars a width that is an even
+multiple of the minimum, M6.W.3 and M7.W.3). The script writes route guides for
+them, M6 over a band 2 um either side of the centre row and M7 across it with a
+via stack at every pin, which replace the global router's guides before
+detailed routing, and the nets and buffers are held from repair. The global
+router leaves other nets a fifth of M6 in that band (``htree::reserve_band``),
+so that detailed routing finds it nearly empty: on top-route-5, where the
+guides were one gcell either side of the row and the band was open to every
+net, the east branch left M6 for M4 and M5 over 23 um and column 2's taps came
+13 to 16 ps after the others. The band's reservation also holds for the trunk
+nets in the global route, so the global-route stage's estimate of the trunks
+(before their guides are written) is not the routed one.
 
 Each H-tree column buffer drives two tap buffers (BUFx16f_ASAP7_75t_L) and
 nothing else, one in the spine row beside each of the column's two slice clock
