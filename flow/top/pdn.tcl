@@ -89,12 +89,48 @@ foreach net_name {VDD VSS} {
 }
 utl::info FLW 25 "M6 straps: $trimmed ends stopped 1 um short of the die edge, $removed supply pin shapes on M6 removed"
 
-# no signal pin on a supply shape of its layer; the pins are on M6 and M7
+# the layers of a via box of a special wire
+proc via_layers {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+# The vias from the M7 straps onto the M6 straps' trimmed ends stay behind with their M6
+# landing: at the east edge the last M7 strap (x 1031.8 to 1032.344 um) lies over the ports,
+# and its vias onto M6 shorted 8 of them to VDD in top-route-6's routing and LVS checks. A
+# via with an M6 landing outside the trimmed straps goes.
+set orphans 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || "M6" ni [via_layers $box]} {
+        continue
+      }
+      if {[$box xMin] < [$die xMin] + $margin || [$box xMax] > [$die xMax] - $margin} {
+        odb::dbSBox_destroy $box
+        incr orphans
+      }
+    }
+  }
+}
+utl::info FLW 29 "$orphans supply vias onto M6 beyond the straps' ends removed"
+
+# no signal pin on a supply shape of its layer, vias' landings included; the pins are on M6 and M7
 set shapes {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M6 M7}} {
+      if {[$box isVia]} {
+        # a via's landings count on both of its layers
+        foreach name [via_layers $box] {
+          if {$name in {M6 M7}} {
+            lappend shapes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      } elseif {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M6 M7}} {
         lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
