@@ -43,8 +43,12 @@ proc estimate_new_nets {spef} {
 set clock_pads [htree::pad_taps $tap_pads]
 if {$clock_pads} {
   estimate_new_nets $build/6_3_route.spef
-  lassign [htree::slice_range $slice_library slow] slice_earliest slice_latest
 }
+# each column's tap buffers get the master that brings its taps nearest the latest column's
+# (on top-route-7's routed database, in a trial of this pass: tap spread 19.4 to 2.4 ps at SS
+# and 17.5 to 11.3 ps at FF)
+htree::trim_taps {slow fast}
+lassign [htree::slice_range $slice_library slow] slice_earliest slice_latest
 set leaf_pads [htree::balance_leaves slow 27.0 $slice_latest]
 if {$leaf_pads} {
   estimate_new_nets $build/6_3_route.spef
@@ -98,6 +102,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt -verbose
 foreach net $htree_nets rule $htree_rules {
   $net setNonDefaultRule $rule
+}
+# a trunk net that lost its wires (a column net whose tap buffers changed master) follows the
+# trunk's own guides again, as in the global-route stage
+set reguided {}
+foreach net $htree_nets {
+  if {[$net getName] ne "core_clk" && [$net getWire] eq "NULL"} {
+    lappend reguided [$net getName]
+  }
+}
+if {[llength $reguided]} {
+  htree::write_guides $reguided
+  utl::info FLW 31 "trunk nets routed again in their own guides: $reguided"
 }
 
 # the port's net is routed again at the plain width, inside the trunk's own guides: the trunk's

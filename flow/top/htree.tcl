@@ -403,6 +403,101 @@ namespace eval htree {
     return [expr {8 * $count}]
   }
 
+  # The tap buffers of each column are given one master from the list below, the one that
+  # brings the column's taps nearest the latest tap without passing it, at the given corner:
+  # smaller sizes and the slower flavour are slower, in steps of a few ps. The eight routes
+  # from the port to the taps are drawn alike, but detailed routing did not lay them alike:
+  # on top-route-5, -6 and -7 the east branch took M4 and M5 for 23 to 26 um beside the other
+  # trunks on M6, and column 2's taps came 12 to 23 ps after the others at SS. Only the tap
+  # buffers change master; their nets keep their wires, and a larger footprint is legalized
+  # by the repair stage with its other cells.
+  variable tap_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
+    BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+  proc trim_taps {corners} {
+    variable tap_masters
+    set columns {}
+    foreach inst [[block] getInsts] {
+      if {[regexp {^htree_tap_([0-9]+)$} [$inst getName] -> slice]} {
+        set pin [get_pins gen_slice\[$slice\].u_slice/core_clk]
+        dict lappend columns [[[$inst findITerm A] getNet] getName] [list $inst $pin]
+      }
+    }
+    if {[dict size $columns] != 4} {
+      error "tap buffers on [dict size $columns] column nets, 4 expected"
+    }
+    # mean tap arrival of a column at each corner
+    proc column_arrival {taps corners} {
+      sta::worst_slack_cmd max
+      set times {}
+      foreach corner $corners {
+        set total 0.0
+        foreach tap $taps {
+          set total [expr {$total + [arrival [lindex $tap 1] $corner]}]
+        }
+        lappend times [expr {$total / [llength $taps]}]
+      }
+      return $times
+    }
+    proc set_master {taps name} {
+      set master [[ord::get_db] findMaster $name]
+      foreach tap $taps {
+        set inst [lindex $tap 0]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $held
+      }
+    }
+    # the largest gap to the latest column over the corners, and whether a corner passes it
+    proc gap {times targets} {
+      set worst 0.0
+      set late 0
+      foreach time $times target $targets {
+        set worst [expr {max($worst, abs($target - $time))}]
+        if {$time > $target + 0.5} {
+          set late 1
+        }
+      }
+      return [list $worst $late]
+    }
+    set before {}
+    dict for {net taps} $columns {
+      dict set before $net [column_arrival $taps $corners]
+    }
+    # the latest column at the first corner sets the targets
+    set latest ""
+    set latest_time -1
+    dict for {net times} $before {
+      if {[lindex $times 0] > $latest_time} {
+        set latest $net
+        set latest_time [lindex $times 0]
+      }
+    }
+    set targets [dict get $before $latest]
+    set chosen {}
+    dict for {net taps} $columns {
+      set best [[[lindex $taps 0 0] getMaster] getName]
+      set best_times [dict get $before $net]
+      lassign [gap $best_times $targets] best_gap
+      if {$net ne $latest} {
+        foreach name $tap_masters {
+          set_master $taps $name
+          set times [column_arrival $taps $corners]
+          lassign [gap $times $targets] this_gap late
+          if {!$late && $this_gap < $best_gap} {
+            set best $name
+            set best_times $times
+            set best_gap $this_gap
+          }
+        }
+        set_master $taps $best
+      }
+      lappend chosen "$net $best [lmap a [dict get $before $net] b $best_times {format %.1f/%.1f $a $b}]"
+    }
+    utl::info FLW 30 "tap buffers, column net, master, mean tap arrival before/after at $corners: [join $chosen {; }]"
+  }
+
   # the slices' registers at one corner, earliest and latest: the taps and the slice view's
   # clock-tree paths
   proc slice_range {slice_library corner} {
