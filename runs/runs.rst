@@ -40,6 +40,9 @@ slice-signoff-6                slice  sign-off       +11.8     0          +3.0 F
 top-route-4-phys               top    LVS, IR (5)    n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-4-phys.rst
 top-route-5                    top    detailed route -70.9     -8,485     -38.9 FF   0        0     12,771 (4)   2026-12-23-top-route-5.rst
 top-route-6                    top    global route   -114.7    -9,255     -19.6 FF   0        n/a   not read     2026-12-23-top-route-5.rst
+top-route-7a                   top    placement      -171.6    -2,963.6   ideal      n/a      n/a   not read     2026-12-23-top-route-7a.rst
+top-route-6-phys               top    LVS, DRC (5)   n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-6-phys.rst
+top-route-7                    top    detailed route -87.0     not read   -35.5 FF   0        0 (3) not read     2026-12-23-top-route-7.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
