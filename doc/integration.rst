@@ -84,19 +84,26 @@ four columns and each pair of columns from either end lies symmetric about the
 port within 0.1 um.
 
 Two trunks of the same shape leave the ``core_clk`` port, both of
-BUFx16f_ASAP7_75t_L in the centre row of the spine: a root above the port, two
-quarter buffers halfway between columns 0 and 1 and between columns 2 and 3,
-and one buffer at each column's x. The first trunk is the H-tree to the slices.
-The second, the spine trunk, stands one buffer width east of it and feeds the
-top's own trees. The port net drives the two roots at the plain width. The
-trunk nets run on M6 along the centre row and on M7 across it, with a
+BUFx16f_ASAP7_75t_L: a root above the port, two quarter buffers halfway
+between columns 0 and 1 and between columns 2 and 3, and one buffer at each
+column's x. The first trunk is the H-tree to the slices, in the centre row of
+the spine. The second, the spine trunk, feeds the top's own trees; it stands
+one buffer width east of the H-tree's x positions and in its own row 8 um
+below the centre row (``htree::spine_row``), so that the H-tree's band holds
+the H-tree's nets alone. Before that change, on top-route-7, both trunks shared
+the centre row, and the east H-tree branch ran beside the spine trunk's nets
+and a signal net, partly on M4 (26.1 um and 95 vias), so that the taps of
+slices 4 and 5 came 19.4 ps after those of slices 6 and 7 at SS. The port net
+drives the two roots at the plain width. The
+trunk nets run on M6 along their row and on M7 across it, with a
 non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.096 um width
 and 0.064 um spacing on M7 (the kit's deck bars a width that is an even
 multiple of the minimum, M6.W.3 and M7.W.3). The script writes route guides for
-them, M6 over a band 2 um either side of the centre row and M7 across it with a
-via stack at every pin, which replace the global router's guides before
-detailed routing, and the nets and buffers are held from repair. The global
-router leaves other nets a fifth of M6 in that band (``htree::reserve_band``),
+them, M6 over a band 2 um either side of their row (both rows for the port
+net) and M7 across it with a via stack at every pin, which replace the global
+router's guides before detailed routing, and the nets and buffers are held from
+repair. The global router leaves other nets a fifth of M6 in both bands
+(``htree::reserve_band``),
 so that detailed routing finds it nearly empty: on top-route-5, where the
 guides were one gcell either side of the row and the band was open to every
 net, the east branch left M6 for M4 and M5 over 23 um and column 2's taps came

@@ -58,6 +58,23 @@ namespace eval htree {
     error "no row at y [ord::dbu_to_microns $middle] um"
   }
 
+  # The row of the spine trunk, a fixed distance below the centre row, so that the H-tree's
+  # band on M6 holds its own nets only. With both trunks in the centre row, top-route-7 routed
+  # the east H-tree branch beside the spine trunk's nets and a signal net, partly on M4 (26.1 um,
+  # 95 vias), and the taps of slices 4 and 5 came 19.4 ps after those of slices 6 and 7 at SS.
+  variable spine_offset 8.0
+  proc spine_row {} {
+    variable spine_offset
+    set target [expr {[lindex [centre [[centre_row] getBBox]] 1] - [ord::microns_to_dbu $spine_offset]}]
+    foreach row [[block] getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] <= $target && $target < [$box yMax]} {
+        return $row
+      }
+    }
+    error "no row [set spine_offset] um below the centre row"
+  }
+
   # the spine row nearest a slice clock pin, on the spine's side of it
   proc tap_row {pin_x pin_y} {
     set slices {}
@@ -148,11 +165,11 @@ namespace eval htree {
     set quarter_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}] \
       [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2}]]
 
-    # trunk buffers in the centre row, the spine trunk's one step east of the H-tree's
-    set row [centre_row]
+    # the H-tree's buffers in the centre row, the spine trunk's in its own row below it and one
+    # step east, so that the port's net reaches the two roots on separate wires
     set gap [ord::microns_to_dbu 1.0]
     set step [expr {[[[ord::get_db] findMaster $trunk_master] getWidth] + $gap}]
-    foreach {prefix shift} [list htree 0 htree_spine $step] {
+    foreach {prefix shift row} [list htree 0 [centre_row] htree_spine $step [spine_row]] {
       set root [place_buffer ${prefix}_root $trunk_master [expr {$middle + $shift}] $row]
       set quarters [lmap x $quarter_x side {west east} {place_buffer ${prefix}_$side $trunk_master [expr {$x + $shift}] $row}]
       set column_buffers {}
@@ -212,6 +229,7 @@ namespace eval htree {
     # registers sit one gate below their root, so the two kinds of group are balanced apart.
     set register_roots {}
     set gate_roots {}
+    set row [spine_row]
     foreach buffer [lindex [dict get $trunks htree_spine] 2] x $column_x index {0 1 2 3} {
       set net [[$buffer findITerm Y] getNet]
       set register_root [place_buffer clock_registers_$index $root_master [expr {$x + 2 * $step}] $row]
@@ -735,23 +753,39 @@ namespace eval htree {
   # to every net, top-route-5 routed the east H-tree branch beside 11 to 15 other nets' M6
   # wires there, and it left M6 for M4 and M5 over 23 um with 87 vias (the west branch 5.5 um
   # with 37): the taps of column 2 came 13 to 16 ps after the others at SS.
-  proc trunk_band {} {
-    set row_y [lindex [centre [[centre_row] getBBox]] 1]
+  proc trunk_band {{row ""}} {
+    if {$row eq ""} {
+      set row [centre_row]
+    }
+    set row_y [lindex [centre [$row getBBox]] 1]
     set half [ord::microns_to_dbu 2.0]
     return [list [expr {$row_y - $half}] [expr {$row_y + $half}]]
   }
 
-  # the global router leaves a fifth of M6 in the trunks' band to other nets, so that detailed
-  # routing finds the band nearly empty
+  # the global router leaves a fifth of M6 in the trunks' bands to other nets, so that detailed
+  # routing finds the bands nearly empty
   proc reserve_band {} {
-    lassign [trunk_band] low high
     set die [[block] getDieArea]
-    set box [lmap value [list [$die xMin] $low [$die xMax] $high] {ord::dbu_to_microns $value}]
-    set_global_routing_region_adjustment $box -layer M6 -adjustment 0.8
-    utl::info FLW 28 "M6 from y [lindex $box 1] to [lindex $box 3] um kept for the clock trunks"
+    foreach row [list [centre_row] [spine_row]] {
+      lassign [trunk_band $row] low high
+      set box [lmap value [list [$die xMin] $low [$die xMax] $high] {ord::dbu_to_microns $value}]
+      set_global_routing_region_adjustment $box -layer M6 -adjustment 0.8
+      utl::info FLW 28 "M6 from y [lindex $box 1] to [lindex $box 3] um kept for the clock trunks"
+    }
   }
 
-  # route guides of the trunk nets on M6 along the centre row and on M7 across it, with a via
+  # the rows whose bands a trunk net's M6 guide covers: the spine trunk's nets lie in the spine
+  # row, the H-tree's in the centre row, and the port's net reaches both roots
+  proc guide_rows {name} {
+    if {[string match htree_spine_* $name]} {
+      return [list [spine_row]]
+    } elseif {[string match htree_* $name]} {
+      return [list [centre_row]]
+    }
+    return [list [centre_row] [spine_row]]
+  }
+
+  # route guides of the trunk nets on M6 along their rows and on M7 across them, with a via
   # stack at every pin; they replace the global router's own guides before detailed routing
   proc write_guides {names} {
     set tech [ord::get_db_tech]
@@ -761,7 +795,6 @@ namespace eval htree {
     set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
     set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
     set die [[block] getDieArea]
-    set row_y [lindex [centre [[centre_row] getBBox]] 1]
     set layers {}
     foreach name {M1 M2 M3 M4 M5 M6 M7} {
       lappend layers [$tech findLayer $name]
@@ -802,8 +835,12 @@ namespace eval htree {
 
       set x_values [lmap pin $pins {lindex $pin 0}]
       set boxes {}
-      lassign [trunk_band] band_low band_high
-      lappend boxes [list M6 [cover [tcl::mathfunc::min {*}$x_values] $band_low [tcl::mathfunc::max {*}$x_values] $band_high]]
+      set rows [guide_rows $name]
+      foreach row $rows {
+        lassign [trunk_band $row] band_low band_high
+        lappend boxes [list M6 [cover [tcl::mathfunc::min {*}$x_values] $band_low [tcl::mathfunc::max {*}$x_values] $band_high]]
+      }
+      set row_y [lindex [centre [[lindex $rows 0] getBBox]] 1]
       foreach pin $pins {
         lassign $pin x y level
         if {abs($y - $row_y) > 2 * $step_y} {
