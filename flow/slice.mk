@@ -52,7 +52,7 @@ SLICE_STAMP := sh flow/stamp.sh
 SLICE_LOG = $(SLICE_BUILD)/logs
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-gpl slice-place slice-place-views slice-chains slice-cts \
-	slice-groute slice-route slice-eco slice-slew slice-final slice-views slice-clean FORCE
+	slice-groute slice-route slice-eco slice-slew slice-patch slice-final slice-views slice-clean FORCE
 FORCE:
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
@@ -67,6 +67,7 @@ slice-groute: $(SLICE_BUILD)/6_2_groute.odb
 slice-route: $(SLICE_BUILD)/6_3_route.odb
 slice-eco: $(SLICE_BUILD)/6_3_eco.odb
 slice-slew: $(SLICE_BUILD)/6_3_slew.odb
+slice-patch: $(SLICE_BUILD)/6_3_patch.odb
 slice-final: $(SLICE_BUILD)/6_final.gds
 slice-views: $(SLICE_BUILD)/views/ddf_slice.lef
 
@@ -169,8 +170,15 @@ $(SLICE_BUILD)/stamps/slew: $(SLICE_BUILD)/6_3_eco.odb FORCE
 $(SLICE_BUILD)/6_3_slew.odb: $(SLICE_BUILD)/stamps/slew
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_slew.log flow/slice/slew.tcl
 
+# hold and slew left on the routed wires, mended by a few added or larger cells whose nets
+# alone are routed again
+$(SLICE_BUILD)/stamps/patch: $(SLICE_BUILD)/6_3_slew.odb FORCE
+	@$(SLICE_STAMP) $@ $< $(SLICE_BUILD)/6_3_eco.spef flow/slice/patch.tcl flow/common/eco.tcl flow/common/slew.tcl $(SLICE_ROUTE_COMMON)
+$(SLICE_BUILD)/6_3_patch.odb: $(SLICE_BUILD)/stamps/patch
+	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_patch.log flow/slice/patch.tcl
+
 # filler, final database and DEF, extracted timing, then the merged GDS
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_slew.odb FORCE
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/6_3_patch.odb FORCE
 	@$(SLICE_STAMP) $@ $< flow/slice/final.tcl flow/slice/gds.py $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/stamps/final
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_4_final.log flow/slice/final.tcl || exit 1

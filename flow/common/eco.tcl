@@ -121,6 +121,45 @@ namespace eval eco {
     }
   }
 
+  # Detailed route in sessions of their own, each reading the saved database. The router can
+  # stop with DRT-1231 (a pin without access point) on a net that kept its wire; that net's wire
+  # is removed too and the route starts again from the saved database in a new session,
+  # because a router that has stopped keeps its partial routes in memory. The script reads
+  # unrouted_db; prepare, if given, runs in the caller before each save.
+  proc route_apart {block unrouted_db log_stem script {prepare ""}} {
+    set stopped_pins {}
+    while {1} {
+      if {$prepare ne ""} {
+        uplevel 1 $prepare
+      }
+      write_db $unrouted_db
+      set log ${log_stem}_[expr {[llength $stopped_pins] + 1}].log
+      if {![catch {run_apart $log $script}]} {
+        break
+      }
+      set file [open $log]
+      set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
+      close $file
+      if {!$found || $pin in $stopped_pins || [llength $stopped_pins] == 10} {
+        error "detailed route stopped, see $log"
+      }
+      lappend stopped_pins $pin
+      # the router prints a name with its brackets escaped, as the database may hold it or not
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 on $pin, an instance not in the database"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      utl::warn FLW 19 "DRT-1231 on $pin: [$net getName] routed again"
+      destroy_wires [list $net]
+    }
+    file delete $unrouted_db
+  }
+
   # violations left by the router stop the stage, with the routed database kept for a look
   proc check_routed {drc_report violations_db} {
     set violations 0

@@ -1,5 +1,5 @@
 source flow/slice/read_corners.tcl
-read_db $::env(SLICE_BUILD)/6_3_slew.odb
+read_db $::env(SLICE_BUILD)/6_3_patch.odb
 set ::clock_tree_built 1
 source flow/slice/read_sdc.tcl
 source flow/slice/report_slack.tcl

@@ -181,10 +181,7 @@ proc check_guides {block} {
   }
 }
 
-# detailed route in sessions of their own
-# The router can stop with DRT-1231 on a pin of a net that kept its wire. That net's wire is
-# removed too, and the route starts again from the saved database in a new session, because a
-# router that has stopped keeps its partial routes in memory.
+# detailed route in sessions of their own, restarted on DRT-1231 (eco::route_apart)
 set route_script "
   source [file dirname [info script]]/../common/eco.tcl
   read_db $build/6_3_eco_unrouted.odb
@@ -193,27 +190,7 @@ set route_script "
   eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
   write_db $build/6_3_eco.odb
 "
-set stopped_pins {}
-while {1} {
-  check_guides $block
-  write_db $build/6_3_eco_unrouted.odb
-  set log $build/logs/6_3_eco_route_[expr {[llength $stopped_pins] + 1}].log
-  if {![catch {eco::run_apart $log $route_script}]} {
-    break
-  }
-  set file [open $log]
-  set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin]
-  close $file
-  if {!$found || $pin in $stopped_pins || [llength $stopped_pins] == 10} {
-    error "detailed route stopped, see $log"
-  }
-  lappend stopped_pins $pin
-  regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
-  set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-  utl::warn FLW 19 "DRT-1231 on $pin: [$net getName] routed again"
-  eco::destroy_wires [list $net]
-}
-file delete $build/6_3_eco_unrouted.odb
+eco::route_apart $block $build/6_3_eco_unrouted.odb $build/logs/6_3_eco_route $route_script {check_guides $block}
 
 eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef \
   $build/logs/6_3_eco_extract.log
