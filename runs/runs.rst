@@ -43,6 +43,7 @@ top-route-6                    top    global route   -114.7    -9,255     -19.6 
 top-route-7a                   top    placement      -171.6    -2,963.6   ideal      n/a      n/a   not read     2026-12-23-top-route-7a.rst
 top-route-6-phys               top    LVS, DRC (5)   n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-6-phys.rst
 top-route-7                    top    detailed route -87.0     not read   -35.5 FF   0        0 (3) not read     2026-12-23-top-route-7.rst
+slice-signoff-7                slice  sign-off       +2.2      0          -5.3 FF    0        0     5,158 (4)    2026-12-23-slice-signoff-7.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
