@@ -88,9 +88,9 @@ BUFx16f_ASAP7_75t_L: a root above the port, two quarter buffers halfway
 between columns 0 and 1 and between columns 2 and 3, and one buffer at each
 column's x. The first trunk is the H-tree to the slices, in the centre row of
 the spine. The second, the spine trunk, feeds the top's own trees; it stands
-one buffer width east of the H-tree's x positions and in its own row 8 um
-below the centre row (``htree::spine_row``), so that the H-tree's band holds
-the H-tree's nets alone. Before that change, on top-route-7, both trunks shared
+one buffer width east of the H-tree's x positions and in its own row 10 um
+below the centre row (``htree::spine_row``; 8 um on top-route-8), so that the
+H-tree's band holds the H-tree's nets alone. Before that change, on top-route-7, both trunks shared
 the centre row, and the east H-tree branch ran beside the spine trunk's nets
 and a signal net, partly on M4 (26.1 um and 95 vias), so that the taps of
 slices 4 and 5 came 19.4 ps after those of slices 6 and 7 at SS. The port net
@@ -99,10 +99,17 @@ trunk nets run on M6 along their row and on M7 across it, with a
 non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.096 um width
 and 0.064 um spacing on M7 (the kit's deck bars a width that is an even
 multiple of the minimum, M6.W.3 and M7.W.3). The script writes route guides for
-them, M6 over a band 2 um either side of their row (both rows for the port
+them, M6 over a band 3 um either side of their row (both rows for the port
 net) and M7 across it with a via stack at every pin, which replace the global
 router's guides before detailed routing, and the nets and buffers are held from
-repair. The global router leaves other nets a fifth of M6 in both bands
+repair. A trunk net (root to the quarter buffers) takes the upper half of
+the band and a branch net (quarter buffer to its two columns) the lower half,
+three gcells clear of the row's centre, since the trunk runs past the inner
+column's buffer where the branch ends: on top-route-8, with a band of 2 um
+that both shared, the H-tree's branches were all M6 but its trunk jogged down
+to M4 round the inner columns (11.6 um of M4 and 39 vias, most on the east
+side), and the east taps came 10 to 13 ps after the west before the repair
+stage's tap masters. The global router leaves other nets a fifth of M6 in both bands
 (``htree::reserve_band``),
 so that detailed routing finds it nearly empty: on top-route-5, where the
 guides were one gcell either side of the row and the band was open to every

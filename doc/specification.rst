@@ -474,7 +474,7 @@ of the middle), and split again to the four column centres. The first, the
 H-tree, drops on M7 from each column buffer to a tap buffer beside each of the
 column's two slice clock pins, so that every slice has one tap, reached over
 the same buffers and the same length of about 557 um (128 up, 256, 128, and 49
-to the tap buffer). The second, the spine trunk, runs in its own row 8 um
+to the tap buffer). The second, the spine trunk, runs in its own row 10 um
 below the centre of the spine, so that the H-tree's wires have their band to
 themselves, and ends at a register root and a clock-gate root per column, from which the tree builder makes the top's trees
 in that column. Every clock gate is copied so that each copy drives at most 24

@@ -62,7 +62,7 @@ namespace eval htree {
   # band on M6 holds its own nets only. With both trunks in the centre row, top-route-7 routed
   # the east H-tree branch beside the spine trunk's nets and a signal net, partly on M4 (26.1 um,
   # 95 vias), and the taps of slices 4 and 5 came 19.4 ps after those of slices 6 and 7 at SS.
-  variable spine_offset 8.0
+  variable spine_offset 10.0
   proc spine_row {} {
     variable spine_offset
     set target [expr {[lindex [centre [[centre_row] getBBox]] 1] - [ord::microns_to_dbu $spine_offset]}]
@@ -748,8 +748,9 @@ namespace eval htree {
     return $inserted
   }
 
-  # The band of M6 along the centre row that the trunks' guides cover, 2 um above and below
-  # the row's centre. With guides one gcell (0.57 um) either side of the row and the band open
+  # The band of M6 along a trunk row that the trunks' guides cover, 3 um above and below
+  # the row's centre (2 um until top-route-8; the trunk and branch nets now take its two
+  # halves). With guides one gcell (0.57 um) either side of the row and the band open
   # to every net, top-route-5 routed the east H-tree branch beside 11 to 15 other nets' M6
   # wires there, and it left M6 for M4 and M5 over 23 um with 87 vias (the west branch 5.5 um
   # with 37): the taps of column 2 came 13 to 16 ps after the others at SS.
@@ -758,7 +759,7 @@ namespace eval htree {
       set row [centre_row]
     }
     set row_y [lindex [centre [$row getBBox]] 1]
-    set half [ord::microns_to_dbu 2.0]
+    set half [ord::microns_to_dbu 3.0]
     return [list [expr {$row_y - $half}] [expr {$row_y + $half}]]
   }
 
@@ -838,6 +839,19 @@ namespace eval htree {
       set rows [guide_rows $name]
       foreach row $rows {
         lassign [trunk_band $row] band_low band_high
+        # A trunk net (root to the quarter buffers) runs past the inner column's buffer, where
+        # the branch from the quarter buffer ends and the column net rises: on top-route-8 the
+        # router took the H-tree trunk round them with M4 jogs (11.6 um, 39 vias, most on the
+        # east side) and the east taps came 10 to 13 ps after the west. The trunk's M6 guide
+        # is the upper part of the band and a branch's the lower part, three gcells clear of
+        # the row's centre, so that the two never cross; each pin's own cover joins them to
+        # the row.
+        set row_y [lindex [centre [$row getBBox]] 1]
+        if {[string match *_trunk $name]} {
+          set band_low [expr {$row_y + 3 * $step_y}]
+        } elseif {[string match *_branch $name]} {
+          set band_high [expr {$row_y - 3 * $step_y}]
+        }
         lappend boxes [list M6 [cover [tcl::mathfunc::min {*}$x_values] $band_low [tcl::mathfunc::max {*}$x_values] $band_high]]
       }
       set row_y [lindex [centre [[lindex $rows 0] getBBox]] 1]
