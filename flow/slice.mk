@@ -173,7 +173,7 @@ $(SLICE_BUILD)/6_3_slew.odb: $(SLICE_BUILD)/stamps/slew
 # hold and slew left on the routed wires, mended by a few added or larger cells whose nets
 # alone are routed again
 $(SLICE_BUILD)/stamps/patch: $(SLICE_BUILD)/6_3_slew.odb FORCE
-	@$(SLICE_STAMP) $@ $< $(SLICE_BUILD)/6_3_eco.spef flow/slice/patch.tcl flow/common/eco.tcl flow/common/slew.tcl $(SLICE_ROUTE_COMMON)
+	@$(SLICE_STAMP) $@ $< $(SLICE_BUILD)/6_3_eco.spef flow/slice/patch.tcl flow/common/eco.tcl flow/common/patch.tcl flow/common/slew.tcl $(SLICE_ROUTE_COMMON)
 $(SLICE_BUILD)/6_3_patch.odb: $(SLICE_BUILD)/stamps/patch
 	$(SLICE_OPENROAD) -log $(SLICE_LOG)/6_3_patch.log flow/slice/patch.tcl
 

@@ -121,12 +121,26 @@ namespace eval eco {
     }
   }
 
-  # Detailed route in sessions of their own, each reading the saved database. The router can
-  # stop with DRT-1231 (a pin without access point) on a net that kept its wire; that net's wire
-  # is removed too and the route starts again from the saved database in a new session,
-  # because a router that has stopped keeps its partial routes in memory. The script reads
-  # unrouted_db; prepare, if given, runs in the caller before each save.
-  proc route_apart {block unrouted_db log_stem script {prepare ""}} {
+  variable home [file normalize [file dirname [info script]]]
+
+  # Detailed route of build/STAGE_unrouted.odb into build/STAGE.odb in sessions of their own,
+  # with layers as set_routing_layers takes them. The router can stop with DRT-1231 (a pin
+  # without access point) on a net that kept its wire; that net's wire is removed too and the
+  # route starts again from the saved database in a new session, because a router that has
+  # stopped keeps its partial routes in memory. prepare, if given, runs in the caller before
+  # each save. Violations left stop the stage, with build/STAGE_violations.odb kept.
+  proc route_apart {block build stage layers iterations drc_report {prepare ""}} {
+    variable home
+    set unrouted_db $build/${stage}_unrouted.odb
+    set log_stem $build/logs/${stage}_route
+    set script "
+      source $home/eco.tcl
+      read_db $unrouted_db
+      set_routing_layers $layers
+      detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter $iterations -verbose 1
+      eco::check_routed $drc_report $build/${stage}_violations.odb
+      write_db $build/${stage}.odb
+    "
     set stopped_pins {}
     while {1} {
       if {$prepare ne ""} {
@@ -158,6 +172,64 @@ namespace eval eco {
       destroy_wires [list $net]
     }
     file delete $unrouted_db
+  }
+
+  # guides reach every pin of each net to route. The global router puts a pin that crosses a
+  # gcell edge by a few nm into the neighbouring gcell, so a pin within one M2 track of a guide
+  # counts as reached.
+  proc check_guides {block} {
+    set reach [[[ord::get_db_tech] findLayer M2] getPitch]
+    set unreached {}
+    foreach net [$block getNets] {
+      set terms [concat [$net getITerms] [$net getBTerms]]
+      if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $terms] < 2} {
+        continue
+      }
+      set guides [lmap guide [$net getGuides] {$guide getBox}]
+      foreach term $terms {
+        set pin [$term getBBox]
+        set reached 0
+        foreach guide $guides {
+          if {[$guide xMin] - $reach <= [$pin xMax] && [$pin xMin] <= [$guide xMax] + $reach &&
+              [$guide yMin] - $reach <= [$pin yMax] && [$pin yMin] <= [$guide yMax] + $reach} {
+            set reached 1
+            break
+          }
+        }
+        if {!$reached} {
+          lappend unreached [$net getName]
+          break
+        }
+      }
+    }
+    if {[llength $unreached] > 20} {
+      error "[llength $unreached] nets to route have pins outside their guides: [lrange $unreached 0 19]"
+    }
+
+    # A few short nets of moved cells were left with guides a gcell away from a pin
+    # (net26080, _32397_ and _32406_ on top-route-3). Each gets one guide on M1 to M4 over
+    # the gcells of all its pins and their neighbours instead.
+    set grid [$block getGCellGrid]
+    set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+    set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+    set die [$block getDieArea]
+    foreach name $unreached {
+      set net [$block findNet $name]
+      set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
+      set left [expr {max([$die xMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $step_x - 1) * $step_x)}]
+      set bottom [expr {max([$die yMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $step_y - 1) * $step_y)}]
+      set right [expr {min([$die xMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $step_x + 2) * $step_x)}]
+      set top [expr {min([$die yMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $step_y + 2) * $step_y)}]
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach layer_name {M1 M2 M3 M4} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $left $bottom $right $top] 0
+      }
+      utl::warn FLW 18 "$name: pins outside its guides, guided over [ord::dbu_to_microns [expr {$right - $left}]] x\
+        [ord::dbu_to_microns [expr {$top - $bottom}]] um on M1 to M4"
+    }
   }
 
   # violations left by the router stop the stage, with the routed database kept for a look

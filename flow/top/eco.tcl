@@ -123,74 +123,8 @@ set port_net [$block findNet core_clk]
 $port_net setNonDefaultRule NULL
 eco::destroy_wires [list $port_net]
 
-# guides reach every pin of each net to route. The global router puts a pin that crosses a
-# gcell edge by a few nm into the neighbouring gcell, so a pin within one M2 track of a guide
-# counts as reached.
-proc check_guides {block} {
-  set reach [[[ord::get_db_tech] findLayer M2] getPitch]
-  set unreached {}
-  foreach net [$block getNets] {
-    set terms [concat [$net getITerms] [$net getBTerms]]
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength $terms] < 2} {
-      continue
-    }
-    set guides [lmap guide [$net getGuides] {$guide getBox}]
-    foreach term $terms {
-      set pin [$term getBBox]
-      set reached 0
-      foreach guide $guides {
-        if {[$guide xMin] - $reach <= [$pin xMax] && [$pin xMin] <= [$guide xMax] + $reach &&
-            [$guide yMin] - $reach <= [$pin yMax] && [$pin yMin] <= [$guide yMax] + $reach} {
-          set reached 1
-          break
-        }
-      }
-      if {!$reached} {
-        lappend unreached [$net getName]
-        break
-      }
-    }
-  }
-  if {[llength $unreached] > 20} {
-    error "[llength $unreached] nets to route have pins outside their guides: [lrange $unreached 0 19]"
-  }
-
-  # A few short nets of moved cells were left with guides a gcell away from a pin
-  # (net26080, _32397_ and _32406_ on top-route-3). Each gets one guide on M1 to M4 over
-  # the gcells of all its pins and their neighbours instead.
-  set grid [$block getGCellGrid]
-  set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-  set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
-  set die [$block getDieArea]
-  foreach name $unreached {
-    set net [$block findNet $name]
-    set boxes [lmap term [concat [$net getITerms] [$net getBTerms]] {$term getBBox}]
-    set left [expr {max([$die xMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / $step_x - 1) * $step_x)}]
-    set bottom [expr {max([$die yMin], ([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / $step_y - 1) * $step_y)}]
-    set right [expr {min([$die xMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / $step_x + 2) * $step_x)}]
-    set top [expr {min([$die yMax], ([tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / $step_y + 2) * $step_y)}]
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    foreach layer_name {M1 M2 M3 M4} {
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $left $bottom $right $top] 0
-    }
-    utl::warn FLW 18 "$name: pins outside its guides, guided over [ord::dbu_to_microns [expr {$right - $left}]] x\
-      [ord::dbu_to_microns [expr {$top - $bottom}]] um on M1 to M4"
-  }
-}
-
 # detailed route in sessions of their own, restarted on DRT-1231 (eco::route_apart)
-set route_script "
-  source [file dirname [info script]]/../common/eco.tcl
-  read_db $build/6_3_eco_unrouted.odb
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
-  eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
-  write_db $build/6_3_eco.odb
-"
-eco::route_apart $block $build/6_3_eco_unrouted.odb $build/logs/6_3_eco_route $route_script {check_guides $block}
+eco::route_apart $block $build 6_3_eco {-signal M2-M7 -clock M4-M7} 20 $reports/eco_drc.rpt {eco::check_guides $block}
 
 eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef \
   $build/logs/6_3_eco_extract.log

@@ -1,0 +1,153 @@
+# Hold and slew left on a routed, extracted database, mended by a few larger or added cells,
+# whose nets alone are then routed again. Used by the slice's and the top's patch stages.
+source [file dirname [info script]]/slew.tcl
+namespace eval patch {
+  # limits of the patch stages: load-pin slew under 305 ps (the limit is 320), hold slack of
+  # 4 ps at both corners, and a hold cell only where the endpoint keeps 60 ps of setup
+  variable slew_limit 305
+  variable hold_margin 4
+  variable setup_room 60
+  # the next larger cells of a master's own function and flavour, smallest first
+  proc larger_masters {master_name dont_use} {
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master_name -> base flavour]} {
+      return {}
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set area [expr {wide([$master getWidth]) * [$master getHeight]}]
+    set found {}
+    foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+      set name [get_name $cell]
+      if {$name eq $master_name || ![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name]} {
+        continue
+      }
+      set skip 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      set other [[ord::get_db] findMaster $name]
+      if {$skip || $other eq "NULL"} {
+        continue
+      }
+      set other_area [expr {wide([$other getWidth]) * [$other getHeight]}]
+      if {$other_area > $area} {
+        lappend found [list $other_area $name]
+      }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+  }
+
+  # the driver of each load pin over the limit sized up, within its function and flavour,
+  # until the pin is under the limit; flops, the clock tree and held cells keep their size.
+  # Returns the number of resizes.
+  proc slews {limit dont_use} {
+    set resized 0
+    dict for {name value} [slew::over $limit] {
+      set net [get_nets -of_objects [get_pins $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [get_property $driver is_port]} {
+        puts [format "patch: %s %.1f ps, driven by a port or no single cell" $name $value]
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set before [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [$inst isBlock] || [$inst isDoNotTouch] ||
+          [string match clk* [$inst getName]]} {
+        puts [format "patch: %s %.1f ps, its driver %s (%s) is a flop, a block, held or in the clock tree" \
+          $name $value [get_full_name $cell] $before]
+        continue
+      }
+      set mended 0
+      foreach larger [larger_masters $before $dont_use] {
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        set after [get_property [get_pins $name] slew_max]
+        if {$after <= $limit} {
+          puts [format "patch: %s %.1f ps -> %.1f ps, driver %s %s -> %s" $name $value $after [get_full_name $cell] \
+            $before $larger]
+          set mended 1
+          incr resized
+          break
+        }
+      }
+      if {!$mended} {
+        replace_cell $cell [lindex [get_lib_cells */$before] 0]
+        puts [format "patch: %s %.1f ps, no larger %s mends it" $name $value $before]
+      }
+    }
+    return $resized
+  }
+
+  # A delay cell in front of each endpoint under the hold margin at any of the corners, the
+  # smallest of delay_cells that brings it to the margin, where the endpoint keeps setup_room
+  # of setup slack. An endpoint that is a port is left. Returns the number of cells added.
+  proc holds {block corners margin setup_room delay_cells {prefix hold_patch}} {
+    set endpoints {}
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 2000 -endpoint_path_count 1 \
+          -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+          puts "patch: hold at port [get_full_name $pin] left"
+          continue
+        }
+        dict set endpoints [get_full_name $pin] [get_property $path slack]
+      }
+    }
+    set inserted 0
+    dict for {name slack} $endpoints {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup ne "" && $setup < $setup_room} {
+        puts [format "patch: hold %.1f ps at %s left, its setup slack is %.1f ps" $slack $name $setup]
+        continue
+      }
+      set mended 0
+      foreach delay_cell $delay_cells {
+        # insert_buffer appends a number of its own to the names it is given
+        set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$delay_cell] 0] \
+          -load_pins [list [get_pins $name]] -buffer_name $prefix -net_name ${prefix}_net]]
+        set buffer [$inst getName]
+        set after [get_property [get_pins $name] slack_min]
+        if {$after >= $margin} {
+          puts [format "patch: hold %s %.1f ps -> %.1f ps, %s %s" $name $slack $after $buffer $delay_cell]
+          set mended 1
+          incr inserted
+          break
+        }
+        # taken out again, for a larger delay cell in its place
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+      }
+      if {!$mended} {
+        puts [format "patch: hold %.1f ps at %s, no delay cell mends it" $slack $name]
+      }
+    }
+    return $inserted
+  }
+
+  # Slews with the test inputs free, since they are judged in both modes, then hold with the
+  # delay cells freed. Returns the number of resized drivers and of added delay cells.
+  proc mend {block dont_use delay_cells} {
+    variable slew_limit
+    variable hold_margin
+    variable setup_room
+    set test_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_inputs
+    set resized [slews $slew_limit $dont_use]
+    set_case_analysis 0 $test_inputs
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    set inserted [holds $block {fast slow} $hold_margin $setup_room $delay_cells]
+    set_dont_use $dont_use
+    puts "patch: $resized drivers resized, $inserted hold cells inserted"
+    return [list $resized $inserted]
+  }
+}

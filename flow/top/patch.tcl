@@ -1,0 +1,56 @@
+# Hold and slew left after the repair stage, mended on its routed, extracted wires by a few
+# larger or added cells, whose nets alone are routed again (the slice's patch stage, with the
+# top's layers and its clock trunks held).
+set input 6_3_eco.odb
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/htree.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/../common/eco.tcl
+source [file dirname [info script]]/../common/patch.tcl
+set ::clock_tree_built 1
+read_checked_sdc $::env(TOP_SDC)
+check_endpoints
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use $dont_use
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_3_eco.spef
+}
+eco::record $block
+report_stage patch_before
+
+set_dont_touch [get_nets {core_clk htree_* clock_*}]
+set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
+
+lassign [patch::mend $block $dont_use \
+  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}] resized inserted
+
+if {$resized || $inserted} {
+  join_regions
+  eco::legalize $block
+  check_placement -verbose
+  set changed [eco::changed_nets $block]
+  puts "patch: [dict size [eco::changed_cells $block]] cells added, resized or moved, [llength $changed] nets to route again"
+  eco::destroy_wires $changed
+
+  # the trunk keeps its wires; its rule is off while the global router runs (GRT-0228)
+  set htree_nets [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
+  set htree_rules {}
+  foreach net $htree_nets {
+    lappend htree_rules [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -congestion_iterations 30 -congestion_report_file $reports/patch_congestion.rpt -verbose
+  foreach net $htree_nets rule $htree_rules {
+    $net setNonDefaultRule $rule
+  }
+
+  eco::route_apart $block $build 6_3_patch {-signal M2-M7 -clock M4-M7} 20 $reports/patch_drc.rpt {eco::check_guides $block}
+  eco::extract_apart $build/6_3_patch.odb $::env(TOP_RC_RULES) $build/6_3_patch.spef \
+    $build/logs/6_3_patch_extract.log
+} else {
+  write_db $build/6_3_patch.odb
+  file copy -force $build/6_3_eco.spef $build/6_3_patch.spef
+}
+report_stage patch
