@@ -51,7 +51,7 @@ TOP_LOG = $(TOP_BUILD)/logs
 TOP_COMMON := flow/top.mk flow/top/load.tcl
 
 .PHONY: top-synth top-floorplan top-pdn top-gpl top-scan top-place top-groute top-cts top-global-route \
-	top-route top-eco top-final top-gds top-views top-clean FORCE
+	top-route top-eco top-patch top-final top-gds top-views top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -65,6 +65,7 @@ top-cts: $(TOP_BUILD)/6_1_cts.odb
 top-global-route: $(TOP_BUILD)/6_2_groute.odb
 top-route: $(TOP_BUILD)/6_3_route.odb
 top-eco: $(TOP_BUILD)/6_3_eco.odb
+top-patch: $(TOP_BUILD)/6_3_patch.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-views: $(TOP_BUILD)/views/ddf_top.lef
@@ -154,8 +155,15 @@ $(TOP_BUILD)/stamps/eco: $(TOP_BUILD)/6_3_route.odb FORCE
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_eco.log flow/top/eco.tcl
 
+# hold and slew left on the repair stage's routed wires, mended by a few larger or added cells
+# whose nets alone are routed again
+$(TOP_BUILD)/stamps/patch: $(TOP_BUILD)/6_3_eco.odb FORCE
+	@$(TOP_STAMP) $@ $< $(TOP_BUILD)/6_3_eco.spef flow/top/patch.tcl flow/common/eco.tcl flow/common/patch.tcl flow/common/slew.tcl $(TOP_ROUTE_COMMON)
+$(TOP_BUILD)/6_3_patch.odb: $(TOP_BUILD)/stamps/patch
+	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_patch.log flow/top/patch.tcl
+
 # filler, final database, netlist and DEF, extracted timing per corner
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/6_3_eco.odb FORCE
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/6_3_patch.odb FORCE
 	@$(TOP_STAMP) $@ $< flow/top/final.tcl $(TOP_ROUTE_COMMON)
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_4_final.log flow/top/final.tcl

@@ -48,7 +48,10 @@ namespace eval eco {
     return $changed
   }
 
-  # only the added and resized cells move in legalization
+  # Only the added and resized cells move in legalization, each kept one site clear of its
+  # neighbours. top-route-8's repair stage put a clock pad (clock_delay_2363, BUFx2) against
+  # the left edge of a mirrored scan flop, whose SE pin then had no access point (DRT-1231),
+  # however often the pin's net was routed again.
   proc legalize {block} {
     set changed [changed_cells $block]
     set locked {}
@@ -58,7 +61,20 @@ namespace eval eco {
         lappend locked $inst
       }
     }
+    set padded {}
+    foreach name [dict keys $changed] {
+      set inst [sta::find_instance $name]
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend padded $inst
+      }
+    }
+    if {[llength $padded]} {
+      set_placement_padding -instances $padded -left 1 -right 1
+    }
     detailed_placement
+    if {[llength $padded]} {
+      set_placement_padding -instances $padded -left 0 -right 0
+    }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }

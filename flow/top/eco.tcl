@@ -80,9 +80,12 @@ set_case_analysis 0 $test_inputs
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1000 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# hold with a margin of 15 ps, since the changed nets are estimated from placement here and a
-# margin of 5 ps read -10.9 ps at SS once they were routed and extracted (top-route-3)
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 20} message]} {
+# hold with a margin of 8 ps; the changed nets are estimated from placement here, and a margin
+# of 5 ps read -10.9 ps at SS once they were routed and extracted (top-route-3). The patch stage
+# after this one mends what routing moves below 4 ps with a few cells. A margin of 15 ps
+# (top-route-8) took 10,130 delay cells for 11,680 endpoints, most within 15 ps of it, and
+# 22,974 nets to route again.
+if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 20} message]} {
   utl::warn FLW 14 "hold repair stopped: $message"
 }
 set_dont_use $dont_use

@@ -1,4 +1,4 @@
-set input 6_3_eco.odb
+set input 6_3_patch.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/htree.tcl
 source [file dirname [info script]]/report.tcl
