@@ -44,6 +44,9 @@ top-route-7a                   top    placement      -171.6    -2,963.6   ideal 
 top-route-6-phys               top    LVS, DRC (5)   n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-6-phys.rst
 top-route-7                    top    detailed route -87.0     not read   -35.5 FF   0        0 (3) not read     2026-12-23-top-route-7.rst
 slice-signoff-7                slice  sign-off       +2.2      0          -5.3 FF    0        0     5,158 (4)    2026-12-23-slice-signoff-7.rst
+top-route-8                    top    detailed route -88.7     -1,774.9   -34.2 FF   0        0 (3) 12,668 (4)   2026-12-23-top-route-8.rst
+slice-signoff-8                slice  sign-off       +4.4      0          +6.5 FF    0        0     5,159 (4)    2026-12-23-slice-signoff-8.rst
+top-route-8-phys               top    LVS (5)        n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-8.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

@@ -23,37 +23,41 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 The design is not signed off: the slice is, the top is not.
 
-The slice is SIGNOFF PASS (slice-signoff-6, `signoff run --record` at commit
-`5a35a88`): setup +11.8 ps at SS, hold +3.0 ps at FF, worst slew 310.5 ps
-against 320 ps, IR drop 0.27% VDD and 0.24% VSS against 1.0%, with clocks,
-DRC, LVS and the mutants passing. Its last open slews were mended by a stage
-after the ECO that gives a driver whose routed load pins exceed 300 ps a
-faster threshold-voltage flavour of the same layout.
+The slice is SIGNOFF PASS on a clean build by make (slice-signoff-8,
+`signoff run --record` on `make slice-final slice-views` at 6 threads from an
+empty build folder, commit `bede53e`): setup +4.4 ps at SS, hold +6.5 ps at
+FF, worst slew 299.4 ps against 320 ps, IR drop 0.28% VDD and 0.24% VSS
+against 1.0%, with clocks, DRC, LVS and the mutants passing. The same clean
+build without its new patch stage (slice-signoff-7) failed by one hold path
+(-5.3 ps at FF) and three slews (up to 325.6 ps); the patch stage mends what
+is left on the routed, extracted wires with a few larger or added cells and
+routes only their nets again. The landed tree changed the slice flow after
+`bede53e` (the patch procedures in one file shared with the top, new cells
+kept one site clear in ECO legalization), so the next clean run has to show
+the same verdict.
 
-The top (top-route-5, this round) now pads every leaf of its clock trees up
-to the latest one after the tree builder, and again on the routed wires in
-its repair stage, where it also pads the slices' clock pins when the top is
-later than the slices. In the flow's estimate this took core skew over both
-levels to 96.4 ps at SS and 75.4 ps at FF on the routed top (111.0 and 92.7 ps
-before the pads), against 100 ps. What is still open at the top, each in
-`signoff/pending` with its figure and run: the tap spread (16.1 ps at SS
-against 15 ps, from the east H-tree branch, which the router partly put on
-M4); setup on the engine-side inputs `dec_ready` and `fp_valid` (-70.9 ps
-before repair), whose flops lie 250 um west of their pins; hold on `wr_line`
-inputs; 33 ports lying on M6 supply straps at the west and east edges (LVS
-and routing shorts); n-wells that LVS reports without a tap inside the slices,
-cause not found; DRC not yet judged; no full `--record` run. The top's IR drop
-passes (1.25% on both rails against 2.0%, top-route-4-phys).
-
-The branch `region` carries the next top run's changes, started from its grid
-at landing and not finished: the engine ports' flops held at the east end of
-the spine (at placement the worst slack moved off those paths, -24.96 ps and a
-total of -97.3 ps against -24.2 and -989.6 ps), the M6 straps stopped 1 um
-short of the die edges, and the placement stamp that missed the slice's
-timing view. The top's figures below are still those of top-route-3 where no
-later run is named. Every timing figure rests on the typical-only fakeram
-views with a 10% derate and is an estimate. `make signoff` has not been run
-whole.
+The top (top-route-8, built clean by make in the same session) ran to the end
+of detailed route with no router violation, and its repair stage stopped: its
+detailed route met DRT-1231 again and again at a scan flop's SE pin that a
+new clock pad abutted. Routed, before repair: setup -88.7 ps at SS, hold
+-34.2 ps at FF, tap spread 15.8 ps at SS against 15 ps, core skew over both
+levels 100.3 ps at SS against 100 ps. The spine trunk now has a row of its
+own, and both H-tree branches route on M6; the trunk's jogs round the inner
+columns are the next cause of the tap spread. The routed database taken
+through the final and GDS stages by hand (top-route-8-phys) passes every item
+of the sign-off command's LVS and routing checks (their only misses were
+their pending rows, now removed): the 2,624 n-wells reported without a tap
+(the top's tap master differed from the slice's) and the shorts of ports to
+supply vias are gone. Both were judged before any repair stage, and DRC was
+not run. Open at the top, each in `signoff/pending` with its figure and
+run: setup, hold, tap spread, slews, DRC (no verdict yet), flat timing, no
+full `--record` run. Changes made for the next run and not yet run: separate
+guide halves for the H-tree's trunk and branch nets, the repair stage's hold
+margin of 8 ps followed by a patch stage like the slice's, and new cells kept
+one site clear in ECO legalization. The top's IR drop passes (1.25% on both
+rails against 2.0%, top-route-4-phys). Every timing figure rests on the
+typical-only fakeram views with a 10% derate and is an estimate. `make
+signoff` has not been run whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -78,27 +82,27 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-6 (RTL `90f8c53`, flow `537d92d`),
-the slice's SIGNOFF PASS.
-The top's are from top-route-3 (RTL `fa0c23c`, flow `936268c`) in the flow's
-own extraction after its repair stage, and flat from `scripts/flat_timing.py`
-and `scripts/clock_check.py` on top-route-3 with slice-route-3; the top had no
-sign-off run this round. Function figures are from
-the sign-off command's bench.
+are from its full sign-off run slice-signoff-8 (RTL `90f8c53`, flow
+`bede53e`), the slice's SIGNOFF PASS. The top's are from top-route-8 (RTL
+`90286e3`, flow `b3283be`) routed and extracted before its repair stage, in
+the flow's own report, and flat from `scripts/flat_timing.py` and
+`scripts/clock_check.py` on top-route-3 with slice-route-3 where so named;
+the top had no sign-off run this round. Function figures are from the
+sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.8 ps; top -107.9 ps in its flow and flat (ingress stage read, free-line credit compare); the event pulses of top-route-2 no longer fail; top-route-5 -70.9 ps before its repair stage (`fp_valid`, `dec_ready`) | slice-signoff-6, top-route-3, top-route-5 |
+| setup, `func`, SS | met at 909 ps | slice +4.4 ps; top -88.7 ps routed before its repair stage (inside `u_decision`); flat -107.9 ps on top-route-3 | slice-signoff-8, top-route-8, top-route-3 |
 | setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
-| hold, SS and FF | met | slice +3.0 ps at FF; top -10.9 ps SS, -11.2 ps FF in its flow; flat -25.3 ps SS, -25.2 ps FF (`wr_line` inputs into the ingress entry registers) | slice-signoff-6, top-route-3 |
-| arrival spread across the eight taps | 15 ps | 8.6 ps SS, 8.0 ps FF flat; top-route-5 16.1 ps SS, 14.5 ps FF in its repair stage's estimate | top-route-3, top-route-5 |
-| core skew | 100 ps | 97.5 ps SS, 85.4 ps FF flat over every `core_clk` flop (top 420.6 to 518.1 ps, slices 423.6 to 501.3 ps at SS); top-route-5 96.4 ps SS, 75.4 ps FF after its repair stage's clock pads, in the flow's estimate | top-route-3, top-route-5 |
+| hold, SS and FF | met | slice +6.5 ps at FF; top -17.0 ps SS, -34.2 ps FF routed before its repair stage; flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-8, top-route-8, top-route-3 |
+| arrival spread across the eight taps | 15 ps | 15.8 ps SS, 12.8 ps FF routed before repair; 1.9 ps SS, 7.3 ps FF after the repair stage's tap masters in its estimate; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-8, top-route-3 |
+| core skew | 100 ps | 100.3 ps SS, 78.3 ps FF over both levels routed before repair, in the flow's report (top 425.7 to 516.1 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-8, top-route-3 |
 | insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 5.1% | slice-signoff-6 (its final stage's report), top-route-3 |
-| SLVT cells | at most 28% | slice 6.8%, top 0% | slice-signoff-6 (its final stage's report), top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 4.5% before its repair stage (5,590 cells); the stopped repair stage had added 10,130 more | slice-signoff-8 (its final stage's report), top-route-8 |
+| SLVT cells | at most 28% | slice 7.0%, top 0% | slice-signoff-8 (its final stage's report), top-route-8 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS | slice-signoff-6, top-route-4-phys |
-| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-6, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.28% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS | slice-signoff-8, top-route-4-phys |
+| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-8, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
