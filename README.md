@@ -120,8 +120,8 @@ sign-off command's bench.
 | `make` or `make views` | both levels from RTL to GDS, and their hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make signoff` | `make views`, then `scripts/signoff_all.sh`: `signoff run` on the slice and then the top, and the project's own checks below |
 | `make test` | the checks that CI runs (see Tests) |
-| `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, post-route slew stage (flavour swaps only), GDS; views |
-| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, GDS; views |
+| `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, post-route slew stage (flavour swaps only), patch stage (a few larger or added cells on the routed wires, their nets routed again), GDS; views |
+| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (not yet run), GDS; views |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, LEF, Liberty, netlists, SPEF, SDC per mode (`make handoff-sdc`), the H-tree script and the budget, tap and hold reports of `make signoff` (not run on this round's databases) |
 | `make top-picture` | the README's picture of the routed top |
