@@ -40,11 +40,18 @@ namespace eval patch {
 
   # the driver of each load pin over the limit sized up, within its function and flavour,
   # until the pin is under the limit; flops, the clock tree and held cells keep their size.
-  # Returns the number of resizes.
+  # Where no larger driver mends it, the wire is what makes the slew, and the net is split
+  # (split_wire). Returns the number of resized drivers and added buffers.
   proc slews {limit dont_use} {
     set resized 0
+    set split_nets {}
     dict for {name value} [slew::over $limit] {
+      # a pin whose net an earlier split has changed is judged again
       set net [get_nets -of_objects [get_pins $name]]
+      set value [get_property [get_pins $name] slew_max]
+      if {[get_full_name $net] in $split_nets || $value <= $limit} {
+        continue
+      }
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] != 1 || [get_property $driver is_port]} {
         puts [format "patch: %s %.1f ps, driven by a port or no single cell" $name $value]
@@ -74,9 +81,47 @@ namespace eval patch {
       if {!$mended} {
         replace_cell $cell [lindex [get_lib_cells */$before] 0]
         puts [format "patch: %s %.1f ps, no larger %s mends it" $name $value $before]
+        lappend split_nets [get_full_name $net]
+        split_wire $net $driver $limit $before
+        incr resized
       }
     }
     return $resized
+  }
+
+  # A buffer halfway between the driver and the loads over the limit, driving those loads, so
+  # that each half of the wire carries a quarter of its resistance times capacitance. On
+  # slice-route-9 a BUFx3 drove four gates over a routed wire of 38 fF, and the two furthest,
+  # 66 um away, read 412.9 ps whatever the driver's size. The buffer has the driver's flavour.
+  proc split_wire {net driver limit driver_master} {
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set value [get_property $pin slew_max]
+      if {$value ne "" && $value > $limit} {
+        lappend loads $pin
+        lassign [pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0}]
+    set flavour L
+    regexp {_ASAP7_75t_(R|L|SL)$} $driver_master -> flavour
+    set master BUFx4_ASAP7_75t_$flavour
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+      -load_pins $loads -location [list $x $y] -buffer_name slew_patch -net_name slew_patch_net]]
+    puts [format "patch: %s split, %s %s at %.1f %.1f um drives %d loads: %s" [get_full_name $net] [$inst getName] \
+      $master $x $y [llength $loads] [lmap pin $loads {get_full_name $pin}]]
+  }
+
+  proc pin_xy {pin} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
 
   # A delay cell in front of each endpoint under the hold margin at any of the corners, the
