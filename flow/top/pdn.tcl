@@ -17,8 +17,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # their drop lies on M5 between the M6 straps that cross them. M6 at 5.4 um and M7 to M9 at
 # half the plain pitch took the slices' supply drop from 5.0% to 1.8%
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 10.0
+# M8 and M9 straps of 1 um or more need 1 um to their neighbour (the kit's design rule manual,
+# M8-M9 rules, M8.S.8); with 0.4 um, the unfinished DRC of top-route-4-phys had 116 M8.S.8
+# and 119 M9.S.8 markers
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
