@@ -14,6 +14,13 @@ set_wire_rc -clock -layer M5
 # H-tree from the core_clk port to the slice taps and the column roots
 htree::build
 check_supplies
+
+# The split places each gate copy at the centre of its registers, where two copies can fall on
+# one point, and the tree builder then drops one of the two as a sink: on top-route-9,
+# clock_gate_split_763 and clock_gate_split_725 stood at (410.724, 102.6) um and 763's clock pin
+# was left on no net. The gates and the roots are legalized before the tree.
+join_regions
+detailed_placement
 set_dont_touch [get_nets [htree::trunk_names]]
 set_dont_touch [get_cells [htree::trunk_cells]]
 
@@ -23,6 +30,12 @@ set_dont_touch [get_cells [htree::trunk_cells]]
 clock_tree_synthesis -clk_nets "[htree::register_tree_nets] [htree::gate_tree_nets]" -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 -apply_ndr none
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && ![$inst isBlock] && [$clock_pin getNet] eq "NULL"} {
+    error "the tree builder left [$inst getName]/CLK on no net"
+  }
+}
 
 # propagated clocks from here on, and the trees balanced against the slices' own registers in
 # up to three rounds, with the delay of one pad buffer taken as 27 ps at the slow corner (a
