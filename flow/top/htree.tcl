@@ -27,11 +27,46 @@ namespace eval htree {
   }
 
   # a buffer centred on x in the given row, held in place for the rest of the flow
+  # A buffer that would lie over a tap cell of its row moves right past it: the buffers are
+  # FIRM, and the legalizer cannot part two fixed cells (top-route-9's tree stage stopped with
+  # clock_gates_3 and clock_registers_2 over taps of the spine row).
+  variable row_taps {}
+  proc clear_of_taps {name left width row} {
+    variable row_taps
+    set y [lindex [$row getOrigin] 1]
+    if {![dict size $row_taps]} {
+      foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]]} {
+          lassign [$inst getLocation] tap_x tap_y
+          dict lappend row_taps $tap_y [list $tap_x [expr {$tap_x + [$master getWidth]}]]
+        }
+      }
+    }
+    set start $left
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach tap [expr {[dict exists $row_taps $y] ? [dict get $row_taps $y] : {}}] {
+        lassign $tap tap_left tap_right
+        if {$left < $tap_right && $tap_left < $left + $width} {
+          set left $tap_right
+          set moved 1
+        }
+      }
+    }
+    if {$left != $start} {
+      utl::warn FLW 40 "$name moved [ord::dbu_to_microns [expr {$left - $start}]] um right, clear of a tap cell"
+    }
+    return $left
+  }
+
   proc place_buffer {name master_name x row} {
     set master [[ord::get_db] findMaster $master_name]
     set site_width [[$row getSite] getWidth]
     set origin [lindex [$row getOrigin] 0]
     set left [expr {$origin + round(($x - [$master getWidth] / 2.0 - $origin) / $site_width) * $site_width}]
+    set left [clear_of_taps $name $left [$master getWidth] $row]
     set inst [odb::dbInst_create [block] $master $name]
     $inst setOrient [$row getOrient]
     $inst setLocation $left [lindex [$row getOrigin] 1]
