@@ -126,8 +126,27 @@ set port_net [$block findNet core_clk]
 $port_net setNonDefaultRule NULL
 eco::destroy_wires [list $port_net]
 
-# detailed route in sessions of their own, restarted on DRT-1231 (eco::route_apart)
-eco::route_apart $block $build 6_3_eco {-signal M2-M7 -clock M4-M7} 20 $reports/eco_drc.rpt {eco::check_guides $block}
+# detailed route in sessions of their own, restarted on DRT-1231 (eco::route_apart). With the
+# first route's wires kept, the router stopped on DRT-1231 in each of four sessions of
+# top-route-9, 8 to 25 minutes in, each time at a scan pin of a cell that the repair had not
+# moved (u_response.gen_column[1].gen_group[1].value[77]/SE, then
+# gen_lane[0].u_merge.gen_slice[2].u_buffer.gen_entry[2].data[30]/SI and
+# u_response.gen_entry[7].gen_group[3].value[99]/SE); that the kept wires around those pins took
+# their access is likely and was not shown. Every signal wire but the trunk's is therefore
+# removed, and the whole top is routed again in its guides, as in the first detailed route.
+proc prepare_route {block} {
+  set kept [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $kept} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 41 "the wires of $removed nets removed, routed again in their guides"
+  eco::check_guides $block
+}
+eco::route_apart $block $build 6_3_eco {-signal M2-M7 -clock M4-M7} 20 $reports/eco_drc.rpt {prepare_route $block}
 
 eco::extract_apart $build/6_3_eco.odb $::env(TOP_RC_RULES) $build/6_3_eco.spef \
   $build/logs/6_3_eco_extract.log
