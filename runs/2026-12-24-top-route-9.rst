@@ -70,3 +70,87 @@ standard cells were not placed in that probe. The other two passed:
 or M9.S.8 marker is left (the unfinished DRC of
 top-route-4-phys had 116 and 119). It says nothing of the signal wires,
 which that layout did not have.
+
+Tree, global route and detailed route (flow of ``932e1c1``)
+-----------------------------------------------------------
+
+The third start ran the tree stage from 00:52 to 01:03 UTC, the global-route
+stage to 01:11 and detailed route to 01:51 (0 violations). From each stage's
+``reports/*_summary.txt`` (the flow's own timing; the last column on the
+routed wires extracted in the repair stage's first step)::
+
+    [WARNING FLW-0040] clock_registers_2 moved 0.594 um right, clear of a tap cell
+    [WARNING FLW-0040] clock_gates_3 moved 0.594 um right, clear of a tap cell
+    [INFO FLW-0020] leaf balance at slow: 1335 leaves at 463.0 to 603.8 ps, target 603.8 ps, 1072 leaves padded with 1575 delay buffers
+
+==================================== ================= ================= =================
+figure                               tree              global route      routed, before repair
+==================================== ================= ================= =================
+worst setup, SS                      -71.6 ps          -123.2 ps         -74.2 ps
+total negative setup, SS             -1,852.2 ps       -8,100.0 ps       -3,587.5 ps
+worst hold, SS / FF                  -0.6 / -23.0 ps   -56.5 / -62.0 ps  -3.0 / -18.9 ps
+tap spread, SS / FF                  2.1 / 1.8 ps      64.7 / 56.6 ps    10.1 / 8.0 ps
+top registers' insertion, SS         560.5 to 610.8    581.5 to 647.4    435.8 to 499.5 ps
+core skew over both levels, SS / FF  81.6 / 60.2 ps    154.1 / 124.2 ps  89.7 / 78.5 ps
+hold buffers (share of cell area)    5,820 (4.7%)      5,819 (4.7%)      5,819 (4.6%)
+==================================== ================= ================= =================
+
+Placement (``reports/place_timing.rpt``, ideal clocks): worst setup -55.44
+ps, total -524.36 ps (-17.34 ps on top-route-8). The global router's tap
+spread is its estimate of the trunk nets in their reserved band, as on
+earlier runs, and not a figure to judge. The worst setup paths on the routed
+wires: ``u_decision.gen_lane[0].u_lane.read_pointer[0]`` into
+``u_decision.dec_decision[12]`` (-74.2 ps) and other bits of it, ``fp_valid``
+into ``u_free.fp_ready`` (-72.3 ps), and the ingress stage read
+(``u_ingress.gen_entry[1].gen_group[1].value[120]`` into
+``gen_stage_group[5]``, -53.5 ps).
+
+The H-tree's wires per layer on ``6_3_route.odb`` (length in um, by a script
+outside make)::
+
+    htree_trunk                  vias  25 M2 0.4 M3 0.7 M4 5.0 M5 2.7 M6 507.9 M7 0.4
+    htree_west_branch            vias  15 M2 0.2 M3 1.8 M4 0.8 M5 1.0 M6 255.7
+    htree_east_branch            vias  17 M3 1.5 M4 1.9 M5 1.1 M6 254.5 M7 0.4
+    htree_column_0_out           vias  18 M3 0.2 M4 0.2 M5 0.1 M6 0.8 M7 83.7
+    htree_column_1_out           vias  21 M3 0.4 M4 0.3 M5 1.7 M6 1.0 M7 82.2
+    htree_column_2_out           vias  20 M3 0.4 M4 0.4 M5 1.0 M6 0.7 M7 82.9
+    htree_column_3_out           vias  18 M2 0.1 M3 0.2 M4 0.1 M5 0.1 M6 0.7 M7 83.7
+
+With the trunk and branch nets in separate halves of the guide band
+(``6b3ad85``, first run here), the trunk's M4 fell from 11.6 um and 39 vias
+(top-route-8) to 5.0 um and 25, the branches from 40 and 16 vias to 15 and
+17, and the routed tap spread from 15.8 to 10.1 ps at SS.
+
+Repair stage
+------------
+
+From ``logs/6_3_eco.log``::
+
+    [INFO FLW-0024] repair stage clocks at SS: slices' registers 430.2 to 519.8 ps, top's latest 499.5 ps, 0 pads a tap
+    [INFO FLW-0020] leaf balance at slow: 1335 leaves at 437.1 to 499.5 ps, target 499.5 ps, 612 leaves padded with 638 delay buffers
+    [INFO RSZ-0034] Found 405 slew violations.
+    [INFO RSZ-0038] Inserted 514 buffers in 395 nets.
+    [INFO RSZ-0094] Found 521 endpoints with setup violations.
+    [INFO RSZ-0045] Inserted 44 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 165 instances: 75 up, 0 up match, 0 down, 90 VT
+    [INFO RSZ-0046] Found 5174 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 245 hold buffers.
+    [INFO FLW-0015] ECO: 6044 cells added, resized or moved, 11922 nets to route again
+
+After the clock passes, in the flow's estimate (``reports/eco_clocks_summary.txt``):
+tap spread 1.0 ps at SS and 4.8 ps at FF, core skew 80.5 ps at SS and 62.6
+ps at FF. The hold margin of 8 ps left half the nets to route again of
+top-route-8's 15 ps (11,922 against 22,974). No new cell abutted a stopped
+pin this time (ECO legalization keeps new cells one site clear). The
+detailed route, with the first route's wires kept, stopped three times::
+
+    6_3_eco_route_1.log  [ERROR DRT-1231] Pin u_response.gen_column\[1\].gen_group\[1\].value\[77\]$_DFF_P_/SE does not have access point
+    6_3_eco_route_2.log  [ERROR DRT-1231] Pin gen_lane\[0\].u_merge.gen_slice\[2\].u_buffer.gen_entry\[2\].data\[30\]$_DFF_P_/SI does not have access point
+    6_3_eco_route_3.log  [ERROR DRT-1231] Pin u_response.gen_entry\[7\].gen_group\[3\].value\[99\]$_DFF_P_/SE does not have access point
+
+after 8, 25 and 25 minutes. A probe of the unrouted database found the first
+pin's cell where the first route had left it, with unchanged neighbours (an
+OA222, a scan flop and a tap), and its SE net among those to route again.
+The fourth session was stopped by hand at 03:09 UTC. The stage now removes
+every signal wire but the trunk's and routes the whole top again in its
+guides (``flow/top/eco.tcl``), which ran from 03:10.

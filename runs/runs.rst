@@ -48,6 +48,7 @@ top-route-8                    top    detailed route -88.7     -1,774.9   -34.2 
 slice-signoff-8                slice  sign-off       +4.4      0          +6.5 FF    0        0     5,159 (4)    2026-12-23-slice-signoff-8.rst
 top-route-8-phys               top    LVS (5)        n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-8.rst
 slice-signoff-9                slice  sign-off       +11.0     0          +7.5 FF    0        0     5,162 (4)    2026-12-23-slice-signoff-9.rst
+top-route-9                    top    detailed route -74.2     -3,587.5   -18.9 FF   0        0 (3) 12,731 (4)   2026-12-24-top-route-9.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

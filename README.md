@@ -23,41 +23,45 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 The design is not signed off: the slice is, the top is not.
 
-The slice is SIGNOFF PASS on a clean build by make (slice-signoff-8,
-`signoff run --record` on `make slice-final slice-views` at 6 threads from an
-empty build folder, commit `bede53e`): setup +4.4 ps at SS, hold +6.5 ps at
-FF, worst slew 299.4 ps against 320 ps, IR drop 0.28% VDD and 0.24% VSS
-against 1.0%, with clocks, DRC, LVS and the mutants passing. The same clean
-build without its new patch stage (slice-signoff-7) failed by one hold path
-(-5.3 ps at FF) and three slews (up to 325.6 ps); the patch stage mends what
-is left on the routed, extracted wires with a few larger or added cells and
-routes only their nets again. The landed tree changed the slice flow after
-`bede53e` (the patch procedures in one file shared with the top, new cells
-kept one site clear in ECO legalization), so the next clean run has to show
-the same verdict.
+The slice is SIGNOFF PASS on a clean build by make of the landed flow
+(slice-signoff-9, `signoff run --record` on `make slice-final slice-views` at
+6 threads from an empty build folder on a new machine, slice flow of commit
+`a45f053`): setup +11.0 ps at SS, hold +7.5 ps at FF, worst slew 298.6 ps
+against 320 ps, IR drop 0.27% VDD and 0.24% VSS against 1.0%, with clocks,
+DRC, LVS and the mutants passing. That build left two load pins at 412.9 ps
+behind a wire that no larger driver could mend; the patch stage now splits
+such a net with a buffer halfway to its far loads.
 
-The top (top-route-8, built clean by make in the same session) ran to the end
-of detailed route with no router violation, and its repair stage stopped: its
-detailed route met DRT-1231 again and again at a scan flop's SE pin that a
-new clock pad abutted. Routed, before repair: setup -88.7 ps at SS, hold
--34.2 ps at FF, tap spread 15.8 ps at SS against 15 ps, core skew over both
-levels 100.3 ps at SS against 100 ps. The spine trunk now has a row of its
-own, and both H-tree branches route on M6; the trunk's jogs round the inner
-columns are the next cause of the tap spread. The routed database taken
-through the final and GDS stages by hand (top-route-8-phys) passes every item
-of the sign-off command's LVS and routing checks (their only misses were
-their pending rows, now removed): the 2,624 n-wells reported without a tap
-(the top's tap master differed from the slice's) and the shorts of ports to
-supply vias are gone. Both were judged before any repair stage, and DRC was
-not run. Open at the top, each in `signoff/pending` with its figure and
-run: setup, hold, tap spread, slews, DRC (no verdict yet), flat timing, no
-full `--record` run. Changes made for the next run and not yet run: separate
-guide halves for the H-tree's trunk and branch nets, the repair stage's hold
-margin of 8 ps followed by a patch stage like the slice's, and new cells kept
-one site clear in ECO legalization. The top's IR drop passes (1.25% on both
-rails against 2.0%, top-route-4-phys). Every timing figure rests on the
-typical-only fakeram views with a 10% derate and is an estimate. `make
-signoff` has not been run whole.
+The top (top-route-9, built clean by make on slice-route-9's views) is
+routed with no router violation; its repair stage was running at landing.
+Routed and extracted, before repair: setup -74.2 ps at SS (the decision
+port's lane read pointer into `dec_decision`, the `fp_valid` input into
+`u_free.fp_ready`, the ingress stage read), hold -3.0 ps at SS and -18.9 ps at
+FF, tap spread 10.1 ps at SS and 8.0 ps at FF against 15 ps (15.8 and 12.8 on
+top-route-8: the H-tree trunk's M4 jogs fell from 11.6 to 5.0 um with its own
+half of the guide band), core skew over both levels 89.7 ps at SS and 78.5 ps
+at FF against 100 ps, insertion 519.8 ps at SS against 600 ps, hold buffers
+4.6% of the cell area (the flow's report on the extracted wires). The repair stage's clock passes brought the tap spread
+to 1.0 ps at SS and 4.8 ps at FF and the core skew to 80.5 ps in the flow's
+estimate, and its hold margin of 8 ps took 245 hold buffers (11,922 nets to
+route again, against 22,974 at 15 ps). Its detailed route, with the first
+route's wires kept, stopped on DRT-1231 in three sessions in a row at scan
+pins of cells that the repair had not moved, so the stage now routes the
+whole top again in its guides (run started at landing). Setup has stayed 50
+to 110 ps short at the top in every run since top-route-3, on paths of the
+decision port, the free-line credit and the ingress stage read, which no
+repair stage has closed.
+
+The top's grid keeps its M8 and M9 straps 1 um apart, as the design rule
+manual's M8.S.8 asks of straps that wide; a DRC probe of the grid and slices
+alone passed the deck (no M8.S.8 or M9.S.8 marker left), which says nothing
+of the signal wires. Open at the top, each in `signoff/pending` with its
+figure and run: setup, hold, clocks, slews, DRC (no verdict on a routed top),
+flat timing, no full `--record` run, levels. The top's IR drop passed on an
+earlier grid (1.25% on both rails against 2.0%, top-route-4-phys) and was not
+judged on this one. Every timing figure rests on the typical-only fakeram
+views with a 10% derate and is an estimate. `make signoff` has not been run
+whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -82,9 +86,9 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-8 (RTL `90f8c53`, flow
-`bede53e`), the slice's SIGNOFF PASS. The top's are from top-route-8 (RTL
-`90286e3`, flow `b3283be`) routed and extracted before its repair stage, in
+are from its full sign-off run slice-signoff-9 (RTL `90f8c53`, flow
+`a45f053`), the slice's SIGNOFF PASS. The top's are from top-route-9 (RTL
+`90286e3`, flow `932e1c1`) routed and extracted before its repair stage, in
 the flow's own report, and flat from `scripts/flat_timing.py` and
 `scripts/clock_check.py` on top-route-3 with slice-route-3 where so named;
 the top had no sign-off run this round. Function figures are from the
@@ -92,17 +96,17 @@ sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +4.4 ps; top -88.7 ps routed before its repair stage (inside `u_decision`); flat -107.9 ps on top-route-3 | slice-signoff-8, top-route-8, top-route-3 |
+| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -74.2 ps routed before its repair stage (`u_decision` lane read pointer into `dec_decision`); flat -107.9 ps on top-route-3 | slice-signoff-9, top-route-9, top-route-3 |
 | setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
-| hold, SS and FF | met | slice +6.5 ps at FF; top -17.0 ps SS, -34.2 ps FF routed before its repair stage; flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-8, top-route-8, top-route-3 |
-| arrival spread across the eight taps | 15 ps | 15.8 ps SS, 12.8 ps FF routed before repair; 1.9 ps SS, 7.3 ps FF after the repair stage's tap masters in its estimate; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-8, top-route-3 |
-| core skew | 100 ps | 100.3 ps SS, 78.3 ps FF over both levels routed before repair, in the flow's report (top 425.7 to 516.1 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-8, top-route-3 |
-| insertion delay, root to any flop | 600 ps | 518.1 ps SS, 356.5 ps FF flat | top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 4.5% before its repair stage (5,590 cells); the stopped repair stage had added 10,130 more | slice-signoff-8 (its final stage's report), top-route-8 |
-| SLVT cells | at most 28% | slice 7.0%, top 0% | slice-signoff-8 (its final stage's report), top-route-8 |
+| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -3.0 ps SS, -18.9 ps FF routed before its repair stage; flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
+| arrival spread across the eight taps | 15 ps | 10.1 ps SS, 8.0 ps FF routed before repair; 1.0 ps SS, 4.8 ps FF after the repair stage's clock passes in its estimate; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| core skew | 100 ps | 89.7 ps SS, 78.5 ps FF over both levels routed before repair, in the flow's report (top 435.8 to 499.5 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| insertion delay, root to any flop | 600 ps | 519.8 ps SS, 347.4 ps FF routed before repair, in the flow's report; 518.1 ps SS, 356.5 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 4.6% before its repair stage (5,819 cells; the resizer's line counts 245 added by the repair stage at 8 ps, not yet compared with the databases) | slice-signoff-9 (its final stage's report), top-route-9 |
+| SLVT cells | at most 28% | slice 6.3%, top 0% | slice-signoff-9 (its final stage's report), top-route-9 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.28% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS | slice-signoff-8, top-route-4-phys |
-| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-8, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS on an earlier grid | slice-signoff-9, top-route-4-phys |
+| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
