@@ -46,7 +46,26 @@ if {$resized || $inserted} {
     $net setNonDefaultRule $rule
   }
 
-  eco::route_apart $block $build 6_3_patch {-signal M2-M7 -clock M4-M7} 20 $reports/patch_drc.rpt {eco::check_guides $block}
+  # With the repair stage's wires kept, a stop on DRT-1231 at a pin that this stage did not touch
+  # is likely, as in top-route-9's repair stage; after a first stop, every signal wire but the
+  # trunk's is removed and the whole top routed again in its guides, as the repair stage does.
+  set route_sessions 0
+  proc prepare_route {block} {
+    incr ::route_sessions
+    if {$::route_sessions == 2} {
+      set kept [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
+      set removed 0
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $kept} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+      utl::warn FLW 42 "detailed route stopped on DRT-1231: the wires of $removed nets removed, routed again in their guides"
+    }
+    eco::check_guides $block
+  }
+  eco::route_apart $block $build 6_3_patch {-signal M2-M7 -clock M4-M7} 20 $reports/patch_drc.rpt {prepare_route $block}
   eco::extract_apart $build/6_3_patch.odb $::env(TOP_RC_RULES) $build/6_3_patch.spef \
     $build/logs/6_3_patch_extract.log
 } else {
