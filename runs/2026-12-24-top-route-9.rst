@@ -153,4 +153,45 @@ pin's cell where the first route had left it, with unchanged neighbours (an
 OA222, a scan flop and a tap), and its SE net among those to route again.
 The fourth session was stopped by hand at 03:09 UTC. The stage now removes
 every signal wire but the trunk's and routes the whole top again in its
-guides (``flow/top/eco.tcl``), which ran from 03:10.
+guides (``4e47123``), which make ran again from 03:10.
+
+Repair stage, whole top routed again (flow of ``4e47123``)
+---------------------------------------------------------
+
+The stage's edits came out as before (``FLW-0015``: 6,044 cells, 11,922 nets),
+then::
+
+    [INFO FLW-0041] the wires of 63185 nets removed, routed again in their guides
+    [INFO DRT-0199]   Number of violations = 0.
+
+in one session of 39.5 minutes (``logs/6_3_eco_route_1.log``), with no
+DRT-1231 stop; the database was written at 04:00 UTC. On its extracted wires
+(``reports/eco_summary.txt``):
+
+==================================== ================= =================
+figure                               routed, before    after repair
+==================================== ================= =================
+worst setup, SS                      -74.2 ps          -89.8 ps
+total negative setup, SS             -3,587.5 ps       -740.7 ps
+worst hold, SS / FF                  -3.0 / -18.9 ps   -11.7 / -8.2 ps
+tap spread, SS / FF                  10.1 / 8.0 ps     3.5 / 6.5 ps
+top registers' insertion, SS         435.8 to 499.5    461.9 to 504.5 ps
+core skew over both levels, SS / FF  89.7 / 78.5 ps    83.0 / 64.4 ps
+insertion at the latest flop, SS     519.8 ps          518.9 ps
+hold buffers (share of cell area)    5,819 (4.6%)      10,522 (8.0%)
+==================================== ================= =================
+
+The resizer's line counted 245 hold buffers; the stage's report counts 10,522
+against 5,819 before it, so that line undercounts again. Setup after
+repair misses on the decision port alone but for one input:
+``u_decision.gen_lane[0].u_lane.read_pointer[0]`` into ``dec_decision[9]``
+(-89.8 ps) and seven more of its bits down to -31.8 ps, and ``fp_valid`` into
+``u_free.fp_ready`` (-39.2 ps). Hold misses: ``u_broadcast`` column to column
+(-8.2 ps at FF), ``u_reset.init_stage[7]`` into ``u_response`` (-5.9 ps) and
+``wr_line`` inputs into the ingress entries (-5.6 ps).
+
+The patch stage (flow of ``94b615e``, whose route falls back to the whole top
+after a first DRT-1231 stop) began at 04:00::
+
+    patch: 29 drivers resized, 40 hold cells inserted
+    patch: 69 cells added, resized or moved, 137 nets to route again

@@ -33,21 +33,20 @@ behind a wire that no larger driver could mend; the patch stage now splits
 such a net with a buffer halfway to its far loads.
 
 The top (top-route-9, built clean by make on slice-route-9's views) is
-routed with no router violation; its repair stage was running at landing.
-Routed and extracted, before repair: setup -74.2 ps at SS (the decision
-port's lane read pointer into `dec_decision`, the `fp_valid` input into
-`u_free.fp_ready`, the ingress stage read), hold -3.0 ps at SS and -18.9 ps at
-FF, tap spread 10.1 ps at SS and 8.0 ps at FF against 15 ps (15.8 and 12.8 on
-top-route-8: the H-tree trunk's M4 jogs fell from 11.6 to 5.0 um with its own
-half of the guide band), core skew over both levels 89.7 ps at SS and 78.5 ps
-at FF against 100 ps, insertion 519.8 ps at SS against 600 ps, hold buffers
-4.6% of the cell area (the flow's report on the extracted wires). The repair stage's clock passes brought the tap spread
-to 1.0 ps at SS and 4.8 ps at FF and the core skew to 80.5 ps in the flow's
-estimate, and its hold margin of 8 ps took 245 hold buffers (11,922 nets to
-route again, against 22,974 at 15 ps). Its detailed route, with the first
-route's wires kept, stopped on DRT-1231 in three sessions in a row at scan
-pins of cells that the repair had not moved, so the stage now routes the
-whole top again in its guides (run started at landing). Setup has stayed 50
+routed with no router violation, and its repair stage ran to the end: with
+the first route's wires kept its detailed route had stopped on DRT-1231 in
+three sessions in a row, so the stage now routes the whole top again in its
+guides (39.5 minutes, 0 violations). After repair, on the extracted wires in
+the flow's report: setup -89.8 ps at SS (total -740.7 ps; the decision port's
+lane read pointer into `dec_decision`, and `fp_valid` into `u_free.fp_ready`
+at -39.2 ps), hold -11.7 ps at SS and -8.2 ps at FF, tap spread 3.5 ps at SS
+and 6.5 ps at FF against 15 ps, core skew over both levels 83.0 ps at SS and
+64.4 ps at FF against 100 ps, insertion 518.9 ps at SS against 600 ps, hold
+buffers 8.0% of the cell area. Before repair the tap spread was 10.1 ps at
+SS (15.8 on top-route-8: the H-tree trunk's M4 jogs fell from 11.6 to 5.0 um
+with its own half of the guide band). The patch stage after it was running at
+the second landing; final, GDS, views and any sign-off run of this top had
+not been made. Setup has stayed 50
 to 110 ps short at the top in every run since top-route-3, on paths of the
 decision port, the free-line credit and the ingress stage read, which no
 repair stage has closed.
@@ -88,21 +87,21 @@ section gives the measured size of every unit and where the growth goes.
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
 are from its full sign-off run slice-signoff-9 (RTL `90f8c53`, flow
 `a45f053`), the slice's SIGNOFF PASS. The top's are from top-route-9 (RTL
-`90286e3`, flow `932e1c1`) routed and extracted before its repair stage, in
-the flow's own report, and flat from `scripts/flat_timing.py` and
+`90286e3`, flow `4e47123`) routed and extracted after its repair stage (and
+before it where so named), in the flow's own report, and flat from `scripts/flat_timing.py` and
 `scripts/clock_check.py` on top-route-3 with slice-route-3 where so named;
 the top had no sign-off run this round. Function figures are from the
 sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -74.2 ps routed before its repair stage (`u_decision` lane read pointer into `dec_decision`); flat -107.9 ps on top-route-3 | slice-signoff-9, top-route-9, top-route-3 |
+| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -89.8 ps after its repair stage, -74.2 ps before (`u_decision` lane read pointer into `dec_decision`); flat -107.9 ps on top-route-3 | slice-signoff-9, top-route-9, top-route-3 |
 | setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
-| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -3.0 ps SS, -18.9 ps FF routed before its repair stage; flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
-| arrival spread across the eight taps | 15 ps | 10.1 ps SS, 8.0 ps FF routed before repair; 1.0 ps SS, 4.8 ps FF after the repair stage's clock passes in its estimate; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| core skew | 100 ps | 89.7 ps SS, 78.5 ps FF over both levels routed before repair, in the flow's report (top 435.8 to 499.5 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| insertion delay, root to any flop | 600 ps | 519.8 ps SS, 347.4 ps FF routed before repair, in the flow's report; 518.1 ps SS, 356.5 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 4.6% before its repair stage (5,819 cells; the resizer's line counts 245 added by the repair stage at 8 ps, not yet compared with the databases) | slice-signoff-9 (its final stage's report), top-route-9 |
+| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -11.7 ps SS, -8.2 ps FF after its repair stage (-3.0 and -18.9 ps before); flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
+| arrival spread across the eight taps | 15 ps | 3.5 ps SS, 6.5 ps FF after repair, 10.1 ps SS and 8.0 ps FF before; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| core skew | 100 ps | 83.0 ps SS, 64.4 ps FF over both levels after repair, in the flow's report (top 461.9 to 504.5 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| insertion delay, root to any flop | 600 ps | 518.9 ps SS, 346.7 ps FF after repair, in the flow's report; 518.1 ps SS, 356.5 ps FF flat on top-route-3 | top-route-9, top-route-3 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 8.0% after its repair stage (10,522 cells; 4.6% and 5,819 before it) | slice-signoff-9 (its final stage's report), top-route-9 |
 | SLVT cells | at most 28% | slice 6.3%, top 0% | slice-signoff-9 (its final stage's report), top-route-9 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS on an earlier grid | slice-signoff-9, top-route-4-phys |
