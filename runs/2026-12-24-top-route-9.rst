@@ -195,3 +195,47 @@ after a first DRT-1231 stop) began at 04:00::
 
     patch: 29 drivers resized, 40 hold cells inserted
     patch: 69 cells added, resized or moved, 137 nets to route again
+
+Its route ran in one session with the repair stage's wires kept, without a
+DRT-1231 stop (``logs/6_3_patch_route_1.log``: 1,381 violations after the
+first pass, 0 at the end), and the database was written at 04:40 UTC. The
+split of a slew that no larger driver mends (``a45f053``) acted once::
+
+    patch: gen_slice[7].u_slice/inj_parity 426.1 ps, no larger BUFx6f_ASAP7_75t_L mends it
+    patch: net29039 split, slew_patch52991 BUFx4_ASAP7_75t_L at 693.9 94.5 um drives 1 loads: {gen_slice[7].u_slice/inj_parity}
+
+Thirteen load pins over its 305 ps threshold, up to 363.7 ps, are driven
+straight by flops of ``u_response`` and ``u_broadcast``, which the stage does
+not resize, and were left (``patch: _48997_/A 363.7 ps, its driver
+u_broadcast.gen_column[0].gen_group[2].value[118]$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+is a flop ...``); the limit is 320 ps, so at least the ones over it would
+fail sign-off's slew item. On the extracted wires (``reports/patch_summary.txt``):
+
+==================================== ================= =================
+figure                               after repair      after patch
+==================================== ================= =================
+worst setup, SS                      -89.8 ps          -89.8 ps
+total negative setup, SS             -740.7 ps         -818.3 ps
+worst hold, SS / FF                  -11.7 / -8.2 ps   +5.6 / +3.6 ps
+tap spread, SS / FF                  3.5 / 6.5 ps      3.5 / 6.5 ps
+core skew over both levels, SS / FF  83.0 / 64.4 ps    83.0 / 64.4 ps
+hold buffers (share of cell area)    10,522 (8.0%)     10,562 (8.0%)
+==================================== ================= =================
+
+The final stage began at 04:40; it, the GDS, the views and any sign-off run
+of this top were not reached in the session.
+
+What it decided
+---------------
+
+* The H-tree's own guide halves keep the routed tap spread under the
+  specification's 15 ps before any repair (10.1 ps at SS) and at 3.5 ps
+  after the repair stage's clock passes.
+* A repair-stage route with the first route's wires kept is not reliable at
+  the top; routing the whole top again in its guides took 39.5 minutes and
+  ended clean.
+* Hold closes at the top in the flow's own timing after the patch stage;
+  setup does not: the decision port's lane read pointer into
+  ``dec_decision`` misses by 89.8 ps, and no stage of the flow has closed it.
+* Slews driven straight by flops need a mend that the patch stage does not
+  make (a buffer after the flop, or a larger flop).

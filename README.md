@@ -44,9 +44,11 @@ and 6.5 ps at FF against 15 ps, core skew over both levels 83.0 ps at SS and
 64.4 ps at FF against 100 ps, insertion 518.9 ps at SS against 600 ps, hold
 buffers 8.0% of the cell area. Before repair the tap spread was 10.1 ps at
 SS (15.8 on top-route-8: the H-tree trunk's M4 jogs fell from 11.6 to 5.0 um
-with its own half of the guide band). The patch stage after it was running at
-the second landing; final, GDS, views and any sign-off run of this top had
-not been made. Setup has stayed 50
+with its own half of the guide band). The patch stage after it closed hold in
+the flow's timing (+5.6 ps at SS, +3.6 ps at FF) and left thirteen load pins
+over its 305 ps threshold, up to 363.7 ps, driven straight by flops that it
+does not resize; final, GDS, views and any sign-off run of this top were not
+reached in the session. Setup has stayed 50
 to 110 ps short at the top in every run since top-route-3, on paths of the
 decision port, the free-line credit and the ingress stage read, which no
 repair stage has closed.
@@ -97,7 +99,7 @@ sign-off command's bench.
 | --- | --- | --- | --- |
 | setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -89.8 ps after its repair stage, -74.2 ps before (`u_decision` lane read pointer into `dec_decision`); flat -107.9 ps on top-route-3 | slice-signoff-9, top-route-9, top-route-3 |
 | setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
-| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -11.7 ps SS, -8.2 ps FF after its repair stage (-3.0 and -18.9 ps before); flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
+| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top +5.6 ps SS, +3.6 ps FF after its patch stage (-11.7 and -8.2 ps after repair, -3.0 and -18.9 ps before); flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
 | arrival spread across the eight taps | 15 ps | 3.5 ps SS, 6.5 ps FF after repair, 10.1 ps SS and 8.0 ps FF before; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-9, top-route-3 |
 | core skew | 100 ps | 83.0 ps SS, 64.4 ps FF over both levels after repair, in the flow's report (top 461.9 to 504.5 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-9, top-route-3 |
 | insertion delay, root to any flop | 600 ps | 518.9 ps SS, 346.7 ps FF after repair, in the flow's report; 518.1 ps SS, 356.5 ps FF flat on top-route-3 | top-route-9, top-route-3 |
@@ -124,7 +126,7 @@ sign-off command's bench.
 | `make signoff` | `make views`, then `scripts/signoff_all.sh`: `signoff run` on the slice and then the top, and the project's own checks below |
 | `make test` | the checks that CI runs (see Tests) |
 | `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, post-route slew stage (flavour swaps only), patch stage (a few larger or added cells on the routed wires, their nets routed again), GDS; views |
-| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (not yet run), GDS; views |
+| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (run once, on top-route-9), GDS; views |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, LEF, Liberty, netlists, SPEF, SDC per mode (`make handoff-sdc`), the H-tree script and the budget, tap and hold reports of `make signoff` (not run on this round's databases) |
 | `make top-picture` | the README's picture of the routed top |
