@@ -20,6 +20,8 @@ module ddf_top_free
   logic [PPA_BITS-1:0] input_ppa;
   logic [3:0] space;
   logic [3:0] space_next;
+  logic [3:0] space_kept;
+  logic [3:0] space_taken;
   logic space_return;
   logic pool_valid;
   logic [PPA_BITS-1:0] pool_ppa;
@@ -41,8 +43,12 @@ module ddf_top_free
   // input register at the east end
   // it forwards every pointer to the pool at the middle of the spine, and fp_ready counts the
   // free pool entries so that it can be a flop
+  // both outcomes of a transfer are worked out from flops, and fp_valid selects between them last:
+  // through the count's adder, fp_valid missed setup at fp_ready by 62.8 ps at SS (top-route-9)
   assign accept = fp_valid & fp_ready;
-  assign space_next = space - 4'(accept) + 4'(space_return);
+  assign space_kept = space + 4'(space_return);
+  assign space_taken = space_kept - 4'd1;
+  assign space_next = accept ? space_taken : space_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +58,7 @@ module ddf_top_free
     end else begin
       input_valid <= accept;
       space <= space_next;
-      fp_ready <= ready & (space_next != 4'd0);
+      fp_ready <= ready & (accept ? (space_taken != 4'd0) : (space_kept != 4'd0));
     end
   end
 
