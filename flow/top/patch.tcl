@@ -25,6 +25,36 @@ set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 lassign [patch::mend $block $dont_use \
   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}] resized inserted
 
+# A flop keeps its size in patch::mend, and a slice's output driver is the slice's, so a load pin
+# over the limit behind a flop or a slice pin is mended by splitting its net with a buffer halfway
+# to the far loads: top-route-9's patch stage left thirteen such pins, up to 364.7 ps. Judged in
+# both modes, as patch::mend judges slews.
+proc split_flop_nets {limit} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set split_nets {}
+  dict for {name value} [slew::over $limit] {
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[get_full_name $net] in $split_nets || [get_property [get_pins $name] slew_max] <= $limit} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {!([[$inst getMaster] isSequential] || [$inst isBlock]) || [$inst isDoNotTouch]} {
+      continue
+    }
+    lappend split_nets [get_full_name $net]
+    patch::split_wire $net $driver $limit [[$inst getMaster] getName]
+  }
+  set_case_analysis 0 $test_inputs
+  puts "patch: [llength $split_nets] nets of flops and slice pins split"
+  return [llength $split_nets]
+}
+incr resized [split_flop_nets $patch::slew_limit]
+
 if {$resized || $inserted} {
   join_regions
   eco::legalize $block
