@@ -42,7 +42,6 @@ module ddf_top_ingress
   logic read_pointer;
   logic [WRITE_BITS-1:0] port_write;
   logic [1:0][WRITE_BITS-1:0] entry_write;
-  logic [1:0][LINE_GROUPS-1:0] entry_group_zero;
   logic [WRITE_BITS-1:0] ingress_write;
   logic [LINE_BITS-1:0] line;
   logic [LPA_BITS-1:0] lpa;
@@ -111,22 +110,6 @@ module ddf_top_ingress
       end
 
       assign entry_write[entry][LOW +: BITS] = value;
-
-      // each line group keeps a flag that its 128 bits are zero, worked out beside the pins as the
-      // group loads. Worked out from the entry over the whole edge, the zero detect missed setup at
-      // the signature stage by 22.7 ps at SS (top-route-9).
-      if (group > 0) begin : gen_zero
-        logic zero_q;
-
-        // on the free-running clock with a load enable, since the group's gate clocks 128 flops
-        always_ff @(posedge clk) begin
-          if (load) begin
-            zero_q <= (port_write[LOW +: BITS] == '0);
-          end
-        end
-
-        assign entry_group_zero[entry][group-1] = zero_q;
-      end
     end
   end
 
@@ -151,7 +134,7 @@ module ddf_top_ingress
       end
     end
 
-    assign entry_zero[entry] = &entry_group_zero[entry];
+    assign entry_zero[entry] = (entry_line == '0);
   end
 
   assign fold = read_pointer ? entry_fold[1] : entry_fold[0];
