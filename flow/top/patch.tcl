@@ -7,6 +7,10 @@ source [file dirname [info script]]/htree.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../common/eco.tcl
 source [file dirname [info script]]/../common/patch.tcl
+# Hold at the slice boundary reads worse flat than on the slice's timing views: top-route-9's
+# flat timing read -2.3 ps at FF from slice 5's dq_ppa[26] into its merge buffer, where the top's
+# own timing read +3.6 ps or more. The top's patch stage holds 10 ps instead of the slice's 4.
+set patch::hold_margin 10
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 check_endpoints
