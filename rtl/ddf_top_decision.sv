@@ -102,15 +102,11 @@ module ddf_top_decision
   end
 
   // lane buffers at the east end, lane 0 from the west slices and lane 1 from the east slices
-  // every lane word is buffered before the choice, so the choice starts from local flops. Each
-  // buffer's head is a register loaded a cycle ahead: behind the read pointer's multiplexer, the
-  // choice and the freed-line donor missed setup at the port register by 89.8 ps at SS
-  // (top-route-9).
+  // every lane word is buffered before the choice, so the choice starts from local flops
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
     ddf_top_fifo #(
       .WIDTH(WIDTH + 4),
-      .DEPTH(LANE_DEPTH),
-      .HEAD_REGISTER(1)
+      .DEPTH(LANE_DEPTH)
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),

@@ -1,8 +1,6 @@
 module ddf_top_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH = 4,
-  // 1: head_valid and head_data come straight from flops, loaded a cycle ahead
-  parameter bit HEAD_REGISTER = 0
+  parameter int DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -17,14 +15,11 @@ module ddf_top_fifo #(
 
   logic [DEPTH-1:0] write_pointer;
   logic [DEPTH-1:0] read_pointer;
-  logic [DEPTH-1:0] read_pointer_next;
   logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] occupied_next;
-  logic [DEPTH-1:0][WIDTH-1:0] entry_data;
+  logic [DEPTH-1:0][WIDTH-1:0] selected_entry;
 
+  assign head_valid = |(occupied & read_pointer);
   assign full = |(occupied & write_pointer);
-  assign read_pointer_next = pop ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
-  assign occupied_next = (occupied & ~(read_pointer & {DEPTH{pop}})) | (write_pointer & {DEPTH{push}});
 
   // one-hot pointers
   always_ff @(posedge clk) begin
@@ -36,8 +31,10 @@ module ddf_top_fifo #(
       if (push) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      read_pointer <= read_pointer_next;
-      occupied <= occupied_next;
+      if (pop) begin
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      end
+      occupied <= (occupied & ~(read_pointer & {DEPTH{pop}})) | (write_pointer & {DEPTH{push}});
     end
   end
 
@@ -60,60 +57,13 @@ module ddf_top_fifo #(
       data <= push_data;
     end
 
-    assign entry_data[entry] = data;
+    assign selected_entry[entry] = read_pointer[entry] ? data : '0;
   end
 
-  if (HEAD_REGISTER) begin : gen_head_register
-    // head register
-    // the word at the next cycle's read pointer, loaded a cycle ahead, so that a reader's logic
-    // starts at flops and not behind the read pointer's multiplexer. After a pop that word is the
-    // following entry if it is occupied, else the entry at the write pointer, which loads the
-    // push data in the same cycle. Without a pop the head keeps its word while its entry is
-    // occupied, and takes the push data while the queue is empty. pop selects last.
-    logic [DEPTH-1:0] following_pointer;
-    logic [WIDTH-1:0] following;
-    logic following_occupied;
-    logic head_occupied;
-    logic valid_q;
-    logic [WIDTH-1:0] data_q;
-
-    assign following_pointer = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
-    assign following_occupied = |(occupied & following_pointer);
-    assign head_occupied = |(occupied & read_pointer);
-
-    always_comb begin
-      following = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        following = following | (following_pointer[entry] ? entry_data[entry] : '0);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= |(occupied_next & read_pointer_next);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        data_q <= following_occupied ? following : push_data;
-      end else if (!head_occupied) begin
-        data_q <= push_data;
-      end
-    end
-
-    assign head_valid = valid_q;
-    assign head_data = data_q;
-  end else begin : gen_head_select
-    assign head_valid = |(occupied & read_pointer);
-
-    always_comb begin
-      head_data = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        head_data = head_data | (read_pointer[entry] ? entry_data[entry] : '0);
-      end
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_data = head_data | selected_entry[entry];
     end
   end
 

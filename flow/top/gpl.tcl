@@ -13,13 +13,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # dec_ready into their multiplexers missed setup by 99.6 ps at the tree stage of top-route-5.
 # The flops that the engine's inputs reach, and those that drive its outputs, are held in a
 # region at the east end of the spine.
-# The decision port's lane buffers and choice belong there too (specification, Decisions and free
-# lines: each lane feeds a lane buffer at the east end). Left to the placer, the lane buffers lay at
-# x 590 to 750 um, 250 um west of the port register (top-route-10's placement), and the choice
-# reached the port register through 300 ps of wire, missing setup by 87.3 ps after the tree stage
-# (top-route-9: 89.8 ps after routing). Every flop of u_decision joins the region, and with the
-# region's flops the logic that feeds them, which the detailed placer would otherwise keep out of
-# the region.
 # flops reached from the given ports through logic alone, forward from inputs or backward from
 # outputs
 proc port_flops {names direction} {
@@ -61,46 +54,6 @@ proc port_flops {names direction} {
   }
   return $found
 }
-# cells of the logic that feeds the given flops, back to flops, ports and blocks; clock gates and
-# clock pins are left out
-proc feeding_logic {flops} {
-  set found {}
-  set nets {}
-  dict for {name inst} $flops {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] ne "CLK"} {
-        lappend nets [$iterm getNet]
-      }
-    }
-  }
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] ||
-          [dict exists $found [$inst getName]] || [dict exists $flops [$inst getName]]} {
-        continue
-      }
-      dict set found [$inst getName] $inst
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal]} {
-          lappend nets [$other getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
 set port_names [lmap bterm [[ord::get_db_block] getBTerms] {$bterm getName}]
 set engine_inputs [lsearch -all -inline -regexp $port_names {^(dec_ready|fp_valid|fp_ppa\[[0-9]+\])$}]
 set engine_outputs [lsearch -all -inline -regexp $port_names \
@@ -108,19 +61,9 @@ set engine_outputs [lsearch -all -inline -regexp $port_names \
 set engine_flops [dict merge [port_flops $engine_inputs forward] [port_flops $engine_outputs backward]]
 utl::info FLW 22 "engine ports: [llength $engine_inputs] inputs, [llength $engine_outputs] outputs"
 set block [ord::get_db_block]
-set port_flop_count [dict size $engine_flops]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[string match u_decision.* [$inst getName]] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-    dict set engine_flops [$inst getName] $inst
-  }
-}
-set engine_logic [feeding_logic $engine_flops]
-utl::info FLW 43 "engine region: $port_flop_count port flops, [expr {[dict size $engine_flops] - $port_flop_count}]\
-  more flops of u_decision, [dict size $engine_logic] cells of the logic that feeds them"
 set die [$block getDieArea]
 set east [expr {[$die xMax] - [ord::microns_to_dbu 10]}]
-set west [expr {[$die xMax] - [ord::microns_to_dbu 110]}]
+set west [expr {[$die xMax] - [ord::microns_to_dbu 70]}]
 set low {}
 set high {}
 foreach row [$block getRows] {
@@ -136,7 +79,7 @@ if {![llength $low] || [dict size $engine_flops] < 100} {
 set region [odb::dbRegion_create $block engine_ports]
 odb::dbBox_create $region $west [tcl::mathfunc::min {*}$low] $east [tcl::mathfunc::max {*}$high]
 set group [odb::dbGroup_create $region engine_ports]
-dict for {name inst} [dict merge $engine_flops $engine_logic] {
+dict for {name inst} $engine_flops {
   $group addInst $inst
 }
 utl::info FLW 21 "engine port region: [dict size $engine_flops] flops in x [ord::dbu_to_microns $west] to\
