@@ -7,10 +7,6 @@ source [file dirname [info script]]/htree.tcl
 source [file dirname [info script]]/report.tcl
 source [file dirname [info script]]/../common/eco.tcl
 source [file dirname [info script]]/../common/patch.tcl
-# Hold at the slice boundary reads worse flat than on the slice's timing views: top-route-9's
-# flat timing read -2.3 ps at FF from slice 5's dq_ppa[26] into its merge buffer, where the top's
-# own timing read +3.6 ps or more. The top's patch stage holds 10 ps instead of the slice's 4.
-set patch::hold_margin 10
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 check_endpoints
@@ -58,6 +54,28 @@ proc split_flop_nets {limit} {
   return [llength $split_nets]
 }
 incr resized [split_flop_nets $patch::slew_limit]
+
+# Hold on paths launched at a port or at a slice pin reads worse at sign-off and flat than here:
+# top-route-9's sign-off read -4.6 ps at SS from wr_line[383] into its ingress entry where this
+# stage read +5.6 ps or more (the reference register of the port budgets, chosen here over both
+# corners at once, is not the one that sign-off chooses at one corner), and its flat timing read
+# -2.3 ps at FF from slice 5's dq_ppa[26] into its merge buffer, against +3.6 ps or more here.
+# Those paths alone are held to 12 ps: the top's own registers' launches are set aside while
+# patch::holds runs once more. On top-route-9's final database, 6 endpoints at SS and 151 at FF
+# were under 12 ps on such paths, against 3,503 at FF on all paths.
+proc hold_boundary {block delay_cells margin} {
+  set top_clock_pins [get_pins [lsearch -all -inline -not -glob \
+    [lmap pin [all_registers -clock_pins] {get_full_name $pin}] gen_slice*]]
+  set_false_path -hold -from $top_clock_pins
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set inserted [patch::holds $block {fast slow} $margin $patch::setup_room $delay_cells hold_boundary]
+  unset_path_exceptions -hold -from $top_clock_pins
+  puts "patch: $inserted hold cells on paths from ports and slice pins"
+  return $inserted
+}
+incr inserted [hold_boundary $block \
+  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 12]
+set_dont_use $dont_use
 
 if {$resized || $inserted} {
   join_regions
