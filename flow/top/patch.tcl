@@ -58,23 +58,27 @@ incr resized [split_flop_nets $patch::slew_limit]
 # Hold on paths launched at a port or at a slice pin reads worse at sign-off and flat than here:
 # top-route-9's sign-off read -4.6 ps at SS from wr_line[383] into its ingress entry where this
 # stage read +5.6 ps or more (the reference register of the port budgets, chosen here over both
-# corners at once, is not the one that sign-off chooses at one corner), and its flat timing read
-# -2.3 ps at FF from slice 5's dq_ppa[26] into its merge buffer, against +3.6 ps or more here.
-# Those paths alone are held to 12 ps: the top's own registers' launches are set aside while
-# patch::holds runs once more. On top-route-9's final database, 6 endpoints at SS and 151 at FF
-# were under 12 ps on such paths, against 3,503 at FF on all paths.
-proc hold_boundary {block delay_cells margin} {
-  set top_clock_pins [get_pins [lsearch -all -inline -not -glob \
-    [lmap pin [all_registers -clock_pins] {get_full_name $pin}] gen_slice*]]
-  set_false_path -hold -from $top_clock_pins
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# corners at once, is not the one that sign-off chooses at one corner), and its flat timing, whose
+# reference register is chosen over both levels, read -14.0 ps there; flat timing also read -2.3 ps
+# at FF from slice 5's dq_ppa[26] into its merge buffer, against +3.6 ps or more here. Such paths
+# alone get patch::holds once more, with the other launches set aside: paths from ports to 20 ps,
+# then paths from slice pins to 12 ps. On top-route-9's final database, 1 endpoint at SS and 6 at
+# FF were under 14 ps on paths from ports, and 6 at SS and 151 at FF under 12 ps on paths from
+# ports and slice pins, against 3,503 at FF on all paths.
+proc hold_boundary {block delay_cells margin set_aside} {
+  set_false_path -hold -from $set_aside
   set inserted [patch::holds $block {fast slow} $margin $patch::setup_room $delay_cells hold_boundary]
-  unset_path_exceptions -hold -from $top_clock_pins
-  puts "patch: $inserted hold cells on paths from ports and slice pins"
+  unset_path_exceptions -hold -from $set_aside
   return $inserted
 }
-incr inserted [hold_boundary $block \
-  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} 12]
+set register_clock_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+set top_clock_pins [get_pins [lsearch -all -inline -not -glob $register_clock_pins gen_slice*]]
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set from_ports [hold_boundary $block $delay_cells 20 [get_pins $register_clock_pins]]
+set from_slices [hold_boundary $block $delay_cells 12 $top_clock_pins]
+puts "patch: hold cells on paths from ports $from_ports, from slice pins $from_slices"
+incr inserted [expr {$from_ports + $from_slices}]
 set_dont_use $dont_use
 
 if {$resized || $inserted} {
