@@ -8,6 +8,8 @@ namespace eval htree {
   variable register_roots {}
   variable gate_roots {}
   variable gate_master ICGx4_ASAP7_75t_L
+  # spacing of the trunk's wide wires on M6 and M7 (see build)
+  variable spacing 0.072
   variable tap_buffers {}
 
   proc block {} {
@@ -306,11 +308,14 @@ namespace eval htree {
       set $kind $kept
     }
 
-    # trunk wires at twice the spacing on M6 and M7, at three times the minimum width on M7
-    # and at 0.16 um on M6: the deck bars a width that is an even multiple of the minimum
-    # (M6.W.3 on M6's jogs, and M7.W.3 at the ends of the M7 drops, which top-route-4-phys's DRC
-    # found at 0.064 um beside column 1)
-    create_ndr -name htree -width {M6 0.16 M7 0.096} -spacing {M6 0.064 M7 0.064}
+    # trunk wires at three times the minimum width on M7 and at 0.16 um on M6: the deck bars a
+    # width that is an even multiple of the minimum (M6.W.3 on M6's jogs, and M7.W.3 at the ends
+    # of the M7 drops, which top-route-4-phys's DRC found at 0.064 um beside column 1). Their
+    # spacing is the LEF's for wires wider than 0.033 um on M6 and M7, 0.072 um: at the rule's
+    # former 0.064 um, sign-off's routing check found two M6 spacing misses beside
+    # htree_column_2_out on top-route-9, which the router had held to the rule.
+    variable spacing
+    create_ndr -name htree -width {M6 0.16 M7 0.096} -spacing [list M6 $spacing M7 $spacing]
     foreach net [lrange $trunk_nets 1 end] {
       assign_ndr -ndr htree -net [$net getName]
     }

@@ -19,6 +19,21 @@ foreach corner {slow fast} {
 eco::record $block
 report_stage patch_before
 
+# a database whose H-tree rule predates the LEF's wide-wire spacing (top-route-10, built before
+# the rule took 0.072 um) has the rule's spacing raised here, so that this stage's route moves the
+# wires beside the trunk
+set rule [$block findNonDefaultRule htree]
+if {$rule ne "NULL"} {
+  foreach layer {M6 M7} {
+    set layer_rule [$rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] < [ord::microns_to_dbu $htree::spacing]} {
+      utl::warn FLW 45 "H-tree rule on $layer: spacing [ord::dbu_to_microns [$layer_rule getSpacing]] um raised\
+        to $htree::spacing um"
+      $layer_rule setSpacing [ord::microns_to_dbu $htree::spacing]
+    }
+  }
+}
+
 set_dont_touch [get_nets {core_clk htree_* clock_*}]
 set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 
