@@ -222,8 +222,96 @@ core skew over both levels, SS / FF  83.0 / 64.4 ps    83.0 / 64.4 ps
 hold buffers (share of cell area)    10,522 (8.0%)     10,562 (8.0%)
 ==================================== ================= =================
 
-The final stage began at 04:40; it, the GDS, the views and any sign-off run
-of this top were not reached in the session.
+The final stage began at 04:40 and was cut off by the end of that session.
+
+Final stage, views and sign-off probes (session of 2026-12-24)
+--------------------------------------------------------------
+
+The build folder survived on the same machine. ``make top-final top-gds
+top-views`` (flow of ``d4d2613``, 8 threads) ran the final stage again from
+the patched database at 05:06 UTC and wrote the database, GDS and views by
+05:19. Its report (``reports/final_summary.txt``) equals the patch stage's.
+
+The folder was then moved aside, and these ran on it, each with its own
+output folder, while the next top was built:
+
+* ``signoff run signoff/ddf_top.toml -D top_build=<that folder> --only
+  size,equiv,structure,crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals -j 4``
+  (RTL check and gate simulation left out, since the RTL in the checkout had
+  moved on; see top-route-10);
+* ``signoff run signoff/ddf_top.toml -D top_build=<that folder> --only drc -j 3``;
+* ``scripts/flat_timing.py`` on its final netlist and SPEF with
+  slice-route-9's.
+
+Sign-off, by item::
+
+    PASS  size, structure, equiv, placement, crossings, power, grid, sdc, constrained, exceptions, corners, parasitics, macros
+    PASS  lvs          7 of 7 items passed (the GDS's metal and vias traced to the cells' pins; 1397 s)
+    PASS  ir           2 of 2 items passed (VDD 1.07%, VSS 1.05%, against 2.0%)
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row ddf_top:drc: remove the row
+            note: the deck ran on 541 of the die's 2704 windows; --seed draws others
+            note: 222416 markers lie in 17 rules that stock blocks break too, and are not judged
+    OPEN  slack        25 of 30 items passed
+            fail setup/func/SS: -0.089816 ns, u_decision.gen_lane[0].u_lane.read_pointer[0]$_SDFFE_PN1P_/QN
+                 to u_decision.dec_decision[9]$_DFFE_PP_/D; 36 of 48276 endpoints miss, by 0.7422 ns in all
+            fail hold/func/SS: -0.004553 ns, wr_line[383] to u_ingress.gen_entry[0].gen_group[3].value[127]$_DFF_P_/D
+            fail hold/func/FF: -0.000988 ns, wr_line[482] to u_ingress.gen_entry[0].gen_group[4].value[98]$_DFF_P_/D
+            (and the same two hold items in mode shift)
+    OPEN  electrical   9 of 13 items passed
+            fail slew/func/SS: 10 pins over; worst u_response.gen_column[0].gen_group[1].value[81]$_DFF_P_/D 0.3647 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over (the same pin, 0.3216 ns); and the same in mode shift
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 81.014 ps (at most 60), u_response.vs_valid[7]$_SDFF_PN0_/CLK; 28 of 18751 pins over
+            (and the same in mode shift); tap spread, core skew, insertion and port skew passed
+    N/A   antenna      the kit has no antenna rules
+    FAIL  routing      5 of 6 items passed (8364 s)
+            fail rules/Metal_Spacing/M6: 2: htree_column_2_out and net33761 at 643.790 87.408 um,
+                 htree_column_2_out and wr_line[480] at 643.734 170.928 um
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    OPEN  levels       0 of 1 items passed
+            fail ddf_slice: no run of its own has judged this GDS
+    ERROR goals        4 of 7 items passed (the bench's latency figures, left out with the bench)
+    figures: power_mw=42.882 setup_slack_ns=-0.089816 hold_slack_ns=-0.004553 clock_skew_ns=0.046433
+             port_skew_ns=0.020646 clock_slew_ps=81.014 cell_area_um2=13377
+
+Verdict ``SIGNOFF FAIL`` (15 passed; failed routing and goals; open slack,
+clocks, electrical and levels). The levels check found no slice run at
+``build/signoff/ddf_slice``, since slice-signoff-9 had been written to a
+folder of its own; the two M6 misses come from the H-tree rule's spacing of
+0.064 um, which the router honoured, against the LEF's 0.072 um beside wires
+wider than 0.033 um (rule raised in ``335b2a8``).
+
+The DRC deck found nothing to judge on the sampled windows of the routed top,
+the first such verdict on a routed top; the check failed only because the
+pending row expected a miss. The hold misses are at ports: the flow's
+session chose the reference register of the port budgets over both corners
+at once and read +5.6 ps where sign-off, at one corner, read -4.6 ps. The
+clock pins over 60 ps at TT hang on leaf nets of the register trees whose
+twelve loads span up to 118 um (``clkbuf_leaf_28_clock_registers_2_out``,
+BUFx16f, loads from x 529.8 to 647.4 um) and on gate copies driving 24 loads
+(``clock_gate_split_42``, ICGx4); port skew passed.
+
+Flat clocks (``scripts/clock_check.py``): tap spread 3.4 ps at SS over 280.5
+to 283.9 ps and 7.0 ps at FF, core skew over both levels 72.6 ps at SS and
+58.8 ps at FF, insertion 516.5 ps at SS and 343.7 ps at FF at the latest flop;
+all met.
+
+Flat timing (``scripts/flat_timing.py``, 2 sessions at a time, about 6 minutes
+each)::
+
+    FAIL func slow setup: worst -89.8 ps, total -754.0 ps
+    FAIL func slow hold: worst -14.0 ps, total -17.8 ps
+    ok   func fast setup: worst +151.3 ps
+    FAIL func fast hold: worst -4.3 ps, total -33.9 ps
+    ok   shift slow setup: worst +2731.8 ps; shift fast setup: worst +4059.8 ps
+    FAIL shift slow hold: worst -14.0 ps; FAIL shift fast hold: worst -4.3 ps
+
+The flat hold misses are ``wr_line`` inputs into ingress entries (-14.0 ps at
+SS, against a reference register inside a slice) and slice pins into the
+top's receive buffers (``gen_slice[5].u_slice/dq_ppa[26]`` into its merge
+buffer, -2.3 ps at FF), where the top's own timing on the slice views read
++3.6 ps or more.
 
 What it decided
 ---------------
@@ -238,4 +326,9 @@ What it decided
   setup does not: the decision port's lane read pointer into
   ``dec_decision`` misses by 89.8 ps, and no stage of the flow has closed it.
 * Slews driven straight by flops need a mend that the patch stage does not
-  make (a buffer after the flop, or a larger flop).
+  make (a buffer after the flop, or a larger flop); the patch stage now
+  splits such nets (``3711da1``).
+* On the routed top the DRC deck, LVS, IR drop, port skew, tap spread, core
+  skew and insertion pass at sign-off. What fails is setup on the decision
+  port, hold at two input ports by 1 to 5 ps, ten slews, and 28 clock pins
+  over 60 ps at TT on wide register-tree leaves.

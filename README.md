@@ -32,37 +32,47 @@ DRC, LVS and the mutants passing. That build left two load pins at 412.9 ps
 behind a wire that no larger driver could mend; the patch stage now splits
 such a net with a buffer halfway to its far loads.
 
-The top (top-route-9, built clean by make on slice-route-9's views) is
-routed with no router violation, and its repair stage ran to the end: with
-the first route's wires kept its detailed route had stopped on DRT-1231 in
-three sessions in a row, so the stage now routes the whole top again in its
-guides (39.5 minutes, 0 violations). After repair, on the extracted wires in
-the flow's report: setup -89.8 ps at SS (total -740.7 ps; the decision port's
-lane read pointer into `dec_decision`, and `fp_valid` into `u_free.fp_ready`
-at -39.2 ps), hold -11.7 ps at SS and -8.2 ps at FF, tap spread 3.5 ps at SS
-and 6.5 ps at FF against 15 ps, core skew over both levels 83.0 ps at SS and
-64.4 ps at FF against 100 ps, insertion 518.9 ps at SS against 600 ps, hold
-buffers 8.0% of the cell area. Before repair the tap spread was 10.1 ps at
-SS (15.8 on top-route-8: the H-tree trunk's M4 jogs fell from 11.6 to 5.0 um
-with its own half of the guide band). The patch stage after it closed hold in
-the flow's timing (+5.6 ps at SS, +3.6 ps at FF) and left thirteen load pins
-over its 305 ps threshold, up to 363.7 ps, driven straight by flops that it
-does not resize; final, GDS, views and any sign-off run of this top were not
-reached in the session. Setup has stayed 50
-to 110 ps short at the top in every run since top-route-3, on paths of the
-decision port, the free-line credit and the ingress stage read, which no
-repair stage has closed.
+The top has not passed sign-off. Its last judged layout is top-route-9 (built
+clean by make on slice-route-9's views, routed with no router violation),
+taken through final, GDS and views and through `signoff run --only` of every
+layout, timing and logic check but the RTL check and gate simulation, in a
+folder of its own (top-route-9's sign-off probe, 2026-12-24). Passed there:
+the DRC deck on its 541 sampled windows (the first verdict on a routed top),
+LVS, IR drop (1.07% VDD, 1.05% VSS against 2.0%), grid, placement, macros,
+power (42.9 mW, in which the slices count only as far as their Liberty
+views state power), equivalence, structure, crossings,
+constraints, and port skew in the clocks check (20.1 ps at SS against
+45.5 ps). Flat, `scripts/clock_check.py` read tap spread 3.4 ps at SS and
+7.0 ps at FF, core skew over both levels 72.6 and 58.8 ps, and insertion
+516.5 ps at SS, all within the specification. Failed or open there: setup -89.8 ps at SS on 36 endpoints (the
+decision port's choice into `dec_decision`), hold -4.6 ps at SS and -1.0 ps at
+FF at two `wr_line` inputs, ten slews over 320 ps (worst 364.7 ps), 28 clock
+pins over 60 ps at TT (worst 81.0 ps, on wide register-tree leaves), two M6
+spacing misses beside the H-tree's wide wire, and the levels check, which
+found no slice run in the folder that it reads. Flat timing on it read setup
+-89.8 ps at SS and hold -14.0 ps at SS and -4.3 ps at FF. The records are
+[runs/2026-12-24-top-route-9.rst](runs/2026-12-24-top-route-9.rst) and
+[runs/2026-12-24-top-route-10.rst](runs/2026-12-24-top-route-10.rst).
 
-The top's grid keeps its M8 and M9 straps 1 um apart, as the design rule
-manual's M8.S.8 asks of straps that wide; a DRC probe of the grid and slices
-alone passed the deck (no M8.S.8 or M9.S.8 marker left), which says nothing
-of the signal wires. Open at the top, each in `signoff/pending` with its
-figure and run: setup, hold, clocks, slews, DRC (no verdict on a routed top),
-flat timing, no full `--record` run, levels. The top's IR drop passed on an
-earlier grid (1.25% on both rails against 2.0%, top-route-4-phys) and was not
-judged on this one. Every timing figure rests on the typical-only fakeram
-views with a 10% derate and is an estimate. `make signoff` has not been run
-whole.
+Since then: the patch stage splits nets behind flops and slice pins, holds
+paths from ports to 20 ps and from slice pins to 12 ps, and raises the H-tree
+rule's spacing to the LEF's 0.072 um, which the tree stage now uses too.
+top-route-10 is the top built again with them (and with `fp_ready` taking
+`fp_valid` as its last select); it had not been judged by sign-off at this
+commit.
+
+Top setup stays open after three attempts in top-route-10, each judged at
+placement or after the tree stage: a head register on the lane buffers
+(the path moved to the buffer's full flag, -87.3 ps after the tree stage),
+a placement region for the whole decision unit (-686.4 ps at placement, its
+logic pressed against the region's edge), and the lane buffers set down at the
+east end before global placement (the wire gone, the choice 22 cells and
+880 ps deep at SS, -117.6 ps at placement). The remaining remedy is a change
+of the choice's structure (made a cycle ahead, or a register stage before the
+port register, which would take the miss latency from 11 cycles to the
+specification's 12); it was not made. Every timing figure rests on the
+typical-only fakeram views with a 10% derate and is an estimate. `make
+signoff` has not been run whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -89,24 +99,23 @@ section gives the measured size of every unit and where the growth goes.
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
 are from its full sign-off run slice-signoff-9 (RTL `90f8c53`, flow
 `a45f053`), the slice's SIGNOFF PASS. The top's are from top-route-9 (RTL
-`90286e3`, flow `4e47123`) routed and extracted after its repair stage (and
-before it where so named), in the flow's own report, and flat from `scripts/flat_timing.py` and
-`scripts/clock_check.py` on top-route-3 with slice-route-3 where so named;
-the top had no sign-off run this round. Function figures are from the
-sign-off command's bench.
+`90286e3`, flow `94b615e`): its sign-off probe (`signoff run --only`, see
+Status) where so named, else the flow's own report after its patch stage, and
+flat from `scripts/flat_timing.py` and `scripts/clock_check.py` on it.
+Function figures are from the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -89.8 ps after its repair stage, -74.2 ps before (`u_decision` lane read pointer into `dec_decision`); flat -107.9 ps on top-route-3 | slice-signoff-9, top-route-9, top-route-3 |
-| setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,352.7 ps | slice-signoff-6, top-route-3 |
-| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top +5.6 ps SS, +3.6 ps FF after its patch stage (-11.7 and -8.2 ps after repair, -3.0 and -18.9 ps before); flat -25.3 ps SS, -25.2 ps FF on top-route-3 (`wr_line` inputs into the ingress entry registers) | slice-signoff-9, top-route-9, top-route-3 |
-| arrival spread across the eight taps | 15 ps | 3.5 ps SS, 6.5 ps FF after repair, 10.1 ps SS and 8.0 ps FF before; 8.6 ps SS, 8.0 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| core skew | 100 ps | 83.0 ps SS, 64.4 ps FF over both levels after repair, in the flow's report (top 461.9 to 504.5 ps at SS); 97.5 ps SS, 85.4 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| insertion delay, root to any flop | 600 ps | 518.9 ps SS, 346.7 ps FF after repair, in the flow's report; 518.1 ps SS, 356.5 ps FF flat on top-route-3 | top-route-9, top-route-3 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 8.0% after its repair stage (10,522 cells; 4.6% and 5,819 before it) | slice-signoff-9 (its final stage's report), top-route-9 |
+| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -89.8 ps at sign-off (36 endpoints, the decision port's choice into `dec_decision`); flat -89.8 ps | slice-signoff-9, top-route-9 |
+| setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,731.8 ps | slice-signoff-6, top-route-9 |
+| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -4.6 ps at SS and -1.0 ps at FF at sign-off (`wr_line` inputs; +5.6 and +3.6 ps in the flow's report); flat -14.0 ps at SS, -4.3 ps at FF | slice-signoff-9, top-route-9 |
+| arrival spread across the eight taps | 15 ps | 3.4 ps SS, 7.0 ps FF flat (`scripts/clock_check.py`) | top-route-9 |
+| core skew | 100 ps | 72.6 ps SS, 58.8 ps FF flat over both levels; the top's own registers 46.4 ps and port skew 20.1 ps at SS at sign-off (limit 45.5 ps) | top-route-9 |
+| insertion delay, root to any flop | 600 ps | 516.5 ps SS, 343.7 ps FF flat at the latest flop | top-route-9 |
+| hold buffers | under 10% of cell area | slice 4.5%, top 8.0% after its patch stage (10,562 cells) | slice-signoff-9 (its final stage's report), top-route-9 |
 | SLVT cells | at most 28% | slice 6.3%, top 0% | slice-signoff-9 (its final stage's report), top-route-9 |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.25% VDD, 1.25% VSS on an earlier grid | slice-signoff-9, top-route-4-phys |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.07% VDD, 1.05% VSS | slice-signoff-9, top-route-9 sign-off probe |
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
