@@ -37,6 +37,86 @@ if {$rule ne "NULL"} {
 set_dont_touch [get_nets {core_clk htree_* clock_*}]
 set_dont_touch [get_cells {htree_* clock_registers_* clock_gates_*}]
 
+# Clock pins over sign-off's 60 ps at TT: top-route-9 had 28, at 81.0 ps at worst, on register-tree
+# leaves whose twelve loads span up to 118 um (a BUFx16f driving them) and on gate copies driving
+# 24 loads (ICGx4). At SS the same pins read 1.34 to 1.42 times their TT slew, so a pin over 78 ps
+# at SS is mended, before the hold passes, since the mend moves its arrival by a few ps: a gate
+# copy takes the next larger gate that brings its pins under that, and a leaf buffer gets a second
+# one of its master halfway to its pins over it, which then drives them.
+proc clock_leaves {threshold} {
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    set value [get_property $pin slew_max]
+    if {[string match gen_slice* [get_full_name $pin]] || $value eq "" || $value <= $threshold} {
+      continue
+    }
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set mended 0
+  dict for {net_name pins} $nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} {
+      puts "patch: clock net $net_name left, no single driving cell"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {[regexp {^ICGx[0-9p]+(DC)?_ASAP7_75t_(R|L|SL)$} $master -> dc flavour]} {
+      set done 0
+      foreach larger {ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+        set candidate [get_lib_cells -quiet */${larger}_ASAP7_75t_$flavour]
+        if {![llength $candidate] || [[[ord::get_db] findMaster [get_name [lindex $candidate 0]]] getWidth] <=
+            [[$inst getMaster] getWidth]} {
+          continue
+        }
+        replace_cell $cell [lindex $candidate 0]
+        set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$after <= $threshold} {
+          puts [format "patch: clock %s %.1f ps -> %.1f ps, gate %s %s -> %s" $net_name $worst $after \
+            [get_full_name $cell] $master [get_name [lindex $candidate 0]]]
+          set done 1
+          break
+        }
+      }
+      if {!$done} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts [format "patch: clock %s %.1f ps left, no larger gate mends it" $net_name $worst]
+        continue
+      }
+    } elseif {[sta::sta_to_db_net $net] ne "NULL" && ![[sta::sta_to_db_net $net] isDoNotTouch]} {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [patch::pin_xy $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      lassign [patch::pin_xy $driver] driver_x driver_y
+      set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0}]
+      set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0}]
+      set added [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] \
+        -load_pins $pins -location [list $x $y] -buffer_name clock_patch -net_name clock_patch_net]]
+      [[$added findITerm Y] getNet] setSigType CLOCK
+      set after [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+      puts [format "patch: clock %s %.1f ps -> %.1f ps, %s %s at %.1f %.1f um drives %d pins" $net_name $worst \
+        $after [$added getName] $master $x $y [llength $pins]]
+    } else {
+      puts [format "patch: clock %s %.1f ps left, its net is held" $net_name $worst]
+      continue
+    }
+    incr mended
+  }
+  puts "patch: $mended clock nets mended"
+  return $mended
+}
+if {[catch {clock_leaves 78} clock_mended]} {
+  utl::warn FLW 46 "clock leaves not mended: $clock_mended"
+  set clock_mended 0
+}
+
 lassign [patch::mend $block $dont_use \
   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}] resized inserted
 
@@ -94,6 +174,7 @@ set from_ports [hold_boundary $block $delay_cells 20 [get_pins $register_clock_p
 set from_slices [hold_boundary $block $delay_cells 12 $top_clock_pins]
 puts "patch: hold cells on paths from ports $from_ports, from slice pins $from_slices"
 incr inserted [expr {$from_ports + $from_slices}]
+incr resized $clock_mended
 set_dont_use $dont_use
 
 if {$resized || $inserted} {
