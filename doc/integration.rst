@@ -320,8 +320,12 @@ Open items
   Hand-off folder). A written SDC of each mode would stand alone.
 * The top's Liberty views leave the slices' own registers out of their clock
   tree path (see Clocks).
-* In top-route-2 the tap spread, core skew and insertion delay missed their
-  limits at the slow corner, and flat setup and hold missed. The H-tree is
-  being reworked, and the reports of the hand-off folder give the figures of
-  the final build.
+* The top has not passed sign-off. On top-route-9, read flat, the tap spread
+  (3.4 ps at SS, 7.0 ps at FF), the core skew over both levels (72.6 and
+  58.8 ps) and the insertion delay (516.5 ps at SS) are within their limits,
+  while flat setup (-89.8 ps at SS, the decision port's choice) and hold
+  (-14.0 ps at SS, -4.3 ps at FF, at ``wr_line`` inputs and slice pins into
+  the top's receive buffers) missed. The reports of the hand-off folder give
+  the figures of the build that they are made from; the README's Status names
+  the last judged build.
 * Every timing figure rests on the typical-only SRAM views.

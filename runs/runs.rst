@@ -49,6 +49,10 @@ slice-signoff-8                slice  sign-off       +4.4      0          +6.5 F
 top-route-8-phys               top    LVS (5)        n/a       n/a        n/a        n/a      n/r   n/a          2026-12-23-top-route-8.rst
 slice-signoff-9                slice  sign-off       +11.0     0          +7.5 FF    0        0     5,162 (4)    2026-12-23-slice-signoff-9.rst
 top-route-9                    top    detailed route -74.2     -3,587.5   -18.9 FF   0        0 (3) 12,731 (4)   2026-12-24-top-route-9.rst
+top-route-9-probe              top    sign-off (5)   -89.8     -742.2     -4.6 SS    0        pass  13,377 (4)   2026-12-24-top-route-9.rst
+top-route-10a                  top    clock tree     -145.9    -2,567.3   -22.5 FF   n/a      n/a   not read     2026-12-24-top-route-10.rst
+top-route-10b                  top    placement      -686.4    not read   ideal      n/a      n/a   not read     2026-12-24-top-route-10.rst
+top-route-10c                  top    placement      -220.9    -26,926.6  ideal      n/a      n/a   not read     2026-12-24-top-route-10.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
