@@ -98,3 +98,49 @@ the far loads (``3711da1``), and paths launched at a port or a slice pin are
 held to 12 ps (``5411ab6``). Placement with ideal clocks read -108.7 ps, from
 ``dec_ready`` into the port register's multiplexers (top-route-9: -55.4 ps);
 after the tree stage, before its repair, -310.5 ps at SS.
+
+The tree stage after its repair read setup -44.9 ps at SS and hold +3.8 ps at
+SS and -6.1 ps at FF. The repair stage (``reports/eco_summary.txt``) left
+setup -81.4 ps at SS (total -1,374.8 ps) and hold +6.5 ps at SS and -6.7 ps at
+FF. The patch stage (flow of ``abef1cf``, whose clock, split and boundary-hold
+passes ran here for the first time)::
+
+    [WARNING FLW-0045] H-tree rule on M6: spacing 0.064 um raised to 0.072 um
+    [WARNING FLW-0045] H-tree rule on M7: spacing 0.064 um raised to 0.072 um
+    patch: 5 clock nets mended
+    patch: 36 drivers resized, 33 hold cells inserted
+    patch: 9 nets of flops and slice pins split
+    patch: hold cells on paths from ports 88, from slice pins 18
+    patch: 189 cells added, resized or moved, 327 nets to route again
+    [WARNING FLW-0042] detailed route stopped on DRT-1231: the wires of 74201 nets removed, routed again in their guides
+
+Its second route session ended with 0 violations, and final, GDS and views
+were written by 09:37 UTC. On the extracted wires (``reports/final_summary.txt``)
+and flat:
+
+==================================== =================== ===================
+figure                               top-route-9         top-route-10
+==================================== =================== ===================
+worst setup, SS (flow)               -89.8 ps            -72.4 ps
+total negative setup, SS (flow)      -818.3 ps           -1,602.9 ps
+worst hold, SS / FF (flow)           +5.6 / +3.6 ps      +10.6 / +3.0 ps
+tap spread, SS / FF (flow)           3.5 / 6.5 ps        1.2 / 6.0 ps
+core skew both levels, SS / FF       83.0 / 64.4 ps      80.7 / 63.8 ps
+hold buffers (share of cell area)    8.0%                7.7% (10,167 cells)
+load pins over 320 ps at SS (flow)   10                  6 (worst 352.1 ps)
+flat setup, SS                       -89.8 ps            -72.4 ps
+flat hold, SS / FF, both modes       -14.0 / -4.3 ps     +5.1 / +0.1 ps
+==================================== =================== ===================
+
+The worst setup path is the decision port's again
+(``u_decision.gen_lane[0].u_lane.read_pointer[0]`` into ``dec_decision[3]``).
+The patch stage mends slews on the repair stage's wires; its fallback route
+of the whole top then laid new wires, on which six load pins came out over
+320 ps, none of them among those it mended.
+
+A ``make top-picture`` made after this run, with the tree stage's inputs
+changed since (``335b2a8`` changed ``flow/top/htree.tcl``), began to build the
+top again from its tree stage and overwrote ``6_1_cts.odb`` and the tree
+stage's reports before it was stopped; the databases from global route on,
+the GDS and the views are this run's. The picture was then made by its script
+alone.

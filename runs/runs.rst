@@ -53,6 +53,7 @@ top-route-9-probe              top    sign-off (5)   -89.8     -742.2     -4.6 S
 top-route-10a                  top    clock tree     -145.9    -2,567.3   -22.5 FF   n/a      n/a   not read     2026-12-24-top-route-10.rst
 top-route-10b                  top    placement      -686.4    not read   ideal      n/a      n/a   not read     2026-12-24-top-route-10.rst
 top-route-10c                  top    placement      -220.9    -26,926.6  ideal      n/a      n/a   not read     2026-12-24-top-route-10.rst
+top-route-10                   top    final          -72.4     -1,602.9   +3.0 FF    0        0 (3) 13,319 (4)   2026-12-24-top-route-10.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

@@ -17,7 +17,7 @@ row mirrored. The behaviour at the ports is in
 [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking
 and budgets in [doc/specification.rst](doc/specification.rst).
 
-![top-route-3 after its repair stage: the eight slices, the spine's cells and the clock wires, without the power grid and the signal wires (make top-picture)](doc/images/top_final.png)
+![top-route-10 after its final stage: the eight slices, the spine's cells and the clock wires, without the power grid and the signal wires (flow/top/picture.tcl, the script of make top-picture)](doc/images/top_final.png)
 
 ## Status
 
@@ -54,12 +54,19 @@ found no slice run in the folder that it reads. Flat timing on it read setup
 [runs/2026-12-24-top-route-9.rst](runs/2026-12-24-top-route-9.rst) and
 [runs/2026-12-24-top-route-10.rst](runs/2026-12-24-top-route-10.rst).
 
-Since then: the patch stage splits nets behind flops and slice pins, holds
+Since then the patch stage mends clock pins over 78 ps at SS (a larger gate
+or a second leaf buffer), splits nets behind flops and slice pins, holds
 paths from ports to 20 ps and from slice pins to 12 ps, and raises the H-tree
 rule's spacing to the LEF's 0.072 um, which the tree stage now uses too.
-top-route-10 is the top built again with them (and with `fp_ready` taking
-`fp_valid` as its last select); it had not been judged by sign-off at this
-commit.
+top-route-10 is the top built again by make with them, and with `fp_ready`
+taking `fp_valid` as its last select (flow `abef1cf`). In the flow's report
+after its final stage: setup -72.4 ps at SS, hold +10.6 ps at SS and +3.0 ps
+at FF, tap spread 1.2 ps at SS and 6.0 ps at FF, core skew over both levels
+80.7 ps at SS, hold buffers 7.7%, six load pins over 320 ps (worst 352.1 ps)
+on wires that the patch stage's fallback route laid. Flat
+(`scripts/flat_timing.py`): setup -72.4 ps at SS; hold met in both modes at
+both corners (+5.1 ps at SS, +0.1 ps at FF). Its sign-off runs were under way
+at this commit.
 
 Top setup stays open after three attempts in top-route-10, each judged at
 placement or after the tree stage: a head register on the lane buffers
