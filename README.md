@@ -65,8 +65,14 @@ at FF, tap spread 1.2 ps at SS and 6.0 ps at FF, core skew over both levels
 80.7 ps at SS, hold buffers 7.7%, six load pins over 320 ps (worst 352.1 ps)
 on wires that the patch stage's fallback route laid. Flat
 (`scripts/flat_timing.py`): setup -72.4 ps at SS; hold met in both modes at
-both corners (+5.1 ps at SS, +0.1 ps at FF). Its sign-off runs were under way
-at this commit.
+both corners (+5.1 ps at SS, +0.1 ps at FF). Its sign-off (`signoff run
+--only`, each with its own folder: every check but drc, routing and record;
+routing alone; drc alone) read so far: bench, coverage, mutants, gate
+simulation, RTL, equivalence, structure, crossings, placement, parasitics,
+corners, power and LVS passed; hold passed; setup -72.4 ps at SS on 69
+endpoints; six slews over 320 ps (worst 352.1 ps); four M6 spacing misses at
+the H-tree's column drops, one of them between two of the tree's own wires.
+The rest of those runs had not ended at this commit.
 
 Top setup stays open after three attempts in top-route-10, each judged at
 placement or after the tree stage: a head register on the lane buffers
