@@ -72,7 +72,10 @@ simulation, RTL, equivalence, structure, crossings, placement, parasitics,
 corners, power and LVS passed; hold passed; setup -72.4 ps at SS on 69
 endpoints; six slews over 320 ps (worst 352.1 ps); four M6 spacing misses at
 the H-tree's column drops, one of them between two of the tree's own wires.
-The rest of those runs had not ended at this commit.
+Later in the same runs: DRC deck passed on its 541 sampled windows; grid,
+IR, macros, sdc, constrained, exceptions, goals and levels passed (levels
+read slice-signoff-10, the slice's full run again at its default folder,
+SIGNOFF PASS); clock-pin slew 73.8 ps at TT on 3 pins against 60 ps.
 
 Top setup stays open after three attempts in top-route-10, each judged at
 placement or after the tree stage: a head register on the lane buffers
