@@ -57,6 +57,9 @@ module ddf_top_decision
   logic [SLICES-1:0] dec_source;
   logic push;
   logic pop;
+  logic stage_valid;
+  logic stage_clk;
+  logic [SLICES+WIDTH-1:0] stage_word;
   logic spare_valid;
   logic spare_clk;
   logic [SLICES+WIDTH-1:0] spare_word;
@@ -191,15 +194,40 @@ module ddf_top_decision
     end
   end
 
+  // choice stage
+  // the choice is registered once before the port register, so that the choice among the lane
+  // heads and the wire to the port register at the east edge each have a cycle of their own.
+  // the stage takes a choice whenever it is empty or its word moves on, which depends on
+  // registers alone; it holds its word while the spare entry is full.
+  assign take = !stage_valid | !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (take) begin
+      stage_valid <= chosen_valid;
+    end
+  end
+
+  ddf_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(!rst_n | take),
+    .test_mode(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_word <= {chosen_source, chosen};
+  end
+
   // port register and spare entry
   // every dec_ output is a flop, dec_valid or a bit of the port register. dec_ready is the select
   // of one multiplexer in front of each port register flop and stays off every gate enable. the
   // spare loads every cycle while it is empty and keeps the word that arrives while the port
   // register is held.
-  assign take = !spare_valid;
-  assign push = chosen_valid & !spare_valid;
+  assign push = stage_valid & !spare_valid;
   assign pop = dec_valid & dec_ready;
-  assign port_next = spare_valid ? spare_word : {chosen_source, chosen};
+  assign port_next = spare_valid ? spare_word : stage_word;
   assign port_kept = dec_valid ? {dec_source, dec_decision} : port_next;
 
   always_ff @(posedge clk) begin
@@ -224,7 +252,7 @@ module ddf_top_decision
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_word <= {chosen_source, chosen};
+    spare_word <= stage_word;
   end
 
   // accept pulses and decision events, decoded behind a register

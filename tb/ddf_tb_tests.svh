@@ -545,7 +545,7 @@
     for (int index = 0; index < 4; index++) push_write(new_lpa(), '0, KIND_ZERO, 0, 0);
     release_port(20);
 
-    // the port register and its spare hold two misses
+    // the port register, its spare and the choice stage hold three misses
     foreach (taken_log[index]) begin
       expected = (index >= PORT_WORDS && index < PORT_WORDS + 4) ? KIND_ZERO : KIND_UNIQUE;
       if (taken_log[index].kind != expected) begin

@@ -1,7 +1,25 @@
 # Hold and slew left after the repair stage, mended on its routed, extracted wires by a few
 # larger or added cells, whose nets alone are routed again (the slice's patch stage, with the
 # top's layers and its clock trunks held).
-set input 6_3_eco.odb
+#
+# The stage runs twice (top.mk, TOP_PATCH_ROUND). The first round works on the repair stage's
+# database and writes 6_3_patch_1; the second works on the first round's wires and writes
+# 6_3_patch. On top-route-10 the first round's route stopped on DRT-1231 and routed the whole top
+# again, and on those new wires six load pins came out over 320 ps and three clock pins over
+# 60 ps at TT, none of which the round had seen; the second round judges the wires as routed.
+set patch_round [expr {[info exists ::env(TOP_PATCH_ROUND)] ? $::env(TOP_PATCH_ROUND) : 1}]
+if {$patch_round == 1} {
+  set source_stem 6_3_eco
+  set stem 6_3_patch_1
+  set tag patch_1
+} elseif {$patch_round == 2} {
+  set source_stem 6_3_patch_1
+  set stem 6_3_patch
+  set tag patch
+} else {
+  error "TOP_PATCH_ROUND is $patch_round, 1 or 2 expected"
+}
+set input $source_stem.odb
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/htree.tcl
 source [file dirname [info script]]/report.tcl
@@ -14,10 +32,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.spef
+  read_spef -corner $corner $build/$source_stem.spef
 }
 eco::record $block
-report_stage patch_before
+report_stage ${tag}_before
 
 # a database whose H-tree rule predates the LEF's wide-wire spacing (top-route-10, built before
 # the rule took 0.072 um) has the rule's spacing raised here, so that this stage's route moves the
@@ -199,12 +217,14 @@ if {$resized || $inserted} {
   }
 
   # With the repair stage's wires kept, a stop on DRT-1231 at a pin that this stage did not touch
-  # is likely, as in top-route-9's repair stage; after a first stop, every signal wire but the
-  # trunk's is removed and the whole top routed again in its guides, as the repair stage does.
+  # is likely, as in top-route-9's repair stage; after a first stop in the first round, every
+  # signal wire but the trunk's is removed and the whole top routed again in its guides, as the
+  # repair stage does. The second round routes its own nets only: after three stops it keeps the
+  # first round's database, with a warning.
   set route_sessions 0
   proc prepare_route {block} {
     incr ::route_sessions
-    if {$::route_sessions == 2} {
+    if {$::patch_round == 1 && $::route_sessions == 2} {
       set kept [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
       set removed 0
       foreach net [$block getNets] {
@@ -215,13 +235,25 @@ if {$resized || $inserted} {
       }
       utl::warn FLW 42 "detailed route stopped on DRT-1231: the wires of $removed nets removed, routed again in their guides"
     }
+    if {$::patch_round == 2 && $::route_sessions > 3} {
+      error "the second round's detailed route stopped three times"
+    }
     eco::check_guides $block
   }
-  eco::route_apart $block $build 6_3_patch {-signal M2-M7 -clock M4-M7} 20 $reports/patch_drc.rpt {prepare_route $block}
-  eco::extract_apart $build/6_3_patch.odb $::env(TOP_RC_RULES) $build/6_3_patch.spef \
-    $build/logs/6_3_patch_extract.log
+  if {[catch {eco::route_apart $block $build $stem {-signal M2-M7 -clock M4-M7} 20 $reports/${tag}_drc.rpt \
+      {prepare_route $block}} failure]} {
+    if {$patch_round == 1} {
+      error $failure
+    }
+    utl::warn FLW 47 "patch round 2 not routed ($failure): the first round's database is kept"
+    file copy -force $build/$source_stem.odb $build/$stem.odb
+    file copy -force $build/$source_stem.spef $build/$stem.spef
+    exit
+  }
+  eco::extract_apart $build/$stem.odb $::env(TOP_RC_RULES) $build/$stem.spef \
+    $build/logs/${stem}_extract.log
 } else {
-  write_db $build/6_3_patch.odb
-  file copy -force $build/6_3_eco.spef $build/6_3_patch.spef
+  write_db $build/$stem.odb
+  file copy -force $build/$source_stem.spef $build/$stem.spef
 }
-report_stage patch
+report_stage $tag
