@@ -459,11 +459,11 @@ Cycle Register                                                               Pla
 8     receive buffer beside the slice's column                               spine
 9     lane register of the west or east merge                                spine
 10    lane buffer                                                            spine east end
-11    decision port register (``dec_``)                                      spine east end
+11    choice stage (the arbiter's winner)                                    spine east end
+12    decision port register (``dec_``)                                      spine east end
 ===== ====================================================================== ==============
 
-A miss takes 11 cycles in every slice, against the specification's limit of
-12. The compare of cycle 6 reads the ways from the read-data register, and the
+A miss takes 12 cycles in every slice, the specification's limit of 12. The compare of cycle 6 reads the ways from the read-data register, and the
 changed way is written to its macro in cycle 7.
 
 Zero:
@@ -474,10 +474,11 @@ Cycle Register                                      Place
 1     ingress register                              spine middle
 2     zero decision register (zero detect, lpa)     spine middle
 3     zero-path input register                      spine east end
-4     decision output register (``dec_``)           spine east end
+4     choice stage (the arbiter's winner)           spine east end
+5     decision output register (``dec_``)           spine east end
 ===== ============================================= ==================
 
-A zero write takes 4 cycles, against the same limit. Zero decisions have
+A zero write takes 5 cycles, against the same limit. Zero decisions have
 strict priority at the decision port. The latency of a duplicate and of a
 unique decision after a failed verify includes the verify read and is not
 bounded by the filter.

@@ -133,7 +133,7 @@ their own in that column's segment of the spine. The operation copy loads from
 the stage registers whenever the stage holds a word for that column, and
 ``op_lookup`` and ``op_release`` mark the cycle that counts. A response passes
 an offer register beside the receive buffer before its column copy, one cycle
-that the miss latency of 11 cycles already includes.
+that the miss latency of 12 cycles already includes.
 
 Table pipeline
 --------------
@@ -268,10 +268,14 @@ entries beside its own column. The four west slices (0 to 3) are merged at the
 middle of the spine and the four east slices (4 to 7) near the east end, each
 merge taking one decision a cycle round robin into a lane register. Each lane
 feeds a lane buffer at the east end, so the east-end arbiter chooses only among
-local registers. The winner is written into the port register, which drives
-every ``dec_`` output from its own flops, or into a spare entry behind it when
-the port register is held. ``dec_valid`` and the spare's valid flag are flops,
-and the spare loads on every cycle in which it is empty. ``dec_ready`` selects
+local registers. The winner is written into the choice stage, a register of
+its own, which takes a word whenever it is empty or its word moves on, a
+decision that depends on registers alone. From the stage the word goes into the
+port register, which drives every ``dec_`` output from its own flops, or into a
+spare entry behind it when the port register is held; the stage keeps its word
+while the spare is full, so a held port has three words chosen ahead of any
+that arrive later. ``dec_valid`` and the spare's valid flag are flops, and the
+spare loads on every cycle in which it is empty. ``dec_ready`` selects
 between the next word and the held word at the input of the port register, one
 multiplexer in front of each flop, so it reaches 107 flops: the 96 decision
 bits and the 8-bit slice source of the port register, ``dec_valid``, the
@@ -581,10 +585,16 @@ Latency
 ~~~~~~~
 
 The registers of the zero and miss paths are listed in the Interface document,
-section Latency. A miss takes 11 cycles through any slice, and a zero write 4,
+section Latency. A miss takes 12 cycles through any slice, and a zero write 5,
 against the specification's limit of 12. The plan's chain of 9 grew by the
-slice's read-data register and by the lane buffer at the east end, which lets
-the east-end arbiter choose among local registers only. Every other queue on
+slice's read-data register, by the lane buffer at the east end, which lets
+the east-end arbiter choose among local registers only, and by the choice
+stage between the arbiter and the port register. The choice stage came after
+top-route-10, whose setup missed by 72.4 ps at SS from a lane buffer's read
+pointer through the choice (22 cells, about 880 ps at SS) and about 300 ps of
+wire into the port register at the east edge; with it the choice and the wire
+to the port register each have a cycle. It leaves no cycle of margin on the
+miss path. Every other queue on
 those paths is bypassed when empty. Column stages on the buses were
 left out, because each one would add a cycle and about 5,800 flops. The long
 hops fit one cycle each. The operation bus runs about 510 um from the middle to

@@ -156,12 +156,14 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_BUILD)/stamps/eco
 	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_eco.log flow/top/eco.tcl
 
 # hold and slew left on the repair stage's routed wires, mended by a few larger or added cells
-# whose nets alone are routed again
+# whose nets alone are routed again, in two rounds (the second on the first round's wires); then
+# the nets that came nearer than the LEF's wide-wire spacing to a clock trunk are routed again
 $(TOP_BUILD)/stamps/patch: $(TOP_BUILD)/6_3_eco.odb FORCE
-	@$(TOP_STAMP) $@ $< $(TOP_BUILD)/6_3_eco.spef flow/top/patch.tcl flow/common/eco.tcl flow/common/patch.tcl flow/common/slew.tcl $(TOP_ROUTE_COMMON)
+	@$(TOP_STAMP) $@ $< $(TOP_BUILD)/6_3_eco.spef flow/top/patch.tcl flow/top/clearance.tcl flow/common/eco.tcl flow/common/patch.tcl flow/common/slew.tcl $(TOP_ROUTE_COMMON)
 $(TOP_BUILD)/6_3_patch.odb: $(TOP_BUILD)/stamps/patch
 	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" TOP_PATCH_ROUND=1 $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_patch_1.log flow/top/patch.tcl && \
-	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" TOP_PATCH_ROUND=2 $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_patch.log flow/top/patch.tcl
+	TOP_SDC=$(TOP_SDC_FUNC) TOP_CORNERS="slow fast" TOP_PATCH_ROUND=2 $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_patch_2.log flow/top/patch.tcl && \
+	TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) -log $(TOP_LOG)/6_3_patch.log flow/top/clearance.tcl
 
 # filler, final database, netlist and DEF, extracted timing per corner
 $(TOP_BUILD)/stamps/final: $(TOP_BUILD)/6_3_patch.odb FORCE

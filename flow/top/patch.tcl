@@ -4,9 +4,10 @@
 #
 # The stage runs twice (top.mk, TOP_PATCH_ROUND). The first round works on the repair stage's
 # database and writes 6_3_patch_1; the second works on the first round's wires and writes
-# 6_3_patch. On top-route-10 the first round's route stopped on DRT-1231 and routed the whole top
-# again, and on those new wires six load pins came out over 320 ps and three clock pins over
-# 60 ps at TT, none of which the round had seen; the second round judges the wires as routed.
+# 6_3_patch_2, which the clearance step (clearance.tcl) takes to 6_3_patch. On top-route-10 the
+# first round's route stopped on DRT-1231 and routed the whole top again, and on those new wires
+# six load pins came out over 320 ps and three clock pins over 60 ps at TT, none of which the
+# round had seen; the second round judges the wires as routed.
 set patch_round [expr {[info exists ::env(TOP_PATCH_ROUND)] ? $::env(TOP_PATCH_ROUND) : 1}]
 if {$patch_round == 1} {
   set source_stem 6_3_eco
@@ -14,7 +15,7 @@ if {$patch_round == 1} {
   set tag patch_1
 } elseif {$patch_round == 2} {
   set source_stem 6_3_patch_1
-  set stem 6_3_patch
+  set stem 6_3_patch_2
   set tag patch
 } else {
   error "TOP_PATCH_ROUND is $patch_round, 1 or 2 expected"
