@@ -1,4 +1,4 @@
-# Clearance beside the clock trunks' wide wires (the patch stage's last step, top.mk).
+# Clearance beside the clock trunks' wide wires.
 #
 # The trunk and column nets are 0.16 um wide on M6 and 0.096 um on M7, and the LEF asks
 # htree::spacing (0.072 um) between such a wire and any other; the minimum is 0.032 um. Along the
@@ -9,23 +9,17 @@
 # 387.886 129.904 um and against two signal nets at the spine's edges, htree_column_2_out
 # against one).
 #
-# This step finds every wire of another net on M6 or M7 closer than htree::spacing to a wide
-# trunk wire, and routes those nets again with a thin obstruction beside each such trunk wire,
-# one minimum spacing off it, so that the router can lay no wire nearer than htree::spacing. A
-# trunk net that comes too near another trunk net is routed again the same way. The obstructions
-# stay in the database; they are routing blockages only and draw no layout.
+# clearance::clear finds every wire of another net on M6 or M7 nearer than htree::spacing to a
+# wide trunk wire and puts a thin obstruction beside the trunk wire there, one minimum spacing
+# off it, so that the router can lay no wire nearer than htree::spacing; the net is then routed
+# again. Where both are trunk nets, the one with the shorter wire is routed again. The patch
+# stage's second round does this before its route (patch.tcl).
 #
-# Reads 6_3_patch_2.odb and its SPEF, writes 6_3_patch.odb and 6_3_patch.spef. Where nothing is
-# too near, the database is written as it came; a route that leaves violations or stops keeps the
-# input database, with a warning, and the place is then left for sign-off's routing check.
-# CLEARANCE_INPUT names another database of the build folder, and CLEARANCE_CHECK_ONLY makes the
-# step a check that fails where it finds a place
-set input [expr {[info exists ::env(CLEARANCE_INPUT)] ? $::env(CLEARANCE_INPUT) : "6_3_patch_2.odb"}]
-source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/htree.tcl
-source [file dirname [info script]]/../common/eco.tcl
-set block [ord::get_db_block]
-
+# As the patch stage's last step (top.mk), this script reads 6_3_patch_2.odb, reports the places
+# left, and writes it as 6_3_patch.odb without the obstructions, whose spacing to the trunk
+# sign-off's routing check would judge by the wide-wire rule. With CLEARANCE_CHECK_ONLY it is a
+# check that fails on any place found: on top-route-10's final database it found the four places
+# of that sign-off check (one of them from both sides).
 namespace eval clearance {
   # wire shapes of a net on the given layers, as {layer xMin yMin xMax yMax}; a via counts with
   # its whole outline on each of its two metal layers
@@ -166,78 +160,102 @@ namespace eval clearance {
   proc spread {net} {
     return [[$net getWire] getLength]
   }
+
+  # one line for each place found
+  proc report {found} {
+    foreach conflict $found {
+      lassign $conflict trunk other layer trunk_box other_box
+      puts [format "clearance: %s and %s on %s at %.3f %.3f um" $trunk $other $layer \
+        [ord::dbu_to_microns [lindex $other_box 0]] [ord::dbu_to_microns [lindex $other_box 1]]]
+    }
+  }
+
+  # the places found, printed, with an obstruction beside each trunk wire and the nets to route
+  # again returned: where both are trunk nets, the one with the shorter wire (the column net
+  # against htree_trunk) is routed again beside the other's obstruction
+  proc clear {block trunk_nets} {
+    set found [conflicts $block $trunk_nets]
+    report $found
+    puts "clearance: [llength $found] places nearer than $htree::spacing um to a wide trunk wire"
+    set rerouted {}
+    set obstructions 0
+    foreach conflict $found {
+      lassign $conflict trunk other layer trunk_box other_box
+      set trunk_net [$block findNet $trunk]
+      set net [$block findNet $other]
+      if {$net in $trunk_nets && [spread $net] > [spread $trunk_net]} {
+        continue
+      }
+      if {$net ni $rerouted} {
+        lappend rerouted $net
+      }
+      obstruct $block $layer $trunk_box $other_box
+      incr obstructions
+    }
+    if {[llength $found]} {
+      puts "clearance: [llength $rerouted] nets to route again, $obstructions obstructions"
+    }
+    return $rerouted
+  }
 }
+
+namespace eval clearance {
+  # the obstructions of clearance::obstruct taken out of a routed database, in a session of its
+  # own: sign-off's routing check reads a database's obstructions, and would find the trunk's
+  # wide wire one minimum spacing off them. No other obstruction is expected in the top, so any
+  # other stops the session.
+  proc strip_apart {db log} {
+    eco::run_apart $log [string map [list @DB@ $db] {
+      read_db @DB@
+      set removed 0
+      foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {M6 M7} || min([$box dx], [$box dy]) != [$layer getWidth]} {
+          error "an obstruction that the clearance step did not make"
+        }
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+      }
+      puts "clearance: $removed obstructions removed"
+      write_db @DB@
+    }]
+  }
+}
+
+# sourced by the patch stage for the procedures alone
+if {[info exists ::clearance_library]} {
+  return
+}
+
+
+# CLEARANCE_INPUT names another database of the build folder, and CLEARANCE_CHECK_ONLY makes the
+# step a check that fails where it finds a place
+set input [expr {[info exists ::env(CLEARANCE_INPUT)] ? $::env(CLEARANCE_INPUT) : "6_3_patch_2.odb"}]
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/htree.tcl
+source [file dirname [info script]]/../common/eco.tcl
+set block [ord::get_db_block]
 
 set trunk_nets [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
 set found [clearance::conflicts $block $trunk_nets]
-foreach conflict $found {
-  lassign $conflict trunk other layer trunk_box other_box
-  puts [format "clearance: %s and %s on %s at %.3f %.3f um" $trunk $other $layer \
-    [ord::dbu_to_microns [lindex $other_box 0]] [ord::dbu_to_microns [lindex $other_box 1]]]
-}
-puts "clearance: [llength $found] places nearer than $htree::spacing um to a wide trunk wire"
+clearance::report $found
 if {[info exists ::env(CLEARANCE_CHECK_ONLY)]} {
   # the check alone, on any database: a place found fails it
   if {[llength $found]} {
     error "[llength $found] places nearer than $htree::spacing um to a wide trunk wire"
   }
-  exit
-}
-if {![llength $found]} {
-  write_db $build/6_3_patch.odb
-  file copy -force $build/6_3_patch_2.spef $build/6_3_patch.spef
+  puts "clearance: no place nearer than $htree::spacing um to a wide trunk wire"
   exit
 }
 
-# the other net is routed again; where both are trunk nets, the one with the smaller wire
-# (the column net against htree_trunk) is routed again beside the other's obstruction
-set rerouted {}
-set obstructions 0
-foreach conflict $found {
-  lassign $conflict trunk other layer trunk_box other_box
-  set trunk_net [$block findNet $trunk]
-  set net [$block findNet $other]
-  if {$net in $trunk_nets && [clearance::spread $net] > [clearance::spread $trunk_net]} {
-    continue
-  }
-  if {$net ni $rerouted} {
-    lappend rerouted $net
-  }
-  clearance::obstruct $block $layer $trunk_box $other_box
-  incr obstructions
+# the places that the second round left are reported; the database goes on without its
+# obstructions
+if {[llength $found]} {
+  utl::warn FLW 48 "[llength $found] places nearer than $htree::spacing um to a wide trunk wire are left"
+} else {
+  puts "clearance: no place nearer than $htree::spacing um to a wide trunk wire"
 }
-puts "clearance: [llength $rerouted] nets routed again, $obstructions obstructions"
-eco::destroy_wires $rerouted
-
-set htree_rules {}
-foreach net $trunk_nets {
-  lappend htree_rules [$net getNonDefaultRule]
-  $net setNonDefaultRule NULL
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 30 -verbose
-foreach net $trunk_nets rule $htree_rules {
-  $net setNonDefaultRule $rule
-}
-set rerouted_trunks [lmap net $rerouted {expr {$net in $trunk_nets ? [$net getName] : [continue]}}]
-if {[llength $rerouted_trunks]} {
-  htree::write_guides $rerouted_trunks
-}
-
-proc prepare_route {block} {
-  incr ::route_sessions
-  if {$::route_sessions > 3} {
-    error "the clearance route stopped three times"
-  }
-  eco::check_guides $block
-}
-set route_sessions 0
-if {[catch {eco::route_apart $block $build 6_3_patch {-signal M2-M7 -clock M4-M7} 20 \
-    $reports/patch_clearance_drc.rpt {prepare_route $block}} failure]} {
-  utl::warn FLW 48 "clearance route failed ($failure): 6_3_patch_2.odb is kept"
-  file copy -force $build/6_3_patch_2.odb $build/6_3_patch.odb
-  file copy -force $build/6_3_patch_2.spef $build/6_3_patch.spef
-  exit
-}
-eco::extract_apart $build/6_3_patch.odb $::env(TOP_RC_RULES) $build/6_3_patch.spef \
-  $build/logs/6_3_patch_clearance_extract.log
+file copy -force $build/6_3_patch_2.odb $build/6_3_patch.odb
+file copy -force $build/6_3_patch_2.spef $build/6_3_patch.spef
+clearance::strip_apart $build/6_3_patch.odb $build/logs/6_3_patch_strip.log

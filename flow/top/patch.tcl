@@ -131,7 +131,17 @@ proc clock_leaves {threshold} {
   puts "patch: $mended clock nets mended"
   return $mended
 }
-if {[catch {clock_leaves 78} clock_mended]} {
+# The first round's route usually ends in a route of the whole top (DRT-1231, below), whose new
+# wires move slews: on top-route-10 six load pins and three clock pins came out over the limits
+# that the round had met. The first round therefore mends with a margin, load pins over 270 ps
+# and clock pins over 70 ps at SS; the second judges the wires as routed, at 305 and 78 ps.
+if {$patch_round == 1} {
+  set patch::slew_limit 270
+  set clock_threshold 70
+} else {
+  set clock_threshold 78
+}
+if {[catch {clock_leaves $clock_threshold} clock_mended]} {
   utl::warn FLW 46 "clock leaves not mended: $clock_mended"
   set clock_mended 0
 }
@@ -196,13 +206,23 @@ incr inserted [expr {$from_ports + $from_slices}]
 incr resized $clock_mended
 set_dont_use $dont_use
 
-if {$resized || $inserted} {
+# the second round also routes again the nets that came nearer than the LEF's wide-wire spacing
+# to a clock trunk (clearance.tcl), beside thin obstructions, in the same route
+set clearance_nets {}
+if {$patch_round == 2} {
+  set ::clearance_library 1
+  source [file dirname [info script]]/clearance.tcl
+  set clearance_nets [clearance::clear $block [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]]
+}
+
+if {$resized || $inserted || [llength $clearance_nets]} {
   join_regions
   eco::legalize $block
   check_placement -verbose
   set changed [eco::changed_nets $block]
   puts "patch: [dict size [eco::changed_cells $block]] cells added, resized or moved, [llength $changed] nets to route again"
   eco::destroy_wires $changed
+  eco::destroy_wires $clearance_nets
 
   # the trunk keeps its wires; its rule is off while the global router runs (GRT-0228)
   set htree_nets [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]
@@ -216,12 +236,18 @@ if {$resized || $inserted} {
   foreach net $htree_nets rule $htree_rules {
     $net setNonDefaultRule $rule
   }
+  set reguided [lmap net $clearance_nets {expr {$net in $htree_nets ? [$net getName] : [continue]}}]
+  if {[llength $reguided]} {
+    htree::write_guides $reguided
+  }
 
   # With the repair stage's wires kept, a stop on DRT-1231 at a pin that this stage did not touch
   # is likely, as in top-route-9's repair stage; after a first stop in the first round, every
   # signal wire but the trunk's is removed and the whole top routed again in its guides, as the
-  # repair stage does. The second round routes its own nets only: after three stops it keeps the
-  # first round's database, with a warning.
+  # repair stage does. The second round routes its own nets only, in one session: a stop keeps
+  # the first round's database, with a warning. Tried on top-route-10's patch database, such a
+  # session ran 45 minutes at 4 threads before it stopped on DRT-1231 at the SE pin of an
+  # untouched scan flop, so a second session is not tried.
   set route_sessions 0
   proc prepare_route {block} {
     incr ::route_sessions
@@ -236,8 +262,8 @@ if {$resized || $inserted} {
       }
       utl::warn FLW 42 "detailed route stopped on DRT-1231: the wires of $removed nets removed, routed again in their guides"
     }
-    if {$::patch_round == 2 && $::route_sessions > 3} {
-      error "the second round's detailed route stopped three times"
+    if {$::patch_round == 2 && $::route_sessions > 1} {
+      error "the second round's detailed route stopped"
     }
     eco::check_guides $block
   }
