@@ -12,8 +12,8 @@
 # clearance::clear finds every wire of another net on M6 or M7 nearer than htree::spacing to a
 # wide trunk wire and puts a thin obstruction beside the trunk wire there, one minimum spacing
 # off it, so that the router can lay no wire nearer than htree::spacing; the net is then routed
-# again. Where both are trunk nets, the one with the shorter wire is routed again. The patch
-# stage's second round does this before its route (patch.tcl).
+# again. Where both are trunk nets, the one with the shorter wire is routed again. Each round of
+# the patch stage does this before its route (patch.tcl).
 #
 # As the patch stage's last step (top.mk), this script reads 6_3_patch_2.odb, reports the places
 # left, and writes it as 6_3_patch.odb without the obstructions, whose spacing to the trunk

@@ -206,14 +206,13 @@ incr inserted [expr {$from_ports + $from_slices}]
 incr resized $clock_mended
 set_dont_use $dont_use
 
-# the second round also routes again the nets that came nearer than the LEF's wide-wire spacing
-# to a clock trunk (clearance.tcl), beside thin obstructions, in the same route
-set clearance_nets {}
-if {$patch_round == 2} {
-  set ::clearance_library 1
-  source [file dirname [info script]]/clearance.tcl
-  set clearance_nets [clearance::clear $block [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]]
-}
+# Each round also routes again the nets that came nearer than the LEF's wide-wire spacing to a
+# clock trunk (clearance.tcl), beside thin obstructions, in the same route. The obstructions stay
+# through the first round's route of the whole top, if it comes to that, so the places found on
+# the repair stage's wires stay clear; the second round looks at the first round's wires.
+set ::clearance_library 1
+source [file dirname [info script]]/clearance.tcl
+set clearance_nets [clearance::clear $block [lmap net [get_nets {core_clk htree_*}] {sta::sta_to_db_net $net}]]
 
 if {$resized || $inserted || [llength $clearance_nets]} {
   join_regions

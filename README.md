@@ -151,7 +151,7 @@ Function figures are from the sign-off command's bench.
 | `make signoff` | `make views`, then `scripts/signoff_all.sh`: `signoff run` on the slice and then the top, and the project's own checks below |
 | `make test` | the checks that CI runs (see Tests) |
 | `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, post-route slew stage (flavour swaps only), patch stage (a few larger or added cells on the routed wires, their nets routed again), GDS; views |
-| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (run once, on top-route-9), GDS; views |
+| `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (two rounds, the second on the first's routed wires, with the nets too near a clock trunk routed again; then the clearance step), GDS; views |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, LEF, Liberty, netlists, SPEF, SDC per mode (`make handoff-sdc`), the H-tree script and the budget, tap and hold reports of `make signoff` (not run on this round's databases) |
 | `make top-picture` | the README's picture of the routed top |
@@ -188,8 +188,11 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
 It prints one line per check and closes with `ci: N passed, N failed`.
 
 The project's own checks for what the sign-off command does not judge run in
-`make signoff` on the routed results. Each was seen to fail on the bad input
-that its script in `tests/faults/` makes.
+`make signoff` on the routed results, but for the clearance check, which the
+top's patch stage runs as its last step, where a place left is a warning
+(FLW-0048), and which fails on its own with `CLEARANCE_CHECK_ONLY=1`. Each was
+seen to fail on a bad input: the one that its script in `tests/faults/` makes,
+or, for the clearance check, top-route-10's final database.
 
 | check | script | fault script |
 | --- | --- | --- |
@@ -200,6 +203,7 @@ that its script in `tests/faults/` makes.
 | no control output unknown after reset | `scripts/reset_xcheck.sh` | `unreset_register.py` |
 | throughput at `TRACKER_DEPTH` 16 and 40 | `scripts/depth_sweep.py` | none |
 | floorplan and scan targets of the placed slice | `scripts/check_targets.py` | `bad_floorplan.py` |
+| no wire nearer than 0.072 um to a clock trunk's wide wire (the patch stage's clearance step) | `flow/top/clearance.tcl` with `CLEARANCE_CHECK_ONLY=1` | none; it failed on top-route-10's final database, with the four places of that run's sign-off routing check |
 
 The four-state reset check runs traffic on every port, asserts the core reset
 and then the fabric reset alone in mid-traffic, and checks the control outputs
