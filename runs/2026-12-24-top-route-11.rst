@@ -3,9 +3,9 @@ Top-route-11: the choice stage at the decision port, and the patch stage in two 
 
 Built by ``make top-views top-gds`` at the pinned 8 threads on slice-route-9's
 views (slice-signoff-10, SIGNOFF PASS), on the machine of top-route-10. It
-started at 15:18 UTC on commit ``bb89ec1``; ``ec7e301`` changed only
-``flow/top/patch.tcl`` and ``flow/top/clearance.tcl`` before the patch stage
-began, so the whole build is that commit's flow and RTL. A first start on
+started at 15:18 UTC on commit ``bb89ec1``; ``ec7e301`` and ``8c0db58``
+changed only ``flow/top/patch.tcl`` and ``flow/top/clearance.tcl`` before the
+patch stage began, so the whole build is ``8c0db58``'s flow and RTL. A first start on
 ``3262aaa`` was stopped in placement when the patch stage's steps in
 ``flow/top.mk`` changed.
 
@@ -88,7 +88,53 @@ Trials on top-route-10's databases (own build folders, 4 threads):
   minutes and stopped on DRT-1231 at the SE pin of an untouched scan flop
   (``u_ingress.gen_entry[0].gen_group[4].value[74]``, no new cell beside it).
   Hence one session only.
-- A second round with the current code on the same database found the five
-  places and routed four nets again beside four obstructions (result below).
+- A second round with the one-session route on the same database found the
+  five places and routed four nets again beside four obstructions; its
+  session stopped on DRT-1231 at the same SE pin in iteration 2, with 11
+  violations left, and would have kept the first round's database. The
+  obstructions therefore go in at the first round too, whose route may end
+  in a route of the whole top that keeps them.
+- The first round with the current code on the same database, run up to its
+  route: 30 clock nets mended, 247 drivers resized, 58 nets of flops and slice
+  pins split at the round's margins, 4 nets to route again beside 4
+  obstructions.
 - The clearance step on top-route-10's final database reported the five
   places, warned (FLW-0048) and stripped no obstruction.
+
+How far it went
+---------------
+
+The flow reports of the stages that ended (figures at SS unless named; the
+machine and its build folder were lost with the session, so these lines are
+what the session noted from the logs, and the databases are gone):
+
+===================================== ===================
+figure (flow report)                  top-route-11
+===================================== ===================
+setup after route (eco_before)        -24.9 ps
+setup after the repair stage          -11.9 ps (total -60.3 ps)
+hold after the repair stage           -17.7 ps SS, -18.1 ps FF
+tap spread after the repair stage     1.6 ps SS, 6.6 ps FF
+hold buffers after the repair stage   8.9% of cell area
+===================================== ===================
+
+Patch round 1 mended 27 clock nets, resized 320 drivers, added 122 hold cells,
+split 72 nets of flops and slice pins, added 1,540 hold cells on paths from
+ports and 176 on paths from slice pins, and routed again 2 nets at 2 clearance
+places. Its route ended without DRT-1231 and with no violation. After it,
+setup read **-64.0 ps** at SS (total -360.2 ps), from
+``u_response.occupied`` through ``slew_patch53710`` (a BUFx4 that the round's
+270 ps margin had split onto a net at 273.9 ps) into five clock-gate enables
+(``clock_gate_split_823`` to ``827``), hold -2.1 ps at SS and +2.5 ps at FF,
+and hold buffers 9.6% of cell area against the limit of 10%.
+
+Patch round 2 mended no clock net, resized 9 drivers and added 8 hold cells,
+165 on paths from ports and 13 from slice pins, and found no clearance place;
+its route had reached 20% of its first iteration when the session ended. The
+build did not finish, and no sign-off run was made on it.
+
+What it taught: a split at the margin costs setup where the net feeds clock-gate
+enables. The first round now sizes drivers up to the 270 ps margin but splits a
+net only over the 305 ps limit (top-route-12). Why the port hold pass added
+1,540 cells, against 88 on top-route-10, was not read before the build folder
+was lost.

@@ -133,10 +133,12 @@ proc clock_leaves {threshold} {
 }
 # The first round's route usually ends in a route of the whole top (DRT-1231, below), whose new
 # wires move slews: on top-route-10 six load pins and three clock pins came out over the limits
-# that the round had met. The first round therefore mends with a margin, load pins over 270 ps
-# and clock pins over 70 ps at SS; the second judges the wires as routed, at 305 and 78 ps.
+# that the round had met. The first round therefore mends clock pins over 70 ps at SS, and sizes
+# up the drivers of load pins over 270 ps (margin_resize); the second judges the wires as routed,
+# at 78 ps. Both rounds split a net only over patch::slew_limit (305 ps): on top-route-11 a split
+# at the first round's earlier margin of 270 ps put a BUFx4 on u_response.occupied ahead of five
+# clock-gate enables, and setup fell from -11.9 to -64.0 ps at SS.
 if {$patch_round == 1} {
-  set patch::slew_limit 270
   set clock_threshold 70
 } else {
   set clock_threshold 78
@@ -144,6 +146,56 @@ if {$patch_round == 1} {
 if {[catch {clock_leaves $clock_threshold} clock_mended]} {
   utl::warn FLW 46 "clock leaves not mended: $clock_mended"
   set clock_mended 0
+}
+
+# the driver of each load pin over the margin sized up within its function and flavour, as
+# patch::slews does, but never split: a pin that no larger driver brings under the margin is left
+# to patch::mend at the limit. Judged in both modes.
+proc margin_resize {margin dont_use} {
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set resized 0
+  dict for {name value} [slew::over $margin] {
+    set value [get_property [get_pins $name] slew_max]
+    if {$value <= $margin} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property $driver is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set before [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || [$inst isBlock] || [$inst isDoNotTouch] ||
+        [string match clk* [$inst getName]]} {
+      continue
+    }
+    set mended 0
+    foreach larger [patch::larger_masters $before $dont_use] {
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      set after [get_property [get_pins $name] slew_max]
+      if {$after <= $margin} {
+        puts [format "patch: margin %s %.1f ps -> %.1f ps, driver %s %s -> %s" $name $value $after \
+          [get_full_name $cell] $before $larger]
+        set mended 1
+        incr resized
+        break
+      }
+    }
+    if {!$mended} {
+      replace_cell $cell [lindex [get_lib_cells */$before] 0]
+      puts [format "patch: margin %s %.1f ps left, no larger %s brings it under %g ps" $name $value $before $margin]
+    }
+  }
+  set_case_analysis 0 $test_inputs
+  puts "patch: $resized drivers sized up to the margin of $margin ps"
+  return $resized
+}
+set margin_resized 0
+if {$patch_round == 1} {
+  set margin_resized [margin_resize 270 $dont_use]
 }
 
 lassign [patch::mend $block $dont_use \
@@ -204,6 +256,7 @@ set from_slices [hold_boundary $block $delay_cells 12 $top_clock_pins]
 puts "patch: hold cells on paths from ports $from_ports, from slice pins $from_slices"
 incr inserted [expr {$from_ports + $from_slices}]
 incr resized $clock_mended
+incr resized $margin_resized
 set_dont_use $dont_use
 
 # Each round also routes again the nets that came nearer than the LEF's wide-wire spacing to a
