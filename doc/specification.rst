@@ -355,7 +355,12 @@ whose upper bytes are incomplete.
 Bits 31:24 of a counter first change after 2^24 events, about 15 ms at one
 event a cycle, and bit 31 only after 2^31 events. No simulation of the design
 reaches either count, so the adder of the top byte is not exercised by the
-testbench.
+testbench, and a fault there survives the mutation check. The carries are
+proved instead (``formal/counters.sby``, k-induction with Yices, in CI): at
+every cycle out of reset, each counter plus the carries in flight equals the
+sum of its increments since reset, modulo 2^32, and a counter without a carry
+in flight equals that sum. With bit 31 of the top byte held at 0 the
+induction step fails and the proof gives no pass.
 
 The lag is counted from the edge at which the event is registered to the edge
 at which the counter's low byte holds it.

@@ -9,6 +9,10 @@ source scripts/check_lib.sh
 # reference model
 check model python3 -m pytest -q model
 
+# the counters' byte carries, proved, since the bench cannot reach a top byte
+check counter-proof bash -c 'mkdir -p build/formal && cd formal && sby -f -d ../build/formal/counters counters.sby'
+check counter-proof-fault python3 tests/faults/counter_carry.py
+
 # function at both levels
 check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top

@@ -133,7 +133,7 @@ Function figures are from the sign-off command's bench.
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.07% VDD, 1.05% VSS | slice-signoff-9, top-route-9 sign-off probe |
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
-| ingress to decision, zero and miss | 12 cycles | zero 4, miss 11 | bench `test=latency` |
+| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12 (with the decision port's choice stage) | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
@@ -162,7 +162,7 @@ views, so the slice is built first. The pictures in `doc/images/` are written
 from the flow's reports by `klayout -zz -r scripts/doc_pictures.py`. Tools: the
 installed `signoff` command (the project's sign-off; only SIGNOFF PASS is
 signed off), OpenROAD, yosys with read_slang, Verilator, Icarus Verilog,
-KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
+SymbiYosys (`sby`) with Yices, KLayout and the ASAP7 platform of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`, as installed on the machine, plus pytest from
 PyPI, which `.ci/run` installs.
 
@@ -171,6 +171,9 @@ PyPI, which `.ci/run` installs.
 The test command is `make test`, which runs `scripts/ci_checks.sh`:
 
 - the reference model's tests (`python3 -m pytest model`);
+- the proof of the event counters' byte carries (`formal/counters.sby`,
+  SymbiYosys with Yices), and the same proof on a copy whose counters have
+  bit 31 held at 0, which must not pass (`tests/faults/counter_carry.py`);
 - `signoff run --only lock,design,bench,coverage,mutants` on `ddf_slice` and
   `ddf_top` (the slice is tested where it stands, through the top's testbench);
 - the four-state reset check (`scripts/reset_xcheck.sh`, Icarus), and the same
@@ -213,6 +216,14 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
+The top's mutation check passes with two survivors of its draw (run of
+2026-12-24 on commit `6e71a40`, 48 caught, 1 set aside). One holds bit 31 of the
+zero-decision counter at 0, which only 2^31 events reach; the counter-carry
+proof above catches it. The other holds a bit of the slot search for slots 56
+to 63 in slice 4, which are never allocated at the built depth (specification,
+Tracker, write buffer and verify compare); the bench holds at most 30 slots,
+so slots 32 to 39 are not exercised either.
+
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
 other net undriven, since a shift deselects the D inputs. At the top the slices
@@ -226,7 +237,7 @@ are simulated flat, so every flop of every chain is checked there.
 | `models/` | behavioural models of the two SRAM macros, for simulation only |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the reference model of decisions and reference counts, and its tests |
-| `formal/` | Murphi models of the reference-count protocol and the table pipeline |
+| `formal/` | Murphi models of the reference-count protocol and the table pipeline, and the counter-carry proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the stages of both levels from synthesis to GDS and views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
