@@ -254,15 +254,15 @@ File                              Made by                                       
 ``ddf_slice/ddf_slice.lef``       slice views stage (``flow/slice/views.tcl``)
 ``ddf_slice/ddf_slice_<c>.lib``   slice views stage, one session per corner                         yes
 ``ddf_slice/ddf_slice.v``         slice final stage
-``ddf_slice/ddf_slice_<c>.spef``  slice final stage as ``6_final_<c>.spef`` (open item)
-``ddf_slice/ddf_slice_<m>.sdc``   slice views stage as ``views/ddf_slice_<m>.sdc`` (open item)
+``ddf_slice/ddf_slice_<c>.spef``  slice final stage as ``6_final_<c>.spef``
+``ddf_slice/ddf_slice_<m>.sdc``   ``make handoff-sdc`` (``flow/slice/sdc.tcl``), routed slice
 ``ddf_top/ddf_top.odb``           top final stage (``flow/top/final.tcl``)
 ``ddf_top/ddf_top.gds``           top GDS stage (``flow/top/gds.py``), slices and kit cells merged
 ``ddf_top/ddf_top.lef``           top views stage (``flow/top/views.tcl``)
 ``ddf_top/ddf_top_<c>.lib``       top views stage, one session per corner                           yes
 ``ddf_top/ddf_top.v``             top final stage, copied by the views stage
 ``ddf_top/ddf_top_<c>.spef``      top final stage, copied by the views stage
-``ddf_top/ddf_top_<m>.sdc``       ``constraints/ddf_top_<m>.sdc``, copied by the views stage
+``ddf_top/ddf_top_<m>.sdc``       ``make handoff-sdc`` (``flow/top/sdc.tcl``), routed top
 ``ddf_top/htree.tcl``             ``flow/top/htree.tcl`` as committed
 ``reports/budgets.rst``           ``scripts/budget_table.py`` in ``make signoff``                   yes
 ``reports/clock.rst``             ``scripts/clock_check.py`` in ``make signoff``                    yes
@@ -274,9 +274,10 @@ The corners ``<c>`` are slow, typical and fast, and the modes ``<m>`` func and
 shift. The kit has one set of extraction rules, so the SPEF files of the
 corners carry the same parasitics. The SRAM macros have a typical view only,
 which the timing takes with a 10% derate, so every view and report that times
-through them is an estimate. The top's SDC files read the sign-off command's
-clock-arrival procedures to find the reference register of the port budgets,
-so they do not stand alone outside the project.
+through them is an estimate. The SDC files of the hand-off are written from
+each routed database with the port budgets resolved against its built tree, so
+they stand alone. The files in ``constraints/`` read the sign-off command's
+clock-arrival procedures to find the reference register of the port budgets.
 
 The budgets table has one table for each mode and corner (SS and FF), with one
 row per slice instance and these columns. The shares are derived in the
@@ -313,11 +314,6 @@ from.
 Open items
 ----------
 
-* The flow writes the slice's parasitics once (``6_final.spef``) and its SDC for
-  the functional mode alone (``views/ddf_slice.sdc``), so ``make handoff`` lacks
-  the slice's SPEF per corner and SDC per mode.
-* The top's SDC files need the sign-off command's clock-arrival procedures (see
-  Hand-off folder). A written SDC of each mode would stand alone.
 * The top's Liberty views leave the slices' own registers out of their clock
   tree path (see Clocks).
 * The top has not passed sign-off. On top-route-9, read flat, the tap spread
