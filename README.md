@@ -21,74 +21,53 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off: the slice is, the top is not.
+The design is not signed off. Neither level passes sign-off on the current
+RTL, and the top has not passed on any.
 
-The slice is SIGNOFF PASS on a clean build by make of the landed flow
-(slice-signoff-9, `signoff run --record` on `make slice-final slice-views` at
-6 threads from an empty build folder on a new machine, slice flow of commit
-`a45f053`): setup +11.0 ps at SS, hold +7.5 ps at FF, worst slew 298.6 ps
-against 320 ps, IR drop 0.27% VDD and 0.24% VSS against 1.0%, with clocks,
-DRC, LVS and the mutants passing. That build left two load pins at 412.9 ps
-behind a wire that no larger driver could mend; the patch stage now splits
-such a net with a buffer halfway to its far loads.
+The slice's layout is settled. slice-route-10, the slice built by `make
+slice-final slice-views` at 6 threads from an empty build folder on a new
+machine (2026-12-24, commit `2002643`), came out equal to slice-route-9 to the
+last digit of its sign-off figures: setup +11.0 ps at SS, hold +7.5 ps at FF,
+worst slew 298.6 ps against 320 ps, IR drop 0.27% VDD and 0.24% VSS against
+1.0%. Its full run (slice-signoff-11, `signoff run --record`) passed 27
+checks and failed one, gate simulation, on the workload from random start 2:
+10,003 cycles for 10,000 writes, against the specification's 1,000 writes per
+1,000 cycles. The slice is simulated inside the top's RTL there, and the same
+start on the RTL alone gives the same figure. It comes from the top's RTL since
+the decision port's choice stage (`3262aaa`): on that RTL the workload misses
+by one to three cycles from 4 of 40 random starts (2, 20, 23, 29), and
+slice-signoff-10, on the RTL before it, passed. What the stage lengthens is
+the time from a slice's decision to its acceptance at the port, which the
+slice's verify requests wait for (see runs/2026-12-24-slice-signoff-11.rst).
+The bench's own runs and CI, which start from zeros, pass.
 
-The top has not passed sign-off. Its last judged layout is top-route-9 (built
-clean by make on slice-route-9's views, routed with no router violation),
-taken through final, GDS and views and through `signoff run --only` of every
-layout, timing and logic check but the RTL check and gate simulation, in a
-folder of its own (top-route-9's sign-off probe, 2026-12-24). Passed there:
-the DRC deck on its 541 sampled windows (the first verdict on a routed top),
-LVS, IR drop (1.07% VDD, 1.05% VSS against 2.0%), grid, placement, macros,
-power (42.9 mW, in which the slices count only as far as their Liberty
-views state power), equivalence, structure, crossings,
-constraints, and port skew in the clocks check (20.1 ps at SS against
-45.5 ps). Flat, `scripts/clock_check.py` read tap spread 3.4 ps at SS and
-7.0 ps at FF, core skew over both levels 72.6 and 58.8 ps, and insertion
-516.5 ps at SS, all within the specification. Failed or open there: setup -89.8 ps at SS on 36 endpoints (the
-decision port's choice into `dec_decision`), hold -4.6 ps at SS and -1.0 ps at
-FF at two `wr_line` inputs, ten slews over 320 ps (worst 364.7 ps), 28 clock
-pins over 60 ps at TT (worst 81.0 ps, on wide register-tree leaves), two M6
-spacing misses beside the H-tree's wide wire, and the levels check, which
-found no slice run in the folder that it reads. Flat timing on it read setup
--89.8 ps at SS and hold -14.0 ps at SS and -4.3 ps at FF. The records are
-[runs/2026-12-24-top-route-9.rst](runs/2026-12-24-top-route-9.rst) and
-[runs/2026-12-24-top-route-10.rst](runs/2026-12-24-top-route-10.rst).
+The top's last judged layout is top-route-10 (flow `abef1cf`, RTL before the
+choice stage), through `signoff run --only` of every check in folders of their
+own: setup -72.4 ps at SS on 69 endpoints (the decision port's choice into
+`dec_decision`), six load pins over 320 ps (worst 352.1 ps), three clock pins
+over 60 ps at TT (worst 73.8 ps), and four M6 spacing misses beside the
+H-tree's wide wires failed; hold, DRC deck, LVS, IR drop, grid, clocks' port
+skew, equivalence, crossings, power, macros, levels and goals passed. Flat
+(`scripts/flat_timing.py`): setup -72.4 ps at SS, hold met in both modes at
+both corners. Flat (`scripts/clock_check.py`) on top-route-9: tap spread 3.4 ps
+at SS and 7.0 ps at FF, core skew over both levels 72.6 and 58.8 ps, insertion
+516.5 ps at SS.
 
-Since then the patch stage mends clock pins over 78 ps at SS (a larger gate
-or a second leaf buffer), splits nets behind flops and slice pins, holds
-paths from ports to 20 ps and from slice pins to 12 ps, and raises the H-tree
-rule's spacing to the LEF's 0.072 um, which the tree stage now uses too.
-top-route-10 is the top built again by make with them, and with `fp_ready`
-taking `fp_valid` as its last select (flow `abef1cf`). In the flow's report
-after its final stage: setup -72.4 ps at SS, hold +10.6 ps at SS and +3.0 ps
-at FF, tap spread 1.2 ps at SS and 6.0 ps at FF, core skew over both levels
-80.7 ps at SS, hold buffers 7.7%, six load pins over 320 ps (worst 352.1 ps)
-on wires that the patch stage's fallback route laid. Flat
-(`scripts/flat_timing.py`): setup -72.4 ps at SS; hold met in both modes at
-both corners (+5.1 ps at SS, +0.1 ps at FF). Its sign-off (`signoff run
---only`, each with its own folder: every check but drc, routing and record;
-routing alone; drc alone) read so far: bench, coverage, mutants, gate
-simulation, RTL, equivalence, structure, crossings, placement, parasitics,
-corners, power and LVS passed; hold passed; setup -72.4 ps at SS on 69
-endpoints; six slews over 320 ps (worst 352.1 ps); four M6 spacing misses at
-the H-tree's column drops, one of them between two of the tree's own wires.
-Later in the same runs: DRC deck passed on its 541 sampled windows; grid,
-IR, macros, sdc, constrained, exceptions, goals and levels passed (levels
-read slice-signoff-10, the slice's full run again at its default folder,
-SIGNOFF PASS); clock-pin slew 73.8 ps at TT on 3 pins against 60 ps.
-
-Top setup stays open after three attempts in top-route-10, each judged at
-placement or after the tree stage: a head register on the lane buffers
-(the path moved to the buffer's full flag, -87.3 ps after the tree stage),
-a placement region for the whole decision unit (-686.4 ps at placement, its
-logic pressed against the region's edge), and the lane buffers set down at the
-east end before global placement (the wire gone, the choice 22 cells and
-880 ps deep at SS, -117.6 ps at placement). The remaining remedy is a change
-of the choice's structure (made a cycle ahead, or a register stage before the
-port register, which would take the miss latency from 11 cycles to the
-specification's 12); it was not made. Every timing figure rests on the
-typical-only fakeram views with a 10% derate and is an estimate. `make
-signoff` has not been run whole.
+Since then the decision port registers its choice in a stage of its own
+(miss latency 12 cycles, the specification's limit, and zero 5), and the
+top's patch stage runs in two rounds with a clearance step against the
+H-tree's wide wires (records top-route-11 and top-route-12). top-route-11
+reached the patch stage's second round before its session ended: setup -11.9
+ps at SS after the repair stage, and -64.0 ps after a first round whose slew
+split at a 270 ps margin put a buffer ahead of five clock-gate enables; that
+margin now only sizes drivers, and each round sizes up the cells of setup
+paths under 3 ps on the extracted wires. top-route-12, the same build on the
+rebuilt slice, repeated top-route-11 exactly through global route (placement
+-27.0 ps, tree stage -40.8 ps, global route -63.2 ps at SS) and was in its
+detailed route when this session ended. The choice stage's throughput miss
+above has to be mended in the RTL before the top is built again for
+sign-off. Every timing figure rests on the typical-only fakeram views with a
+10% derate and is an estimate. `make signoff` has not been run whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -114,7 +93,8 @@ section gives the measured size of every unit and where the growth goes.
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
 are from its full sign-off run slice-signoff-9 (RTL `90f8c53`, flow
-`a45f053`), the slice's SIGNOFF PASS. The top's are from top-route-9 (RTL
+`a45f053`), the slice's SIGNOFF PASS then, which slice-signoff-11 on the
+rebuilt slice equalled in every layout and timing figure. The top's are from top-route-9 (RTL
 `90286e3`, flow `94b615e`): its sign-off probe (`signoff run --only`, see
 Status) where so named, else the flow's own report after its patch stage, and
 flat from `scripts/flat_timing.py` and `scripts/clock_check.py` on it.
@@ -135,7 +115,7 @@ Function figures are from the sign-off command's bench.
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 5, miss 12 (with the decision port's choice stage) | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
-| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 | bench `test=workload` |
+| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 from the bench's start; 998 to 999 from 4 of 40 random starts on the RTL with the choice stage (missed) | bench `test=workload`; gate simulation's starts, slice-signoff-11 |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
 | coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
