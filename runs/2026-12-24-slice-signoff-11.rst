@@ -29,6 +29,16 @@ the three lost cycles are ingress stalls on writes to slice 4 (cycles 5365,
 5485 and 5490), while the decision port sends a decision in every cycle
 around them. The bench's own runs and CI, which start from zeros, pass.
 
+In the 66 cycles before the first stall, slice 4 received 5 of the 66
+writes (``+trace``), so the stall is not a burst of lookups into it. A write
+stalls at the ingress when its slice has no operation credit left, so slice 4
+had stopped taking operations for a while; what holds a slice (its decision
+queue's credits from the merge, or its verify requests, which wait for the
+port's accept pulses of the decisions ahead of them) was not traced, since
+the bench binary at hand has no waveform dump. A bench of the RTL before the
+choice stage, built to compare the same random starts, had not finished
+compiling when the session ended.
+
 Why the choice stage costs those cycles was not found in this session. Its
 arbitration, the lane buffers and their credits are unchanged; what it adds
 is a cycle between a lane buffer's pop and the port, which lengthens the time
