@@ -19,33 +19,41 @@ passed and one failed::
             fail final/test=workload: fails from seed2: ...
     SIGNOFF FAIL ddf_slice (not signed off): 27 passed; failed: gatesim
 
-The slice is simulated inside the top's RTL there, and the top's RTL has
-changed since slice-signoff-10 passed: the decision port's choice stage
-(``3262aaa``). The same miss shows on the RTL alone. The bench built by the
-top's CI function run, started as gate simulation starts it
-(``+verilator+rand+reset+2 +verilator+seed+N``), read 999 writes per 1,000
-cycles for N = 2 and 1,000 for N = 1 and 3 to 16. With ``+trace`` at N = 2,
-the three lost cycles are ingress stalls on writes to slice 4 (cycles 5365,
-5485 and 5490), while the decision port sends a decision in every cycle
-around them. The bench's own runs and CI, which start from zeros, pass.
+The slice is simulated inside the top's RTL there, and the same miss shows
+on the RTL alone. The bench built by the top's CI function run, started as
+gate simulation starts it (``+verilator+rand+reset+2 +verilator+seed+N``),
+read 998 or 999 writes per 1,000 cycles for 12 of N = 1 to 100 (2, 20, 23,
+29, 47, 51, 55, 72, 74, 79, 83, 86) and 1,000 for the rest. The same bench
+built from the RTL before the decision port's choice stage (``3262aaa``'s
+parent) missed for 5 of the same 100 starts (7, 50, 60, 61, 78, at 997 to
+999). The miss therefore predates the choice stage, which makes it more
+frequent; slice-signoff-10 passed on the older RTL because its three starts
+happened to pass. The bench's own runs and CI, which start from zeros, pass.
 
-In the 66 cycles before the first stall, slice 4 received 5 of the 66
-writes (``+trace``), so the stall is not a burst of lookups into it. A write
-stalls at the ingress when its slice has no operation credit left, so slice 4
-had stopped taking operations for a while; what holds a slice (its decision
-queue's credits from the merge, or its verify requests, which wait for the
-port's accept pulses of the decisions ahead of them) was not traced, since
-the bench binary at hand has no waveform dump. A bench of the RTL before the
-choice stage, built to compare the same random starts, had not finished
-compiling when the session ended.
+Where the cycles go, from a scratch copy of the bench with a monitor bound
+into it (not committed), at N = 2 on the current RTL:
 
-Why the choice stage costs those cycles was not found in this session. Its
-arbitration, the lane buffers and their credits are unchanged; what it adds
-is a cycle between a lane buffer's pop and the port, which lengthens the time
-a decision spends between its slice and the port by one cycle. The miss is a
-miss of the specification's throughput (1,000 writes per 1,000 cycles), so
-it stays open in the pending list and is the first item of the next RTL
-change, ahead of any further layout of the top.
+- The three stalls at the ingress (cycles 5365, 5485 and 5490) come from
+  slice 1's operation credits, which stood at 0 to 2 in both windows watched
+  (cycles 5356 to 5366 and 5479 to 5491); the write that waits is the next
+  one, whatever its slice.
+- Slice 1 had stopped issuing because its decision queue was full (8 words)
+  and it held no decision credit from the merge: in cycles 5200 to 5500 its
+  issue stage had an operation ready in 223 cycles, issued in 81, and was held
+  by the full decision queue in 115 and by a table hazard in 40.
+- The decision port sent a decision in every cycle around the stalls, so the
+  port itself runs at its full rate; lane 0, which carries the west slices'
+  decisions, was backlogged behind it.
+
+The port has exactly one slot a cycle for one decision a write, and it gives
+the zero queue its first turn. A slot that carries a free-only decision, or a
+lane held behind a free-only head that waits for a decision to carry its
+pointer, is a slot that the writes lose, and at full rate nothing wins it
+back. Which of the two costs the slots here was not counted. The mend is in
+the decision path's capacity (the lanes' head-of-line rule for free-only
+words, or a slot for freed pointers beside the port's decision), a change of
+the top's RTL and of the interface's rules at the port, to be made and shown
+on at least these 100 starts before the top is built again.
 
 ================================ ================== ==================
 figure (sign-off)                slice-signoff-9     slice-signoff-11

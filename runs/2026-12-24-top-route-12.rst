@@ -40,8 +40,8 @@ not reached and nothing of this build was judged by sign-off. Its databases
 through global route stay in the build folder, and ``make top-views
 top-gds`` goes on from the detailed route.
 
-While it ran, the slice's sign-off found that the top's RTL since the choice
-stage misses the specification's throughput from some random starts of the
-workload (runs/2026-12-24-slice-signoff-11.rst). This layout is therefore not
+While it ran, the slice's sign-off found that the top's RTL misses the
+specification's throughput from some random starts of the workload, more
+often since the choice stage (runs/2026-12-24-slice-signoff-11.rst). This layout is therefore not
 a candidate for sign-off; it serves to try the patch stage, and the top is to
 be built again once the RTL is mended.

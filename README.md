@@ -33,13 +33,16 @@ worst slew 298.6 ps against 320 ps, IR drop 0.27% VDD and 0.24% VSS against
 checks and failed one, gate simulation, on the workload from random start 2:
 10,003 cycles for 10,000 writes, against the specification's 1,000 writes per
 1,000 cycles. The slice is simulated inside the top's RTL there, and the same
-start on the RTL alone gives the same figure. It comes from the top's RTL since
-the decision port's choice stage (`3262aaa`): on that RTL the workload misses
-by one to three cycles from 4 of 40 random starts (2, 20, 23, 29), and
-slice-signoff-10, on the RTL before it, passed. What the stage lengthens is
-the time from a slice's decision to its acceptance at the port, which the
-slice's verify requests wait for (see runs/2026-12-24-slice-signoff-11.rst).
-The bench's own runs and CI, which start from zeros, pass.
+start on the RTL alone gives the same figure. The top's RTL misses the
+workload by one to three cycles from 12 of 100 random starts, and by up to
+three from 5 of 100 before the decision port's choice stage (`3262aaa`), so
+the miss predates that stage and the stage makes it more frequent. At the
+miss the decision port sends a decision in every cycle, while lane 0 backs up
+into a west slice's decision queue and stops the slice, whose operation
+credits then stop the ingress (runs/2026-12-24-slice-signoff-11.rst). The
+decision path needs more capacity than one decision a cycle leaves once
+free-only decisions take slots; that change of the top's RTL is open. The
+bench's own runs and CI, which start from zeros, pass.
 
 The top's last judged layout is top-route-10 (flow `abef1cf`, RTL before the
 choice stage), through `signoff run --only` of every check in folders of their
@@ -64,7 +67,7 @@ margin now only sizes drivers, and each round sizes up the cells of setup
 paths under 3 ps on the extracted wires. top-route-12, the same build on the
 rebuilt slice, repeated top-route-11 exactly through global route (placement
 -27.0 ps, tree stage -40.8 ps, global route -63.2 ps at SS) and was in its
-detailed route when this session ended. The choice stage's throughput miss
+detailed route when this session ended. The throughput miss
 above has to be mended in the RTL before the top is built again for
 sign-off. Every timing figure rests on the typical-only fakeram views with a
 10% derate and is an estimate. `make signoff` has not been run whole.
@@ -115,7 +118,7 @@ Function figures are from the sign-off command's bench.
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 5, miss 12 (with the decision port's choice stage) | bench `test=latency` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
-| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 from the bench's start; 998 to 999 from 4 of 40 random starts on the RTL with the choice stage (missed) | bench `test=workload`; gate simulation's starts, slice-signoff-11 |
+| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 from the bench's start; 997 to 999 from 12 of 100 random starts on the current RTL, 5 of 100 before the choice stage (missed) | bench `test=workload`; gate simulation's starts, slice-signoff-11 |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
 | coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
