@@ -318,10 +318,14 @@ Open items
   tree path (see Clocks).
 * The top has not passed sign-off. On top-route-9, read flat, the tap spread
   (3.4 ps at SS, 7.0 ps at FF), the core skew over both levels (72.6 and
-  58.8 ps) and the insertion delay (516.5 ps at SS) are within their limits,
-  while flat setup (-89.8 ps at SS, the decision port's choice) and hold
-  (-14.0 ps at SS, -4.3 ps at FF, at ``wr_line`` inputs and slice pins into
-  the top's receive buffers) missed. The reports of the hand-off folder give
-  the figures of the build that they are made from; the README's Status names
+  58.8 ps) and the insertion delay (516.5 ps at SS) are within their limits.
+  Its last judged layout, top-route-10, missed setup by 72.4 ps at SS at the
+  decision port, which the choice stage since addresses; no layout of the
+  current RTL has been judged. The reports of the hand-off folder give the
+  figures of the build that they are made from; the README's Status names
   the last judged build.
+* The workload misses the specification's 1,000 writes per 1,000 cycles by
+  one to three cycles from some random starts (12 of 100 on the current RTL),
+  because the decision port's lanes back up at its full rate. A change of the
+  decision path is open, and it may change the rules at the decision port.
 * Every timing figure rests on the typical-only SRAM views.
