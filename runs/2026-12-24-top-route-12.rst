@@ -33,12 +33,17 @@ tap spread after the tree stage, SS  2.1 ps              2.1 ps
 setup at global route, SS            -63.2 ps            -63.2 ps
 total negative setup, global route   -2,712.2 ps         -2,712.2 ps
 global route overflow                0                   0
+setup after detailed route, SS       -24.9 ps            -24.9 ps
+total negative setup, routed         not noted           -166.7 ps
+hold after detailed route            not noted           -16.1 ps SS, -21.9 ps FF
+router's violations after route      0                   0
 ==================================== =================== ===================
 
-The session ended during the first detailed route, so the new patch stage was
-not reached and nothing of this build was judged by sign-off. Its databases
-through global route stay in the build folder, and ``make top-views
-top-gds`` goes on from the detailed route.
+The detailed route ended with no violation, and the session ended during the
+repair stage that follows it, so the new patch stage was not reached and
+nothing of this build was judged by sign-off. Its databases through the
+detailed route stay in the build folder, and ``make top-views top-gds`` goes
+on from the repair stage.
 
 While it ran, the slice's sign-off found that the top's RTL misses the
 specification's throughput from some random starts of the workload, more

@@ -56,7 +56,7 @@ top-route-10c                  top    placement      -220.9    -26,926.6  ideal 
 top-route-10                   top    final          -72.4     -1,602.9   +3.0 FF    0        0 (3) 13,319 (4)   2026-12-24-top-route-10.rst
 top-route-11                   top    patch, round 1 -64.0     -360.2     -2.1 SS    0        0 (3) not read     2026-12-24-top-route-11.rst
 slice-signoff-11               slice  sign-off       +11.0     0          +7.5 FF    0        0     5,162 (4)    2026-12-24-slice-signoff-11.rst
-top-route-12                   top    detailed route -63.2 (6) -2,712.2   -58.7 SS   0        n/a   not read     2026-12-24-top-route-12.rst
+top-route-12                   top    detailed route -24.9     -166.7     -21.9 FF   0        0 (3) not read     2026-12-24-top-route-12.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
@@ -64,7 +64,6 @@ top-route-12                   top    detailed route -63.2 (6) -2,712.2   -58.7 
 (3) The router's own check after detailed route; the kit's DRC deck was not run.
 (4) Standard cells without taps, fill and macros.
 (5) Checks of a routed database taken through final and GDS by hand, with ``signoff run --only``.
-(6) At global route, the last stage that ended before the session did.
 
 The function runs are recorded by the sign-off command's own reports under
 ``build/signoff``; their verdicts are in the README's targets table.

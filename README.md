@@ -66,8 +66,9 @@ split at a 270 ps margin put a buffer ahead of five clock-gate enables; that
 margin now only sizes drivers, and each round sizes up the cells of setup
 paths under 3 ps on the extracted wires. top-route-12, the same build on the
 rebuilt slice, repeated top-route-11 exactly through global route (placement
--27.0 ps, tree stage -40.8 ps, global route -63.2 ps at SS) and was in its
-detailed route when this session ended. The throughput miss
+-27.0 ps, tree stage -40.8 ps, global route -63.2 ps, detailed route -24.9
+ps at SS with no router violation) and was in its repair stage when this
+session ended. The throughput miss
 above has to be mended in the RTL before the top is built again for
 sign-off. Every timing figure rests on the typical-only fakeram views with a
 10% derate and is an estimate. `make signoff` has not been run whole.
