@@ -96,8 +96,8 @@ and a signal net, partly on M4 (26.1 um and 95 vias), so that the taps of
 slices 4 and 5 came 19.4 ps after those of slices 6 and 7 at SS. The port net
 drives the two roots at the plain width. The
 trunk nets run on M6 along their row and on M7 across it, with a
-non-default rule of 0.16 um width and 0.064 um spacing on M6 and 0.096 um width
-and 0.064 um spacing on M7 (the kit's deck bars a width that is an even
+non-default rule of 0.16 um width and 0.072 um spacing on M6 and 0.096 um width
+and 0.072 um spacing on M7 (the kit's deck bars a width that is an even
 multiple of the minimum, M6.W.3 and M7.W.3). The script writes route guides for
 them, M6 over a band 3 um either side of their row (both rows for the port
 net) and M7 across it with a via stack at every pin, which replace the global
@@ -231,7 +231,7 @@ level. In short:
   line and signature
 * reads of a line in flight served from the write queue
 * decisions applied in order, freed lines returned on ``fp_``, and a reserve of
-  at least 66 free lines
+  at least 68 free lines
 * a verify read ordered after the unique decision of its line, one response
   per request, credits respected, and reads outstanding at a core reset
   discarded

@@ -422,9 +422,9 @@ Translation engine
 * Freed lines are returned on ``fp_``. A line is offered on ``fp_`` only when
   it is free, and at most once until it is freed again.
 * The engine keeps a reserve of free lines at least as large as the filter's
-  line queues, which is 66 (FP_DEPTH of 8 in each of eight slices and two
-  lines in the top's distribution registers). With that reserve, a slice that
-  waits for a free line always receives one.
+  line queues, which is 68 (FP_DEPTH of 8 in each of eight slices, counting
+  those on their way to it, and four in the top's pool). With that reserve, a
+  slice that waits for a free line always receives one.
 * The engine's map is reset together with ``core_rst_n``.
 
 DRAM read path

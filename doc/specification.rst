@@ -323,9 +323,9 @@ freed line leaves the filter at most about 200 cycles after the release that
 freed it.
 
 Free lines enter the ``fp_`` register at the east end and go to the slice whose
-queue is emptiest, by the top's count of ``fp_credit`` pulses. Lines for the
-west slices pass through one more register at the middle of the spine, so the
-top holds at most two free lines.
+queue is emptiest, by the top's count of ``fp_credit`` pulses. Every line
+passes through a pool of four entries at the middle of the spine, so the filter
+takes at most 68 free lines, FP_DEPTH for each slice and four for the pool.
 
 No slice pin is more than about 510 um of wire from the top register that
 drives or receives it. Signals whose unit sits at the far end of the spine
