@@ -521,9 +521,14 @@ the trackers, the queues and the counters, and the slices then initialise their
 tables. The top grants the slices VQ_CREDITS and DQ_CREDITS, waits for all eight
 ``init_done``, and then raises ``wr_ready`` and ``fp_ready`` and grants
 RSP_DEPTH response credits. A fabric reset alone resets the AHB slave and
-ERRINJ. A core-register read in progress is abandoned, and the core side
-discards its late reply, because each request carries a toggle that the reply
-must match.
+ERRINJ. A core-register read in progress is abandoned. The read and the ERRINJ
+request use a four-phase handshake, and the slave raises a new request only
+after it has seen the old acknowledge low. The core lowers its acknowledge
+within 3 ``core_clk`` cycles of the request falling. At the rated clocks that is
+well within the 4 ``fabric_clk`` cycles for which the slave stays in reset after
+its request falls, when ``fabric_rst_n`` is low for its minimum, so the
+acknowledge of an abandoned read is low before the slave leaves reset and never
+answers a later read.
 
 ============ ===================================================================== =========
 Reset        Path from the pin to the closed outputs                               Closed by
@@ -679,8 +684,12 @@ same amount, and one that is clocked later captures later, so the top's
 register trees in each column must be balanced to the clock arrival at the
 slice's registers as routed, not only at its clock pin. With the trees
 balanced, the top register's clock to output adds to the 20 ps of the input.
-The clock paths of the two sides share the tree from the root to the column
-node, so only the part below that node counts.
+The clock paths of the two sides share only the ``core_clk`` port net, because
+the slices are clocked through the H-tree and the top's registers through the
+spine trunk (see Clocking). The OCV of both trunks down to the column node,
+about 250 ps on each side at SS, therefore costs about 25 ps of hold at every
+slice boundary with the 5% derates, and the split below charges it to the top's
+share.
 
 The budgets are checked at every placement on the routed databases, read flat
 with every level's extracted parasitics. The slack of each path through a
