@@ -27,9 +27,10 @@ core_rst_n     active low asserted asynchronously at the pin, synchronized to ``
 fabric_rst_n   active low asserted asynchronously at the pin, synchronized to ``fabric_clk``
 ============== ========== ==================================================================
 
-In scan shift mode both clocks run at 10 ns with ``scan_en`` high. Every output
-is driven from a register, so no output depends combinationally on an input.
-The minimum reset pulse widths are given in section Resets.
+In scan shift mode both clocks run at 10 ns with ``scan_en`` high. Between AHB
+transfers ``fabric_clk`` may stop, and the core keeps filtering and counting.
+Every output is driven from a register, so no output depends combinationally on
+an input. The minimum reset pulse widths are given in section Resets.
 
 Ports
 -----
@@ -103,7 +104,7 @@ ahb_hreadyout  out 1     slave ready
 ahb_hresp      out 1     always 0 (OKAY)
 ahb_hrdata     out 32    read data
 scan_en        in  1     scan shift enable
-test_mode      in  1     test mode, enables the clock gates
+test_mode      in  1     test mode, opens every clock gate, must be low in functional operation
 scan_in        in  12    chains 0 to 7 run through slices 0 to 7, 8 to 10 top core flops, 11 fabric flops
 scan_out       out 12    chain outputs
 ============== === ===== ============================================================
@@ -290,7 +291,7 @@ full set                               A miss whose set has no invalid way and n
 eviction during a verify               The giveback searches by tag and line, so it never changes the line that replaced the evicted way. A giveback that finds no way frees its line.
 parity error in a shared way           Releases of every holder miss, and each is withheld by the one-bit rule. The line leaks and is never freed early.
 poisoned response                      Handled as unequal data. The verify failed flag is set and CNT_VERIFY_FAIL counts it.
-response with an idle or stale tag     Dropped. CNT_STALE counts it and no decision follows.
+response with an idle or stale tag     Dropped if its entry is idle or of the other generation when the response reaches its slice. CNT_STALE counts it and no decision follows. Responses for one slice can reach it in another order than at ``vrsp_``, so a response with a wrong generation is taken as the response of its entry's new match if the entry has been allocated again by then.
 empty free-line stream                 A miss or overflow waits at the head of its slice until a free line arrives. Releases in the same word are applied first. Other slices continue.
 decisions of different writes          The order is free. Decisions of different slices and of the zero path can leave in any order.
 placement of a freed line              Free. A freed line rides on any later decision, of any kind and from any source, or on a free-only decision, after the release that freed it.
@@ -312,7 +313,7 @@ Offset Name            Access Reset  Content
 ====== =============== ====== ====== ===========================================================================================
 0x00   ID              RO     fixed  0x0DDF0001
 0x04   STATUS          RO     core   bit 0 ready (every slice initialised), bit 1 parity error seen (sticky until core reset)
-0x08   ERRINJ          RW     fabric bit 0 request pending, bits 6:4 slice of the last write
+0x08   ERRINJ          RW     fabric bit 0 request pending, bits 6:4 slice of the last write, other bits 0
 0x10   CNT_WRITES      RO     core   writes taken at ``wr_``
 0x14   CNT_ZERO        RO     core   zero decisions taken at ``dec_``
 0x18   CNT_DUPLICATE   RO     core   duplicate decisions taken at ``dec_``
@@ -337,12 +338,18 @@ the core is running. The value is a copy of the register taken in one
 
 A write to ERRINJ with bit 0 set and the slice in bits 6:4 requests a parity
 injection in that slice. The request crosses to the core, which sends one
-injection to the slice, and bit 0 then reads 0. The slice inverts the parity bit
-of the next table word it writes, once. To aim an error at one entry, software
-waits for bit 0 to read 0 and then sends a single write that changes that
-entry while the slice is otherwise idle. A write to ERRINJ while bit 0 reads 1 is
-ignored entirely, so software waits for bit 0 to clear before the next request.
-A write with bit 0 clear updates bits 6:4 only.
+injection to the slice, and bit 0 then reads 0, within 5 ``fabric_clk`` cycles
+of the end of the write while the core is running. The slice inverts the parity
+bit of the next table word it writes, once. An operation that changes no entry
+(a release or giveback that finds no way or a count of 255, a match at 255, a
+miss in a full set, an overflow) writes no word, so the injection waits for the
+next change. An operation that takes the set from the forwarding register (see
+the Specification, section Table pipeline) sees the inverted parity, as a later
+read would. To aim an error at one entry, software waits for bit 0 to read 0
+and then sends a single write that changes that entry while the slice is
+otherwise idle. A write to ERRINJ while bit 0 reads 1 is ignored entirely, so
+software waits for bit 0 to clear before the next request. A write with bit 0
+clear updates bits 6:4 only.
 
 Resets
 ------
@@ -380,10 +387,12 @@ Core reset
 AHB access during a core reset
   From the synchronized assertion of the core reset until every slice is
   initialised, a read of a core register (STATUS and every counter) completes
-  at once with OKAY and data 0. A read that is in progress when the core reset
-  is asserted also completes during the reset, with OKAY and either the value
-  from before the reset or 0. An ERRINJ request pending at a core reset may be
-  lost, so software repeats it after the core is initialised.
+  with zero wait states, with OKAY and data 0. The fabric side sees the start
+  and the end of that time up to 3 ``fabric_clk`` cycles late. A read that is
+  in progress when the core reset is asserted also completes during the reset,
+  with OKAY and either the value from before the reset or 0. An ERRINJ request
+  pending at a core reset is delivered once the core is initialised, or lost if
+  the core took it just before the reset, and bit 0 then clears.
 
 Fabric reset
   ``ahb_hreadyout`` is low from the 3rd rising ``fabric_clk`` edge after
@@ -496,5 +505,6 @@ fall in one set, keeps the same rate: copies beyond the tracker depth are
 decided unique with the overflow flag. The one exception is a slice that takes a
 lookup in every cycle: because its write buffer is single ported, each verify
 response delivered to it holds the operation bus for one cycle, so a run of N
-such copies is taken in at most N cycles plus one for each of its verify
-responses. Such a run starts from full free-line queues.
+such copies whose writes release no line in that slice is taken in at most N
+cycles plus one for each of its verify responses. Such a run starts from full
+free-line queues.
