@@ -151,6 +151,8 @@ module ddf_tb;
   int line_holders[ppa_t];
   int line_verifies[ppa_t];
   line_t line_data[ppa_t];
+  longint released_cycle[ppa_t];
+  longint free_wait_most = 0;
   bit line_keep[ppa_t];
   bit parity_set[int];
   ppa_t free_pool[$];
@@ -281,6 +283,7 @@ module ddf_tb;
     line_holders.delete();
     line_verifies.delete();
     line_data.delete();
+    released_cycle.delete();
     line_keep.delete();
     parity_set.delete();
     free_pool.delete();
@@ -310,6 +313,7 @@ module ddf_tb;
       `TB_ERROR(("ERROR cycle %0d: line %h freed, but it must leak (saturated count or parity error)", cycle, ppa))
     end
     line_state[ppa] = FREED;
+    if (released_cycle.exists(ppa) && cycle - released_cycle[ppa] > free_wait_most) free_wait_most = cycle - released_cycle[ppa];
     line_data.delete(ppa);
     free_pool.push_back(ppa);
     count_freed++;
@@ -321,6 +325,7 @@ module ddf_tb;
     outstanding[lpa] = offered;
     write_offered = 0;
     if (map_ppa.exists(lpa)) begin
+      released_cycle[map_ppa[lpa]] = cycle;
       line_holders[map_ppa[lpa]]--;
       map_ppa.delete(lpa);
     end

@@ -31,9 +31,11 @@
 
   // sustained mix at one write per cycle
   task automatic test_workload();
+    line_t empty[$];
     longint first;
     longint last;
     longint figure;
+    longint prefilled;
     int waited = 0;
     int lpas = 2048;
     cycle_limit = 40000;
@@ -50,11 +52,125 @@
     first = accept_history[1000];
     last = accept_history[10999];
     figure = 1000 * 10000 / (last - first + 1);
-    $display("FIGURE writes_per_kcycle %0d", figure);
+    $display("FIGURE cold_writes_per_kcycle %0d", figure);
     if (figure < 1000) begin
       `TB_ERROR(("ERROR: 10000 writes after warm-up took %0d cycles, the limit is 1000 writes per 1000 cycles", last - first + 1))
     end
     wait_idle();
+
+    // the same mix over prefilled lines, most writes releasing an old line
+    release_all();
+    check_counters();
+    prefilled_workload("normal mix", empty, prefilled);
+    $display("FIGURE prefilled_writes_per_kcycle %0d", prefilled);
+    $display("FIGURE writes_per_kcycle %0d", (prefilled < figure) ? prefilled : figure);
+  endtask
+
+  // prefilled lines, each written once with its own content
+  localparam int PREFILL_LINES = 4096;
+
+  function automatic ppa_t prefilled_lpa(int index);
+    return 30'h10_0000 + 30'(13 * index);
+  endfunction
+
+  task automatic prefill();
+    line_t line;
+    recent.delete();
+    for (int index = 0; index < PREFILL_LINES; index++) begin
+      while (write_queue.size() >= 8) @(negedge core_clk);
+      line = random_line();
+      recent.push_back(line);
+      push_write(prefilled_lpa(index), line, KIND_UNIQUE);
+    end
+    wait_idle();
+    wait_frees();
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+  endtask
+
+  // 20% zero, 30% copies and 50% new lines, the copies taken from the last
+  // new contents or, when hot is not empty, from hot alone
+  task automatic prefilled_traffic(int count, line_t hot[$]);
+    ppa_t lpa;
+    line_t line;
+    int roll;
+    for (int number = 0; number < count; number++) begin
+      while (write_queue.size() >= 4) @(negedge core_clk);
+      do lpa = prefilled_lpa($urandom_range(PREFILL_LINES - 1, 0)); while (lpa_busy.exists(lpa));
+      roll = $urandom_range(99, 0);
+      if (roll < 20) begin
+        line = '0;
+      end else if (roll < 50) begin
+        if (hot.size() > 0) line = hot[$urandom_range(hot.size() - 1, 0)];
+        else line = recent[$urandom_range(recent.size() - 1, 0)];
+      end else begin
+        line = random_line();
+        recent.push_back(line);
+        if (recent.size() > PREFILL_LINES) void'(recent.pop_front());
+      end
+      push_write(lpa, line);
+    end
+  endtask
+
+  // 10,000 writes after 1,000 of warm-up at full rate, with register reads in about 2% of fabric cycles
+  task automatic prefilled_workload(string name, line_t hot[$], output longint figure);
+    logic [31:0] core_registers[10] = '{REG_STATUS, REG_CNT_WRITES, REG_CNT_ZERO, REG_CNT_DUPLICATE, REG_CNT_UNIQUE,
+                                        REG_CNT_FREED, REG_CNT_OVERFLOW, REG_CNT_VERIFY_FAIL, REG_CNT_PARITY, REG_CNT_STALE};
+    longint low_cycles[$];
+    longint start;
+    longint first;
+    longint last;
+    int low = 0;
+    int waited = 0;
+    bit measuring = 1;
+    figure = 0;
+    cycle_limit = cycle + 40000;
+    read_latency_min = 180;
+    read_latency_max = 180;
+    prefill();
+
+    start = accept_history.size();
+    free_wait_most = 0;
+    fork
+      begin
+        prefilled_traffic(11000, hot);
+        while (accept_history.size() < start + 11000 && waited < 5000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        measuring = 0;
+      end
+      while (measuring) begin
+        @(negedge core_clk);
+        if (!wr_ready) low_cycles.push_back(cycle + 1);
+      end
+      while (measuring) begin
+        @(negedge fabric_clk);
+        if (ahb_queue.size() == 0 && chance(2)) void'(ahb_start(0, core_registers[$urandom_range(9, 0)], 0));
+      end
+    join
+    if (accept_history.size() < start + 11000) begin
+      `TB_ERROR(("ERROR cycle %0d: %s: only %0d of 11000 writes taken", cycle, name, accept_history.size() - start))
+      return;
+    end
+
+    first = accept_history[start + 1000];
+    last = accept_history[start + 10999];
+    foreach (low_cycles[index]) begin
+      if (low_cycles[index] >= first && low_cycles[index] <= last) low++;
+    end
+    figure = 1000 * 10000 / (last - first + 1);
+    $display("%s: 10000 writes after warm-up in %0d cycles, wr_ready low in %0d of them", name, last - first + 1, low);
+    if (last - first + 1 != 10000 || low != 0) begin
+      `TB_ERROR(("ERROR: %s: 10000 writes after warm-up took %0d cycles with wr_ready low in %0d, expected 10000 cycles and never low", name, last - first + 1, low))
+    end
+
+    // the last release of a line before it leaves is the one that freed it
+    wait_idle();
+    wait_frees();
+    $display("%s: freed lines left at most %0d cycles after their release", name, free_wait_most);
+    if (free_wait_most > FREE_WAIT_MAX) begin
+      `TB_ERROR(("ERROR: %s: a freed line left %0d cycles after the release that freed it, more than %0d", name, free_wait_most, FREE_WAIT_MAX))
+    end
   endtask
 
   // one write at a time through every slice
