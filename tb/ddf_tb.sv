@@ -381,6 +381,9 @@ module ddf_tb;
           end else begin
             map_ppa[lpa] = ppa;
             line_holders[ppa]++;
+
+            // the filter's count is never below the holders, and at 255 it stays
+            if (line_holders[ppa] >= 255) line_keep[ppa] = 1;
           end
           if (flags != 0) begin
             `TB_ERROR(("ERROR cycle %0d: duplicate decision for lpa %h with flags %0d", cycle, lpa, flags))

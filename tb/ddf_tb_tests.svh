@@ -559,6 +559,32 @@
     wait_idle();
     repeat_percent = 0;
     for (int slice = 0; slice < 8; slice++) crowded_slice(slice);
+    hot_copies();
+  endtask
+
+  // the normal mix over prefilled lines with every copy in one set
+  task automatic hot_copies();
+    line_t hot[$];
+    longint one_content;
+    longint sixteen_contents;
+    int slice = $urandom_range(7, 0);
+    int set = $urandom_range(255, 0);
+    int tag = $urandom_range(32'hFF_FF00, 0);
+
+    // one content, its count soon at 255
+    release_all();
+    check_counters();
+    hot.push_back(line_tagged(slice, set, tag));
+    prefilled_workload($sformatf("one content in slice %0d set %0d", slice, set), hot, one_content);
+    $display("FIGURE one_content_writes_per_kcycle %0d", one_content);
+
+    // sixteen contents of one set, their counts below 255
+    release_all();
+    check_counters();
+    hot.delete();
+    for (int index = 0; index < 16; index++) hot.push_back(line_tagged(slice, set, tag + index + 1));
+    prefilled_workload($sformatf("sixteen contents in slice %0d set %0d", slice, set), hot, sixteen_contents);
+    $display("FIGURE sixteen_contents_writes_per_kcycle %0d", sixteen_contents);
   endtask
 
   // many verifies of different lines in flight in one slice, with each read answered twice
