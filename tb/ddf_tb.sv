@@ -151,6 +151,7 @@ module ddf_tb;
   int line_holders[ppa_t];
   int line_verifies[ppa_t];
   line_t line_data[ppa_t];
+  longint freed_cycle[ppa_t];
   longint released_cycle[ppa_t];
   longint free_wait_most = 0;
   bit line_keep[ppa_t];
@@ -283,6 +284,7 @@ module ddf_tb;
     line_holders.delete();
     line_verifies.delete();
     line_data.delete();
+    freed_cycle.delete();
     released_cycle.delete();
     line_keep.delete();
     parity_set.delete();
@@ -313,6 +315,7 @@ module ddf_tb;
       `TB_ERROR(("ERROR cycle %0d: line %h freed, but it must leak (saturated count or parity error)", cycle, ppa))
     end
     line_state[ppa] = FREED;
+    freed_cycle[ppa] = cycle;
     if (released_cycle.exists(ppa) && cycle - released_cycle[ppa] > free_wait_most) free_wait_most = cycle - released_cycle[ppa];
     line_data.delete(ppa);
     free_pool.push_back(ppa);

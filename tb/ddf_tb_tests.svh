@@ -659,7 +659,79 @@
     lane_turns();
     free_only_held();
     request_turns();
+    release_all();
+    check_counters();
+    for (int slice = 0; slice < 8; slice++) freed_lines_held(slice, 8);
+    freed_lines_held($urandom_range(7, 0), 12);
   endtask
+
+  // releases alone in one slice, in consecutive cycles, from an idle filter
+  task automatic freed_lines_held(int slice, int releases);
+    ppa_t holders[40];
+    ppa_t lines[$];
+    longint released_at[$];
+    longint start;
+    longint delay;
+    int early = 0;
+    int waited;
+    int set = $urandom_range(255, 0);
+
+    // distinct sets, each line inserted with count 1
+    foreach (holders[index]) begin
+      holders[index] = new_lpa();
+      push_write(holders[index], line_tagged(slice, (set + 5 * index) % 256, $urandom_range(32'hFF_FFFF, 0)), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+    wait_frees();
+
+    start = accept_history.size();
+    for (int index = 0; index < releases; index++) begin
+      lines.push_back(map_ppa[holders[index]]);
+      push_write(holders[index], '0, KIND_ZERO, 0, 0);
+    end
+    for (waited = 0; waited < 100 && accept_history.size() < start + releases; waited++) core_cycles(1);
+    for (int index = 0; index < releases; index++) released_at.push_back(accept_history[start + index]);
+
+    // words beyond the slice's operation credits can wait, since releases in different sets issue at half rate
+    if (releases <= OP_CREDITS && released_at[releases - 1] - released_at[0] != releases - 1) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d releases in slice %0d were taken over %0d cycles, expected consecutive cycles", cycle, releases, slice, released_at[releases - 1] - released_at[0] + 1))
+    end
+    for (waited = 0; waited < FREE_WAIT_MAX && pending_frees() > 0; waited++) core_cycles(1);
+
+    // freed lines leave only on the slice's own decisions, and it makes none but free-only ones here,
+    // so each line that leaves before it has waited 63 cycles was sent with at least 8 queued
+    foreach (lines[index]) begin
+      if (line_state[lines[index]] != FREED) begin
+        `TB_ERROR(("ERROR cycle %0d: line %h released in slice %0d at cycle %0d was not freed within %0d cycles", cycle, lines[index], slice, released_at[index], FREE_WAIT_MAX))
+        continue;
+      end
+      delay = freed_cycle[lines[index]] - released_at[index];
+      if (delay <= FREED_WAIT_AGE) early++;
+      if (delay > FREE_WAIT_MAX) begin
+        `TB_ERROR(("ERROR: line %h released in slice %0d at cycle %0d left %0d cycles later, more than %0d", lines[index], slice, released_at[index], delay, FREE_WAIT_MAX))
+      end
+      if (index > 0 && line_state[lines[index - 1]] == FREED && freed_cycle[lines[index]] <= freed_cycle[lines[index - 1]]) begin
+        `TB_ERROR(("ERROR: line %h freed in slice %0d left at cycle %0d, before or with the line freed ahead of it (cycle %0d)", lines[index], slice, freed_cycle[lines[index]], freed_cycle[lines[index - 1]]))
+      end
+    end
+    $display("freed lines held: slice %0d, %0d releases, %0d lines left within %0d cycles of their release, leaving after %s cycles",
+             slice, releases, early, FREED_WAIT_AGE, departures(lines, released_at));
+    if (early > releases - FREED_HALF_FULL + 1) begin
+      `TB_ERROR(("ERROR: %0d of %0d lines freed in slice %0d left within %0d cycles of their release, at most %0d can with %0d queued", early, releases, slice, FREED_WAIT_AGE, releases - FREED_HALF_FULL + 1, FREED_HALF_FULL))
+    end
+
+    for (int index = releases; index < 40; index++) push_write(holders[index], '0, KIND_ZERO, 0, 0);
+    wait_idle();
+    wait_frees();
+  endtask
+
+  function automatic string departures(ppa_t lines[$], longint released_at[$]);
+    string text = "";
+    foreach (lines[index]) begin
+      if (line_state[lines[index]] == FREED) text = {text, $sformatf("%s%0d", index ? " " : "", freed_cycle[lines[index]] - released_at[0])};
+    end
+    return text;
+  endfunction
 
   // decisions queued behind a held port, then taken at full rate
   task automatic release_port(int settle);
