@@ -210,6 +210,45 @@
     if (max_miss_latency == 0 || max_zero_latency == 0) begin
       `TB_ERROR(("ERROR: latency was not measured"))
     end
+    release_miss_latency();
+  endtask
+
+  // a miss whose write releases its old line in the same slice, in the same set and in another
+  task automatic release_miss_latency();
+    ppa_t lpa;
+    ppa_t old_line;
+    longint miss_limit;
+    longint most = 0;
+    int set;
+    int other;
+    int tag;
+    string place;
+    for (int slice = 0; slice < 8; slice++) begin
+      miss_limit = (slice < 4) ? MISS_WEST_CYCLES : MISS_EAST_CYCLES;
+      for (int same_set = 0; same_set < 2; same_set++) begin
+        set = $urandom_range(255, 0);
+        do other = $urandom_range(255, 0); while (other == set);
+        tag = $urandom_range(32'hFF_FFFE, 0);
+        lpa = new_lpa();
+        write_and_wait(lpa, line_tagged(slice, set, tag), KIND_UNIQUE, FLAG_INSERTED);
+        old_line = map_ppa[lpa];
+        wait_idle();
+        wait_frees();
+
+        max_miss_latency = 0;
+        write_and_wait(lpa, line_tagged(slice, same_set ? set : other, tag + 1), KIND_UNIQUE, FLAG_INSERTED);
+        place = same_set ? "the same set" : "another set";
+        if (max_miss_latency > miss_limit || max_miss_latency > LATENCY_LIMIT || max_miss_latency == 0) begin
+          `TB_ERROR(("ERROR: slice %0d miss releasing its old line in %s took %0d cycles (specified %0d)", slice, place, max_miss_latency, miss_limit))
+        end
+        if (max_miss_latency > most) most = max_miss_latency;
+        expect_freed(old_line, "release in the slice of the write's own miss");
+        wait_idle();
+        write_and_wait(lpa, '0, KIND_ZERO, 0, 0);
+        wait_idle();
+      end
+    end
+    $display("FIGURE release_miss_latency_cycles %0d", most);
   endtask
 
   // set model for the same-set run, content 0 marks an invalid way
