@@ -1006,6 +1006,71 @@
     wait_idle();
     traffic(300, 30'h2000, 512, 50, 30, 256);
     wait_idle();
+    responses_in_initialisation();
+  endtask
+
+  // responses offered without credit while the core initialises are ignored
+  task automatic responses_in_initialisation();
+    bit picked[20];
+    int first = $urandom_range(12, 4);
+    int opened;
+    int aimed;
+    int offered;
+    int early_credits;
+    int credits = 0;
+
+    // the first reset times the initialisation, so that the second can aim responses at its last cycles
+    foreach (picked[index]) picked[index] = 0;
+    initialise_with_responses(picked, first, 1 << 30, opened, offered, early_credits);
+    if (!wr_ready) return;
+    aimed = opened;
+
+    // about 30% of 20 cycles early on, and the two cycles before wr_ready is due to rise
+    foreach (picked[index]) picked[index] = chance(30);
+    picked[$urandom_range(19, 0)] = 1;
+    initialise_with_responses(picked, first, aimed - 2, opened, offered, early_credits);
+    if (!wr_ready) return;
+    for (int index = 0; index < 200; index++) begin
+      if (vrsp_credit) credits++;
+      @(negedge core_clk);
+    end
+    $display("responses in initialisation: %0d offered, %0d credits before wr_ready rose after %0d cycles (%0d in the reset before), %0d in the 200 cycles after",
+             offered, early_credits, opened, aimed, credits);
+    if (early_credits != 0) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d vrsp_credit pulses before wr_ready rose, after %0d responses offered during initialisation", cycle, early_credits, offered))
+    end
+    if (credits != RSP_DEPTH) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d vrsp_credit pulses in the 200 cycles after wr_ready rose, expected the %0d of the initial grant", cycle, credits, RSP_DEPTH))
+    end
+    expect_register(REG_CNT_STALE, 32'h0, "CNT_STALE after responses during initialisation");
+  endtask
+
+  // a core reset, with a response offered in each picked cycle after the pin rises and in
+  // every cycle from last_from on, while wr_ready is low; the bench drives vrsp_valid low
+  // again at each rising edge
+  task automatic initialise_with_responses(bit picked[20], int first, int last_from, output int opened, output int offered, output int early_credits);
+    opened = 0;
+    offered = 0;
+    early_credits = 0;
+    wait_idle();
+    start_core_reset();
+    core_cycles($urandom_range(16, 8));
+    end_core_reset();
+    while (!wr_ready && opened < 2000) begin
+      if (vrsp_credit) early_credits++;
+      if ((opened >= first && opened < first + 20 && picked[opened - first]) || opened >= last_from) begin
+        vrsp_valid = 1'b1;
+        vrsp_line = random_line();
+        vrsp_tag = 10'($urandom);
+        vrsp_status = 6'($urandom);
+        offered++;
+      end
+      @(negedge core_clk);
+      opened++;
+    end
+    if (!wr_ready) begin
+      `TB_ERROR(("ERROR cycle %0d: wr_ready did not rise within 2000 cycles of a core reset", cycle))
+    end
   endtask
 
   // register map, counters and a fabric reset alone
