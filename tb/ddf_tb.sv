@@ -151,6 +151,9 @@ module ddf_tb;
   int line_holders[ppa_t];
   int line_verifies[ppa_t];
   line_t line_data[ppa_t];
+  longint freed_cycle[ppa_t];
+  longint released_cycle[ppa_t];
+  longint free_wait_most = 0;
   bit line_keep[ppa_t];
   bit parity_set[int];
   ppa_t free_pool[$];
@@ -281,6 +284,8 @@ module ddf_tb;
     line_holders.delete();
     line_verifies.delete();
     line_data.delete();
+    freed_cycle.delete();
+    released_cycle.delete();
     line_keep.delete();
     parity_set.delete();
     free_pool.delete();
@@ -310,6 +315,8 @@ module ddf_tb;
       `TB_ERROR(("ERROR cycle %0d: line %h freed, but it must leak (saturated count or parity error)", cycle, ppa))
     end
     line_state[ppa] = FREED;
+    freed_cycle[ppa] = cycle;
+    if (released_cycle.exists(ppa) && cycle - released_cycle[ppa] > free_wait_most) free_wait_most = cycle - released_cycle[ppa];
     line_data.delete(ppa);
     free_pool.push_back(ppa);
     count_freed++;
@@ -321,6 +328,7 @@ module ddf_tb;
     outstanding[lpa] = offered;
     write_offered = 0;
     if (map_ppa.exists(lpa)) begin
+      released_cycle[map_ppa[lpa]] = cycle;
       line_holders[map_ppa[lpa]]--;
       map_ppa.delete(lpa);
     end
@@ -376,6 +384,9 @@ module ddf_tb;
           end else begin
             map_ppa[lpa] = ppa;
             line_holders[ppa]++;
+
+            // the filter's count is never below the holders, and at 255 it stays
+            if (line_holders[ppa] >= 255) line_keep[ppa] = 1;
           end
           if (flags != 0) begin
             `TB_ERROR(("ERROR cycle %0d: duplicate decision for lpa %h with flags %0d", cycle, lpa, flags))

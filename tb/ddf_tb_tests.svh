@@ -31,9 +31,11 @@
 
   // sustained mix at one write per cycle
   task automatic test_workload();
+    line_t empty[$];
     longint first;
     longint last;
     longint figure;
+    longint prefilled;
     int waited = 0;
     int lpas = 2048;
     cycle_limit = 40000;
@@ -50,11 +52,125 @@
     first = accept_history[1000];
     last = accept_history[10999];
     figure = 1000 * 10000 / (last - first + 1);
-    $display("FIGURE writes_per_kcycle %0d", figure);
+    $display("FIGURE cold_writes_per_kcycle %0d", figure);
     if (figure < 1000) begin
       `TB_ERROR(("ERROR: 10000 writes after warm-up took %0d cycles, the limit is 1000 writes per 1000 cycles", last - first + 1))
     end
     wait_idle();
+
+    // the same mix over prefilled lines, most writes releasing an old line
+    release_all();
+    check_counters();
+    prefilled_workload("normal mix", empty, prefilled);
+    $display("FIGURE prefilled_writes_per_kcycle %0d", prefilled);
+    $display("FIGURE writes_per_kcycle %0d", (prefilled < figure) ? prefilled : figure);
+  endtask
+
+  // prefilled lines, each written once with its own content
+  localparam int PREFILL_LINES = 4096;
+
+  function automatic ppa_t prefilled_lpa(int index);
+    return 30'h10_0000 + 30'(13 * index);
+  endfunction
+
+  task automatic prefill();
+    line_t line;
+    recent.delete();
+    for (int index = 0; index < PREFILL_LINES; index++) begin
+      while (write_queue.size() >= 8) @(negedge core_clk);
+      line = random_line();
+      recent.push_back(line);
+      push_write(prefilled_lpa(index), line, KIND_UNIQUE);
+    end
+    wait_idle();
+    wait_frees();
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+  endtask
+
+  // 20% zero, 30% copies and 50% new lines, the copies taken from the last
+  // new contents or, when hot is not empty, from hot alone
+  task automatic prefilled_traffic(int count, line_t hot[$]);
+    ppa_t lpa;
+    line_t line;
+    int roll;
+    for (int number = 0; number < count; number++) begin
+      while (write_queue.size() >= 4) @(negedge core_clk);
+      do lpa = prefilled_lpa($urandom_range(PREFILL_LINES - 1, 0)); while (lpa_busy.exists(lpa));
+      roll = $urandom_range(99, 0);
+      if (roll < 20) begin
+        line = '0;
+      end else if (roll < 50) begin
+        if (hot.size() > 0) line = hot[$urandom_range(hot.size() - 1, 0)];
+        else line = recent[$urandom_range(recent.size() - 1, 0)];
+      end else begin
+        line = random_line();
+        recent.push_back(line);
+        if (recent.size() > PREFILL_LINES) void'(recent.pop_front());
+      end
+      push_write(lpa, line);
+    end
+  endtask
+
+  // 10,000 writes after 1,000 of warm-up at full rate, with register reads in about 2% of fabric cycles
+  task automatic prefilled_workload(string name, line_t hot[$], output longint figure);
+    logic [31:0] core_registers[10] = '{REG_STATUS, REG_CNT_WRITES, REG_CNT_ZERO, REG_CNT_DUPLICATE, REG_CNT_UNIQUE,
+                                        REG_CNT_FREED, REG_CNT_OVERFLOW, REG_CNT_VERIFY_FAIL, REG_CNT_PARITY, REG_CNT_STALE};
+    longint low_cycles[$];
+    longint start;
+    longint first;
+    longint last;
+    int low = 0;
+    int waited = 0;
+    bit measuring = 1;
+    figure = 0;
+    cycle_limit = cycle + 40000;
+    read_latency_min = 180;
+    read_latency_max = 180;
+    prefill();
+
+    start = accept_history.size();
+    free_wait_most = 0;
+    fork
+      begin
+        prefilled_traffic(11000, hot);
+        while (accept_history.size() < start + 11000 && waited < 5000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        measuring = 0;
+      end
+      while (measuring) begin
+        @(negedge core_clk);
+        if (!wr_ready) low_cycles.push_back(cycle + 1);
+      end
+      while (measuring) begin
+        @(negedge fabric_clk);
+        if (ahb_queue.size() == 0 && chance(2)) void'(ahb_start(0, core_registers[$urandom_range(9, 0)], 0));
+      end
+    join
+    if (accept_history.size() < start + 11000) begin
+      `TB_ERROR(("ERROR cycle %0d: %s: only %0d of 11000 writes taken", cycle, name, accept_history.size() - start))
+      return;
+    end
+
+    first = accept_history[start + 1000];
+    last = accept_history[start + 10999];
+    foreach (low_cycles[index]) begin
+      if (low_cycles[index] >= first && low_cycles[index] <= last) low++;
+    end
+    figure = 1000 * 10000 / (last - first + 1);
+    $display("%s: 10000 writes after warm-up in %0d cycles, wr_ready low in %0d of them", name, last - first + 1, low);
+    if (last - first + 1 != 10000 || low != 0) begin
+      `TB_ERROR(("ERROR: %s: 10000 writes after warm-up took %0d cycles with wr_ready low in %0d, expected 10000 cycles and never low", name, last - first + 1, low))
+    end
+
+    // the last release of a line before it leaves is the one that freed it
+    wait_idle();
+    wait_frees();
+    $display("%s: freed lines left at most %0d cycles after their release", name, free_wait_most);
+    if (free_wait_most > FREE_WAIT_MAX) begin
+      `TB_ERROR(("ERROR: %s: a freed line left %0d cycles after the release that freed it, more than %0d", name, free_wait_most, FREE_WAIT_MAX))
+    end
   endtask
 
   // one write at a time through every slice
@@ -94,6 +210,45 @@
     if (max_miss_latency == 0 || max_zero_latency == 0) begin
       `TB_ERROR(("ERROR: latency was not measured"))
     end
+    release_miss_latency();
+  endtask
+
+  // a miss whose write releases its old line in the same slice, in the same set and in another
+  task automatic release_miss_latency();
+    ppa_t lpa;
+    ppa_t old_line;
+    longint miss_limit;
+    longint most = 0;
+    int set;
+    int other;
+    int tag;
+    string place;
+    for (int slice = 0; slice < 8; slice++) begin
+      miss_limit = (slice < 4) ? MISS_WEST_CYCLES : MISS_EAST_CYCLES;
+      for (int same_set = 0; same_set < 2; same_set++) begin
+        set = $urandom_range(255, 0);
+        do other = $urandom_range(255, 0); while (other == set);
+        tag = $urandom_range(32'hFF_FFFE, 0);
+        lpa = new_lpa();
+        write_and_wait(lpa, line_tagged(slice, set, tag), KIND_UNIQUE, FLAG_INSERTED);
+        old_line = map_ppa[lpa];
+        wait_idle();
+        wait_frees();
+
+        max_miss_latency = 0;
+        write_and_wait(lpa, line_tagged(slice, same_set ? set : other, tag + 1), KIND_UNIQUE, FLAG_INSERTED);
+        place = same_set ? "the same set" : "another set";
+        if (max_miss_latency > miss_limit || max_miss_latency > LATENCY_LIMIT || max_miss_latency == 0) begin
+          `TB_ERROR(("ERROR: slice %0d miss releasing its old line in %s took %0d cycles (specified %0d)", slice, place, max_miss_latency, miss_limit))
+        end
+        if (max_miss_latency > most) most = max_miss_latency;
+        expect_freed(old_line, "release in the slice of the write's own miss");
+        wait_idle();
+        write_and_wait(lpa, '0, KIND_ZERO, 0, 0);
+        wait_idle();
+      end
+    end
+    $display("FIGURE release_miss_latency_cycles %0d", most);
   endtask
 
   // set model for the same-set run, content 0 marks an invalid way
@@ -443,6 +598,32 @@
     wait_idle();
     repeat_percent = 0;
     for (int slice = 0; slice < 8; slice++) crowded_slice(slice);
+    hot_copies();
+  endtask
+
+  // the normal mix over prefilled lines with every copy in one set
+  task automatic hot_copies();
+    line_t hot[$];
+    longint one_content;
+    longint sixteen_contents;
+    int slice = $urandom_range(7, 0);
+    int set = $urandom_range(255, 0);
+    int tag = $urandom_range(32'hFF_FF00, 0);
+
+    // one content, its count soon at 255
+    release_all();
+    check_counters();
+    hot.push_back(line_tagged(slice, set, tag));
+    prefilled_workload($sformatf("one content in slice %0d set %0d", slice, set), hot, one_content);
+    $display("FIGURE one_content_writes_per_kcycle %0d", one_content);
+
+    // sixteen contents of one set, their counts below 255
+    release_all();
+    check_counters();
+    hot.delete();
+    for (int index = 0; index < 16; index++) hot.push_back(line_tagged(slice, set, tag + index + 1));
+    prefilled_workload($sformatf("sixteen contents in slice %0d set %0d", slice, set), hot, sixteen_contents);
+    $display("FIGURE sixteen_contents_writes_per_kcycle %0d", sixteen_contents);
   endtask
 
   // many verifies of different lines in flight in one slice, with each read answered twice
@@ -517,7 +698,79 @@
     lane_turns();
     free_only_held();
     request_turns();
+    release_all();
+    check_counters();
+    for (int slice = 0; slice < 8; slice++) freed_lines_held(slice, 8);
+    freed_lines_held($urandom_range(7, 0), 12);
   endtask
+
+  // releases alone in one slice, in consecutive cycles, from an idle filter
+  task automatic freed_lines_held(int slice, int releases);
+    ppa_t holders[40];
+    ppa_t lines[$];
+    longint released_at[$];
+    longint start;
+    longint delay;
+    int early = 0;
+    int waited;
+    int set = $urandom_range(255, 0);
+
+    // distinct sets, each line inserted with count 1
+    foreach (holders[index]) begin
+      holders[index] = new_lpa();
+      push_write(holders[index], line_tagged(slice, (set + 5 * index) % 256, $urandom_range(32'hFF_FFFF, 0)), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+    wait_frees();
+
+    start = accept_history.size();
+    for (int index = 0; index < releases; index++) begin
+      lines.push_back(map_ppa[holders[index]]);
+      push_write(holders[index], '0, KIND_ZERO, 0, 0);
+    end
+    for (waited = 0; waited < 100 && accept_history.size() < start + releases; waited++) core_cycles(1);
+    for (int index = 0; index < releases; index++) released_at.push_back(accept_history[start + index]);
+
+    // words beyond the slice's operation credits can wait, since releases in different sets issue at half rate
+    if (releases <= OP_CREDITS && released_at[releases - 1] - released_at[0] != releases - 1) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d releases in slice %0d were taken over %0d cycles, expected consecutive cycles", cycle, releases, slice, released_at[releases - 1] - released_at[0] + 1))
+    end
+    for (waited = 0; waited < FREE_WAIT_MAX && pending_frees() > 0; waited++) core_cycles(1);
+
+    // freed lines leave only on the slice's own decisions, and it makes none but free-only ones here,
+    // so each line that leaves before it has waited 63 cycles was sent with at least 8 queued
+    foreach (lines[index]) begin
+      if (line_state[lines[index]] != FREED) begin
+        `TB_ERROR(("ERROR cycle %0d: line %h released in slice %0d at cycle %0d was not freed within %0d cycles", cycle, lines[index], slice, released_at[index], FREE_WAIT_MAX))
+        continue;
+      end
+      delay = freed_cycle[lines[index]] - released_at[index];
+      if (delay <= FREED_WAIT_AGE) early++;
+      if (delay > FREE_WAIT_MAX) begin
+        `TB_ERROR(("ERROR: line %h released in slice %0d at cycle %0d left %0d cycles later, more than %0d", lines[index], slice, released_at[index], delay, FREE_WAIT_MAX))
+      end
+      if (index > 0 && line_state[lines[index - 1]] == FREED && freed_cycle[lines[index]] <= freed_cycle[lines[index - 1]]) begin
+        `TB_ERROR(("ERROR: line %h freed in slice %0d left at cycle %0d, before or with the line freed ahead of it (cycle %0d)", lines[index], slice, freed_cycle[lines[index]], freed_cycle[lines[index - 1]]))
+      end
+    end
+    $display("freed lines held: slice %0d, %0d releases, %0d lines left within %0d cycles of their release, leaving after %s cycles",
+             slice, releases, early, FREED_WAIT_AGE, departures(lines, released_at));
+    if (early > releases - FREED_HALF_FULL + 1) begin
+      `TB_ERROR(("ERROR: %0d of %0d lines freed in slice %0d left within %0d cycles of their release, at most %0d can with %0d queued", early, releases, slice, FREED_WAIT_AGE, releases - FREED_HALF_FULL + 1, FREED_HALF_FULL))
+    end
+
+    for (int index = releases; index < 40; index++) push_write(holders[index], '0, KIND_ZERO, 0, 0);
+    wait_idle();
+    wait_frees();
+  endtask
+
+  function automatic string departures(ppa_t lines[$], longint released_at[$]);
+    string text = "";
+    foreach (lines[index]) begin
+      if (line_state[lines[index]] == FREED) text = {text, $sformatf("%s%0d", index ? " " : "", freed_cycle[lines[index]] - released_at[0])};
+    end
+    return text;
+  endfunction
 
   // decisions queued behind a held port, then taken at full rate
   task automatic release_port(int settle);
@@ -753,6 +1006,71 @@
     wait_idle();
     traffic(300, 30'h2000, 512, 50, 30, 256);
     wait_idle();
+    responses_in_initialisation();
+  endtask
+
+  // responses offered without credit while the core initialises are ignored
+  task automatic responses_in_initialisation();
+    bit picked[20];
+    int first = $urandom_range(12, 4);
+    int opened;
+    int aimed;
+    int offered;
+    int early_credits;
+    int credits = 0;
+
+    // the first reset times the initialisation, so that the second can aim responses at its last cycles
+    foreach (picked[index]) picked[index] = 0;
+    initialise_with_responses(picked, first, 1 << 30, opened, offered, early_credits);
+    if (!wr_ready) return;
+    aimed = opened;
+
+    // about 30% of 20 cycles early on, and the two cycles before wr_ready is due to rise
+    foreach (picked[index]) picked[index] = chance(30);
+    picked[$urandom_range(19, 0)] = 1;
+    initialise_with_responses(picked, first, aimed - 2, opened, offered, early_credits);
+    if (!wr_ready) return;
+    for (int index = 0; index < 200; index++) begin
+      if (vrsp_credit) credits++;
+      @(negedge core_clk);
+    end
+    $display("responses in initialisation: %0d offered, %0d credits before wr_ready rose after %0d cycles (%0d in the reset before), %0d in the 200 cycles after",
+             offered, early_credits, opened, aimed, credits);
+    if (early_credits != 0) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d vrsp_credit pulses before wr_ready rose, after %0d responses offered during initialisation", cycle, early_credits, offered))
+    end
+    if (credits != RSP_DEPTH) begin
+      `TB_ERROR(("ERROR cycle %0d: %0d vrsp_credit pulses in the 200 cycles after wr_ready rose, expected the %0d of the initial grant", cycle, credits, RSP_DEPTH))
+    end
+    expect_register(REG_CNT_STALE, 32'h0, "CNT_STALE after responses during initialisation");
+  endtask
+
+  // a core reset, with a response offered in each picked cycle after the pin rises and in
+  // every cycle from last_from on, while wr_ready is low; the bench drives vrsp_valid low
+  // again at each rising edge
+  task automatic initialise_with_responses(bit picked[20], int first, int last_from, output int opened, output int offered, output int early_credits);
+    opened = 0;
+    offered = 0;
+    early_credits = 0;
+    wait_idle();
+    start_core_reset();
+    core_cycles($urandom_range(16, 8));
+    end_core_reset();
+    while (!wr_ready && opened < 2000) begin
+      if (vrsp_credit) early_credits++;
+      if ((opened >= first && opened < first + 20 && picked[opened - first]) || opened >= last_from) begin
+        vrsp_valid = 1'b1;
+        vrsp_line = random_line();
+        vrsp_tag = 10'($urandom);
+        vrsp_status = 6'($urandom);
+        offered++;
+      end
+      @(negedge core_clk);
+      opened++;
+    end
+    if (!wr_ready) begin
+      `TB_ERROR(("ERROR cycle %0d: wr_ready did not rise within 2000 cycles of a core reset", cycle))
+    end
   endtask
 
   // register map, counters and a fabric reset alone
