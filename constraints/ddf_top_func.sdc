@@ -10,9 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# the slices are built with TRACKER_DEPTH 22, so the top bit of a tracker entry number is
-# always 0 on vq_entry and vs_entry
-set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5] gen_slice*/vs_entry[5]}]
+# the slices are built with TRACKER_DEPTH 22, so the top bit of the entry number that a slice
+# sends on vq_entry is always 0
+set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5]}]
 
 # drivers and loads; a timing view is written without the clock ports' driver, which the
 # view would otherwise count into every arc

@@ -11,9 +11,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # test_mode is left free: a constant 1 on the clock gates' SE would stop the clock in the timer
 
-# the slices are built with TRACKER_DEPTH 22, so the top bit of a tracker entry number is
-# always 0 on vq_entry and vs_entry
-set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5] gen_slice*/vs_entry[5]}]
+# the slices are built with TRACKER_DEPTH 22, so the top bit of the entry number that a slice
+# sends on vq_entry is always 0
+set_case_analysis 0 [get_pins {gen_slice*/vq_entry[5]}]
 
 # drivers and loads; a timing view is written without the clock ports' driver, which the
 # view would otherwise count into every arc

@@ -54,7 +54,7 @@ module ddf_slice
 );
 
   localparam int DECISION_DEPTH = 8;
-  localparam int FREED_DEPTH = 8;
+  localparam int FREED_DEPTH = 16;
 
   logic clk;
   logic rst_n;
@@ -232,6 +232,8 @@ module ddf_slice
   logic [$clog2(FREED_DEPTH+1)-1:0] freed_count;
   logic forward_valid;
   logic [SET_BITS-1:0] forward_set;
+  logic forward_dirty;
+  logic write_back;
   logic compare_valid;
   logic [1:0] compare_kind;
   logic [SET_BITS-1:0] compare_set;
@@ -298,6 +300,8 @@ module ddf_slice
     .compare_set(compare_set),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
+    .forward_dirty(forward_dirty),
+    .write_back(write_back),
     .read_enable(read_enable),
     .read_set(read_set),
     .op_valid(op_valid),
@@ -333,6 +337,8 @@ module ddf_slice
     .pointer_pop(pointer_pop),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
+    .forward_dirty(forward_dirty),
+    .write_back(write_back),
     .compare_valid(compare_valid),
     .compare_kind(compare_kind),
     .compare_set(compare_set),

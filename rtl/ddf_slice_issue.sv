@@ -38,6 +38,8 @@ module ddf_slice_issue
   input  logic [SET_BITS-1:0] compare_set,
   input  logic forward_valid,
   input  logic [SET_BITS-1:0] forward_set,
+  input  logic forward_dirty,
+  input  logic write_back,
 
   output logic read_enable,
   output logic [SET_BITS-1:0] read_set,
@@ -68,7 +70,7 @@ module ddf_slice_issue
   logic [WORD_WIDTH-1:0] queue_head;
   logic [$clog2(OP_CREDITS+1)-1:0] queue_count;
   logic queue_empty;
-  logic head_release_done;
+  logic head_lookup_done;
   logic queue_lookup;
   logic queue_release;
   logic [31:0] queue_sig;
@@ -219,9 +221,9 @@ module ddf_slice_issue
   assign next_old_sig = queue_empty ? word_old_sig : queue_old_sig;
   assign next_slot = queue_empty ? word_slot : queue_slot;
 
-  // a word with both parts issues its release first
-  assign release_part = next_release & ~(head_release_done & ~queue_empty);
-  assign word_last = ~(release_part & next_lookup);
+  // a word carries the lookup of one write and the release of the next, so its lookup goes first
+  assign release_part = next_release & (~next_lookup | (head_lookup_done & ~queue_empty));
+  assign word_last = ~next_release | release_part;
 
   always_comb begin
     if (from_stage) begin
@@ -289,8 +291,9 @@ module ddf_slice_issue
                   | ((freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH));
 
   // the forwarding register will hold the set as the newest table operation ahead leaves it,
-  // so an operation on that set reads no macro, and any other read waits while the compare
-  // stage holds a table operation because that stage may write
+  // so an operation on that set reads no macro. any other read waits for a write-back in this
+  // cycle, and while its own set may still change in the compare stage or sits changed in the
+  // forwarding register, because the macros do not hold that set yet
   function automatic logic forwards(input logic [SET_BITS-1:0] set, input logic read_table_op,
                                     input logic compare_table_op, input logic [SET_BITS-1:0] read_stage_set,
                                     input logic [SET_BITS-1:0] compare_stage_set, input logic forward_ready,
@@ -327,7 +330,9 @@ module ddf_slice_issue
     end
   end
 
-  assign hazard_ok = ~candidate_table | forward | ~compare_table;
+  assign hazard_ok = ~candidate_table | forward
+                   | ~(write_back | (compare_table & (compare_set == candidate_set))
+                       | (forward_valid & forward_dirty & (forward_set == candidate_set)));
   assign issue = candidate_valid & pointer_ok & decision_ok & freed_ok & hazard_ok;
 
   assign read_enable = issue & candidate_table & ~forward;
@@ -345,11 +350,11 @@ module ddf_slice_issue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_release_done <= 1'b0;
+      head_lookup_done <= 1'b0;
     end else if (word_pop) begin
-      head_release_done <= 1'b0;
+      head_lookup_done <= 1'b0;
     end else if (word_part & ~word_last) begin
-      head_release_done <= 1'b1;
+      head_lookup_done <= 1'b1;
     end
   end
 

@@ -44,6 +44,8 @@ module ddf_slice_output
 
   logic [DECISION_WIDTH-1:0] decision_head;
   logic [PPA_BITS-1:0] freed_head;
+  logic [7:0] freed_stamp;
+  logic [7:0] now;
   logic decision_push;
   logic decision_pop;
   logic freed_push;
@@ -64,17 +66,19 @@ module ddf_slice_output
     .count(decision_count)
   );
 
+  // each freed pointer is queued with the cycle of its arrival, so that the age of the oldest is
+  // its own and not the time since the queue last moved
   ddf_slice_fifo #(
-    .WIDTH(PPA_BITS),
+    .WIDTH(8 + PPA_BITS),
     .DEPTH(FREED_DEPTH)
   ) u_freed (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(freed_push),
-    .push_data(freed_pointer),
+    .push_data({now, freed_pointer}),
     .pop(freed_pop),
-    .head(freed_head),
+    .head({freed_stamp, freed_head}),
     .count(freed_count)
   );
 
@@ -83,7 +87,7 @@ module ddf_slice_output
   logic freed_queued;
   logic have_decision;
   logic have_free;
-  logic [5:0] free_wait;
+  logic [7:0] free_wait;
   logic free_only_allowed;
   logic [3:0] credits;
   logic send;
@@ -94,8 +98,10 @@ module ddf_slice_output
   assign freed_queued = (freed_count != '0);
   assign have_decision = decision_queued | decide_valid;
   assign have_free = freed_queued | freed_valid;
+  assign free_wait = now - freed_stamp;
   assign free_only_allowed = ~decide_possible
-                           & ((freed_count >= FREED_COUNT_BITS'(FREED_DEPTH / 2)) | (free_wait == 6'(FREE_WAIT)));
+                           & ((freed_count >= FREED_COUNT_BITS'(FREED_DEPTH / 2))
+                              | (freed_queued & (free_wait >= 8'(FREE_WAIT))));
 
   // a credit is used in the cycle it arrives, so that DQ_CREDITS cover the credit loop at one
   // decision a cycle
@@ -117,16 +123,12 @@ module ddf_slice_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
-      free_wait <= '0;
+      now <= '0;
       made_count <= '0;
       accepted_count <= '0;
     end else begin
       credits <= credits + 4'(decision_credit) - 4'(send);
-      if (attach | ~have_free) begin
-        free_wait <= '0;
-      end else if (free_wait != 6'(FREE_WAIT)) begin
-        free_wait <= free_wait + 1'b1;
-      end
+      now <= now + 8'd1;
       if (made) begin
         made_count <= made_count + 8'd1;
       end

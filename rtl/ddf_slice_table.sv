@@ -26,6 +26,8 @@ module ddf_slice_table
 
   output logic forward_valid,
   output logic [SET_BITS-1:0] forward_set,
+  output logic forward_dirty,
+  output logic write_back,
   output logic compare_valid,
   output logic [1:0] compare_kind,
   output logic decide_possible,
@@ -63,6 +65,7 @@ module ddf_slice_table
   logic [ENTRY_WIDTH-1:0] forward_way [4];
   logic [3:0] forward_bad;
   logic [3:0] forward_clk;
+  logic [3:0] dirty;
   logic inject_pending;
 
   logic [3:0] compare_forward;
@@ -125,16 +128,16 @@ module ddf_slice_table
     end
   end
 
-  // the compare stage writes its way straight from the update multiplexer, two cycles after
-  // the read, so a table operation in that stage blocks new reads
+  // the macros hold every set but the forwarding register's, whose changed ways are written
+  // back from that register when an operation on another set reaches the compare stage
   generate
     for (genvar i = 0; i < 4; i++) begin : ram
       ddf_table_ram u_ram (
         .clk(clk),
-        .enable(init_active | write_way[i] | read_enable),
-        .write(init_active | write_way[i]),
-        .address(init_active ? init_address : (compare_table ? compare_set : read_set)),
-        .write_data(init_active ? '0 : new_way[i]),
+        .enable(init_active | (write_back & dirty[i]) | read_enable),
+        .write(init_active | write_back),
+        .address(init_active ? init_address : (write_back ? forward_set : read_set)),
+        .write_data(init_active ? '0 : forward_way[i]),
         .read_data(read_data[i])
       );
     end
@@ -217,6 +220,8 @@ module ddf_slice_table
   assign is_giveback = compare_valid & (compare_kind == OP_GIVEBACK);
   assign is_duplicate = compare_valid & (compare_kind == OP_DUPLICATE);
   assign compare_table = is_lookup | is_release | is_giveback;
+  assign write_back = compare_table & ~compare_forward[0] & (dirty != '0);
+  assign forward_dirty = (dirty != '0);
 
   // a giveback releases the matched pointer and decides unique with a new pointer in one pass
   assign releases = is_release | is_giveback;
@@ -281,9 +286,13 @@ module ddf_slice_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_valid <= 1'b0;
+      dirty <= '0;
       inject_pending <= 1'b0;
     end else begin
       forward_valid <= forward_valid | compare_table;
+      if (compare_table) begin
+        dirty <= (compare_forward[0] ? dirty : 4'd0) | write_way;
+      end
       inject_pending <= inject_parity | (inject_pending & ~|write_way);
     end
   end

@@ -76,12 +76,15 @@ module ddf_top
   logic stage_valid;
   logic stage_zero;
   logic [SLICES-1:0] stage_lookup;
-  logic [SLICES-1:0] stage_release;
+  logic head_valid;
+  logic head_taken;
+  logic [SLICES-1:0] head_release;
+  logic [PPA_BITS-1:0] head_old_ppa;
+  logic [SIG_WIDTH-4:0] head_old_sig;
+  logic release_ok;
   logic [SIG_WIDTH-1:0] stage_fold;
   logic [LINE_BITS-1:0] stage_line;
   logic [LPA_BITS-1:0] stage_lpa;
-  logic [PPA_BITS-1:0] stage_old_ppa;
-  logic [SIG_WIDTH-4:0] stage_old_sig;
   logic send;
   logic [SLICES-1:0] lookup_ready;
   logic hold;
@@ -181,15 +184,18 @@ module ddf_top
     .wr_old_valid(wr_old_valid),
     .wr_ready(wr_ready),
     .send(send),
+    .release_ok(release_ok),
+    .head_valid(head_valid),
+    .head_taken(head_taken),
+    .head_release(head_release),
+    .head_old_ppa(head_old_ppa),
+    .head_old_sig(head_old_sig),
     .stage_valid(stage_valid),
     .stage_zero(stage_zero),
     .stage_lookup(stage_lookup),
-    .stage_release(stage_release),
     .stage_fold(stage_fold),
     .stage_line(stage_line),
-    .stage_lpa(stage_lpa),
-    .stage_old_ppa(stage_old_ppa),
-    .stage_old_sig(stage_old_sig)
+    .stage_lpa(stage_lpa)
   );
 
   assign write_accepted = wr_valid & wr_ready;
@@ -199,19 +205,22 @@ module ddf_top
     .clk(core_clk),
     .rst_n(unit_reset_n[UNIT_INGRESS]),
     .test_mode(test_mode),
+    .head_valid(head_valid),
+    .head_taken(head_taken),
+    .head_release(head_release),
+    .head_old_ppa(head_old_ppa),
+    .head_old_sig(head_old_sig),
     .stage_valid(stage_valid),
     .stage_zero(stage_zero),
     .stage_lookup(stage_lookup),
-    .stage_release(stage_release),
     .stage_fold(stage_fold),
     .stage_line(stage_line),
     .stage_lpa(stage_lpa),
-    .stage_old_ppa(stage_old_ppa),
-    .stage_old_sig(stage_old_sig),
     .hold(hold),
     .zero_full(zero_full),
     .op_credit(op_credit),
     .send(send),
+    .release_ok(release_ok),
     .lookup_ready(lookup_ready),
     .zero_push(zero_push),
     .op_lookup(op_lookup),

@@ -6,19 +6,22 @@ module ddf_top_broadcast
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic head_valid,
+  input  logic head_taken,
+  input  logic [SLICES-1:0] head_release,
+  input  logic [PPA_BITS-1:0] head_old_ppa,
+  input  logic [SIG_WIDTH-4:0] head_old_sig,
   input  logic stage_valid,
   input  logic stage_zero,
   input  logic [SLICES-1:0] stage_lookup,
-  input  logic [SLICES-1:0] stage_release,
   input  logic [SIG_WIDTH-1:0] stage_fold,
   input  logic [LINE_BITS-1:0] stage_line,
   input  logic [LPA_BITS-1:0] stage_lpa,
-  input  logic [PPA_BITS-1:0] stage_old_ppa,
-  input  logic [SIG_WIDTH-4:0] stage_old_sig,
   input  logic hold,
   input  logic zero_full,
   input  logic [SLICES-1:0] op_credit,
   output logic send,
+  output logic release_ok,
   output logic [SLICES-1:0] lookup_ready,
   output logic zero_push,
   output logic [SLICES-1:0] op_lookup,
@@ -39,6 +42,7 @@ module ddf_top_broadcast
   logic [SLICES-1:0][3:0] credit_count;
   logic [SLICES-1:0] available;
   logic [SLICES-1:0] named;
+  logic [SLICES-1:0] used;
   logic stage_ready;
   logic [SIG_WIDTH-1:3] signature;
   logic [LOOKUP_BITS-1:0] lookup_next;
@@ -59,15 +63,18 @@ module ddf_top_broadcast
       if (!rst_n) begin
         credit_count[slice] <= 4'd0;
       end else begin
-        credit_count[slice] <= credit_count[slice] + 4'(credit_stage[slice]) - 4'(send & named[slice]);
+        credit_count[slice] <= credit_count[slice] + 4'(credit_stage[slice]) - 4'(used[slice]);
       end
     end
   end
 
   // send decision
-  assign named = (stage_lookup | stage_release) & {SLICES{stage_valid}};
+  // a lookup and the next write's release for one slice share one word and one credit
+  assign named = stage_lookup & {SLICES{stage_valid}};
   assign stage_ready = ((available | ~named) == '1) & !(stage_zero & zero_full);
   assign send = stage_valid & stage_ready & !hold;
+  assign release_ok = ((available | ~head_release) == '1);
+  assign used = (send ? stage_lookup : '0) | (head_taken ? head_release : '0);
   assign lookup_ready = (stage_valid & stage_ready) ? stage_lookup : '0;
   assign zero_push = send & stage_zero;
 
@@ -85,7 +92,7 @@ module ddf_top_broadcast
       op_release <= '0;
     end else begin
       op_lookup <= send ? stage_lookup : '0;
-      op_release <= send ? stage_release : '0;
+      op_release <= head_taken ? head_release : '0;
     end
   end
 
@@ -127,14 +134,14 @@ module ddf_top_broadcast
 
     ddf_clock_gate u_release_gate (
       .clk(clk),
-      .enable(stage_valid & (stage_release[2*column +: 2] != '0)),
+      .enable(head_valid & (head_release[2*column +: 2] != '0)),
       .test_mode(test_mode),
       .gated_clk(release_clk)
     );
 
     always_ff @(posedge release_clk) begin
-      old_ppa_copy <= stage_old_ppa;
-      old_sig_copy <= stage_old_sig;
+      old_ppa_copy <= head_old_ppa;
+      old_sig_copy <= head_old_sig;
     end
 
     assign {op_line[column], op_sig[column], op_lpa[column]} = lookup_copy;

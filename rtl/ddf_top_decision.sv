@@ -3,7 +3,8 @@ module ddf_top_decision
 #(
   parameter int WIDTH = 96,
   parameter int LANE_DEPTH = 6,
-  parameter int ZERO_DEPTH = 8
+  parameter int ZERO_DEPTH = 8,
+  parameter int POOL_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -42,14 +43,25 @@ module ddf_top_decision
   logic [1:0] lane_request;
   logic [1:0] turn_grant;
   logic [1:0] lane_grant;
-  logic [1:0] donor_request;
-  logic [1:0] lane_donor;
+  logic [1:0] lane_fill;
   logic [1:0] lane_pop;
+  logic pool_push;
+  logic pool_pop;
+  logic pool_valid;
+  logic pool_full;
+  logic [SLICES+PPA_BITS-1:0] pool_entry;
+  logic [SLICES+PPA_BITS-1:0] pool_head;
+  logic [SLICES-1:0] pool_source;
+  logic [PPA_BITS-1:0] pool_ppa;
+  logic donate;
+  logic pool_send;
   logic [1:0][SLICES-1:0] head_source;
   logic any_real;
   logic chosen_valid;
   logic chosen_has_free;
+  logic [SLICES-1:0] real_source;
   logic [WIDTH-1:0] zero_word;
+  logic [WIDTH-1:0] pool_word;
   logic [1:0][WIDTH-1:0] lane_offer;
   logic [1:0][SLICES-1:0] lane_offer_source;
   logic [WIDTH-1:0] chosen;
@@ -136,10 +148,34 @@ module ddf_top_decision
     end
   end
 
-  // free-only decisions
-  // the decision port has no spare slot at full rate, so a free-only decision at the head of a
-  // lane waits while any source holds another decision, and its freed pointer is carried by the
-  // decision that is sent if that decision has none of its own
+  // freed-line pool
+  // the decision port has no spare slot at full rate, so a free-only decision leaves its lane for
+  // the pool at once, and the pool's oldest freed pointer rides on the next decision sent without
+  // one. the pool sends a free-only decision of its own only when no other decision is pending.
+  // its slice's accept pulse goes with the decision that carries it, and never in the cycle of
+  // a decision of the same slice, because a slice takes one accept pulse a cycle.
+  assign lane_fill[0] = lane_free_only[0] & !pool_full;
+  assign lane_fill[1] = lane_free_only[1] & !lane_free_only[0] & !pool_full;
+  assign pool_push = (lane_fill != '0);
+  assign pool_entry = lane_fill[0] ? {head_source[0], lane_free_ppa[0]} : {head_source[1], lane_free_ppa[1]};
+
+  ddf_top_fifo #(
+    .WIDTH(SLICES + PPA_BITS),
+    .DEPTH(POOL_DEPTH)
+  ) u_pool (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .push(pool_push),
+    .push_data(pool_entry),
+    .pop(pool_pop),
+    .head_valid(pool_valid),
+    .head_data(pool_head),
+    .full(pool_full)
+  );
+
+  assign {pool_source, pool_ppa} = pool_head;
+
   assign lane_real = lane_pending & ~lane_free_only;
   assign any_real = zero_pending | (lane_real != '0);
   assign lane_urgent = lane_real & lane_crowded;
@@ -147,15 +183,7 @@ module ddf_top_decision
   // arbitration
   // zero decisions go first, because the zero queue is short and a full one stops the ingress at
   // once. the two lanes take turns, and a full lane buffer goes ahead of the other lane.
-  always_comb begin
-    if (!any_real) begin
-      lane_request = lane_free_only;
-    end else if (lane_urgent != '0) begin
-      lane_request = lane_urgent;
-    end else begin
-      lane_request = lane_real;
-    end
-  end
+  assign lane_request = (lane_urgent != '0) ? lane_urgent : lane_real;
 
   ddf_top_arbiter #(
     .N(2)
@@ -168,29 +196,36 @@ module ddf_top_decision
   );
 
   assign lane_grant = zero_pending ? 2'd0 : turn_grant;
-  assign chosen_valid = zero_pending | (lane_request != '0);
+  assign chosen_valid = any_real | pool_valid;
 
-  // freed pointer donor
+  // freed pointer from the pool
   assign chosen_has_free = ((lane_grant & lane_has_free) != '0);
-  assign donor_request = (any_real & !chosen_has_free) ? lane_free_only : 2'd0;
-  assign lane_donor = {donor_request[1] & !donor_request[0], donor_request[0]};
-  assign lane_pop = take ? (lane_grant | lane_donor) : 2'd0;
+  assign real_source = (lane_grant[0] ? head_source[0] : '0) | (lane_grant[1] ? head_source[1] : '0);
+  assign donate = any_real & !chosen_has_free & pool_valid & ((pool_source & real_source) == '0);
+  assign pool_send = !any_real & pool_valid;
+  assign pool_pop = take & (donate | pool_send);
+  assign lane_pop = (take ? lane_grant : 2'd0) | lane_fill;
 
   assign zero_word = {zero_head, PPA_BITS'(0), KIND_ZERO, 1'b0, PPA_BITS'(0), 3'd0};
+  assign pool_word = {LPA_BITS'(0), PPA_BITS'(0), KIND_FREE_ONLY, 1'b1, pool_ppa, 3'd0};
 
   // lane words are selected outside the always_comb block because Icarus cannot elaborate a part
   // select of an array word indexed by a procedural loop variable
   for (genvar lane = 0; lane < 2; lane++) begin : gen_offer
     assign lane_offer[lane] = lane_grant[lane] ? lane_head[lane][WIDTH-1:0] : '0;
-    assign lane_offer_source[lane] = (lane_grant[lane] | lane_donor[lane]) ? head_source[lane] : '0;
+    assign lane_offer_source[lane] = lane_grant[lane] ? head_source[lane] : '0;
   end
 
   always_comb begin
     chosen = zero_pending ? zero_word : '0;
     chosen = chosen | lane_offer[0] | lane_offer[1];
     chosen_source = lane_offer_source[0] | lane_offer_source[1];
-    if (lane_donor != '0) begin
-      chosen[33:3] = {1'b1, lane_donor[0] ? lane_free_ppa[0] : lane_free_ppa[1]};
+    if (pool_send) begin
+      chosen = pool_word;
+      chosen_source = pool_source;
+    end else if (donate) begin
+      chosen[33:3] = {1'b1, pool_ppa};
+      chosen_source = chosen_source | pool_source;
     end
   end
 

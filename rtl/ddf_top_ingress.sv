@@ -13,22 +13,25 @@ module ddf_top_ingress
   input  logic wr_old_valid,
   output logic wr_ready,
   input  logic send,
+  input  logic release_ok,
+  output logic head_valid,
+  output logic head_taken,
+  output logic [SLICES-1:0] head_release,
+  output logic [PPA_BITS-1:0] head_old_ppa,
+  output logic [SIG_WIDTH-4:0] head_old_sig,
   output logic stage_valid,
   output logic stage_zero,
   output logic [SLICES-1:0] stage_lookup,
-  output logic [SLICES-1:0] stage_release,
   output logic [SIG_WIDTH-1:0] stage_fold,
   output logic [LINE_BITS-1:0] stage_line,
-  output logic [LPA_BITS-1:0] stage_lpa,
-  output logic [PPA_BITS-1:0] stage_old_ppa,
-  output logic [SIG_WIDTH-4:0] stage_old_sig
+  output logic [LPA_BITS-1:0] stage_lpa
 );
 
   localparam int WRITE_BITS = LINE_BITS + LPA_BITS + PPA_BITS + SIG_WIDTH + 1;
   localparam int FIELD_BITS = WRITE_BITS - LINE_BITS;
   // wide registers are gated in groups of at most 128 flops, so that no gated clock subtree is deep
   localparam int LINE_GROUPS = LINE_BITS / 128;
-  localparam int STAGE_BITS = 2 * SLICES + 1 + SIG_WIDTH + LINE_BITS + LPA_BITS + PPA_BITS + SIG_WIDTH - 3;
+  localparam int STAGE_BITS = SLICES + 1 + SIG_WIDTH + LINE_BITS + LPA_BITS;
   localparam int STAGE_GROUPS = (STAGE_BITS + 127) / 128;
   localparam int STAGE_GROUP_BITS = (STAGE_BITS + STAGE_GROUPS - 1) / STAGE_GROUPS;
 
@@ -62,9 +65,11 @@ module ddf_top_ingress
   // ingress queue of two entries
   // wr_ready is a flop, so a write can arrive in the cycle in which the signature stage stalls.
   // the second entry takes it and wr_ready falls until an entry has drained.
+  // a write's release leaves for its slice as the write enters the signature stage, a cycle
+  // ahead of its lookup, so that a release and a lookup in one slice keep the miss latency
   assign stage_free = !stage_valid | send;
   assign ingress_valid = (occupied != '0);
-  assign pop = ingress_valid & stage_free;
+  assign pop = ingress_valid & stage_free & release_ok;
   assign occupied_next = (occupied & ~({1'b0, pop} << read_pointer)) | ({1'b0, accept} << write_pointer);
 
   always_ff @(posedge clk) begin
@@ -147,15 +152,18 @@ module ddf_top_ingress
   assign lookup = zero ? SLICES'(0) : SLICES'(1) << slice;
   assign release_slices = old_valid ? SLICES'(1) << old_sig[2:0] : SLICES'(0);
 
+  assign head_valid = ingress_valid;
+  assign head_taken = pop;
+  assign head_release = release_slices;
+  assign head_old_ppa = old_ppa;
+  assign head_old_sig = old_sig[SIG_WIDTH-1:3];
+
   assign stage_next = {
     lookup,
-    release_slices,
     zero,
     fold,
     line,
-    lpa,
-    old_ppa,
-    old_sig[SIG_WIDTH-1:3]
+    lpa
   };
 
   // signature stage 1
@@ -163,7 +171,7 @@ module ddf_top_ingress
     if (!rst_n) begin
       stage_valid <= 1'b0;
     end else if (stage_free) begin
-      stage_valid <= ingress_valid;
+      stage_valid <= pop;
     end
   end
 
@@ -192,6 +200,6 @@ module ddf_top_ingress
     assign stage_data[LOW +: BITS] = value;
   end
 
-  assign {stage_lookup, stage_release, stage_zero, stage_fold, stage_line, stage_lpa, stage_old_ppa, stage_old_sig} = stage_data;
+  assign {stage_lookup, stage_zero, stage_fold, stage_line, stage_lpa} = stage_data;
 
 endmodule

@@ -61,11 +61,21 @@ module ddf_top_response
   logic conflict;
   logic deliver;
   logic [DEPTH-1:0] delivered;
+  logic open;
 
   // receive buffer, any free entry
-  // the read path sends only against a credit, so a free entry always exists when vrsp_valid is high
+  // the read path sends only against a credit, so a free entry always exists when vrsp_valid is high.
+  // vrsp_valid is ignored until the port opens, in the cycle in which wr_ready first rises.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+    end else begin
+      open <= ready;
+    end
+  end
+
   assign free_first = ~occupied & (occupied + DEPTH'(1));
-  assign write_enable = vrsp_valid ? free_first : '0;
+  assign write_enable = (vrsp_valid & open) ? free_first : '0;
   assign payload_in = {vrsp_line, vrsp_tag, vrsp_poison};
 
   // the lowest free entry loads every cycle, so that its gate enable comes from the occupancy flops
