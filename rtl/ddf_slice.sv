@@ -250,6 +250,9 @@ module ddf_slice
 
   logic decide_possible;
   logic freed_possible;
+  logic duplicate_send;
+  logic [PPA_BITS-1:0] duplicate_pointer;
+  logic [LPA_BITS-1:0] duplicate_lpa;
   logic decide_valid;
   logic [1:0] decide_kind;
   logic [2:0] decide_flags;
@@ -302,6 +305,9 @@ module ddf_slice
     .forward_set(forward_set),
     .forward_dirty(forward_dirty),
     .write_back(write_back),
+    .duplicate_send(duplicate_send),
+    .duplicate_pointer(duplicate_pointer),
+    .duplicate_lpa(duplicate_lpa),
     .read_enable(read_enable),
     .read_set(read_set),
     .op_valid(op_valid),
@@ -449,12 +455,12 @@ module ddf_slice
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .decide_possible(decide_possible),
-    .decide_valid(decide_valid),
-    .decide_kind(decide_kind),
-    .decide_flags(decide_flags),
-    .decide_lpa(decide_lpa),
-    .decide_ppa(decide_ppa),
+    .decide_possible(decide_possible | duplicate_send),
+    .decide_valid(decide_valid | duplicate_send),
+    .decide_kind(duplicate_send ? KIND_DUPLICATE : decide_kind),
+    .decide_flags(duplicate_send ? 3'd0 : decide_flags),
+    .decide_lpa(duplicate_send ? duplicate_lpa : decide_lpa),
+    .decide_ppa(duplicate_send ? duplicate_pointer : decide_ppa),
     .freed_valid(freed_valid_q),
     .freed_pointer(freed_pointer_q),
     .decision_count(decision_count),

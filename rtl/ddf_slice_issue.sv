@@ -43,6 +43,9 @@ module ddf_slice_issue
 
   output logic read_enable,
   output logic [SET_BITS-1:0] read_set,
+  output logic duplicate_send,
+  output logic [PPA_BITS-1:0] duplicate_pointer,
+  output logic [LPA_BITS-1:0] duplicate_lpa,
   output logic op_valid,
   output logic [1:0] op_kind,
   output logic op_forward,
@@ -56,9 +59,8 @@ module ddf_slice_issue
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
   localparam logic [1:0] OP_GIVEBACK = 2'd2;
-  localparam logic [1:0] OP_DUPLICATE = 2'd3;
   localparam int WORD_WIDTH = 2 + 32 + LPA_BITS + PPA_BITS + 32 + 6;
-  localparam int OUTCOME_WIDTH = 4 + 1 + ENTRY_BITS;
+  localparam int OUTCOME_WIDTH = 5 + 1 + ENTRY_BITS;
   localparam int DECISION_COUNT_BITS = $clog2(DECISION_DEPTH + 1);
   localparam int FREED_COUNT_BITS = $clog2(FREED_DEPTH + 1);
   localparam int POINTER_COUNT_BITS = $clog2(FP_DEPTH + 1);
@@ -102,12 +104,14 @@ module ddf_slice_issue
 
   // an outcome carries the number of words received before it and issues once that many
   // words have finished, and a word arriving in the same cycle counts as earlier
-  logic [3:0] words_received;
-  logic [3:0] words_finished;
-  logic [3:0] outcome_stamp;
+  logic [4:0] words_received;
+  logic [4:0] words_finished;
+  logic [4:0] outcome_stamp;
+  logic [4:0] stage_behind;
+  logic [4:0] head_behind;
   logic word_finished;
 
-  assign outcome_stamp = words_received + {3'd0, word_valid};
+  assign outcome_stamp = words_received + {4'd0, word_valid};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,7 +119,7 @@ module ddf_slice_issue
       words_finished <= '0;
     end else begin
       words_received <= outcome_stamp;
-      words_finished <= words_finished + {3'd0, word_finished};
+      words_finished <= words_finished + {4'd0, word_finished};
     end
   end
 
@@ -139,7 +143,7 @@ module ddf_slice_issue
 
   // staging register for the oldest outcome, filled from the tracker
   logic stage_valid;
-  logic [3:0] stage_stamp;
+  logic [4:0] stage_stamp;
   logic stage_equal;
   logic stage_clk;
   logic [SET_BITS-1:0] stage_set;
@@ -156,14 +160,14 @@ module ddf_slice_issue
   // decision, which arrives too late for the gate, whose clock is early.
   ddf_clock_gate u_stage_gate (
     .clk(clk),
-    .enable((outcome_count != '0) & (~stage_valid | (stage_stamp == words_finished))),
+    .enable((outcome_count != '0) & (~stage_valid | stage_equal | ~stage_behind[4])),
     .test_mode(test_mode),
     .gated_clk(stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
     if (stage_load) begin
-      stage_stamp <= outcome_head[ENTRY_BITS+1 +: 4];
+      stage_stamp <= outcome_head[ENTRY_BITS+1 +: 5];
       stage_equal <= outcome_head[ENTRY_BITS];
       stage_set <= stage_set_in;
       stage_tag <= stage_tag_in;
@@ -185,6 +189,9 @@ module ddf_slice_issue
   // candidate at the head of the operation order
   logic stage_due;
   logic outcome_due;
+  logic duplicate_due;
+  logic duplicate_waited;
+  logic duplicate_room;
   logic from_word;
   logic from_queue;
   logic from_stage;
@@ -204,11 +211,20 @@ module ddf_slice_issue
   logic [PPA_BITS-1:0] candidate_pointer;
   logic [LPA_BITS-1:0] candidate_lpa;
 
-  // an outcome not yet staged also holds back the words behind it
-  assign stage_due = stage_valid & (stage_stamp == words_finished);
-  assign outcome_due = stage_due
-                     | (~stage_valid & (outcome_count != '0) & (outcome_head[ENTRY_BITS+1 +: 4] == words_finished));
-  assign from_stage = stage_due;
+  // a giveback, staged or not, holds back the words behind it. an equal outcome needs no table
+  // operation and no place in the order, so its duplicate decision goes out beside the words in a
+  // cycle whose compare stage makes no decision, and holds them back only once it has waited a
+  // cycle for one
+  // a giveback is due once the words received before it have finished. words can pass it while a
+  // duplicate ahead of it waits, by fewer than the 16 that the sign of the difference tells apart
+  assign stage_behind = words_finished - stage_stamp;
+  assign head_behind = words_finished - outcome_head[ENTRY_BITS+1 +: 5];
+  assign stage_due = stage_valid & ~stage_behind[4];
+  assign duplicate_due = stage_valid & stage_equal;
+  assign outcome_due = (stage_due & ~stage_equal) | duplicate_waited
+                     | (~stage_valid & (outcome_count != '0) & ~head_behind[4]
+                        & ~outcome_head[ENTRY_BITS]);
+  assign from_stage = stage_due & ~stage_equal;
   assign from_queue = ~outcome_due & ~queue_empty;
   assign from_word = ~outcome_due & queue_empty & word_valid;
   assign candidate_valid = from_word | from_queue | from_stage;
@@ -227,7 +243,7 @@ module ddf_slice_issue
 
   always_comb begin
     if (from_stage) begin
-      candidate_kind = stage_equal ? OP_DUPLICATE : OP_GIVEBACK;
+      candidate_kind = OP_GIVEBACK;
       candidate_set = stage_set;
       candidate_tag = stage_tag;
       candidate_pointer = stage_pointer;
@@ -242,12 +258,9 @@ module ddf_slice_issue
   end
 
   // resources and the table hazard
-  logic candidate_table;
   logic candidate_pointer_use;
   logic candidate_decision;
   logic candidate_free;
-  logic read_table;
-  logic compare_table;
   logic [1:0] pointer_uses;
   logic [1:0] decisions_in_flight;
   logic [1:0] frees_in_flight;
@@ -258,10 +271,6 @@ module ddf_slice_issue
   logic hazard_ok;
   logic issue;
 
-  function automatic logic uses_table(input logic [1:0] kind);
-    return kind != OP_DUPLICATE;
-  endfunction
-
   function automatic logic uses_pointer(input logic [1:0] kind);
     return (kind == OP_LOOKUP) | (kind == OP_GIVEBACK);
   endfunction
@@ -270,12 +279,9 @@ module ddf_slice_issue
     return (kind == OP_RELEASE) | (kind == OP_GIVEBACK);
   endfunction
 
-  assign candidate_table = uses_table(candidate_kind);
   assign candidate_pointer_use = uses_pointer(candidate_kind);
   assign candidate_decision = (candidate_kind != OP_RELEASE);
   assign candidate_free = may_free(candidate_kind);
-  assign read_table = op_valid & uses_table(op_kind);
-  assign compare_table = compare_valid & uses_table(compare_kind);
   assign pointer_uses = {1'b0, op_valid & uses_pointer(op_kind)} + {1'b0, compare_valid & uses_pointer(compare_kind)};
   assign decisions_in_flight = {1'b0, op_valid & (op_kind != OP_RELEASE)} + {1'b0, compare_valid & (compare_kind != OP_RELEASE)};
   assign frees_in_flight = {1'b0, op_valid & may_free(op_kind)} + {1'b0, compare_valid & may_free(compare_kind)}
@@ -285,8 +291,13 @@ module ddf_slice_issue
   // a pointer still in the port register counts, because it is queued before the compare
   assign pointer_ok = ~candidate_pointer_use
                     | ((pointer_count + POINTER_COUNT_BITS'(pointer_arriving)) > POINTER_COUNT_BITS'(pointer_uses));
+  assign duplicate_room = (decision_count + DECISION_COUNT_BITS'(decisions_in_flight)) < DECISION_COUNT_BITS'(DECISION_DEPTH);
+  assign duplicate_send = duplicate_due & ~(compare_valid & (compare_kind != OP_RELEASE)) & duplicate_room;
   assign decision_ok = ~candidate_decision
-                     | ((decision_count + DECISION_COUNT_BITS'(decisions_in_flight)) < DECISION_COUNT_BITS'(DECISION_DEPTH));
+                     | ((decision_count + DECISION_COUNT_BITS'(decisions_in_flight) + DECISION_COUNT_BITS'(duplicate_send))
+                        < DECISION_COUNT_BITS'(DECISION_DEPTH));
+  assign duplicate_pointer = stage_pointer;
+  assign duplicate_lpa = stage_lpa;
   assign freed_ok = ~candidate_free
                   | ((freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH));
 
@@ -314,11 +325,11 @@ module ddf_slice_issue
   logic forward_queue_lookup;
   logic forward_stage;
 
-  assign forward_word_release = forwards(word_old_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
-  assign forward_word_lookup = forwards(word_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
-  assign forward_queue_release = forwards(queue_old_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
-  assign forward_queue_lookup = forwards(queue_sig[7:0], read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
-  assign forward_stage = forwards(stage_set, read_table, compare_table, op_set, compare_set, forward_valid, forward_set);
+  assign forward_word_release = forwards(word_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign forward_word_lookup = forwards(word_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign forward_queue_release = forwards(queue_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign forward_queue_lookup = forwards(queue_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign forward_stage = forwards(stage_set, op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
 
   always_comb begin
     if (from_stage) begin
@@ -330,12 +341,12 @@ module ddf_slice_issue
     end
   end
 
-  assign hazard_ok = ~candidate_table | forward
-                   | ~(write_back | (compare_table & (compare_set == candidate_set))
+  assign hazard_ok = forward
+                   | ~(write_back | (compare_valid & (compare_set == candidate_set))
                        | (forward_valid & forward_dirty & (forward_set == candidate_set)));
   assign issue = candidate_valid & pointer_ok & decision_ok & freed_ok & hazard_ok;
 
-  assign read_enable = issue & candidate_table & ~forward;
+  assign read_enable = issue & ~forward;
   assign read_set = candidate_set;
 
   // queue bookkeeping
@@ -343,7 +354,15 @@ module ddf_slice_issue
 
   assign word_part = issue & ~from_stage;
   assign word_finished = word_part & word_last;
-  assign stage_finished = issue & from_stage;
+  assign stage_finished = (issue & from_stage) | duplicate_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      duplicate_waited <= 1'b0;
+    end else begin
+      duplicate_waited <= duplicate_due & ~duplicate_send;
+    end
+  end
   assign word_push = word_valid & ~(from_word & word_finished);
   assign word_pop = from_queue & word_finished;
   assign word_taken = word_finished;

@@ -53,7 +53,6 @@ module ddf_slice_table
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
   localparam logic [1:0] OP_GIVEBACK = 2'd2;
-  localparam logic [1:0] OP_DUPLICATE = 2'd3;
 
   logic init_active;
   logic [SET_BITS-1:0] init_address;
@@ -92,8 +91,6 @@ module ddf_slice_table
   logic is_release;
   logic is_giveback;
   logic releases;
-  logic is_duplicate;
-  logic table_op;
   logic compare_table;
   logic any_lookup_hit;
   logic any_release_hit;
@@ -144,7 +141,6 @@ module ddf_slice_table
   endgenerate
 
   // read data register, parity checked before the compare
-  assign table_op = op_valid & (op_kind != OP_DUPLICATE);
 
   // One gate a way, because each way's registers sit beside its own macro and a
   // single gated tree over all four would run around the macros, which the
@@ -153,7 +149,7 @@ module ddf_slice_table
     for (genvar i = 0; i < 4; i++) begin : read_gate
       ddf_clock_gate u_gate (
         .clk(clk),
-        .enable(table_op & ~op_forward),
+        .enable(op_valid & ~op_forward),
         .test_mode(test_mode),
         .gated_clk(read_clk[i])
       );
@@ -218,7 +214,6 @@ module ddf_slice_table
   assign is_lookup = compare_valid & (compare_kind == OP_LOOKUP);
   assign is_release = compare_valid & (compare_kind == OP_RELEASE);
   assign is_giveback = compare_valid & (compare_kind == OP_GIVEBACK);
-  assign is_duplicate = compare_valid & (compare_kind == OP_DUPLICATE);
   assign compare_table = is_lookup | is_release | is_giveback;
   assign write_back = compare_table & ~compare_forward[0] & (dirty != '0);
   assign forward_dirty = (dirty != '0);
@@ -313,10 +308,10 @@ module ddf_slice_table
 
   assign decide_possible = compare_valid & (compare_kind != OP_RELEASE);
   assign freed_possible = releases;
-  assign decide_valid = miss | overflow | is_giveback | is_duplicate;
-  assign decide_kind = is_duplicate ? KIND_DUPLICATE : KIND_UNIQUE;
+  assign decide_valid = miss | overflow | is_giveback;
+  assign decide_kind = KIND_UNIQUE;
   assign decide_flags = {overflow, is_giveback, miss & insert_any};
-  assign decide_ppa = is_duplicate ? compare_pointer : (match ? matched_pointer : free_head);
+  assign decide_ppa = match ? matched_pointer : free_head;
   assign decide_lpa = compare_lpa;
   assign freed_valid = releases & release_frees;
   assign freed_pointer = compare_pointer;
