@@ -1,10 +1,9 @@
 const
   WAYS: 2;
-  SETS: 2;
-  TAGS: 3;
+  SETS: 3;
+  TAGS: 2;
   PTRS: 1;
-  CMAX: 3;
-  LITERAL_WAIT: false;
+  CMAX: 2;
 
 type
   way_t: 0..WAYS - 1;
@@ -15,6 +14,7 @@ type
   kind_t: enum { LOOKUP, RELEASE, GIVEBACK };
 
   entry_r: record
+    stale: boolean;
     valid: boolean;
     tag: tag_t;
     ptr: ptr_t;
@@ -22,6 +22,7 @@ type
   end;
 
   ways_r: array[way_t] of entry_r;
+  dirty_r: array[way_t] of boolean;
 
   op_r: record
     busy: boolean;
@@ -31,41 +32,46 @@ type
     ptr: ptr_t;
   end;
 
-  compare_r: record
+  stage_r: record
     op: op_r;
     forward: boolean;
     read: ways_r;
-  end;
-
-  write_r: record
-    busy: boolean;
-    set: set_t;
-    way: way_t;
-    entry: entry_r;
   end;
 
   forward_r: record
     busy: boolean;
     set: set_t;
     ways: ways_r;
+    dirty: dirty_r;
   end;
 
 var
   macro: array[set_t] of ways_r;
   reference: array[set_t] of ways_r;
   head: op_r;
-  compare: compare_r;
-  write: write_r;
+  fetch: stage_r;
+  compare: stage_r;
   forward: forward_r;
 
 procedure clear_entry(var e: entry_r);
 begin
   undefine e;
+  e.stale := false;
+  e.valid := false;
+end;
+
+procedure stale_entry(var e: entry_r);
+begin
+  undefine e;
+  e.stale := true;
   e.valid := false;
 end;
 
 function same_entry(a: entry_r; b: entry_r): boolean;
 begin
+  if a.stale | b.stale then
+    return false;
+  end;
   if a.valid != b.valid then
     return false;
   end;
@@ -116,6 +122,7 @@ begin
       end;
     end;
     if changed then
+      ways[target].stale := false;
       ways[target].valid := true;
       ways[target].tag := op.tag;
       ways[target].ptr := op.ptr;
@@ -124,23 +131,61 @@ begin
   end;
 end;
 
-function forwards(): boolean;
+function dirty_ways(): 0..WAYS;
+var
+  count: 0..WAYS;
 begin
-  if compare.op.busy & compare.op.set = head.set then
-    return true;
+  count := 0;
+  for w: way_t do
+    if forward.dirty[w] then
+      count := count + 1;
+    end;
   end;
-  return write.busy & write.set = head.set & (LITERAL_WAIT | !compare.op.busy);
+  return count;
 end;
 
-function issues(): boolean;
+-- issue rules
+
+function forwards(op: op_r): boolean;
 begin
-  return head.busy & (forwards() | !write.busy);
+  if fetch.op.busy then
+    return fetch.op.set = op.set;
+  end;
+  if compare.op.busy then
+    return compare.op.set = op.set;
+  end;
+  return forward.busy & forward.set = op.set;
+end;
+
+function writes_back(): boolean;
+begin
+  return compare.op.busy & !compare.forward & dirty_ways() > 0;
+end;
+
+function waits(op: op_r): boolean;
+begin
+  if writes_back() then
+    return true;
+  end;
+  if compare.op.busy & compare.op.set = op.set then
+    return true;
+  end;
+  if forward.busy & forward.set = op.set & dirty_ways() > 0 then
+    return true;
+  end;
+  return false;
+end;
+
+function issues(op: op_r): boolean;
+begin
+  return op.busy & (forwards(op) | !waits(op));
 end;
 
 -- one clock edge
 
-procedure clock(next: op_r);
+procedure clock(arrival: op_r);
 var
+  candidate: op_r;
   result: ways_r;
   expected: ways_r;
   changed: boolean;
@@ -149,14 +194,19 @@ var
   expected_target: way_t;
   issue: boolean;
   use_forward: boolean;
-  read: ways_r;
-  next_compare: compare_r;
-  next_write: write_r;
+  write_back: boolean;
+  next_fetch: stage_r;
   next_forward: forward_r;
 begin
+  if head.busy then
+    candidate := head;
+  else
+    candidate := arrival;
+  end;
+
   -- compare stage
-  undefine next_write;
-  next_write.busy := false;
+  write_back := false;
+  changed := false;
   next_forward := forward;
   if compare.op.busy then
     if compare.forward then
@@ -170,57 +220,96 @@ begin
     apply(compare.op, result, changed, target);
     expected := reference[compare.op.set];
     apply(compare.op, expected, expected_changed, expected_target);
+    if changed != expected_changed | (changed & target != expected_target) then
+      error "pipeline outcome differs from the reference";
+    end;
     for w: way_t do
       if !same_entry(result[w], expected[w]) then
         error "pipeline result differs from the reference";
       end;
     end;
     reference[compare.op.set] := expected;
+
     next_forward.busy := true;
     next_forward.set := compare.op.set;
     next_forward.ways := result;
-    if changed then
-      next_write.busy := true;
-      next_write.set := compare.op.set;
-      next_write.way := target;
-      next_write.entry := result[target];
+    if compare.forward then
+      if changed then
+        next_forward.dirty[target] := true;
+      end;
+    else
+      write_back := dirty_ways() > 0;
+      for w: way_t do
+        next_forward.dirty[w] := changed & w = target;
+      end;
     end;
   end;
 
   -- read stage
-  issue := issues();
-  use_forward := issue & forwards();
-  undefine read;
-  if issue & !use_forward then
-    read := macro[head.set];
-  end;
-  undefine next_compare;
-  next_compare.op.busy := false;
+  issue := issues(candidate);
+  use_forward := issue & forwards(candidate);
+  undefine next_fetch;
+  next_fetch.op.busy := false;
   if issue then
-    next_compare.op := head;
-    next_compare.forward := use_forward;
-    if !use_forward then
-      next_compare.read := read;
+    next_fetch.op := candidate;
+    next_fetch.forward := use_forward;
+  end;
+  if issue & !use_forward then
+    if write_back then
+      error "macros read and written in one cycle";
+    end;
+    if (fetch.op.busy & fetch.op.set = candidate.set) |
+       (compare.op.busy & compare.op.set = candidate.set) then
+      error "read of a set with an operation in flight";
+    end;
+    for w: way_t do
+      if macro[candidate.set][w].stale then
+        error "read of a set held only in the forwarding register";
+      end;
+    end;
+    next_fetch.read := macro[candidate.set];
+  end;
+
+  cover "three operations in flight on one set"
+    issue & fetch.op.busy & compare.op.busy &
+      candidate.set = fetch.op.set & candidate.set = compare.op.set;
+  cover "own set dirty behind another set"
+    candidate.busy & !forwards(candidate) &
+      forward.busy & forward.set = candidate.set & dirty_ways() > 0;
+  cover "giveback behind a lookup on one set"
+    issue & fetch.op.busy & candidate.kind = GIVEBACK & fetch.op.kind = LOOKUP &
+      candidate.set = fetch.op.set;
+
+  -- write-back of the old set
+  if write_back then
+    for w: way_t do
+      if forward.dirty[w] then
+        macro[forward.set][w] := forward.ways[w];
+      end;
     end;
   end;
 
-  -- write stage
-  if write.busy then
-    macro[write.set][write.way] := write.entry;
+  -- the macro word behind a changed way is marked stale until its write-back.
+  -- a read of it is then caught, and its old value does not split states.
+  if changed then
+    stale_entry(macro[compare.op.set][target]);
   end;
 
   -- registers
-  compare := next_compare;
-  write := next_write;
+  compare := fetch;
+  fetch := next_fetch;
   forward := next_forward;
-  if issue | !head.busy then
-    head := next;
+  if issue then
+    undefine head;
+    head.busy := false;
+  else
+    head := candidate;
   end;
 end;
 
 ruleset k: kind_t; s: set_t; t: tag_t; p: ptr_t do
   rule "operation"
-    !head.busy | issues()
+    !head.busy
   ==>
   var
     op: op_r;
@@ -255,27 +344,47 @@ begin
   end;
   undefine head;
   head.busy := false;
+  undefine fetch;
+  fetch.op.busy := false;
   undefine compare;
   compare.op.busy := false;
-  undefine write;
-  write.busy := false;
   undefine forward;
   forward.busy := false;
+  for w: way_t do
+    forward.dirty[w] := false;
+  end;
 end;
 
-invariant "macros equal the reference when idle"
-  (!compare.op.busy & !write.busy) ->
-    forall s: set_t do
+invariant "forwarding register equals the reference"
+  forward.busy ->
+    forall w: way_t do
+      same_entry(forward.ways[w], reference[forward.set][w])
+    end;
+
+invariant "clean ways of the forwarding register are in the macros"
+  forward.busy ->
+    forall w: way_t do
+      forward.dirty[w] | same_entry(forward.ways[w], macro[forward.set][w])
+    end;
+
+invariant "macros equal the reference outside the forwarding register"
+  forall s: set_t do
+    (forward.busy & forward.set = s) |
       forall w: way_t do
         same_entry(macro[s][w], reference[s][w])
       end
-    end;
+  end;
 
-cover "three operations in flight on one set"
-  head.busy & compare.op.busy & write.busy & head.set = compare.op.set & compare.op.set = write.set;
+-- a waiting candidate stops issue, so the pipeline is empty two cycles later
 
-cover "own set written behind another set"
-  head.busy & compare.op.busy & write.busy & head.set = write.set & compare.op.set != write.set;
+invariant "a waiting candidate issues into an empty pipeline"
+  (head.busy & !fetch.op.busy & !compare.op.busy) -> issues(head);
 
-cover "giveback behind a lookup on one set"
-  head.busy & compare.op.busy & head.kind = GIVEBACK & compare.op.kind = LOOKUP & head.set = compare.op.set;
+cover "write-back"
+  writes_back();
+
+cover "several dirty ways after a forwarded run"
+  dirty_ways() > 1;
+
+cover "write-back of several ways"
+  writes_back() & dirty_ways() > 1;
