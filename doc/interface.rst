@@ -217,10 +217,10 @@ Each slice also has TRACKER_DEPTH (22) tracker entries for verifies in flight
 and a queue of FP_DEPTH (8) free lines. At this depth the entry field of the
 verify tag is below 22, so ``vreq_tag[6]`` is always 0.
 
-Each write sends at most one operation word to the slices. A nonzero line makes
-a lookup in slice ``sig[2:0]``. A write with ``wr_old_valid`` high makes a
+Each write makes at most one lookup and one release. A nonzero line makes a
+lookup in slice ``sig[2:0]``. A write with ``wr_old_valid`` high makes a
 release of (``wr_old_sig``, ``wr_old_ppa``) in slice ``wr_old_sig[2:0]``,
-whatever its new line is. A zero write with ``wr_old_valid`` low sends no word.
+whatever its new line is. A zero write with ``wr_old_valid`` low makes neither.
 When the lookup and the release name the same slice, the release is applied
 first.
 
@@ -263,13 +263,14 @@ Parity
 
 Freed lines
   A freed line leaves on a later decision of any kind that carries no other
-  freed line. A slice holds its freed lines back and asks for a free-only
-  decision only when its freed-line queue is at least half full or its oldest
-  freed line has waited 63 cycles. A free-only decision is sent only when no
-  other decision is pending at the port. While it waits, it hands its freed
-  line to the decision sent in that cycle if that decision carries none. With
-  ``dec_ready`` high, a freed line leaves within 400 cycles of the release that
-  freed it, and in the normal workload within about 200.
+  freed line. A slice holds up to 16 freed lines back and makes a free-only
+  decision only when it holds at least 8 or its oldest has waited 63 cycles.
+  The top keeps free-only decisions in a pool of four, whose lines ride on the
+  next decisions sent without a freed line, and sends a free-only decision
+  only when no other decision is pending at the port. With ``dec_ready`` high
+  and no slice waiting for a free line, a freed line leaves within 400 cycles
+  of the acceptance at ``wr_`` of the write whose release freed it, or of the
+  verify response whose giveback freed it.
 
 Collisions and order
 --------------------
@@ -292,7 +293,7 @@ eviction during a verify               The giveback searches by tag and line, so
 parity error in a shared way           Releases of every holder miss, and each is withheld by the one-bit rule. The line leaks and is never freed early.
 poisoned response                      Handled as unequal data. The verify failed flag is set and CNT_VERIFY_FAIL counts it.
 response with an idle or stale tag     Dropped if its entry is idle or of the other generation when the response reaches its slice. CNT_STALE counts it and no decision follows. Responses for one slice can reach it in another order than at ``vrsp_``, so a response with a wrong generation is taken as the response of its entry's new match if the entry has been allocated again by then.
-empty free-line stream                 A miss or overflow waits at the head of its slice until a free line arrives. Releases in the same word are applied first. Other slices continue.
+empty free-line stream                 A miss or overflow waits at the head of its slice until a free line arrives. The release of its own write is applied first. Other slices continue.
 decisions of different writes          The order is free. Decisions of different slices and of the zero path can leave in any order.
 placement of a freed line              Free. A freed line rides on any later decision, of any kind and from any source, or on a free-only decision, after the release that freed it.
 events in one cycle                    Every counter adds all events of the cycle, from any number of slices.
@@ -472,8 +473,10 @@ Cycle Register                                                               Pla
 12    decision port register (``dec_``)                                      spine east end
 ===== ====================================================================== ==============
 
-A miss takes 12 cycles in every slice, the specification's limit of 12. The compare of cycle 6 reads the ways from the read-data register, and the
-changed way is written to its macro in cycle 7.
+A miss takes 12 cycles in every slice, the specification's limit of 12, also
+when its write releases a line in the same slice, because a write's release
+leaves the ingress register a cycle ahead of its lookup and issues first. The
+compare of cycle 6 reads the ways from the read-data register.
 
 Zero:
 

@@ -100,7 +100,7 @@ dq_free_valid   out 1
 dq_free_ppa     out 30
 dq_flags        out 3     as ``dec_flags``
 dq_credit       in  1     one pulse per decision place granted by the top
-dq_accept       in  1     one pulse per decision of this slice taken at ``dec_``, in order (see Decisions and free lines)
+dq_accept       in  1     one pulse per decision of this slice taken at ``dec_`` (see Decisions and free lines)
 fp_valid        in  1     free line for the slice's queue
 fp_ppa          in  30
 fp_credit       out 1     one pulse per line taken from the free-line queue
@@ -114,9 +114,12 @@ init_done       out 1     the table is initialised
 
 The channels across the slice edge are credit based and insensitive to
 latency. After each core reset the top grants VQ_CREDITS and DQ_CREDITS, and the
-slice, once initialised, grants OP_CREDITS and FP_DEPTH, all as single pulses. A
-word with ``op_lookup`` and ``op_release`` set for one slice is one word and
-uses one credit, and the slice applies its release first.
+slice, once initialised, grants OP_CREDITS and FP_DEPTH, all as single pulses.
+The top sends a write's release as the write enters the signature stage, a
+cycle ahead of its lookup, so a word carries the lookup of one write and the
+release of the next. A word with ``op_lookup`` and ``op_release`` set for one
+slice uses one credit, and the slice applies its lookup first, so each write's
+release is still applied before its lookup.
 
 A lookup writes its line into the write buffer and a response reads a buffered
 line. Both use the single-port buffer macros one cycle after their port
@@ -151,41 +154,53 @@ Bits    Field    Use
 23:0    tag      signature bits 34:11
 ======= ======== ===========================================
 
-An operation (release, lookup or giveback) takes four cycles. In its issue
-cycle t the set address is presented to all four macros. In cycle t+1 the
+A table operation (release, lookup or giveback) takes three cycles. In its
+issue cycle t the set address is presented to all four macros. In cycle t+1 the
 macros deliver the four ways, which are loaded with their parity bits into the
 read-data register. In cycle t+2 the ways come from the read-data register or
 from the forwarding register. They are checked for parity and compared with
 the operation's tag and pointer, a way is selected, and the new set is loaded
-into the forwarding register. In cycle t+3, two cycles after the read, the one
-changed way is written.
+into the forwarding register.
 
 The forwarding register holds the whole set, all four ways as the last
-operation left them, with that set's address. Issue follows these rules:
+operation left them, with that set's address and a flag for each way changed
+since it was last written to its macro. The macros hold every other set. When
+an operation on another set reaches the compare stage, the changed ways of the
+forwarding register are written to their macros in that cycle (the
+write-back), and the register then takes the new operation's set. A run of
+operations on one set therefore writes each macro at most once. Issue follows
+these rules:
 
-* An operation whose set equals that of the last issued operation, issued at
-  t-1, t-2 or t-3, takes the set from the forwarding register in its compare
-  cycle and reads no macro. It can issue while a macro is being written.
-* Any other operation waits while a table macro is being written, then reads
-  all four macros.
+* An operation whose set equals that of the newest table operation in the
+  pipeline (or, with none in flight, that of the forwarding register) takes
+  the set from the forwarding register in its compare cycle and reads no
+  macro.
+* Any other operation reads all four macros. It waits while a write-back takes
+  the macros in its issue cycle, while an operation on its own set is in the
+  compare stage, and while its own set is in the forwarding register with a
+  changed way, because the macros do not hold that set yet.
 * A lookup or a giveback issues only when the free-line queue holds a line that
   no earlier operation in the pipeline has reserved, and a release or giveback
   only when the freed-line queue has a place for its line.
 
 Back-to-back operations on one set therefore issue on consecutive cycles, which
-is the count forward of one cycle. Operations on different sets issue at half
-rate at worst. Three operations on one set followed by one on another set run
+is the count forward of one cycle. An operation that changes no way (a count at
+255, a miss in a full set, a release that finds no way) writes nothing and
+holds no read. Three operations on one set followed by one on another set run
 as follows (R issue and read, I issue without a read, D read-data register,
-C compare, W write, s stall):
+C compare, W write-back of the first set):
 
-==== === === === === === === ===
-Op   t   t+1 t+2 t+3 t+4 t+5 t+6
-==== === === === === === === ===
-A    R   D   C   W
-B        I   D   C   W
-C            I   D   C   W
-D                s   s   s   R
-==== === === === === === === ===
+==== === === === === === ===
+Op   t   t+1 t+2 t+3 t+4 t+5
+==== === === === === === ===
+A    R   D   C
+B        I   D   C
+C            I   D   C
+D                R   D   C W
+==== === === === === === ===
+
+An operation on the first set that follows D waits for that write-back, and
+so reads the macros two cycles after D at the earliest.
 
 The read-data register takes the macro read out of the count-forward loop. The
 macro read and its wire to the register form a stage of their own, about 240 ps
@@ -203,7 +218,9 @@ loop.
 A miss takes its line from the free-line queue in the compare cycle, and a
 freed line goes to the freed-line queue in the same cycle. After a core reset
 the pipeline writes all 256 words of the four ways invalid, one address per
-cycle in all four macros, and then raises ``init_done``.
+cycle in all four macros, and then raises ``init_done``. The error injection
+inverts the parity bit of the next way that an operation changes, in the
+forwarding register and so in its macro at the write-back.
 
 Tracker, write buffer and verify compare
 ----------------------------------------
@@ -246,11 +263,16 @@ A response is compared in four cycles. The port register holds the response.
 In the next cycle the tracker entry gives the slot and the generation, the
 buffer macros are read and the response line moves to a compare register. Each
 half of the line is then compared beside its macro and reduced to one bit,
-and in the last cycle the two halves and the poison bit give the outcome. An
-equal line queues a duplicate decision and frees the entry. Any other outcome
-queues a giveback in the entry's own place, which joins the operation order
-when it issues. A response for an idle entry or with the wrong generation is
-dropped and pulses ``ev_stale``.
+and in the last cycle the two halves and the poison bit give the outcome.
+Outcomes queue in response order and free their entries as they move to a
+staging register. Any outcome other than an equal line is a giveback, which
+issues once the operation words received before its response have finished
+and so joins the operation order. An equal line needs no table operation and
+takes no issue cycle: its duplicate decision enters the decision queue from the
+staging register in a cycle whose compare stage makes no decision, and it holds
+the operation words back only after it has waited a cycle for one. A response
+for an idle entry or with the wrong generation is dropped and pulses
+``ev_stale``.
 
 Decisions and free lines
 ------------------------
@@ -259,9 +281,10 @@ A decision leaves the slice with its oldest waiting freed line attached. The
 freed-line queue holds 16 lines, which covers the release rate of the normal
 workload. A slice holds freed lines back while it has no decision to carry
 them, and makes a free-only decision only when its freed-line queue holds at
-least 8 lines or its oldest freed line has waited 63 cycles. Free-only
-decisions are therefore rare, and the decision port keeps its capacity for the
-decisions of writes.
+least 8 lines or its oldest freed line has waited 63 cycles since it entered
+the queue. Each queued line carries its arrival cycle modulo 256 for that age.
+Free-only decisions are therefore rare, and at the top they take no cycle of
+the decision port while decisions of writes are pending.
 
 At the top, each slice sends its decisions to a receive buffer of DQ_CREDITS
 entries beside its own column. The four west slices (0 to 3) are merged at the
@@ -305,8 +328,8 @@ Order Rule at the east-end arbiter
 1     A zero decision is always served first.
 2     A lane whose buffer is full is served before the other lane.
 3     Otherwise the west and the east lane take turns.
-4     A free-only decision is served only when no other decision is
-      pending at the port.
+4     The freed-line pool sends a free-only decision only when no other
+      decision is pending at the port.
 ===== ====================================================================
 
 Within a merge, real decisions go before free-only ones and a full receive
@@ -314,13 +337,18 @@ buffer goes first. A decision of one slice is never reordered with another
 decision of the same slice.
 
 A freed line may ride on any decision, of any kind and from any source, that
-carries no other freed line, so zero decisions also return freed lines. A
-free-only decision that waits at the head of its buffer gives its freed line to
-the decision sent in that cycle if that decision carries none, and is then
-removed. The slice that owns it receives its ``dq_accept`` pulse in that cycle,
-so two slices can receive a pulse in the same cycle. With ``dec_ready`` high, a
-freed line leaves the filter at most about 200 cycles after the release that
-freed it.
+carries no other freed line, so zero decisions also return freed lines. Within
+a merge, a free-only decision beside the chosen decision gives it its freed
+line if it carries none. At the east end, a free-only decision at the head of a
+lane buffer moves at once into a freed-line pool of four entries, one a cycle,
+so that it never holds up the lane. The pool's oldest line rides on the next
+decision chosen without a freed line that does not come from the line's own
+slice, and the owning slice receives its ``dq_accept`` pulse when that decision
+is taken, so two slices can receive a pulse in the same cycle. A free-only
+decision's pulse can therefore come after those of later decisions of its
+slice, which only delays the slice's verify requests. With ``dec_ready`` high, a
+freed line left the filter at most 225 cycles after the release that freed it
+in the bench's workloads.
 
 Free lines enter the ``fp_`` register at the east end and go to the slice whose
 queue is emptiest, by the top's count of ``fp_credit`` pulses. Every line
