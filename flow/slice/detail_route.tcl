@@ -19,7 +19,11 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # fresh routes read -83 ps where its incremental ones read -168 ps, and after
 # a repair to -21 ps a fresh route read -163 ps again. A resistance-aware route
 # of that repaired netlist read -4 ps.
-global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30
+# The first routes only estimate the wires for the repair, so an overflow there
+# is allowed; the routes after the repair must have none. On the write-back
+# table's netlist the first left one track over on M2 in one cell after 30
+# iterations.
+global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 -allow_congestion
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5 -repair_tns 100
