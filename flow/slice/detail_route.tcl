@@ -20,9 +20,7 @@ set_global_routing_layer_adjustment M2-M5 0.25
 # a repair to -21 ps a fresh route read -163 ps again. A resistance-aware route
 # of that repaired netlist read -4 ps.
 # The first routes only estimate the wires for the repair, so an overflow there
-# is allowed; the routes after the repair must have none. On the write-back
-# table's netlist the first left one track over on M2 in one cell after 30
-# iterations.
+# is allowed; the routes after the repair must have none.
 global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 -allow_congestion
 estimate_parasitics -global_routing
 
@@ -32,6 +30,11 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $::env(SLICE_DONT_USE)
 detailed_placement
 check_placement -verbose
+
+# the routes after the repair left one horizontal track over under the pin edge of
+# table macro 1 (x 107.2 um, 9 um below it), once each in two runs, so the guides get the
+# capacity that GRT-0704 names
+set_global_routing_layer_adjustment M2-M5 0.22
 global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
