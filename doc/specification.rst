@@ -175,32 +175,37 @@ these rules:
   pipeline (or, with none in flight, that of the forwarding register) takes
   the set from the forwarding register in its compare cycle and reads no
   macro.
-* Any other operation reads all four macros. It waits while a write-back takes
-  the macros in its issue cycle, while an operation on its own set is in the
-  compare stage, and while its own set is in the forwarding register with a
-  changed way, because the macros do not hold that set yet.
+* An operation that follows one on another set, and whose own set the
+  forwarding register will hold in the next cycle, reads no macro either. In
+  that cycle the operation ahead writes the set back, and the read-data
+  register loads it from the forwarding register.
+* Any other operation reads all four macros, which hold its set. It waits only
+  while a write-back takes the macros in its issue cycle.
 * A lookup or a giveback issues only when the free-line queue holds a line that
   no earlier operation in the pipeline has reserved, and a release or giveback
   only when the freed-line queue has a place for its line.
 
 Back-to-back operations on one set therefore issue on consecutive cycles, which
-is the count forward of one cycle. An operation that changes no way (a count at
-255, a miss in a full set, a release that finds no way) writes nothing and
-holds no read. Three operations on one set followed by one on another set run
-as follows (R issue and read, I issue without a read, D read-data register,
-C compare, W write-back of the first set):
+is the count forward of one cycle. An operation that
+changes no way (a count at 255, a miss in a full set, a release that finds no
+way) writes nothing and holds no read. Three operations on one set, one on
+another set and one more on the first set run as follows (R issue and read, I
+issue without a read, D read-data register from the macros, F read-data
+register from the forwarding register, C compare, W write-back of the set that
+the compare replaces in the forwarding register):
 
-==== === === === === === ===
-Op   t   t+1 t+2 t+3 t+4 t+5
-==== === === === === === ===
+==== === === === === === === ===
+Op   t   t+1 t+2 t+3 t+4 t+5 t+6
+==== === === === === === === ===
 A    R   D   C
 B        I   D   C
 C            I   D   C
 D                R   D   C W
-==== === === === === === ===
+E                    I   F   C W
+==== === === === === === === ===
 
-An operation on the first set that follows D waits for that write-back, and
-so reads the macros two cycles after D at the earliest.
+E issues right behind D although D writes E's set back in t+5. A read of a
+third set cannot issue in t+5 or t+6, whose write-backs take the macros.
 
 The read-data register takes the macro read out of the count-forward loop. The
 macro read and its wire to the register form a stage of their own, about 240 ps
@@ -213,7 +218,10 @@ path is estimated at about 472 ps (clock to output 95, forward multiplexer 50,
 compare 140, hit fan-out 45, select 67, entry multiplexer 75), and with setup
 (40), uncertainty (27) and 5% OCV it needs about 565 ps of the 909 ps period.
 The 64-bit parity check runs beside the compare. LVT cells may be used on this
-loop.
+loop. The loop itself has no multiplexer for the load of the read-data register
+from the forwarding register. That choice is a two-input multiplexer in front of
+the read-data register, one level (about 25 ps) added to the macro read stage,
+and it adds one load to every bit of the forwarding register.
 
 A miss takes its line from the free-line queue in the compare cycle, and a
 freed line goes to the freed-line queue in the same cycle. After a core reset

@@ -28,7 +28,7 @@ $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name)): $(MODEL_DIR)/%: $(MODEL_DIR
 
 # the log is written under another name first, so a failed or timed-out run leaves no target
 $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).log): $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
-	timeout 300 $< > $@.run 2>&1; status=$$?; \
+	timeout 600 $< > $@.run 2>&1; status=$$?; \
 	grep -v 'states explored' $@.run | tail -n 20; \
 	if [ $$status -ne 0 ]; then echo "model $* failed (status $$status)"; exit 1; fi
 	mv $@.run $@

@@ -12,6 +12,7 @@ type
   ptr_t: 0..PTRS - 1;
   count_t: 0..CMAX;
   kind_t: enum { LOOKUP, RELEASE, GIVEBACK };
+  source_t: enum { MACRO, FORWARD, NEXT };
 
   entry_r: record
     stale: boolean;
@@ -34,7 +35,7 @@ type
 
   stage_r: record
     op: op_r;
-    forward: boolean;
+    source: source_t;
     read: ways_r;
   end;
 
@@ -146,39 +147,37 @@ end;
 
 -- issue rules
 
-function forwards(op: op_r): boolean;
+function source(op: op_r): source_t;
+var
+  in_fetch: boolean;
+  in_compare: boolean;
+  in_forward: boolean;
 begin
-  if fetch.op.busy then
-    return fetch.op.set = op.set;
+  in_fetch := fetch.op.busy & fetch.op.set = op.set;
+  in_compare := compare.op.busy & compare.op.set = op.set;
+  in_forward := forward.busy & forward.set = op.set;
+  if in_fetch | (!fetch.op.busy & (in_compare | (!compare.op.busy & in_forward))) then
+    return FORWARD;
   end;
-  if compare.op.busy then
-    return compare.op.set = op.set;
+  if in_compare | (!compare.op.busy & in_forward) then
+    return NEXT;
   end;
-  return forward.busy & forward.set = op.set;
+  return MACRO;
 end;
 
 function writes_back(): boolean;
 begin
-  return compare.op.busy & !compare.forward & dirty_ways() > 0;
+  return compare.op.busy & compare.source != FORWARD & dirty_ways() > 0;
 end;
 
 function waits(op: op_r): boolean;
 begin
-  if writes_back() then
-    return true;
-  end;
-  if compare.op.busy & compare.op.set = op.set then
-    return true;
-  end;
-  if forward.busy & forward.set = op.set & dirty_ways() > 0 then
-    return true;
-  end;
-  return false;
+  return source(op) = MACRO & writes_back();
 end;
 
 function issues(op: op_r): boolean;
 begin
-  return op.busy & (forwards(op) | !waits(op));
+  return op.busy & !waits(op);
 end;
 
 -- one clock edge
@@ -193,9 +192,10 @@ var
   expected_changed: boolean;
   expected_target: way_t;
   issue: boolean;
-  use_forward: boolean;
+  use_source: source_t;
   write_back: boolean;
   next_fetch: stage_r;
+  next_compare: stage_r;
   next_forward: forward_r;
 begin
   if head.busy then
@@ -209,7 +209,7 @@ begin
   changed := false;
   next_forward := forward;
   if compare.op.busy then
-    if compare.forward then
+    if compare.source = FORWARD then
       if !forward.busy | forward.set != compare.op.set then
         error "forwarding register holds another set";
       end;
@@ -233,7 +233,7 @@ begin
     next_forward.busy := true;
     next_forward.set := compare.op.set;
     next_forward.ways := result;
-    if compare.forward then
+    if compare.source = FORWARD then
       if changed then
         next_forward.dirty[target] := true;
       end;
@@ -245,16 +245,25 @@ begin
     end;
   end;
 
-  -- read stage
+  -- read-data register of the operation issued in the last cycle
+  next_compare := fetch;
+  if fetch.op.busy & fetch.source = NEXT then
+    if !forward.busy | forward.set != fetch.op.set then
+      error "forwarding register does not hold the set for the read-data register";
+    end;
+    next_compare.read := forward.ways;
+  end;
+
+  -- issue stage
   issue := issues(candidate);
-  use_forward := issue & forwards(candidate);
   undefine next_fetch;
   next_fetch.op.busy := false;
   if issue then
+    use_source := source(candidate);
     next_fetch.op := candidate;
-    next_fetch.forward := use_forward;
+    next_fetch.source := use_source;
   end;
-  if issue & !use_forward then
+  if issue & use_source = MACRO then
     if write_back then
       error "macros read and written in one cycle";
     end;
@@ -274,8 +283,12 @@ begin
     issue & fetch.op.busy & compare.op.busy &
       candidate.set = fetch.op.set & candidate.set = compare.op.set;
   cover "own set dirty behind another set"
-    candidate.busy & !forwards(candidate) &
+    candidate.busy & source(candidate) != FORWARD &
       forward.busy & forward.set = candidate.set & dirty_ways() > 0;
+  cover "read-data register loaded from the forwarding register"
+    issue & use_source = NEXT & dirty_ways() > 0;
+  cover "read waits for a write-back"
+    candidate.busy & !issue;
   cover "giveback behind a lookup on one set"
     issue & fetch.op.busy & candidate.kind = GIVEBACK & fetch.op.kind = LOOKUP &
       candidate.set = fetch.op.set;
@@ -296,7 +309,7 @@ begin
   end;
 
   -- registers
-  compare := fetch;
+  compare := next_compare;
   fetch := next_fetch;
   forward := next_forward;
   if issue then

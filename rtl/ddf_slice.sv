@@ -232,7 +232,6 @@ module ddf_slice
   logic [$clog2(FREED_DEPTH+1)-1:0] freed_count;
   logic forward_valid;
   logic [SET_BITS-1:0] forward_set;
-  logic forward_dirty;
   logic write_back;
   logic compare_valid;
   logic [1:0] compare_kind;
@@ -242,6 +241,7 @@ module ddf_slice
   logic op_valid;
   logic [1:0] op_kind;
   logic op_forward;
+  logic op_next;
   logic [SET_BITS-1:0] op_set;
   logic [TAG_BITS-1:0] op_tag;
   logic [PPA_BITS-1:0] op_pointer;
@@ -303,7 +303,6 @@ module ddf_slice
     .compare_set(compare_set),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
-    .forward_dirty(forward_dirty),
     .write_back(write_back),
     .duplicate_send(duplicate_send),
     .duplicate_pointer(duplicate_pointer),
@@ -313,6 +312,7 @@ module ddf_slice
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_forward(op_forward),
+    .op_next(op_next),
     .op_set(op_set),
     .op_tag(op_tag),
     .op_pointer(op_pointer),
@@ -331,6 +331,7 @@ module ddf_slice
     .op_valid(op_valid),
     .op_kind(op_kind),
     .op_forward(op_forward),
+    .op_next(op_next),
     .op_set(op_set),
     .op_tag(op_tag),
     .op_pointer(op_pointer),
@@ -343,7 +344,6 @@ module ddf_slice
     .pointer_pop(pointer_pop),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
-    .forward_dirty(forward_dirty),
     .write_back(write_back),
     .compare_valid(compare_valid),
     .compare_kind(compare_kind),

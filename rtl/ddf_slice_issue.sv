@@ -38,7 +38,6 @@ module ddf_slice_issue
   input  logic [SET_BITS-1:0] compare_set,
   input  logic forward_valid,
   input  logic [SET_BITS-1:0] forward_set,
-  input  logic forward_dirty,
   input  logic write_back,
 
   output logic read_enable,
@@ -49,6 +48,7 @@ module ddf_slice_issue
   output logic op_valid,
   output logic [1:0] op_kind,
   output logic op_forward,
+  output logic op_next,
   output logic [SET_BITS-1:0] op_set,
   output logic [TAG_BITS-1:0] op_tag,
   output logic [PPA_BITS-1:0] op_pointer,
@@ -59,6 +59,9 @@ module ddf_slice_issue
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_RELEASE = 2'd1;
   localparam logic [1:0] OP_GIVEBACK = 2'd2;
+  localparam logic [1:0] SOURCE_MACRO = 2'd0;
+  localparam logic [1:0] SOURCE_FORWARD = 2'd1;
+  localparam logic [1:0] SOURCE_NEXT = 2'd2;
   localparam int WORD_WIDTH = 2 + 32 + LPA_BITS + PPA_BITS + 32 + 6;
   localparam int OUTCOME_WIDTH = 5 + 1 + ENTRY_BITS;
   localparam int DECISION_COUNT_BITS = $clog2(DECISION_DEPTH + 1);
@@ -301,52 +304,58 @@ module ddf_slice_issue
   assign freed_ok = ~candidate_free
                   | ((freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH));
 
-  // the forwarding register will hold the set as the newest table operation ahead leaves it,
-  // so an operation on that set reads no macro. any other read waits for a write-back in this
-  // cycle, and while its own set may still change in the compare stage or sits changed in the
-  // forwarding register, because the macros do not hold that set yet
-  function automatic logic forwards(input logic [SET_BITS-1:0] set, input logic read_table_op,
-                                    input logic compare_table_op, input logic [SET_BITS-1:0] read_stage_set,
-                                    input logic [SET_BITS-1:0] compare_stage_set, input logic forward_ready,
-                                    input logic [SET_BITS-1:0] forward_stage_set);
-    if (read_table_op) begin
-      return read_stage_set == set;
-    end else if (compare_table_op) begin
-      return compare_stage_set == set;
+  // an operation on the set of the newest table operation ahead takes the forwarding register at
+  // its compare. behind an operation on another set, its set is written back while it would be read,
+  // so the read-data register loads it from the forwarding register in the next cycle instead. any
+  // other set is held by the macros alone, and its read waits only for a write-back in this cycle
+  function automatic logic [1:0] source_of(input logic [SET_BITS-1:0] set, input logic read_table_op,
+                                           input logic compare_table_op, input logic [SET_BITS-1:0] read_stage_set,
+                                           input logic [SET_BITS-1:0] compare_stage_set, input logic forward_ready,
+                                           input logic [SET_BITS-1:0] forward_stage_set);
+    logic in_read;
+    logic in_compare;
+    logic in_forward;
+    in_read = read_table_op & (read_stage_set == set);
+    in_compare = compare_table_op & (compare_stage_set == set);
+    in_forward = forward_ready & (forward_stage_set == set);
+    if (in_read | (~read_table_op & (in_compare | (~compare_table_op & in_forward)))) begin
+      return SOURCE_FORWARD;
+    end else if (in_compare | (~compare_table_op & in_forward)) begin
+      return SOURCE_NEXT;
     end else begin
-      return forward_ready & (forward_stage_set == set);
+      return SOURCE_MACRO;
     end
   endfunction
 
   // each possible candidate is checked at once, then the result is selected
-  logic forward_word_release;
-  logic forward_word_lookup;
-  logic forward_queue_release;
-  logic forward_queue_lookup;
-  logic forward_stage;
+  logic [1:0] source_word_release;
+  logic [1:0] source_word_lookup;
+  logic [1:0] source_queue_release;
+  logic [1:0] source_queue_lookup;
+  logic [1:0] source_stage;
+  logic [1:0] source;
 
-  assign forward_word_release = forwards(word_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign forward_word_lookup = forwards(word_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign forward_queue_release = forwards(queue_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign forward_queue_lookup = forwards(queue_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign forward_stage = forwards(stage_set, op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_word_release = source_of(word_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_word_lookup = source_of(word_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_queue_release = source_of(queue_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_queue_lookup = source_of(queue_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_stage = source_of(stage_set, op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
 
   always_comb begin
     if (from_stage) begin
-      forward = forward_stage;
+      source = source_stage;
     end else if (queue_empty) begin
-      forward = release_part ? forward_word_release : forward_word_lookup;
+      source = release_part ? source_word_release : source_word_lookup;
     end else begin
-      forward = release_part ? forward_queue_release : forward_queue_lookup;
+      source = release_part ? source_queue_release : source_queue_lookup;
     end
   end
 
-  assign hazard_ok = forward
-                   | ~(write_back | (compare_valid & (compare_set == candidate_set))
-                       | (forward_valid & forward_dirty & (forward_set == candidate_set)));
+  assign forward = (source == SOURCE_FORWARD);
+  assign hazard_ok = (source != SOURCE_MACRO) | ~write_back;
   assign issue = candidate_valid & pointer_ok & decision_ok & freed_ok & hazard_ok;
 
-  assign read_enable = issue & ~forward;
+  assign read_enable = issue & (source == SOURCE_MACRO);
   assign read_set = candidate_set;
 
   // queue bookkeeping
@@ -389,6 +398,7 @@ module ddf_slice_issue
   always_ff @(posedge clk) begin
     op_kind <= candidate_kind;
     op_forward <= forward;
+    op_next <= (source == SOURCE_NEXT);
     op_set <= candidate_set;
     op_tag <= candidate_tag;
     op_pointer <= candidate_pointer;

@@ -12,6 +12,7 @@ module ddf_slice_table
   input  logic op_valid,
   input  logic [1:0] op_kind,
   input  logic op_forward,
+  input  logic op_next,
   input  logic [SET_BITS-1:0] op_set,
   input  logic [TAG_BITS-1:0] op_tag,
   input  logic [PPA_BITS-1:0] op_pointer,
@@ -26,7 +27,6 @@ module ddf_slice_table
 
   output logic forward_valid,
   output logic [SET_BITS-1:0] forward_set,
-  output logic forward_dirty,
   output logic write_back,
   output logic compare_valid,
   output logic [1:0] compare_kind,
@@ -141,6 +141,8 @@ module ddf_slice_table
   endgenerate
 
   // read data register, parity checked before the compare
+  // an operation issued behind one on another set loads its own set from the forwarding register,
+  // because the macros receive that set only by its write-back in this cycle
 
   // One gate a way, because each way's registers sit beside its own macro and a
   // single gated tree over all four would run around the macros, which the
@@ -158,8 +160,8 @@ module ddf_slice_table
       logic parity_bad;
 
       always_ff @(posedge read_clk[i]) begin
-        value <= read_data[i];
-        parity_bad <= ^read_data[i];
+        value <= op_next ? forward_way[i] : read_data[i];
+        parity_bad <= op_next ? forward_bad[i] : ^read_data[i];
       end
 
       assign read_way[i] = value;
@@ -216,7 +218,6 @@ module ddf_slice_table
   assign is_giveback = compare_valid & (compare_kind == OP_GIVEBACK);
   assign compare_table = is_lookup | is_release | is_giveback;
   assign write_back = compare_table & ~compare_forward[0] & (dirty != '0);
-  assign forward_dirty = (dirty != '0);
 
   // a giveback releases the matched pointer and decides unique with a new pointer in one pass
   assign releases = is_release | is_giveback;
