@@ -33,7 +33,7 @@ check_placement -verbose
 
 # gcells under the pin edge of table macro 1 (x 107.2 um) came out one horizontal
 # track over, before the repair in one run and after it in the next, so the
-# guides get the capacity that GRT-0704 names
+# guides get the capacity that GRT-0704 advised
 set_global_routing_layer_adjustment M2-M5 0.22
 global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/route_congestion.rpt

@@ -120,8 +120,10 @@ puts "eco: [dict size [eco::changed_cells $block]] cells added, resized or moved
 # nets open and stopped in its first pass (checkConnectivity), so every signal
 # wire is removed and the block is routed afresh.
 eco::destroy_wires [lmap net [$block getNets] {if {[$net isSpecial]} continue; set net}]
+# two gcells under the pin edge of table macro 1 came out one horizontal track
+# over at 0.25 in slice-route-11, hence 0.20 as GRT-0704 advised
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2-M5 0.20
 global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
