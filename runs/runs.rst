@@ -57,6 +57,7 @@ top-route-10                   top    final          -72.4     -1,602.9   +3.0 F
 top-route-11                   top    patch, round 1 -64.0     -360.2     -2.1 SS    0        0 (3) not read     2026-12-24-top-route-11.rst
 slice-signoff-11               slice  sign-off       +11.0     0          +7.5 FF    0        0     5,162 (4)    2026-12-24-slice-signoff-11.rst
 top-route-12                   top    detailed route -24.9     -166.7     -21.9 FF   0        0 (3) not read     2026-12-24-top-route-12.rst
+slice-route-11                 slice  ECO route      -37.5     -330.3     -5.4 FF    1 (6)    n/a   not read     2026-12-25-slice-route-11.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
@@ -64,6 +65,7 @@ top-route-12                   top    detailed route -24.9     -166.7     -21.9 
 (3) The router's own check after detailed route; the kit's DRC deck was not run.
 (4) Standard cells without taps, fill and macros.
 (5) Checks of a routed database taken through final and GDS by hand, with ``signoff run --only``.
+(6) Tracks over in the gcell with the most, at the global route that stopped the run.
 
 The function runs are recorded by the sign-off command's own reports under
 ``build/signoff``; their verdicts are in the README's targets table.
