@@ -172,7 +172,11 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
 - `scripts/check_targets.py`, which holds the placed slice and the flow's
   settings to the floorplan and scan targets.
 
-It prints one line per check and closes with `ci: N passed, N failed`.
+It prints one line per check and closes with `ci: N passed, N pending, N
+failed`. A check that fails while `signoff/pending` has a row under its own
+name (a key without a colon) counts as pending and is reported with that row's
+reason; one that passes while such a row stands fails, so that the row is
+removed.
 
 The project's own checks for what the sign-off command does not judge run in
 `make signoff` on the routed results, but for the clearance check, which the
