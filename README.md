@@ -21,28 +21,48 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. Neither level passes sign-off on the current
-RTL, and the top has not passed on any.
+The design is not signed off, and neither level has been laid out on the
+current RTL. The RTL carries the mends of the faults of issue 23: the table is
+written back from its forwarding register only when a way has changed, and an
+operation behind one on another set takes its set from that register; a
+write's release reaches its slice a cycle ahead of its lookup; freed lines
+wait in a queue of 16 by age; the top keeps free-only decisions in a pool of
+four; verify responses are ignored until initialisation ends; and the entry
+bit 5 of a response is timed like the others. Each of those faults has a test
+in the bench that failed on the RTL before (commit messages of `cb49fcd` to
+`e47a3f2`).
 
-The slice's layout is settled. slice-route-10, the slice built by `make
-slice-final slice-views` at 6 threads from an empty build folder on a new
-machine (2026-12-24, commit `2002643`), came out equal to slice-route-9 to the
-last digit of its sign-off figures: setup +11.0 ps at SS, hold +7.5 ps at FF,
-worst slew 298.6 ps against 320 ps, IR drop 0.27% VDD and 0.24% VSS against
-1.0%. Its full run (slice-signoff-11, `signoff run --record`) passed 27
-checks and failed one, gate simulation, on the workload from random start 2:
-10,003 cycles for 10,000 writes, against the specification's 1,000 writes per
-1,000 cycles. The slice is simulated inside the top's RTL there, and the same
-start on the RTL alone gives the same figure. The top's RTL misses the
-workload by one to three cycles from 12 of 100 random starts, and by up to
-three from 5 of 100 before the decision port's choice stage (`3262aaa`), so
-the miss predates that stage and the stage makes it more frequent. At the
-miss the decision port sends a decision in every cycle, while lane 0 backs up
-into a west slice's decision queue and stops the slice, whose operation
-credits then stop the ingress (runs/2026-12-24-slice-signoff-11.rst). The
-decision path needs more capacity than one decision a cycle leaves once
-free-only decisions take slots; that change of the top's RTL is open. The
-bench's own runs and CI, which start from zeros, pass.
+On that RTL (`signoff run signoff/ddf_top.toml --only
+lock,design,bench,coverage,mutants` on commit `4185792`, the CI function
+check) 14 of the bench's 16 items pass, and two miss the specification's
+1,000 writes per 1,000 cycles over prefilled logical lines
+(runs/2026-12-25-rtl-issue23.rst):
+
+| load, from the bench's start | cycles for 10,000 writes | `wr_ready` low | random starts 1 to 7 |
+| --- | --- | --- | --- |
+| normal mix (50% unique, 30% duplicate, 20% zero) | 10,042 | 42 cycles | 10,001 to 10,046 |
+| one content in one set, 30% of the writes | 10,030 | 30 cycles | 10,020 to 10,033 |
+| sixteen contents in one set | 10,048 | 48 cycles | 10,040 to 10,081 |
+
+Coverage and mutants cannot run while a bench run fails. The latencies meet
+the limit of 12 cycles: zero 5, miss 12, and a miss whose write releases its
+old line in the same slice 12. In the normal mix the decision port sends a
+decision in almost every cycle, so a slice whose decision queue backs up
+behind the port's order runs out of operation credits and stops the ingress;
+serving the slices with the fewest operation credits first in the merges and
+at the lane choice is the change under trial, not landed. The hot-set loads
+lose the rest in the hot slice, where reads meet write-backs of other sets
+and duplicates wait for a compare cycle that makes no decision.
+
+The slice grew with those mends, to 55.5% of its core at global placement
+against the target of 53% (+-1.5), on the fixed outline. slice-route-11, on the
+RTL before the forwarding-register load, reached the ECO stage's route at
+-37.5 ps and stopped twice on one overflowing gcell column under table macro
+1 (runs/2026-12-25-slice-route-11.rst). slice-route-12, on the current RTL
+with 0.22 and 0.20 adjustments for the routes after each repair, was in its
+global route stage when this session ended (clock tree -2.0 ps, global route
+-296.9 ps before repair and -188.3 ps after its setup repair, at SS), so no
+slice of the current RTL has been routed or judged.
 
 The top's last judged layout is top-route-10 (flow `abef1cf`, RTL before the
 choice stage), through `signoff run --only` of every check in folders of their
@@ -56,22 +76,13 @@ both corners. Flat (`scripts/clock_check.py`) on top-route-9: tap spread 3.4 ps
 at SS and 7.0 ps at FF, core skew over both levels 72.6 and 58.8 ps, insertion
 516.5 ps at SS.
 
-Since then the decision port registers its choice in a stage of its own
-(miss latency 12 cycles, the specification's limit, and zero 5), and the
-top's patch stage runs in two rounds with a clearance step against the
-H-tree's wide wires (records top-route-11 and top-route-12). top-route-11
-reached the patch stage's second round before its session ended: setup -11.9
-ps at SS after the repair stage, and -64.0 ps after a first round whose slew
-split at a 270 ps margin put a buffer ahead of five clock-gate enables; that
-margin now only sizes drivers, and each round sizes up the cells of setup
-paths under 3 ps on the extracted wires. top-route-12, the same build on the
-rebuilt slice, repeated top-route-11 exactly through global route (placement
--27.0 ps, tree stage -40.8 ps, global route -63.2 ps, detailed route -24.9
-ps at SS with no router violation) and was in its repair stage when this
-session ended. The throughput miss
-above has to be mended in the RTL before the top is built again for
-sign-off. Every timing figure rests on the typical-only fakeram views with a
-10% derate and is an estimate. `make signoff` has not been run whole.
+After top-route-10 the decision port registered its choice in a stage of its
+own, and the top's patch stage came to run in two rounds with a clearance step
+against the H-tree's wide wires (records top-route-11 and top-route-12, both
+on the RTL before issue 23's mends). top-route-12 reached detailed route at
+-24.9 ps at SS with no router violation before its session ended. Every timing
+figure rests on the typical-only fakeram views with a 10% derate and is an
+estimate. `make signoff` has not been run whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -117,13 +128,14 @@ Function figures are from the sign-off command's bench.
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.07% VDD, 1.05% VSS | slice-signoff-9, top-route-9 sign-off probe |
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
-| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12 (with the decision port's choice stage) | bench `test=latency` |
+| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on `4185792` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
-| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 at depth 22 from the bench's start; 997 to 999 from 12 of 100 random starts on the current RTL, 5 of 100 before the choice stage (missed) | bench `test=workload`; gate simulation's starts, slice-signoff-11 |
+| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 from empty tables; 995 over prefilled logical lines (10,042 cycles, `wr_ready` low in 42), 995 to 999 from random starts 1 to 7 (missed) | bench `test=workload` on `4185792` |
+| throughput, repeated content in one set | 1000 writes per 1000 cycles | one content 997 (10,030 cycles), sixteen contents 995 (10,048 cycles) (missed) | bench `test=repeated` on `4185792` |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
 | coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
-| slice utilization | 53% | 53.7% at placement | `scripts/layout_check.py utilization` |
+| slice utilization | 53% | 55.5% at global placement (missed; 53.7% on the frozen RTL) | `scripts/check_targets.py` on slice-route-12 |
 | outline | 4:1 | 1032.48 x 258.12 um | top-route-2 |
 | spine wiring at the busiest cut | fits M4 and M6 | no overflow at global route (M4 39.6%, M6 17.6%) | top-route-2 |
 
