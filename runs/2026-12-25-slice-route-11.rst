@@ -22,8 +22,8 @@ route stage, repaired        -26.5 ps     -6.2 ps
 ECO stage, before its repair -37.5 ps     -5.4 ps
 =========================== ============ ============
 
-Synthesis gave 24,095 cells (9,810.6 um2), placement 27,604 cells at 57% of
-the core. The global route's worst path is the count-forward loop, from
+Synthesis gave 9,772 um2 of cells, and placement 27,604 cells (OpenROAD's
+design area 10,979 um2, 57%). The global route's worst path is the count-forward loop, from
 ``u_table.compare_forward[0]`` to ``u_table.forward_gate[0].value[27]``, with
 two long wires of 157 and 201 ps on the way.
 

@@ -58,6 +58,7 @@ top-route-11                   top    patch, round 1 -64.0     -360.2     -2.1 S
 slice-signoff-11               slice  sign-off       +11.0     0          +7.5 FF    0        0     5,162 (4)    2026-12-24-slice-signoff-11.rst
 top-route-12                   top    detailed route -24.9     -166.7     -21.9 FF   0        0 (3) not read     2026-12-24-top-route-12.rst
 slice-route-11                 slice  ECO route      -37.5     -330.3     -5.4 FF    1 (6)    n/a   not read     2026-12-25-slice-route-11.rst
+rtl-issue23                    both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-25-rtl-issue23.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
