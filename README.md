@@ -60,9 +60,10 @@ RTL before the forwarding-register load, reached the ECO stage's route at
 -37.5 ps and stopped twice on one overflowing gcell column under table macro
 1 (runs/2026-12-25-slice-route-11.rst). slice-route-12, on the current RTL
 with 0.22 and 0.20 adjustments for the routes after each repair, was in its
-global route stage when this session ended (clock tree -2.0 ps, global route
--296.9 ps before repair and -188.3 ps after its setup repair, at SS), so no
-slice of the current RTL has been routed or judged.
+route stage when this session ended (clock tree -2.0 ps, global route -296.9
+ps before its repair and -237.0 ps after it, at SS, the worst path from the
+compare stage into the decision queue), so no slice of the current RTL has
+been routed or judged.
 
 The top's last judged layout is top-route-10 (flow `abef1cf`, RTL before the
 choice stage), through `signoff run --only` of every check in folders of their
