@@ -326,15 +326,20 @@ flops.
 Order Rule at the east-end arbiter
 ===== ====================================================================
 1     A zero decision is always served first.
-2     A lane whose buffer is full is served before the other lane.
+2     A lane whose buffer is full, or whose merge holds a full receive
+      buffer of a slice short of operation credits, is served before the
+      other lane.
 3     Otherwise the west and the east lane take turns.
 4     The freed-line pool sends a free-only decision only when no other
       decision is pending at the port.
 ===== ====================================================================
 
 Within a merge, real decisions go before free-only ones and a full receive
-buffer goes first. A decision of one slice is never reordered with another
-decision of the same slice.
+buffer goes first. A slice is short of operation credits when two or more of
+its words have not been returned, and a full receive buffer of such a slice
+goes ahead of every other buffer, even with a free-only decision at its head,
+because the slice is about to stop the ingress. A decision of one slice is
+never reordered with another decision of the same slice.
 
 A freed line may ride on any decision, of any kind and from any source, that
 carries no other freed line, so zero decisions also return freed lines. Within

@@ -87,6 +87,7 @@ module ddf_top
   logic [LPA_BITS-1:0] stage_lpa;
   logic send;
   logic [SLICES-1:0] lookup_ready;
+  logic [SLICES-1:0] op_short;
   logic hold;
   logic zero_push;
   logic zero_full;
@@ -128,6 +129,7 @@ module ddf_top
   logic [1:0][3:0] lane_source;
   logic [1:0][DECISION_BITS-1:0] lane_decision;
   logic [1:0] lane_credit;
+  logic [1:0] lane_held;
   logic [DECISION_BITS-1:0] dec_decision;
   logic accepted_zero;
   logic accepted_duplicate;
@@ -222,6 +224,7 @@ module ddf_top
     .send(send),
     .release_ok(release_ok),
     .lookup_ready(lookup_ready),
+    .op_short(op_short),
     .zero_push(zero_push),
     .op_lookup(op_lookup),
     .op_release(op_release),
@@ -288,12 +291,14 @@ module ddf_top
       .dq_valid(dq_valid[4*lane +: 4]),
       .dq_decision(dq_decision[4*lane +: 4]),
       .dq_credit(dq_credit[4*lane +: 4]),
+      .op_short(op_short[4*lane +: 4]),
       .accept_east(accept[4*lane +: 4]),
       .dq_accept(dq_accept[4*lane +: 4]),
       .lane_valid(lane_valid[lane]),
       .lane_source(lane_source[lane]),
       .lane_decision(lane_decision[lane]),
-      .lane_credit(lane_credit[lane])
+      .lane_credit(lane_credit[lane]),
+      .lane_held(lane_held[lane])
     );
   end
 
@@ -308,6 +313,7 @@ module ddf_top
     .lane_source(lane_source),
     .lane_decision(lane_decision),
     .lane_credit(lane_credit),
+    .lane_held(lane_held),
     .zero_push(zero_push),
     .zero_lpa(stage_lpa),
     .zero_full(zero_full),

@@ -23,6 +23,7 @@ module ddf_top_broadcast
   output logic send,
   output logic release_ok,
   output logic [SLICES-1:0] lookup_ready,
+  output logic [SLICES-1:0] op_short,
   output logic zero_push,
   output logic [SLICES-1:0] op_lookup,
   output logic [SLICES-1:0] op_release,
@@ -64,6 +65,15 @@ module ddf_top_broadcast
         credit_count[slice] <= 4'd0;
       end else begin
         credit_count[slice] <= credit_count[slice] + 4'(credit_stage[slice]) - 4'(used[slice]);
+      end
+    end
+
+    // short of credits, two or more words not yet returned
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        op_short[slice] <= 1'b0;
+      end else begin
+        op_short[slice] <= (credit_count[slice] <= 4'(OP_CREDITS - 2));
       end
     end
   end

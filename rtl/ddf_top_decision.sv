@@ -13,6 +13,7 @@ module ddf_top_decision
   input  logic [1:0][3:0] lane_source,
   input  logic [1:0][WIDTH-1:0] lane_decision,
   output logic [1:0] lane_credit,
+  input  logic [1:0] lane_held,
   input  logic zero_push,
   input  logic [LPA_BITS-1:0] zero_lpa,
   output logic zero_full,
@@ -40,6 +41,7 @@ module ddf_top_decision
   logic [1:0][PPA_BITS-1:0] lane_free_ppa;
   logic [1:0] lane_real;
   logic [1:0] lane_urgent;
+  logic [1:0] held_stage;
   logic [1:0] lane_request;
   logic [1:0] turn_grant;
   logic [1:0] lane_grant;
@@ -178,11 +180,22 @@ module ddf_top_decision
 
   assign lane_real = lane_pending & ~lane_free_only;
   assign any_real = zero_pending | (lane_real != '0);
-  assign lane_urgent = lane_real & lane_crowded;
+
+  // a lane buffer seldom fills under load, because the merge's credit loop keeps two words on
+  // their way, so a lane whose merge holds a slice short of credits counts as full too
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_stage <= '0;
+    end else begin
+      held_stage <= lane_held;
+    end
+  end
+
+  assign lane_urgent = lane_real & (lane_crowded | held_stage);
 
   // arbitration
   // zero decisions go first, because the zero queue is short and a full one stops the ingress at
-  // once. the two lanes take turns, and a full lane buffer goes ahead of the other lane.
+  // once. the two lanes take turns, and a full or held lane goes ahead of the other lane.
   assign lane_request = (lane_urgent != '0) ? lane_urgent : lane_real;
 
   ddf_top_arbiter #(

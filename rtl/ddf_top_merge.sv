@@ -11,12 +11,14 @@ module ddf_top_merge
   input  logic [3:0] dq_valid,
   input  logic [3:0][WIDTH-1:0] dq_decision,
   output logic [3:0] dq_credit,
+  input  logic [3:0] op_short,
   input  logic [3:0] accept_east,
   output logic [3:0] dq_accept,
   output logic lane_valid,
   output logic [3:0] lane_source,
   output logic [WIDTH-1:0] lane_decision,
-  input  logic lane_credit
+  input  logic lane_credit,
+  output logic lane_held
 );
 
   logic [3:0] pending;
@@ -25,6 +27,8 @@ module ddf_top_merge
   logic [3:0] has_free;
   logic [3:0] real_pending;
   logic [3:0] urgent;
+  logic [3:0] short_stage;
+  logic [3:0] held;
   logic [3:0] request;
   logic [3:0] grant;
   logic [3:0] donor_request;
@@ -93,8 +97,25 @@ module ddf_top_merge
   assign real_pending = pending & ~free_only;
   assign urgent = real_pending & crowded;
 
+  // a full buffer whose slice is also short of operation credits is held by the merge, and the
+  // slice is about to stop the ingress. it goes ahead of every other buffer even with a free-only
+  // decision at its head, which would otherwise wait for a donation while the slice fills.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_stage <= '0;
+      lane_held <= 1'b0;
+    end else begin
+      short_stage <= op_short;
+      lane_held <= (held != '0);
+    end
+  end
+
+  assign held = crowded & short_stage;
+
   always_comb begin
-    if (urgent != '0) begin
+    if (held != '0) begin
+      request = held;
+    end else if (urgent != '0) begin
       request = urgent;
     end else if (real_pending != '0) begin
       request = real_pending;
