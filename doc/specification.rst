@@ -360,9 +360,9 @@ slice, and the owning slice receives its ``dq_accept`` pulse when that decision
 is taken, so two slices can receive a pulse in the same cycle. A free-only
 decision's pulse can therefore come after those of later decisions of its
 slice, which only delays the slice's verify requests. With ``dec_ready`` high, a
-freed line left the filter at most 212 cycles after the release that freed it
+freed line left the filter at most 184 cycles after the release that freed it
 in the bench's prefilled loads (``test=workload`` and ``test=repeated`` on
-commit ``4185792``).
+commit ``721eaff``).
 
 Free lines enter the ``fp_`` register at the east end and go to the slice whose
 queue is emptiest, by the top's count of ``fp_credit`` pulses. Every line

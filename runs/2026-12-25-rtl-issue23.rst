@@ -15,29 +15,37 @@ Figures
 -------
 
 "Before" is the bench on ``cb5a882`` with the new tests, from the commit
-messages of the tests. "After" is ``signoff run signoff/ddf_top.toml --only
-lock,design,bench,coverage,mutants -j 4`` on ``4185792``, the CI function
-check, from the bench's start. Random starts are the same bench built by
-Verilator and run with ``+verilator+rand+reset+2 +verilator+seed+N``.
+messages of the tests. The other columns are ``signoff run
+signoff/ddf_top.toml --only lock,design,bench,coverage,mutants`` (the CI
+function check) on ``4185792`` (table mends) and on ``721eaff`` (with the
+decision order of ``da1bf3d``), from the bench's start. Random starts are
+the same bench built by Verilator and run with ``+verilator+rand+reset+2
++verilator+seed+N``, N = 1 to 7.
 
-===================================== ========================== ==========================
-figure                                before (``cb5a882``)        after (``4185792``)
-===================================== ========================== ==========================
-normal mix, prefilled, cycles         10,044                      10,042 (10,001 to 10,046
-                                                                  from starts 1 to 7)
-one content in one set, cycles        10,661                      10,030 (10,020 to 10,033)
-sixteen contents in one set, cycles   10,525                      10,048 (10,040 to 10,081)
-free-only decisions below 8 lines     5 of 8 lines early          none early
-miss with a release in its slice      13 cycles                   12 cycles
-credits during initialisation         9 early pulses, CNT_STALE   none, CNT_STALE 0
-                                      11
-freed line, release to port           not measured                212 cycles at most
-===================================== ========================== ==========================
+=================================== ============== ================= =================
+figure                              ``cb5a882``    ``4185792``       ``721eaff``
+=================================== ============== ================= =================
+normal mix, prefilled, cycles       10,044         10,042            10,000
+  random starts 1 to 7                             10,001 to 10,046  10,000
+normal mix, empty tables, cycles    not recorded   10,000            10,000
+  random starts 1 to 7                             not recorded      10,000, but
+                                                                     10,009 and 10,002
+                                                                     (starts 4 and 6)
+one content in one set, cycles      10,661         10,030            10,029
+  random starts 1 to 7                             10,020 to 10,033  10,019 to 10,042
+sixteen contents in one set         10,525         10,048            10,078
+  random starts 1 to 7                             10,040 to 10,081  10,064 to 10,097
+free-only decisions below 8 lines   5 of 8 early   none early        none early
+miss with a release in its slice    13 cycles      12 cycles         12 cycles
+credits during initialisation       9 early,       none,             none,
+                                    CNT_STALE 11   CNT_STALE 0       CNT_STALE 0
+freed line, release to port         not measured   212 cycles        184 cycles
+=================================== ============== ================= =================
 
 The limit for each load is 10,000 cycles for 10,000 writes with ``wr_ready``
-never low, so ``test=workload`` and ``test=repeated`` still fail; the other
-ten runs pass. Coverage and mutants do not run while a run fails without a
-mutant::
+never low. On ``4185792`` ``test=workload`` and ``test=repeated`` failed, on
+``721eaff`` only ``test=repeated`` fails from the bench's start. Coverage and
+mutants do not run while a run fails without a mutant. On ``4185792``::
 
     FAIL  bench        14 of 16 items passed, 353 s
             fail run/test=workload: ... normal mix: 10000 writes after warm-up took
@@ -68,7 +76,12 @@ path); over 87 random starts the mean excess was 20.9 cycles before it and
 decision port sends a decision in almost every cycle there, and a west slice's
 decision queue backs up behind the port's order until its operation credits
 stop the ingress. A change of the merges and the lane choice to serve the
-slices with the fewest operation credits first was under trial at the end of
-the session and has not landed.
+slices short of operation credits first followed (``da1bf3d``): a merge
+serves a full receive buffer of a slice with two or more operation words not
+returned before any other, and the east end counts that lane as full. Over
+random starts 1 to 100 its normal mix took exactly 10,000 cycles from 90
+starts, against 6 before, with 38 cycles lost in all against 2,139 (runs on
+the RTL before ``657c016``, from the commit message). On ``721eaff`` the
+sixteen-content load lost about 30 cycles more than on ``4185792``.
 
 Not run: gate simulation, layout and sign-off of this RTL.

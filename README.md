@@ -33,26 +33,27 @@ in the bench that failed on the RTL before (commit messages of `cb49fcd` to
 `e47a3f2`).
 
 On that RTL (`signoff run signoff/ddf_top.toml --only
-lock,design,bench,coverage,mutants` on commit `4185792`, the CI function
-check) 14 of the bench's 16 items pass, and two miss the specification's
-1,000 writes per 1,000 cycles over prefilled logical lines
-(runs/2026-12-25-rtl-issue23.rst):
+lock,design,bench,coverage,mutants` on commit `721eaff`, the CI function
+check) 15 of the bench's 16 items pass. The normal mix meets the
+specification's 1,000 writes per 1,000 cycles, and repeated content in one
+set misses it (runs/2026-12-25-rtl-issue23.rst):
 
 | load, from the bench's start | cycles for 10,000 writes | `wr_ready` low | random starts 1 to 7 |
 | --- | --- | --- | --- |
-| normal mix (50% unique, 30% duplicate, 20% zero) | 10,042 | 42 cycles | 10,001 to 10,046 |
-| one content in one set, 30% of the writes | 10,030 | 30 cycles | 10,020 to 10,033 |
-| sixteen contents in one set | 10,048 | 48 cycles | 10,040 to 10,081 |
+| normal mix (50% unique, 30% duplicate, 20% zero), prefilled lines | 10,000 | never | 10,000 |
+| normal mix on empty tables | 10,000 | never | 10,000, but 10,009 and 10,002 from starts 4 and 6 |
+| one content in one set, 30% of the writes | 10,029 | 29 cycles | 10,019 to 10,042 |
+| sixteen contents in one set | 10,078 | 78 cycles | 10,064 to 10,097 |
 
 Coverage and mutants cannot run while a bench run fails. The latencies meet
 the limit of 12 cycles: zero 5, miss 12, and a miss whose write releases its
-old line in the same slice 12. In the normal mix the decision port sends a
-decision in almost every cycle, so a slice whose decision queue backs up
-behind the port's order runs out of operation credits and stops the ingress;
-serving the slices with the fewest operation credits first in the merges and
-at the lane choice is the change under trial, not landed. The hot-set loads
-lose the rest in the hot slice, where reads meet write-backs of other sets
-and duplicates wait for a compare cycle that makes no decision.
+old line in the same slice 12. The decision port runs at the write rate, so a
+slice whose decision queue backs up behind the port's order stops the ingress
+once its operation credits run out; the merges and the lane choice now serve
+a slice short of credits first (`da1bf3d`), which took the normal mix from
+10,042 cycles to 10,000. The hot-set loads lose their cycles in the hot slice,
+where reads meet write-backs of other sets and duplicates wait for a compare
+cycle that makes no decision.
 
 The slice grew with those mends, to 55.5% of its core at global placement
 against the target of 53% (+-1.5), on the fixed outline. slice-route-11, on the
@@ -129,10 +130,10 @@ Function figures are from the sign-off command's bench.
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.07% VDD, 1.05% VSS | slice-signoff-9, top-route-9 sign-off probe |
 | power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
-| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on `4185792` |
+| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on `721eaff` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
-| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 from empty tables; 995 over prefilled logical lines (10,042 cycles, `wr_ready` low in 42), 995 to 999 from random starts 1 to 7 (missed) | bench `test=workload` on `4185792` |
-| throughput, repeated content in one set | 1000 writes per 1000 cycles | one content 997 (10,030 cycles), sixteen contents 995 (10,048 cycles) (missed) | bench `test=repeated` on `4185792` |
+| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables from the bench's start, and prefilled from random starts 1 to 7; 999 on empty tables from starts 4 and 6 (missed there) | bench `test=workload` on `721eaff` |
+| throughput, repeated content in one set | 1000 writes per 1000 cycles | one content 997 (10,029 cycles), sixteen contents 992 (10,078 cycles) (missed) | bench `test=repeated` on `721eaff` |
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
 | coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
