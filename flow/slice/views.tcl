@@ -58,8 +58,9 @@ if {$corner eq "slow"} {
   write_sdc -no_timestamp $views/ddf_slice.sdc
 }
 
-# the view's clock-tree path against the registers' own arrivals, since the top balances its
-# tree with it; the model takes the paths without the on-chip variation derates
+# the view's clock-tree path against the sinks' own arrivals (registers and the memories'
+# clock pins), since the top balances its tree with it; the model takes the paths without the
+# on-chip variation derates
 foreach {side factor} {-early 1.0 -late 1.0} {
   set_timing_derate $side $factor -cell_delay
   set_timing_derate $side $factor -net_delay
@@ -67,6 +68,13 @@ foreach {side factor} {-early 1.0 -late 1.0} {
 set arrivals {min {} max {}}
 foreach pin [get_pins -hierarchical */CLK] {
   if {![string match ICG* [get_property [$pin instance] ref_name]]} {
+    dict lappend arrivals min [get_property $pin arrival_min_rise]
+    dict lappend arrivals max [get_property $pin arrival_max_rise]
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [get_pins "[$inst getName]/clk"]
     dict lappend arrivals min [get_property $pin arrival_min_rise]
     dict lappend arrivals max [get_property $pin arrival_max_rise]
   }
@@ -80,8 +88,8 @@ foreach side {min max} {
     error "ddf_slice_$corner.lib has no ${side}_clock_tree_path"
   }
   set arrival [tcl::mathfunc::$side {*}[dict get $arrivals $side]]
-  utl::info FLW 5 "$corner ${side}_clock_tree_path [format %.1f $path] ps, registers' arrival [format %.1f $arrival] ps"
+  utl::info FLW 5 "$corner ${side}_clock_tree_path [format %.1f $path] ps, sinks' arrival [format %.1f $arrival] ps"
   if {abs($path - $arrival) > 5.0} {
-    error "the view's ${side}_clock_tree_path differs from the registers' arrival by more than 5 ps"
+    error "the view's ${side}_clock_tree_path differs from the sinks' arrival by more than 5 ps"
   }
 }
