@@ -179,6 +179,83 @@ namespace eval patch {
     return $inserted
   }
 
+  # Setup at SS on the routed, extracted wires: top-route-11's repair stage repaired setup to a
+  # 5 ps margin on estimated wires and read -11.9 ps at SS (total -60.3 ps) once its nets were
+  # routed again. The cells of each path under 3 ps are sized up one at a time, within their
+  # function and flavour, and a size is kept only where it raises the worst slack at SS, or the
+  # total negative slack without lowering the worst; flops, the clock tree, held cells, clock gates
+  # and delay cells keep their size. Judged in the functional mode, since the shift mode's period
+  # leaves microseconds. A bound on tries keeps the stage's time (a try took 0.3 s on the placed
+  # slice).
+  proc setup_resize {dont_use target max_tries} {
+    set tries 0
+    set kept 0
+    set tried {}
+    set wns [worst_slack -corner slow -max]
+    set tns [total_negative_slack -corner slow -max]
+    puts [format "patch: setup before sizing %.1f ps, total %.1f ps at SS" $wns $tns]
+    for {set pass 0} {$pass < 4 && $wns < $target && $tries < $max_tries} {incr pass} {
+      set cells {}
+      foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+          -slack_max $target] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+          }
+          set cell [get_cells -of_objects $pin]
+          set name [get_full_name $cell]
+          if {[dict exists $cells $name] || $name in $tried} {
+            continue
+          }
+          set inst [sta::sta_to_db_inst $cell]
+          set master [$inst getMaster]
+          if {[$master isSequential] || [$inst isBlock] || [$inst isDoNotTouch] || [string match clk* [$inst getName]] ||
+              [string match HB* [$master getName]] || [string match ICG* [$master getName]]} {
+            continue
+          }
+          dict set cells $name 1
+        }
+      }
+      set progress 0
+      foreach name [dict keys $cells] {
+        if {$tries >= $max_tries || $wns >= $target} {
+          break
+        }
+        lappend tried $name
+        set cell [get_cells $name]
+        set before [[[sta::sta_to_db_inst $cell] getMaster] getName]
+        set best {}
+        foreach larger [lrange [patch::larger_masters $before $dont_use] 0 2] {
+          incr tries
+          replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+          set new_wns [worst_slack -corner slow -max]
+          set new_tns [total_negative_slack -corner slow -max]
+          if {$new_wns > $wns + 0.1 || ($new_wns >= $wns && $new_tns > $tns + 0.1)} {
+            set best [list $larger $new_wns $new_tns]
+            set wns $new_wns
+            set tns $new_tns
+          }
+        }
+        if {[llength $best]} {
+          lassign $best larger
+          replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+          puts [format "patch: setup %s %s -> %s, worst %.1f ps, total %.1f ps at SS" $name $before $larger $wns $tns]
+          incr kept
+          set progress 1
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$before] 0]
+        }
+      }
+      if {!$progress} {
+        break
+      }
+    }
+    puts [format "patch: %d cells sized up for setup in %d tries, setup %.1f ps, total %.1f ps at SS" $kept $tries \
+      $wns $tns]
+    return $kept
+  }
+
   # Slews with the test inputs free, since they are judged in both modes, then hold with the
   # delay cells freed. Returns the number of resized drivers and of added delay cells.
   proc mend {block dont_use delay_cells} {
