@@ -1,0 +1,125 @@
+Repeated content in one set: the cycles lost at the decision port
+==================================================================
+
+``test=repeated`` still misses its rate on ``8439cc9`` (RTL of ``721eaff``).
+Its two hot-set loads were measured again to find out whether the table
+pipeline of the hot slice costs the cycles, as the last record concluded. It
+does not. The lost cycles are the cycles in which the decision port has no
+write's decision to send, while the hot slice holds its decisions for want of
+decision credits. Two changes of the slice's issue and table pipeline were
+built and measured in a scratch copy. Neither passes, the best saves about a
+quarter of the sixteen-content loss and none of the one-content loss, and
+neither was committed.
+
+Figures
+-------
+
+The bench's start is ``signoff run signoff/ddf_top.toml --only
+lock,design,bench`` on this branch. Random starts are the same bench built by
+Verilator from a scratch copy with a monitor bound in, run with
+``+verilator+rand+reset+2 +verilator+seed+N``. Each entry gives the cycles
+for 10,000 writes after warm-up, one content and then sixteen contents in one
+set, against 10,000 with ``wr_ready`` never low.
+
+========================================== ======================== ========================
+RTL                                        one content              sixteen contents
+========================================== ======================== ========================
+``8439cc9``, bench start                   10,029 (low 29)          10,078 (low 78)
+``8439cc9``, starts 1 to 7                 10,019 to 10,042 (32)    10,064 to 10,097 (80)
+two forwarding registers, starts 1 to 7    10,030 to 10,041 (35)    10,048 to 10,074 (61)
+duplicate hold, starts 1 to 7              10,025 to 10,050 (36)    10,062 to 10,111 (77)
+both (1), starts 1 to 7                    10,022 to 10,050 (38)    10,050 to 10,074 (64)
+========================================== ======================== ========================
+
+The mean excess over 10,000 cycles is given in parentheses.
+
+(1) With a looser form of the duplicate hold, which let a duplicate be passed
+by two words. On its own that form gave 10,012 to 10,042 (28) and 10,046 to
+10,073 (62).
+
+In the runs on ``8439cc9`` the broadcast stage waited only for operation
+credits, for lookups of the hot slice and for releases. The hot slice's
+credits ran out because its decision queue was full and held its issue back.
+
+The variants
+------------
+
+Two forwarding registers
+    A second register holds the set that the newer one held before. An
+    operation on either set reads no macro, and the older set is written back
+    only when a third set pushes it out. The compare loop is unchanged and the
+    read-data register gets a third input. It cuts the hot slice's waits for
+    a write-back by about 40%, but write-backs fall only from 1,182 to 1,637
+    a window to 1,033 to 1,314, because every operation on another set leaves
+    that set changed and written back later. The cost is about 275 flops (not
+    synthesised). Its model (``formal/table_pipeline.m`` with the older
+    register) passed 12.8 million states in 322 s on two threads and was
+    stopped, so it does not fit the 600 s limit of ``make model``.
+
+Duplicate hold
+    A duplicate that finds a deciding operation in the compare stage holds the
+    words for one cycle, and only when the read stage holds one too, in place
+    of holding them from its second cycle until it goes. Once a word has
+    passed it, it holds them until it goes, so a giveback behind it is passed
+    by no more words than before. The outcome waits of 242 to 413 cycles a
+    window disappear, and the hold itself takes 114 to 257. The column "both"
+    below has the looser form.
+
+Hot slice, waits of the issue stage in the window, over starts 1 to 7:
+
+===================== ============ ============ ============
+wait                  ``8439cc9``  two sets     both
+===================== ============ ============ ============
+write-back            415 to 699   254 to 400   290 to 379
+duplicate (outcome)   242 to 413   234 to 389   none
+duplicate hold        none         none         47 to 109
+decision queue full   44 to 355    62 to 520    208 to 484
+===================== ============ ============ ============
+
+The waits for the decision queue grow by about as much as the other waits
+shrink, so the slice issues the same number of operations (6,420 to 6,736 a
+window) in every variant.
+
+Where the cycles go
+-------------------
+
+A write makes one decision, so the port carries one decision a cycle at the
+write rate with no spare cycle. Each cycle in which the east end offers no
+write's decision is lost, either idle or taken by a free-only decision of the
+pool, which is sent only then. On ``8439cc9`` those cycles match the cycles
+with ``wr_ready`` low:
+
+====== ============================ ============================
+start  one content: idle + pool     sixteen contents: idle + pool
+       = lost, ``wr_ready`` low     = lost, ``wr_ready`` low
+====== ============================ ============================
+1      10 + 16 = 26, 29             24 + 46 = 70, 78
+2      12 + 24 = 36, 42             34 + 65 = 99, 97
+3      14 + 26 = 40, 41             35 + 50 = 85, 90
+4      8 + 11 = 19, 19              23 + 37 = 60, 66
+5      9 + 21 = 30, 25              21 + 53 = 74, 85
+6      13 + 24 = 37, 34             18 + 45 = 63, 64
+7      17 + 26 = 43, 36             21 + 50 = 71, 82
+====== ============================ ============================
+
+The hot slice makes about 36% of all decisions (3,586 to 3,697 a window)
+through one receive buffer of DQ_CREDITS entries and its merge. It has no
+decision credit in 72% to 98% of the window's cycles, so its backlog waits in
+the slice while the port runs dry. With DQ_CREDITS raised to 8 in the scratch
+copy, starts 1 to 4 took 10,011 to 10,027 and 10,029 to 10,074 cycles, and
+10,009 to 10,024 and 10,017 to 10,045 with both slice variants. More credits
+shorten the loss but do not remove it, and from start 1 the hot slice still
+had no credit in 78% and 68% of the cycles of the two windows. The mend therefore lies in the top's
+decision path (the credit loop and arbitration of the hot slice's decisions,
+and the pool's sends), not in the slice.
+
+Other runs
+----------
+
+On this branch the other 15 items of the bench pass from the bench's start,
+and ``test=workload`` takes 10,000 cycles with ``wr_ready`` never low from
+random starts 1 to 7. Its load on empty tables still takes 10,009 and 10,002
+cycles from starts 4 and 6.
+
+Not run: coverage and mutants (they cannot run while ``test=repeated`` fails),
+synthesis of the variants, gate simulation and layout.

@@ -51,9 +51,12 @@ old line in the same slice 12. The decision port runs at the write rate, so a
 slice whose decision queue backs up behind the port's order stops the ingress
 once its operation credits run out; the merges and the lane choice now serve
 a slice short of credits first (`da1bf3d`), which took the normal mix from
-10,042 cycles to 10,000. The hot-set loads lose their cycles in the hot slice,
-where reads meet write-backs of other sets and duplicates wait for a compare
-cycle that makes no decision.
+10,042 cycles to 10,000. The hot-set loads lose the cycles in which the
+decision port has no write's decision to send, while the hot slice, which
+makes about 36% of the decisions, waits for decision credits. Its table
+pipeline is not the limit: two forwarding registers and a shorter duplicate
+wait cut its issue waits, and neither load came near its rate
+(runs/2026-12-25-rtl-issue23-repeated.rst).
 
 The slice grew with those mends, to 55.5% of its core at global placement
 against the target of 53% (+-1.5), on the fixed outline. slice-route-11, on the
