@@ -3,13 +3,16 @@ Repeated content in one set: the cycles lost at the decision port
 
 ``test=repeated`` still misses its rate on ``8439cc9`` (RTL of ``721eaff``).
 Its two hot-set loads were measured again to find out whether the table
-pipeline of the hot slice costs the cycles, as the last record concluded. It
-does not. The lost cycles are the cycles in which the decision port has no
-write's decision to send, while the hot slice holds its decisions for want of
-decision credits. Two changes of the slice's issue and table pipeline were
-built and measured in a scratch copy. Neither passes, the best saves about a
-quarter of the sixteen-content loss and none of the one-content loss, and
-neither was committed.
+pipeline of the hot slice costs the cycles, as the last record concluded. The
+lost cycles are the cycles in which the decision port has no write's decision
+to send. The hot slice, which makes about 36% of the decisions, cannot follow
+the port then, because its decisions wait for decision credits or its words
+wait for issue, in about equal parts. Two changes of the slice's issue and
+table pipeline were built and measured in a scratch copy. They halved the
+issue waits that the last record named, but the waits for the decision
+queue grew by about as much. Neither passes, the best saves about a quarter of
+the sixteen-content loss and none of the one-content loss, and neither was
+committed.
 
 Figures
 -------
@@ -103,15 +106,28 @@ start  one content: idle + pool     sixteen contents: idle + pool
 ====== ============================ ============================
 
 The hot slice makes about 36% of all decisions (3,586 to 3,697 a window)
-through one receive buffer of DQ_CREDITS entries and its merge. It has no
-decision credit in 72% to 98% of the window's cycles, so its backlog waits in
-the slice while the port runs dry. With DQ_CREDITS raised to 8 in the scratch
-copy, starts 1 to 4 took 10,011 to 10,027 and 10,029 to 10,074 cycles, and
-10,009 to 10,024 and 10,017 to 10,045 with both slice variants. More credits
-shorten the loss but do not remove it, and from start 1 the hot slice still
-had no credit in 78% and 68% of the cycles of the two windows. The mend therefore lies in the top's
-decision path (the credit loop and arbitration of the hot slice's decisions,
-and the pool's sends), not in the slice.
+through one receive buffer of DQ_CREDITS entries and its merge, and has no
+decision credit in 72% to 98% of the window's cycles. Six cycles before a
+lost cycle (starts 1 to 7) it held the following:
+
+=============================== ============ ================
+hot slice, six cycles before    one content  sixteen contents
+=============================== ============ ================
+queued decisions                113          180
+words queued, no decision       68           197
+neither                         50           145
+lost cycles                     231          522
+=============================== ============ ================
+
+With DQ_CREDITS raised to 8 in the scratch copy, starts 1 to 4 took 10,011 to
+10,027 and 10,029 to 10,074 cycles (mean excess 19 and 47, against 33 and 83
+on ``8439cc9``), and 10,009 to 10,024 and 10,017 to 10,045 with both slice
+changes. More credits shorten the loss more than the slice changes do, but do
+not remove it, and from start 1 the hot slice still had no credit in 78% and
+68% of the cycles of the two windows. The larger part of the mend therefore
+lies in the top's decision path, in the credit loop and arbitration of one
+slice that carries a third of the decisions. The slice's issue waits are worth
+measuring again once that path keeps up.
 
 Other runs
 ----------

@@ -53,9 +53,10 @@ once its operation credits run out; the merges and the lane choice now serve
 a slice short of credits first (`da1bf3d`), which took the normal mix from
 10,042 cycles to 10,000. The hot-set loads lose the cycles in which the
 decision port has no write's decision to send, while the hot slice, which
-makes about 36% of the decisions, waits for decision credits. Its table
-pipeline is not the limit: two forwarding registers and a shorter duplicate
-wait cut its issue waits, and neither load came near its rate
+makes about 36% of the decisions, holds them back for want of decision credits
+or has not yet issued their words. Two forwarding registers and a shorter
+duplicate wait in a scratch copy halved its issue waits and left both loads
+short of their rate; four more decision credits did better without passing
 (runs/2026-12-25-rtl-issue23-repeated.rst).
 
 The slice grew with those mends, to 55.5% of its core at global placement
