@@ -40,9 +40,13 @@ The mean excess over 10,000 cycles is given in parentheses.
 by two words. On its own that form gave 10,012 to 10,042 (28) and 10,046 to
 10,073 (62).
 
+The two forwarding registers and the duplicate hold, each on its own, pass
+the other eleven runs of the bench from the bench's start.
+
 In the runs on ``8439cc9`` the broadcast stage waited only for operation
 credits, for lookups of the hot slice and for releases. The hot slice's
-credits ran out because its decision queue was full and held its issue back.
+operation credits ran out while its decision queue was full or its issue
+waited.
 
 The variants
 ------------
@@ -55,9 +59,10 @@ Two forwarding registers
     a write-back by about 40%, but write-backs fall only from 1,182 to 1,637
     a window to 1,033 to 1,314, because every operation on another set leaves
     that set changed and written back later. The cost is about 275 flops (not
-    synthesised). Its model (``formal/table_pipeline.m`` with the older
-    register) passed 12.8 million states in 322 s on two threads and was
-    stopped, so it does not fit the 600 s limit of ``make model``.
+    synthesised). The table pipeline model with the older register added
+    (same size, with its invariants for both registers) found no error in
+    21,128,855 states in 1,274 s on four threads, against the 600 s limit
+    of ``make model``, which runs it on two.
 
 Duplicate hold
     A duplicate that finds a deciding operation in the compare stage holds the
@@ -119,15 +124,15 @@ neither                         50           145
 lost cycles                     231          522
 =============================== ============ ================
 
-With DQ_CREDITS raised to 8 in the scratch copy, starts 1 to 4 took 10,011 to
-10,027 and 10,029 to 10,074 cycles (mean excess 19 and 47, against 33 and 83
-on ``8439cc9``), and 10,009 to 10,024 and 10,017 to 10,045 with both slice
-changes. More credits shorten the loss more than the slice changes do, but do
-not remove it, and from start 1 the hot slice still had no credit in 78% and
-68% of the cycles of the two windows. The larger part of the mend therefore
-lies in the top's decision path, in the credit loop and arbitration of one
-slice that carries a third of the decisions. The slice's issue waits are worth
-measuring again once that path keeps up.
+With DQ_CREDITS raised to 8 in the scratch copy, starts 1 to 7 took 10,006 to
+10,027 and 10,029 to 10,074 cycles (mean excess 15 and 48, against 32 and 80
+on ``8439cc9``), and 10,004 to 10,024 (14) and 10,017 to 10,045 (35) with both
+slice changes. More credits shorten the loss more than the slice changes do,
+but do not remove it, and from start 1 the hot slice still had no credit in
+78% and 68% of the cycles of the two windows. The larger part of the mend
+therefore lies in the top's decision path, in the credit loop and arbitration
+of one slice that carries a third of the decisions. The slice's issue waits
+are worth measuring again once that path keeps up.
 
 Other runs
 ----------
