@@ -60,9 +60,9 @@ Two forwarding registers
     a window to 1,033 to 1,314, because every operation on another set leaves
     that set changed and written back later. The cost is about 275 flops (not
     synthesised). The table pipeline model with the older register added
-    (same size, with its invariants for both registers) found no error in
-    21,128,855 states in 1,274 s on four threads, against the 600 s limit
-    of ``make model``, which runs it on two.
+    (same size, with its invariants and covers for both registers) found no
+    error in 21,128,855 states, in 2,567 s on the two threads of ``make
+    model`` and 1,274 s on four, against its limit of 600 s.
 
 Duplicate hold
     A duplicate that finds a deciding operation in the compare stage holds the
@@ -141,6 +141,10 @@ On this branch the other 15 items of the bench pass from the bench's start,
 and ``test=workload`` takes 10,000 cycles with ``wr_ready`` never low from
 random starts 1 to 7. Its load on empty tables still takes 10,009 and 10,002
 cycles from starts 4 and 6.
+
+On this branch ``make model`` passes unchanged: ``refcount`` 2,110,283
+states in 69 s, its zero variant 83,394 in 2 s and ``table_pipeline``
+3,670,302 in 301 s.
 
 Not run: coverage and mutants (they cannot run while ``test=repeated`` fails),
 synthesis of the variants, gate simulation and layout.
