@@ -137,10 +137,10 @@ are worth measuring again once that path keeps up.
 Other runs
 ----------
 
-On this branch the other 15 items of the bench pass from the bench's start,
-and ``test=workload`` takes 10,000 cycles with ``wr_ready`` never low from
-random starts 1 to 7. Its load on empty tables still takes 10,009 and 10,002
-cycles from starts 4 and 6.
+On this branch the bench's other eleven runs pass from the bench's start. From
+random starts 1 to 7 the prefilled normal mix of ``test=workload`` takes
+10,000 cycles with ``wr_ready`` never low, but its load on empty tables still
+takes 10,009 and 10,002 cycles from starts 4 and 6, which fail.
 
 On this branch ``make model`` passes unchanged: ``refcount`` 2,110,283
 states in 69 s, its zero variant 83,394 in 2 s and ``table_pipeline``
