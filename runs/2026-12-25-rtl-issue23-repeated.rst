@@ -94,8 +94,8 @@ Where the cycles go
 A write makes one decision, so the port carries one decision a cycle at the
 write rate with no spare cycle. Each cycle in which the east end offers no
 write's decision is lost, either idle or taken by a free-only decision of the
-pool, which is sent only then. On ``8439cc9`` those cycles match the cycles
-with ``wr_ready`` low:
+pool, which is sent only then. On ``8439cc9`` those cycles roughly match the
+cycles with ``wr_ready`` low:
 
 ====== ============================ ============================
 start  one content: idle + pool     sixteen contents: idle + pool
