@@ -60,7 +60,8 @@ top-route-12                   top    detailed route -24.9     -166.7     -21.9 
 slice-route-11                 slice  ECO route      -37.5     -330.3     -5.4 FF    1 (6)    n/a   not read     2026-12-25-slice-route-11.rst
 rtl-issue23                    both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-25-rtl-issue23.rst
 rtl-issue23-repeated           both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-25-rtl-issue23-repeated.rst
-slice-route-12                 slice  global route   -237.0    -255,916   -57.8 FF   0        n/a   not read     2026-12-25-slice-route-12.rst
+slice-route-12                 slice  final          -6.2      -36.9      +4.7 FF    0        0 (3) not read     2026-12-25-slice-route-12.rst
+slice-signoff-13               slice  sign-off       -6.2      -36.9      +4.7 FF    0        0     5,625 (4)    2026-12-25-slice-route-12.rst
 rtl-issue23-decision-path      top    bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-25-rtl-issue23-decision-path.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
