@@ -211,7 +211,7 @@ namespace eval clearance {
       foreach obstruction [[ord::get_db_block] getObstructions] {
         set box [$obstruction getBBox]
         set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ni {M6 M7} || min([$box dx], [$box dy]) != [$layer getWidth]} {
+        if {$layer eq "NULL" || [$layer getName] ni {M6 M7} || min([$box getDX], [$box getDY]) != [$layer getWidth]} {
           error "an obstruction that the clearance step did not make"
         }
         odb::dbObstruction_destroy $obstruction
