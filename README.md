@@ -17,13 +17,14 @@ row mirrored. The behaviour at the ports is in
 [doc/interface.rst](doc/interface.rst), the plan with its floorplan, clocking
 and budgets in [doc/specification.rst](doc/specification.rst).
 
-![top-route-10 after its final stage: the eight slices, the spine's cells and the clock wires, without the power grid and the signal wires (flow/top/picture.tcl, the script of make top-picture)](doc/images/top_final.png)
+![top-route-13 after its final stage: the eight slices, the spine's cells and the clock wires, without the power grid and the signal wires (flow/top/picture.tcl, the script of make top-picture)](doc/images/top_final.png)
 
 ## Status
 
-The design is not signed off, and neither level has been laid out on the
-current RTL. The RTL carries the mends of the faults of issue 23: the table is
-written back from its forwarding register only when a way has changed, and an
+The design is not signed off. Both levels have been laid out once on the
+current RTL (commit `721eaff`), and both miss setup, so issue 23 stays open.
+The RTL carries the mends of the faults of issue 23: the table is written
+back from its forwarding register only when a way has changed, and an
 operation behind one on another set takes its set from that register; a
 write's release reaches its slice a cycle ahead of its lookup; freed lines
 wait in a queue of 16 by age; the top keeps free-only decisions in a pool of
@@ -52,43 +53,47 @@ slice whose decision queue backs up behind the port's order stops the ingress
 once its operation credits run out; the merges and the lane choice now serve
 a slice short of credits first (`da1bf3d`), which took the normal mix from
 10,042 cycles to 10,000. The hot-set loads lose the cycles in which the
-decision port has no write's decision to send, while the hot slice, which
-makes about 36% of the decisions, holds them back for want of decision credits
-or has not yet issued their words. Two forwarding registers and a shorter
-duplicate wait in a scratch copy halved its issue waits and left both loads
-short of their rate; four more decision credits did better without passing
-(runs/2026-12-25-rtl-issue23-repeated.rst).
+decision port has no write's decision to send. Two studies in scratch copies
+found both causes and no mend that passes: in the hot slice, reads meeting
+write-backs of other sets and duplicates waiting for a compare cycle
+(runs/2026-12-25-rtl-issue23-repeated.rst), and at the top, free-only
+decisions at the head of the hot slice's lane while nothing else is queued
+(runs/2026-12-25-rtl-issue23-decision-path.rst). The best top change, zero
+decisions served after lane decisions until four are queued, came within 20
+cycles but breaks the zero priority of the Interface document (section
+Latency); no variant that keeps the Interface's rules passes from every start.
 
-The slice grew with those mends, to 55.5% of its core at global placement
-against the target of 53% (+-1.5), on the fixed outline. slice-route-11, on the
-RTL before the forwarding-register load, reached the ECO stage's route at
--37.5 ps and stopped twice on one overflowing gcell column under table macro
-1 (runs/2026-12-25-slice-route-11.rst). slice-route-12, on the current RTL
-with 0.22 and 0.20 adjustments for the routes after each repair, was in its
-route stage when this session ended (clock tree -2.0 ps, global route -296.9
-ps before its repair and -237.0 ps after it, at SS, the worst path from the
-compare stage into the decision queue), so no slice of the current RTL has
-been routed or judged.
+The slice (slice-route-12, flow `61b548c` with the views check of `4933bae`, and its sign-off run
+slice-signoff-13, runs/2026-12-25-slice-route-12.rst) misses setup by 6.2 ps
+at SS on 17 endpoints, from the compare stage into the decision queue and
+`dq_ppa`, and has three clock branch nets over the 64 fF limit (86.97 fF at
+FF), left by the tree stage. Hold (+4.7 ps at FF), the DRC deck, LVS, routing,
+IR drop, power, equivalence and crossings pass; gate simulation fails only
+`test=repeated`. Four patch-stage variants for those two misses each came out
+worse once their nets were routed again, so both need a new run from the tree
+stage. The slice takes 55.5% of its core at global placement against the
+target of 53% (+-1.5), on the fixed outline.
 
-The top's last judged layout is top-route-10 (flow `abef1cf`, RTL before the
-choice stage), through `signoff run --only` of every check in folders of their
-own: setup -72.4 ps at SS on 69 endpoints (the decision port's choice into
-`dec_decision`), six load pins over 320 ps (worst 352.1 ps), three clock pins
-over 60 ps at TT (worst 73.8 ps), and four M6 spacing misses beside the
-H-tree's wide wires failed; hold, DRC deck, LVS, IR drop, grid, clocks' port
-skew, equivalence, crossings, power, macros, levels and goals passed. Flat
-(`scripts/flat_timing.py`): setup -72.4 ps at SS, hold met in both modes at
-both corners. Flat (`scripts/clock_check.py`) on top-route-9: tap spread 3.4 ps
-at SS and 7.0 ps at FF, core skew over both levels 72.6 and 58.8 ps, insertion
-516.5 ps at SS.
+The top (top-route-13, runs/2026-12-25-top-route-13.rst) misses setup by
+68.2 ps at SS in its flow report after the patch stage (total -837.7 ps), from
+the ingress read pointer to the broadcast stage's old-signature copies. Since
+`191e08e` those copies load the old fields from the ingress head, which the
+pointer selects, so the fields cross the spine from the north edge in one
+cycle; the mend is in the RTL. Hold is met in the flow's report (+6.4 ps at
+SS, +4.1 ps at FF), the tap spread is 6.6 ps at SS and 9.2 ps at FF, core
+skew over both levels is 114.4 ps at SS against the limit of 100 ps, and hold
+buffers take 10.4% of the cell area against the target of less than 10%.
+Its repair and first patch stages read slice views of a slice patch trial,
+and its last steps were run outside make (the record says how), so `make`
+rebuilds it from the repair stage. Its sign-off probe (`signoff run --only slack,electrical,clocks`) read the
+same setup miss (-68.2 ps, 46 endpoints, total -0.834 ns), met hold in both
+modes, and found no pin over the slew and capacitance limits. Its clocks check had not
+finished after 50 minutes and was stopped, so clock slew and port skew were
+not judged on it; routing, the DRC deck, LVS, IR drop and gate simulation were
+not run on it.
 
-After top-route-10 the decision port registered its choice in a stage of its
-own, and the top's patch stage came to run in two rounds with a clearance step
-against the H-tree's wide wires (records top-route-11 and top-route-12, both
-on the RTL before issue 23's mends). top-route-12 reached detailed route at
--24.9 ps at SS with no router violation before its session ended. Every timing
-figure rests on the typical-only fakeram views with a 10% derate and is an
-estimate. `make signoff` has not been run whole.
+Every timing figure rests on the typical-only fakeram views with a 10% derate
+and is an estimate. `make signoff` has not been run whole.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -112,28 +117,28 @@ section gives the measured size of every unit and where the growth goes.
 
 ## Targets
 
-Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's figures
-are from its full sign-off run slice-signoff-9 (RTL `90f8c53`, flow
-`a45f053`), the slice's SIGNOFF PASS then, which slice-signoff-11 on the
-rebuilt slice equalled in every layout and timing figure. The top's are from top-route-9 (RTL
-`90286e3`, flow `94b615e`): its sign-off probe (`signoff run --only`, see
-Status) where so named, else the flow's own report after its patch stage, and
-flat from `scripts/flat_timing.py` and `scripts/clock_check.py` on it.
+Flow runs are named as in [runs/runs.rst](runs/runs.rst). The layout figures
+are from the current RTL (`721eaff`): the slice's from its full sign-off run
+slice-signoff-13 on slice-route-12, the top's from the flow's own report after
+top-route-13's patch stage, where the sign-off command has not judged it (a
+sign-off probe where so named). Flat timing (`scripts/flat_timing.py`,
+`scripts/clock_check.py`) has not been run on this pair, and rows that only
+it can give keep top-route-9's figures on the RTL before issue 23, so named.
 Function figures are from the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +11.0 ps; top -89.8 ps at sign-off (36 endpoints, the decision port's choice into `dec_decision`); flat -89.8 ps | slice-signoff-9, top-route-9 |
-| setup, `shift`, SS | met at 10 ns | slice +8,373.4 ps; flat +2,731.8 ps | slice-signoff-6, top-route-9 |
-| hold, SS and FF | met | slice +7.5 ps at FF, +8.3 ps at SS; top -4.6 ps at SS and -1.0 ps at FF at sign-off (`wr_line` inputs; +5.6 and +3.6 ps in the flow's report); flat -14.0 ps at SS, -4.3 ps at FF | slice-signoff-9, top-route-9 |
-| arrival spread across the eight taps | 15 ps | 3.4 ps SS, 7.0 ps FF flat (`scripts/clock_check.py`) | top-route-9 |
-| core skew | 100 ps | 72.6 ps SS, 58.8 ps FF flat over both levels; the top's own registers 46.4 ps and port skew 20.1 ps at SS at sign-off (limit 45.5 ps) | top-route-9 |
-| insertion delay, root to any flop | 600 ps | 516.5 ps SS, 343.7 ps FF flat at the latest flop | top-route-9 |
-| hold buffers | under 10% of cell area | slice 4.5%, top 8.0% after its patch stage (10,562 cells) | slice-signoff-9 (its final stage's report), top-route-9 |
-| SLVT cells | at most 28% | slice 6.3%, top 0% | slice-signoff-9 (its final stage's report), top-route-9 |
+| setup, `func`, SS | met at 909 ps | slice -6.2 ps at sign-off (17 endpoints, the compare stage into the decision queue; missed); top -68.2 ps in the flow's report (the ingress read pointer into the broadcast copies; missed) | slice-signoff-13, top-route-13 |
+| setup, `shift`, SS | met at 10 ns | slice +8,446.2 ps; top not judged on top-route-13 (flat +2,731.8 ps on top-route-9) | slice-signoff-13, top-route-9 |
+| hold, SS and FF | met | slice +29.3 ps at SS, +4.7 ps at FF; top +6.4 ps at SS, +4.1 ps at FF in the flow's report | slice-signoff-13, top-route-13 |
+| arrival spread across the eight taps | 15 ps | 6.6 ps SS, 9.2 ps FF in the flow's report (3.4 and 7.0 ps flat on top-route-9) | top-route-13 |
+| core skew | 100 ps | 114.4 ps SS, 96.7 ps FF in the flow's report over both levels, with the slice views' paths up to their latest sink, a memory clock pin (missed at SS); the top's own registers 59.6 ps at SS | top-route-13 |
+| insertion delay, root to any flop | 600 ps | 534.4 ps SS at the top's latest register in the flow's report (516.5 ps flat on top-route-9) | top-route-13 |
+| hold buffers | under 10% of cell area | slice 5.6%; top 10.4% (15,536 cells; missed) | slice-route-12 and top-route-13, final reports |
+| SLVT cells | at most 28% | slice 8.2%, top 0% | slice-route-12 and top-route-13, final reports |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.27% VDD, 0.24% VSS; top 1.07% VDD, 1.05% VSS | slice-signoff-9, top-route-9 sign-off probe |
-| power on the workload, TT | none | slice 44.5 mW; filter 387.1 mW on top-route-1 | slice-signoff-9, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.34% VDD, 0.34% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-13, top-route-9 sign-off probe |
+| power on the workload, TT | none | slice 45.7 mW; filter 387.1 mW on top-route-1 | slice-signoff-13, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on `721eaff` |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables from the bench's start, and prefilled from random starts 1 to 7; 999 on empty tables from starts 4 and 6 (missed there) | bench `test=workload` on `721eaff` |
