@@ -7,6 +7,7 @@
     "rtl/ddf_table_ram.sv",
     "rtl/ddf_buffer_ram.sv",
     "rtl/ddf_slice_fifo.sv",
+    "rtl/ddf_slice_pair_fifo.sv",
     "rtl/ddf_slice_find_first.sv",
     "rtl/ddf_slice_issue.sv",
     "rtl/ddf_slice_output.sv",

@@ -26,7 +26,7 @@ package ddf_pkg;
   localparam int VTAG_BITS = 10;
 
   // credits across the slice edge
-  localparam int OP_CREDITS = 8;
+  localparam int OP_CREDITS = 12;
   localparam int VQ_CREDITS = 2;
   localparam int DQ_CREDITS = 4;
   localparam int FP_DEPTH = 8;

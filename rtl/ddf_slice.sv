@@ -232,7 +232,12 @@ module ddf_slice
   logic [$clog2(FREED_DEPTH+1)-1:0] freed_count;
   logic forward_valid;
   logic [SET_BITS-1:0] forward_set;
+  logic evict_kept;
   logic write_back;
+  logic victim_valid;
+  logic [SET_BITS-1:0] victim_set;
+  logic op_victim;
+  logic macro_idle;
   logic compare_valid;
   logic [1:0] compare_kind;
   logic [SET_BITS-1:0] compare_set;
@@ -303,7 +308,10 @@ module ddf_slice
     .compare_set(compare_set),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
+    .evict_kept(evict_kept),
     .write_back(write_back),
+    .victim_valid(victim_valid),
+    .victim_set(victim_set),
     .duplicate_send(duplicate_send),
     .duplicate_pointer(duplicate_pointer),
     .duplicate_lpa(duplicate_lpa),
@@ -313,6 +321,8 @@ module ddf_slice
     .op_kind(op_kind),
     .op_forward(op_forward),
     .op_next(op_next),
+    .op_victim(op_victim),
+    .macro_idle(macro_idle),
     .op_set(op_set),
     .op_tag(op_tag),
     .op_pointer(op_pointer),
@@ -332,6 +342,8 @@ module ddf_slice
     .op_kind(op_kind),
     .op_forward(op_forward),
     .op_next(op_next),
+    .op_victim(op_victim),
+    .macro_idle(macro_idle),
     .op_set(op_set),
     .op_tag(op_tag),
     .op_pointer(op_pointer),
@@ -344,7 +356,10 @@ module ddf_slice
     .pointer_pop(pointer_pop),
     .forward_valid(forward_valid),
     .forward_set(forward_set),
+    .evict_kept(evict_kept),
     .write_back(write_back),
+    .victim_valid(victim_valid),
+    .victim_set(victim_set),
     .compare_valid(compare_valid),
     .compare_kind(compare_kind),
     .compare_set(compare_set),
@@ -455,12 +470,15 @@ module ddf_slice
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .decide_possible(decide_possible | duplicate_send),
-    .decide_valid(decide_valid | duplicate_send),
-    .decide_kind(duplicate_send ? KIND_DUPLICATE : decide_kind),
-    .decide_flags(duplicate_send ? 3'd0 : decide_flags),
-    .decide_lpa(duplicate_send ? duplicate_lpa : decide_lpa),
-    .decide_ppa(duplicate_send ? duplicate_pointer : decide_ppa),
+    .decide_possible(decide_possible),
+    .decide_valid(decide_valid),
+    .decide_kind(decide_kind),
+    .decide_flags(decide_flags),
+    .decide_lpa(decide_lpa),
+    .decide_ppa(decide_ppa),
+    .duplicate_valid(duplicate_send),
+    .duplicate_lpa(duplicate_lpa),
+    .duplicate_ppa(duplicate_pointer),
     .freed_valid(freed_valid_q),
     .freed_pointer(freed_pointer_q),
     .decision_count(decision_count),

@@ -38,7 +38,10 @@ module ddf_slice_issue
   input  logic [SET_BITS-1:0] compare_set,
   input  logic forward_valid,
   input  logic [SET_BITS-1:0] forward_set,
+  input  logic evict_kept,
   input  logic write_back,
+  input  logic victim_valid,
+  input  logic [SET_BITS-1:0] victim_set,
 
   output logic read_enable,
   output logic [SET_BITS-1:0] read_set,
@@ -49,6 +52,8 @@ module ddf_slice_issue
   output logic [1:0] op_kind,
   output logic op_forward,
   output logic op_next,
+  output logic op_victim,
+  output logic macro_idle,
   output logic [SET_BITS-1:0] op_set,
   output logic [TAG_BITS-1:0] op_tag,
   output logic [PPA_BITS-1:0] op_pointer,
@@ -62,6 +67,7 @@ module ddf_slice_issue
   localparam logic [1:0] SOURCE_MACRO = 2'd0;
   localparam logic [1:0] SOURCE_FORWARD = 2'd1;
   localparam logic [1:0] SOURCE_NEXT = 2'd2;
+  localparam logic [1:0] SOURCE_VICTIM = 2'd3;
   localparam int WORD_WIDTH = 2 + 32 + LPA_BITS + PPA_BITS + 32 + 6;
   localparam int OUTCOME_WIDTH = 5 + 1 + ENTRY_BITS;
   localparam int DECISION_COUNT_BITS = $clog2(DECISION_DEPTH + 1);
@@ -215,9 +221,8 @@ module ddf_slice_issue
   logic [LPA_BITS-1:0] candidate_lpa;
 
   // a giveback, staged or not, holds back the words behind it. an equal outcome needs no table
-  // operation and no place in the order, so its duplicate decision goes out beside the words in a
-  // cycle whose compare stage makes no decision, and holds them back only once it has waited a
-  // cycle for one
+  // operation and no place in the order, so its duplicate decision enters the decision queue beside
+  // the compare stage's decision, and holds the words back only once it has waited a cycle for room
   // a giveback is due once the words received before it have finished. words can pass it while a
   // duplicate ahead of it waits, by fewer than the 16 that the sign of the difference tells apart
   assign stage_behind = words_finished - stage_stamp;
@@ -295,7 +300,7 @@ module ddf_slice_issue
   assign pointer_ok = ~candidate_pointer_use
                     | ((pointer_count + POINTER_COUNT_BITS'(pointer_arriving)) > POINTER_COUNT_BITS'(pointer_uses));
   assign duplicate_room = (decision_count + DECISION_COUNT_BITS'(decisions_in_flight)) < DECISION_COUNT_BITS'(DECISION_DEPTH);
-  assign duplicate_send = duplicate_due & ~(compare_valid & (compare_kind != OP_RELEASE)) & duplicate_room;
+  assign duplicate_send = duplicate_due & duplicate_room;
   assign decision_ok = ~candidate_decision
                      | ((decision_count + DECISION_COUNT_BITS'(decisions_in_flight) + DECISION_COUNT_BITS'(duplicate_send))
                         < DECISION_COUNT_BITS'(DECISION_DEPTH));
@@ -305,23 +310,30 @@ module ddf_slice_issue
                   | ((freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH));
 
   // an operation on the set of the newest table operation ahead takes the forwarding register at
-  // its compare. behind an operation on another set, its set is written back while it would be read,
-  // so the read-data register loads it from the forwarding register in the next cycle instead. any
-  // other set is held by the macros alone, and its read waits only for a write-back in this cycle
+  // its compare. behind an operation on another set, the read-data register loads its set from the
+  // forwarding register in the next cycle instead. a set held by the victim register, or moving
+  // into it in this cycle, is read from there. any other set is held by the macros alone, and its
+  // read waits only for a set that leaves the forwarding register while the victim register holds
+  // another
   function automatic logic [1:0] source_of(input logic [SET_BITS-1:0] set, input logic read_table_op,
                                            input logic compare_table_op, input logic [SET_BITS-1:0] read_stage_set,
                                            input logic [SET_BITS-1:0] compare_stage_set, input logic forward_ready,
-                                           input logic [SET_BITS-1:0] forward_stage_set);
+                                           input logic [SET_BITS-1:0] forward_stage_set, input logic evicting,
+                                           input logic victim_ready, input logic [SET_BITS-1:0] victim_stage_set);
     logic in_read;
     logic in_compare;
     logic in_forward;
+    logic in_victim;
     in_read = read_table_op & (read_stage_set == set);
     in_compare = compare_table_op & (compare_stage_set == set);
     in_forward = forward_ready & (forward_stage_set == set);
+    in_victim = victim_ready & (victim_stage_set == set);
     if (in_read | (~read_table_op & (in_compare | (~compare_table_op & in_forward)))) begin
       return SOURCE_FORWARD;
     end else if (in_compare | (~compare_table_op & in_forward)) begin
       return SOURCE_NEXT;
+    end else if ((in_forward & evicting) | in_victim) begin
+      return SOURCE_VICTIM;
     end else begin
       return SOURCE_MACRO;
     end
@@ -335,11 +347,16 @@ module ddf_slice_issue
   logic [1:0] source_stage;
   logic [1:0] source;
 
-  assign source_word_release = source_of(word_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign source_word_lookup = source_of(word_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign source_queue_release = source_of(queue_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign source_queue_lookup = source_of(queue_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
-  assign source_stage = source_of(stage_set, op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set);
+  assign source_word_release = source_of(word_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set,
+                                         evict_kept, victim_valid, victim_set);
+  assign source_word_lookup = source_of(word_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set,
+                                        evict_kept, victim_valid, victim_set);
+  assign source_queue_release = source_of(queue_old_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set,
+                                          evict_kept, victim_valid, victim_set);
+  assign source_queue_lookup = source_of(queue_sig[7:0], op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set,
+                                         evict_kept, victim_valid, victim_set);
+  assign source_stage = source_of(stage_set, op_valid, compare_valid, op_set, compare_set, forward_valid, forward_set,
+                                  evict_kept, victim_valid, victim_set);
 
   always_comb begin
     if (from_stage) begin
@@ -356,6 +373,7 @@ module ddf_slice_issue
   assign issue = candidate_valid & pointer_ok & decision_ok & freed_ok & hazard_ok;
 
   assign read_enable = issue & (source == SOURCE_MACRO);
+  assign macro_idle = ~(candidate_valid & (source == SOURCE_MACRO));
   assign read_set = candidate_set;
 
   // queue bookkeeping
@@ -399,6 +417,7 @@ module ddf_slice_issue
     op_kind <= candidate_kind;
     op_forward <= forward;
     op_next <= (source == SOURCE_NEXT);
+    op_victim <= (source == SOURCE_VICTIM);
     op_set <= candidate_set;
     op_tag <= candidate_tag;
     op_pointer <= candidate_pointer;

@@ -16,6 +16,9 @@ module ddf_slice_output
   input  logic [2:0] decide_flags,
   input  logic [LPA_BITS-1:0] decide_lpa,
   input  logic [PPA_BITS-1:0] decide_ppa,
+  input  logic duplicate_valid,
+  input  logic [LPA_BITS-1:0] duplicate_lpa,
+  input  logic [PPA_BITS-1:0] duplicate_ppa,
   input  logic freed_valid,
   input  logic [PPA_BITS-1:0] freed_pointer,
   output logic [DECISION_COUNT_BITS-1:0] decision_count,
@@ -43,24 +46,31 @@ module ddf_slice_output
   localparam int FREE_WAIT = 63;
 
   logic [DECISION_WIDTH-1:0] decision_head;
+  logic [DECISION_WIDTH-1:0] first_word;
+  logic [DECISION_WIDTH-1:0] compare_word;
   logic [PPA_BITS-1:0] freed_head;
   logic [7:0] freed_stamp;
   logic [7:0] now;
-  logic decision_push;
+  logic [1:0] decision_pushes;
   logic decision_pop;
   logic freed_push;
   logic freed_pop;
 
-  ddf_slice_fifo #(
+  // a duplicate and a decision of the compare stage can arrive in one cycle, so the queue takes
+  // two words a cycle. the duplicate goes first, and the compare stage's word behind it.
+  assign compare_word = {decide_kind, decide_flags, decide_lpa, decide_ppa};
+  assign first_word = duplicate_valid ? {KIND_DUPLICATE, 3'd0, duplicate_lpa, duplicate_ppa} : compare_word;
+
+  ddf_slice_pair_fifo #(
     .WIDTH(DECISION_WIDTH),
-    .DEPTH(DECISION_DEPTH),
-    .GATED(1'b1)
+    .DEPTH(DECISION_DEPTH)
   ) u_decisions (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .push(decision_push),
-    .push_data({decide_kind, decide_flags, decide_lpa, decide_ppa}),
+    .pushes(decision_pushes),
+    .first_data(first_word),
+    .second_data(compare_word),
     .pop(decision_pop),
     .head(decision_head),
     .count(decision_count)
@@ -96,10 +106,10 @@ module ddf_slice_output
 
   assign decision_queued = (decision_count != '0);
   assign freed_queued = (freed_count != '0);
-  assign have_decision = decision_queued | decide_valid;
+  assign have_decision = decision_queued | decide_valid | duplicate_valid;
   assign have_free = freed_queued | freed_valid;
   assign free_wait = now - freed_stamp;
-  assign free_only_allowed = ~decide_possible
+  assign free_only_allowed = ~decide_possible & ~duplicate_valid
                            & ((freed_count >= FREED_COUNT_BITS'(FREED_DEPTH / 2))
                               | (freed_queued & (free_wait >= 8'(FREE_WAIT))));
 
@@ -109,17 +119,16 @@ module ddf_slice_output
   assign send_decision = send & have_decision;
   assign attach = send & have_free;
 
-  assign decision_push = decide_valid & ~(send_decision & ~decision_queued);
-  assign decision_pop = send_decision & decision_queued;
+  // every arriving decision is written, and a send pops the head, which is the word written in
+  // the same cycle when the queue was empty
+  assign decision_pushes = 2'(decide_valid) + 2'(duplicate_valid);
+  assign decision_pop = send_decision;
   assign freed_push = freed_valid & ~(attach & ~freed_queued);
   assign freed_pop = attach & freed_queued;
 
-  // decisions made and accepted, which order the verify requests
+  // decisions of writes made and accepted, which order the verify requests. free-only decisions
+  // take no accept pulse, so they are not counted
   // a match is never a decision itself, so the count before its cycle covers every decision ahead of it
-  logic made;
-
-  assign made = decide_valid | (send & ~have_decision);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= '0;
@@ -129,9 +138,7 @@ module ddf_slice_output
     end else begin
       credits <= credits + 4'(decision_credit) - 4'(send);
       now <= now + 8'd1;
-      if (made) begin
-        made_count <= made_count + 8'd1;
-      end
+      made_count <= made_count + 8'(decision_pushes);
       accepted_count <= accepted_count + 8'(decision_accept);
     end
   end
@@ -152,8 +159,8 @@ module ddf_slice_output
   always_ff @(posedge clk) begin
     if (decision_queued) begin
       {dq_kind, dq_flags, dq_lpa, dq_ppa} <= decision_head;
-    end else if (decide_possible) begin
-      {dq_kind, dq_flags, dq_lpa, dq_ppa} <= {decide_kind, decide_flags, decide_lpa, decide_ppa};
+    end else if (decide_possible | duplicate_valid) begin
+      {dq_kind, dq_flags, dq_lpa, dq_ppa} <= first_word;
     end else begin
       {dq_kind, dq_flags, dq_lpa, dq_ppa} <= {KIND_FREE_ONLY, 3'd0, {LPA_BITS{1'b0}}, {PPA_BITS{1'b0}}};
     end

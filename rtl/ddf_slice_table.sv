@@ -13,6 +13,8 @@ module ddf_slice_table
   input  logic [1:0] op_kind,
   input  logic op_forward,
   input  logic op_next,
+  input  logic op_victim,
+  input  logic macro_idle,
   input  logic [SET_BITS-1:0] op_set,
   input  logic [TAG_BITS-1:0] op_tag,
   input  logic [PPA_BITS-1:0] op_pointer,
@@ -27,7 +29,10 @@ module ddf_slice_table
 
   output logic forward_valid,
   output logic [SET_BITS-1:0] forward_set,
+  output logic evict_kept,
   output logic write_back,
+  output logic victim_valid,
+  output logic [SET_BITS-1:0] victim_set,
   output logic compare_valid,
   output logic [1:0] compare_kind,
   output logic decide_possible,
@@ -64,7 +69,13 @@ module ddf_slice_table
   logic [ENTRY_WIDTH-1:0] forward_way [4];
   logic [3:0] forward_bad;
   logic [3:0] forward_clk;
+  logic [3:0] victim_clk;
   logic [3:0] dirty;
+  logic [ENTRY_WIDTH-1:0] victim_way [4];
+  logic [3:0] victim_bad;
+  logic [3:0] victim_dirty;
+  logic victim_write;
+  logic evict;
   logic inject_pending;
 
   logic [3:0] compare_forward;
@@ -125,16 +136,21 @@ module ddf_slice_table
     end
   end
 
-  // the macros hold every set but the forwarding register's, whose changed ways are written
-  // back from that register when an operation on another set reaches the compare stage
+  // the macros hold every set but the forwarding register's and the victim register's. a set that
+  // leaves the forwarding register with changed ways moves to the victim register when that is
+  // free or holds the same set, and is otherwise written back at once, so a set kept in the victim
+  // register stays there until a cycle in which no operation reads the macros
+  assign victim_valid = (victim_dirty != '0);
+  assign victim_write = victim_valid & ~evict & macro_idle;
+
   generate
     for (genvar i = 0; i < 4; i++) begin : ram
       ddf_table_ram u_ram (
         .clk(clk),
-        .enable(init_active | (write_back & dirty[i]) | read_enable),
-        .write(init_active | write_back),
-        .address(init_active ? init_address : (write_back ? forward_set : read_set)),
-        .write_data(init_active ? '0 : forward_way[i]),
+        .enable(init_active | (write_back & dirty[i]) | (victim_write & victim_dirty[i]) | read_enable),
+        .write(init_active | write_back | victim_write),
+        .address(init_active ? init_address : (write_back ? forward_set : (victim_write ? victim_set : read_set))),
+        .write_data(init_active ? '0 : (write_back ? forward_way[i] : victim_way[i])),
         .read_data(read_data[i])
       );
     end
@@ -142,7 +158,8 @@ module ddf_slice_table
 
   // read data register, parity checked before the compare
   // an operation issued behind one on another set loads its own set from the forwarding register,
-  // because the macros receive that set only by its write-back in this cycle
+  // because that set leaves it in this cycle, and an operation on the victim's set loads it from
+  // the victim register
 
   // One gate a way, because each way's registers sit beside its own macro and a
   // single gated tree over all four would run around the macros, which the
@@ -160,8 +177,8 @@ module ddf_slice_table
       logic parity_bad;
 
       always_ff @(posedge read_clk[i]) begin
-        value <= op_next ? forward_way[i] : read_data[i];
-        parity_bad <= op_next ? forward_bad[i] : ^read_data[i];
+        value <= op_next ? forward_way[i] : (op_victim ? victim_way[i] : read_data[i]);
+        parity_bad <= op_next ? forward_bad[i] : (op_victim ? victim_bad[i] : ^read_data[i]);
       end
 
       assign read_way[i] = value;
@@ -217,7 +234,9 @@ module ddf_slice_table
   assign is_release = compare_valid & (compare_kind == OP_RELEASE);
   assign is_giveback = compare_valid & (compare_kind == OP_GIVEBACK);
   assign compare_table = is_lookup | is_release | is_giveback;
-  assign write_back = compare_table & ~compare_forward[0] & (dirty != '0);
+  assign evict = compare_table & ~compare_forward[0] & (dirty != '0);
+  assign evict_kept = evict & (~victim_valid | (victim_set == forward_set));
+  assign write_back = evict & ~evict_kept;
 
   // a giveback releases the matched pointer and decides unique with a new pointer in one pass
   assign releases = is_release | is_giveback;
@@ -279,15 +298,44 @@ module ddf_slice_table
     end
   end
 
+  // victim register, loaded from the forwarding register as its set leaves with changed ways
+  generate
+    for (genvar i = 0; i < 4; i++) begin : victim
+      ddf_clock_gate u_gate (
+        .clk(clk),
+        .enable(evict_kept),
+        .test_mode(test_mode),
+        .gated_clk(victim_clk[i])
+      );
+
+      always_ff @(posedge victim_clk[i]) begin
+        victim_way[i] <= forward_way[i];
+        victim_bad[i] <= forward_bad[i];
+      end
+    end
+  endgenerate
+
+  always_ff @(posedge clk) begin
+    if (evict_kept) begin
+      victim_set <= forward_set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forward_valid <= 1'b0;
       dirty <= '0;
+      victim_dirty <= '0;
       inject_pending <= 1'b0;
     end else begin
       forward_valid <= forward_valid | compare_table;
       if (compare_table) begin
         dirty <= (compare_forward[0] ? dirty : 4'd0) | write_way;
+      end
+      if (evict_kept) begin
+        victim_dirty <= victim_dirty | dirty;
+      end else if (victim_write) begin
+        victim_dirty <= '0;
       end
       inject_pending <= inject_parity | (inject_pending & ~|write_way);
     end

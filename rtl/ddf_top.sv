@@ -130,6 +130,9 @@ module ddf_top
   logic [1:0][DECISION_BITS-1:0] lane_decision;
   logic [1:0] lane_credit;
   logic [1:0] lane_held;
+  logic [1:0] free_valid;
+  logic [1:0][PPA_BITS-1:0] free_ppa;
+  logic [1:0] free_credit;
   logic [DECISION_BITS-1:0] dec_decision;
   logic accepted_zero;
   logic accepted_duplicate;
@@ -298,7 +301,10 @@ module ddf_top
       .lane_source(lane_source[lane]),
       .lane_decision(lane_decision[lane]),
       .lane_credit(lane_credit[lane]),
-      .lane_held(lane_held[lane])
+      .lane_held(lane_held[lane]),
+      .free_valid(free_valid[lane]),
+      .free_ppa(free_ppa[lane]),
+      .free_credit(free_credit[lane])
     );
   end
 
@@ -314,6 +320,9 @@ module ddf_top
     .lane_decision(lane_decision),
     .lane_credit(lane_credit),
     .lane_held(lane_held),
+    .free_valid(free_valid),
+    .free_ppa(free_ppa),
+    .free_credit(free_credit),
     .zero_push(zero_push),
     .zero_lpa(stage_lpa),
     .zero_full(zero_full),

@@ -4,7 +4,8 @@ module ddf_top_decision
   parameter int WIDTH = 96,
   parameter int LANE_DEPTH = 6,
   parameter int ZERO_DEPTH = 8,
-  parameter int POOL_DEPTH = 4
+  parameter int POOL_DEPTH = 4,
+  parameter int POOL_WAIT = 63
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -14,6 +15,9 @@ module ddf_top_decision
   input  logic [1:0][WIDTH-1:0] lane_decision,
   output logic [1:0] lane_credit,
   input  logic [1:0] lane_held,
+  input  logic [1:0] free_valid,
+  input  logic [1:0][PPA_BITS-1:0] free_ppa,
+  output logic [1:0] free_credit,
   input  logic zero_push,
   input  logic [LPA_BITS-1:0] zero_lpa,
   output logic zero_full,
@@ -36,32 +40,30 @@ module ddf_top_decision
   logic [1:0] lane_pending;
   logic [1:0] lane_crowded;
   logic [1:0][WIDTH+3:0] lane_head;
-  logic [1:0] lane_free_only;
   logic [1:0] lane_has_free;
-  logic [1:0][PPA_BITS-1:0] lane_free_ppa;
-  logic [1:0] lane_real;
   logic [1:0] lane_urgent;
   logic [1:0] held_stage;
   logic [1:0] lane_request;
   logic [1:0] turn_grant;
   logic [1:0] lane_grant;
-  logic [1:0] lane_fill;
   logic [1:0] lane_pop;
-  logic pool_push;
-  logic pool_pop;
-  logic pool_valid;
-  logic pool_full;
-  logic [SLICES+PPA_BITS-1:0] pool_entry;
-  logic [SLICES+PPA_BITS-1:0] pool_head;
-  logic [SLICES-1:0] pool_source;
-  logic [PPA_BITS-1:0] pool_ppa;
+  logic [7:0] now;
+  logic [1:0] pool_valid;
+  logic [1:0][7:0] pool_stamp;
+  logic [1:0][PPA_BITS-1:0] pool_ppa;
+  logic [1:0] pool_aged;
+  logic [1:0] pool_pop;
+  logic pool_any;
+  logic pool_pick;
+  logic pool_prefer;
+  logic [PPA_BITS-1:0] picked_ppa;
+  logic picked_aged;
   logic donate;
   logic pool_send;
   logic [1:0][SLICES-1:0] head_source;
   logic any_real;
   logic chosen_valid;
   logic chosen_has_free;
-  logic [SLICES-1:0] real_source;
   logic [WIDTH-1:0] zero_word;
   logic [WIDTH-1:0] pool_word;
   logic [1:0][WIDTH-1:0] lane_offer;
@@ -136,9 +138,7 @@ module ddf_top_decision
       .full(lane_crowded[lane])
     );
 
-    assign lane_free_only[lane] = lane_pending[lane] & (lane_head[lane][35:34] == KIND_FREE_ONLY);
     assign lane_has_free[lane] = lane_head[lane][33];
-    assign lane_free_ppa[lane] = lane_head[lane][32:3];
     assign head_source[lane] = SLICES'(lane_head[lane][WIDTH+3:WIDTH]) << (4 * lane);
   end
 
@@ -150,36 +150,56 @@ module ddf_top_decision
     end
   end
 
-  // freed-line pool
-  // the decision port has no spare slot at full rate, so a free-only decision leaves its lane for
-  // the pool at once, and the pool's oldest freed pointer rides on the next decision sent without
-  // one. the pool sends a free-only decision of its own only when no other decision is pending.
-  // its slice's accept pulse goes with the decision that carries it, and never in the cycle of
-  // a decision of the same slice, because a slice takes one accept pulse a cycle.
-  assign lane_fill[0] = lane_free_only[0] & !pool_full;
-  assign lane_fill[1] = lane_free_only[1] & !lane_free_only[0] & !pool_full;
-  assign pool_push = (lane_fill != '0);
-  assign pool_entry = lane_fill[0] ? {head_source[0], lane_free_ppa[0]} : {head_source[1], lane_free_ppa[1]};
+  // freed-line pools, one for each free lane
+  // the decision port has no spare slot at full rate, so the pointers of free-only decisions wait
+  // here and ride on decisions sent without a freed line. a pointer that has waited POOL_WAIT
+  // cycles goes out on a free-only decision of its own ahead of the lanes' decisions, because
+  // under some loads every decision carries a freed line of its own slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= '0;
+      free_credit <= '0;
+    end else begin
+      now <= now + 8'd1;
+      free_credit <= pool_pop;
+    end
+  end
 
-  ddf_top_fifo #(
-    .WIDTH(SLICES + PPA_BITS),
-    .DEPTH(POOL_DEPTH)
-  ) u_pool (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .push(pool_push),
-    .push_data(pool_entry),
-    .pop(pool_pop),
-    .head_valid(pool_valid),
-    .head_data(pool_head),
-    .full(pool_full)
-  );
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_pool
+    ddf_top_fifo #(
+      .WIDTH(8 + PPA_BITS),
+      .DEPTH(POOL_DEPTH)
+    ) u_pool (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_mode(test_mode),
+      .push(free_valid[lane]),
+      .push_data({now, free_ppa[lane]}),
+      .pop(pool_pop[lane]),
+      .head_valid(pool_valid[lane]),
+      .head_data({pool_stamp[lane], pool_ppa[lane]}),
+      .full()
+    );
 
-  assign {pool_source, pool_ppa} = pool_head;
+    assign pool_aged[lane] = pool_valid[lane] & ((now - pool_stamp[lane]) >= 8'(POOL_WAIT));
+  end
 
-  assign lane_real = lane_pending & ~lane_free_only;
-  assign any_real = zero_pending | (lane_real != '0);
+  // the pools give in turn, and an aged pointer goes first
+  assign pool_any = (pool_valid != '0);
+  assign pool_pick = (pool_valid == 2'b10) | ((pool_valid == 2'b11) & (pool_aged == 2'b00) & pool_prefer)
+                   | ((pool_valid == 2'b11) & (pool_aged == 2'b10));
+  assign picked_ppa = pool_pick ? pool_ppa[1] : pool_ppa[0];
+  assign picked_aged = pool_pick ? pool_aged[1] : pool_aged[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_prefer <= 1'b0;
+    end else if (pool_pop != '0) begin
+      pool_prefer <= !pool_pick;
+    end
+  end
+
+  assign any_real = zero_pending | (lane_pending != '0);
 
   // a lane buffer seldom fills under load, because the merge's credit loop keeps two words on
   // their way, so a lane whose merge holds a slice short of credits counts as full too
@@ -191,12 +211,12 @@ module ddf_top_decision
     end
   end
 
-  assign lane_urgent = lane_real & (lane_crowded | held_stage);
+  assign lane_urgent = lane_pending & (lane_crowded | held_stage);
 
   // arbitration
   // zero decisions go first, because the zero queue is short and a full one stops the ingress at
   // once. the two lanes take turns, and a full or held lane goes ahead of the other lane.
-  assign lane_request = (lane_urgent != '0) ? lane_urgent : lane_real;
+  assign lane_request = (lane_urgent != '0) ? lane_urgent : lane_pending;
 
   ddf_top_arbiter #(
     .N(2)
@@ -204,23 +224,22 @@ module ddf_top_decision
     .clk(clk),
     .rst_n(rst_n),
     .request(lane_request),
-    .advance(take & !zero_pending),
+    .advance(take & !zero_pending & !pool_send),
     .grant(turn_grant)
   );
 
   assign lane_grant = zero_pending ? 2'd0 : turn_grant;
-  assign chosen_valid = any_real | pool_valid;
+  assign chosen_valid = any_real | pool_any;
 
-  // freed pointer from the pool
+  // freed pointer from a pool
   assign chosen_has_free = ((lane_grant & lane_has_free) != '0);
-  assign real_source = (lane_grant[0] ? head_source[0] : '0) | (lane_grant[1] ? head_source[1] : '0);
-  assign donate = any_real & !chosen_has_free & pool_valid & ((pool_source & real_source) == '0);
-  assign pool_send = !any_real & pool_valid;
-  assign pool_pop = take & (donate | pool_send);
-  assign lane_pop = (take ? lane_grant : 2'd0) | lane_fill;
+  assign pool_send = pool_any & (!any_real | (picked_aged & chosen_has_free));
+  assign donate = any_real & !chosen_has_free & pool_any;
+  assign pool_pop = (take & (donate | pool_send)) ? {pool_pick, !pool_pick} : 2'b00;
+  assign lane_pop = (take & !pool_send) ? lane_grant : 2'd0;
 
   assign zero_word = {zero_head, PPA_BITS'(0), KIND_ZERO, 1'b0, PPA_BITS'(0), 3'd0};
-  assign pool_word = {LPA_BITS'(0), PPA_BITS'(0), KIND_FREE_ONLY, 1'b1, pool_ppa, 3'd0};
+  assign pool_word = {LPA_BITS'(0), PPA_BITS'(0), KIND_FREE_ONLY, 1'b1, picked_ppa, 3'd0};
 
   // lane words are selected outside the always_comb block because Icarus cannot elaborate a part
   // select of an array word indexed by a procedural loop variable
@@ -235,10 +254,9 @@ module ddf_top_decision
     chosen_source = lane_offer_source[0] | lane_offer_source[1];
     if (pool_send) begin
       chosen = pool_word;
-      chosen_source = pool_source;
+      chosen_source = '0;
     end else if (donate) begin
-      chosen[33:3] = {1'b1, pool_ppa};
-      chosen_source = chosen_source | pool_source;
+      chosen[33:3] = {1'b1, picked_ppa};
     end
   end
 

@@ -2,7 +2,8 @@ module ddf_top_merge
   import ddf_pkg::*;
 #(
   parameter int WIDTH = 96,
-  parameter int LANE_DEPTH = 4
+  parameter int LANE_DEPTH = 4,
+  parameter int POOL_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -18,7 +19,10 @@ module ddf_top_merge
   output logic [3:0] lane_source,
   output logic [WIDTH-1:0] lane_decision,
   input  logic lane_credit,
-  output logic lane_held
+  output logic lane_held,
+  output logic free_valid,
+  output logic [PPA_BITS-1:0] free_ppa,
+  input  logic free_credit
 );
 
   logic [3:0] pending;
@@ -33,16 +37,24 @@ module ddf_top_merge
   logic [3:0] grant;
   logic [3:0] donor_request;
   logic [3:0] donor;
+  logic [3:0] spare_free;
+  logic [3:0] free_pick;
   logic [3:0] pop;
   logic [3:0][WIDTH-1:0] head;
   logic [3:0][WIDTH-1:0] granted_head;
   logic [3:0][PPA_BITS-1:0] donor_free;
+  logic [3:0][PPA_BITS-1:0] picked_free;
   logic [WIDTH-1:0] chosen;
   logic lane_credit_stage;
   logic [3:0] lane_count;
   logic lane_available;
   logic send;
   logic lane_clk;
+  logic free_credit_stage;
+  logic [3:0] free_count;
+  logic free_available;
+  logic free_send;
+  logic free_clk;
 
   // receive buffer per slice
   for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
@@ -75,12 +87,14 @@ module ddf_top_merge
     assign has_free[slice] = head[slice][33];
     assign granted_head[slice] = grant[slice] ? head[slice] : '0;
     assign donor_free[slice] = donor[slice] ? head[slice][32:3] : '0;
+    assign picked_free[slice] = free_pick[slice] ? head[slice][32:3] : '0;
   end
 
   // lane credits, one per entry of the lane buffer at the east end
+  // only decisions of writes take the lane. free-only decisions leave on the free lane.
   assign lane_available = (lane_count != 4'd0) | lane_credit_stage;
-  assign send = (pending != '0) & lane_available;
-  assign pop = send ? (grant | donor) : '0;
+  assign send = (real_pending != '0) & lane_available;
+  assign pop = (send ? (grant | donor) : '0) | free_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,14 +106,12 @@ module ddf_top_merge
     end
   end
 
-  // real decisions go before free-only ones, and a full buffer goes first, because its slice is
-  // then holding decisions of its own
+  // a full buffer goes first, because its slice is then holding decisions of its own, and a
+  // slice short of operation credits goes ahead of every other slice once it has a decision of
+  // a write at its head, because it is about to stop the ingress
   assign real_pending = pending & ~free_only;
   assign urgent = real_pending & crowded;
 
-  // a full buffer whose slice is also short of operation credits is held by the merge, and the
-  // slice is about to stop the ingress. it goes ahead of every other buffer even with a free-only
-  // decision at its head, which would otherwise wait for a donation while the slice fills.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       short_stage <= '0;
@@ -110,17 +122,15 @@ module ddf_top_merge
     end
   end
 
-  assign held = crowded & short_stage;
+  assign held = real_pending & short_stage;
 
   always_comb begin
     if (held != '0) begin
       request = held;
     end else if (urgent != '0) begin
       request = urgent;
-    end else if (real_pending != '0) begin
-      request = real_pending;
     end else begin
-      request = free_only;
+      request = real_pending;
     end
   end
 
@@ -135,8 +145,7 @@ module ddf_top_merge
     .grant(grant)
   );
 
-  // a free-only decision waiting beside the chosen one gives it its freed pointer if it has none,
-  // so that free-only decisions do not hold up the other slices of the lane
+  // a free-only decision waiting beside the chosen one gives it its freed pointer if it has none
   assign donor_request = ((real_pending != '0) && ((grant & has_free) == '0)) ? free_only : '0;
   assign donor = donor_request & (~donor_request + 4'd1);
 
@@ -148,6 +157,36 @@ module ddf_top_merge
     if (donor != '0) begin
       chosen[33:3] = {1'b1, donor_free[0] | donor_free[1] | donor_free[2] | donor_free[3]};
     end
+  end
+
+  // free lane to the freed-line pool at the east end, one pointer a cycle against the pool's credits
+  // a free-only decision takes no accept pulse, so its pointer may pass earlier decisions of its slice
+  assign free_available = (free_count != 4'd0) | free_credit_stage;
+  assign spare_free = free_only & ~(send ? donor : '0);
+  assign free_pick = free_available ? (spare_free & (~spare_free + 4'd1)) : '0;
+  assign free_send = (free_pick != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_credit_stage <= 1'b0;
+      free_count <= 4'(POOL_DEPTH);
+      free_valid <= 1'b0;
+    end else begin
+      free_credit_stage <= free_credit;
+      free_count <= free_count + 4'(free_credit_stage) - 4'(free_send);
+      free_valid <= free_send;
+    end
+  end
+
+  ddf_clock_gate u_free_gate (
+    .clk(clk),
+    .enable(free_send),
+    .test_mode(test_mode),
+    .gated_clk(free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
+    free_ppa <= picked_free[0] | picked_free[1] | picked_free[2] | picked_free[3];
   end
 
   // lane register, one word per cycle to the east end
@@ -166,8 +205,9 @@ module ddf_top_merge
     .gated_clk(lane_clk)
   );
 
+  // accept pulses go to the slices of decisions of writes only
   always_ff @(posedge lane_clk) begin
-    lane_source <= grant | donor;
+    lane_source <= grant;
     lane_decision <= chosen;
   end
 
