@@ -138,6 +138,15 @@ the stage registers whenever the stage holds a word for that column, and
 an offer register beside the receive buffer before its column copy, one cycle
 that the miss latency of 12 cycles already includes.
 
+The release fields of the operation copy (``op_old_ppa`` and ``op_old_sig``)
+load from the ingress head register, which holds the old fields of the write at
+the head of the ingress queue and the slice that its release goes to. The
+register is loaded a cycle ahead, from the ``wr_`` port when an accepted write
+becomes the head (the queue is empty, or its only entry leaves) and from the
+other entry when the head leaves while both entries are occupied. The copies
+therefore load from flops across the spine, and the read pointer selects
+between the entries only within the ingress.
+
 Table pipeline
 --------------
 
@@ -328,7 +337,9 @@ because a gate is clocked one tree level before its registers. A register
 whose contents are read only while a valid bit is set (an ingress entry, the
 free pointer, a port queue entry) loads on every cycle in which it is free,
 and the valid bit alone takes the port's valid. No gate clocks more than 128
-flops.
+flops. The ingress head register is not gated. It loads on every cycle in
+which the queue is empty, and otherwise only when the head leaves, which is
+decided by the credit check too late for a gate enable.
 
 ===== ====================================================================
 Order Rule at the east-end arbiter

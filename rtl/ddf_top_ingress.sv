@@ -29,6 +29,7 @@ module ddf_top_ingress
 
   localparam int WRITE_BITS = LINE_BITS + LPA_BITS + PPA_BITS + SIG_WIDTH + 1;
   localparam int FIELD_BITS = WRITE_BITS - LINE_BITS;
+  localparam int OLD_BITS = PPA_BITS + SIG_WIDTH + 1;
   // wide registers are gated in groups of at most 128 flops, so that no gated clock subtree is deep
   localparam int LINE_GROUPS = LINE_BITS / 128;
   localparam int STAGE_BITS = SLICES + 1 + SIG_WIDTH + LINE_BITS + LPA_BITS;
@@ -45,17 +46,18 @@ module ddf_top_ingress
   logic read_pointer;
   logic [WRITE_BITS-1:0] port_write;
   logic [1:0][WRITE_BITS-1:0] entry_write;
-  logic [WRITE_BITS-1:0] ingress_write;
+  logic [WRITE_BITS-1:OLD_BITS] ingress_write;
   logic [LINE_BITS-1:0] line;
   logic [LPA_BITS-1:0] lpa;
-  logic [PPA_BITS-1:0] old_ppa;
-  logic [SIG_WIDTH-1:0] old_sig;
-  logic old_valid;
+  logic head_load;
+  logic [OLD_BITS-1:0] head_next;
+  logic [PPA_BITS-1:0] next_old_ppa;
+  logic [SIG_WIDTH-1:0] next_old_sig;
+  logic next_old_valid;
   logic [SIG_WIDTH-1:0] fold;
   logic [SLICE_BITS-1:0] slice;
   logic zero;
   logic [SLICES-1:0] lookup;
-  logic [SLICES-1:0] release_slices;
   logic [STAGE_BITS-1:0] stage_next;
   logic [STAGE_BITS-1:0] stage_data;
 
@@ -87,8 +89,7 @@ module ddf_top_ingress
   end
 
   // the free entry at the write pointer loads the port every cycle, so that its gate enable comes
-  // from flops and not from wr_valid. only the entry at the read pointer is read, and only while
-  // it is occupied.
+  // from flops and not from wr_valid. an entry is read only while it is occupied.
   // the flops sit beside their pins, so the groups follow the fields: one for the fields below
   // the line and four for the line, which keeps each gated tree within its own stretch of the edge
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
@@ -118,8 +119,25 @@ module ddf_top_ingress
     end
   end
 
-  assign ingress_write = read_pointer ? entry_write[1] : entry_write[0];
-  assign {line, lpa, old_ppa, old_sig, old_valid} = ingress_write;
+  assign ingress_write = read_pointer ? entry_write[1][WRITE_BITS-1:OLD_BITS] : entry_write[0][WRITE_BITS-1:OLD_BITS];
+  assign {line, lpa} = ingress_write;
+
+  // head register
+  // the column copies across the spine load the head's old fields from these flops, so that the
+  // read pointer's multiplexers stay local. pop comes through the credit check too late for a
+  // gate enable, so the flops take a plain enable.
+  assign head_load = !ingress_valid | pop;
+  assign head_next = (occupied != 2'b11) ? port_write[OLD_BITS-1:0]
+                   : read_pointer ? entry_write[0][OLD_BITS-1:0] : entry_write[1][OLD_BITS-1:0];
+  assign {next_old_ppa, next_old_sig, next_old_valid} = head_next;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_old_ppa <= next_old_ppa;
+      head_old_sig <= next_old_sig[SIG_WIDTH-1:3];
+      head_release <= next_old_valid ? SLICES'(1) << next_old_sig[2:0] : SLICES'(0);
+    end
+  end
 
   // fold and zero detect
   // each entry folds its own line, and the read pointer selects the results. Folded after the
@@ -150,13 +168,9 @@ module ddf_top_ingress
   assign zero = read_pointer ? entry_zero[1] : entry_zero[0];
 
   assign lookup = zero ? SLICES'(0) : SLICES'(1) << slice;
-  assign release_slices = old_valid ? SLICES'(1) << old_sig[2:0] : SLICES'(0);
 
   assign head_valid = ingress_valid;
   assign head_taken = pop;
-  assign head_release = release_slices;
-  assign head_old_ppa = old_ppa;
-  assign head_old_sig = old_sig[SIG_WIDTH-1:3];
 
   assign stage_next = {
     lookup,
