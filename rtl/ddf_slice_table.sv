@@ -308,10 +308,16 @@ module ddf_slice_table
         .gated_clk(victim_clk[i])
       );
 
+      logic [ENTRY_WIDTH-1:0] value;
+      logic parity_bad;
+
       always_ff @(posedge victim_clk[i]) begin
-        victim_way[i] <= forward_way[i];
-        victim_bad[i] <= forward_bad[i];
+        value <= forward_way[i];
+        parity_bad <= forward_bad[i];
       end
+
+      assign victim_way[i] = value;
+      assign victim_bad[i] = parity_bad;
     end
   endgenerate
 
