@@ -265,9 +265,11 @@ Freed lines
   A freed line leaves on a later decision of any kind that carries no other
   freed line. A slice holds up to 16 freed lines back and makes a free-only
   decision only when it holds at least 8 or its oldest has waited 63 cycles.
-  The top keeps free-only decisions in a pool of four, whose lines ride on the
-  next decisions sent without a freed line, and sends a free-only decision
-  only when no other decision is pending at the port. With ``dec_ready`` high
+  The top keeps the lines of free-only decisions in two pools of four, whose
+  lines ride on the next decisions sent without a freed line. A pool sends a
+  free-only decision of its own when no other decision is pending at the port,
+  or when its oldest line has waited 63 cycles and the next decision carries a
+  freed line. With ``dec_ready`` high
   and no slice waiting for a free line, a freed line leaves within 400 cycles
   of the acceptance at ``wr_`` of the write whose release freed it, or of the
   verify response whose giveback freed it.

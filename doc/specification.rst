@@ -13,7 +13,7 @@ Item             Value
 clocks           ``core_clk`` 909 ps, ``fabric_clk`` 2.5 ns
 modes            ``func``, ``shift`` (both clocks 10 ns, ``scan_en`` = 1)
 TRACKER_DEPTH    22 (16 to 40 accepted), slice parameter
-OP_CREDITS       8 operation words per slice
+OP_CREDITS       12 operation words per slice
 VQ_CREDITS       2 verify requests per slice
 DQ_CREDITS       4 decisions per slice
 FP_DEPTH         8 free lines per slice
@@ -100,7 +100,7 @@ dq_free_valid   out 1
 dq_free_ppa     out 30
 dq_flags        out 3     as ``dec_flags``
 dq_credit       in  1     one pulse per decision place granted by the top
-dq_accept       in  1     one pulse per decision of this slice taken at ``dec_`` (see Decisions and free lines)
+dq_accept       in  1     one pulse per decision of a write of this slice taken at ``dec_`` (see Decisions and free lines)
 fp_valid        in  1     free line for the slice's queue
 fp_ppa          in  30
 fp_credit       out 1     one pulse per line taken from the free-line queue
@@ -173,12 +173,17 @@ into the forwarding register.
 
 The forwarding register holds the whole set, all four ways as the last
 operation left them, with that set's address and a flag for each way changed
-since it was last written to its macro. The macros hold every other set. When
-an operation on another set reaches the compare stage, the changed ways of the
-forwarding register are written to their macros in that cycle (the
-write-back), and the register then takes the new operation's set. A run of
-operations on one set therefore writes each macro at most once. Issue follows
-these rules:
+since it was last written to its macro. The victim register holds one more
+set in the same form. The macros hold every other set. When an operation on
+another set reaches the compare stage and the forwarding register has changed
+ways, its set moves to the victim register if that is free or holds the same
+set (the flags of both are kept). Otherwise the changed ways are written to
+their macros in that cycle (the write-back). The forwarding register then
+takes the new operation's set. The victim register is written to the macros
+in a cycle in which no operation waits to read them. A run of operations on
+one set therefore writes each macro at most once, and a set that the
+operations keep returning to, such as a hot set among others, stays in the
+two registers. Issue follows these rules:
 
 * An operation whose set equals that of the newest table operation in the
   pipeline (or, with none in flight, that of the forwarding register) takes
@@ -188,6 +193,9 @@ these rules:
   forwarding register will hold in the next cycle, reads no macro either. In
   that cycle the operation ahead writes the set back, and the read-data
   register loads it from the forwarding register.
+* An operation whose set the victim register holds, or takes in this cycle,
+  reads no macro. The read-data register loads the set from the victim
+  register in the next cycle.
 * Any other operation reads all four macros, which hold its set. It waits only
   while a write-back takes the macros in its issue cycle.
 * A lookup or a giveback issues only when the free-line queue holds a line that
@@ -198,10 +206,11 @@ Back-to-back operations on one set therefore issue on consecutive cycles, which
 is the count forward of one cycle. An operation that
 changes no way (a count at 255, a miss in a full set, a release that finds no
 way) writes nothing and holds no read. Three operations on one set, one on
-another set and one more on the first set run as follows (R issue and read, I
-issue without a read, D read-data register from the macros, F read-data
-register from the forwarding register, C compare, W write-back of the set that
-the compare replaces in the forwarding register):
+another set and one more on the first set run as follows, from an empty victim
+register (R issue and read, I issue without a read, D read-data register from
+the macros, F read-data register from the forwarding register, C compare, V the
+set that the compare replaces moves to the victim register, W write-back of
+that set):
 
 ==== === === === === === === ===
 Op   t   t+1 t+2 t+3 t+4 t+5 t+6
@@ -209,12 +218,14 @@ Op   t   t+1 t+2 t+3 t+4 t+5 t+6
 A    R   D   C
 B        I   D   C
 C            I   D   C
-D                R   D   C W
+D                R   D   C V
 E                    I   F   C W
 ==== === === === === === === ===
 
-E issues right behind D although D writes E's set back in t+5. A read of a
-third set cannot issue in t+5 or t+6, whose write-backs take the macros.
+E issues right behind D, whose compare moves E's set to the victim register in
+t+5. A read of a third set can issue in t+5, but not in t+6, whose write-back
+takes the macros because the victim register then holds the other set. That
+set is written back in the first later cycle without a read.
 
 The read-data register takes the macro read out of the count-forward loop. The
 macro read and its wire to the register form a stage of their own, about 240 ps
@@ -228,8 +239,8 @@ compare 140, hit fan-out 45, select 67, entry multiplexer 75), and with setup
 (40), uncertainty (27) and 5% OCV it needs about 565 ps of the 909 ps period.
 The 64-bit parity check runs beside the compare. LVT cells may be used on this
 loop. The loop itself has no multiplexer for the load of the read-data register
-from the forwarding register. That choice is a two-input multiplexer in front of
-the read-data register, one level (about 25 ps) added to the macro read stage,
+from the forwarding or the victim register. That choice is a three-input
+multiplexer in front of the read-data register, added to the macro read stage,
 and it adds one load to every bit of the forwarding register.
 
 A miss takes its line from the free-line queue in the compare cycle, and a
@@ -258,7 +269,7 @@ slot              6     write-buffer slot of the line
 sequence          8     number of the slice's last decision before the match
 ================= ===== =====================================================
 
-The slice numbers its decisions and counts ``dq_accept`` pulses. An entry's
+The slice numbers its decisions of writes and counts ``dq_accept`` pulses. An entry's
 verify request is queued once the accepted count has passed the recorded
 sequence, which keeps a read of a just-allocated line behind the decision that
 allocated it. The slice's decision queue and the top's buffers hold far fewer
@@ -300,8 +311,14 @@ workload. A slice holds freed lines back while it has no decision to carry
 them, and makes a free-only decision only when its freed-line queue holds at
 least 8 lines or its oldest freed line has waited 63 cycles since it entered
 the queue. Each queued line carries its arrival cycle modulo 256 for that age.
-Free-only decisions are therefore rare, and at the top they take no cycle of
-the decision port while decisions of writes are pending.
+A duplicate decision and a decision of the compare stage can be made in the
+same cycle, and the decision queue takes both, the duplicate first, so a
+duplicate never waits for a cycle of its own.
+
+The slice counts the decisions of writes that it has made and the ``dq_accept``
+pulses it has received, and a verify request leaves only when every decision
+made before its match has been accepted. Free-only decisions take no pulse and
+are not counted, so the top may deliver their lines in any order.
 
 At the top, each slice sends its decisions to a receive buffer of DQ_CREDITS
 entries beside its own column. The four west slices (0 to 3) are merged at the
@@ -345,35 +362,38 @@ decided by the credit check too late for a gate enable.
 Order Rule at the east-end arbiter
 ===== ====================================================================
 1     A zero decision is always served first.
-2     A lane whose buffer is full, or whose merge holds a full receive
-      buffer of a slice short of operation credits, is served before the
-      other lane.
-3     Otherwise the west and the east lane take turns.
-4     The freed-line pool sends a free-only decision only when no other
+2     A freed line that has waited POOL_WAIT (63) cycles in a freed-line
+      pool leaves on a free-only decision of its own when the lane chosen
+      next carries a freed line.
+3     A lane whose buffer is full, or whose merge holds a decision of a
+      slice short of operation credits, is served before the other lane.
+4     Otherwise the west and the east lane take turns.
+5     A freed-line pool sends a free-only decision of its own when no other
       decision is pending at the port.
 ===== ====================================================================
 
-Within a merge, real decisions go before free-only ones and a full receive
-buffer goes first. A slice is short of operation credits when two or more of
-its words have not been returned, and a full receive buffer of such a slice
-goes ahead of every other buffer, even with a free-only decision at its head,
-because the slice is about to stop the ingress. A decision of one slice is
-never reordered with another decision of the same slice.
+Within a merge, a slice short of operation credits goes ahead of every other
+slice once a decision of a write is at the head of its receive buffer, because
+the slice is about to stop the ingress. A slice is short when two or more of
+its words have not been returned. A full receive buffer goes next, and the
+remaining buffers take turns. A decision of one slice is never reordered with
+another decision of the same slice.
 
-A freed line may ride on any decision, of any kind and from any source, that
-carries no other freed line, so zero decisions also return freed lines. Within
-a merge, a free-only decision beside the chosen decision gives it its freed
-line if it carries none. At the east end, a free-only decision at the head of a
-lane buffer moves at once into a freed-line pool of four entries, one a cycle,
-so that it never holds up the lane. The pool's oldest line rides on the next
-decision chosen without a freed line that does not come from the line's own
-slice, and the owning slice receives its ``dq_accept`` pulse when that decision
-is taken, so two slices can receive a pulse in the same cycle. A free-only
-decision's pulse can therefore come after those of later decisions of its
-slice, which only delays the slice's verify requests. With ``dec_ready`` high, a
-freed line left the filter at most 184 cycles after the release that freed it
-in the bench's prefilled loads (``test=workload`` and ``test=repeated`` on
-commit ``721eaff``).
+Only decisions of writes travel on the lanes. A free-only decision at the head
+of a receive buffer gives its freed line to the decision chosen in the same
+cycle if that carries none, and otherwise leaves on the merge's free lane, one
+line a cycle, into the freed-line pool of that lane at the east end. Each pool
+holds four lines with their arrival cycles, and the merge holds a credit for
+each place. A freed line may ride on any decision, of any kind and from any
+source, that carries no other freed line, so zero decisions also return freed
+lines. The two pools give their oldest lines in turn to the decisions chosen
+without a freed line, an aged line first. A line that has waited 63 cycles
+takes a cycle of the port on a free-only decision when the next lane decision
+carries a line of its own, which happens only under loads in which every
+decision carries a freed line. With ``dec_ready`` high, a freed line left the
+filter at most 165 cycles after the release that freed it in the bench's
+prefilled loads from the bench's start (``test=workload`` and
+``test=repeated``).
 
 Free lines enter the ``fp_`` register at the east end and go to the slice whose
 queue is emptiest, by the top's count of ``fp_credit`` pulses. Every line

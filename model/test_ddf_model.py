@@ -4,8 +4,8 @@ import random
 import pytest
 
 from model.ddf_model import (
-    COUNT_STICKY, FLAG_INSERTED, FLAG_OVERFLOW, FLAG_VERIFY_FAILED, KIND_DUPLICATE, KIND_FREE_ONLY,
-    KIND_UNIQUE, LINE_BITS, Filter, Host, ProtocolError, join_signature, line_with_signature,
+    COUNT_STICKY, FLAG_INSERTED, FLAG_OVERFLOW, FLAG_VERIFY_FAILED, FP_DEPTH, KIND_DUPLICATE, KIND_FREE_ONLY,
+    KIND_UNIQUE, LINE_BITS, OP_CREDITS, Filter, Host, ProtocolError, join_signature, line_with_signature,
     selftest, signature, split_signature,
 )
 
@@ -426,17 +426,18 @@ def test_r8_waiting_slice_holds_only_its_own_credits():
     host = Host(Filter(), range(0x3100, 0x3100 + 64))
     host.feed()
     target = 4
-    for lpa in range(16):
+    queued = FP_DEPTH + OP_CREDITS
+    for lpa in range(queued):
         assert host.write(lpa, content(0xC0 + lpa, slice_index=target))
-    assert len(host.filter.slices[target].operations) == 8
-    assert not host.write(16, content(0xD0, slice_index=target))
-    assert host.write(17, content(0xD1, slice_index=3))
+    assert len(host.filter.slices[target].operations) == OP_CREDITS
+    assert not host.write(queued, content(0xD0, slice_index=target))
+    assert host.write(queued + 1, content(0xD1, slice_index=3))
 
-    host.pool.extend(range(0x3200, 0x3210))
-    host.free.extend(range(0x3200, 0x3210))
+    host.pool.extend(range(0x3200, 0x3200 + queued))
+    host.free.extend(range(0x3200, 0x3200 + queued))
     host.feed()
     assert not host.filter.slices[target].operations
-    assert host.write(16, content(0xD0, slice_index=target))
+    assert host.write(queued, content(0xD0, slice_index=target))
     settle(host)
 
 

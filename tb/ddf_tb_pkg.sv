@@ -34,7 +34,7 @@ package ddf_tb_pkg;
   localparam int COUNTER_LAG_MAX = 8;
   localparam int FREE_WAIT_MAX = 400;
   localparam int FREED_HALF_FULL = 8;
-  localparam int OP_CREDITS = 8;
+  localparam int OP_CREDITS = 12;
   localparam int FREED_WAIT_AGE = 63;
   localparam int PORT_WORDS = 3;
   localparam int LANE_WORDS = 6;
