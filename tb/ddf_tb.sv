@@ -1053,9 +1053,17 @@ module ddf_tb;
     ppa_t lpa;
     line_t line;
     int roll;
+    int tries;
     for (int number = 0; number < count; number++) begin
       while (write_queue.size() >= 4) @(negedge core_clk);
-      do lpa = lpa_base + 30'($urandom_range(lpa_span - 1, 0)); while (lpa_busy.exists(lpa));
+
+      // with every logical line of the span in flight, draw again in the next cycle
+      tries = 0;
+      do begin
+        lpa = lpa_base + 30'($urandom_range(lpa_span - 1, 0));
+        tries++;
+        if (lpa_busy.exists(lpa) && tries % 64 == 0) @(negedge core_clk);
+      end while (lpa_busy.exists(lpa));
       roll = $urandom_range(99, 0);
       if (roll < unique_percent || (roll < unique_percent + duplicate_percent && recent.size() == 0)) begin
         line = random_line();
