@@ -598,7 +598,89 @@
     wait_idle();
     repeat_percent = 0;
     for (int slice = 0; slice < 8; slice++) crowded_slice(slice);
+    copy_runs();
     hot_copies();
+  endtask
+
+  // Runs of copies of one content, each to a logical line never written before, so that none
+  // releases a line, offered in every cycle from an idle filter with full free-line queues
+  // (issue 28, item 2). The slice takes a lookup in every cycle, so each verify response
+  // delivered to it may cost one cycle, and nothing else may (Interface, Throughput).
+  localparam int COPY_RUN_WRITES = 600;
+
+  task automatic copy_runs();
+    line_t line = random_line();
+    copy_run(line, 180);
+    copy_run(line, 60);
+  endtask
+
+  task automatic copy_run(line_t line, int latency);
+    ppa_t lpas[$];
+    longint low_cycles[$];
+    longint response_cycles[$];
+    longint first;
+    longint last;
+    int start;
+    int low = 0;
+    int delivered = 0;
+    int duplicates = 0;
+    int overflows = 0;
+    bit watching = 1;
+    if (cycle_limit < cycle + 20000) cycle_limit = cycle + 20000;
+    release_all();
+    read_latency_min = latency;
+    read_latency_max = latency;
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+
+    start = accept_history.size();
+    fork
+      begin
+        for (int index = 0; index < COPY_RUN_WRITES; index++) begin
+          while (write_queue.size() >= 4) @(negedge core_clk);
+          lpas.push_back(new_lpa());
+          if (index == 0) push_write(lpas[index], line, KIND_UNIQUE, FLAG_INSERTED);
+          else push_write(lpas[index], line);
+        end
+        for (int waited = 0; waited < 4000 && accept_history.size() < start + COPY_RUN_WRITES; waited++) @(negedge core_clk);
+        watching = 0;
+      end
+      // what the next rising edge samples
+      while (watching) begin
+        @(negedge core_clk);
+        if (!wr_ready) low_cycles.push_back(cycle + 1);
+        if (vrsp_valid) response_cycles.push_back(cycle + 1);
+      end
+    join
+    if (accept_history.size() < start + COPY_RUN_WRITES) begin
+      `TB_ERROR(("ERROR cycle %0d: copy run with %0d-cycle reads: only %0d of %0d writes taken", cycle, latency, accept_history.size() - start, COPY_RUN_WRITES))
+      return;
+    end
+    wait_idle();
+
+    first = accept_history[start];
+    last = accept_history[start + COPY_RUN_WRITES - 1];
+    foreach (low_cycles[index]) begin
+      if (low_cycles[index] >= first && low_cycles[index] <= last) low++;
+    end
+    foreach (response_cycles[index]) begin
+      if (response_cycles[index] >= first && response_cycles[index] <= last) delivered++;
+    end
+    for (int index = 1; index < COPY_RUN_WRITES; index++) begin
+      if (decided_kind[lpas[index]] == KIND_DUPLICATE) duplicates++;
+      else if (decided_kind[lpas[index]] == KIND_UNIQUE && decided_flags[lpas[index]] == FLAG_OVERFLOW) overflows++;
+      else begin
+        `TB_ERROR(("ERROR: copy %0d of the run with %0d-cycle reads decided kind %0d flags %0d", index, latency, decided_kind[lpas[index]], decided_flags[lpas[index]]))
+      end
+    end
+    $display("copy run, %0d-cycle reads, slice %0d: %0d writes taken in %0d cycles, wr_ready low in %0d, %0d verify responses delivered meanwhile, %0d duplicates and %0d overflows",
+             latency, slice_of(line), COPY_RUN_WRITES, last - first + 1, low, delivered, duplicates, overflows);
+    if (low > delivered) begin
+      `TB_ERROR(("ERROR: %0d copies into one set with %0d-cycle reads: wr_ready low in %0d cycles of the run while %0d verify responses were delivered, at most one low cycle for each",
+                 COPY_RUN_WRITES, latency, low, delivered))
+    end
+    if (duplicates < TRACKER_MIN) begin
+      `TB_ERROR(("ERROR: only %0d of %0d copies with %0d-cycle reads were decided duplicate", duplicates, COPY_RUN_WRITES - 1, latency))
+    end
   endtask
 
   // the normal mix over prefilled lines with every copy in one set
@@ -702,6 +784,76 @@
     check_counters();
     for (int slice = 0; slice < 8; slice++) freed_lines_held(slice, 8);
     freed_lines_held($urandom_range(7, 0), 12);
+    pooled_line_under_load();
+  endtask
+
+  // A line freed in slice 7 while every decision of a write carries a freed line of its own
+  // slice and a decision is always pending at the port (issue 28, item 1). It must still
+  // leave on a decision within 400 cycles of the acceptance of the write whose release freed
+  // it (Interface, Freed lines). The load stops after POOL_LOAD_CYCLES if it has not.
+  localparam int POOL_LINES_PER_SLICE = 300;
+  localparam int POOL_LOAD_CYCLES = 2600;
+
+  task automatic pooled_line_under_load();
+    ppa_t holders[8][$];
+    ppa_t l7;
+    ppa_t p7;
+    int start;
+    int load_start;
+    int turn = 0;
+    int slice;
+    longint accepted = -1;
+    longint free_only_before;
+    longint delay;
+    if (cycle_limit < cycle + 20000) cycle_limit = cycle + 20000;
+    wait_idle();
+    wait_frees();
+
+    // 300 logical lines per slice, each written once with its own content, count 1, two at most in a set
+    for (int index = 0; index < POOL_LINES_PER_SLICE; index++) begin
+      for (slice = 0; slice < 8; slice++) begin
+        while (write_queue.size() >= 8) @(negedge core_clk);
+        holders[slice].push_back(new_lpa());
+        push_write(holders[slice][index], line_tagged(slice, index % 256, $urandom_range(32'hFF_FFFF, 0)), KIND_UNIQUE, FLAG_INSERTED);
+      end
+    end
+    wait_idle();
+    wait_frees();
+    for (int waited = 0; waited < 400 && !(fp_valid && !fp_ready); waited++) core_cycles(1);
+
+    // a zero rewrite frees one line in each of slices 0 to 6, then L7 moves to slice 0 and frees P7 in slice 7
+    start = accept_history.size();
+    for (slice = 0; slice < 7; slice++) push_write(holders[slice].pop_front(), '0, KIND_ZERO, 0, 0);
+    l7 = holders[7][0];
+    p7 = map_ppa[l7];
+    push_write(l7, line_in_slice(0), KIND_UNIQUE, FLAG_INSERTED);
+    free_only_before = count_free_only;
+
+    // then a write in every cycle, slices 0 to 6 in turn, each unique in its slice and releasing a line there
+    while (line_state[p7] != FREED && (accepted < 0 || cycle - accepted < POOL_LOAD_CYCLES)) begin
+      while (write_queue.size() >= 4) @(negedge core_clk);
+      if (accepted < 0 && accept_history.size() > start + 7) begin
+        accepted = accept_history[start + 7];
+        load_start = start + 8;
+      end
+      slice = turn % 7;
+      push_write(holders[slice][(turn / 7) % holders[slice].size()], line_in_slice(slice), KIND_UNIQUE, FLAG_INSERTED);
+      turn++;
+    end
+
+    if (line_state[p7] != FREED) begin
+      `TB_ERROR(("ERROR cycle %0d: line %h freed in slice 7 by the write taken at cycle %0d has not left after %0d cycles, while %0d writes were taken and %0d free-only decisions appeared; it must leave within %0d cycles",
+                 cycle, p7, accepted, cycle - accepted, accept_history.size() - load_start, count_free_only - free_only_before, FREE_WAIT_MAX))
+    end else begin
+      delay = freed_cycle[p7] - accepted;
+      $display("pooled line under load: line %h freed in slice 7 left %0d cycles after its write was taken, %0d writes taken meanwhile, %0d free-only decisions",
+               p7, delay, writes_before(freed_cycle[p7]) - load_start, count_free_only - free_only_before);
+      if (delay > FREE_WAIT_MAX) begin
+        `TB_ERROR(("ERROR cycle %0d: line %h freed in slice 7 by the write taken at cycle %0d left %0d cycles later, more than %0d", cycle, p7, accepted, delay, FREE_WAIT_MAX))
+      end
+    end
+    wait_idle();
+    wait_frees();
   endtask
 
   // releases alone in one slice, in consecutive cycles, from an idle filter
