@@ -16,6 +16,7 @@ check counter-proof-fault python3 tests/faults/counter_carry.py
 # function at both levels
 check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top
+check workload-draws env THREADS="$threads" bash scripts/workload_draws.sh build/workload_draws
 
 # four-state reset, and the same check on a register without reset, one of which only
 # traffic exposes (the arbiter's pointer)
