@@ -1,19 +1,7 @@
 #!/bin/bash
-# workload_draws.sh [BUILD_FOLDER]
-#
-# The bench's test=workload (the normal mix on empty tables, then over
-# prefilled lines) on draws 1 to 40: each draw has its own random sequence of
-# writes and contents (+verilator+seed+N) and its own random initial contents
-# of every register and memory (+verilator+rand+reset+2). The sign-off command
-# runs the bench from one start only, and the rate of this load has been met
-# there while other draws missed it (issue 28, item 3).
-#
-# Builds the bench with Verilator (--binary --timing, as the sign-off command
-# does) into BUILD_FOLDER (default build/workload_draws), runs the draws in
-# parallel (THREADS, default 8), prints a line for each draw and a total, and
-# exits nonzero if a draw fails, does not finish within DRAW_TIMEOUT seconds
-# (default 300), or leaves a log whose figures cannot be read, or if a tool is
-# missing.
+# test=workload on draws 1 to 40, each with its own random writes and contents and its own
+# random initial contents of every register and memory, since the bench runs from one start only
+# usage: workload_draws.sh [BUILD_FOLDER], THREADS (8) draws at a time, DRAW_TIMEOUT (300 s) each
 set -uo pipefail
 cd "$(dirname "$0")/.." || exit 1
 
@@ -63,10 +51,9 @@ EOF
 mkdir -p "$out"
 build_start=$SECONDS
 echo "workload draws: building the bench into $out/obj (kit model $icg_model)"
-# The bench verilates into one C++ file of about 50 MB, which the compiler at
-# -O1 had not finished after 20 minutes here; at -O0 the build takes about two
-# minutes and a draw about 20 s. Verilator 5.046 reads the kit's model (a UDP
-# latch); Debian's Verilator 5.032 rejects its UDP table, and the build fails.
+# The bench verilates into one C++ file of about 50 MB, which the compiler did not finish
+# in 20 minutes at -O1, so it is built at -O0. Debian's Verilator 5.032 rejects the UDP
+# table of the kit's clock-gate model, so the one first on PATH must be 5.046.
 echo "workload draws: $(command -v verilator), $(verilator --version)"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir "$out/obj" -o bench -j "$threads" \
     --output-split 20000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \

@@ -602,10 +602,9 @@
     hot_copies();
   endtask
 
-  // Runs of copies of one content, each to a logical line never written before, so that none
-  // releases a line, offered in every cycle from an idle filter with full free-line queues
-  // (issue 28, item 2). The slice takes a lookup in every cycle, so each verify response
-  // delivered to it may cost one cycle, and nothing else may (Interface, Throughput).
+  // runs of copies of one content into new logical lines, from full free-line queues
+  // the slice takes a lookup in every cycle, so each verify response delivered to it may cost
+  // one cycle of wr_ready and nothing else may
   localparam int COPY_RUN_WRITES = 600;
 
   task automatic copy_runs();
@@ -787,10 +786,8 @@
     pooled_line_under_load();
   endtask
 
-  // A line freed in slice 7 while every decision of a write carries a freed line of its own
-  // slice and a decision is always pending at the port (issue 28, item 1). It must still
-  // leave on a decision within 400 cycles of the acceptance of the write whose release freed
-  // it (Interface, Freed lines). The load stops after POOL_LOAD_CYCLES if it has not.
+  // a line freed in slice 7 while every decision carries a freed line of its own slice and a
+  // decision is always pending at the port
   localparam int POOL_LINES_PER_SLICE = 300;
   localparam int POOL_LOAD_CYCLES = 2600;
 
