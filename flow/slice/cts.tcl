@@ -60,7 +60,9 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # late. The buffer stands outside the macro's pin edge and is driven from the
 # net that feeds the leaf buffer nearest to it, so it is one more leaf. Only
 # leaves that reach core_clk through buffers alone are taken, since a leaf
-# below a clock gate would stop the memory with that gate.
+# below a clock gate would stop the memory with that gate. The buffer is a
+# BUFx16f like the leaf buffers, since a BUFx8 clocked the memories 10 to 33 ps
+# after the register mean at SS, and the BUFx16f 2 ps before to 20 ps after.
 proc ungated {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver NULL
@@ -98,7 +100,7 @@ if {![llength $leaves]} {
   error "the clock tree has no ungated leaf"
 }
 
-set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set memory_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set clearance [ord::microns_to_dbu 3.0]
 set memory_buffers {}
 foreach clock $memory_clocks {
@@ -130,6 +132,66 @@ foreach clock $memory_clocks {
   [$buffer findITerm Y] connect [$clock getNet]
   utl::info FLW 3 "[$memory getName]/clk driven by [$buffer getName] from [[lindex $best 1] getName],\
     [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um from the nearest leaf buffer"
+}
+
+# clock nets over the capacitance limit split in two
+# The builder puts no load limit on a branch buffer (one in slice-route-12 drove
+# 22 leaf buffers, 87 fF routed at FF). A buffer whose net reads over the limit at
+# the fast corner gets a copy beside it, which takes half of its loads across the
+# wider side. The copy stays at the branch point, because moving both buffers into
+# their halves put the branch wire on the level-1 nets (17 to 45 fF). That run's
+# routed clock nets read from 6 fF under to 7 fF over this estimate.
+proc split_clock_net {driver name} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set net [$driver getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[clock_gates::centre [$iterm getInst]]]
+    }
+  }
+  lassign [clock_gates::parts $loads [expr {([llength $loads] + 1) / 2}] [expr {1 << 30}]] kept moved
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_$name]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clknet_$name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 6 "[$net getName]: [llength $kept] loads kept, [llength $moved] moved to [$copy getName]"
+}
+
+set clock_cap_limit 52e-15
+set fast [sta::find_scene fast]
+set clock_splits 0
+while 1 {
+  estimate_parasitics -placement
+  set over {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    if {[[sta::find_net [$net getName]] capacitance $fast max] > $clock_cap_limit} {
+      lappend over $driver
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+  if {$clock_splits > 40} {
+    error "clock nets still over [expr {$clock_cap_limit * 1e15}] fF after $clock_splits splits"
+  }
+  foreach driver $over {
+    split_clock_net $driver split_$clock_splits
+    incr clock_splits
+  }
 }
 
 # scan chains again, now along the clock leaves
