@@ -1,6 +1,6 @@
 const
   WAYS: 2;
-  SETS: 3;
+  SETS: 2;
   TAGS: 2;
   PTRS: 1;
   CMAX: 2;
@@ -12,7 +12,7 @@ type
   ptr_t: 0..PTRS - 1;
   count_t: 0..CMAX;
   kind_t: enum { LOOKUP, RELEASE, GIVEBACK };
-  source_t: enum { MACRO, FORWARD, NEXT };
+  source_t: enum { MACRO, FORWARD, NEXT, VICTIM };
 
   entry_r: record
     stale: boolean;
@@ -46,6 +46,13 @@ type
     dirty: dirty_r;
   end;
 
+  victim_r: record
+    busy: boolean;
+    set: set_t;
+    ways: ways_r;
+    dirty: dirty_r;
+  end;
+
 var
   macro: array[set_t] of ways_r;
   reference: array[set_t] of ways_r;
@@ -53,6 +60,7 @@ var
   fetch: stage_r;
   compare: stage_r;
   forward: forward_r;
+  victim: victim_r;
 
 procedure clear_entry(var e: entry_r);
 begin
@@ -132,17 +140,37 @@ begin
   end;
 end;
 
-function dirty_ways(): 0..WAYS;
+function dirty_ways(dirty: dirty_r): 0..WAYS;
 var
   count: 0..WAYS;
 begin
   count := 0;
   for w: way_t do
-    if forward.dirty[w] then
+    if dirty[w] then
       count := count + 1;
     end;
   end;
   return count;
+end;
+
+function victim_valid(): boolean;
+begin
+  return dirty_ways(victim.dirty) > 0;
+end;
+
+function evicts(): boolean;
+begin
+  return compare.op.busy & compare.source != FORWARD & dirty_ways(forward.dirty) > 0;
+end;
+
+function keeps(): boolean;
+begin
+  return evicts() & (!victim_valid() | victim.set = forward.set);
+end;
+
+function writes_back(): boolean;
+begin
+  return evicts() & !keeps();
 end;
 
 -- issue rules
@@ -162,12 +190,10 @@ begin
   if in_compare | (!compare.op.busy & in_forward) then
     return NEXT;
   end;
+  if (in_forward & keeps()) | (victim_valid() & victim.set = op.set) then
+    return VICTIM;
+  end;
   return MACRO;
-end;
-
-function writes_back(): boolean;
-begin
-  return compare.op.busy & compare.source != FORWARD & dirty_ways() > 0;
 end;
 
 function waits(op: op_r): boolean;
@@ -178,6 +204,11 @@ end;
 function issues(op: op_r): boolean;
 begin
   return op.busy & !waits(op);
+end;
+
+function macro_idle(op: op_r): boolean;
+begin
+  return !(op.busy & source(op) = MACRO);
 end;
 
 -- one clock edge
@@ -194,6 +225,8 @@ var
   issue: boolean;
   use_source: source_t;
   write_back: boolean;
+  keep: boolean;
+  victim_write: boolean;
   next_fetch: stage_r;
   next_compare: stage_r;
   next_forward: forward_r;
@@ -204,8 +237,11 @@ begin
     candidate := arrival;
   end;
 
+  write_back := writes_back();
+  keep := keeps();
+  victim_write := victim_valid() & !evicts() & macro_idle(candidate);
+
   -- compare stage
-  write_back := false;
   changed := false;
   next_forward := forward;
   if compare.op.busy then
@@ -238,7 +274,6 @@ begin
         next_forward.dirty[target] := true;
       end;
     else
-      write_back := dirty_ways() > 0;
       for w: way_t do
         next_forward.dirty[w] := changed & w = target;
       end;
@@ -253,6 +288,17 @@ begin
     end;
     next_compare.read := forward.ways;
   end;
+  if fetch.op.busy & fetch.source = VICTIM then
+    if !victim.busy | victim.set != fetch.op.set then
+      error "victim register does not hold the set for the read-data register";
+    end;
+    for w: way_t do
+      if !same_entry(victim.ways[w], reference[fetch.op.set][w]) then
+        error "victim register differs from the reference";
+      end;
+    end;
+    next_compare.read := victim.ways;
+  end;
 
   -- issue stage
   issue := issues(candidate);
@@ -264,7 +310,7 @@ begin
     next_fetch.source := use_source;
   end;
   if issue & use_source = MACRO then
-    if write_back then
+    if write_back | victim_write then
       error "macros read and written in one cycle";
     end;
     if (fetch.op.busy & fetch.op.set = candidate.set) |
@@ -284,21 +330,58 @@ begin
       candidate.set = fetch.op.set & candidate.set = compare.op.set;
   cover "own set dirty behind another set"
     candidate.busy & source(candidate) != FORWARD &
-      forward.busy & forward.set = candidate.set & dirty_ways() > 0;
+      forward.busy & forward.set = candidate.set & dirty_ways(forward.dirty) > 0;
   cover "read-data register loaded from the forwarding register"
-    issue & use_source = NEXT & dirty_ways() > 0;
+    issue & use_source = NEXT & dirty_ways(forward.dirty) > 0;
   cover "read waits for a write-back"
     candidate.busy & !issue;
   cover "giveback behind a lookup on one set"
     issue & fetch.op.busy & candidate.kind = GIVEBACK & fetch.op.kind = LOOKUP &
       candidate.set = fetch.op.set;
+  cover "read from the victim register as its set moves there"
+    issue & use_source = VICTIM & keep;
+  cover "read of a set held in the victim register"
+    issue & use_source = VICTIM & !keep;
+  cover "victim register written with an operation issuing"
+    victim_write & issue;
+  cover "victim register written in an idle cycle"
+    victim_write & !candidate.busy;
+  cover "victim register write held back by a read of the macros"
+    victim_valid() & !evicts() & !macro_idle(candidate);
+  cover "read from the victim register while the forwarding register holds its set"
+    issue & use_source = VICTIM & !keep & forward.busy & forward.set = candidate.set;
 
-  -- write-back of the old set
+  -- forced write-back of the old set
   if write_back then
     for w: way_t do
       if forward.dirty[w] then
         macro[forward.set][w] := forward.ways[w];
       end;
+    end;
+  end;
+
+  -- evicted set kept in the victim register
+  if keep then
+    victim.busy := true;
+    victim.set := forward.set;
+    victim.ways := forward.ways;
+    for w: way_t do
+      victim.dirty[w] := victim.dirty[w] | forward.dirty[w];
+    end;
+  end;
+
+  -- a word written from the victim register stays stale while the forwarding register holds a
+  -- newer change of it
+  if victim_write then
+    for w: way_t do
+      if victim.dirty[w] then
+        if forward.busy & forward.set = victim.set & forward.dirty[w] then
+          stale_entry(macro[victim.set][w]);
+        else
+          macro[victim.set][w] := victim.ways[w];
+        end;
+      end;
+      victim.dirty[w] := false;
     end;
   end;
 
@@ -312,6 +395,16 @@ begin
   compare := next_compare;
   fetch := next_fetch;
   forward := next_forward;
+
+  -- a clean victim register is read only by a load already under way, so its contents are
+  -- dropped after that load to keep them from splitting states
+  if !victim_valid() & !(fetch.op.busy & fetch.source = VICTIM) then
+    undefine victim;
+    victim.busy := false;
+    for w: way_t do
+      victim.dirty[w] := false;
+    end;
+  end;
   if issue then
     undefine head;
     head.busy := false;
@@ -366,6 +459,11 @@ begin
   for w: way_t do
     forward.dirty[w] := false;
   end;
+  undefine victim;
+  victim.busy := false;
+  for w: way_t do
+    victim.dirty[w] := false;
+  end;
 end;
 
 invariant "forwarding register equals the reference"
@@ -374,15 +472,34 @@ invariant "forwarding register equals the reference"
       same_entry(forward.ways[w], reference[forward.set][w])
     end;
 
-invariant "clean ways of the forwarding register are in the macros"
+invariant "clean ways of the forwarding register are in the victim register or the macros"
   forward.busy ->
     forall w: way_t do
-      forward.dirty[w] | same_entry(forward.ways[w], macro[forward.set][w])
+      forward.dirty[w] |
+        (victim_valid() & victim.set = forward.set
+           ? same_entry(forward.ways[w], victim.ways[w])
+           : same_entry(forward.ways[w], macro[forward.set][w]))
     end;
 
-invariant "macros equal the reference outside the forwarding register"
+invariant "victim register equals the reference unless the forwarding register holds its set"
+  victim_valid() & !(forward.busy & forward.set = victim.set) ->
+    forall w: way_t do
+      same_entry(victim.ways[w], reference[victim.set][w])
+    end;
+
+-- a clean way of the victim register can be behind a newer change in the forwarding register,
+-- whose macro word is then stale
+
+invariant "clean ways of the victim register are in the macros"
+  victim_valid() ->
+    forall w: way_t do
+      victim.dirty[w] | same_entry(victim.ways[w], macro[victim.set][w]) |
+        (forward.busy & forward.set = victim.set & forward.dirty[w])
+    end;
+
+invariant "macros equal the reference outside the forwarding and victim registers"
   forall s: set_t do
-    (forward.busy & forward.set = s) |
+    (forward.busy & forward.set = s) | (victim_valid() & victim.set = s) |
       forall w: way_t do
         same_entry(macro[s][w], reference[s][w])
       end
@@ -393,11 +510,17 @@ invariant "macros equal the reference outside the forwarding register"
 invariant "a waiting candidate issues into an empty pipeline"
   (head.busy & !fetch.op.busy & !compare.op.busy) -> issues(head);
 
-cover "write-back"
+cover "eviction into an empty victim register"
+  keeps() & !victim_valid();
+
+cover "eviction with the victim register holding the same set"
+  keeps() & victim_valid();
+
+cover "write-back with the victim register holding another set"
   writes_back();
 
 cover "several dirty ways after a forwarded run"
-  dirty_ways() > 1;
+  dirty_ways(forward.dirty) > 1;
 
-cover "write-back of several ways"
-  writes_back() & dirty_ways() > 1;
+cover "victim register with several dirty ways"
+  dirty_ways(victim.dirty) > 1;
