@@ -391,7 +391,7 @@ without a freed line, an aged line first. A line that has waited 63 cycles
 takes a cycle of the port on a free-only decision when the next lane decision
 carries a line of its own, which happens only under loads in which every
 decision carries a freed line. With ``dec_ready`` high, a freed line left the
-filter at most 165 cycles after the release that freed it in the bench's
+filter at most 158 cycles after the release that freed it in the bench's
 prefilled loads from the bench's start (``test=workload`` and
 ``test=repeated``).
 

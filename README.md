@@ -21,79 +21,74 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. Both levels have been laid out once on the
-current RTL (commit `721eaff`), and both miss setup, so issue 23 stays open.
-The RTL carries the mends of the faults of issue 23: the table is written
-back from its forwarding register only when a way has changed, and an
-operation behind one on another set takes its set from that register; a
-write's release reaches its slice a cycle ahead of its lookup; freed lines
-wait in a queue of 16 by age; the top keeps free-only decisions in a pool of
-four; verify responses are ignored until initialisation ends; and the entry
-bit 5 of a response is timed like the others. Each of those faults has a test
-in the bench that failed on the RTL before (commit messages of `cb49fcd` to
-`e47a3f2`).
+The design is not signed off. The RTL now carries the mends of issues 23 and
+28, and that RTL has not been laid out yet: a slice run from the tree stage was
+started on it (its stages before the tree are in runs/runs.rst), and the top
+has not been run. The layout figures below are those of the last layouts,
+slice-route-12 and top-route-13, on the RTL of `721eaff`, and each is marked
+so.
 
-On that RTL (`signoff run signoff/ddf_top.toml --only
-lock,design,bench,coverage,mutants` on commit `721eaff`, the CI function
-check) 15 of the bench's 16 items pass. The normal mix meets the
-specification's 1,000 writes per 1,000 cycles, and repeated content in one
-set misses it (runs/2026-12-25-rtl-issue23.rst):
+The mends of issue 23 are: the table is written back only when a way has
+changed, and an operation behind one on another set takes its set from the
+forwarding register; a write's release reaches its slice a cycle ahead of its
+lookup; freed lines wait in a queue of 16 by age; verify responses are ignored
+until initialisation ends; and the entry bit 5 of a response is timed like
+the others. Issue 28 and the rest of issue 23 added the following
+(runs/2026-12-26-rtl-issue28.rst):
 
-| load, from the bench's start | cycles for 10,000 writes | `wr_ready` low | random starts 1 to 7 |
+- Free-only decisions leave each merge on a free lane of their own into a
+  freed-line pool of that lane at the east end, and take no accept pulse. A
+  pooled line rides on the next decision sent without one, and a line that has
+  waited 63 cycles goes out on a free-only decision of its own.
+- A merge serves a slice short of operation credits first as soon as a
+  decision of a write waits for it.
+- A slice's decision queue takes a duplicate and a compare decision in the same
+  cycle.
+- A changed set that leaves the table's forwarding register moves into a
+  victim register, which is read like the forwarding register and written back
+  in a cycle without a macro read.
+- OP_CREDITS is 12, up from 8.
+- The ingress keeps the head's old fields and release slice in a register of
+  their own, loaded a cycle ahead, so that the column copies no longer wait for
+  the read pointer (top-route-13's setup path).
+
+Each fault of both issues has a test in the bench, or in
+`scripts/workload_draws.sh` for the normal mix over forty draws, that failed on
+the RTL before its mend (commit messages of `cb49fcd` to `e47a3f2`, `a4f2a1c`
+and `1b087ef`). On the current RTL (`signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the CI function check)
+every bench run passes:
+
+| load | cycles for 10,000 writes | `wr_ready` low | other starts |
 | --- | --- | --- | --- |
-| normal mix (50% unique, 30% duplicate, 20% zero), prefilled lines | 10,000 | never | 10,000 |
-| normal mix on empty tables | 10,000 | never | 10,000, but 10,009 and 10,002 from starts 4 and 6 |
-| one content in one set, 30% of the writes | 10,029 | 29 cycles | 10,019 to 10,042 |
-| sixteen contents in one set | 10,078 | 78 cycles | 10,064 to 10,097 |
+| normal mix (50% unique, 30% duplicate, 20% zero), prefilled lines | 10,000 | never | 10,000 on draws 1 to 40 (`scripts/workload_draws.sh`) |
+| normal mix on empty tables | 10,000 | never | 10,000 on draws 1 to 40 |
+| one content in one set, 30% of the writes | 10,000 | never | 10,000 from random starts 1 to 40 |
+| sixteen contents in one set | 10,000 | never | 10,000 from random starts 1 to 40 |
 
-Coverage and mutants cannot run while a bench run fails. The latencies meet
-the limit of 12 cycles: zero 5, miss 12, and a miss whose write releases its
-old line in the same slice 12. The decision port runs at the write rate, so a
-slice whose decision queue backs up behind the port's order stops the ingress
-once its operation credits run out; the merges and the lane choice now serve
-a slice short of credits first (`da1bf3d`), which took the normal mix from
-10,042 cycles to 10,000. The hot-set loads lose the cycles in which the
-decision port has no write's decision to send. Two studies in scratch copies
-found both causes and no mend that passes: in the hot slice, reads meeting
-write-backs of other sets and duplicates waiting for a compare cycle
-(runs/2026-12-25-rtl-issue23-repeated.rst), and at the top, free-only
-decisions at the head of the hot slice's lane while nothing else is queued
-(runs/2026-12-25-rtl-issue23-decision-path.rst). The best top change, zero
-decisions served after lane decisions until four are queued, came within 20
-cycles but breaks the zero priority of the Interface document (section
-Latency); no variant that keeps the Interface's rules passes from every start.
+A freed line left at most 158 cycles after the release that freed it in these
+loads, and 137 cycles after its write in the load where every decision carries
+a freed line of its own. A run of 600 copies into one set had `wr_ready` low in
+31 cycles with 39 verify responses (180-cycle reads) and in 116 with 124
+(60-cycle reads). The latencies meet the limit of 12 cycles: zero 5, miss 12,
+and a miss whose write releases its old line in the same slice 12.
 
-The slice (slice-route-12, flow `61b548c` with the views check of `4933bae`, and its sign-off run
-slice-signoff-13, runs/2026-12-25-slice-route-12.rst) misses setup by 6.2 ps
-at SS on 17 endpoints, from the compare stage into the decision queue and
-`dq_ppa`, and has three clock branch nets over the 64 fF limit (86.97 fF at
-FF), left by the tree stage. Hold (+4.7 ps at FF), the DRC deck, LVS, routing,
-IR drop, power, equivalence and crossings pass; gate simulation fails only
-`test=repeated`. Four patch-stage variants for those two misses each came out
-worse once their nets were routed again, so both need a new run from the tree
-stage. The slice takes 55.5% of its core at global placement against the
-target of 53% (+-1.5), on the fixed outline.
+The last layouts, on the RTL of `721eaff`: the slice (slice-route-12,
+slice-signoff-13, runs/2026-12-25-slice-route-12.rst) missed setup by 6.2 ps at
+SS on 17 endpoints and had three clock branch nets over the 64 fF limit, with
+every other check passing but gate simulation of `test=repeated`. The tree
+stage now splits any clock net over 52 fF of its placement estimate and drives
+the memory clock pins with BUFx16f buffers (`685152c`), which a trial on that
+run's placement took from 91.9 fF to 50.5 fF at the tree stage. The top
+(top-route-13, runs/2026-12-25-top-route-13.rst) missed setup by 68.2 ps at SS
+from the ingress read pointer into the broadcast copies, which the RTL mends
+above; its core skew over both levels was 114.4 ps at SS and its hold buffers
+10.4% of the cell area. Every timing figure rests on the typical-only fakeram
+views with a 10% derate and is an estimate. `make signoff` has not been run
+whole.
 
-The top (top-route-13, runs/2026-12-25-top-route-13.rst) misses setup by
-68.2 ps at SS in its flow report after the patch stage (total -837.7 ps), from
-the ingress read pointer to the broadcast stage's old-signature copies. Since
-`191e08e` those copies load the old fields from the ingress head, which the
-pointer selects, so the fields cross the spine from the north edge in one
-cycle; the mend is in the RTL. Hold is met in the flow's report (+6.4 ps at
-SS, +4.1 ps at FF), the tap spread is 6.6 ps at SS and 9.2 ps at FF, core
-skew over both levels is 114.4 ps at SS against the limit of 100 ps, and hold
-buffers take 10.4% of the cell area against the target of less than 10%.
-Its repair and first patch stages read slice views of a slice patch trial,
-and its last steps were run outside make (the record says how), so `make`
-rebuilds it from the repair stage. Its sign-off probe (`signoff run --only slack,electrical,clocks`) read the
-same setup miss (-68.2 ps, 46 endpoints, total -0.834 ns), met hold in both
-modes, and found no pin over the slew and capacitance limits. Its clocks check had not
-finished after 50 minutes and was stopped, so clock slew and port skew were
-not judged on it; routing, the DRC deck, LVS, IR drop and gate simulation were
-not run on it.
-
-Every timing figure rests on the typical-only fakeram views with a 10% derate
-and is an estimate. `make signoff` has not been run whole.
+Scripts and patches that the last layouts used and the next one may not need
+stay in the tree under `flow/`, as run by commit `1f4bdb5`.
 
 RTL freeze: the RTL was frozen at commit `e1aad85` (top) and `90f8c53`
 (slice), with the outlines below. Two changes to the top followed, each with
@@ -110,15 +105,16 @@ per slice at the first synthesis (21,972 cells; see
 [runs/2026-12-21-synthesis-depth.rst](runs/2026-12-21-synthesis-depth.rst)).
 The outlines follow from it: the slice is 247.968 x 79.920 um and the die
 1032.480 x 258.120 um (4:1), with plain channels of 8.064 um between slices.
-The top synthesizes to 42,142 cells besides the eight slices (commit
-`90286e3`; 41,909 at `fa0c23c`), over the plan's 16,000 and the locked planned size of 32,000 but
-within the 1.5 times that the size check allows; the specification's Cells
+The top synthesizes to 43,065 cells besides the eight slices on the current
+RTL (42,142 at `90286e3`), over the plan's 16,000 and the locked planned size
+of 32,000 but within the 1.5 times that the size check allows; the specification's Cells
 section gives the measured size of every unit and where the growth goes.
 
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The layout figures
-are from the current RTL (`721eaff`): the slice's from its full sign-off run
+are from the RTL of `721eaff`, before the mends of issue 28, since the current
+RTL has not been laid out: the slice's from its full sign-off run
 slice-signoff-13 on slice-route-12, the top's from the flow's own report after
 top-route-13's patch stage, where the sign-off command has not judged it (a
 sign-off probe where so named). Flat timing (`scripts/flat_timing.py`,
@@ -139,14 +135,14 @@ Function figures are from the sign-off command's bench.
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
 | static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.34% VDD, 0.34% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-13, top-route-9 sign-off probe |
 | power on the workload, TT | none | slice 45.7 mW; filter 387.1 mW on top-route-1 | slice-signoff-13, top-signoff-1 |
-| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on `721eaff` |
+| ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on the current RTL |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
-| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables from the bench's start, and prefilled from random starts 1 to 7; 999 on empty tables from starts 4 and 6 (missed there) | bench `test=workload` on `721eaff` |
-| throughput, repeated content in one set | 1000 writes per 1000 cycles | one content 997 (10,029 cycles), sixteen contents 992 (10,078 cycles) (missed) | bench `test=repeated` on `721eaff` |
-| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 | `scripts/depth_sweep.py` on the frozen RTL |
-| coverage | 90% of lines and branches | top 100% and 99.7%; slice 99.2% and 98.7% | `signoff --only coverage` on the frozen RTL |
+| throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables, from the bench's start and on draws 1 to 40 | bench `test=workload` and `scripts/workload_draws.sh` on the current RTL |
+| throughput, repeated content in one set | 1000 writes per 1000 cycles | 1000 for one content and for sixteen contents, from the bench's start and random starts 1 to 40 | bench `test=repeated` on the current RTL |
+| throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 on the frozen RTL; not run on the current RTL | `scripts/depth_sweep.py` |
+| coverage | 90% of lines and branches | top 100% and 99.8%; slice 99.3% and 98.9% | `signoff --only coverage` on the current RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
-| slice utilization | 53% | 55.5% at global placement (missed; 53.7% on the frozen RTL) | `scripts/check_targets.py` on slice-route-12 |
+| slice utilization | 53% | 57.4% at the floorplan of the current RTL (missed; 55.5% at slice-route-12's global placement, 53.7% on the frozen RTL) | the slice floorplan's report on the current RTL, `scripts/check_targets.py` on slice-route-12 |
 | outline | 4:1 | 1032.48 x 258.12 um | top-route-2 |
 | spine wiring at the busiest cut | fits M4 and M6 | no overflow at global route (M4 39.6%, M6 17.6%) | top-route-2 |
 
@@ -183,6 +179,12 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
   bit 31 held at 0, which must not pass (`tests/faults/counter_carry.py`);
 - `signoff run --only lock,design,bench,coverage,mutants` on `ddf_slice` and
   `ddf_top` (the slice is tested where it stands, through the top's testbench);
+- `scripts/workload_draws.sh`, the bench's `test=workload` on forty draws, each
+  with its own random writes, contents and initial state of every register and
+  memory, since the sign-off bench runs from one start only; it builds the
+  bench with the Verilator first on the path (5.046, which reads the kit's
+  clock-gate model; Debian's 5.032 does not) and failed on draws 4, 6, 26, 33
+  and 34 on the RTL before issue 28's mends;
 - the four-state reset check (`scripts/reset_xcheck.sh`, Icarus), and the same
   check on two copies of the RTL, each with one control register left without
   reset, which must fail (`tests/faults/unreset_register.py`): the ingress
@@ -227,13 +229,21 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
-The top's mutation check passes with two survivors of its draw (run of
-2026-12-24 on commit `6e71a40`, 48 caught, 1 set aside). One holds bit 31 of the
-zero-decision counter at 0, which only 2^31 events reach; the counter-carry
-proof above catches it. The other holds a bit of the slot search for slots 56
-to 63 in slice 4, which are never allocated at the built depth (specification,
-Tracker, write buffer and verify compare); the bench holds at most 30 slots,
-so slots 32 to 39 are not exercised either.
+The mutation checks pass on the current RTL: the top catches 26 of 30 and 18
+of 20 control mutants, the slice 29 of 30 and 19 of 20. The survivors are
+below, with what each changes as read from the RTL; the effects were not
+simulated, and none of them has a test yet:
+
+| level | survivor | what it changes |
+| --- | --- | --- |
+| top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | a counter byte that the bench does not carry into; the counter-carry proof above covers the adders |
+| top | `ddf_slice_find_first.sv`, a slot search bit for slots 56 to 63 | slots that are never allocated at the built depth; the bench holds at most 30 slots |
+| top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | such an operation loads its set through the read-data register instead, one more write-back of an unchanged set; no port shows it |
+| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | two free-only decisions at the heads of one merge's buffers beside a decision without a freed line would both give their line to it; the bench never lines these up in one cycle |
+| top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | operations that read no macro also wait for a write-back, a loss of cycles that no run measures closely enough |
+| top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | an unchanged set moves into the victim register or holds the macros for a cycle, again a loss of cycles only |
+| slice | `ddf_slice_find_first.sv`, a slot search bit | slots that are never allocated at the built depth |
+| slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | a giveback waits one cycle longer in the stage |
 
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
