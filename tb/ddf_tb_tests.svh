@@ -784,6 +784,47 @@
     for (int slice = 0; slice < 8; slice++) freed_lines_held(slice, 8);
     freed_lines_held($urandom_range(7, 0), 12);
     pooled_line_under_load();
+    free_only_side_by_side();
+  endtask
+
+  // rewrites that release lines of slices 0 and 1 and miss in slice 3, while the port is held, so
+  // that the west pool fills and free-only decisions of slices 0 and 1 wait at their buffers'
+  // heads beside decisions of slice 3 that carry no freed line
+  task automatic free_only_side_by_side();
+    ppa_t holders[2][12];
+    ppa_t lines[$];
+    longint start;
+    int set = $urandom_range(255, 0);
+    foreach (holders[slice, index]) begin
+      holders[slice][index] = new_lpa();
+      push_write(holders[slice][index], line_tagged(slice, (set + 5 * index) % 256, $urandom_range(32'hFF_FFFF, 0)), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    wait_idle();
+    wait_frees();
+
+    // a line freed here can be allocated again by the misses, so its departure is read from its
+    // freed cycle and not from its state
+    start = cycle;
+    dec_hold_low = 1;
+    for (int index = 0; index < 12; index++) begin
+      foreach (holders[slice]) begin
+        lines.push_back(map_ppa[holders[slice][index]]);
+        push_write(holders[slice][index], line_in_slice(3), KIND_UNIQUE);
+      end
+    end
+    core_cycles(150);
+    dec_hold_low = 0;
+    wait_idle();
+    for (int waited = 0; waited < FREE_WAIT_MAX && pending_frees() > 0; waited++) core_cycles(1);
+    foreach (lines[index]) begin
+      if (!freed_cycle.exists(lines[index]) || freed_cycle[lines[index]] < start) begin
+        `TB_ERROR(("ERROR cycle %0d: line %h released in slice %0d was not freed within %0d cycles", cycle, lines[index], index % 2, FREE_WAIT_MAX))
+      end
+    end
+
+    foreach (holders[slice, index]) push_write(holders[slice][index], '0, KIND_ZERO, 0, 0);
+    wait_idle();
+    wait_frees();
   endtask
 
   // a line freed in slice 7 while every decision carries a freed line of its own slice and a
