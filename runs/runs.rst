@@ -64,6 +64,7 @@ slice-route-12                 slice  final          -6.2      -36.9      +4.7 F
 slice-signoff-13               slice  sign-off       -6.2      -36.9      +4.7 FF    0        0     5,625 (4)    2026-12-25-slice-route-12.rst
 rtl-issue23-decision-path      top    bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-25-rtl-issue23-decision-path.rst
 top-route-13                   top    final          -68.2     -837.7     +4.1 FF    0        0 (3) 13,986 (4)   2026-12-25-top-route-13.rst
+rtl-issue28                    both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-26-rtl-issue28.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
