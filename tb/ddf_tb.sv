@@ -236,6 +236,10 @@ module ddf_tb;
   taken_t taken_log[$];
   bit taken_logging = 0;
 
+  // cycles at which each logical line's last write was taken and decided
+  longint accepted_at[ppa_t];
+  longint decided_at[ppa_t];
+
   // verify-request turns
   bit turns_watched = 0;
   longint turns_from[8];
@@ -360,6 +364,8 @@ module ddf_tb;
       write = outstanding[lpa];
       outstanding.delete(lpa);
       latency = dec_first_cycle - write.accept_cycle;
+      accepted_at[lpa] = write.accept_cycle;
+      decided_at[lpa] = dec_first_cycle;
       decided_kind[lpa] = kind;
       decided_flags[lpa] = flags;
 

@@ -1084,6 +1084,76 @@
     $display("request turns: a waiting slice was passed by at most %0d requests of its neighbour", turns_most);
   endtask
 
+  // table pipeline timing in one slice
+  localparam int TIMING_SLICE = 6;
+  longint lone_miss_cycles;
+
+  function automatic line_t timing_line(int set);
+    return line_tagged(TIMING_SLICE, set, $urandom_range(32'hFF_FFFF, 1));
+  endfunction
+
+  // misses taken in consecutive cycles, each decided its lone miss latency after it is
+  // taken plus the cycles that its issue waits. a first holder releases its old line a
+  // cycle ahead of its miss
+  task automatic expect_issue_waits(string name, int sets[4], int waits[4], ppa_t holder = 0);
+    ppa_t lpas[4];
+    longint expected;
+    foreach (sets[index]) begin
+      lpas[index] = (index == 0 && holder != 0) ? holder : new_lpa();
+      push_write(lpas[index], timing_line(sets[index]), KIND_UNIQUE, FLAG_INSERTED);
+    end
+    foreach (lpas[index]) wait_decided(lpas[index]);
+    foreach (lpas[index]) begin
+      expected = accepted_at[lpas[index]] + lone_miss_cycles + waits[index];
+      if (index > 0 && accepted_at[lpas[index]] != accepted_at[lpas[index - 1]] + 1) begin
+        `TB_ERROR(("ERROR cycle %0d: %s, write %0d taken %0d cycles after the one before", cycle, name, index, accepted_at[lpas[index]] - accepted_at[lpas[index - 1]]))
+      end else if (decided_at[lpas[index]] != expected) begin
+        `TB_ERROR(("ERROR cycle %0d: %s, miss %0d on set %0d decided at cycle %0d, expected %0d (taken at %0d, issue wait %0d)", cycle, name, index, sets[index], decided_at[lpas[index]], expected, accepted_at[lpas[index]], waits[index]))
+      end
+    end
+    wait_idle();
+  endtask
+
+  // a holder of a line of the set that four later misses push out of way 0
+  task automatic evicted_line(int set, output ppa_t holder);
+    holder = new_lpa();
+    write_and_wait(holder, timing_line(set), KIND_UNIQUE, FLAG_INSERTED);
+    repeat (4) write_and_wait(new_lpa(), timing_line(set), KIND_UNIQUE, FLAG_INSERTED);
+    wait_idle();
+  endtask
+
+  task automatic table_timing();
+    ppa_t lpa;
+    ppa_t holder;
+
+    // lone miss
+    wait_idle();
+    lpa = new_lpa();
+    write_and_wait(lpa, timing_line(200), KIND_UNIQUE, FLAG_INSERTED);
+    lone_miss_cycles = decided_at[lpa] - accepted_at[lpa];
+    wait_idle();
+
+    // the fourth miss takes set 203 from the forwarding register in the cycle in which
+    // the second's compare writes set 201 back, because set 200 is in the victim register
+    expect_issue_waits("forward during a write-back", '{201, 202, 203, 203}, '{0, 0, 0, 0});
+
+    // the release on set 210 finds no way and keeps the changed way of the miss before
+    // it in the forwarding register. the miss on set 211 moves set 210 to the victim
+    // register, so sets 211 and 212 are written back and the read of set 214 waits twice
+    evicted_line(210, holder);
+    write_and_wait(holder, '0, KIND_ZERO, 0, 0);
+    wait_idle();
+    expect_issue_waits("forward of an unchanged set", '{211, 212, 213, 214}, '{0, 0, 0, 2});
+
+    // the holder's release on set 220 finds no way and moves set 221 to the victim
+    // register. set 220 leaves the forwarding register unchanged at the compare of the
+    // miss on set 222, so nothing is written back and set 224 is read at once
+    evicted_line(220, holder);
+    write_and_wait(new_lpa(), timing_line(221), KIND_UNIQUE, FLAG_INSERTED);
+    wait_idle();
+    expect_issue_waits("release of an unchanged set", '{222, 223, 224, 224}, '{0, 0, 0, 0}, holder);
+  endtask
+
   // a way evicted while a verify against it is pending
   task automatic test_eviction();
     ppa_t lpas[8];
@@ -1128,6 +1198,8 @@
       write_and_wait(new_lpa(), content[4], KIND_DUPLICATE, 0, ppa[4]);
       wait_idle();
     end
+
+    table_timing();
   endtask
 
   // writes taken up to a cycle
