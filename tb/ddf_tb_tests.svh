@@ -1154,6 +1154,57 @@
     expect_issue_waits("release of an unchanged set", '{222, 223, 224, 224}, '{0, 0, 0, 0}, holder);
   endtask
 
+  // a poisoned read of a match gives its line back while the miss of a later write
+  // reaches the slice, at offsets around the giveback's issue. the giveback issues two
+  // cycles after its outcome is queued, and a miss that arrives in either of those two
+  // cycles is behind it in the operation order, so it issues in the cycle after the giveback
+  task automatic giveback_timing();
+    line_t content = timing_line(240);
+    ppa_t holder = new_lpa();
+    ppa_t copy;
+    ppa_t probe;
+    longint giveback_at;
+    longint unloaded;
+    longint expected;
+    bit behind = 0;
+
+    write_and_wait(holder, content, KIND_UNIQUE, FLAG_INSERTED);
+    wait_idle();
+    for (int offset = -4; offset <= 10; offset++) begin
+      hold_next_verify = 1;
+      copy = new_lpa();
+      push_write(copy, content, KIND_UNIQUE, FLAG_VERIFY_FAILED);
+      wait_held(1);
+      core_cycles(20);
+
+      probe = new_lpa();
+      if (offset < 0) begin
+        push_write(probe, timing_line(245 + offset), KIND_UNIQUE, FLAG_INSERTED);
+        core_cycles(-offset);
+        release_held(POISON);
+      end else begin
+        release_held(POISON);
+        core_cycles(offset);
+        push_write(probe, timing_line(245 + offset), KIND_UNIQUE, FLAG_INSERTED);
+      end
+      wait_decided(copy);
+      wait_decided(probe);
+
+      giveback_at = decided_at[copy];
+      unloaded = accepted_at[probe] + lone_miss_cycles;
+      if (unloaded <= giveback_at - 2) expected = unloaded;
+      else expected = (unloaded > giveback_at + 1) ? unloaded : giveback_at + 1;
+      if (unloaded == giveback_at - 1) behind = 1;
+      if (decided_at[probe] != expected) begin
+        `TB_ERROR(("ERROR cycle %0d: miss taken at cycle %0d decided at %0d, expected %0d, with the giveback decided at %0d (offset %0d)", cycle, accepted_at[probe], decided_at[probe], expected, giveback_at, offset))
+      end
+      wait_idle();
+    end
+    if (!behind) begin
+      `TB_ERROR(("ERROR cycle %0d: no miss reached the slice in the cycle after the giveback's outcome", cycle))
+    end
+  endtask
+
   // a way evicted while a verify against it is pending
   task automatic test_eviction();
     ppa_t lpas[8];
@@ -1200,6 +1251,7 @@
     end
 
     table_timing();
+    giveback_timing();
   endtask
 
   // writes taken up to a cycle
