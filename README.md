@@ -229,21 +229,21 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
-The mutation checks pass on the current RTL: the top catches 26 of 30 and 18
-of 20 control mutants, the slice 29 of 30 and 19 of 20. The survivors are
-below, with what each changes as read from the RTL; the effects were not
-simulated, and none of them has a test yet:
+The mutation checks pass on the current RTL (CI precheck on commit `126ebb4`):
+the top caught 26 of 30 and 18 of 20 control mutants, the slice 29 of 30 and
+19 of 20. Later commits added a test for each survivor that a port can show,
+each seen to fail on a copy of the RTL with that mutant and to pass without it
+(commit messages of `abba32d`, `0fe3ded` and `4331a13`):
 
-| level | survivor | what it changes |
+| level | survivor | answer |
 | --- | --- | --- |
-| top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | a counter byte that the bench does not carry into; the counter-carry proof above covers the adders |
-| top | `ddf_slice_find_first.sv`, a slot search bit for slots 56 to 63 | slots that are never allocated at the built depth; the bench holds at most 30 slots |
-| top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | such an operation loads its set through the read-data register instead, one more write-back of an unchanged set; no port shows it |
-| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | two free-only decisions at the heads of one merge's buffers beside a decision without a freed line would both give their line to it; the bench never lines these up in one cycle |
-| top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | operations that read no macro also wait for a write-back, a loss of cycles that no run measures closely enough |
-| top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | an unchanged set moves into the victim register or holds the macros for a cycle, again a loss of cycles only |
-| slice | `ddf_slice_find_first.sv`, a slot search bit | slots that are never allocated at the built depth |
-| slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | a giveback waits one cycle longer in the stage |
+| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | `test=verify_order`, free-only decisions of two slices of one merge waiting beside a decision without a freed line |
+| top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | `test=eviction`, issue timing after a release that changes no way |
+| top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | `test=eviction`, a forwarded miss beside a write-back |
+| top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | `test=eviction`, misses after a release that changes no way |
+| slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | `test=eviction`, a miss taken around a poisoned verify response |
+| top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | none; a byte that the bench does not carry into, covered by the counter-carry proof above |
+| top, slice | `ddf_slice_find_first.sv`, a slot search bit for slots 40 to 63 | none; slots that are never allocated at the built depth, and the bench holds at most 30 |
 
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
