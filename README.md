@@ -243,7 +243,7 @@ each seen to fail on a copy of the RTL with that mutant and to pass without it
 | top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | `test=eviction`, misses after a release that changes no way |
 | slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | `test=eviction`, a miss taken around a poisoned verify response |
 | top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | none; a byte that the bench does not carry into, covered by the counter-carry proof above |
-| top, slice | `ddf_slice_find_first.sv`, a slot search bit for slots 40 to 63 | none; slots that are never allocated at the built depth, and the bench holds at most 30 |
+| top, slice | `ddf_slice_find_first.sv`, a bit of the write-buffer slot search | none; the bench holds at most 30 of the 64 slots, so the upper slots are never allocated |
 
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
