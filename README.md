@@ -155,7 +155,7 @@ Function figures are from the sign-off command's bench.
 | `make test` | the checks that CI runs (see Tests) |
 | `make slice-place` / `make slice-final` / `make slice-views` | slice: synthesis to placement; chains, tree, routes, ECO, post-route slew stage (flavour swaps only), patch stage (a few larger or added cells on the routed wires, their nets routed again), GDS; views |
 | `make top-place` / `make top-final` / `make top-views` | top: synthesis against the slice's black box to placement; chains, H-tree, routes, repair stage, patch stage (two rounds, the second on the first's routed wires, with the nets too near a clock trunk routed again; then the clearance step), GDS; views |
-| `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
+| `make model` | the Murphi models of the reference-count protocol and of the table pipeline, each at two sizes (outside CI; needs Debian's `rumur`) |
 | `make handoff` | the hand-off folder `build/handoff/`: both levels' databases, GDS, LEF, Liberty, netlists, SPEF, SDC per mode (`make handoff-sdc`), the H-tree script and the budget, tap and hold reports of `make signoff` (not run on this round's databases) |
 | `make top-picture` | the README's picture of the routed top |
 
