@@ -380,9 +380,9 @@ remaining buffers take turns. A decision of one slice is never reordered with
 another decision of the same slice.
 
 Only decisions of writes travel on the lanes. A free-only decision at the head
-of a receive buffer gives its freed line to the decision chosen in the same
-cycle if that carries none, and otherwise leaves on the merge's free lane, one
-line a cycle, into the freed-line pool of that lane at the east end. Each pool
+of a receive buffer leaves on the merge's free lane, one line a cycle, into the
+freed-line pool of that lane at the east end, whatever the merge chooses for
+its lane in that cycle. Each pool
 holds four lines with their arrival cycles, and the merge holds a credit for
 each place. A freed line may ride on any decision, of any kind and from any
 source, that carries no other freed line, so zero decisions also return freed
@@ -391,7 +391,7 @@ without a freed line, an aged line first. A line that has waited 63 cycles
 takes a cycle of the port on a free-only decision when the next lane decision
 carries a line of its own, which happens only under loads in which every
 decision carries a freed line. With ``dec_ready`` high, a freed line left the
-filter at most 158 cycles after the release that freed it in the bench's
+filter at most 155 cycles after the release that freed it in the bench's
 prefilled loads from the bench's start (``test=workload`` and
 ``test=repeated``).
 

@@ -28,21 +28,16 @@ module ddf_top_merge
   logic [3:0] pending;
   logic [3:0] crowded;
   logic [3:0] free_only;
-  logic [3:0] has_free;
   logic [3:0] real_pending;
   logic [3:0] urgent;
   logic [3:0] short_stage;
   logic [3:0] held;
   logic [3:0] request;
   logic [3:0] grant;
-  logic [3:0] donor_request;
-  logic [3:0] donor;
-  logic [3:0] spare_free;
   logic [3:0] free_pick;
   logic [3:0] pop;
   logic [3:0][WIDTH-1:0] head;
   logic [3:0][WIDTH-1:0] granted_head;
-  logic [3:0][PPA_BITS-1:0] donor_free;
   logic [3:0][PPA_BITS-1:0] picked_free;
   logic [WIDTH-1:0] chosen;
   logic lane_credit_stage;
@@ -84,9 +79,7 @@ module ddf_top_merge
     );
 
     assign free_only[slice] = pending[slice] & (head[slice][35:34] == KIND_FREE_ONLY);
-    assign has_free[slice] = head[slice][33];
     assign granted_head[slice] = grant[slice] ? head[slice] : '0;
-    assign donor_free[slice] = donor[slice] ? head[slice][32:3] : '0;
     assign picked_free[slice] = free_pick[slice] ? head[slice][32:3] : '0;
   end
 
@@ -94,7 +87,7 @@ module ddf_top_merge
   // only decisions of writes take the lane. free-only decisions leave on the free lane.
   assign lane_available = (lane_count != 4'd0) | lane_credit_stage;
   assign send = (real_pending != '0) & lane_available;
-  assign pop = (send ? (grant | donor) : '0) | free_pick;
+  assign pop = (send ? grant : '0) | free_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,25 +138,19 @@ module ddf_top_merge
     .grant(grant)
   );
 
-  // a free-only decision waiting beside the chosen one gives it its freed pointer if it has none
-  assign donor_request = ((real_pending != '0) && ((grant & has_free) == '0)) ? free_only : '0;
-  assign donor = donor_request & (~donor_request + 4'd1);
-
   always_comb begin
     chosen = '0;
     for (int slice = 0; slice < 4; slice++) begin
       chosen = chosen | granted_head[slice];
     end
-    if (donor != '0) begin
-      chosen[33:3] = {1'b1, donor_free[0] | donor_free[1] | donor_free[2] | donor_free[3]};
-    end
   end
 
   // free lane to the freed-line pool at the east end, one pointer a cycle against the pool's credits
-  // a free-only decision takes no accept pulse, so its pointer may pass earlier decisions of its slice
+  // a free-only decision takes no accept pulse, so its pointer may pass earlier decisions of its
+  // slice. it gives its line to no decision here, which keeps the lane choice off the free lane's
+  // pop and credit count.
   assign free_available = (free_count != 4'd0) | free_credit_stage;
-  assign spare_free = free_only & ~(send ? donor : '0);
-  assign free_pick = free_available ? (spare_free & (~spare_free + 4'd1)) : '0;
+  assign free_pick = free_available ? (free_only & (~free_only + 4'd1)) : '0;
   assign free_send = (free_pick != '0);
 
   always_ff @(posedge clk) begin

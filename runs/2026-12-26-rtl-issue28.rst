@@ -78,8 +78,7 @@ verify-failed decision from a good response, which a signature collision
 between two random contents gives. The bench's check does not allow for it
 (noted in the README).
 
-On the commit that carries the tests and the mends (``3afbe9a`` with the
-bench's comments shortened), from the bench's start:
+On the RTL as landed, from the bench's start:
 
 ====================================================== ====================== ======================
 figure                                                 ``1f4bdb5``            after
@@ -90,11 +89,29 @@ copy run, 60-cycle reads: low cycles / responses       180 / 152              11
 hot-set loads, one / sixteen contents                  10,038 / 10,071        10,000 / 10,000
 hot-set loads, random starts 1 to 40                   not run                40 of 40 at 10,000
 normal mix, ``scripts/workload_draws.sh``, draws 1-40  35 of 40               40 of 40
-freed line's longest wait in the prefilled loads       184 cycles             158 cycles
+freed line's longest wait in the prefilled loads       184 cycles             155 cycles
 ====================================================== ====================== ======================
 
 The "before" column of the first five rows is the bench helper's run of the new
 tests on ``1f4bdb5``, from their commit messages.
+
+The merge's donation
+--------------------
+
+A placement of the top on this RTL, run with the slice's placed views
+(``make top-place`` into a scratch build, with ``SLICE_VIEWS`` set to the
+slice's ``place_views``), reported setup -69.4 ps (total -3.83 ns). Two of its
+worst paths ran from a receive buffer's read pointer through the lane choice
+and the donor select into the free lane's credit count (-54.0 ps) and a
+buffer's credit counter (-42.4 ps), and the worst from ``u_decision.fired`` to
+a west merge's ``dq_accept`` register (-69.4 ps). The merge now sends every
+free-only decision on its free lane and gives no line to the decision that it
+chooses, so the free lane's pop depends on the buffers' heads and its credit
+alone. The east-end pools still give their lines to any decision without one.
+Without the donation, ``test=repeated`` took 10,000 cycles from starts 1 to
+40 and ``test=workload`` 10,000 on starts 1 to 40, as with it, and every bench
+run passed from the bench's start. The top was not placed again after this
+change, and the path into ``dq_accept`` is not mended.
 
 Cost
 ----

@@ -39,7 +39,10 @@ the others. Issue 28 and the rest of issue 23 added the following
 - Free-only decisions leave each merge on a free lane of their own into a
   freed-line pool of that lane at the east end, and take no accept pulse. A
   pooled line rides on the next decision sent without one, and a line that has
-  waited 63 cycles goes out on a free-only decision of its own.
+  waited 63 cycles goes out on a free-only decision of its own. The merges no
+  longer give a free-only decision's line to the decision they choose, which
+  took the lane choice into the free lane's credit count (a placement of the
+  top with the slice's placed views missed setup by 54 ps there).
 - A merge serves a slice short of operation credits first as soon as a
   decision of a write waits for it.
 - A slice's decision queue takes a duplicate and a compare decision in the same
@@ -66,7 +69,7 @@ every bench run passes:
 | one content in one set, 30% of the writes | 10,000 | never | 10,000 from random starts 1 to 40 |
 | sixteen contents in one set | 10,000 | never | 10,000 from random starts 1 to 40 |
 
-A freed line left at most 158 cycles after the release that freed it in these
+A freed line left at most 155 cycles after the release that freed it in these
 loads, and 137 cycles after its write in the load where every decision carries
 a freed line of its own. A run of 600 copies into one set had `wr_ready` low in
 31 cycles with 39 verify responses (180-cycle reads) and in 116 with 124
@@ -237,7 +240,7 @@ each seen to fail on a copy of the RTL with that mutant and to pass without it
 
 | level | survivor | answer |
 | --- | --- | --- |
-| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | `test=verify_order`, free-only decisions of two slices of one merge waiting beside a decision without a freed line |
+| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select; the merge no longer has a donor (see Status) | `test=verify_order`, free-only decisions of two slices of one merge waiting beside a decision without a freed line |
 | top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | `test=eviction`, issue timing after a release that changes no way |
 | top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | `test=eviction`, a forwarded miss beside a write-back |
 | top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | `test=eviction`, misses after a release that changes no way |
