@@ -1085,11 +1085,11 @@
   endtask
 
   // table pipeline timing in one slice
-  localparam int TIMING_SLICE = 6;
+  int timing_slice = 6;
   longint lone_miss_cycles;
 
   function automatic line_t timing_line(int set);
-    return line_tagged(TIMING_SLICE, set, $urandom_range(32'hFF_FFFF, 1));
+    return line_tagged(timing_slice, set, $urandom_range(32'hFF_FFFF, 1));
   endfunction
 
   // misses taken in consecutive cycles, each decided its lone miss latency after it is
@@ -1250,7 +1250,9 @@
       wait_idle();
     end
 
-    table_timing();
+    // every slice, since a fault of one instance shows only in its own slice
+    for (timing_slice = 0; timing_slice < 8; timing_slice++) table_timing();
+    timing_slice = 6;
     giveback_timing();
   endtask
 

@@ -234,13 +234,17 @@ writes wait in the ingress behind stalled lookups, and was dropped.
 
 The mutation checks pass on the current RTL (CI precheck on commit `126ebb4`):
 the top caught 26 of 30 and 18 of 20 control mutants, the slice 29 of 30 and
-19 of 20. Later commits added a test for each survivor that a port can show,
-each seen to fail on a copy of the RTL with that mutant and to pass without it
-(commit messages of `abba32d`, `0fe3ded` and `4331a13`):
+19 of 20. Later commits added tests for the survivors that a port can show.
+Each was seen to fail on a copy of the RTL with the mutant applied to the
+module and to pass without it (commit messages of `0fe3ded` and `4331a13`).
+The sign-off command mutates one instance, so the table-timing test runs in
+every slice. A CI precheck on `126ebb4`'s successor `0120c18`, before that
+loop, still listed the top's survivors, since the test then ran in slice 6
+alone:
 
 | level | survivor | answer |
 | --- | --- | --- |
-| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select; the merge no longer has a donor (see Status) | `test=verify_order`, free-only decisions of two slices of one merge waiting beside a decision without a freed line |
+| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | none; the test added for it in `test=verify_order` (`abba32d`) was checked against the opposite stuck value and does not catch it, and the merge's donor was then removed for timing (see Status), so the mutant has no place in the current RTL |
 | top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | `test=eviction`, issue timing after a release that changes no way |
 | top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | `test=eviction`, a forwarded miss beside a write-back |
 | top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | `test=eviction`, misses after a release that changes no way |
