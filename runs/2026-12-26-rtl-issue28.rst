@@ -123,9 +123,45 @@ The victim register adds four ways of 64 bits and a three-input multiplexer in
 front of the read-data register. The table pipeline model was brought up to
 the victim register (formal/README.rst, Table pipeline).
 
+Slice layout, slice-route-14
+----------------------------
+
+``make slice-chains`` and then ``make slice-final slice-views`` at 6 threads
+were run on this slice RTL with the tree stage of ``685152c``, from a worktree
+with ``SLICE_BUILD`` given as an absolute path. The flow's report at each
+stage, SS unless noted:
+
+================================ ========== ============ =========== =========
+stage                            setup WNS  setup TNS    hold (FF)   skew
+================================ ========== ============ =========== =========
+placement (ideal clocks)         +1.4 ps    0            ideal       n/a
+clock tree                       -0.9 ps    -2.6 ps      +3.7 ps     67.7 ps
+global route, before repair      -439.9 ps  -418.5 ns    -78.3 ps    146.2 ps
+global route, repaired           -232.3 ps  -261.6 ns    +4.9 ps     158.6 ps
+detailed route                   -61.4 ps   -15.5 ns     -1.6 ps     79.4 ps
+================================ ========== ============ =========== =========
+
+The floorplan reports 57.4% utilization. At the tree stage the memories are
+clocked 4.4 to 28.1 ps after the register mean (up to 42.9 ps on slice-route-12).
+After detailed route the worst paths run from ``op_valid`` through the issue
+checks into the stage register's load (``duplicate_lpa``, -61.4 ps), and from
+``u_table.compare_forward`` into ``dq_ppa`` (-53.5 ps). The run's later stages
+(ECO, post-route slew, patch, final, views) had not finished when this record
+was written.
+
+Two things limit the run's use for later builds. Its stamps name the build
+folder by the absolute path, so ``make`` from the checkout, with the default
+``build/ddf_slice``, took every stage from scan insertion as changed; the
+stamps now hash contents alone (``2310809``). And a ``make slice-place-views``
+from the checkout at 2 threads, for the top's placement probe above, ran the
+slice's stages from scan insertion to placement again into the same folder, so
+the placement reports there are no longer those of this run, and the next
+``make`` rebuilds the slice from its first stage.
+
 Not run
 -------
 
-No layout of this RTL has finished in this record, so the top's setup path
-from the read pointer is mended in the RTL only. Gate simulation, equivalence
-and the sign-off checks of layout were not run on it.
+The slice's layout above has not reached its final stage, and the top has only
+the placement probe. The top's setup path from the read pointer is therefore
+mended in the RTL only. Gate simulation, equivalence and the sign-off checks of
+layout were not run on this RTL.
