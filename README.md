@@ -22,11 +22,12 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 ## Status
 
 The design is not signed off. The RTL now carries the mends of issues 23 and
-28, and that RTL has not been laid out yet: a slice run from the tree stage was
-started on it (its stages before the tree are in runs/runs.rst), and the top
-has not been run. The layout figures below are those of the last layouts,
-slice-route-12 and top-route-13, on the RTL of `721eaff`, and each is marked
-so.
+28, and that RTL has not been laid out to the end: its slice run slice-route-14
+had reached detailed route (setup -61.4 ps at SS before its ECO and patch
+stages) when this was written, and the top has only a placement probe on the
+slice's placed views (-69.4 ps), both in runs/2026-12-26-rtl-issue28.rst. The
+layout figures below are those of the last finished layouts, slice-route-12 and
+top-route-13, on the RTL of `721eaff`, and each is marked so.
 
 The mends of issue 23 are: the table is written back only when a way has
 changed, and an operation behind one on another set takes its set from the
