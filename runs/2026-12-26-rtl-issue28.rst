@@ -110,8 +110,11 @@ chooses, so the free lane's pop depends on the buffers' heads and its credit
 alone. The east-end pools still give their lines to any decision without one.
 Without the donation, ``test=repeated`` took 10,000 cycles from starts 1 to
 40 and ``test=workload`` 10,000 on starts 1 to 40, as with it, and every bench
-run passed from the bench's start. The top was not placed again after this
-change, and the path into ``dq_accept`` is not mended.
+run passed from the bench's start. The accept pulses now leave the east end
+from a flop for each slice, loaded from the port's pop and source, in place of
+the decode of ``fired`` behind a register, so the west merge's copy starts at a
+flop of its own; every bench run printed the same log as before from the
+bench's start. The top was not placed again after these changes.
 
 Cost
 ----

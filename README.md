@@ -100,7 +100,8 @@ its reason from top-route-2 in its commit: the slices' event pulses pass one
 register stage per column on their way to the counters (flat setup missed by
 328.6 ps; the counters may lag by 8 cycles and now lag by at most 6), and
 every engine-facing decision output leaves from a flop of a port register
-(output setup missed by 81.0 ps), so that `dec_ready` now reaches 107 flops.
+(output setup missed by 81.0 ps), so that `dec_ready` reached 107 flops (115
+since the accept pulses leave from a flop for each slice).
 Any later RTL change needs a reason from a report, a review or a failing test,
 given in its commit.
 
