@@ -55,6 +55,9 @@ the others. Issue 28 and the rest of issue 23 added the following
 - The ingress keeps the head's old fields and release slice in a register of
   their own, loaded a cycle ahead, so that the column copies no longer wait for
   the read pointer (top-route-13's setup path).
+- Each slice's accept pulse leaves the east end from a flop of its own (the
+  placement probe missed setup by 69.4 ps from the accept decode to the west
+  merge).
 
 Each fault of both issues has a test in the bench, or in
 `scripts/workload_draws.sh` for the normal mix over forty draws, that failed on
@@ -234,25 +237,24 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
-The mutation checks pass on the current RTL (CI precheck on commit `126ebb4`):
-the top caught 26 of 30 and 18 of 20 control mutants, the slice 29 of 30 and
-19 of 20. Later commits added tests for the survivors that a port can show.
-Each was seen to fail on a copy of the RTL with the mutant applied to the
-module and to pass without it (commit messages of `0fe3ded` and `4331a13`).
-The sign-off command mutates one instance, so the table-timing test runs in
-every slice. A CI precheck on `126ebb4`'s successor `0120c18`, before that
-loop, still listed the top's survivors, since the test then ran in slice 6
-alone:
+The mutation checks pass on the current RTL (CI precheck of `.ci/run` on a
+clean clone of `e315e52`): the top catches 28 of 30 mutants and 20 of 20
+control mutants, the slice 29 of 30 and 20 of 20. On `126ebb4` the top had
+caught 26 and 18 and the slice 29 and 19. The tests added since for the
+survivors that a port can show were each seen to fail on a copy of the RTL
+with the mutant applied to the module and to pass without it (commit messages
+of `0fe3ded`, `4331a13` and `f92f39e`). The sign-off command mutates one
+instance, so the table-timing test runs in every slice.
 
 | level | survivor | answer |
 | --- | --- | --- |
-| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | none; the test added for it in `test=verify_order` (`abba32d`) was checked against the opposite stuck value and does not catch it, and the merge's donor was then removed for timing (see Status), so the mutant has no place in the current RTL |
-| top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | `test=eviction`, issue timing after a release that changes no way |
-| top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | `test=eviction`, a forwarded miss beside a write-back |
-| top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | `test=eviction`, misses after a release that changes no way |
-| slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | `test=eviction`, a miss taken around a poisoned verify response |
-| top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | none; a byte that the bench does not carry into, covered by the counter-carry proof above |
-| top, slice | `ddf_slice_find_first.sv`, a bit of the write-buffer slot search | none; the bench holds at most 30 of the 64 slots, so the upper slots are never allocated |
+| top | `ddf_slice_issue.sv`, the forwarded source when no operation is ahead | caught: `test=eviction`, issue timing after a release that changes no way |
+| top, control | `ddf_slice_issue.sv`, the hazard wait applied to every source | caught: `test=eviction`, a forwarded miss beside a write-back |
+| top, control | `ddf_slice_table.sv`, an unchanged set counted as evicted | caught: `test=eviction`, misses after a release that changes no way |
+| slice, control | `ddf_slice_issue.sv`, the outcome queue's bypass of an empty stage | caught: `test=eviction`, a miss taken around a poisoned verify response |
+| top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | no longer drawn: the merge's donor was removed for timing (see Status); the test added for it in `test=verify_order` (`abba32d`) had been checked against the opposite stuck value |
+| top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | survives; a byte that the bench does not carry into, covered by the counter-carry proof above |
+| top, slice | `ddf_slice_find_first.sv`, a bit of the write-buffer slot search | survives; the bench holds at most 30 of the 64 slots, so the upper slots are never allocated |
 
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
