@@ -334,11 +334,9 @@ while the spare is full, so a held port has three words chosen ahead of any
 that arrive later. ``dec_valid`` and the spare's valid flag are flops, and the
 spare loads on every cycle in which it is empty. ``dec_ready`` selects
 between the next word and the held word at the input of the port register, one
-multiplexer in front of each flop, so it reaches 115 flops: the 96 decision
+multiplexer in front of each flop, so it reaches 107 flops: the 96 decision
 bits and the 8-bit slice source of the port register, ``dec_valid``, the
-spare's valid flag, the eight accept pulses, one flop for each slice so that
-the west merge's copy leaves from a flop, and the register of the decision
-events. The ``vreq_`` port
+spare's valid flag and the register of the accept pulses. The ``vreq_`` port
 keeps a two-entry queue with registered write and read pointers, whose data is
 selected by the read pointer, so ``vreq_ready`` reaches three flops.
 

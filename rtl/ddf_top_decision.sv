@@ -82,6 +82,7 @@ module ddf_top_decision
   logic [SLICES+WIDTH-1:0] port_next;
   logic [SLICES+WIDTH-1:0] port_kept;
   logic fired;
+  logic [SLICES-1:0] fired_source;
   logic [1:0] fired_kind;
   logic fired_free;
 
@@ -320,23 +321,22 @@ module ddf_top_decision
     spare_word <= stage_word;
   end
 
-  // accept pulses and decision events, each from a register
-  // each slice's pulse has a flop of its own, because the west merge's copy is half the spine away
+  // accept pulses and decision events, decoded behind a register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fired <= 1'b0;
-      accept <= '0;
     end else begin
       fired <= dec_valid & dec_ready;
-      accept <= (dec_valid & dec_ready) ? dec_source : '0;
     end
   end
 
   always_ff @(posedge clk) begin
+    fired_source <= dec_source;
     fired_kind <= dec_decision[35:34];
     fired_free <= dec_decision[33];
   end
 
+  assign accept = fired ? fired_source : '0;
   assign accepted_zero = fired & (fired_kind == KIND_ZERO);
   assign accepted_duplicate = fired & (fired_kind == KIND_DUPLICATE);
   assign accepted_unique = fired & (fired_kind == KIND_UNIQUE);

@@ -110,11 +110,16 @@ chooses, so the free lane's pop depends on the buffers' heads and its credit
 alone. The east-end pools still give their lines to any decision without one.
 Without the donation, ``test=repeated`` took 10,000 cycles from starts 1 to
 40 and ``test=workload`` 10,000 on starts 1 to 40, as with it, and every bench
-run passed from the bench's start. The accept pulses now leave the east end
-from a flop for each slice, loaded from the port's pop and source, in place of
-the decode of ``fired`` behind a register, so the west merge's copy starts at a
-flop of its own; every bench run printed the same log as before from the
-bench's start. The top was not placed again after these changes.
+run passed from the bench's start.
+
+The path from ``u_decision.fired`` into the west merge's ``dq_accept`` is left
+as it was. Loading a flop for each slice's pulse from the port's pop raised
+``dec_ready``'s load from 107 to 115 flops, and a second probe placement of the
+top then read -108.2 ps from ``dec_ready`` into the port register (total
+-1.80 ns). Registering the decoded pulses once more cost the hot-set loads 1 and
+2 cycles from random starts 32 and 34 of 1 to 40, because verify requests left
+a cycle later. Both were taken back; top-route-13 had this path as it is now
+and did not miss on it after its repairs.
 
 Cost
 ----

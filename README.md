@@ -55,9 +55,6 @@ the others. Issue 28 and the rest of issue 23 added the following
 - The ingress keeps the head's old fields and release slice in a register of
   their own, loaded a cycle ahead, so that the column copies no longer wait for
   the read pointer (top-route-13's setup path).
-- Each slice's accept pulse leaves the east end from a flop of its own (the
-  placement probe missed setup by 69.4 ps from the accept decode to the west
-  merge).
 
 Each fault of both issues has a test in the bench, or in
 `scripts/workload_draws.sh` for the normal mix over forty draws, that failed on
@@ -103,8 +100,7 @@ its reason from top-route-2 in its commit: the slices' event pulses pass one
 register stage per column on their way to the counters (flat setup missed by
 328.6 ps; the counters may lag by 8 cycles and now lag by at most 6), and
 every engine-facing decision output leaves from a flop of a port register
-(output setup missed by 81.0 ps), so that `dec_ready` reached 107 flops (115
-since the accept pulses leave from a flop for each slice).
+(output setup missed by 81.0 ps), so that `dec_ready` now reaches 107 flops.
 Any later RTL change needs a reason from a report, a review or a failing test,
 given in its commit.
 
