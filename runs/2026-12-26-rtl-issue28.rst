@@ -153,9 +153,16 @@ The floorplan reports 57.4% utilization. At the tree stage the memories are
 clocked 4.4 to 28.1 ps after the register mean (up to 42.9 ps on slice-route-12).
 After detailed route the worst paths run from ``op_valid`` through the issue
 checks into the stage register's load (``duplicate_lpa``, -61.4 ps), and from
-``u_table.compare_forward`` into ``dq_ppa`` (-53.5 ps). The run's later stages
-(ECO, post-route slew, patch, final, views) had not finished when this record
-was written.
+``u_table.compare_forward`` into ``dq_ppa`` (-53.5 ps). The detailed route
+left no violation and no overflow.
+
+The ECO stage then stopped. Its repairs ran, and its fresh detailed route of
+every signal net left two violations after 64 iterations, a metal spacing and
+a short on M4 between the net ``u_verify.buffer_low[224]`` at its pin on the
+macro ``u_verify.u_buffer_low`` and VSS (``eco.tcl``, line 131: "2 routing
+violations are left", ``reports/eco_drc.rpt``, database
+``6_3_eco_violations.odb``). The post-route slew, patch, final and views
+stages did not run.
 
 Two things limit the run's use for later builds. Its stamps name the build
 folder by the absolute path, so ``make`` from the checkout, with the default
@@ -169,7 +176,7 @@ the placement reports there are no longer those of this run, and the next
 Not run
 -------
 
-The slice's layout above has not reached its final stage, and the top has only
-the placement probe. The top's setup path from the read pointer is therefore
+The slice's layout above stopped at its ECO stage, and the top has only the
+placement probe. The top's setup path from the read pointer is therefore
 mended in the RTL only. Gate simulation, equivalence and the sign-off checks of
 layout were not run on this RTL.

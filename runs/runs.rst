@@ -66,7 +66,7 @@ rtl-issue23-decision-path      top    bench          n/a       n/a        n/a   
 top-route-13                   top    final          -68.2     -837.7     +4.1 FF    0        0 (3) 13,986 (4)   2026-12-25-top-route-13.rst
 rtl-issue28                    both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-26-rtl-issue28.rst
 top-place-probe-14             top    placement      -69.4     -3,834.8   ideal      n/a      n/a   not read     2026-12-26-rtl-issue28.rst
-slice-route-14                 slice  detailed route -61.4     -15,533.8  -1.6 FF    0        0 (3) not read     2026-12-26-rtl-issue28.rst
+slice-route-14                 slice  ECO (stopped)  -61.4     -15,533.8  -1.6 FF    0        2 (3) not read     2026-12-26-rtl-issue28.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

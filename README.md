@@ -23,9 +23,10 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 The design is not signed off. The RTL now carries the mends of issues 23 and
 28, and that RTL has not been laid out to the end: its slice run slice-route-14
-had reached detailed route (setup -61.4 ps at SS before its ECO and patch
-stages) when this was written, and the top has only a placement probe on the
-slice's placed views (-69.4 ps), both in runs/2026-12-26-rtl-issue28.rst. The
+read setup -61.4 ps at SS after detailed route and then stopped in its ECO
+stage, whose fresh route left two violations at a pin of a write-buffer macro,
+and the top has only a placement probe on the slice's placed views (-69.4 ps),
+both in runs/2026-12-26-rtl-issue28.rst. The
 layout figures below are those of the last finished layouts, slice-route-12 and
 top-route-13, on the RTL of `721eaff`, and each is marked so.
 
