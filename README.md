@@ -71,8 +71,10 @@ every bench run passes:
 | one content in one set, 30% of the writes | 10,000 | never | 10,000 from random starts 1 to 40 |
 | sixteen contents in one set | 10,000 | never | 10,000 from random starts 1 to 40 |
 
-A freed line left at most 155 cycles after the release that freed it in these
-loads, and 137 cycles after its write in the load where every decision carries
+The cycle counts come from the sign-off bench and from Verilator builds of the
+same bench run from other starts (runs/2026-12-26-rtl-issue28.rst), as do the
+figures below. A freed line left at most 155 cycles after the release that
+freed it in these loads, and 137 cycles after its write in the load where every decision carries
 a freed line of its own. A run of 600 copies into one set had `wr_ready` low in
 31 cycles with 39 verify responses (180-cycle reads) and in 116 with 124
 (60-cycle reads). The latencies meet the limit of 12 cycles: zero 5, miss 12,
