@@ -237,7 +237,7 @@ zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
 The mutation checks pass on the current RTL (CI precheck of `.ci/run` on a
-clean clone of `e315e52`): the top catches 28 of 30 mutants and 20 of 20
+clean clone of `a77033e`): the top catches 28 of 30 mutants and 20 of 20
 control mutants, the slice 29 of 30 and 20 of 20. On `126ebb4` the top had
 caught 26 and 18 and the slice 29 and 19. The tests added since for the
 survivors that a port can show were each seen to fail on a copy of the RTL
