@@ -248,6 +248,34 @@ namespace eval eco {
     }
   }
 
+  # signal nets named in a detailed route's violation report; supply nets and cells are left
+  # out, since the router cannot move them
+  proc violation_nets {block drc_report} {
+    set nets {}
+    if {![file exists $drc_report]} {
+      return $nets
+    }
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "$drc_report names net $name, which is not in the database"
+      }
+      if {![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    if {[regexp -all {violation type:} $text] && ![llength $nets]} {
+      error "$drc_report has violations without a signal net to route again"
+    }
+    return $nets
+  }
+
   # violations left by the router stop the stage, with the routed database kept for a look
   proc check_routed {drc_report violations_db} {
     set violations 0

@@ -128,10 +128,25 @@ global_route -congestion_iterations 30 -resistance_aware -critical_nets_percenta
   -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
-eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
+# Violations that the router leaves are routed again once: the signal nets named in them lose
+# their wires and are routed in their guides around the kept wires, in a session of its own,
+# which stops the stage if any violation is left. This session then lacks those nets' wires, so
+# the routed database is the one that session wrote. slice-route-14's fresh route left two
+# violations on M4 after 64 iterations (spacing to VSS and a short with the memory), both on
+# u_verify.buffer_low[224] at its pin on u_verify.u_buffer_low.
+set rerouted [eco::violation_nets $block $reports/eco_drc.rpt]
+if {[llength $rerouted]} {
+  write_db $build/6_3_eco_violations.odb
+  utl::warn FLW 20 "[llength $rerouted] nets with routing violations routed again:\
+    [lmap net $rerouted {$net getName}]"
+  eco::destroy_wires $rerouted
+  eco::route_apart $block $build 6_3_eco_routed {-signal M2-M5 -clock M4-M5} 64 $reports/eco_drc_again.rpt
+} else {
+  eco::check_routed $reports/eco_drc.rpt $build/6_3_eco_violations.odb
+  write_db $build/6_3_eco_routed.odb
+}
 
 # new wires extracted in a session of their own
-write_db $build/6_3_eco_routed.odb
 eco::extract_apart $build/6_3_eco_routed.odb $::env(SLICE_RC_RULES) $build/6_3_eco_routed.spef \
   $build/logs/6_3_eco_extract.log
 report_stage eco_routed
@@ -219,7 +234,42 @@ if {[dict size $cells_routed] != [llength [$block getInsts]] || [eco::net_states
   error "cells or connections changed after routing"
 }
 
-write_db $build/6_3_eco.odb
+# the swaps applied to the routed database in a session of their own, since this session may
+# lack the wires of nets routed again above
+set swaps {}
+dict for {name state} [eco::cell_states $block] {
+  set master [lindex $state 0]
+  if {$master ne [lindex [dict get $cells_routed $name] 0]} {
+    lappend swaps "$name $master"
+  }
+}
+set file [open $build/6_3_eco_swaps.txt w]
+puts -nonewline $file [join $swaps \n]
+close $file
+puts "eco: [llength $swaps] cells changed flavour on the routed wires"
+eco::run_apart $build/logs/6_3_eco_swap.log "
+  read_db $build/6_3_eco_routed.odb
+  set block \[ord::get_db_block\]
+  set file \[open $build/6_3_eco_swaps.txt\]
+  set count 0
+  foreach line \[split \[read \$file\] \\n\] {
+    if {!\[regexp {^(\\S+) (\\S+)\$} \$line -> name master\]} {
+      continue
+    }
+    set inst \[\$block findInst \$name\]
+    set new \[\[ord::get_db\] findMaster \$master\]
+    if {\$inst eq {NULL} || \$new eq {NULL}} {
+      error \"swap \$line: no such cell or master\"
+    }
+    \$inst swapMaster \$new
+    incr count
+  }
+  close \$file
+  if {\$count != [llength $swaps]} {
+    error \"\$count of [llength $swaps] swaps applied\"
+  }
+  write_db $build/6_3_eco.odb
+"
 file rename -force $build/6_3_eco_routed.spef $build/6_3_eco.spef
-file delete $build/6_3_eco_routed.odb
+file delete $build/6_3_eco_routed.odb $build/6_3_eco_swaps.txt
 report_stage eco
