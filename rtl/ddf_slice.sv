@@ -304,7 +304,6 @@ module ddf_slice
     .freed_count(freed_count),
     .freed_waiting(freed_valid_q),
     .compare_valid(compare_valid),
-    .compare_kind(compare_kind),
     .compare_set(compare_set),
     .forward_valid(forward_valid),
     .forward_set(forward_set),

@@ -34,7 +34,6 @@ module ddf_slice_issue
   input  logic [$clog2(FREED_DEPTH+1)-1:0] freed_count,
   input  logic freed_waiting,
   input  logic compare_valid,
-  input  logic [1:0] compare_kind,
   input  logic [SET_BITS-1:0] compare_set,
   input  logic forward_valid,
   input  logic [SET_BITS-1:0] forward_set,
@@ -290,10 +289,28 @@ module ddf_slice_issue
   assign candidate_pointer_use = uses_pointer(candidate_kind);
   assign candidate_decision = (candidate_kind != OP_RELEASE);
   assign candidate_free = may_free(candidate_kind);
-  assign pointer_uses = {1'b0, op_valid & uses_pointer(op_kind)} + {1'b0, compare_valid & uses_pointer(compare_kind)};
-  assign decisions_in_flight = {1'b0, op_valid & (op_kind != OP_RELEASE)} + {1'b0, compare_valid & (compare_kind != OP_RELEASE)};
-  assign frees_in_flight = {1'b0, op_valid & may_free(op_kind)} + {1'b0, compare_valid & may_free(compare_kind)}
-                         + {1'b0, freed_waiting};
+
+  // what the operations in the read and compare stages use, each kept in a flop of its own beside
+  // op_valid and op_kind (read stage) and compare_valid and compare_kind (compare stage), so that
+  // the checks below do not wait for op_valid's load. op_uses[i] equals op_valid & the use of
+  // op_kind, and compare_uses[i] equals compare_valid & the use of compare_kind, in every cycle
+  // (formal/README.rst, Issue-stage use flops).
+  logic [2:0] op_uses;
+  logic [2:0] compare_uses;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_uses <= '0;
+      compare_uses <= '0;
+    end else begin
+      op_uses <= {3{issue}} & {may_free(candidate_kind), candidate_decision, candidate_pointer_use};
+      compare_uses <= op_uses;
+    end
+  end
+
+  assign pointer_uses = {1'b0, op_uses[0]} + {1'b0, compare_uses[0]};
+  assign decisions_in_flight = {1'b0, op_uses[1]} + {1'b0, compare_uses[1]};
+  assign frees_in_flight = {1'b0, op_uses[2]} + {1'b0, compare_uses[2]} + {1'b0, freed_waiting};
 
   // a lookup may need a pointer, known only after its compare, so every lookup waits for one
   // a pointer still in the port register counts, because it is queued before the compare
@@ -381,7 +398,20 @@ module ddf_slice_issue
 
   assign word_part = issue & ~from_stage;
   assign word_finished = word_part & word_last;
-  assign stage_finished = (issue & from_stage) | duplicate_send;
+
+  // The staged outcome finishes when its giveback issues or its duplicate decision is sent. A
+  // giveback uses a pointer, makes a decision and may free a line, and is never sent beside a
+  // duplicate (stage_equal tells them apart), so its checks are those of a giveback, taken
+  // without the candidate's kind and source, whose selection would add to the path into the
+  // staging register's load (setup, slice-route-15).
+  logic stage_pointer_ok;
+  logic stage_freed_ok;
+  logic stage_hazard_ok;
+
+  assign stage_pointer_ok = (pointer_count + POINTER_COUNT_BITS'(pointer_arriving)) > POINTER_COUNT_BITS'(pointer_uses);
+  assign stage_freed_ok = (freed_count + FREED_COUNT_BITS'(frees_in_flight)) < FREED_COUNT_BITS'(FREED_DEPTH);
+  assign stage_hazard_ok = (source_stage != SOURCE_MACRO) | ~write_back;
+  assign stage_finished = duplicate_room & (duplicate_due | (from_stage & stage_pointer_ok & stage_freed_ok & stage_hazard_ok));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

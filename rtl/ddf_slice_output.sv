@@ -77,10 +77,14 @@ module ddf_slice_output
   );
 
   // each freed pointer is queued with the cycle of its arrival, so that the age of the oldest is
-  // its own and not the time since the queue last moved
+  // its own and not the time since the queue last moved. The entries are clock gated, so that
+  // the late push, which follows the compare stage's count, selects no entry's data (setup,
+  // slice-route-15); the head is read only while the count is nonzero, and the issue stage's
+  // freed-line check keeps a push from meeting a full queue.
   ddf_slice_fifo #(
     .WIDTH(8 + PPA_BITS),
-    .DEPTH(FREED_DEPTH)
+    .DEPTH(FREED_DEPTH),
+    .GATED(1'b1)
   ) u_freed (
     .clk(clk),
     .rst_n(rst_n),

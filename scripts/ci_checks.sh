@@ -13,6 +13,10 @@ check model python3 -m pytest -q model
 check counter-proof bash -c 'mkdir -p build/formal && cd formal && sby -f -d ../build/formal/counters counters.sby'
 check counter-proof-fault python3 tests/faults/counter_carry.py
 
+# the issue stage's use flops and the staged outcome's finish, proved against the logic they replace
+check issue-proof bash -c 'mkdir -p build/formal && cd formal && sby -f -d ../build/formal/issue issue.sby'
+check issue-proof-fault python3 tests/faults/issue_uses.py
+
 # function at both levels
 check slice-function signoff run signoff/ddf_slice.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_slice
 check top-function signoff run signoff/ddf_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top

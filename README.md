@@ -184,6 +184,9 @@ The test command is `make test`, which runs `scripts/ci_checks.sh`:
 - the proof of the event counters' byte carries (`formal/counters.sby`,
   SymbiYosys with Yices), and the same proof on a copy whose counters have
   bit 31 held at 0, which must not pass (`tests/faults/counter_carry.py`);
+- the proof of the slice issue stage's use flops and of the staged outcome's
+  finish against the logic they replace (`formal/issue.sby`), and the same
+  proof on two faulty copies, which must fail (`tests/faults/issue_uses.py`);
 - `signoff run --only lock,design,bench,coverage,mutants` on `ddf_slice` and
   `ddf_top` (the slice is tested where it stands, through the top's testbench);
 - `scripts/workload_draws.sh`, the bench's `test=workload` on forty draws, each
@@ -268,7 +271,7 @@ are simulated flat, so every flop of every chain is checked there.
 | `models/` | behavioural models of the two SRAM macros, for simulation only |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `model/` | the reference model of decisions and reference counts, and its tests |
-| `formal/` | Murphi models of the reference-count protocol and the table pipeline, and the counter-carry proof |
+| `formal/` | Murphi models of the reference-count protocol and the table pipeline, the counter-carry proof and the issue-stage proof |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the stages of both levels from synthesis to GDS and views |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
