@@ -115,17 +115,23 @@ check_placement -verbose
 puts "eco: [dict size [eco::changed_cells $block]] cells added, resized or moved,\
   [llength [eco::changed_nets $block]] nets changed"
 
-# every signal net routed again, as in the route stage
-# An incremental detailed route read the existing wires back with over 6,000
-# nets open and stopped in its first pass (checkConnectivity), so every signal
-# wire is removed and the block is routed afresh.
-eco::destroy_wires [lmap net [$block getNets] {if {[$net isSpecial]} continue; set net}]
+# the changed nets routed again globally, then every signal net in detail in its guides
+# On a database with detailed wires, global_route routes only the nets without wires and leaves
+# the other nets' guides alone, as in the top's ECO stage. Every signal wire is then removed, since
+# an incremental detailed route read the existing wires back with over 6,000 nets open and stopped
+# in its first pass (checkConnectivity). A fresh global route of every net here (slice-route-15)
+# took setup from -5.9 ps at the end of the repair to -67.4 ps once routed, with the
+# enables of the response gate's copies (vs_valid) behind a long new wire among the worst.
+set changed [eco::changed_nets $block]
+eco::destroy_wires $changed
+puts "eco: [llength $changed] changed nets routed again globally"
 # two gcells under the pin edge of table macro 1 came out one horizontal track
 # over at 0.25 in slice-route-11, hence 0.20 as GRT-0704 advised
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.20
-global_route -congestion_iterations 30 -resistance_aware -critical_nets_percentage 30 \
-  -congestion_report_file $reports/eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/eco_congestion.rpt
+eco::destroy_wires [lmap net [$block getNets] {if {[$net isSpecial]} continue; set net}]
+eco::check_guides $block
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
 
 # Violations that the router leaves are routed again once: the signal nets named in them lose
