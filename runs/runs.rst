@@ -67,6 +67,8 @@ top-route-13                   top    final          -68.2     -837.7     +4.1 F
 rtl-issue28                    both   bench          n/a       n/a        n/a        n/a      n/a   n/a          2026-12-26-rtl-issue28.rst
 top-place-probe-14             top    placement      -69.4     -3,834.8   ideal      n/a      n/a   not read     2026-12-26-rtl-issue28.rst
 slice-route-14                 slice  ECO (stopped)  -61.4     -15,533.8  -1.6 FF    0        2 (3) not read     2026-12-26-rtl-issue28.rst
+slice-route-15                 slice  final          -63.3     -4,127.2   +6.5 FF    0        0 (3) not read     2026-12-26-slice-route-15.rst
+slice-signoff-15               slice  probe (7)      -63.3     -4,009     +6.5 FF    n/a      n/a   not read     2026-12-26-slice-route-15.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.
@@ -75,6 +77,7 @@ slice-route-14                 slice  ECO (stopped)  -61.4     -15,533.8  -1.6 F
 (4) Standard cells without taps, fill and macros.
 (5) Checks of a routed database taken through final and GDS by hand, with ``signoff run --only``.
 (6) Tracks over in the gcell with the most, at the global route that stopped the run.
+(7) ``signoff run --only slack,electrical`` on a copy of the run's final database.
 
 The function runs are recorded by the sign-off command's own reports under
 ``build/signoff``; their verdicts are in the README's targets table.
