@@ -7,11 +7,10 @@ This is the mutant that the bench cannot reach, since it needs 2**31 events. Exi
 on the unchanged copy and does not pass on the changed one, and 1 otherwise.
 """
 import argparse
-import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
+
+import formal_copy
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 TOP_BYTE = "value[8*part +: 8] <= value[8*part +: 8] + 8'(carry[part]);"
@@ -19,10 +18,7 @@ STUCK = "value[8*part +: 8] <= (value[8*part +: 8] + 8'(carry[part])) & ((part =
 
 
 def prove(copy, name):
-    result = subprocess.run(["sby", "-f", "-d", str(copy / name), "counters.sby"], cwd=copy / "formal",
-                            capture_output=True, text=True)
-    done = re.search(r"DONE \((\w+), rc=\d+\)", result.stdout)
-    return done.group(1) if done else f"no verdict (exit {result.returncode})"
+    return formal_copy.prove(copy, name, "counters.sby")
 
 
 def main():
@@ -31,10 +27,7 @@ def main():
     args = parser.parse_args()
 
     copy = ROOT / (args.out or "build/faults/counter_carry")
-    if copy.exists():
-        shutil.rmtree(copy)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    shutil.copytree(ROOT / "formal", copy / "formal")
+    formal_copy.copy_sources(copy)
 
     clean = prove(copy, "clean")
     if clean != "PASS":

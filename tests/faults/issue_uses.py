@@ -9,11 +9,11 @@ last (a register too many), and the staged outcome's finish without the table ha
 when the proof passes on the unchanged copy and fails on each changed one, and 1 otherwise.
 """
 import argparse
-import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
+
+import formal_copy
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 FAULTS = {
@@ -33,10 +33,7 @@ FAULTS = {
 
 
 def prove(copy, name):
-    result = subprocess.run(["sby", "-f", "-d", str(copy / name), "issue.sby"], cwd=copy / "formal",
-                            capture_output=True, text=True)
-    done = re.search(r"DONE \((\w+), rc=\d+\)", result.stdout)
-    return done.group(1) if done else f"no verdict (exit {result.returncode})"
+    return formal_copy.prove(copy, name, "issue.sby")
 
 
 def main():
@@ -48,8 +45,7 @@ def main():
     if scratch.exists():
         shutil.rmtree(scratch)
     clean_copy = scratch / "clean"
-    shutil.copytree(ROOT / "rtl", clean_copy / "rtl")
-    shutil.copytree(ROOT / "formal", clean_copy / "formal")
+    formal_copy.copy_sources(clean_copy)
     clean = prove(clean_copy, "proof")
     if clean != "PASS":
         print(f"fault: FAIL the proof gives {clean} on the unchanged copy")
@@ -58,8 +54,7 @@ def main():
     failed = 0
     for index, (name, (old, new, old_decl, new_decl)) in enumerate(FAULTS.items()):
         copy = scratch / f"fault_{index}"
-        shutil.copytree(ROOT / "rtl", copy / "rtl")
-        shutil.copytree(ROOT / "formal", copy / "formal")
+        formal_copy.copy_sources(copy)
         target = copy / "rtl/ddf_slice_issue.sv"
         text = target.read_text()
         if text.count(old) != 1 or (old_decl is not None and text.count(old_decl) != 1):
