@@ -193,7 +193,9 @@ namespace eval eco {
   # guides reach every pin of each net to route. The global router puts a pin that crosses a
   # gcell edge by a few nm into the neighbouring gcell, so a pin within one M2 track of a guide
   # counts as reached.
-  proc check_guides {block} {
+  # At most limit such nets are mended; more stop the stage, as a sign that the guides are wrong
+  # wholesale.
+  proc check_guides {block {limit 20}} {
     set reach [[[ord::get_db_tech] findLayer M2] getPitch]
     set unreached {}
     foreach net [$block getNets] {
@@ -218,7 +220,7 @@ namespace eval eco {
         }
       }
     }
-    if {[llength $unreached] > 20} {
+    if {[llength $unreached] > $limit} {
       error "[llength $unreached] nets to route have pins outside their guides: [lrange $unreached 0 19]"
     }
 
