@@ -1656,6 +1656,62 @@
       if (round < 8) distribution_round(slice, 3, slice ^ 2, slice ^ 1, slice ^ 4);
       else distribution_round(slice, 6, slice ^ 4, slice ^ 1, slice ^ 2);
     end
+    giveback_waits_for_line(5);
+  endtask
+
+  // A giveback needs a free line as a lookup does. Its verify read is held while the free-line
+  // stream stops and misses in the slice take every line it can reach, until one waits. The
+  // failed read then stages a giveback behind that miss, and one line is offered: the miss takes
+  // it, and the giveback, now due, must wait with an empty queue until the stream resumes.
+  task automatic giveback_waits_for_line(int slice);
+    line_t content = line_in_slice(slice);
+    ppa_t holder = new_lpa();
+    ppa_t copy = new_lpa();
+    ppa_t probe;
+    int misses_taken = 0;
+    int waited;
+    longint resumed_at;
+
+    wait_idle();
+    write_and_wait(holder, content, KIND_UNIQUE, FLAG_INSERTED);
+    wait_idle();
+    hold_next_verify = 1;
+    push_write(copy, content, KIND_UNIQUE, FLAG_VERIFY_FAILED);
+    wait_held(1);
+    fp_stopped = 1;
+    core_cycles(8);
+
+    // misses until one waits for a line
+    forever begin
+      probe = new_lpa();
+      push_write(probe, line_in_slice(slice), KIND_UNIQUE);
+      for (waited = 0; waited < 60 && lpa_busy.exists(probe); waited++) core_cycles(1);
+      if (lpa_busy.exists(probe)) break;
+      misses_taken++;
+      if (misses_taken > 40) begin
+        `TB_ERROR(("ERROR cycle %0d: slice %0d still had free lines after 40 misses with the stream stopped", cycle, slice))
+        fp_stopped = 0;
+        return;
+      end
+    end
+
+    // the giveback is staged behind the waiting miss, and one line reaches the slice
+    $display("giveback without a line, slice %0d: %0d misses took its lines, the next waits", slice, misses_taken);
+    release_held(POISON);
+    core_cycles(20);
+    fp_preferred.push_back(fresh_line());
+    wait_decided(probe, 200);
+    core_cycles(60);
+    resumed_at = cycle;
+    if (!lpa_busy.exists(copy)) begin
+      `TB_ERROR(("ERROR cycle %0d: the giveback in slice %0d was decided with its slice's free-line queue empty and the stream stopped", cycle, slice))
+    end
+    fp_stopped = 0;
+    wait_decided(copy);
+    if (!lpa_busy.exists(copy)) begin
+      $display("giveback without a line, slice %0d: decided %0d cycles after the stream resumed", slice, decided_at[copy] - resumed_at);
+    end
+    wait_idle();
   endtask
 
   function automatic int lines_in_filter();
