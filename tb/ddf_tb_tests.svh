@@ -1656,7 +1656,8 @@
       if (round < 8) distribution_round(slice, 3, slice ^ 2, slice ^ 1, slice ^ 4);
       else distribution_round(slice, 6, slice ^ 4, slice ^ 1, slice ^ 2);
     end
-    giveback_waits_for_line(5);
+    // in every slice, since the mutation check changes one instance
+    for (int index = 0; index < 8; index++) giveback_waits_for_line(index);
   endtask
 
   // A giveback needs a free line as a lookup does. Its verify read is held while the free-line
@@ -1685,7 +1686,7 @@
     forever begin
       probe = new_lpa();
       push_write(probe, line_in_slice(slice), KIND_UNIQUE);
-      for (waited = 0; waited < 60 && lpa_busy.exists(probe); waited++) core_cycles(1);
+      for (waited = 0; waited < 30 && lpa_busy.exists(probe); waited++) core_cycles(1);
       if (lpa_busy.exists(probe)) break;
       misses_taken++;
       if (misses_taken > 40) begin
