@@ -1,5 +1,6 @@
 # Hold and slew left on a routed, extracted database, mended by a few larger or added cells,
-# whose nets alone are then routed again. Used by the slice's and the top's patch stages.
+# whose nets alone are then routed again, and flavour swaps on routed wires. Used by the
+# slice's and the top's patch stages.
 source [file dirname [info script]]/slew.tcl
 namespace eval patch {
   # limits of the patch stages: load-pin slew under 305 ps (the limit is 320), hold slack of
@@ -271,5 +272,105 @@ namespace eval patch {
     set_dont_use $dont_use
     puts "patch: $resized drivers resized, $inserted hold cells inserted"
     return [list $resized $inserted]
+  }
+}
+
+# threshold voltage swaps on routed wires
+# A cell's flavours share one layout apart from the implant, so a swap needs no new route.
+# Flops, clock gates and the tree keep their flavour.
+namespace eval flavour {
+  variable flavours {R L SL}
+
+  # the cell one flavour faster (step 1) or slower (step -1); 1 if it was swapped
+  proc swap_flavour {cell step} {
+    variable flavours
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || [[$inst getMaster] isSequential] || [string match clk* [$inst getName]] ||
+        [string match ICG* $master] || ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+      return 0
+    }
+    set index [expr {[lsearch $flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} {
+      return 0
+    }
+    set lib_cell [get_lib_cells -quiet */$base[lindex $flavours $index]]
+    if {![llength $lib_cell]} {
+      return 0
+    }
+    replace_cell $cell [lindex $lib_cell 0]
+    return 1
+  }
+
+  # Setup at the slow corner (delay max, step 1: cells with room for hold made faster) or hold
+  # at both corners (delay min, step -1: cells with room for setup made slower), on the paths
+  # under slack_limit ps. repair_timing offers no flavour-only move: its swap also trades a delay
+  # cell for a buffer of another layout. The cells are gathered before any swap, because a swap
+  # invalidates the paths.
+  proc swap_on_paths {delay slack_limit room step} {
+    set cells {}
+    set corners [expr {$delay eq "max" ? "slow" : "slow fast"}]
+    foreach corner $corners {
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000 -slack_max $slack_limit] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            dict set cells [get_cells -of_objects $pin] $pin
+          }
+        }
+      }
+    }
+    set other [expr {$delay eq "max" ? "slack_min" : "slack_max"}]
+    set swapped 0
+    dict for {cell pin} $cells {
+      if {[get_property $pin $other] > $room} {
+        incr swapped [swap_flavour $cell $step]
+      }
+    }
+    puts "flavour: [dict size $cells] cells on $delay paths under $slack_limit ps, $swapped swapped"
+    return $swapped
+  }
+
+  # The masters that changed since cells_before (a dict of eco::cell_states) applied to the
+  # database in_db in a session of its own, which writes out_db: a session whose block lacks the
+  # wires of nets routed apart cannot write the routed database itself.
+  proc apply_apart {block cells_before in_db out_db log} {
+    set swaps {}
+    dict for {name state} [eco::cell_states $block] {
+      set master [lindex $state 0]
+      if {$master ne [lindex [dict get $cells_before $name] 0]} {
+        lappend swaps "$name $master"
+      }
+    }
+    set list_file [file rootname $out_db]_swaps.txt
+    set file [open $list_file w]
+    puts -nonewline $file [join $swaps \n]
+    close $file
+    puts "flavour: [llength $swaps] cells changed flavour on the routed wires"
+    eco::run_apart $log "
+      read_db $in_db
+      set block \[ord::get_db_block\]
+      set file \[open $list_file\]
+      set count 0
+      foreach line \[split \[read \$file\] \\n\] {
+        if {!\[regexp {^(\\S+) (\\S+)\$} \$line -> name master\]} {
+          continue
+        }
+        set inst \[\$block findInst \$name\]
+        set new \[\[ord::get_db\] findMaster \$master\]
+        if {\$inst eq {NULL} || \$new eq {NULL}} {
+          error \"swap \$line: no such cell or master\"
+        }
+        \$inst swapMaster \$new
+        incr count
+      }
+      close \$file
+      if {\$count != [llength $swaps]} {
+        error \"\$count of [llength $swaps] swaps applied\"
+      }
+      write_db $out_db
+    "
+    file delete $list_file
+    return [llength $swaps]
   }
 }

@@ -42,4 +42,21 @@ if {$resized || $inserted} {
   write_db $build/6_3_patch.odb
   file copy -force $build/6_3_eco.spef $build/6_3_patch.spef
 }
+
+# setup left on the patched wires, mended by flavour alone, so that no net is routed again
+# slice-route-16's patch stage left one endpoint at -0.7 ps at SS, from u_table.compare_forward
+# into a tracker entry, through cells of the R flavour.
+set cells_patched [eco::cell_states $block]
+set swapped 0
+for {set round 1} {$round <= 4} {incr round} {
+  set count [flavour::swap_on_paths max 5 15 1]
+  if {!$count} {
+    break
+  }
+  incr swapped $count
+}
+if {$swapped} {
+  flavour::apply_apart $block $cells_patched $build/6_3_patch.odb $build/6_3_patch.odb \
+    $build/logs/6_3_patch_swap.log
+}
 report_stage patch
