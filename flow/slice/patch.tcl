@@ -25,7 +25,24 @@ set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 lassign [patch::mend $block $dont_use_patterns \
   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}] resized inserted
 
-if {$resized || $inserted} {
+# Two rounds: the second mends, on the first round's routed and extracted wires, the load-pin
+# slews that the new wires took over the limit again. In slice-route-16 a wire buffer sized from
+# BUFx2 to BUFx6f for 303.8 ps on the old wires gave two gates 346 ps once its net was routed
+# again. The second round's route takes every net without wires in this session, the first
+# round's with them.
+set routed 0
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round == 2} {
+    set test_inputs [get_ports {scan_en test_mode}]
+    unset_case_analysis $test_inputs
+    set resized [patch::slews $patch::slew_limit $dont_use_patterns]
+    set_case_analysis 0 $test_inputs
+    set inserted 0
+    puts "patch: round 2, $resized drivers resized on the routed wires"
+  }
+  if {!($resized || $inserted)} {
+    break
+  }
   eco::legalize $block
   check_placement -verbose
   set changed [eco::changed_nets $block]
@@ -38,7 +55,9 @@ if {$resized || $inserted} {
   eco::route_apart $block $build 6_3_patch {-signal M2-M5 -clock M4-M5} 30 $reports/patch_drc.rpt
   eco::extract_apart $build/6_3_patch.odb $::env(SLICE_RC_RULES) $build/6_3_patch.spef \
     $build/logs/6_3_patch_extract.log
-} else {
+  set routed 1
+}
+if {!$routed} {
   write_db $build/6_3_patch.odb
   file copy -force $build/6_3_eco.spef $build/6_3_patch.spef
 }
