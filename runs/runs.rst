@@ -69,6 +69,8 @@ top-place-probe-14             top    placement      -69.4     -3,834.8   ideal 
 slice-route-14                 slice  ECO (stopped)  -61.4     -15,533.8  -1.6 FF    0        2 (3) not read     2026-12-26-rtl-issue28.rst
 slice-route-15                 slice  final          -63.3     -4,127.2   +6.5 FF    0        0 (3) not read     2026-12-26-slice-route-15.rst
 slice-signoff-15               slice  probe (7)      -63.3     -4,009     +6.5 FF    n/a      n/a   not read     2026-12-26-slice-route-15.rst
+slice-route-16                 slice  final          +2.4      0          +7.0 FF    0        0 (3) not read     2026-12-26-slice-route-16.rst
+slice-signoff-16               slice  sign-off       +2.4      0          +7.0 FF    0        0     6,097 (4)    2026-12-26-slice-route-16.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

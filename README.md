@@ -21,14 +21,25 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 
 ## Status
 
-The design is not signed off. The RTL now carries the mends of issues 23 and
-28, and that RTL has not been laid out to the end: its slice run slice-route-14
-read setup -61.4 ps at SS after detailed route and then stopped in its ECO
-stage, whose fresh route left two violations at a pin of a write-buffer macro,
-and the top has only a placement probe on the slice's placed views (-69.4 ps),
-both in runs/2026-12-26-rtl-issue28.rst. The
-layout figures below are those of the last finished layouts, slice-route-12 and
-top-route-13, on the RTL of `721eaff`, and each is marked so.
+The design is not signed off. The RTL carries the mends of issues 23 and 28.
+Its slice was laid out as slice-route-16 (runs/2026-12-26-slice-route-16.rst),
+and the sign-off command's full run on it, slice-signoff-16, passed every check
+but one: two load pins of one net over the 320 ps slew limit (346.2 ps at SS),
+an open item. The patch stage now mends slews a second time on its own routed
+wires; that run had not been signed off when these figures were written. The
+slice's first layout of this RTL, slice-route-15, had missed setup by 63.3 ps at
+SS (runs/2026-12-26-slice-route-15.rst), and three timing changes followed,
+each keeping the bench's figures below: the issue checks read the read and
+compare stages' uses from flops of their own and the staged outcome's finish
+from a giveback's own checks (both proved equal to the logic they replace,
+`formal/issue.sby`), the freed-line queue's entries are clock gated, and the
+ECO stage keeps the route's guides while the patch stage mends the last setup
+paths by flavour alone. The top has not been laid out on slice-route-16:
+top-route-14, the current top RTL on slice-route-15's views, was started to
+time the top's RTL and was in its patch stage when these figures were written
+(setup -38.0 ps at SS after its repair stage in the flow's report, from the
+free-line distributor's credit flags). The top's figures below are those of
+top-route-13, on the RTL of `721eaff`, so marked.
 
 The mends of issue 23 are: the table is written back only when a way has
 changed, and an operation behind one on another set takes its set from the
@@ -80,19 +91,18 @@ a freed line of its own. A run of 600 copies into one set had `wr_ready` low in
 (60-cycle reads). The latencies meet the limit of 12 cycles: zero 5, miss 12,
 and a miss whose write releases its old line in the same slice 12.
 
-The last layouts, on the RTL of `721eaff`: the slice (slice-route-12,
-slice-signoff-13, runs/2026-12-25-slice-route-12.rst) missed setup by 6.2 ps at
-SS on 17 endpoints and had three clock branch nets over the 64 fF limit, with
-every other check passing but gate simulation of `test=repeated`. The tree
-stage now splits any clock net over 52 fF of its placement estimate and drives
-the memory clock pins with BUFx16f buffers (`685152c`), which a trial on that
-run's placement took from 91.9 fF to 50.5 fF at the tree stage. The top
-(top-route-13, runs/2026-12-25-top-route-13.rst) missed setup by 68.2 ps at SS
-from the ingress read pointer into the broadcast copies, which the RTL mends
-above; its core skew over both levels was 114.4 ps at SS and its hold buffers
-10.4% of the cell area. Every timing figure rests on the typical-only fakeram
-views with a 10% derate and is an estimate. `make signoff` has not been run
-whole.
+On the current RTL, slice-signoff-16 (`signoff run signoff/ddf_slice.toml -j 5
+--record` on slice-route-16) read setup +2.4 ps at SS, hold +7.0 ps at FF, and
+passed gate simulation, equivalence, DRC, LVS, IR drop, clocks and the rest;
+its only open item is the slew of two load pins. The clock nets over the 64 fF
+limit that slice-signoff-13 found on the RTL of `721eaff` are gone since the
+tree stage splits clock nets over 52 fF (`685152c`). The last top layout,
+top-route-13 on the RTL of `721eaff` (runs/2026-12-25-top-route-13.rst), missed
+setup by 68.2 ps at SS from the ingress read pointer into the broadcast copies,
+which the RTL mends above; its core skew over both levels was 114.4 ps at SS
+and its hold buffers 10.4% of the cell area. Every timing figure rests on the
+typical-only fakeram views with a 10% derate and is an estimate. `make signoff`
+has not been run whole.
 
 Scripts and patches that the last layouts used and the next one may not need
 stay in the tree under `flow/`, as run by commit `1f4bdb5`.
@@ -119,29 +129,30 @@ section gives the measured size of every unit and where the growth goes.
 
 ## Targets
 
-Flow runs are named as in [runs/runs.rst](runs/runs.rst). The layout figures
-are from the RTL of `721eaff`, before the mends of issue 28, since the current
-RTL has not been laid out: the slice's from its full sign-off run
-slice-signoff-13 on slice-route-12, the top's from the flow's own report after
+Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's layout
+figures are from its full sign-off run slice-signoff-16 on slice-route-16, on
+the current RTL. The top's are from the RTL of `721eaff`, since the top has not
+been laid out on the current slice: from the flow's own report after
 top-route-13's patch stage, where the sign-off command has not judged it (a
 sign-off probe where so named). Flat timing (`scripts/flat_timing.py`,
-`scripts/clock_check.py`) has not been run on this pair, and rows that only
-it can give keep top-route-9's figures on the RTL before issue 23, so named.
+`scripts/clock_check.py`) has not been run on the current pair, and rows that
+only it can give keep top-route-9's figures on the RTL before issue 23, so
+named.
 Function figures are from the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice -6.2 ps at sign-off (17 endpoints, the compare stage into the decision queue; missed); top -68.2 ps in the flow's report (the ingress read pointer into the broadcast copies; missed) | slice-signoff-13, top-route-13 |
-| setup, `shift`, SS | met at 10 ns | slice +8,446.2 ps; top not judged on top-route-13 (flat +2,731.8 ps on top-route-9) | slice-signoff-13, top-route-9 |
-| hold, SS and FF | met | slice +29.3 ps at SS, +4.7 ps at FF; top +6.4 ps at SS, +4.1 ps at FF in the flow's report | slice-signoff-13, top-route-13 |
+| setup, `func`, SS | met at 909 ps | slice +2.4 ps at sign-off; top -68.2 ps in the flow's report (the ingress read pointer into the broadcast copies; missed) | slice-signoff-16, top-route-13 |
+| setup, `shift`, SS | met at 10 ns | slice +8,498.8 ps; top not judged on top-route-13 (flat +2,731.8 ps on top-route-9) | slice-signoff-16, top-route-9 |
+| hold, SS and FF | met | slice +13.0 ps at SS, +7.0 ps at FF; top +6.4 ps at SS, +4.1 ps at FF in the flow's report | slice-signoff-16, top-route-13 |
 | arrival spread across the eight taps | 15 ps | 6.6 ps SS, 9.2 ps FF in the flow's report (3.4 and 7.0 ps flat on top-route-9) | top-route-13 |
 | core skew | 100 ps | 114.4 ps SS, 96.7 ps FF in the flow's report over both levels, with the slice views' paths up to their latest sink, a memory clock pin (missed at SS); the top's own registers 59.6 ps at SS | top-route-13 |
 | insertion delay, root to any flop | 600 ps | 534.4 ps SS at the top's latest register in the flow's report (516.5 ps flat on top-route-9) | top-route-13 |
-| hold buffers | under 10% of cell area | slice 5.6%; top 10.4% (15,536 cells; missed) | slice-route-12 and top-route-13, final reports |
-| SLVT cells | at most 28% | slice 8.2%, top 0% | slice-route-12 and top-route-13, final reports |
+| hold buffers | under 10% of cell area | slice 5.4%; top 10.4% (15,536 cells; missed) | slice-route-16 and top-route-13, final reports |
+| SLVT cells | at most 28% | slice 5.3%, top 0% | slice-route-16 and top-route-13, final reports |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.34% VDD, 0.34% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-13, top-route-9 sign-off probe |
-| power on the workload, TT | none | slice 45.7 mW; filter 387.1 mW on top-route-1 | slice-signoff-13, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.64% VDD, 0.46% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-16, top-route-9 sign-off probe |
+| power on the workload, TT | none | slice 45.2 mW; filter 387.1 mW on top-route-1 | slice-signoff-16, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on the current RTL |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables, from the bench's start and on draws 1 to 40 | bench `test=workload` and `scripts/workload_draws.sh` on the current RTL |
@@ -149,7 +160,7 @@ Function figures are from the sign-off command's bench.
 | throughput at depths 16 and 40 | 1000 writes per 1000 cycles | 1000 at 16 and at 40 on the frozen RTL; not run on the current RTL | `scripts/depth_sweep.py` |
 | coverage | 90% of lines and branches | top 100% and 99.8%; slice 99.3% and 98.9% | `signoff --only coverage` on the current RTL |
 | scan shift | every chain shifts | slice: four chains pass; top: twelve chains pass, every flop inside the slices checked | `scripts/scan_shift.py` on slice-signoff-3 and top-route-2 |
-| slice utilization | 53% | 57.4% at the floorplan of the current RTL (missed; 55.5% at slice-route-12's global placement, 53.7% on the frozen RTL) | the slice floorplan's report on the current RTL, `scripts/check_targets.py` on slice-route-12 |
+| slice utilization | 53% | 57.5% at global placement in the CI precheck on `acb78cf` (missed; 56.6% at slice-route-16's floorplan) | `scripts/check_targets.py`, slice floorplan report |
 | outline | 4:1 | 1032.48 x 258.12 um | top-route-2 |
 | spine wiring at the busiest cut | fits M4 and M6 | no overflow at global route (M4 39.6%, M6 17.6%) | top-route-2 |
 
@@ -239,14 +250,17 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
-The mutation checks pass on the current RTL (CI precheck of `.ci/run` on a
-clean clone of `a77033e`): the top catches 28 of 30 mutants and 20 of 20
-control mutants, the slice 29 of 30 and 20 of 20. On `126ebb4` the top had
-caught 26 and 18 and the slice 29 and 19. The tests added since for the
-survivors that a port can show were each seen to fail on a copy of the RTL
+The mutation checks pass on the current RTL. slice-signoff-16 (on `b04fa4b`)
+caught 29 of 30 slice mutants and 19 of 20 control mutants, and the CI
+precheck of `.ci/run` on a clean clone of `acb78cf` 28 of 30 and 19 of 20 for
+the slice, 28 of 30 and 20 of 20 for the top. On `a77033e`, before the issue
+stage's use flops, the top had caught 28 and 20 and the slice 29 and 20; on
+`126ebb4` the top 26 and 18 and the slice 29 and 19. The tests added since for
+the survivors that a port can show were each seen to fail on a copy of the RTL
 with the mutant applied to the module and to pass without it (commit messages
-of `0fe3ded`, `4331a13` and `f92f39e`). The sign-off command mutates one
-instance, so the table-timing test runs in every slice.
+of `0fe3ded`, `4331a13`, `f92f39e` and `f9670be`). The sign-off command mutates
+one instance, so the table-timing test and the giveback-without-a-line test run
+in every slice.
 
 | level | survivor | answer |
 | --- | --- | --- |
@@ -257,6 +271,8 @@ instance, so the table-timing test runs in every slice.
 | top | `ddf_top_merge.sv`, one bit of the donor's lowest-bit select | no longer drawn: the merge's donor was removed for timing (see Status); the test added for it in `test=verify_order` (`abba32d`) had been checked against the opposite stuck value |
 | top | `ddf_top_counters.sv`, bit 7 of a counter byte's adder stuck at 0 | survives; a byte that the bench does not carry into, covered by the counter-carry proof above |
 | top, slice | `ddf_slice_find_first.sv`, a bit of the write-buffer slot search | survives; the bench holds at most 30 of the 64 slots, so the upper slots are never allocated |
+| slice | `ddf_slice_issue.sv`, the arriving line inverted in the staged giveback's pointer check | caught: `test=fp_empty`, a giveback due with its slice's free-line queue empty waits for the stream (`f9670be`, run in every slice since `6bd42ad`) |
+| slice, control | `ddf_slice_issue.sv`, the staged giveback's freed-line check stuck at 1 | survives; no test was written that holds a slice's freed-line queue full while a giveback is due with room in its decision queue (a giveback is due only once the words received before its response have finished, and releases among those wait for the same room) |
 
 The scan shift simulates only the fan-in cones of the scan flops' SI, SE and
 CLK pins, of the clock gates' CLK and SE pins and of `scan_out`, with every
