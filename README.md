@@ -38,7 +38,7 @@ paths by flavour alone. The top has not been laid out on slice-route-16:
 top-route-14, the current top RTL on slice-route-15's views, was started to
 time the top's RTL and was in its patch stage when these figures were written
 (setup -38.0 ps at SS after its repair stage in the flow's report, from the
-free-line distributor's credit flags). The top's figures below are those of
+free-line distributor's credit flags; runs/2026-12-26-top-route-14.rst). The top's figures below are those of
 top-route-13, on the RTL of `721eaff`, so marked.
 
 The mends of issue 23 are: the table is written back only when a way has
