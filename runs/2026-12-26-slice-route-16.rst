@@ -1,5 +1,5 @@
-Slice-route-16: the slice with the issue stage's use flops and the gated freed-line queue
-========================================================================================
+Slice-route-16 and -17: the slice with the issue stage's use flops and the gated freed-line queue
+===============================================================================================
 
 slice-route-16 is ``make slice-final slice-views`` at 6 threads from the
 checkout on the slice RTL of ``2883eb7`` (the issue checks read the stages'
@@ -86,3 +86,39 @@ wires; once its net was routed again the extraction gave 346.2 ps. The patch
 stage now mends slews a second time on its own routed and extracted wires
 (``flow/slice/patch.tcl``), and that stage and the later ones were started
 again as slice-route-17.
+
+slice-route-17
+--------------
+
+slice-route-17 is ``make slice-final slice-views`` at 6 threads on ``1eb82bf``,
+which reran the patch stage (with its second round of slew mends) and the later
+stages on slice-route-16's slew-stage database (13:44 to 14:13 UTC). The first
+round sized three drivers and split one net, as in slice-route-16; the second
+round found ``_27395_/A`` at 345.2 ps on the routed wires, no larger BUFx6f
+that mends it, and split ``net12904`` with a BUFx4 of the SL flavour driving
+the two gates (``logs/6_3_patch.log``). Seven nets were routed again with no
+violation, and six cells changed flavour for setup. The final stage read
+setup +3.0 ps at SS, hold +14.5 ps at SS and +7.0 ps at FF, no slew or
+capacitance over its limits (``reports/final_drv.txt`` empty), 5.3% SLVT cells
+and hold buffers 5.4% of the cell area. The patch stage's own report after its
+swaps read -773.5 ps, against the final stage's +3.0 ps on the same database;
+this in-session reading after flavour swaps is the one noted above.
+
+slice-signoff-17
+----------------
+
+``signoff run signoff/ddf_slice.toml -j 6 --record`` on slice-route-17, with the
+electrical pending row removed (14:39 to 15:12 UTC; a first start with the row
+still in place was stopped once electrical had passed)::
+
+    SIGNOFF PASS ddf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=25987 ... cell_area_um2=6097.5 ... power_mw=45.188 period_ns=0.909
+             setup_slack_ns=0.003037 hold_slack_ns=0.007019 timed_endpoints=39623 ...
+
+Setup +3.0 ps at SS (``u_table.compare_forward[0]`` into
+``u_tracker.entry[14].pointer[23]``), hold +13.6 ps at SS and +7.0 ps at FF,
+shift-mode setup +8,499.4 ps; worst load-pin slew 302.5 ps at SS against
+320 ps, worst capacitance 56.9 fF against 64 fF; clock-pin slew at most
+57.6 ps against 60 ps; IR drop 0.64% on VDD and 0.46% on VSS; power 45.2 mW;
+gate simulation 24 of 24; mutants 29 of 30 and 19 of 20 control, with the same
+two survivors as slice-signoff-16.

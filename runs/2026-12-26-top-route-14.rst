@@ -1,5 +1,5 @@
-Top-route-14: the current top RTL on slice-route-15's views (under way)
-======================================================================
+Top-route-14: the current top RTL on slice-route-15's views
+==========================================================
 
 top-route-14 is ``make top-views top-gds`` at the pinned 8 threads from the
 checkout on the top RTL of issue 28 (``4d347fd``; the top RTL has not changed
@@ -26,6 +26,13 @@ global route, before repair              -107.9 ps
 global route, repaired                   -87.3 ps
 detailed route                           -37.7 ps (hold -21.8 ps at FF)
 repair stage                             -38.0 ps (hold -7.2 ps at FF)
+patch stage, round 1                     -49.9 ps (hold +3.2 ps at FF)
+patch stage, round 2, and final          -9.4 ps, total -47.3 ps
+hold after the final stage, SS / FF      +5.5 / +4.0 ps
+tap spread after the final stage, SS/FF  2.5 / 6.0 ps
+top registers' insertion, final, SS      459.0 to 522.5 ps
+core skew over both levels, SS / FF      83.5 / 79.6 ps
+hold buffers, final                      10,681 cells, 7.9% of cell area
 ======================================== ====================
 
 At global route the worst paths ran from ``u_decision.fired`` into the west
@@ -37,8 +44,13 @@ them read -37.7 ps; after the repair stage the worst ran from
 ingress read pointer into the old-field copies, top-route-13's worst, is not
 among them.
 
-The top registers' latest insertion after the tree stage, 603.1 ps, is over
-the specification's 600 ps from root to any flop; the tree balances the top's
-registers to the slice views' clock-tree paths.
+The tree stage's report gave the top registers' latest insertion as 603.1 ps,
+over the specification's 600 ps; the final stage's report gives 522.5 ps. The
+two were not compared further.
 
-The run was in its patch stage when this record was written.
+After the final stage the worst paths run from the input ports ``wr_old_valid``
+(-9.4 ps, into ``u_ingress.head_release``) and ``dec_ready`` (-4.7 ps). Their
+input delay counts from a clock latency of 536.8 ps, and the ingress register
+that captures ``wr_old_valid`` is clocked at 434.3 ps. The final stage, GDS and
+views followed; the sign-off command was not run on this layout, which stands
+on slice views that are no longer the slice's.

@@ -71,7 +71,9 @@ slice-route-15                 slice  final          -63.3     -4,127.2   +6.5 F
 slice-signoff-15               slice  probe (7)      -63.3     -4,009     +6.5 FF    n/a      n/a   not read     2026-12-26-slice-route-15.rst
 slice-route-16                 slice  final          +2.4      0          +7.0 FF    0        0 (3) not read     2026-12-26-slice-route-16.rst
 slice-signoff-16               slice  sign-off       +2.4      0          +7.0 FF    0        0     6,097 (4)    2026-12-26-slice-route-16.rst
-top-route-14                   top    repair stage   -38.0     -345.5     -7.2 FF    0        0 (3) not read     2026-12-26-top-route-14.rst
+slice-route-17                 slice  final          +3.0      0          +7.0 FF    0        0 (3) not read     2026-12-26-slice-route-16.rst
+slice-signoff-17               slice  sign-off       +3.0      0          +7.0 FF    0        0     6,098 (4)    2026-12-26-slice-route-16.rst
+top-route-14                   top    final          -9.4      -47.3      +4.0 FF    0        0 (3) 13,643 (4)   2026-12-26-top-route-14.rst
 ============================== ====== ============== ========= ========== ========== ======== ===== ============ ====================================
 
 (1) A global route made by hand on that placement, outside the flow.

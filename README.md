@@ -22,11 +22,9 @@ and budgets in [doc/specification.rst](doc/specification.rst).
 ## Status
 
 The design is not signed off. The RTL carries the mends of issues 23 and 28.
-Its slice was laid out as slice-route-16 (runs/2026-12-26-slice-route-16.rst),
-and the sign-off command's full run on it, slice-signoff-16, passed every check
-but one: two load pins of one net over the 320 ps slew limit (346.2 ps at SS),
-an open item. The patch stage now mends slews a second time on its own routed
-wires; that run had not been signed off when these figures were written. The
+Its slice is signed off: slice-signoff-17, the sign-off command's full run on
+slice-route-17, gave SIGNOFF PASS (runs/2026-12-26-slice-route-16.rst). The top
+has not been laid out on that slice yet.The
 slice's first layout of this RTL, slice-route-15, had missed setup by 63.3 ps at
 SS (runs/2026-12-26-slice-route-15.rst), and three timing changes followed,
 each keeping the bench's figures below: the issue checks read the read and
@@ -34,11 +32,14 @@ compare stages' uses from flops of their own and the staged outcome's finish
 from a giveback's own checks (both proved equal to the logic they replace,
 `formal/issue.sby`), the freed-line queue's entries are clock gated, and the
 ECO stage keeps the route's guides while the patch stage mends the last setup
-paths by flavour alone. The top has not been laid out on slice-route-16:
-top-route-14, the current top RTL on slice-route-15's views, was started to
-time the top's RTL and was in its patch stage when these figures were written
-(setup -38.0 ps at SS after its repair stage in the flow's report, from the
-free-line distributor's credit flags; runs/2026-12-26-top-route-14.rst). The top's figures below are those of
+paths by flavour alone and slews a second time on its own wires. The top has
+not been laid out on slice-route-17:
+top-route-14, the current top RTL on slice-route-15's views, was run to time
+the top's RTL: its final stage read setup -9.4 ps at SS in the flow's report,
+from the input ports `wr_old_valid` and `dec_ready` into the ingress and the
+decision port, hold +4.0 ps at FF, core skew 83.5 ps over both levels and hold
+buffers 7.9% of the cell area (runs/2026-12-26-top-route-14.rst); the sign-off
+command was not run on it. The top's figures below are those of
 top-route-13, on the RTL of `721eaff`, so marked.
 
 The mends of issue 23 are: the table is written back only when a way has
@@ -91,10 +92,12 @@ a freed line of its own. A run of 600 copies into one set had `wr_ready` low in
 (60-cycle reads). The latencies meet the limit of 12 cycles: zero 5, miss 12,
 and a miss whose write releases its old line in the same slice 12.
 
-On the current RTL, slice-signoff-16 (`signoff run signoff/ddf_slice.toml -j 5
---record` on slice-route-16) read setup +2.4 ps at SS, hold +7.0 ps at FF, and
-passed gate simulation, equivalence, DRC, LVS, IR drop, clocks and the rest;
-its only open item is the slew of two load pins. The clock nets over the 64 fF
+On the current RTL, slice-signoff-17 (`signoff run signoff/ddf_slice.toml -j 6
+--record` on slice-route-17) passed all 28 checks that apply: setup +3.0 ps at
+SS, hold +13.6 ps at SS and +7.0 ps at FF, no slew, capacitance or fanout over
+its limits, gate simulation, equivalence, DRC, LVS, IR drop, clocks, bench,
+coverage and mutants. slice-signoff-16 on slice-route-16, before the patch
+stage's second slew round, had left two load pins over the slew limit. The clock nets over the 64 fF
 limit that slice-signoff-13 found on the RTL of `721eaff` are gone since the
 tree stage splits clock nets over 52 fF (`685152c`). The last top layout,
 top-route-13 on the RTL of `721eaff` (runs/2026-12-25-top-route-13.rst), missed
@@ -130,8 +133,8 @@ section gives the measured size of every unit and where the growth goes.
 ## Targets
 
 Flow runs are named as in [runs/runs.rst](runs/runs.rst). The slice's layout
-figures are from its full sign-off run slice-signoff-16 on slice-route-16, on
-the current RTL. The top's are from the RTL of `721eaff`, since the top has not
+figures are from its full sign-off run slice-signoff-17 on slice-route-17, on
+the current RTL (SIGNOFF PASS). The top's are from the RTL of `721eaff`, since the top has not
 been laid out on the current slice: from the flow's own report after
 top-route-13's patch stage, where the sign-off command has not judged it (a
 sign-off probe where so named). Flat timing (`scripts/flat_timing.py`,
@@ -142,17 +145,17 @@ Function figures are from the sign-off command's bench.
 
 | target | specification's limit | measured | run |
 | --- | --- | --- | --- |
-| setup, `func`, SS | met at 909 ps | slice +2.4 ps at sign-off; top -68.2 ps in the flow's report (the ingress read pointer into the broadcast copies; missed) | slice-signoff-16, top-route-13 |
-| setup, `shift`, SS | met at 10 ns | slice +8,498.8 ps; top not judged on top-route-13 (flat +2,731.8 ps on top-route-9) | slice-signoff-16, top-route-9 |
-| hold, SS and FF | met | slice +13.0 ps at SS, +7.0 ps at FF; top +6.4 ps at SS, +4.1 ps at FF in the flow's report | slice-signoff-16, top-route-13 |
+| setup, `func`, SS | met at 909 ps | slice +3.0 ps at sign-off; top -68.2 ps in the flow's report (the ingress read pointer into the broadcast copies; missed) | slice-signoff-17, top-route-13 |
+| setup, `shift`, SS | met at 10 ns | slice +8,499.4 ps; top not judged on top-route-13 (flat +2,731.8 ps on top-route-9) | slice-signoff-17, top-route-9 |
+| hold, SS and FF | met | slice +13.6 ps at SS, +7.0 ps at FF; top +6.4 ps at SS, +4.1 ps at FF in the flow's report | slice-signoff-17, top-route-13 |
 | arrival spread across the eight taps | 15 ps | 6.6 ps SS, 9.2 ps FF in the flow's report (3.4 and 7.0 ps flat on top-route-9) | top-route-13 |
 | core skew | 100 ps | 114.4 ps SS, 96.7 ps FF in the flow's report over both levels, with the slice views' paths up to their latest sink, a memory clock pin (missed at SS); the top's own registers 59.6 ps at SS | top-route-13 |
 | insertion delay, root to any flop | 600 ps | 534.4 ps SS at the top's latest register in the flow's report (516.5 ps flat on top-route-9) | top-route-13 |
-| hold buffers | under 10% of cell area | slice 5.4%; top 10.4% (15,536 cells; missed) | slice-route-16 and top-route-13, final reports |
-| SLVT cells | at most 28% | slice 5.3%, top 0% | slice-route-16 and top-route-13, final reports |
+| hold buffers | under 10% of cell area | slice 5.4%; top 10.4% (15,536 cells; missed) | slice-route-17 and top-route-13, final reports |
+| SLVT cells | at most 28% | slice 5.3%, top 0% | slice-route-17 and top-route-13, final reports |
 | plain channels between slices | 12 um | 8.064 um, all six | `scripts/layout_check.py` on top-route-2 |
-| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.64% VDD, 0.46% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-16, top-route-9 sign-off probe |
-| power on the workload, TT | none | slice 45.2 mW; filter 387.1 mW on top-route-1 | slice-signoff-16, top-signoff-1 |
+| static IR drop per rail | 3% (top 2.0%, slice 1.0%) | slice 0.64% VDD, 0.46% VSS; top 1.07% VDD, 1.05% VSS on top-route-9, not judged on top-route-13 | slice-signoff-17, top-route-9 sign-off probe |
+| power on the workload, TT | none | slice 45.2 mW; filter 387.1 mW on top-route-1 | slice-signoff-17, top-signoff-1 |
 | ingress to decision, zero and miss | 12 cycles | zero 5, miss 12, miss whose write releases its old line in the same slice 12 | bench `test=latency` on the current RTL |
 | count forward, one set | one cycle | one cycle (back-to-back operations on one set issue on consecutive cycles) | bench `test=same_set`, table-pipeline model |
 | throughput, 50/30/20 mix, 180-cycle verify | 1000 writes per 1000 cycles | 1000 over prefilled logical lines and on empty tables, from the bench's start and on draws 1 to 40 | bench `test=workload` and `scripts/workload_draws.sh` on the current RTL |
@@ -250,7 +253,7 @@ the bench's held-port case (`test=verify_order`). A monitor that held every
 zero write to its latency in every run failed under back-pressure, where zero
 writes wait in the ingress behind stalled lookups, and was dropped.
 
-The mutation checks pass on the current RTL. slice-signoff-16 (on `b04fa4b`)
+The mutation checks pass on the current RTL. slice-signoff-17 (on `1eb82bf`)
 caught 29 of 30 slice mutants and 19 of 20 control mutants, and the CI
 precheck of `.ci/run` on a clean clone of `acb78cf` 28 of 30 and 19 of 20 for
 the slice, 28 of 30 and 20 of 20 for the top. On `a77033e`, before the issue
